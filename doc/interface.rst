@@ -68,14 +68,14 @@ Port                   Dir  Width  Edge    Meaning
 ``scan_out``           out  32     north   scan chain outputs
 =====================  ===  =====  ======  ======================================
 
-============================  ========  =======  =======
-Interface                     Clock     Input    Output
-============================  ========  =======  =======
-``coreN_cmd_*``, ``coreN_rsp_*``  clk   500 ps   500 ps
-``l2_ld_*``                   clk       560 ps   560 ps
-``l2_st_*``                   clk       450 ps   450 ps
-``ring_in_*``, ``ring_out_*`` ring_clk  2.0 ns   2.0 ns
-============================  ========  =======  =======
+==================================  ========  =======  =======
+Interface                           Clock     Input    Output
+==================================  ========  =======  =======
+``coreN_cmd_*``, ``coreN_rsp_*``    clk       500 ps   500 ps
+``l2_ld_*``                         clk       560 ps   560 ps
+``l2_st_*``                         clk       450 ps   450 ps
+``ring_in_*``, ``ring_out_*``       ring_clk  2.0 ns   2.0 ns
+==================================  ========  =======  =======
 
 Scan chains 0 to 15 run through the slices (chain ``4*i + j`` is chain ``j``
 of ``u_slice<i>``). Chains 16 to 31 hold the top's own flip-flops, and the
@@ -201,9 +201,10 @@ Tile residency
 ~~~~~~~~~~~~~~
 
 The grid holds two of the sixteen tiles (two banks in every PE). Other tiles
-live in the backing memories of the slices and are swapped in on demand. A
-swap takes about 12 cycles and is not visible at the ports, except in timing
-and in the ``SWAPS`` counter. Any MAC or MUL whose slot has landed is granted
+live in the backing memories of the slices and are swapped in on demand. The
+exchange itself takes four cycles in every slice at once, and about 12 cycles
+pass from the choice of a victim to the first grant to the new tile. Swaps are
+not visible at the ports, except in timing and in the ``SWAPS`` counter. Any MAC or MUL whose slot has landed is granted
 within 200 cycles, whatever the other cores do, as long as the store credits
 return.
 
@@ -230,16 +231,16 @@ carried out: a write updates the register and leaves with done set and its
 data unchanged, and a read leaves with done set and the register's value in
 bits 31:0. Any other flit leaves unchanged.
 
-========  ===============  ====  ======  ==================================================
-Register  Name             Type  Reset   Content
-========  ===============  ====  ======  ==================================================
-0         ``CTRL``         RW    0x0000000F  bit N enables core N's command port
-1         ``ERROR``        RO    0       bits 3:0 beat for a core with no reservation, bit 4 credit above 16
-2         ``OUTER_PRODUCTS`` RO  0       MAC and MUL grants
-3         ``SWAPS``        RO    0       swaps started
-4         ``STALLS``       RO    0       cycles with a MAC or MUL at a queue head and none granted
-5 to 15   none             RO    0       read as zero, writes ignored
-========  ===============  ====  ======  ==================================================
+========  ====================  ====  =====  ==========================================================
+Register  Name                  Type  Reset  Content
+========  ====================  ====  =====  ==========================================================
+0         ``CTRL``              RW    0xF    bit N enables core N's command port
+1         ``ERROR``             RO    0      bits 3:0 beat for a core with no reservation, bit 4 credit above 16
+2         ``OUTER_PRODUCTS``    RO    0      MAC and MUL grants
+3         ``SWAPS``             RO    0      swaps started
+4         ``STALLS``            RO    0      cycles with a MAC or MUL at a queue head and none granted
+5 to 15   none                  RO    0      read as zero, writes ignored
+========  ====================  ====  =====  ==========================================================
 
 Counters are 32 bits and wrap. ``ERROR`` bits are sticky until ``rst_n``.
 Unused bits of ``CTRL`` read as zero.

@@ -1,0 +1,177 @@
+Vestibule-MXU design review
+===========================
+
+Before design work started, the plan was given with the statement of work to
+three reviewers who had no part in it. Each took one class of fault
+(ordinary operation, limits with errors and mode changes, and budgets), worked
+concrete cases through the plan step by step and recomputed its numbers, and
+reported only faults that a failing case showed. The plan was fixed for each
+finding (DR-1 to DR-10). A second review of the revised plan found six more
+cases (R2-1 to R2-6), which are fixed in doc/interface.rst.
+
+High severity marks a wrong result, a hang or a missed target in normal
+operation. Medium marks a lost margin, a fault that needs a reset or a
+configuration write to appear, or a floorplan fault. A run named
+``test=NAME`` is a run of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 35 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Core 0 queues LOAD 0, MAC 0, LOAD 1, MAC 1, and the L2 returns both
+       beats in consecutive cycles. LOAD 1 is still behind MAC 0 in the queue,
+       so the second beat finds no reservation. It is dropped, or it holds the
+       load port while other cores' MACs hold both banks, and the unit
+       deadlocks.
+     - high
+     - A LOAD is reserved outside the queue and takes no queue entry. The
+       core sends its L2 read only after the reservation, so every beat finds
+       its slot, and ``l2_ld_ready`` stays high outside reset.
+     - ``test=l2fast``
+   * - DR-2
+     - With LOADs taking a queue head cycle, one core streaming LOAD, MAC
+       pairs reaches one outer product every three cycles, and two cores
+       reach two thirds of the grid.
+     - high
+     - The DR-1 change frees the head. Eight slots per core carry the full
+       rate for an L2 round trip of up to 12 cycles, a condition that the
+       specification states.
+     - ``test=workload``, ``FIGURE macs_per_cycle`` must be 64
+   * - DR-3
+     - Cores 0 and 1 keep both banks busy with updates in flight. No bank is
+       ever free of them, so core 2's swap request waits until a whole stream
+       ends.
+     - high
+     - The victim is chosen at once (least recently granted, not pinned),
+       grants to it stop from the next cycle, and the swap starts once its
+       updates and drain are done. A MAC or MUL whose slot has landed is
+       granted within 200 cycles.
+     - ``test=contention`` (three and four cores)
+   * - DR-4
+     - A late beat lets core 0's MAC to bank 0 be granted in the cycle in
+       which the swap engine picks bank 0 from registered busy bits. The
+       product lands in the incoming context, and the spilled tile misses it.
+     - high
+     - A bank granted in the current cycle is never chosen as victim, and
+       nothing is granted to the victim from the cycle after the choice.
+     - ``test=swaprace``
+   * - DR-5
+     - A row's credit can be spent again about 9 cycles after the row leaves,
+       so with 8 credits back-to-back stores of two cores lose a cycle on
+       every tile. A grant path that read the counter in the north spine
+       would also cross the die.
+     - medium
+     - 16 store credits. The counter sits in the south spine beside the
+       scheduler (see R2-3).
+     - ``test=credits``
+   * - DR-6
+     - Cores 1 and 2 head MACs on tiles that are not resident and whose slots
+       have not landed. Both take a bank and keep it for the whole L2 wait,
+       while cores 0 and 3, with operands landed, stay idle. A slot that never
+       lands stops all four cores.
+     - high
+     - A head asks for a bank only when it is otherwise ready, and a
+       swapped-in context is held only until eight grants or until its core
+       has no ready operation on it (see R2-2).
+     - ``test=slowbeat``
+   * - DR-7
+     - ``COLUMNS`` = 10 needs 10,240 backing bits per slice against 8,192, a
+       10-byte B vector against 8 bytes in the beat, and a 320-bit row against
+       the 256-bit store port. Odd values split a quarter.
+     - high
+     - ``COLUMNS`` is 8. The RTL elaborates at 6 and 8 and stops at other
+       values with a message. When the first synthesis count is off the
+       estimate, the planned size is corrected.
+     - CI elaboration at ``COLUMNS`` 6 (passes) and 7 (must fail), and the
+       first synthesis count in runs/
+   * - DR-8
+     - ``rst_n`` alone, with 5 rows unacknowledged, sets the credit count back
+       to 16 while the L2 store buffer is still part full. A beat for a LOAD
+       accepted before the reset lands in a slot reserved after it.
+     - medium
+     - ``rst_n`` also resets the L2 ends of both channels and the cores'
+       outstanding commands, which share the core domain, and the
+       specification says so.
+     - ``test=corereset``
+   * - DR-9
+     - ``ring_rst_n`` is asserted while the core side loads the held
+       configuration bits, so it can load a value that was never written, or
+       a metastable bit. Status read during ``rst_n`` has the same fault.
+     - medium
+     - The holding registers have no reset. Only the request and acknowledge
+       flops return to idle, and a transfer in flight completes with the held
+       value or is dropped.
+     - ``test=ringreset``
+   * - DR-10
+     - The slots and queues alone fill 47% of the 30 x 84 um south spine
+       before the scheduler is placed, while the north spine holds about 10%
+       logic and is in effect a 30 um channel.
+     - medium
+     - The slots move to the spine centre and the north spine, and the spine
+       width is set from each region's synthesis area.
+     - floorplan check in CI (utilization per spine region, widest empty
+       channel)
+   * - R2-1
+     - A MAC on slot 3 waits for its grant when LOAD 3 arrives. A registered
+       ``coreN_cmd_ready`` cannot hold back that one LOAD, because the port
+       sees the command only after accepting it, and the L2 read went out at
+       acceptance, so the new beat could overwrite the MAC's operands.
+       Keeping ready low until decode would cut the rate from 64 to about
+       21 MACs per cycle.
+     - high
+     - Commands are accepted into a four-entry buffer, and a LOAD is
+       reserved at its head only when the order rules allow. The core sends
+       its L2 read on the new ``coreN_rsp_load`` pulse.
+     - ``test=order``
+   * - R2-2
+     - Cores 0 and 1 each send one LOAD and one MUL and go idle. Their
+       contexts stay pinned (fewer than eight grants, no head on another
+       tile), so cores 2 and 3 never get a bank and hang.
+     - high
+     - After the first grant, a pin is also released in any cycle in which
+       its core has no ready operation on that tile.
+     - ``test=order``
+   * - R2-3
+     - One credit is left and credits stop. The drain reads a credit-available
+       bit that lags the counter, and sends rows without credits, past the
+       L2 store buffer.
+     - high
+     - The counter sits in the south spine beside the scheduler, a credit is
+       spent when each row request is issued, and ``l2_st_credit`` comes south
+       through flops.
+     - ``test=credits``
+   * - R2-4
+     - LOAD 3, LOAD 3 and MAC 3 are sent before any beat. The MAC reads the
+       first beat instead of the second, and the landing order can grow
+       without bound.
+     - high
+     - A LOAD is reserved only when its slot has no reservation waiting for a
+       beat, so the landing order holds at most eight entries per core.
+     - ``test=order``
+   * - R2-5
+     - Two writes of ``CTRL`` one ring cycle apart (1111, then 1110). The
+       second arrives while the first is crossing and is lost, so core 0
+       stays enabled.
+     - medium
+     - The ring keeps the last written ``CTRL`` and sends it again whenever
+       it differs from the value last sent, after a ring reset and after a
+       core-domain reset.
+     - ``test=ringreset``
+   * - R2-6
+     - ``rst_n`` is pulsed while a status transfer is in flight. The core
+       side, just out of reset, can change the holding register while the
+       ring side loads it.
+     - medium
+     - After its reset each side waits (the core 16 ``clk`` cycles, the ring 2
+       ``ring_clk`` cycles) before it writes a holding register or raises a
+       request.
+     - ``test=ringreset``
+
+The runs ``test=smoke`` and ``test=ring`` cover no single case. They check
+ordinary traffic, the register map, disabled cores and the error flags.

@@ -1,0 +1,545 @@
+Vestibule-MXU specification
+===========================
+
+Vestibule-MXU is the shared matrix unit front end of a four-core CPU cluster.
+Each of the server processor's 16 clusters carries one. The unit takes
+outer-product, operand-load and tile-store commands from the four cores, runs
+them on one 8 x 8 grid of INT8 multipliers with INT32 accumulators, and writes
+finished tiles to the cluster L2. It is built in ASAP7 for 900 MHz (1.111 ns)
+at the slow corner, in two levels: the slice partition ``mxu_slice``, hardened
+once and placed four times, and the top ``mxu_top``, which holds the command
+queues, the scheduler, the spine, the tile drain and the configuration ring.
+The grid is of the kind used as a matrix engine beside RISC-V cores (see
+*Multi-Partner Project: Advancing European Semiconductor and Chiplet
+Innovation Through the Bavarian Chip Design Center*, section IV.A.1,
+Systolic Array-based GeMM), and the slices follow the practice of hardening
+one tile and replicating it (see *MemPool Flavors: Between Versatility and
+Specialization in a RISC-V Manycore Cluster*, slides "Baseline MemPool: The
+hierarchical architecture").
+
+What you see at the ports and registers is specified in doc/interface.rst,
+which is the binding description of behaviour. This page gives the design
+behind it, and refers to that page rather than repeating port lists, register
+maps or order rules.
+
+================================  ===================================================
+Item                              Name
+================================  ===================================================
+Levels                            ``mxu_slice``, ``mxu_top``
+Slice instances                   ``u_slice0`` (south-west, rows 0 and 1),
+                                  ``u_slice1`` (south-east, rows 2 and 3),
+                                  ``u_slice2`` (north-west, rows 4 and 5),
+                                  ``u_slice3`` (north-east, rows 6 and 7)
+Clocks (SDC names equal ports)    ``clk`` (1.111 ns), ``ring_clk`` (5.0 ns, asynchronous)
+Modes                             ``func``, ``shift`` (both clocks at 10.0 ns, ``scan_en`` high)
+Resets                            ``rst_n`` (core domain), ``ring_rst_n`` (ring domain)
+Sizing parameter                  ``COLUMNS`` = 8, PE columns per slice
+Backing memory                    ``fakeregfile_64x64`` behind ``sram_64x64_1r1w``, two per slice
+Wrappers                          ``clock_gate``, ``sync_2ff``, ``reset_sync``
+================================  ===================================================
+
+Function
+--------
+
+Each core owns four tiles of 8 x 8 INT32 accumulators and eight operand slots
+of 128 bits. A tile of a core is a context, numbered ``{core, tile}``, so there
+are 16 contexts. The cores share nothing but bandwidth, which is why only the
+order of one core's own commands is defined.
+
+In normal operation a core streams pairs of commands. A LOAD reserves an
+operand slot, and once the unit signals the reservation, the core asks its L2
+for the 128-bit beat, which holds the A vector (one signed byte per grid row)
+and the B vector (one signed byte per column). A MAC or MUL on a tile reads the slot and adds the outer product
+``A x B`` into the tile, or writes it. When the tile is complete, a STORE sends
+it to the L2 as eight rows of 256 bits and then signals completion to the core.
+
+A command port takes one command a cycle. A LOAD needs no queue entry and no
+cycle at the queue head, so a core streaming LOAD, MAC pairs issues one outer
+product every other cycle, and two such cores with resident tiles keep the
+grid busy every cycle at 64 MACs per cycle. Had every LOAD taken a head cycle
+as well, one core would reach one outer product every three cycles, which is
+the kind of loss that explicit loads cost a scalar core in a matrix product
+(see *MemPool Flavors*, slides "Matmul again... what flavor to pick?").
+
+The unit is built from these parts:
+
+========================  ===============================  ===========================================================
+Part                      Where                            Content
+========================  ===============================  ===========================================================
+Command ports (four)      top, south spine                 input flops, four-entry command buffer, LOAD
+                                                           reservation, eight-entry queue with a registered head
+Operand slots             top, spine centre (cores 0, 1)   4 x 8 slots of 128 bits, landing order per core,
+                          and north spine (cores 2, 3)     landed and written bits
+Scheduler                 top, south spine                 grant, bank tags, victim choice, pins, swap engine,
+                                                           store credit counter
+Spine launch              top, spine centre                slot read, A bytes per slice, B broadcast, launch flops
+Slices (four)             ``mxu_slice``                    16 PEs with two accumulator banks each, multiply and add,
+                                                           swap path, two backing memories, drain read
+Drain                     top, south and north spine       row sequencer (south), OR merge and output flops (north),
+                                                           store responses
+Ring                      top, south to north              ring node on ``ring_clk``, status counters, crossings
+========================  ===============================  ===========================================================
+
+Pipeline
+--------
+
+An outer product takes six register stages from its grant to the
+accumulators, and every slice sees the same stages, so all four slices update
+in the same cycle.
+
+=====  =====================  ==================================================================
+Cycle  Where                  Work
+=====  =====================  ==================================================================
+0      top, south spine       four-way round robin over ready MAC and MUL heads, context tag
+                              match against the two banks, bank select, registered
+1      top, spine centre      operand slot read (8:1 per core, then 4:1), A bytes chosen per
+                              slice, registered in the launch flops of each slice
+2      boundary               wire from the launch flops to the slice input port flops
+3      slice                  A, B, bank, mode and valid registered in copies per PE group
+4      slice                  8 x 8 signed multiplies, registered
+5      slice                  32-bit add into the selected bank (MUL writes the product)
+=====  =====================  ==================================================================
+
+The grant in cycle 0 starts from flops only. Each queue keeps its head in a
+register, and the bank tags, slot landed bits and bank busy bits are
+registered. It is a one-hot round robin, a two-entry tag compare and a bank
+select, with a target of 700 ps of logic at the slow corner. The slots of
+cores 2 and 3 are read in the north spine and their 128-bit result travels to
+the launch flops at the centre within cycle 1.
+
+A STORE uses its own path, which avoids the slot read.
+
+=====  =====================  ==================================================================
+Cycle  Where                  Work
+=====  =====================  ==================================================================
+0      top, south spine       STORE granted, credit spent, first row request registered
+1      boundary               row request (``drain_valid`` to the owning slice only) reaches
+                              the slice port flops
+2      slice                  bank and row selected, row registered in ``drain_data``
+3      top, north spine       four slices' rows ORed into the merge flops
+4      top, north spine       output flops loaded
+5      north pins             row 0 on ``l2_st_*``
+=====  =====================  ==================================================================
+
+Rows follow one a cycle while credits last. A slice holds ``drain_data`` at
+zero when it is not reading, so the merge is a plain OR.
+
+A command moves through its port as follows. It is taken at the pins in cycle
+a and sits in the input flops, enters the command buffer in a + 1, and reaches
+the buffer head in a + 2, where a LOAD is reserved or a MAC, MUL or STORE moves
+into the queue. ``coreN_rsp_load`` is high in a + 3. A STORE reaches the grant
+in a + 3 at the earliest, which puts its first row on the north pins in a + 8.
+A beat at the pins in cycle b is written into its slot at the end of b + 1, and
+a MAC or MUL that reads it can be granted from b + 2.
+
+Two spacings follow from these tables and are kept by the scheduler. A MAC or
+MUL granted in cycle g lands at the end of g + 5, and a STORE granted in cycle
+s reads row r in cycle s + 2 + r when rows leave back to back. A STORE of a
+tile can therefore be granted four cycles after the last update of that tile.
+An update of a tile whose STORE is draining may be granted from five cycles
+before the drain reads row 7, which is four cycles after the STORE's grant when
+no credit stalls the rows. A swap must likewise not read a bank's first
+quarter before the bank's last update has landed, and no operation is granted
+to a bank before its swap has written the last quarter.
+
+Residency and swaps
+-------------------
+
+Every PE holds two accumulator banks, so two of the 16 contexts are resident
+at a time. The scheduler keeps, for each bank, a valid bit, the context, a
+dirty bit, a pinned bit and a busy state (updates, a drain or a swap in
+flight), and for each context a written bit. A tile that was never written
+reads as zero.
+
+A head operation whose context is not resident asks for a bank only when it
+is otherwise ready: a MAC or MUL whose slot has landed, or a STORE whose
+core's earlier beats have all landed, with the drain free and a credit
+available. A core that waits on the L2 therefore never holds a bank. Requests
+are served round robin by core.
+
+The victim is chosen in the cycle of the request. A bank whose valid bit is
+clear is taken first and needs no spill. Otherwise the victim is the least
+recently granted bank that is not pinned and gets no grant in that cycle. From
+the next cycle nothing is granted to the victim, and the swap starts once the
+victim's last update has landed and its drain has read its last row. A bank is
+spilled only when dirty, and the incoming context is filled from the memories
+only when written, else the bank is loaded with zeros.
+
+The incoming context is pinned, so that two waiting cores cannot take a bank
+from each other before either has used it. The pin is released when its core
+has been granted eight operations on the context, or, after the first grant,
+in any cycle in which that core has no ready operation on that tile at its
+queue head. The second condition covers a core that goes idle, whose pin would
+otherwise keep the bank forever.
+
+A swap runs in all four slices at once. In each of four cycles a slice writes
+one quarter of the victim through the memories' write port and reads the same
+quarter of the incoming context through the read port, and the bank takes the
+new quarter one cycle after its read. A quarter is one local row by four
+columns, 128 bits, stored as 64 bits in each of the two memories at address
+``{context, quarter}``. doc/interface.rst gives the slice's cycle numbers. From
+the choice of victim to the first grant on the new context a swap takes about
+12 cycles when the victim is idle.
+
+The memory gives read data 218 ps after its clock in its Liberty view, which
+is a typical-corner view only, and asks for 50 ps of setup and hold on its
+inputs. The bank write at the end of the next cycle leaves about 890 ps of the
+period, before uncertainty and setup, for the wire back across the slice and
+the bank's input select. These margins are estimates, and sign-off derates the
+memory's typical-only view by 10% when it times the path.
+
+Sizing parameter
+----------------
+
+``COLUMNS`` sets the PE columns per slice. The statement of work accepts 6 to
+10, and the design uses 8, because 8 is the only value that meets the other
+targets.
+
+=======  ==========  ====================  ===========  ===========  ===================
+COLUMNS  MACs/cycle  Backing bits/slice    B bytes      Row bits     Quarter
+=======  ==========  ====================  ===========  ===========  ===================
+6        48          6,144                 6 of 8       192          3 columns
+7        56          7,168                 7 of 8       224          3.5 columns
+8        64          8,192                 8 of 8       256          4 columns
+9        72          9,216                 9 of 8       288          4.5 columns
+10       80          10,240                10 of 8      320          5 columns
+=======  ==========  ====================  ===========  ===========  ===================
+
+Below 8 the grid misses 64 MACs per cycle. Above 8 the 16 contexts no longer
+fit two 64 x 64 memories per slice (8,192 bits), the B vector outgrows bits
+127:64 of the beat, and a row outgrows the 256-bit store port. Odd values split
+a column across quarters. The RTL keeps ``COLUMNS`` as a parameter, elaborates
+at 6 and 8, and stops elaboration with a message at any other value. CI
+elaborates the design at 6 and checks that an elaboration at 7 fails.
+
+Sizes and margins
+-----------------
+
+============================  ===================  ======================================================
+Quantity                      Value                Derivation
+============================  ===================  ======================================================
+Operand slots per core        8                    held for the L2 round trip plus 4 cycles, one LOAD
+                                                   per two cycles, round trip of 12 cycles
+Queue entries per core        8                    about 7 MACs wait for their beats at that round trip
+Command buffer per core       4                    ``coreN_cmd_ready`` is a flop, so two entries are
+                                                   kept free for commands already on their way
+Store credits                 16                   credit loop of at most 15 cycles at one row a cycle
+Accumulator bits per slice    1,024                16 PEs x 2 banks x 32 bits
+Bank-select loads per slice   32 gate enables      one clock gate per PE bank
+Backing bits per slice        8,192                16 contexts x 512 bits, two 64 x 64 memories
+Slot flip-flops               4,096                4 cores x 8 slots x 128 bits
+============================  ===================  ======================================================
+
+Operand slots
+~~~~~~~~~~~~~
+
+Let R be the L2 round trip, from a ``coreN_rsp_load`` pulse to the beat at the
+pins. A LOAD reserved in cycle a + 2 pulses in a + 3, its beat arrives in
+a + 3 + R, and the MAC that reads it can be granted in a + 5 + R. The slot is
+free for the next LOAD from the cycle after that grant, so it is held for
+R + 4 cycles. A core that streams LOAD, MAC pairs reserves one slot every two
+cycles and goes round its eight slots in 16 cycles. Eight slots thus carry the
+full rate for R of up to 12 cycles, which is the condition that
+doc/interface.rst states and that the workload run uses. The MAC of each pair
+waits in the queue from a + 4 to its grant, which is R + 2 cycles, so at R = 12 a core
+has about seven MACs queued, within the eight entries. The MAC is taken at
+the pins in a + 1, one cycle after its LOAD.
+
+Store credits
+~~~~~~~~~~~~~
+
+The credit counter sits in the south spine beside the scheduler, and a credit
+is spent in the cycle in which each row request is issued. From that cycle the
+row needs 5 cycles to reach the north pins, the L2 may take up to 6 more to
+return its credit, and the credit needs at most 4 cycles to come back
+through the north pin flop, up to two flop stages down the spine, and the
+counter. The loop is therefore at most 15 cycles, and 16 credits keep back-to-back STOREs at one row a cycle with
+a cycle to spare. Because the scheduler and the drain read the counter
+directly, no row can leave without a credit.
+
+Bank select
+~~~~~~~~~~~
+
+Each slice holds 1,024 accumulator bits. The bank select is registered in
+cycle 0, copied into each slice's launch flops in cycle 1 and into the copies
+per PE group in cycle 3, and it reaches the banks only through their clock
+gates. Each slice has one clock gate for each bank of each PE, so the select
+drives 32 gate enables per slice, each from its group's copy, rather than
+1,024 flop enables, and no single net drives them all.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+==================  ==================  ==============  ========================================
+Level               Estimate            Planned size    Area (first estimate)
+==================  ==================  ==============  ========================================
+``mxu_slice``       22,000 cells        44,000          2,600 um2 of cells, 468 um2 of memory
+``mxu_top``         17,000 cells        34,000          2,700 um2 of cells
+Unit                105,000 cells       210,000         die about 170 x 205 um
+==================  ==================  ==============  ========================================
+
+The planned sizes are those that sign-off holds the synthesized netlists to,
+twice the estimates because synthesis settings alone move a count by half. The
+first synthesis of each level is compared with the estimate, and when it is
+off, the planned size is corrected rather than the function changed.
+
+The slice's core follows from its cells and memories at 54% utilization:
+(2,600 + 468) / 0.54 is about 5,700 um2, for example 68 x 84 um with the long
+edge facing the spine. The two memories are 8.36 x 28 um each.
+
+The top's flip-flops, estimated from its structure, come to about 7,900.
+
+============================================  ===========
+Group                                         Flip-flops
+============================================  ===========
+Operand slots                                 4,096
+Queues (4 x 8 x 39 bits)                      1,248
+Command buffers and input flops               800
+Launch flops and slice request flops          400
+Merge and output flops                        550
+L2 load input flops and landing order         230
+Scheduler, credits, counters and responses    330
+Ring node and crossings                       250
+============================================  ===========
+
+As scan flops of 0.36 um2 these alone take about 2,900 um2, more than the
+first estimate of 2,700 um2 for all the top's cells. The spine width is
+therefore set from the first synthesis area of each spine region, as the
+floorplan below says, and not from that estimate.
+
+Pins
+~~~~
+
+The top has 404 pins on the south edge (clocks and resets, four command and
+response ports of 48 pins, the L2 load return, the ring input and the scan
+inputs) and 368 on the north edge (the L2 store port, the ring output and the
+scan outputs). Along the 170 um south edge that is one pin every 0.42 um. A slice has 365 pins on its 84 um spine-facing edge, one every
+0.23 um, which is about five M4 tracks per pin.
+
+Floorplan
+---------
+
+The die is a north-south spine about 30 um wide between two columns of
+slices, with routing bands of about 12 um along the south and north edges. The
+slices are placed as two mirrored pairs, with a plain channel of at most 12 um
+between the south pair and the north pair.
+
+==============  ===========  ============  ==========================================
+Instance        Place        Orientation   Pins face
+==============  ===========  ============  ==========================================
+``u_slice0``    south-west   R0            east, ``op_`` and ``swap_`` at north end
+``u_slice1``    south-east   MY            west, ``op_`` and ``swap_`` at north end
+``u_slice2``    north-west   MX            east, ``op_`` and ``swap_`` at south end
+``u_slice3``    north-east   R180          west, ``op_`` and ``swap_`` at south end
+==============  ===========  ============  ==========================================
+
+Mirroring both ways puts every slice's ``op_`` and ``swap_`` pins at the end
+of its edge nearest the spine centre, so the cycle 2 wires from the launch
+flops at the centre have equal length. With a south band of 12 um, two slices
+of 84 um, a channel of 12 um and a north band of 12 um the die is about 204 um
+high, and with two slices of 68 um and the spine it is about 170 um wide. The
+outline is set from the first synthesis area and frozen at RTL freeze.
+
+==============  ====================================================================
+Spine region    Content
+==============  ====================================================================
+South           command port flops, command buffers and queues, scheduler, swap
+                engine, store credit counter and row sequencer, L2 load return
+                flops, reset synchronizers, ring entry
+Centre          operand slots of cores 0 and 1, slot read, launch flops, H-tree root
+North           operand slots of cores 2 and 3, drain merge flops, output flops,
+                credit return flops, ring exit
+==============  ====================================================================
+
+The slot flip-flops are the largest group in the top, so they fill the centre
+and north regions while the south keeps the queues and the grant path. A beat
+from the south pins reaches its slot in the cycle after its input flops. The
+spine is sized from each region's synthesis area so that no part of it is a
+plain channel wider than 12 um, and the floorplan check in CI reports the
+utilization of each region and the widest empty channel.
+
+Inside a slice the port flops line the spine-facing edge. The PE array fills
+the middle, and the two memories sit at the far edge, mirrored so that their
+pins (all on one edge, on M4) face the array. Swap data thus runs across the
+slice and drain data runs back to the port edge. The memories keep a halo
+with room for hold buffers on their inputs.
+
+==============  =============  ============================================
+Level           Signal layers  Power
+==============  =============  ============================================
+``mxu_slice``   M1 to M5       straps ending on M5
+``mxu_top``     M1 to M7       M8 and M9 grid, M6 and M7 straps only where
+                               they join M8 to the slices' M5 straps
+==============  =============  ============================================
+
+Static IR drop is limited to 2% of the supply on each rail, shared out as 0.5%
+inside a slice and 1.5% in the top, because the drops of the two levels add.
+The analysis assumes 2 mW for each memory, which is an estimate, since the
+memory has only a typical view.
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge. An M7 trunk runs north up the
+spine to a root buffer at the spine centre. From there an H-tree on M6 and M7
+reaches one tap buffer beside each slice's clock pin and a fifth tap for the
+top's own tree. The mirrored placement puts the four slice clock pins
+symmetrically about the root, so the four arms have equal length and the taps
+match within 15 ps. The top's tree is built from the fifth tap with a target
+latency equal to the slices' internal latency, taken from their timing views,
+so that the top's flops and the slices' port flops are clocked together.
+
+The memories' clock pins hang on the slice's register tree, not on a tree of
+their own, to keep them in step with the flops that they exchange data with.
+``ring_clk`` has its own small tree in the spine. In mode ``shift`` both clocks
+run at 10 ns.
+
+==================================  ==================
+Clock target                        Limit
+==================================  ==================
+Insertion delay, port to register   595 ps
+Skew, all registers of ``clk``      100 ps
+Four slice taps                     within 15 ps
+Hold buffers                        under 8% of cell area
+==================================  ==================
+
+In the first estimate the trunk and the H take about 150 ps and a slice's own
+tree about 250 ps of the 595 ps. Both figures are replaced by those of the
+built tree.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port is registered inside the slice, so the inside part of each
+port path is only the wire between pin and port flop, and most of the cycle
+goes to the top. The budgets count from the mean clock arrival at the slice's
+registers and are derived from the built tree.
+
+==============  ===========  ==============================================================
+Budget          Corner       Outside part
+==============  ===========  ==============================================================
+Input, max      slow         latest clock arrival of the top's launch flop relative to the
+                             mean, plus its clock-to-output and the wire to the pin
+Input, min      fast         the same with the earliest arrival and the shortest wire
+Output, max     slow         wire from the pin to the top's capture flop and its setup,
+                             less the earliest clock arrival of that flop
+Output, min     fast         the same with its hold requirement and the latest arrival
+==============  ===========  ==============================================================
+
+Before the tree exists a first budget gives the outside part most of the
+period. The longest outside path is ``drain_data`` from the south slices to
+the merge flops in the north spine, up to about 150 um. The ``op_`` and ``swap_``
+wires are short, because their pins sit at the spine centre. Flat timing with
+the parasitics of both levels then checks every top-to-slice path for setup
+and hold, since hold between neighbours on different tree branches, with 5%
+derates, is the main clock risk.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a ``reset_sync`` in their own domain, and the clock of a
+domain must run while its reset is asserted. ASAP7's scan flops have no
+asynchronous reset, so behind the synchronizer every flop is reset
+synchronously. The synchronizer's output feeds a registered reset tree, with
+one flop for each spine region and one for each slice's ``rst_n`` port. The
+ready flops must take the reset straight from the synchronizer, so that every
+ready falls at the first ``clk`` edge after ``rst_n`` falls, while the rest of
+the domain follows a cycle or two later. They rise again only after the tree
+has released the logic behind them. Data registers (slots, queue payloads,
+accumulators, memories) are not reset, because their valid and written bits
+are.
+
+A reset of one domain alone behaves as doc/interface.rst states in its section
+on resets:
+
+* ``rst_n`` alone resets the whole core domain, including reservations,
+  slots, tiles, credits, the drain and the status counters. The cores, the L2
+  load channel and the L2 store buffer share this reset and drop their
+  outstanding commands, reads and rows with it, which keeps the credit count
+  and the landing order in step with the L2. The ring keeps running, and the
+  command ports open again once the ring's ``CTRL`` has crossed afresh.
+* ``ring_rst_n`` alone resets the ring node. ``CTRL`` returns to its reset
+  value, which is then sent to the core domain, and the core ports run on with
+  their current enables until it arrives.
+
+Values cross between the domains by a request and acknowledge handshake on
+two-flop synchronizers, with the data held stable in holding registers that
+have no reset. Only the request and acknowledge flops return to idle, so a
+transfer in flight at a reset either completes with the held value or is
+dropped. After its reset each side waits a fixed number of its own cycles
+before it writes a holding register or raises a request, so the other side
+never loads a value that changes under it. The ring side keeps the last
+written ``CTRL`` and sends it again whenever it differs from the value last
+sent, after a ring reset and after a core-domain reset, so a write that
+arrives while a transfer is in flight is not lost.
+
+Test
+----
+
+Every flip-flop except the first stages of synchronizers and the flops of the
+reset synchronizers is on a scan chain. The flops are swapped for their scan
+versions (SDFHx1) after the floorplan, and the chains are stitched by location
+after a first global placement. The ASAP7 scan flop has only an inverted
+output, so a chain's polarity changes along it.
+
+==============  ======  ===================  =================  ==================
+Level           Chains  Flip-flops           Per chain          Top pins
+==============  ======  ===================  =================  ==================
+``mxu_slice``   4       about 2,000          about 500          chains 0 to 15
+``mxu_top``     16      about 7,900          about 500          chains 16 to 31
+==============  ======  ===================  =================  ==================
+
+Chain ``4*i + j`` at the top is chain ``j`` of ``u_slice<i>``. The top's own
+chains hold the ``ring_clk`` flops on chains of their own, and every chain
+stays under 600 flops. No chain ends on a synchronizer's first stage.
+
+No chain mixes clocks or clock branches. A slice's chains lie inside the
+slice, the top's own chains hang on the top's tree, and the ``ring_clk`` flops
+have chains of their own, so no lockup latch is needed. If a chain ever has to
+cross from one branch to another, a DLLx1 lockup latch is placed at the
+crossing.
+
+Each PE bank's clock gate (ICGx1 behind ``clock_gate``) takes ``scan_en`` as
+its test enable, so the gated banks shift. ``scan_en`` is distributed by a
+buffer tree and held low by case analysis in mode ``func``. A scan shift
+simulation runs through every chain, and sign-off times mode ``shift`` at
+100 MHz.
+
+Targets
+-------
+
+These are the targets of the statement of work and where each is judged.
+The limits that sign-off applies stand in signoff/mxu_slice.limits.toml and
+signoff/mxu_top.limits.toml. A project script is one of the repository's own
+checks, for a target that sign-off does not measure.
+
+==============================================  ==========================================  =========================
+Target                                          Limit                                       Judged by
+==============================================  ==========================================  =========================
+Core clock                                      900 MHz at SS, 0.63 V, 100 C, 5% OCV,       sign-off timing
+                                                hold also at FF
+Ring clock                                      200 MHz, asynchronous to ``clk``            sign-off timing, crossings
+Scan shift                                      100 MHz, mode ``shift``                     sign-off timing
+Clock uncertainty                               setup 35 ps, hold 10 ps                     sign-off timing
+Core command and response ports                 south edge, 500 ps                          sign-off timing
+L2 load return                                  south edge, 560 ps                          sign-off timing
+L2 store                                        north edge, 450 ps                          sign-off timing
+Ring                                            in south, out north, 2.0 ns each way        sign-off timing
+Grant to accumulator update                     at most 6 cycles, equal in all slices       RTL assertions, testbench
+Store grant to data at the north pins           at most 5 cycles                            RTL assertions, testbench
+Throughput                                      64 MACs per cycle                           workload run
+Slice utilization                               54%                                         floorplan check
+Slice pins                                      all on the spine-facing edge                floorplan check
+Slice routing                                   M1 to M5                                    sign-off routing
+Top routing                                     M1 to M7, M8 and M9 for power               sign-off routing
+Channels between slices                         at most 12 um                               floorplan check
+SLVT cells                                      at most 25% at each level                   project script
+Insertion delay                                 at most 595 ps                              flat timing script
+Clock skew                                      at most 100 ps                              flat timing script
+Slice taps                                      within 15 ps of each other                  project script
+Hold buffers                                    under 8% of cell area                       project script
+Static IR drop                                  2% per rail, 0.5% slice and 1.5% top,       sign-off IR drop
+                                                2 mW per memory (estimate)
+Flat timing                                     setup and hold on every top-to-slice path   flat timing script
+==============================================  ==========================================  =========================
