@@ -250,8 +250,11 @@ handshake with the data held stable. A write of ``CTRL`` reaches the command
 ports within 12 ring cycles of its flit. Writes in quick succession may skip
 intermediate values, but the last value written always takes effect and no
 older value follows a newer one. A read of a status register returns a value
-that the core domain held within the last 8 ring cycles before the read, while
-both domains are out of reset.
+that the core domain held within the last 10 ring cycles before the read, while
+both domains are out of reset. The ring's copies of the status registers keep
+loading while the ring domain alone is in reset, so a read in the first ring
+cycle after ``ring_rst_n`` returns current values. They read as zero only
+after both domains have been reset.
 
 Resets
 ------
@@ -267,7 +270,7 @@ must drop their outstanding commands, reads and store rows with it. Every
 ready of the core domain falls at the first ``clk`` edge after ``rst_n``
 falls and rises again only after the release. The core domain then takes the
 ring's ``CTRL`` value afresh, so each core's command port opens once that
-value has arrived, within 40 cycles of the release. The ring keeps running,
+value has arrived, within 48 cycles of the release. The ring keeps running,
 and status reads show the old values until the counters have been read again,
 then the cleared ones.
 
