@@ -94,6 +94,6 @@ module mxu_pe (
   end
 
   // Check that a swap fill and an update never meet on one bank
-  assert property (@(posedge clk) disable iff (!rst_n) !(update_valid && fill_enable[update_bank]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(update_valid && fill_enable[update_bank]));
 
 endmodule

@@ -160,9 +160,9 @@ module mxu_slice #(
   assign scan_out = '0;
 
   // Check that idle cycles drain zeros
-  assert property (@(posedge clk) disable iff (!rst_n) !drain_valid_q |=> drain_data == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !drain_valid_q |=> drain_data == '0);
 
   // Check that no update lands in a bank while its first quarter is read
-  assert property (@(posedge clk) disable iff (!rst_n) swap_valid_q && $past(op_valid_q, 2) |-> $past(op_bank_q, 2) != swap_bank_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) swap_valid_q && $past(op_valid_q, 2) |-> $past(op_bank_q, 2) != swap_bank_q);
 
 endmodule

@@ -118,6 +118,6 @@ module mxu_slice_swap #(
   end
 
   // Check that the quarters of two swaps never overlap
-  assert property (@(posedge clk) disable iff (!rst_n) swap_valid |-> !later_quarter);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) swap_valid |-> !later_quarter);
 
 endmodule
