@@ -1,0 +1,49 @@
+# Simulation of the top-level testbench
+
+BENCH_DIR         := build/tb
+BENCH_RUNS        := workload fast_l2 four_cores swap_race store_stream slow_core core_reset ring_reset ring order
+BENCH_PERIOD_NS   := 1.111
+BENCH_FILES       := model/mxu_model.sv $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_64x64.sv tb/tb_mxu.sv
+BENCH_CELL_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_POPPY       := poppy sim --top tb_mxu --threads 4 --build-threads 4
+BENCH_VERILATOR   := verilator --binary --timing -Wno-fatal -j 4 --top-module tb_mxu
+
+.PHONY: bench bench-verilator xcheck $(addprefix bench-,$(BENCH_RUNS))
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+# Run one test in the simulator and pass only on a last line of BENCH PASS
+$(addprefix bench-,$(BENCH_RUNS)): bench-%:
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: run $*"
+	@$(BENCH_POPPY) $(BENCH_FILES) $(BENCH_CELL_MODELS) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/$*.log 2>&1; \
+	result=$$(tail -n 1 $(BENCH_DIR)/$*.log); \
+	echo "bench: $*: $${result:-no output} ($(BENCH_DIR)/$*.log)"; \
+	test "$$result" = "BENCH PASS"
+
+# Build the bench in Verilator as sign-off does, and time every run
+bench-verilator:
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) $(BENCH_CELL_MODELS) > $(BENCH_DIR)/verilator_build.log 2>&1
+	@status=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  begin=$$(date +%s.%N); \
+	  $(BENCH_DIR)/verilator/Vtb_mxu +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator_$$run.log 2>&1; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_DIR)/verilator_$$run.log | tail -n 1); \
+	  echo "bench-verilator: $$run: $${result:-no result} in $$(echo "$$(date +%s.%N) - $$begin" | bc) s"; \
+	  test "$$result" = "BENCH PASS" || status=1; \
+	done; \
+	echo "bench-verilator: all runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	exit $$status
+
+# Run a short test in four states, where the bench fails on any unknown control output after reset
+xcheck:
+	@mkdir -p $(BENCH_DIR)
+	@echo "xcheck: four-state run of core_reset"
+	@$(BENCH_POPPY) $(BENCH_FILES) $(BENCH_CELL_MODELS) +test=core_reset +xcheck +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/xcheck.log 2>&1; \
+	grep -m 5 'unknown' $(BENCH_DIR)/xcheck.log || true; \
+	result=$$(tail -n 1 $(BENCH_DIR)/xcheck.log); \
+	echo "xcheck: $${result:-no output} ($(BENCH_DIR)/xcheck.log)"; \
+	test "$$result" = "BENCH PASS" && ! grep -q 'unknown' $(BENCH_DIR)/xcheck.log
