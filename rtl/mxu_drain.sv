@@ -110,8 +110,15 @@ module mxu_drain #(
     if (store_grant) begin
       base_addr <= head_addr[store_core];
       drain_bank <= store_bank;
-      drain_core <= store_core;
       drain_tile <= head_tile[store_core];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_core <= 2'd0;
+    end else if (store_grant) begin
+      drain_core <= store_core;
     end
   end
 
@@ -199,11 +206,23 @@ module mxu_drain #(
     end
   end
 
+  // Reset the core tag, so that l2_st_core is known from reset on
   always_ff @(posedge clk) begin
-    tag_core[0] <= row_core;
+    if (!rst_n) begin
+      for (int k = 0; k < STAGES; k++) begin
+        tag_core[k] <= 2'd0;
+      end
+    end else begin
+      tag_core[0] <= row_core;
+      for (int k = 1; k < STAGES; k++) begin
+        tag_core[k] <= tag_core[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     tag_addr[0] <= row_addr;
     for (int k = 1; k < STAGES; k++) begin
-      tag_core[k] <= tag_core[k-1];
       tag_addr[k] <= tag_addr[k-1];
     end
   end
