@@ -33,7 +33,7 @@ configuration write to appear, or a floorplan fault. A run named
      - A LOAD is reserved outside the queue and takes no queue entry. The
        core sends its L2 read only after the reservation, so every beat finds
        its slot, and ``l2_ld_ready`` stays high outside reset.
-     - ``test=l2fast``
+     - ``test=fast_l2``
    * - DR-2
      - With LOADs taking a queue head cycle, one core streaming LOAD, MAC
        pairs reaches one outer product every three cycles, and two cores
@@ -52,7 +52,7 @@ configuration write to appear, or a floorplan fault. A run named
        grants to it stop from the next cycle, and the swap starts once its
        updates and drain are done. A MAC or MUL whose slot has landed is
        granted within 200 cycles.
-     - ``test=contention`` (three and four cores)
+     - ``test=four_cores`` (three and four cores)
    * - DR-4
      - A late beat lets core 0's MAC to bank 0 be granted in the cycle in
        which the swap engine picks bank 0 from registered busy bits. The
@@ -60,7 +60,7 @@ configuration write to appear, or a floorplan fault. A run named
      - high
      - A bank granted in the current cycle is never chosen as victim, and
        nothing is granted to the victim from the cycle after the choice.
-     - ``test=swaprace``
+     - ``test=swap_race``
    * - DR-5
      - A row's credit can be spent again about 9 cycles after the row leaves,
        so with 8 credits back-to-back stores of two cores lose a cycle on
@@ -69,7 +69,7 @@ configuration write to appear, or a floorplan fault. A run named
      - medium
      - 16 store credits. The counter sits in the south spine beside the
        scheduler (see R2-3).
-     - ``test=credits``
+     - ``test=store_stream``
    * - DR-6
      - Cores 1 and 2 head MACs on tiles that are not resident and whose slots
        have not landed. Both take a bank and keep it for the whole L2 wait,
@@ -79,7 +79,7 @@ configuration write to appear, or a floorplan fault. A run named
      - A head asks for a bank only when it is otherwise ready, and a
        swapped-in context is held only until eight grants or until its core
        has no ready operation on it (see R2-2).
-     - ``test=slowbeat``
+     - ``test=slow_core``
    * - DR-7
      - ``COLUMNS`` = 10 needs 10,240 backing bits per slice against 8,192, a
        10-byte B vector against 8 bytes in the beat, and a 320-bit row against
@@ -98,7 +98,7 @@ configuration write to appear, or a floorplan fault. A run named
      - ``rst_n`` also resets the L2 ends of both channels and the cores'
        outstanding commands, which share the core domain, and the
        specification says so.
-     - ``test=corereset``
+     - ``test=core_reset``
    * - DR-9
      - ``ring_rst_n`` is asserted while the core side loads the held
        configuration bits, so it can load a value that was never written, or
@@ -107,7 +107,7 @@ configuration write to appear, or a floorplan fault. A run named
      - The holding registers have no reset. Only the request and acknowledge
        flops return to idle, and a transfer in flight completes with the held
        value or is dropped.
-     - ``test=ringreset``
+     - ``test=ring_reset``
    * - DR-10
      - The slots and queues alone fill 47% of the 30 x 84 um south spine
        before the scheduler is placed, while the north spine holds about 10%
@@ -145,7 +145,7 @@ configuration write to appear, or a floorplan fault. A run named
      - The counter sits in the south spine beside the scheduler, a credit is
        spent when each row request is issued, and ``l2_st_credit`` comes south
        through flops.
-     - ``test=credits``
+     - ``test=store_stream``
    * - R2-4
      - LOAD 3, LOAD 3 and MAC 3 are sent before any beat. The MAC reads the
        first beat instead of the second, and the landing order can grow
@@ -162,7 +162,7 @@ configuration write to appear, or a floorplan fault. A run named
      - The ring keeps the last written ``CTRL`` and sends it again whenever
        it differs from the value last sent, after a ring reset and after a
        core-domain reset.
-     - ``test=ringreset``
+     - ``test=ring_reset``
    * - R2-6
      - ``rst_n`` is pulsed while a status transfer is in flight. The core
        side, just out of reset, can change the holding register while the
@@ -171,7 +171,7 @@ configuration write to appear, or a floorplan fault. A run named
      - After its reset each side waits (the core 16 ``clk`` cycles, the ring 2
        ``ring_clk`` cycles) before it writes a holding register or raises a
        request.
-     - ``test=ringreset``
+     - ``test=core_reset``
 
-The runs ``test=smoke`` and ``test=ring`` cover no single case. They check
-ordinary traffic, the register map, disabled cores and the error flags.
+The run ``test=ring`` covers no single case. It checks the register map,
+disabled cores and the error flags.
