@@ -169,7 +169,9 @@ and ``l2_st_last`` high on row 7 only. Rows leave one a cycle while credits
 last. The unit holds a credit count, 16 after reset. Each row spends one, and
 each cycle with ``l2_st_credit`` high returns one. No row is sent without a
 credit, so at most 16 rows are ever unacknowledged. A credit pulse that would
-take the count above 16 is ignored and sets bit 4 of ``ERROR``.
+take the count above 16 is ignored and sets bit 4 of ``ERROR``. A credit pulse while the
+core domain is in reset is ignored, because the L2 store buffer is reset with
+it.
 
 One cycle after the cycle in which the last row is on the north pins,
 ``coreN_rsp_valid`` is high for one cycle with the tile in
