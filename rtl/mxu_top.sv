@@ -347,9 +347,9 @@ module mxu_top #(
   );
 
   // Slices
-  mxu_slice #(
-    .COLUMNS (COLUMNS)
-  ) u_slice0 (
+  // The slice is hardened once with its own COLUMNS, so it takes no
+  // parameter from here, and the top's COLUMNS must equal the slice's.
+  mxu_slice u_slice0 (
     .clk          (clk),
     .rst_n        (slice_rst_n[0]),
     .op_valid     (slice_op_valid[0]),
@@ -372,9 +372,7 @@ module mxu_top #(
     .scan_out     (scan_out[3:0])
   );
 
-  mxu_slice #(
-    .COLUMNS (COLUMNS)
-  ) u_slice1 (
+  mxu_slice u_slice1 (
     .clk          (clk),
     .rst_n        (slice_rst_n[1]),
     .op_valid     (slice_op_valid[1]),
@@ -397,9 +395,7 @@ module mxu_top #(
     .scan_out     (scan_out[7:4])
   );
 
-  mxu_slice #(
-    .COLUMNS (COLUMNS)
-  ) u_slice2 (
+  mxu_slice u_slice2 (
     .clk          (clk),
     .rst_n        (slice_rst_n[2]),
     .op_valid     (slice_op_valid[2]),
@@ -422,9 +418,7 @@ module mxu_top #(
     .scan_out     (scan_out[11:8])
   );
 
-  mxu_slice #(
-    .COLUMNS (COLUMNS)
-  ) u_slice3 (
+  mxu_slice u_slice3 (
     .clk          (clk),
     .rst_n        (slice_rst_n[3]),
     .op_valid     (slice_op_valid[3]),
