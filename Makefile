@@ -1,0 +1,230 @@
+# Vestibule-MXU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+BUILD := build
+LEVELS := mxu_slice mxu_top
+PYTHON := python3
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 4
+
+include tools/*.mk
+
+.PHONY: all model ci clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan \
+  $(level)-scan $(level)-pdn $(level)-place $(level)-eqcheck $(level)-early $(level)-design \
+  $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-views)
+
+all: mxu_slice-place mxu_top-place
+
+# Design files, read from the design description
+design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["$(2)"]))')
+
+# Kit views
+MEMORY_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+MEMORY_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Level settings
+mxu_slice_MACRO_LIBS := $(MEMORY_LIB)
+mxu_slice_MACRO_LEFS := $(MEMORY_LEF)
+mxu_slice_BLACKBOXES :=
+mxu_top_MACRO_LIBS := $(BUILD)/mxu_slice/views/mxu_slice_SS.lib $(MEMORY_LIB)
+mxu_top_MACRO_LEFS := $(BUILD)/mxu_slice/views/mxu_slice.lef $(MEMORY_LEF)
+mxu_top_BLACKBOXES := mxu_slice
+mxu_slice_CLOCKS := clk
+mxu_top_CLOCKS := clk ring_clk
+
+# Environment of every stage of a level
+stage_env = DESIGN_TOP=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc SETTINGS=flow/settings/$(1).tcl \
+  RTL_FILES="$(call design_list,$(1),files)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" BLACKBOXES="$($(1)_BLACKBOXES)"
+
+# Content stamps
+# A stage reruns when the hash of its inputs changes, not their dates. The
+# stamp is rewritten only then, so make sees it as new only then.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+define level_rules
+$(1)_RTL = $$(call design_list,$(1),files)
+$(1)_COMMON := flow/settings/$(1).tcl flow/platform.tcl constraints/$(1).sdc
+
+# Synthesis
+$(BUILD)/$(1)/stamps/synth.sum: FORCE $$$$($(1)_MACRO_LIBS)
+	$$(call stamp,$$@,$$($(1)_RTL) designs/$(1).json tools/synth.tcl constraints/$(1).sdc $$($(1)_MACRO_LIBS),$$(tool_versions) $$(call synthesize,LOG))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth.sum
+	@echo "$(1): synthesis"
+	@mkdir -p $$(@D)
+	@rm -rf $(BUILD)/$(1)/1_synth_stages
+	@$$(call stage_env,$(1)) $$(call synthesize,$(BUILD)/$(1)/1_synth.log) || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }
+	@grep -E "FLOW-040" $(BUILD)/$(1)/1_synth.log | tail -1 || true
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+
+# Floorplan
+$(BUILD)/$(1)/stamps/floorplan.sum: $(BUILD)/$(1)/stamps/synth.sum FORCE
+	$$(call stamp,$$@,$$< flow/floorplan.tcl $$($(1)_COMMON) tools/stage.tcl,$$(call route,flow/floorplan.tcl,LOG))
+
+$(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sum $(BUILD)/$(1)/1_synth.v
+	@echo "$(1): floorplan"
+	@$$(call stage_env,$(1)) $$(call route,flow/floorplan.tcl,$(BUILD)/$(1)/2_1_floorplan.log) || { tail -20 $(BUILD)/$(1)/2_1_floorplan.log; exit 1; }
+
+$(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
+
+# Scan flop swap
+$(BUILD)/$(1)/stamps/scan.sum: $(BUILD)/$(1)/stamps/floorplan.sum FORCE
+	$$(call stamp,$$@,$$< flow/scan_swap.tcl $$($(1)_COMMON) tools/stage.tcl,$$(call route,flow/scan_swap.tcl,LOG))
+
+$(BUILD)/$(1)/2_2_scan.odb: $(BUILD)/$(1)/stamps/scan.sum $(BUILD)/$(1)/2_1_floorplan.odb
+	@echo "$(1): scan flop swap"
+	@$$(call stage_env,$(1)) $$(call route,flow/scan_swap.tcl,$(BUILD)/$(1)/2_2_scan.log) || { tail -20 $(BUILD)/$(1)/2_2_scan.log; exit 1; }
+
+$(1)-scan: $(BUILD)/$(1)/2_2_scan.odb
+
+# Power grid
+$(BUILD)/$(1)/stamps/pdn.sum: $(BUILD)/$(1)/stamps/scan.sum FORCE
+	$$(call stamp,$$@,$$< flow/pdn.tcl $$($(1)_COMMON) tools/stage.tcl,$$(call route,flow/pdn.tcl,LOG))
+
+$(BUILD)/$(1)/2_3_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sum $(BUILD)/$(1)/2_2_scan.odb
+	@echo "$(1): power grid"
+	@$$(call stage_env,$(1)) $$(call route,flow/pdn.tcl,$(BUILD)/$(1)/2_3_pdn.log,power_grid) || { tail -20 $(BUILD)/$(1)/2_3_pdn.log; exit 1; }
+
+$(1)-pdn: $(BUILD)/$(1)/2_3_pdn.odb
+
+# Placement
+$(BUILD)/$(1)/stamps/place.sum: $(BUILD)/$(1)/stamps/pdn.sum FORCE
+	$$(call stamp,$$@,$$< flow/place.tcl flow/scan_stitch.tcl $$($(1)_COMMON) tools/stage.tcl,$$(call route,flow/place.tcl,LOG))
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place.sum $(BUILD)/$(1)/2_3_pdn.odb
+	@echo "$(1): placement"
+	@$$(call stage_env,$(1)) $$(call route,flow/place.tcl,$(BUILD)/$(1)/3_place.log,placement power_grid timed) || { tail -20 $(BUILD)/$(1)/3_place.log; exit 1; }
+	@grep -E "^(placed|scan chain|setup)" $(BUILD)/$(1)/3_place.log || true
+
+$(1)-place: $(BUILD)/$(1)/3_place.odb
+
+# Views for the level above, one corner a session
+$(BUILD)/$(1)/stamps/views.sum: $(BUILD)/$(1)/stamps/place.sum FORCE
+	$$(call stamp,$$@,$$< flow/views.tcl $$($(1)_COMMON) tools/stage.tcl,$$(call route,flow/views.tcl,LOG))
+
+$(BUILD)/$(1)/views/$(1)_SS.lib: $(BUILD)/$(1)/stamps/views.sum $(BUILD)/$(1)/3_place.odb
+	@echo "$(1): views"
+	@for corner in FF TT SS; do \
+	  CORNER=$$$$corner $$(call stage_env,$(1)) $$(call route,flow/views.tcl,$(BUILD)/$(1)/5_views_$$$$corner.log) \
+	    || { tail -20 $(BUILD)/$(1)/5_views_$$$$corner.log; exit 1; }; \
+	done
+
+$(1)-views: $(BUILD)/$(1)/views/$(1)_SS.lib
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/$(1)/4_eqcheck/passed: $(BUILD)/$(1)/3_place.odb
+	@echo "$(1): equivalence of the placed netlist"
+	@rm -f $$@
+	@$$(call equivalence,$$(realpath $(BUILD))/$(1)/4_eqcheck,$(1),$(BUILD)/$(1)/3_place.v,\
+	  $(BUILD)/$(1)/1_synth_stages,$$(abspath $$(CELL_LIBS_SS) $$($(1)_MACRO_LIBS)),$$($(1)_BLACKBOXES),\
+	  $$($(1)_CLOCKS),$$($(1)_RTL)) || { tail -5 $(BUILD)/$(1)/4_eqcheck/eqcheck.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*" $(BUILD)/$(1)/4_eqcheck/eqcheck.log
+	@touch $$@
+
+$(1)-eqcheck: $(BUILD)/$(1)/4_eqcheck/passed
+
+# Front-end checks in sign-off, one level at a time
+$(1)-design:
+	@echo "$(1): sign-off of the lock, design and bench"
+	@mkdir -p $(BUILD)/signoff
+	@signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).ci -j $(THREADS) \
+	  > $(BUILD)/signoff/$(1)-design.log 2>&1 || { grep -E "^(PASS|FAIL|ERROR|N/A) |^ +(fail|error)" $(BUILD)/signoff/$(1)-design.log; exit 1; }
+	@tail -1 $(BUILD)/signoff/$(1)-design.log
+
+# Floorplan and scan targets on the placed layout
+check_env_$(1) = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+  SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v
+
+$(1)-check-floorplan: $(BUILD)/$(1)/3_place.odb
+	@echo "$(1): floorplan and scan targets"
+	@$$(check_env_$(1)) DEF=$(BUILD)/$(1)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check must fail on a layout with one pin moved off its edge
+$(1)-check-floorplan-bad: $(BUILD)/$(1)/3_place.odb
+	@echo "$(1): floorplan check on a layout with one pin moved"
+	@mkdir -p $(BUILD)/$(1)/checks
+	@$$(check_env_$(1)) DEF=$(BUILD)/$(1)/3_place.def BAD_DEF=$(BUILD)/$(1)/checks/moved_pin.def \
+	  $(OPENROAD) tests/cases/move_pin.tcl
+	@if $$(check_env_$(1)) DEF=$(BUILD)/$(1)/checks/moved_pin.def $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/$(1)/checks/moved_pin.log 2>&1; then \
+	  echo "FAIL  the check passed a layout with a pin off its edge"; exit 1; \
+	elif grep -q "^FAIL  pins:" $(BUILD)/$(1)/checks/moved_pin.log; then \
+	  grep "^FAIL" $(BUILD)/$(1)/checks/moved_pin.log; echo "PASS  the check caught the moved pin"; \
+	else \
+	  tail -5 $(BUILD)/$(1)/checks/moved_pin.log; echo "FAIL  the check stopped without naming the pin"; exit 1; \
+	fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+mxu_slice-early: mxu_slice-place
+	@echo "mxu_slice: early sign-off of the placed layout"
+	@signoff run signoff/mxu_slice.toml --early $(BUILD)/mxu_slice/3_place.def -j $(THREADS) \
+	  > $(BUILD)/signoff/mxu_slice-early.log 2>&1 || { grep -E "^(FAIL|ERROR) |^ +(fail|error)" $(BUILD)/signoff/mxu_slice-early.log; exit 1; }
+	@tail -1 $(BUILD)/signoff/mxu_slice-early.log
+
+mxu_top-early: mxu_top-synth
+	@echo "mxu_top: early sign-off of the synthesized netlist"
+	@signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/1_synth.v -j $(THREADS) \
+	  > $(BUILD)/signoff/mxu_top-early.log 2>&1 || { grep -E "^(FAIL|ERROR) |^ +(fail|error)" $(BUILD)/signoff/mxu_top-early.log; exit 1; }
+	@tail -1 $(BUILD)/signoff/mxu_top-early.log
+
+# Slice widths
+# COLUMNS elaborates at 6 and 8 and stops with a message at 7.
+mxu_slice-columns:
+	@echo "mxu_slice: elaboration at COLUMNS 6, 7 and 8"
+	@mkdir -p $(BUILD)/mxu_slice/columns
+	@for columns in 6 8; do \
+	  $(call elaborate,mxu_slice,COLUMNS=$$columns,$(CELL_LIBS_SS) $(MEMORY_LIB),$(BUILD)/mxu_slice/columns/$$columns.sv,$(mxu_slice_RTL)) \
+	    > $(BUILD)/mxu_slice/columns/$$columns.log 2>&1 || { tail -3 $(BUILD)/mxu_slice/columns/$$columns.log; exit 1; }; \
+	  echo "PASS  COLUMNS=$$columns elaborates"; \
+	done
+	@if $(call elaborate,mxu_slice,COLUMNS=7,$(CELL_LIBS_SS) $(MEMORY_LIB),$(BUILD)/mxu_slice/columns/7.sv,$(mxu_slice_RTL)) \
+	    > $(BUILD)/mxu_slice/columns/7.log 2>&1; then \
+	  echo "FAIL  COLUMNS=7 elaborates"; exit 1; \
+	elif grep -q "COLUMNS is 7" $(BUILD)/mxu_slice/columns/7.log; then \
+	  echo "PASS  COLUMNS=7 stops: $$(grep -o 'mxu_slice: COLUMNS is 7.*' $(BUILD)/mxu_slice/columns/7.log | head -1)"; \
+	else \
+	  tail -3 $(BUILD)/mxu_slice/columns/7.log; echo "FAIL  COLUMNS=7 stops without its message"; exit 1; \
+	fi
+
+# Continuous integration
+# Every step runs, whatever came before, and the summary counts them.
+CI_STEPS := mxu_slice-design mxu_top-design mxu_slice-columns mxu_slice-place mxu_slice-eqcheck \
+  mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad
+
+ci:
+	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); missed="$$missed $$step"; echo "== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "failed:$$missed"; fi; \
+	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# Clock tree, routing, finishing and hand-off views
+include flow/backend.mk

@@ -1,0 +1,84 @@
+# Slice partition constraints
+
+source /opt/signoff/sdc.tcl
+
+# Mode
+# SDC_MODE is func or shift at sign-off, and views where the block's views
+# are written. The flow leaves it unset, which times func with scan_en free,
+# so that shift paths get hold repair too.
+set mode flow
+if {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+
+# Core clock
+set clk_period 1111
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Scan enable
+if {$mode eq "func"} {
+  # Hold scan_en low, so that only functional paths are timed.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # Hold scan_en high, so that only the chains and the clock gates' test
+  # enables are timed.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads
+# Views of the block are written without drivers, because a driving cell on
+# the clock port would count into every arc of the timing model.
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Memory macros
+# The backing memory has a typical view only, so it takes 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Spine budget
+# Every slice input comes from a top launch flop through wire alone, and every
+# output goes straight to a top merge flop. Until the top clock tree gives the
+# launch time, 60% of the period (667 ps at 1111 ps) is left outside: the top
+# flop's clock to output (about 60 ps at SS), up to 100 ps of skew between top
+# and slice taps, and a repeated wire of up to 200 um across the spine.
+set outside [at_mean_arrival clk]
+set spine_max [expr {round(0.6 * $clk_period)}]
+
+# Operation port
+set_input_delay {*}$outside -max $spine_max [get_ports {op_*}]
+set_input_delay {*}$outside -min 0 [get_ports {op_*}]
+
+# Swap port
+set_input_delay {*}$outside -max $spine_max [get_ports {swap_*}]
+set_input_delay {*}$outside -min 0 [get_ports {swap_*}]
+
+# Drain port
+set_input_delay {*}$outside -max $spine_max [get_ports {drain_valid drain_bank drain_row}]
+set_input_delay {*}$outside -min 0 [get_ports {drain_valid drain_bank drain_row}]
+set_output_delay {*}$outside -max $spine_max [get_ports {drain_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {drain_data*}]
+
+# Reset
+set_input_delay {*}$outside -max $spine_max [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan ports
+set_input_delay {*}$outside -max $spine_max [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $spine_max [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

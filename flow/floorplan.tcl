@@ -1,0 +1,137 @@
+# Floorplan
+
+source flow/platform.tcl
+open_stage 1_synth.v
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $site_name]] ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Sum the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Size the core on whole sites and rows
+# A block is sized by its utilization and aspect. The top is sized around its
+# partitions: two columns either side of the spine, two rows with a channel
+# between them, and a routing band along the south and north edges.
+if {$floorplan_style eq "partitions"} {
+  set partition [[$block findInst [lindex $partition_places 0]] getMaster]
+  set partition_width [expr {double([$partition getWidth]) / $dbu}]
+  set partition_height [expr {double([$partition getHeight]) / $dbu}]
+  set core_width [expr {2 * $partition_width + $spine_width}]
+  set core_height [expr {2 * $partition_height + $channel_height + 2 * $band_height}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width [expr {sqrt($core_area / $core_aspect)}]
+  set core_height [expr {$core_aspect * $core_width}]
+}
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Place the memories
+# Stack them at the middle of the west edge with a gap between them. Their
+# origin sits on a 2.16 um grid, which puts the M4 pins on M4 tracks.
+set memories [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  $inst getName
+}]]
+if {[llength $memories]} {
+  set memory_height [expr {double([[[$block findInst [lindex $memories 0]] getMaster] getHeight]) / $dbu}]
+  set stack_height [expr {[llength $memories] * $memory_height + ([llength $memories] - 1) * $macro_gap}]
+  set memory_y [expr {round(($core_margin + ($core_height - $stack_height) / 2) / 2.16) * 2.16}]
+  foreach name $memories {
+    place_macro -macro_name $name -location [list $core_margin $memory_y] -orientation $macro_orientation
+    set memory_y [expr {round(($memory_y + $memory_height + $macro_gap) / 2.16) * 2.16}]
+  }
+}
+
+# Place the partitions
+# Each copy goes to its corner of the core in its own orientation, so that
+# every copy's pins face the spine. Corners lie on the 2.16 um grid.
+foreach {name corner orientation} $partition_places {
+  lassign [split $corner _] row column
+  set x [expr {$column eq "west" ? $core_margin : $core_margin + $core_width - $partition_width}]
+  set y [expr {$row eq "south" ? $core_margin + $band_height
+                               : $core_margin + $core_height - $band_height - $partition_height}]
+  set x [expr {($column eq "west" ? ceil($x / 2.16) : floor($x / 2.16)) * 2.16}]
+  set y [expr {($row eq "south" ? ceil($y / 2.16) : floor($y / 2.16)) * 2.16}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# Keep cells out of the macro halos
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Place the pins
+# The groups of an edge follow each other in order, bits in index order,
+# centred on the edge and at most pin_pitch apart.
+foreach edge {left right top bottom} {
+  set pin_names {}
+  foreach {group_edge group} $pin_groups {
+    if {$group_edge ne $edge} continue
+    set names {}
+    foreach pattern $group {
+      foreach port [get_ports -quiet $pattern] {
+        lappend names [get_name $port]
+      }
+    }
+    lappend pin_names {*}[lsort -dictionary -unique $names]
+  }
+  if {![llength $pin_names]} continue
+  set upright [expr {$edge in {left right}}]
+  set layer [expr {$upright ? $pin_layer_side : $pin_layer_end}]
+  set track [expr {double([[[ord::get_db_tech] findLayer $layer] getPitch]) / $dbu}]
+  set length [expr {$upright ? $core_height : $core_width}]
+  set pitch [expr {min($pin_pitch, floor(($length - 2.0) / [llength $pin_names] / $track) * $track)}]
+  if {$pitch < 2 * $track} {
+    error "floorplan: [llength $pin_names] pins do not fit the $edge edge"
+  }
+  set span [expr {$pitch * ([llength $pin_names] - 1)}]
+  set along [expr {$core_margin + ($length + ($upright ? $span : -$span)) / 2}]
+  foreach name $pin_names {
+    switch $edge {
+      left {set location [list 0 $along]}
+      right {set location [list $die_width $along]}
+      top {set location [list $along $die_height]}
+      bottom {set location [list $along 0]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location \
+      -pin_size [expr {$upright ? {0.192 0.024} : {0.024 0.192}}] -force_to_die_boundary
+    set along [expr {$upright ? $along - $pitch : $along + $pitch}]
+  }
+  puts "floorplan: [llength $pin_names] pins on the $edge edge, [format %.3f $pitch] um apart"
+}
+
+# Insert taps and end caps
+# Rows stop at the macro halos.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_stage 2_1_floorplan

@@ -1,0 +1,101 @@
+# Slice partition settings
+
+# Cells
+# Small xp cells crowd pin access, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set tap_cell TAPCELL_ASAP7_75t_R
+set site_name asap7sc7p5t
+
+# Routing layers
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M5
+
+# Floorplan
+# The core holds the synthesized cells and memories at 54%. Its long edge
+# faces the spine, so the slice is taller than it is wide, as in the planned
+# 68 x 84 um.
+set floorplan_style memories
+set core_utilization 0.54
+set core_aspect [expr {84.0 / 68.0}]
+set core_margin 1.08
+set partition_places {}
+
+# Pins
+# Every pin is on the spine-facing (east) edge. The operation and swap pins
+# sit at the north end, nearest the spine centre once the slices are
+# mirrored, and the drain pins fill the rest.
+set pin_layer_side M4
+set pin_layer_end M5
+set pin_pitch 1.0
+set pin_groups {
+  right {op_valid op_mul op_bank op_a* op_b*}
+  right {swap_*}
+  right {clk rst_n scan_en scan_in* scan_out*}
+  right {drain_valid drain_bank drain_row drain_data*}
+}
+
+# Memories
+# Both memories stand at the far (west) edge, mirrored so that their pins,
+# all on the macro's left edge, face the array. The gap between them is just
+# their two halos.
+set macro_master fakeregfile_64x64
+set macro_orientation MY
+set macro_gap 4.32
+set macro_halo 2.16
+
+# Power grid
+# Rails join M5 straps, which carry both nets and are the block's supply
+# pins. The memories' M4 supply pins join the same straps.
+set pdn_pin_layer M5
+set pdn_core_stripes {
+  M5 0.12 0.072 5.4
+}
+set pdn_core_connects {
+  {M1 M2}
+  {M2 M5}
+}
+set pdn_macro_master fakeregfile_64x64
+set pdn_macro_stripes {}
+set pdn_macro_connects {
+  {M4 M5}
+}
+
+# Scan
+# Chains by clock. Synchronizer first stages stay off the chains.
+set scan_chains {clk {0 1 2 3}}
+set scan_max_length 600
+set scan_exclude {*stage1*}
+set scan_strip_height 2.0
+set scan_flow east
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set place_density 0.62
+
+# Views
+# The top starts from views of the placed slice, before its clock tree.
+set view_source 3_place
+
+# Clock tree
+set port_buffer BUFx2_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_max_skew 30
+set cts_cluster_size 20
+
+# Memory clock buffers
+# Each sits just east of its memory's clock pins, clear of the halo.
+set cts_memory_buffer BUFx12_ASAP7_75t_R
+set memory_clock_offset 3.0
+
+# Timing repair
+# The memories ask 50 ps of hold at every input, and sign-off reads hold a
+# few picoseconds worse on extracted wires than the estimates do.
+set setup_margin 20
+set hold_margin 15
+set hold_buffer_limit 10
+set hold_buffer_share 0.08
+
+# Routing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,53 @@
+# Slice partition sign-off
+include = "signoff/mxu_slice.limits.toml"
+design = "designs/mxu_slice.json"
+
+[files]
+synth = "build/mxu_slice/1_synth.v"
+def = "build/mxu_slice/6_final.def"
+gds = "build/mxu_slice/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mxu_slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxu_slice.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Port drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Spine budget: 60% of the period outside the slice, until the top clock
+# tree gives the launch time
+[[timing.port]]
+name = ["op_*", "swap_*", "drain_*", "rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["op_*", "swap_*", "drain_*", "rst_n", "scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# Backing memories
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
