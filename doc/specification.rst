@@ -270,22 +270,27 @@ drives 32 gate enables per slice, each from its group's copy, rather than
 Cells and area
 ~~~~~~~~~~~~~~
 
-==================  ==================  ==============  ========================================
-Level               Estimate            Planned size    Area (first estimate)
-==================  ==================  ==============  ========================================
-``mxu_slice``       22,000 cells        44,000          2,600 um2 of cells, 468 um2 of memory
-``mxu_top``         17,000 cells        34,000          2,700 um2 of cells
-Unit                105,000 cells       210,000         die about 170 x 205 um
-==================  ==================  ==============  ========================================
+==============  ==============  ==============  ==============  ======================================
+Level           Estimate        Planned size    Synthesized     Synthesized area
+==============  ==============  ==============  ==============  ======================================
+``mxu_slice``   22,000 cells    44,000          10,006 cells    1,461 um2 of cells, 468 um2 of memory
+``mxu_top``     17,000 cells    34,000          18,289 cells    3,377 um2 of its own cells
+Unit            105,000 cells   210,000         58,300 cells    die 144 x 175 um
+==============  ==============  ==============  ==============  ======================================
 
 The planned sizes are those that sign-off holds the synthesized netlists to,
-twice the estimates because synthesis settings alone move a count by half. The
-first synthesis of each level is compared with the estimate, and when it is
-off, the planned size is corrected rather than the function changed.
+twice the estimates because synthesis settings alone move a count by half.
+The first synthesis of each level was compared with the estimate. The slice
+came to less than half of it, because a PE maps to about 500 cells (a signed
+8 x 8 multiplier, a 32-bit adder, 64 accumulator bits and its copies of the
+operands). The function was kept, so the slice's sizing is now 10,000 cells,
+and the locked planned size stays as the bound that sign-off applies. The
+first counts stand in the run records.
 
 The slice's core follows from its cells and memories at 54% utilization:
-(2,600 + 468) / 0.54 is about 5,700 um2, for example 68 x 84 um with the long
-edge facing the spine. The two memories are 8.36 x 28 um each.
+(1,461 + 468) / 0.54 is about 3,570 um2, which the floorplan makes 52 x 68 um
+with the long edge facing the spine (the plan's first estimate was 68 x 84 um).
+The two memories are 8.36 x 28 um each.
 
 The top's flip-flops, estimated from its structure, come to about 7,900.
 
@@ -313,8 +318,9 @@ Pins
 The top has 404 pins on the south edge (clocks and resets, four command and
 response ports of 48 pins, the L2 load return, the ring input and the scan
 inputs) and 368 on the north edge (the L2 store port, the ring output and the
-scan outputs). Along the 170 um south edge that is one pin every 0.42 um. A slice has 365 pins on its 84 um spine-facing edge, one every
-0.23 um, which is about five M4 tracks per pin.
+scan outputs). Along the 144 um south edge that is one pin every 0.36 um. A slice has 365
+pins on its 68.6 um spine-facing edge, one every 0.19 um, which is about
+four M4 tracks per pin.
 
 Floorplan
 ---------
@@ -335,10 +341,10 @@ Instance        Place        Orientation   Pins face
 
 Mirroring both ways puts every slice's ``op_`` and ``swap_`` pins at the end
 of its edge nearest the spine centre, so the cycle 2 wires from the launch
-flops at the centre have equal length. With a south band of 12 um, two slices
-of 84 um, a channel of 12 um and a north band of 12 um the die is about 204 um
-high, and with two slices of 68 um and the spine it is about 170 um wide. The
-outline is set from the first synthesis area and frozen at RTL freeze.
+flops at the centre have equal length. The outline was set from the first
+synthesis area. With slices of 55.9 x 68.6 um, a south band of 11.9 um, a
+channel of 11.4 um, a north band of 11.9 um and a spine of 28.3 um, the die
+is 144.3 x 175.0 um. It is frozen at RTL freeze.
 
 ==============  ====================================================================
 Spine region    Content
