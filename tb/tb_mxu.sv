@@ -229,6 +229,7 @@ module tb_mxu;
   bit              credit_hold;
   int              credits_to_release;
   bit              extra_credit_request;
+  int              reset_credit_cycles;
   int              max_unacked;
   longint          rows_seen;
   longint          row_cycles [$];
@@ -372,6 +373,7 @@ module tb_mxu;
     late_beats = 0;
     credit_delay = 6;
     credit_hold = 0;
+    reset_credit_cycles = -1;
     max_unacked = 0;
     rows_seen = 0;
     log_rows = 0;
@@ -747,6 +749,12 @@ module tb_mxu;
   // Return store credits, one a cycle
   function automatic void drive_credits();
     l2_st_credit = 0;
+
+    // Pulse the credit in every cycle of a reset, up to the last edge after which l2_ld_ready is still low
+    if (reset_credit_cycles >= 0 && (core_in_reset || cycle <= core_release_cycle + reset_credit_cycles)) begin
+      l2_st_credit = 1;
+      return;
+    end
     if (core_in_reset) begin
       return;
     end
@@ -1373,6 +1381,18 @@ module tb_mxu;
     check_counters("MAC bursts");
   endtask
 
+  // Count the swaps of one core's tiles from reset: empty banks first, then the least recently granted bank
+  task automatic check_victim_order();
+    int tiles [6] = '{1, 2, 3, 2, 0, 2};
+    for (int k = 0; k < 6; k++) begin
+      push_load(0, k, 1);
+      push_op(0, (k < 2) ? OP_MUL : OP_MAC, tiles[k], k);
+      wait_idle(1000, "victim order");
+    end
+    $display("%0t: core 0 used tiles 1, 2, 3, 2, 0, 2 one at a time", $realtime);
+    expect_status(REG_SWAPS, 32'd4, "SWAPS after tiles 1, 2, 3, 2, 0, 2");
+  endtask
+
   task automatic test_swap_race();
     command_t command;
     longint   base;
@@ -1380,6 +1400,7 @@ module tb_mxu;
     int       busy;
     int       other;
 
+    check_victim_order();
     for (int round = 0; round < 2; round++) begin
       late = round;
       busy = 1 - round;
@@ -1585,6 +1606,46 @@ module tb_mxu;
       check_counters($sformatf("reset %0d", round));
     end
     ring_background = 0;
+    check_reset_credits();
+  endtask
+
+  // Return credits in the last cycles of a reset, where the unit must ignore them
+  task automatic check_reset_credits();
+    int ready_delay;
+
+    // Count the cycles from the release until l2_ld_ready is seen high
+    wait_idle(2000, "before the reset credits");
+    core_reset(4);
+    while (l2_ld_ready !== 1'b1 && cycle < core_release_cycle + 40) begin
+      cycles(1);
+    end
+    ready_delay = int'(cycle - core_release_cycle);
+    $display("%0t: l2_ld_ready seen high %0d cycles after the release", $realtime, ready_delay);
+    wait_ports_open(4'hf);
+
+    // Stop two cycles before that, because a credit driven in cycle k is taken at the edge whose l2_ld_ready the
+    // bench sees in cycle k + 1, and only an edge that leaves l2_ld_ready low is still in reset
+    reset_credit_cycles = ready_delay - 2;
+    core_reset(6);
+    cycles(ready_delay + 2);
+    reset_credit_cycles = -1;
+    $display("%0t: credit returned in every reset cycle up to %0d cycles after the release", $realtime, ready_delay - 2);
+    wait_ports_open(4'hf);
+
+    // Expect exactly 16 credits afterwards
+    credit_hold = 1;
+    rows_seen = 0;
+    for (int k = 0; k < 3; k++) begin
+      push_store(k, 3);
+    end
+    cycles(200);
+    if (rows_seen != CREDITS) begin
+      fail($sformatf("%0d rows sent on the credits left after a reset with credit pulses", rows_seen));
+    end
+    $display("%0t: %0d rows sent with credits held after the reset", $realtime, rows_seen);
+    credit_hold = 0;
+    wait_idle(2000, "after the reset credits");
+    check_counters("reset credits");
   endtask
 
   task automatic test_ring_reset();
