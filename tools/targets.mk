@@ -1,0 +1,87 @@
+# Flat timing and the targets outside sign-off
+
+TARGETS_DIR   := $(BUILD)/targets
+FLAT_TIMING   := laypnr -threads 4 -no_init -no_splash -exit
+CHECK_TARGETS := laypnr -threads 4 -no_init -no_splash -exit
+FLAT_CUT      := op_a_q[9]$$_DFF_P_
+
+.PHONY: flat-timing flat-timing-bad check-targets-mxu_slice check-targets-mxu_slice-bad \
+  check-targets-mxu_top check-targets-mxu_top-bad
+
+# Final netlists and parasitics of both levels
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LEF=$(MEMORY_LEF) MEMORY_LIB=$(MEMORY_LIB) \
+  TOP_NETLIST=$(BUILD)/mxu_top/6_final.v TOP_SPEF=$(BUILD)/mxu_top/6_final.spef \
+  SLICE_NETLIST=$(BUILD)/mxu_slice/6_final.v SLICE_SPEF=$(BUILD)/mxu_slice/6_final.spef
+
+# One flat session: $(call flat_session,MODE,CORNER,OUT,ENV)
+flat_session = $(flat_env) $(4) FLAT_OUT=$(3) SDC_MODE=$(1) FLAT_CORNER=$(2) $(FLAT_TIMING) scripts/flat_timing.tcl \
+  > $(3)/$(1)_$(2).log 2>&1
+
+# Time both modes, setup at the slow corner and hold at the fast one
+flat-timing:
+	@mkdir -p $(TARGETS_DIR)/flat
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    echo "flat: mode $$mode, $$corner corner"; \
+	    $(call flat_session,$${mode},$${corner},$(TARGETS_DIR)/flat) || status=1; \
+	    grep -E "^(flat:|FAIL)|ERROR|^Error" $(TARGETS_DIR)/flat/$${mode}_$${corner}.log \
+	      || tail -5 $(TARGETS_DIR)/flat/$${mode}_$${corner}.log || true; \
+	  done; \
+	done; \
+	exit $$status
+
+# The same run must fail on a slice netlist with one port flop off its clock
+flat-timing-bad:
+	@mkdir -p $(TARGETS_DIR)/flat-bad
+	@echo 'flat: slice netlist with the clock of $(FLAT_CUT) cut'
+	@tclsh tests/cases/cut_clock.tcl $(BUILD)/mxu_slice/6_final.v '$(FLAT_CUT)' $(TARGETS_DIR)/flat-bad/mxu_slice.v
+	@if $(call flat_session,func,slow,$(TARGETS_DIR)/flat-bad,SLICE_NETLIST=$(TARGETS_DIR)/flat-bad/mxu_slice.v); then \
+	  echo "FAIL  flat timing passed a slice with an unclocked register"; exit 1; \
+	elif grep -q "^FAIL  clocks:" $(TARGETS_DIR)/flat-bad/func_slow.log; then \
+	  grep "^FAIL  clocks:" $(TARGETS_DIR)/flat-bad/func_slow.log; echo "PASS  flat timing caught the cut clock"; \
+	else \
+	  tail -5 $(TARGETS_DIR)/flat-bad/func_slow.log; echo "FAIL  flat timing stopped without naming the cut clock"; exit 1; \
+	fi
+
+# Layout, clock and bench figures of each level
+check_targets_env_mxu_slice = LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def MACRO_LEFS="$(mxu_slice_MACRO_LEFS)" \
+  SETTINGS=flow/settings/mxu_slice.tcl SYNTH_NETLIST=$(BUILD)/mxu_slice/1_synth.v
+check_targets_env_mxu_top = LEVEL=mxu_top DEF=$(BUILD)/mxu_top/6_final.def MACRO_LEFS="$(mxu_top_MACRO_LEFS)" \
+  FLAT_FIGURES=$(TARGETS_DIR)/flat/func_slow.figures HTREE=flow/htree.tcl \
+  BENCH_LOGS="$(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)"
+
+# One check: $(call check_targets,LEVEL,LOG,ENV)
+check_targets = $(check_targets_env_$(1)) $(3) PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_TARGETS) scripts/check_targets.tcl > $(2) 2>&1
+
+check-targets-mxu_slice check-targets-mxu_top: check-targets-%:
+	@mkdir -p $(TARGETS_DIR)
+	@echo "$*: targets outside sign-off"
+	@status=0; \
+	$(call check_targets,$*,$(TARGETS_DIR)/$*.log) || status=1; \
+	grep -E "^(check:|PASS|FAIL)|ERROR|^Error" $(TARGETS_DIR)/$*.log || tail -5 $(TARGETS_DIR)/$*.log || true; \
+	exit $$status
+
+# The slice check must fail on settings at 60% utilization
+check-targets-mxu_slice-bad:
+	@mkdir -p $(TARGETS_DIR)
+	@echo "mxu_slice: target check on settings at 60% utilization"
+	@if $(call check_targets,mxu_slice,$(TARGETS_DIR)/mxu_slice-bad.log,SETTINGS=tests/cases/utilization_60.tcl); then \
+	  echo "FAIL  the check passed a slice set to 60%"; exit 1; \
+	elif grep -q "^FAIL  utilization_pct:" $(TARGETS_DIR)/mxu_slice-bad.log; then \
+	  grep "^FAIL  utilization_pct:" $(TARGETS_DIR)/mxu_slice-bad.log; echo "PASS  the check caught the utilization"; \
+	else \
+	  tail -5 $(TARGETS_DIR)/mxu_slice-bad.log; echo "FAIL  the check stopped without naming the utilization"; exit 1; \
+	fi
+
+# The top check must fail on a workload log at 48 MACs per cycle
+check-targets-mxu_top-bad:
+	@mkdir -p $(TARGETS_DIR)
+	@echo "mxu_top: target check on a workload log at 48 MACs per cycle"
+	@if $(call check_targets,mxu_top,$(TARGETS_DIR)/mxu_top-bad.log,BENCH_LOGS=tests/cases/workload_48.log); then \
+	  echo "FAIL  the check passed a workload at 48 MACs per cycle"; exit 1; \
+	elif grep -q "^FAIL  bench_macs_per_cycle:" $(TARGETS_DIR)/mxu_top-bad.log; then \
+	  grep "^FAIL  bench_macs_per_cycle:" $(TARGETS_DIR)/mxu_top-bad.log; echo "PASS  the check caught the throughput"; \
+	else \
+	  tail -5 $(TARGETS_DIR)/mxu_top-bad.log; echo "FAIL  the check stopped without naming the throughput"; exit 1; \
+	fi
