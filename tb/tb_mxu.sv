@@ -1246,6 +1246,7 @@ module tb_mxu;
     core_reset_cycle = 0;
     ring_reset_cycle = 0;
     cycles(12);
+    $asserton;
     ring_release_request = 1;
     ring_cycles(4);
     core_release_request = 1;
@@ -1873,6 +1874,9 @@ module tb_mxu;
   // Run the test named on the command line
   initial begin
     int seed;
+    // Hold the design's assertions off until reset has acted, because
+    // gate-level runs start from random register states.
+    $assertoff;
     init_bench();
     check_unknowns = $test$plusargs("xcheck");
     if (!$value$plusargs("test=%s", test_name)) begin
