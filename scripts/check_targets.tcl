@@ -337,10 +337,12 @@ if {$level eq "mxu_top"} {
       }
     }
   }
+  # The four slices take each operation in the same cycle, which an
+  # assertion in rtl/mxu_top.sv checks in every bench run, so the grant to
+  # update latency is one figure for all of them.
   foreach {name kind limit text} {
     macs_per_cycle min 64.0 "MACs per cycle"
     grant_to_update_cycles max 6 "cycles from issue grant to accumulator update"
-    grant_to_update_spread_cycles max 0 "cycles between the slices' grant to update latencies"
     store_to_pins_cycles max 5 "cycles from store grant to data at the north pins"
   } {
     if {![dict exists $values $name]} {

@@ -26,6 +26,7 @@ module tb_mxu;
     int           gap;
     bit           wait_landed;
     bit           probe;
+    bit           after_mac;
   } command_t;
 
   typedef struct {
@@ -49,6 +50,7 @@ module tb_mxu;
     logic [7:0][255:0] rows;
     longint            accepted;
     bit                probe;
+    bit                after_mac;
   } store_t;
 
   typedef struct {
@@ -199,6 +201,11 @@ module tb_mxu;
   int              gap_left [4];
   longint          ready_rise_cycle [4];
   longint          first_accept_cycle [4];
+
+  // Latency probes on an idle unit
+  longint          front_end_cycles = -1;
+  longint          store_to_pins_cycles = -1;
+  longint          probe_mac_accepted [4];
   longint          last_op_cycle [4];
   longint          max_op_gap [4];
   bit              watch_op_gap [4];
@@ -438,6 +445,7 @@ module tb_mxu;
     command.gap = 0;
     command.wait_landed = 0;
     command.probe = 0;
+    command.after_mac = 0;
     return command;
   endfunction
 
@@ -541,6 +549,9 @@ module tb_mxu;
           ops_max = ops_epoch;
         end
         context_updated[4 * core + command.tile] = 1;
+        if (command.probe) begin
+          probe_mac_accepted[core] = cycle;
+        end
         if (measure_mask[core] && cycle >= measure_start && cycle < measure_end) begin
           measured_ops++;
         end
@@ -557,6 +568,7 @@ module tb_mxu;
         end
         store.accepted = cycle;
         store.probe = command.probe;
+        store.after_mac = command.after_mac;
         if (expected_stores[core].size() == 0) begin
           last_progress[core] = cycle;
         end
@@ -615,6 +627,12 @@ module tb_mxu;
           end
           if (load.probe && cycle > load.accepted + 3) begin
             fail($sformatf("core %0d: idle LOAD accepted in %0d gave rsp_load in %0d, bound a+3", c, load.accepted, cycle));
+          end
+          // Take the command front end from the LOAD, which is reserved in
+          // the cycle in which a STORE would reach its queue head
+          if (load.probe) begin
+            front_end_cycles = cycle - load.accepted;
+            $display("FIGURE load_to_reservation_cycles %0d", front_end_cycles);
           end
           delay_floor = cycle + ((load.beat_delay > beat_early) ? load.beat_delay - beat_early : 1);
           beat.data = load.beat;
@@ -716,6 +734,19 @@ module tb_mxu;
       first_row_log[c].push_back(cycle);
       if (store.probe && cycle > store.accepted + 8) begin
         fail($sformatf("core %0d: idle STORE accepted in %0d sent its first row in %0d, bound a+8", c, store.accepted, cycle));
+      end
+      // Grant to pins is the first row less the front end
+      if (store.probe && front_end_cycles >= 0) begin
+        store_to_pins_cycles = cycle - store.accepted - front_end_cycles;
+        $display("FIGURE store_to_first_row_cycles %0d", cycle - store.accepted);
+        $display("FIGURE store_to_pins_cycles %0d", store_to_pins_cycles);
+      end
+      // A STORE right behind a MAC on its tile is granted once the update
+      // has landed, and the drain reads the bank two cycles after its grant,
+      // so this bounds the MAC's grant to update latency from above
+      if (store.after_mac && store_to_pins_cycles >= 0) begin
+        $display("FIGURE grant_to_update_cycles %0d",
+                 cycle - store_to_pins_cycles + 2 - (probe_mac_accepted[c] + front_end_cycles));
       end
     end
     if (l2_st_addr !== store.addr + 32'(32 * active_row)) begin
@@ -1269,6 +1300,13 @@ module tb_mxu;
     command.probe = 1;
     push(core, command);
     wait_idle(400, "latency probe STORE");
+    command = make_command(OP_MAC, tile, 5);
+    command.probe = 1;
+    push(core, command);
+    command = make_command(OP_STORE, tile, 0);
+    command.after_mac = 1;
+    push(core, command);
+    wait_idle(400, "latency probe MAC then STORE");
     $display("%0t: core %0d latency probe done", $realtime, core);
   endtask
 
