@@ -1,0 +1,18 @@
+# Commands of the later stages
+
+# GDS merge in KLayout's Python: $(call merge_gds,DEF,GDS,MACRO_LEFS)
+PYTHON_EXE ?= python3
+PLATFORM_GDS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(1) --out $(2) \
+  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach lef,$(3),--lef $(lef)) $(foreach gds,$(PLATFORM_GDS),--gds $(gds)) --allow-empty 'fakeregfile_.*'
+
+# One router stage with the slow and fast corners loaded: $(call route_corners,SCRIPT,LOG,CHECKS)
+# The fast RVT library gives XOR and XNOR cells non-unate arcs beside their
+# unate ones, which the slow library lacks. The timer passes these by with
+# STA-1122, and the unate arcs still time the cells. The closing checks name
+# no corner, so they judge the first (STA-1556); the stage scripts print
+# setup and hold at each corner themselves. The router keeps no density
+# rules (DRT-9890), which the DRC deck judges instead.
+route_corners = $(subst --no-guess,--no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890,$(call route,$(1),$(2),$(3)))
