@@ -51,34 +51,48 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Spine budget
-# Every slice input comes from a top launch flop through wire alone, and every
-# output goes straight to a top merge flop. Until the top clock tree gives the
-# launch time, 60% of the period (667 ps at 1111 ps) is left outside: the top
-# flop's clock to output (about 60 ps at SS), up to 100 ps of skew between top
-# and slice taps, and a repeated wire of up to 200 um across the spine.
+# The outside part of each port path is measured on the routed top, from the
+# slice's mean clock arrival. Inputs arrive at most 241 ps after it at SS and
+# at least 36 ps after it at FF. Drain data must reach its pins 605 ps before
+# the next edge at SS and stay 6 ps past the edge at FF. The budgets round
+# these out. Scan ports keep 60% of the period, since only the 10 ns shift
+# clock times them.
 set outside [at_mean_arrival clk]
-set spine_max [expr {round(0.6 * $clk_period)}]
+set input_max 260
+set input_min 30
+set output_max 620
+set output_min -10
+set scan_max [expr {round(0.6 * $clk_period)}]
+
+# Shift mode times every port at the 10 ns shift clock, so the spine ports
+# take the scan ports' 60% there too
+if {$mode eq "shift"} {
+  set input_max $scan_max
+  set input_min 0
+  set output_max $scan_max
+  set output_min 0
+}
 
 # Operation port
-set_input_delay {*}$outside -max $spine_max [get_ports {op_*}]
-set_input_delay {*}$outside -min 0 [get_ports {op_*}]
+set_input_delay {*}$outside -max $input_max [get_ports {op_*}]
+set_input_delay {*}$outside -min $input_min [get_ports {op_*}]
 
 # Swap port
-set_input_delay {*}$outside -max $spine_max [get_ports {swap_*}]
-set_input_delay {*}$outside -min 0 [get_ports {swap_*}]
+set_input_delay {*}$outside -max $input_max [get_ports {swap_*}]
+set_input_delay {*}$outside -min $input_min [get_ports {swap_*}]
 
 # Drain port
-set_input_delay {*}$outside -max $spine_max [get_ports {drain_valid drain_bank drain_row}]
-set_input_delay {*}$outside -min 0 [get_ports {drain_valid drain_bank drain_row}]
-set_output_delay {*}$outside -max $spine_max [get_ports {drain_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {drain_data*}]
+set_input_delay {*}$outside -max $input_max [get_ports {drain_valid drain_bank drain_row}]
+set_input_delay {*}$outside -min $input_min [get_ports {drain_valid drain_bank drain_row}]
+set_output_delay {*}$outside -max $output_max [get_ports {drain_data*}]
+set_output_delay {*}$outside -min $output_min [get_ports {drain_data*}]
 
 # Reset
-set_input_delay {*}$outside -max $spine_max [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max $input_max [get_ports rst_n]
+set_input_delay {*}$outside -min $input_min [get_ports rst_n]
 
 # Scan ports
-set_input_delay {*}$outside -max $spine_max [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $scan_max [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $spine_max [get_ports {scan_out*}]
+set_output_delay {*}$outside -max $scan_max [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

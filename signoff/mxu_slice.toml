@@ -24,10 +24,15 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Spine budget: 60% of the period outside the slice, until the top clock
-# tree gives the launch time
+# Spine budget, from the top's H-tree and routed layout
 [[timing.port]]
-name = ["op_*", "swap_*", "drain_*", "rst_n", "scan_*"]
+name = ["op_*", "swap_*", "drain_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.030, 0.260]
+output_ns = [-0.010, 0.620]
+
+[[timing.port]]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.667]
 output_ns = [0.0, 0.667]

@@ -46,10 +46,12 @@ set macro_halo 2.16
 
 # Power grid
 # Rails join M5 straps, which carry both nets and are the block's supply
-# pins. The memories' M4 supply pins join the same straps.
+# pins. The memories' M4 supply pins join the same straps. At a 5.4 um
+# pitch the memories dropped 0.98% of VDD, so the straps are 2.7 um apart,
+# which puts a pair within 0.2 um of each memory's centre.
 set pdn_pin_layer M5
 set pdn_core_stripes {
-  M5 0.12 0.072 5.4
+  M5 0.12 0.072 2.7
 }
 set pdn_core_connects {
   {M1 M2}

@@ -1,0 +1,27 @@
+# Hand-off views
+
+set corner_names [list $::env(VIEW_CORNER)]
+set clock_tree_built 1
+source flow/corners.tcl
+open_stage 6_final.odb
+set corner [lindex $corner_names 0]
+set kit [dict get $corner_kit $corner]
+set views $results/handoff
+
+# Extract the wires of this corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${design}_$kit.spef
+read_spef -corner $corner $views/${design}_$kit.spef
+report_corners handoff
+
+# Write the timing model
+write_timing_model -corner $corner -library_name ${design}_$kit $views/${design}_$kit.lib
+puts "handoff: $corner timing model in $views/${design}_$kit.lib"
+
+# Write the abstract, netlist and constraints once
+if {$corner eq "slow"} {
+  write_abstract_lef $views/$design.lef
+  write_verilog $views/$design.v
+  write_sdc $views/$design.sdc
+  puts "handoff: abstract, netlist and constraints in $views"
+}

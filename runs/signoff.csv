@@ -1,0 +1,19 @@
+name,figure,value
+mxu_slice,bench_grant_to_update_cycles,6
+mxu_slice,bench_load_to_reservation_cycles,3
+mxu_slice,bench_macs_per_cycle,64
+mxu_slice,bench_store_rows_per_cycle,1
+mxu_slice,bench_store_to_first_row_cycles,8
+mxu_slice,bench_store_to_pins_cycles,5
+mxu_slice,cell_area_um2,1758.19
+mxu_slice,core_area_um2,3572.33
+mxu_slice,die_area_um2,3836.64
+mxu_slice,excepted_endpoints,0
+mxu_slice,exceptions,2
+mxu_slice,hold_slack_ns,0.013552
+mxu_slice,period_ns,1.111
+mxu_slice,power_mw,19.5951
+mxu_slice,setup_slack_ns,0.049096
+mxu_slice,synth_cells,10033
+mxu_slice,timed_endpoints,8900
+mxu_slice,wire_length_um,69186.7
