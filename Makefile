@@ -12,7 +12,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thread
 
 include tools/*.mk
 
-.PHONY: all model ci clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan \
+.PHONY: all model ci signoff clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan \
   $(level)-scan $(level)-pdn $(level)-place $(level)-eqcheck $(level)-early $(level)-design \
   $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-views)
 
@@ -216,6 +216,30 @@ ci:
 	done; \
 	if [ -n "$$missed" ]; then echo "failed:$$missed"; fi; \
 	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Full sign-off, outside CI
+# Both levels from their sources to GDS, the sign-off runs, and the
+# project's own checks with their bad-input cases. Every step runs, whatever
+# came before, and the summary counts them.
+SIGNOFF_STEPS := mxu_slice-signoff mxu_top-signoff flat-timing flat-timing-bad \
+  check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad \
+  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad bench xcheck
+
+signoff:
+	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); missed="$$missed $$step"; echo "== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "failed:$$missed"; fi; \
+	echo "signoff: $$(( $$(date +%s) - begin )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
