@@ -113,22 +113,22 @@ var
 procedure PopBuffer(c: Core);
 begin
   for i := 0 to BUFFER_DEPTH-1 do
-    if i + 1 < BUFFER_DEPTH then
+    if i + 1 < unit[c].buffer_count then
       unit[c].buffer[i] := unit[c].buffer[i+1];
     end;
   end;
-  undefine unit[c].buffer[BUFFER_DEPTH-1];
+  undefine unit[c].buffer[unit[c].buffer_count - 1];
   unit[c].buffer_count := unit[c].buffer_count - 1;
 end;
 
 procedure PopQueue(c: Core);
 begin
   for i := 0 to QUEUE_DEPTH-1 do
-    if i + 1 < QUEUE_DEPTH then
+    if i + 1 < unit[c].queue_count then
       unit[c].queue[i] := unit[c].queue[i+1];
     end;
   end;
-  undefine unit[c].queue[QUEUE_DEPTH-1];
+  undefine unit[c].queue[unit[c].queue_count - 1];
   unit[c].queue_count := unit[c].queue_count - 1;
 end;
 
@@ -251,13 +251,15 @@ end;
 
 -- Cores
 
+-- Core 1 sends only STOREs of tile 0, one at a time, because its LOADs and
+-- MACs share no state with core 0 and would only multiply the states.
 ruleset c: Core; op: Op; t: Tile; s: Slot do
   rule "core sends a command"
     unit[c].buffer_count < BUFFER_DEPTH
     & core[c].stores_incomplete < PENDING
     & (op = LOAD -> t = 0)
     & (op = STORE -> s = 0)
-    & (c != 0 -> op = STORE & t = 0)
+    & (c != 0 -> op = STORE & t = 0 & core[c].stores_incomplete = 0)
   ==>
   var command: Command;
   var read: Read;
@@ -413,11 +415,11 @@ var message: RowMessage;
 begin
   message := pipe[0];
   for i := 0 to PIPE_DEPTH-1 do
-    if i + 1 < PIPE_DEPTH then
+    if i + 1 < pipe_count then
       pipe[i] := pipe[i+1];
     end;
   end;
-  undefine pipe[PIPE_DEPTH-1];
+  undefine pipe[pipe_count - 1];
   pipe_count := pipe_count - 1;
 
   if l2_buffer = CREDITS then
@@ -465,11 +467,11 @@ ruleset c: Core do
   begin
     read := l2[c].reads[0];
     for i := 0 to READ_DEPTH-1 do
-      if i + 1 < READ_DEPTH then
+      if i + 1 < l2[c].read_count then
         l2[c].reads[i] := l2[c].reads[i+1];
       end;
     end;
-    undefine l2[c].reads[READ_DEPTH-1];
+    undefine l2[c].reads[l2[c].read_count - 1];
     l2[c].read_count := l2[c].read_count - 1;
 
     if read.pending != 0 then
@@ -487,7 +489,7 @@ ruleset c: Core do
         unit[c].order[i] := unit[c].order[i+1];
       end;
     end;
-    undefine unit[c].order[SLOTS-1];
+    undefine unit[c].order[unit[c].order_count - 1];
     unit[c].order_count := unit[c].order_count - 1;
     unit[c].slot[s] := read.beat;
     unit[c].landed[s] := true;
