@@ -207,8 +207,10 @@ live in the backing memories of the slices and are swapped in on demand. The
 exchange itself takes four cycles in every slice at once, and about 12 cycles
 pass from the choice of a victim to the first grant to the new tile. Swaps are
 not visible at the ports, except in timing and in the ``SWAPS`` counter. Any MAC or MUL whose slot has landed is granted
-within 200 cycles, whatever the other cores do, as long as the store credits
-return.
+within 200 cycles, whatever the other cores do, as long as every store credit
+returns at most 6 cycles after its row is on the north pins. With slower
+credits, a MAC behind a STORE of its own tile waits for that STORE's last row
+as well.
 
 Configuration ring
 ------------------

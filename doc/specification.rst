@@ -188,6 +188,32 @@ period, before uncertainty and setup, for the wire back across the slice and
 the bank's input select. These margins are estimates, and sign-off derates the
 memory's typical-only view by 10% when it times the path.
 
+Scheduler rules
+~~~~~~~~~~~~~~~
+
+The protocol models settled these rules, which the RTL follows:
+
+* A STORE is granted at least four cycles after the last MAC or MUL grant to
+  its bank, so that the drain, which reads row 0 two cycles after the STORE's
+  grant, sees the update that lands at the end of the sixth cycle.
+* A MAC or MUL is granted to a bank only from the cycle after the drain's last
+  row request on that bank.
+* A swap starts only when no grant went to the victim in the two cycles
+  before and the victim's last row has been requested. The swap request
+  passes the same two register stages as an operation, and grants to the new
+  context start eight cycles after the swap starts.
+* One swap runs at a time, and a new victim is chosen only when the swap
+  engine is idle. An empty bank is chosen first. The victim's tag takes the
+  incoming context when it is chosen.
+* MAC and MUL grants, STORE grants and bank requests each have their own
+  round-robin pointer by core. A bank counts as granted in a cycle by its
+  MAC or MUL grant, or by its STORE grant when there is none.
+* The eight grants that end a pin include STORE grants. A STORE that waits
+  for the drain or for a credit is not ready, so after its first grant it
+  releases the pin.
+* A MAC or MUL grant sets the bank's dirty bit and the context's written
+  bit. A STORE sets neither.
+
 Sizing parameter
 ----------------
 
@@ -479,6 +505,45 @@ never loads a value that changes under it. The ring side keeps the last
 written ``CTRL`` and sends it again whenever it differs from the value last
 sent, after a ring reset and after a core-domain reset, so a write that
 arrives while a transfer is in flight is not lost.
+
+Protocol models
+---------------
+
+The ordering rules were checked with two Murphi models before the RTL was
+written (``make model``, outside CI, about six minutes). The message model
+runs two cores, one of which only stores, against the L2 load and store
+channels at the smallest size at which requests collide (one-entry buffer and
+queue, two slots, two tiles, two rows and two credits). It treats any message
+that a state does not expect as an error and checks data, order and deadlock.
+The scheduler model steps the bank tags, pins, victim choice, the six-cycle
+update pipeline, the drain and the quarter swap cycle by cycle, with three
+contexts on two banks, and checks ownership, data against a shadow copy and
+deadlock. Both pass. Each order rule turned off gives its own counterexample.
+
+The models leave out four cores, so neither the starvation of a third core
+nor the service bound at full size is checked there, and they model neither
+reset nor the cycle timing of the slot landing. These are covered by the
+testbench runs ``four_cores``, ``core_reset`` and ``order`` instead.
+
+=============================================================  ===============================
+Counterexample with its rule turned off                        Testbench run
+=============================================================  ===============================
+MAC queued, then LOAD of its slot reserved before the grant    ``order``
+STORE queued, then a LOAD overtakes it                         ``order``
+STORE granted before an earlier beat landed                    ``order``
+MAC granted while a STORE of its tile drains                   ``order``, ``store_stream``
+read sent at acceptance instead of after the pulse             ``fast_l2``
+credit spent at the pins instead of at the row request         ``store_stream``
+two LOADs to one slot both reserved                            ``order``
+STORE granted one cycle after a MAC on its tile                ``order`` (latency probe)
+swap started before the victim's last update                   ``swap_race``
+swap started before the victim's drain ended                   ``swap_race``, ``four_cores``
+=============================================================  ===============================
+
+The longest wait that the scheduler model found for a ready head was 34
+cycles: a MAC behind a STORE of its own tile whose rows were slowed by
+credits, then two swaps. The service bound in doc/interface.rst therefore
+holds only while credits return promptly, and it says so.
 
 Test
 ----
