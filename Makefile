@@ -69,7 +69,7 @@ $(1)-synth: $(BUILD)/$(1)/1_synth.v
 
 # Floorplan
 $(BUILD)/$(1)/stamps/floorplan.sum: $(BUILD)/$(1)/stamps/synth.sum FORCE
-	$$(call stamp,$$@,$$< flow/floorplan.tcl $$($(1)_COMMON) tools/stage.tcl,$$(call route,flow/floorplan.tcl,LOG))
+	$$(call stamp,$$@,$$< flow/floorplan.tcl $$($(1)_COMMON) $$($(1)_MACRO_LEFS) tools/stage.tcl,$$(call route,flow/floorplan.tcl,LOG))
 
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sum $(BUILD)/$(1)/1_synth.v
 	@echo "$(1): floorplan"
@@ -223,7 +223,7 @@ ci:
 # Both levels from their sources to GDS, the sign-off runs, and the
 # project's own checks with their bad-input cases. Every step runs, whatever
 # came before, and the summary counts them.
-SIGNOFF_STEPS := mxu_slice-signoff mxu_top-signoff flat-timing flat-timing-bad \
+SIGNOFF_STEPS := mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff flat-timing flat-timing-bad \
   check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad \
   scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad bench xcheck
 

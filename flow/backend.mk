@@ -14,7 +14,7 @@ mxu_top_FAST_MACRO_LIBS := $(wildcard $(BUILD)/mxu_slice/handoff/mxu_slice_FF.li
 # layout, and its GDS holds the slice's.
 mxu_top_BACKEND_MACRO_LIBS := $(BUILD)/mxu_slice/handoff/mxu_slice_SS.lib $(MEMORY_LIB)
 mxu_top_MACRO_GDS := $(BUILD)/mxu_slice/6_final.gds
-mxu_top_BACKEND_INPUTS := flow/htree.tcl $(mxu_top_BACKEND_MACRO_LIBS) $(mxu_top_MACRO_GDS)
+mxu_top_BACKEND_INPUTS := flow/htree.tcl $(mxu_top_BACKEND_MACRO_LIBS)
 
 $(MEMORY_LIB_FAST): $(MEMORY_LIB)
 	@mkdir -p $(@D)
@@ -52,7 +52,7 @@ $(1)-route: $(BUILD)/$(1)/5_route.odb
 
 # Final database, GDS and picture
 $(BUILD)/$(1)/stamps/finish.sum: $(BUILD)/$(1)/stamps/route.sum FORCE
-	$$(call stamp,$$@,$$< flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl $$(call backend_inputs,$(1)),\
+	$$(call stamp,$$@,$$< flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl $$(call backend_inputs,$(1)) $$($(1)_MACRO_GDS),\
 	  $$(call route_corners,flow/finish.tcl,LOG) $$(call merge_gds,DEF,GDS,LEFS) $$(PLATFORM_GDS))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/finish.sum $(BUILD)/$(1)/5_route.odb

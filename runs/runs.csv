@@ -5,3 +5,8 @@ slice-r3,78b9d6c + work tree,mxu_slice,6_final (GDS),55.1,0,14.6,0,0,1760,"whole
 slice-r4,760aa61 + work tree,mxu_slice,6_final (GDS),55.1,0,14.6,0,0,1760,"whole sign-off on the slice-r3 layout, bench now builds: power 19.5 mW passes; ir fails at 0.98% VDD and 0.66% VSS at the memory centre (5.4 um strap pitch); gatesim fails in the top's RTL assertion"
 slice-r5,760aa61 + work tree,mxu_slice,6_final (GDS),54.0,0,13.7,0,0,1758,"M5 straps at 2.7 um: ir 0.291% (2.04 mV); whole sign-off OPEN with 26 passed, gatesim open on the top's assertion; clock latency 199 ps, skew 25 ps, slew 24.9 ps; hold buffers 4.33% of cell area"
 slice-r6,f95bc3d + work tree,mxu_slice,6_final (GDS),49.1,0,13.6,0,0,1758,"spine budgets from the routed top (inputs 30 to 260 ps, outputs -10 to 620 ps); whole sign-off 26 passed, gatesim passes after the assertion fix; sdc fails in shift mode, where the SDC keeps the functional budgets (listed in signoff/pending); ir 0.291%, hold buffers 3.78% of cell area"
+top-r1,760aa61 + work tree,mxu_top,4_cts (stopped in hold repair),-310.3,-76512.8,-217.3,,,,"first H-tree: slice taps 0.2 ps apart, but the gated trees built in the same pass as the fifth tap's put slot registers at 622 ps (RVT buffers); placement estimates"
+top-r2,760aa61 + work tree,mxu_top,5_route (stopped at the hold buffer share),-69.4,-8516.8,2.4,0,,5427,"gated trees first and LVT tree buffers: top registers 329 ps for 318; hold buffers 8.11% of cell area after padding on global routes (RSZ-9495); flow figures at global route, scan_en paths only"
+top-r3,760aa61 + work tree,mxu_top,6_final (GDS),72.7,0,-145.5,0,0,5348,"route hold margin -0.5 ps: hold buffers 6.03%; quick sign-off passes SS and FF, fails hold, slew, capacitance and pulse width at TT on the placed slice's typical view"
+top-r4,9bbb997 + work tree,mxu_top,6_final (GDS),61.2,0,-149.6,0,6464,5313,"whole sign-off FAIL, 10 passed, most failures stale pending rows; TT items and drop 8.18% from the placed slice view; DRC M6.W.2 and V6.S.1-2-3 in the spine's M5-M8 via stacks; hold at FF +5.1 ps"
+top-r5,ebc3f6a + work tree,mxu_top,6_final (GDS),98.1,0,5.8,0,6234,5333,"whole sign-off OPEN, 26 passed, open ir (4.64% VSS, 4.52% with bump rows at both edges), drc (same two rules) and levels; routed slice typical view by -D; taps 0.8 ps apart, latest register 369.7 ps, skew 93.9 ps over all clk registers"

@@ -2,6 +2,10 @@
 include = "signoff/mxu_top.limits.toml"
 design = "designs/mxu_top.json"
 
+# The typical view of the routed slice, from its hand-off
+[vars]
+slice_typical = "build/mxu_slice/handoff/mxu_slice_TT.lib"
+
 [files]
 synth = "build/mxu_top/1_synth.v"
 def = "build/mxu_top/6_final.def"
@@ -60,7 +64,7 @@ output_pct = [0.0, 50.0]
 name = "mxu_slice"
 lef = "build/mxu_slice/views/mxu_slice.lef"
 gds = "build/mxu_slice/6_final.gds"
-lib = { slow = "build/mxu_slice/views/mxu_slice_SS.lib", typical = "build/mxu_slice/views/mxu_slice_TT.lib", fast = "build/mxu_slice/views/mxu_slice_FF.lib" }
+lib = { slow = "build/mxu_slice/handoff/mxu_slice_SS.lib", typical = "$slice_typical", fast = "build/mxu_slice/handoff/mxu_slice_FF.lib" }
 
 # Backing memories inside the slices
 [[macro]]
@@ -88,3 +92,169 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "shift keeps the same reset synchronizer, which has no scan bypass"
+
+# Ring domain reset
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the ring domain's reset synchronizer u_ring.u_ring_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["shift"]
+reason = "shift keeps the ring domain's reset synchronizer, which has no scan bypass"
+
+# Configuration transfer, ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_send.config_request*"]
+to = ["u_ring.u_config_receive.u_request_sync.stage1*"]
+reason = "four-phase request of the configuration transfer, held until acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_send.config_holding*"]
+reason = "held from the request until the acknowledge, and read only behind the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_receive.config_acknowledge*"]
+to = ["u_ring.u_config_send.u_acknowledge_sync.stage1*"]
+reason = "four-phase acknowledge of the configuration transfer"
+
+# Core settled flag, clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core_settle.settled*"]
+to = ["u_ring.u_core_settled_sync.stage1*"]
+reason = "level that rises once the core domain has left reset and stays high"
+
+# Status transfer, clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_status_send.status_request*"]
+to = ["u_ring.u_status_receive.u_request_sync.stage1*"]
+reason = "four-phase request of the status transfer, held until acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status_send.status_holding*"]
+reason = "held from the request until the acknowledge, and read only behind the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_status_receive.u_request_sync.stage2*"]
+to = ["u_ring.u_status_send.u_acknowledge_sync.stage1*"]
+reason = "the synchronized request returns as the acknowledge of the status transfer"
+
+# Supply bumps
+# The die is assumed to be fed from a bump array of 40 um pitch for each
+# rail. Rows run 7 um in from the south and north edges, so that both routing
+# bands have bumps of both rails, and the rails alternate along each row.
+# Each bump feeds the M9 strap of its rail under it at three points of a
+# 12 um pad.
+[power]
+sources.VDD = [
+  ["M9", 13.68, 7.0],
+  ["M9", 13.68, 13.0],
+  ["M9", 53.68, 7.0],
+  ["M9", 53.68, 13.0],
+  ["M9", 93.68, 7.0],
+  ["M9", 93.68, 13.0],
+  ["M9", 133.68, 7.0],
+  ["M9", 133.68, 13.0],
+  ["M9", 13.68, 41.0],
+  ["M9", 13.68, 47.0],
+  ["M9", 13.68, 53.0],
+  ["M9", 53.68, 41.0],
+  ["M9", 53.68, 47.0],
+  ["M9", 53.68, 53.0],
+  ["M9", 93.68, 41.0],
+  ["M9", 93.68, 47.0],
+  ["M9", 93.68, 53.0],
+  ["M9", 133.68, 41.0],
+  ["M9", 133.68, 47.0],
+  ["M9", 133.68, 53.0],
+  ["M9", 13.68, 81.0],
+  ["M9", 13.68, 87.0],
+  ["M9", 13.68, 93.0],
+  ["M9", 53.68, 81.0],
+  ["M9", 53.68, 87.0],
+  ["M9", 53.68, 93.0],
+  ["M9", 93.68, 81.0],
+  ["M9", 93.68, 87.0],
+  ["M9", 93.68, 93.0],
+  ["M9", 133.68, 81.0],
+  ["M9", 133.68, 87.0],
+  ["M9", 133.68, 93.0],
+  ["M9", 13.68, 121.0],
+  ["M9", 13.68, 127.0],
+  ["M9", 13.68, 133.0],
+  ["M9", 53.68, 121.0],
+  ["M9", 53.68, 127.0],
+  ["M9", 53.68, 133.0],
+  ["M9", 93.68, 121.0],
+  ["M9", 93.68, 127.0],
+  ["M9", 93.68, 133.0],
+  ["M9", 133.68, 121.0],
+  ["M9", 133.68, 127.0],
+  ["M9", 133.68, 133.0],
+  ["M9", 13.68, 161.0],
+  ["M9", 13.68, 167.0],
+  ["M9", 13.68, 173.0],
+  ["M9", 53.68, 161.0],
+  ["M9", 53.68, 167.0],
+  ["M9", 53.68, 173.0],
+  ["M9", 93.68, 161.0],
+  ["M9", 93.68, 167.0],
+  ["M9", 93.68, 173.0],
+  ["M9", 133.68, 161.0],
+  ["M9", 133.68, 167.0],
+  ["M9", 133.68, 173.0],
+]
+sources.VSS = [
+  ["M9", 31.08, 7.0],
+  ["M9", 31.08, 13.0],
+  ["M9", 71.08, 7.0],
+  ["M9", 71.08, 13.0],
+  ["M9", 111.08, 7.0],
+  ["M9", 111.08, 13.0],
+  ["M9", 31.08, 41.0],
+  ["M9", 31.08, 47.0],
+  ["M9", 31.08, 53.0],
+  ["M9", 71.08, 41.0],
+  ["M9", 71.08, 47.0],
+  ["M9", 71.08, 53.0],
+  ["M9", 111.08, 41.0],
+  ["M9", 111.08, 47.0],
+  ["M9", 111.08, 53.0],
+  ["M9", 31.08, 81.0],
+  ["M9", 31.08, 87.0],
+  ["M9", 31.08, 93.0],
+  ["M9", 71.08, 81.0],
+  ["M9", 71.08, 87.0],
+  ["M9", 71.08, 93.0],
+  ["M9", 111.08, 81.0],
+  ["M9", 111.08, 87.0],
+  ["M9", 111.08, 93.0],
+  ["M9", 31.08, 121.0],
+  ["M9", 31.08, 127.0],
+  ["M9", 31.08, 133.0],
+  ["M9", 71.08, 121.0],
+  ["M9", 71.08, 127.0],
+  ["M9", 71.08, 133.0],
+  ["M9", 111.08, 121.0],
+  ["M9", 111.08, 127.0],
+  ["M9", 111.08, 133.0],
+  ["M9", 31.08, 161.0],
+  ["M9", 31.08, 167.0],
+  ["M9", 31.08, 173.0],
+  ["M9", 71.08, 161.0],
+  ["M9", 71.08, 167.0],
+  ["M9", 71.08, 173.0],
+  ["M9", 111.08, 161.0],
+  ["M9", 111.08, 167.0],
+  ["M9", 111.08, 173.0],
+]

@@ -57,21 +57,25 @@ set macro_halo 1.08
 # mesh by via stacks. Over each slice, M6 and M7 straps join its M5 straps to
 # the mesh.
 set pdn_pin_layer M9
+# The mesh and the straps over the slices are dense because each slice's
+# 19.6 mW enters the top's grid through them; at 20 um and 5.4 um pitches the
+# drop at the slices was 3.8% of VDD (top-r5). The M5 to M8 stacks take a
+# wider cut pitch, since the default arrays broke V6 spacing and M6 width.
 set pdn_core_stripes {
   M5 0.12 0.072 5.4
-  M8 1.6 1.0 20.0
-  M9 1.6 1.0 20.0
+  M8 1.6 1.0 10.0
+  M9 1.6 1.0 10.0
 }
 set pdn_core_connects {
   {M1 M2}
   {M2 M5}
-  {M5 M8}
+  {M5 M8 -cut_pitch {0.34 0.08} -max_rows 2}
   {M8 M9 -cut_pitch 0.114}
 }
 set pdn_macro_master mxu_slice
 set pdn_macro_stripes {
-  M6 0.288 0.096 5.4
-  M7 0.544 0.096 10.8
+  M6 0.288 0.096 2.7
+  M7 0.544 0.096 5.4
 }
 set pdn_macro_connects {
   {M5 M6}
@@ -94,3 +98,37 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# The core clock reaches the slices and the top's own tree through the
+# H-tree, built by its own script. Below the fifth tap the tree builder works
+# as in the slice.
+set htree_script flow/htree.tcl
+set htree_root_buffer BUFx16f_ASAP7_75t_R
+set htree_tap_buffer BUFx12f_ASAP7_75t_R
+set htree_delay_buffer BUFx2_ASAP7_75t_R
+set htree_trunk_layers M7
+set htree_layers M6-M7
+set htree_tap_gap 1.0
+set port_buffer BUFx2_ASAP7_75t_R
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 30
+set cts_cluster_size 20
+
+# Timing repair
+# Scan chains cross between gated and free branches of the top's tree, so
+# hold repair needs more buffers than in the slice. The top has no memory
+# inputs, so a smaller hold margin than the slice's serves.
+set setup_margin 20
+set hold_margin 2
+set hold_buffer_limit 30
+set hold_buffer_share 0.08
+
+# Hold repair on global routes
+# A margin just under zero stops the padding of ends that already meet hold,
+# which the router's repair adds for crosstalk that sign-off does not time.
+set route_hold_margin -0.5
+
+# Routing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
