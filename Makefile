@@ -135,9 +135,9 @@ $(1)-eqcheck: $(BUILD)/$(1)/4_eqcheck/passed
 
 # Front-end checks in sign-off, one level at a time
 $(1)-design:
-	@echo "$(1): sign-off of the lock, design, bench and mutants"
+	@echo "$(1): sign-off of the lock, design, bench, coverage and mutants"
 	@mkdir -p $(BUILD)/signoff
-	@signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(1).ci -j $(THREADS) \
+	@signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(1).ci -j $(THREADS) \
 	  > $(BUILD)/signoff/$(1)-design.log 2>&1 || { grep -E "^(PASS|FAIL|ERROR|N/A) |^ +(fail|error)" $(BUILD)/signoff/$(1)-design.log; exit 1; }
 	@tail -1 $(BUILD)/signoff/$(1)-design.log
 
