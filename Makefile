@@ -12,7 +12,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thread
 
 include tools/*.mk
 
-.PHONY: all model ci signoff clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan \
+.PHONY: all model ci signoff picture clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan \
   $(level)-scan $(level)-pdn $(level)-place $(level)-eqcheck $(level)-early $(level)-design \
   $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-views)
 
@@ -242,6 +242,11 @@ signoff:
 	echo "signoff: $$(( $$(date +%s) - begin )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# README picture of the final top, at 0.25 um per pixel
+picture: $(BUILD)/mxu_top/6_final.odb
+	@DEF=$(BUILD)/mxu_top/6_final.def IMAGE=doc/mxu_top_layout.png LEFS="$(mxu_top_MACRO_LEFS)" \
+	  PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/layout_picture.tcl
 
 # Protocol models, outside CI
 model:

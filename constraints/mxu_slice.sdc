@@ -65,12 +65,11 @@ set output_min -10
 set scan_max [expr {round(0.6 * $clk_period)}]
 
 # Shift mode times every port at the 10 ns shift clock, so the spine ports
-# take the scan ports' 60% there too
+# take the scan ports' 60% there as their latest time. Their earliest times
+# stay, because the same top flops and wires drive them in both modes.
 if {$mode eq "shift"} {
   set input_max $scan_max
-  set input_min 0
   set output_max $scan_max
-  set output_min 0
 }
 
 # Operation port

@@ -81,20 +81,22 @@ your clock tree balances against the cores' and the L2's flops.
 Hand-off views
 --------------
 
-``make handoff`` builds every level from the checkout and writes the views of
-each level into build/<level>/views/.
+``make signoff`` builds every level from the checkout, and ``make
+mxu_top-handoff`` (or ``mxu_slice-handoff``) writes the views of a level
+into build/<level>/handoff/. Each timing view is written in a session with
+that corner alone, from the level's SDC without ``set_driving_cell``.
 
-=================  ============================================  ===============================
-View               File                                          Notes
-=================  ============================================  ===============================
-Layout             ``mxu_top.gds``                               slices merged in
-Abstract           ``mxu_top.lef``, ``mxu_slice.lef``            pins and obstructions
-Timing             ``mxu_top_SS.lib``, ``mxu_top_FF.lib``        SS 0.63 V 100 C, FF 0.77 V 0 C
-Netlist            ``mxu_top.v``, ``mxu_slice.v``                slices as instances
-Parasitics         ``mxu_top.spef``, ``mxu_slice.spef``          for flat timing
-Constraints        constraints/mxu_top.sdc                       ps and fF, ``SDC_MODE`` func or
-                                                                 shift
-=================  ============================================  ===============================
+=================  ==================================================  ===============================
+View               File                                                Notes
+=================  ==================================================  ===============================
+Layout             build/<level>/6_final.gds                           the top holds the slices' GDS
+Abstract           handoff/<level>.lef                                 pins and obstructions
+Timing             handoff/<level>_SS.lib, _TT.lib, _FF.lib            SS 0.63 V 100 C, TT, FF
+Netlist            handoff/<level>.v                                   slices as instances at the top
+Parasitics         handoff/<level>_SS.spef, _FF.spef                   for flat timing
+Constraints        handoff/<level>.sdc, constraints/<level>.sdc        ps and fF, ``SDC_MODE`` func or
+                                                                       shift
+=================  ==================================================  ===============================
 
 For timing at the chip you can use the block's Liberty, or time it flat from
 both netlists with each slice's SPEF read under its instance path. The SDC

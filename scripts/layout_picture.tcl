@@ -12,6 +12,10 @@ foreach file $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Draw the whole die
-save_image -resolution 0.04 $::env(IMAGE)
+# Draw the whole die, in um per pixel
+set resolution 0.04
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
 puts "picture: wrote $::env(IMAGE)"

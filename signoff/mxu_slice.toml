@@ -37,8 +37,16 @@ modes = ["func"]
 input_ns = [0.0, 0.667]
 output_ns = [0.0, 0.667]
 
+# Shift mode: the same earliest times, since the same top flops drive the
+# ports, and 60% of the 10 ns period as the latest
 [[timing.port]]
-name = ["op_*", "swap_*", "drain_*", "rst_n", "scan_*"]
+name = ["op_*", "swap_*", "drain_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 6.0]
+output_ns = [-0.010, 6.0]
+
+[[timing.port]]
+name = ["scan_*"]
 modes = ["shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
