@@ -16,3 +16,8 @@ merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(1) --out $(2) \
 # setup and hold at each corner themselves. The router keeps no density
 # rules (DRT-9890), which the DRC deck judges instead.
 route_corners = $(subst --no-guess,--no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890,$(call route,$(1),$(2),$(3)))
+
+# One hand-off session: $(call route_views,SCRIPT,LOG,CHECKS)
+# The top's timing model leaves out its set_max_delay exceptions on the
+# ring crossings (LPN-0006), which only makes the model's arcs tighter.
+route_views = $(subst --no-guess,--no-guess --allow LPN-0006,$(call route,$(1),$(2),$(3)))
