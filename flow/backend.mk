@@ -79,7 +79,7 @@ $(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl flow/
 	@grep -v "^ *set_driving_cell" constraints/$(1).sdc > $(BUILD)/$(1)/handoff/$(1)_views.sdc
 	@for corner in slow fast typical; do \
 	  $$(call backend_env,$(1)) SDC_FILE=$(BUILD)/$(1)/handoff/$(1)_views.sdc VIEW_CORNER=$$$$corner \
-	    $$(call route,flow/handoff.tcl,$(BUILD)/$(1)/handoff/$$$$corner.log,) \
+	    $$(call route_views,flow/handoff.tcl,$(BUILD)/$(1)/handoff/$$$$corner.log,) \
 	    || { tail -20 $(BUILD)/$(1)/handoff/$$$$corner.log; exit 1; }; \
 	  grep -E "^handoff:" $(BUILD)/$(1)/handoff/$$$$corner.log; \
 	done

@@ -153,108 +153,206 @@ reason = "the synchronized request returns as the acknowledge of the status tran
 # The die is assumed to be fed from a bump array of 40 um pitch for each
 # rail. Rows run 7 um in from the south and north edges, so that both routing
 # bands have bumps of both rails, and the rails alternate along each row.
-# Each bump feeds the M9 strap of its rail under it at three points of a
-# 12 um pad.
+# Each bump's 12 um pad covers two M9 straps of its rail, 5 um either side of
+# its centre, and feeds each at the pad's rows.
 [power]
 sources.VDD = [
-  ["M9", 13.68, 7.0],
-  ["M9", 13.68, 13.0],
-  ["M9", 53.68, 7.0],
-  ["M9", 53.68, 13.0],
-  ["M9", 93.68, 7.0],
-  ["M9", 93.68, 13.0],
-  ["M9", 133.68, 7.0],
-  ["M9", 133.68, 13.0],
-  ["M9", 13.68, 41.0],
-  ["M9", 13.68, 47.0],
-  ["M9", 13.68, 53.0],
-  ["M9", 53.68, 41.0],
-  ["M9", 53.68, 47.0],
-  ["M9", 53.68, 53.0],
-  ["M9", 93.68, 41.0],
-  ["M9", 93.68, 47.0],
-  ["M9", 93.68, 53.0],
-  ["M9", 133.68, 41.0],
-  ["M9", 133.68, 47.0],
-  ["M9", 133.68, 53.0],
-  ["M9", 13.68, 81.0],
-  ["M9", 13.68, 87.0],
-  ["M9", 13.68, 93.0],
-  ["M9", 53.68, 81.0],
-  ["M9", 53.68, 87.0],
-  ["M9", 53.68, 93.0],
-  ["M9", 93.68, 81.0],
-  ["M9", 93.68, 87.0],
-  ["M9", 93.68, 93.0],
-  ["M9", 133.68, 81.0],
-  ["M9", 133.68, 87.0],
-  ["M9", 133.68, 93.0],
-  ["M9", 13.68, 121.0],
-  ["M9", 13.68, 127.0],
-  ["M9", 13.68, 133.0],
-  ["M9", 53.68, 121.0],
-  ["M9", 53.68, 127.0],
-  ["M9", 53.68, 133.0],
-  ["M9", 93.68, 121.0],
-  ["M9", 93.68, 127.0],
-  ["M9", 93.68, 133.0],
-  ["M9", 133.68, 121.0],
-  ["M9", 133.68, 127.0],
-  ["M9", 133.68, 133.0],
-  ["M9", 13.68, 161.0],
-  ["M9", 13.68, 167.0],
-  ["M9", 13.68, 173.0],
-  ["M9", 53.68, 161.0],
-  ["M9", 53.68, 167.0],
-  ["M9", 53.68, 173.0],
-  ["M9", 93.68, 161.0],
-  ["M9", 93.68, 167.0],
-  ["M9", 93.68, 173.0],
-  ["M9", 133.68, 161.0],
-  ["M9", 133.68, 167.0],
-  ["M9", 133.68, 173.0],
+  ["M9", 8.68, 7.0],
+  ["M9", 18.68, 7.0],
+  ["M9", 8.68, 13.0],
+  ["M9", 18.68, 13.0],
+  ["M9", 48.68, 7.0],
+  ["M9", 58.68, 7.0],
+  ["M9", 48.68, 13.0],
+  ["M9", 58.68, 13.0],
+  ["M9", 88.68, 7.0],
+  ["M9", 98.68, 7.0],
+  ["M9", 88.68, 13.0],
+  ["M9", 98.68, 13.0],
+  ["M9", 128.68, 7.0],
+  ["M9", 138.68, 7.0],
+  ["M9", 128.68, 13.0],
+  ["M9", 138.68, 13.0],
+  ["M9", 8.68, 41.0],
+  ["M9", 18.68, 41.0],
+  ["M9", 8.68, 47.0],
+  ["M9", 18.68, 47.0],
+  ["M9", 8.68, 53.0],
+  ["M9", 18.68, 53.0],
+  ["M9", 48.68, 41.0],
+  ["M9", 58.68, 41.0],
+  ["M9", 48.68, 47.0],
+  ["M9", 58.68, 47.0],
+  ["M9", 48.68, 53.0],
+  ["M9", 58.68, 53.0],
+  ["M9", 88.68, 41.0],
+  ["M9", 98.68, 41.0],
+  ["M9", 88.68, 47.0],
+  ["M9", 98.68, 47.0],
+  ["M9", 88.68, 53.0],
+  ["M9", 98.68, 53.0],
+  ["M9", 128.68, 41.0],
+  ["M9", 138.68, 41.0],
+  ["M9", 128.68, 47.0],
+  ["M9", 138.68, 47.0],
+  ["M9", 128.68, 53.0],
+  ["M9", 138.68, 53.0],
+  ["M9", 8.68, 81.0],
+  ["M9", 18.68, 81.0],
+  ["M9", 8.68, 87.0],
+  ["M9", 18.68, 87.0],
+  ["M9", 8.68, 93.0],
+  ["M9", 18.68, 93.0],
+  ["M9", 48.68, 81.0],
+  ["M9", 58.68, 81.0],
+  ["M9", 48.68, 87.0],
+  ["M9", 58.68, 87.0],
+  ["M9", 48.68, 93.0],
+  ["M9", 58.68, 93.0],
+  ["M9", 88.68, 81.0],
+  ["M9", 98.68, 81.0],
+  ["M9", 88.68, 87.0],
+  ["M9", 98.68, 87.0],
+  ["M9", 88.68, 93.0],
+  ["M9", 98.68, 93.0],
+  ["M9", 128.68, 81.0],
+  ["M9", 138.68, 81.0],
+  ["M9", 128.68, 87.0],
+  ["M9", 138.68, 87.0],
+  ["M9", 128.68, 93.0],
+  ["M9", 138.68, 93.0],
+  ["M9", 8.68, 121.0],
+  ["M9", 18.68, 121.0],
+  ["M9", 8.68, 127.0],
+  ["M9", 18.68, 127.0],
+  ["M9", 8.68, 133.0],
+  ["M9", 18.68, 133.0],
+  ["M9", 48.68, 121.0],
+  ["M9", 58.68, 121.0],
+  ["M9", 48.68, 127.0],
+  ["M9", 58.68, 127.0],
+  ["M9", 48.68, 133.0],
+  ["M9", 58.68, 133.0],
+  ["M9", 88.68, 121.0],
+  ["M9", 98.68, 121.0],
+  ["M9", 88.68, 127.0],
+  ["M9", 98.68, 127.0],
+  ["M9", 88.68, 133.0],
+  ["M9", 98.68, 133.0],
+  ["M9", 128.68, 121.0],
+  ["M9", 138.68, 121.0],
+  ["M9", 128.68, 127.0],
+  ["M9", 138.68, 127.0],
+  ["M9", 128.68, 133.0],
+  ["M9", 138.68, 133.0],
+  ["M9", 8.68, 161.0],
+  ["M9", 18.68, 161.0],
+  ["M9", 8.68, 167.0],
+  ["M9", 18.68, 167.0],
+  ["M9", 8.68, 173.0],
+  ["M9", 18.68, 173.0],
+  ["M9", 48.68, 161.0],
+  ["M9", 58.68, 161.0],
+  ["M9", 48.68, 167.0],
+  ["M9", 58.68, 167.0],
+  ["M9", 48.68, 173.0],
+  ["M9", 58.68, 173.0],
+  ["M9", 88.68, 161.0],
+  ["M9", 98.68, 161.0],
+  ["M9", 88.68, 167.0],
+  ["M9", 98.68, 167.0],
+  ["M9", 88.68, 173.0],
+  ["M9", 98.68, 173.0],
+  ["M9", 128.68, 161.0],
+  ["M9", 138.68, 161.0],
+  ["M9", 128.68, 167.0],
+  ["M9", 138.68, 167.0],
+  ["M9", 128.68, 173.0],
+  ["M9", 138.68, 173.0],
 ]
 sources.VSS = [
-  ["M9", 31.08, 7.0],
-  ["M9", 31.08, 13.0],
-  ["M9", 71.08, 7.0],
-  ["M9", 71.08, 13.0],
-  ["M9", 111.08, 7.0],
-  ["M9", 111.08, 13.0],
-  ["M9", 31.08, 41.0],
-  ["M9", 31.08, 47.0],
-  ["M9", 31.08, 53.0],
-  ["M9", 71.08, 41.0],
-  ["M9", 71.08, 47.0],
-  ["M9", 71.08, 53.0],
-  ["M9", 111.08, 41.0],
-  ["M9", 111.08, 47.0],
-  ["M9", 111.08, 53.0],
-  ["M9", 31.08, 81.0],
-  ["M9", 31.08, 87.0],
-  ["M9", 31.08, 93.0],
-  ["M9", 71.08, 81.0],
-  ["M9", 71.08, 87.0],
-  ["M9", 71.08, 93.0],
-  ["M9", 111.08, 81.0],
-  ["M9", 111.08, 87.0],
-  ["M9", 111.08, 93.0],
-  ["M9", 31.08, 121.0],
-  ["M9", 31.08, 127.0],
-  ["M9", 31.08, 133.0],
-  ["M9", 71.08, 121.0],
-  ["M9", 71.08, 127.0],
-  ["M9", 71.08, 133.0],
-  ["M9", 111.08, 121.0],
-  ["M9", 111.08, 127.0],
-  ["M9", 111.08, 133.0],
-  ["M9", 31.08, 161.0],
-  ["M9", 31.08, 167.0],
-  ["M9", 31.08, 173.0],
-  ["M9", 71.08, 161.0],
-  ["M9", 71.08, 167.0],
-  ["M9", 71.08, 173.0],
-  ["M9", 111.08, 161.0],
-  ["M9", 111.08, 167.0],
-  ["M9", 111.08, 173.0],
+  ["M9", 26.08, 7.0],
+  ["M9", 36.08, 7.0],
+  ["M9", 26.08, 13.0],
+  ["M9", 36.08, 13.0],
+  ["M9", 66.08, 7.0],
+  ["M9", 76.08, 7.0],
+  ["M9", 66.08, 13.0],
+  ["M9", 76.08, 13.0],
+  ["M9", 106.08, 7.0],
+  ["M9", 116.08, 7.0],
+  ["M9", 106.08, 13.0],
+  ["M9", 116.08, 13.0],
+  ["M9", 26.08, 41.0],
+  ["M9", 36.08, 41.0],
+  ["M9", 26.08, 47.0],
+  ["M9", 36.08, 47.0],
+  ["M9", 26.08, 53.0],
+  ["M9", 36.08, 53.0],
+  ["M9", 66.08, 41.0],
+  ["M9", 76.08, 41.0],
+  ["M9", 66.08, 47.0],
+  ["M9", 76.08, 47.0],
+  ["M9", 66.08, 53.0],
+  ["M9", 76.08, 53.0],
+  ["M9", 106.08, 41.0],
+  ["M9", 116.08, 41.0],
+  ["M9", 106.08, 47.0],
+  ["M9", 116.08, 47.0],
+  ["M9", 106.08, 53.0],
+  ["M9", 116.08, 53.0],
+  ["M9", 26.08, 81.0],
+  ["M9", 36.08, 81.0],
+  ["M9", 26.08, 87.0],
+  ["M9", 36.08, 87.0],
+  ["M9", 26.08, 93.0],
+  ["M9", 36.08, 93.0],
+  ["M9", 66.08, 81.0],
+  ["M9", 76.08, 81.0],
+  ["M9", 66.08, 87.0],
+  ["M9", 76.08, 87.0],
+  ["M9", 66.08, 93.0],
+  ["M9", 76.08, 93.0],
+  ["M9", 106.08, 81.0],
+  ["M9", 116.08, 81.0],
+  ["M9", 106.08, 87.0],
+  ["M9", 116.08, 87.0],
+  ["M9", 106.08, 93.0],
+  ["M9", 116.08, 93.0],
+  ["M9", 26.08, 121.0],
+  ["M9", 36.08, 121.0],
+  ["M9", 26.08, 127.0],
+  ["M9", 36.08, 127.0],
+  ["M9", 26.08, 133.0],
+  ["M9", 36.08, 133.0],
+  ["M9", 66.08, 121.0],
+  ["M9", 76.08, 121.0],
+  ["M9", 66.08, 127.0],
+  ["M9", 76.08, 127.0],
+  ["M9", 66.08, 133.0],
+  ["M9", 76.08, 133.0],
+  ["M9", 106.08, 121.0],
+  ["M9", 116.08, 121.0],
+  ["M9", 106.08, 127.0],
+  ["M9", 116.08, 127.0],
+  ["M9", 106.08, 133.0],
+  ["M9", 116.08, 133.0],
+  ["M9", 26.08, 161.0],
+  ["M9", 36.08, 161.0],
+  ["M9", 26.08, 167.0],
+  ["M9", 36.08, 167.0],
+  ["M9", 26.08, 173.0],
+  ["M9", 36.08, 173.0],
+  ["M9", 66.08, 161.0],
+  ["M9", 76.08, 161.0],
+  ["M9", 66.08, 167.0],
+  ["M9", 76.08, 167.0],
+  ["M9", 66.08, 173.0],
+  ["M9", 76.08, 173.0],
+  ["M9", 106.08, 161.0],
+  ["M9", 116.08, 161.0],
+  ["M9", 106.08, 167.0],
+  ["M9", 116.08, 167.0],
+  ["M9", 106.08, 173.0],
+  ["M9", 116.08, 173.0],
 ]
