@@ -23,16 +23,16 @@ mxu_top,bench_macs_per_cycle,64
 mxu_top,bench_store_rows_per_cycle,1
 mxu_top,bench_store_to_first_row_cycles,8
 mxu_top,bench_store_to_pins_cycles,5
-mxu_top,cell_area_um2,5208.56
+mxu_top,cell_area_um2,5298.27
 mxu_top,core_area_um2,24559.7
 mxu_top,die_area_um2,25244.6
 mxu_top,excepted_endpoints,456
 mxu_top,exceptions,8
-mxu_top,hold_slack_ns,0.002395
+mxu_top,hold_slack_ns,0.001935
 mxu_top,max_delays_ns,1.111
 mxu_top,period_ns,1.111
-mxu_top,power_mw,88.22
-mxu_top,setup_slack_ns,0.085193
+mxu_top,power_mw,88.2542
+mxu_top,setup_slack_ns,0.06285
 mxu_top,synth_cells,18287
 mxu_top,timed_endpoints,34658
-mxu_top,wire_length_um,260880
+mxu_top,wire_length_um,261384

@@ -121,7 +121,10 @@ set cts_cluster_size 20
 # hold repair needs more buffers than in the slice. The top has no memory
 # inputs, so a smaller hold margin than the slice's serves.
 set setup_margin 20
-set hold_margin 2
+# The margin is 8 ps rather than 2: timed flat, the mean clock arrival that
+# the port budgets count from takes in the slices' registers, and one input
+# path that held by 2.4 ps here missed by 1.2 ps flat (top-r6).
+set hold_margin 8
 set hold_buffer_limit 30
 set hold_buffer_share 0.08
 
