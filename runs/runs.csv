@@ -12,4 +12,4 @@ top-r4,9bbb997 + work tree,mxu_top,6_final (GDS),61.2,0,-149.6,0,6464,5313,"whol
 top-r5,ebc3f6a + work tree,mxu_top,6_final (GDS),98.1,0,5.8,0,6234,5333,"whole sign-off OPEN, 26 passed, open ir (4.64% VSS, 4.52% with bump rows at both edges), drc (same two rules) and levels; routed slice typical view by -D; taps 0.8 ps apart, latest register 369.7 ps, skew 93.9 ps over all clk registers"
 slice-r7,e7d140d,mxu_slice,6_final (GDS),49.1,0,13.6,0,0,1758,"whole sign-off PASS, 27 passed; shift mode keeps the measured earliest port times; clock latency 204 ps, skew 13.6 ps, ir 0.291%, power 19.6 mW"
 top-r6,e7d140d (layout) db6273c (run),mxu_top,6_final (GDS),85.2,0,2.4,0,0,5209,"whole sign-off PASS, 29 passed; mesh at 10 um, straps over the slices at 2.7 and 5.4 um, wider cut pitch on the M5 to M8 stacks; drop 1.28%, clock latency 322.6 ps, skew 31.3 ps; flat hold -1.2 ps on one top input"
-top-r7,see runs/top-r7.rst,mxu_top,6_final (GDS),62.9,0,1.9,0,0,5298,"whole sign-off PASS, 29 passed; hold margin 8 ps: flat hold +2.0 ps, flat setup +39.4 ps; hold buffers 6.46%; every own target check passes"
+top-r7,703748a,mxu_top,6_final (GDS),62.9,0,1.9,0,0,5298,"whole sign-off PASS, 29 passed; hold margin 8 ps: flat hold +2.0 ps, flat setup +39.4 ps; hold buffers 6.46%; every own target check passes"

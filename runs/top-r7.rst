@@ -1,7 +1,7 @@
 top-r7: hold margin for flat timing
 ===================================
 
-Commit of this record, layout rebuilt from the top's floorplan by ``make
+Commit 703748a, layout rebuilt from the top's floorplan by ``make
 mxu_top-finish`` and judged by ``make mxu_top-signoff SIGNOFF_ARGS=--record``,
 ``make flat-timing`` and ``make check-targets-mxu_top``.
 

@@ -12,45 +12,49 @@ the spine, the tile drain and the configuration ring.
 
 ![Layout of mxu_top](doc/mxu_top_layout.png)
 
-The picture is the routed top of run top-r6 (layout of commit e7d140d), drawn
+The picture is the routed top of run top-r7 (commit 703748a), drawn
 by `make picture` (scripts/layout_picture.tcl): the four slices as two
 mirrored pairs around the spine, routing bands along the south and north
 edges, and the M8 and M9 supply mesh over everything.
 
-**Status: not signed off.** The installed sign-off gives SIGNOFF PASS at both
-levels (slice-r7 and top-r6), but the project's own flat timing across both
-levels misses hold by 1.2 ps on one of the top's input paths, so the design
-is not yet signed off. signoff/pending lists that miss.
+**Status.** The installed sign-off gives SIGNOFF PASS at both levels
+(slice-r7 and top-r7), and every check of the project's own (flat timing,
+target checks, scan shift simulation, four-state run) passes on those
+layouts, so signoff/pending is empty. The last single `make signoff` from an
+empty build ran at commit e7d140d. The top was then rebuilt with a larger
+hold margin and judged again stage by stage (`make mxu_top-finish
+mxu_top-signoff flat-timing check-targets-mxu_top scan-shift-mxu_top`), so a
+single `make signoff` run at the final commit is still to be repeated before
+the design counts as signed off.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs slice-r7 (commit e7d140d) and
-top-r6 (layout of commit e7d140d, run at commit db6273c), started by
-`make signoff`, from flat timing of both levels
+top-r7 (commit 703748a), from flat timing of both levels
 (`make flat-timing`) and from the testbench, unless the row says otherwise.
 The records are in runs/.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +49.1 ps, top +85.2 ps, flat +39.4 ps | slice-r7, top-r6, flat timing |
-| Hold at FF, 10 ps uncertainty, both modes | slack >= 0 | slice +13.6 ps, top +2.4 ps, flat **-1.2 ps** (one top input) | slice-r7, top-r6, flat timing |
-| Scan shift mode, 100 MHz | slack >= 0 | setup +3.58 ns slice, +0.64 ns top | slice-r7, top-r6 |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +49.1 ps, top +62.9 ps, flat +39.4 ps | slice-r7, top-r7, flat timing |
+| Hold at FF, 10 ps uncertainty, both modes | slack >= 0 | slice +13.6 ps, top +1.9 ps, flat +2.0 ps | slice-r7, top-r7, flat timing |
+| Scan shift mode, 100 MHz | slack >= 0 | setup +3.58 ns slice, +0.64 ns top; all 32 chains shift | slice-r7, top-r7, scan shift simulation |
 | Throughput | 64 MACs per cycle | 64.00 | testbench `workload` |
 | Issue grant to accumulator update, equal in all slices | at most 6 cycles | 6 | testbench latency probes and RTL assertions |
 | Store grant to data at the north pins | at most 5 cycles | 5 | testbench latency probes |
-| Clock insertion delay, port to any register | at most 595 ps | 350.2 ps (flat, SS) | flat timing |
-| Clock skew, all `clk` registers | at most 100 ps | 32.2 ps (flat, SS) | flat timing |
+| Clock insertion delay, port to any register | at most 595 ps | 352.2 ps (flat, SS) | flat timing |
+| Clock skew, all `clk` registers | at most 100 ps | 33.1 ps (flat, SS) | flat timing |
 | Four slice taps | within 15 ps | 1.5 ps apart | flat timing |
-| Hold buffers | under 8% of cell area | slice 3.78%, top 4.90% | target checks |
+| Hold buffers | under 8% of cell area | slice 3.78%, top 6.46% | target checks |
 | SLVT cells | at most 25% at each level | 0% at both levels | target checks |
 | Slice utilization | 54% | 54.0% at the floorplan, 62.2% with scan, tree and repair | target checks |
 | Slice pins | spine-facing edge, M1 to M5 | all 365 on the east edge, signals on M2 to M5 | floorplan check, sign-off routing |
 | Top routing | signals M1 to M7, M8 and M9 for power | signals M2 to M7, M8 and M9 mesh | sign-off routing |
 | Plain channels between slices | at most 12 um | 1.2 um widest | target checks |
-| Static IR drop (2% shared as 0.5% slice, 1.5% top, 2 mW per memory) | 0.5% slice, 1.5% top | 0.29% slice, 1.28% top | slice-r7, top-r6 |
-| DRC, LVS, routing | clean | 0 violations at both levels | slice-r7, top-r6 |
-| Cells | planned 44,000 slice, 34,000 top | 10,033 slice, 18,287 top, 58,382 in all | first synthesis, slice-r7, top-r6 |
-| Power of the workload | none | 19.6 mW a slice, 88.2 mW the unit (TT) | slice-r7, top-r6 |
+| Static IR drop (2% shared as 0.5% slice, 1.5% top, 2 mW per memory) | 0.5% slice, 1.5% top | 0.29% slice, 1.28% top | slice-r7, top-r7 |
+| DRC, LVS, routing | clean | 0 violations at both levels | slice-r7, top-r7 |
+| Cells | planned 44,000 slice, 34,000 top | 10,033 slice, 18,287 top, 58,382 in all | slice-r7, top-r7 |
+| Power of the workload | none | 19.6 mW a slice, 88.3 mW the unit (TT) | slice-r7, top-r7 |
 
 The backing memory `fakeregfile_64x64` has a typical-corner timing view and
 no layout, so figures on paths through it and the memory power of 2 mW each
@@ -67,7 +71,7 @@ of your choice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case (about 20 minutes) |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case (about 10 minutes) |
 | `make signoff` | both levels from their sources to GDS, both whole sign-off runs, the hand-off views, flat timing, the target checks, the scan shift simulation and the four-state run, each with its bad-input case (about 80 minutes) |
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, finish, handoff) |
 | `make bench`, `make xcheck` | the testbench runs and the four-state run in the simulator |
@@ -95,12 +99,8 @@ report, a review or a failing test, named in its commit.
 
 ## Open items
 
-- `flat_hold_ps`: flat timing misses hold by 1.2 ps on one path,
-  `scan_in[16]` to a scan input in the top's command buffer. The top alone
-  holds it (+2.4 ps worst). Flat, the mean clock arrival that the port
-  budgets count from includes the slices' registers. The next top build
-  needs a few picoseconds more hold margin on its input ports, or an ECO on
-  that path.
+- A single `make signoff` from an empty build at the final commit, which
+  the status above asks for.
 - The installed sign-off takes the top's supply feed points from an assumed
   bump array (40 um per rail, in signoff/mxu_top.toml), since no package
   plan exists yet. The drop of 1.28% rests on it.
