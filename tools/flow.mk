@@ -49,7 +49,16 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
     echo "threads: $(THREADS)"; \
     echo "budget_wall_s: 1800"; \
     echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
-  (cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1)
+  (cd $(1) && eqcheck --config job.yaml > equivalence.log 2>&1)
 
 # Elaboration at one parameter value: $(call elaborate,TOP,NAME=VALUE,LIBS,OUT,FILES)
 elaborate = gatesyn elab --top $(1) -G $(2) $(foreach lib,$(3),--lib $(lib)) -o $(4) $(5)
+
+# Tools that CI needs on the machine
+REQUIRED_TOOLS := gatesyn laypnr eqcheck poppy openroad signoff
+
+tools-present:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(REQUIRED_TOOLS) are installed"
