@@ -13,9 +13,10 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thread
 include tools/*.mk
 
 .PHONY: all model ci signoff picture clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan \
-  $(level)-scan $(level)-pdn $(level)-place $(level)-eqcheck $(level)-early $(level)-design \
+  $(level)-scan $(level)-pdn $(level)-place $(level)-equivalence $(level)-early $(level)-design \
   $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-views)
 
+.DEFAULT_GOAL := all
 all: mxu_slice-place mxu_top-place
 
 # Design files, read from the design description
@@ -122,16 +123,16 @@ $(BUILD)/$(1)/views/$(1)_SS.lib: $(BUILD)/$(1)/stamps/views.sum $(BUILD)/$(1)/3_
 $(1)-views: $(BUILD)/$(1)/views/$(1)_SS.lib
 
 # Equivalence of the placed netlist with the RTL
-$(BUILD)/$(1)/4_eqcheck/passed: $(BUILD)/$(1)/3_place.odb
+$(BUILD)/$(1)/4_equivalence/passed: $(BUILD)/$(1)/3_place.odb
 	@echo "$(1): equivalence of the placed netlist"
 	@rm -f $$@
-	@$$(call equivalence,$$(realpath $(BUILD))/$(1)/4_eqcheck,$(1),$(BUILD)/$(1)/3_place.v,\
+	@$$(call equivalence,$$(realpath $(BUILD))/$(1)/4_equivalence,$(1),$(BUILD)/$(1)/3_place.v,\
 	  $(BUILD)/$(1)/1_synth_stages,$$(abspath $$(CELL_LIBS_SS) $$($(1)_MACRO_LIBS)),$$($(1)_BLACKBOXES),\
-	  $$($(1)_CLOCKS),$$($(1)_RTL)) || { tail -5 $(BUILD)/$(1)/4_eqcheck/eqcheck.log; exit 1; }
-	@grep -o "Verdict: [A-Z]*" $(BUILD)/$(1)/4_eqcheck/eqcheck.log
+	  $$($(1)_CLOCKS),$$($(1)_RTL)) || { tail -5 $(BUILD)/$(1)/4_equivalence/equivalence.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*" $(BUILD)/$(1)/4_equivalence/equivalence.log
 	@touch $$@
 
-$(1)-eqcheck: $(BUILD)/$(1)/4_eqcheck/passed
+$(1)-equivalence: $(BUILD)/$(1)/4_equivalence/passed
 
 # Front-end checks in sign-off, one level at a time
 $(1)-design:
@@ -200,7 +201,7 @@ mxu_slice-columns:
 
 # Continuous integration
 # Every step runs, whatever came before, and the summary counts them.
-CI_STEPS := mxu_slice-design mxu_top-design mxu_slice-columns mxu_slice-place mxu_slice-eqcheck \
+CI_STEPS := mxu_slice-design mxu_top-design mxu_slice-columns mxu_slice-place mxu_slice-equivalence \
   mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad
 
 ci:
