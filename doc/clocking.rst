@@ -54,8 +54,12 @@ none are added.
 Measured figures
 ----------------
 
-The figures below come from the final layout of ``mxu_top`` with extracted
-parasitics. An arrival is the mean of the early and late arrival with 5%
+The figures below come from the final layout of ``mxu_top`` of run top-r5
+(runs/top-r5.rst) with extracted parasitics. The later runs changed the
+power grid and the hold margin, not the H-tree; flat timing of top-r7 reads
+the four taps at 124.1 to 125.6 ps at SS (1.5 ps apart), an insertion delay
+of 352.2 ps and a spread of 33.1 ps over the late arrivals of all 16,071
+``clk`` registers. An arrival is the mean of the early and late arrival with 5%
 derates. The slices' register figures add their internal latency from their
 timing views (187 to 242 ps at SS, 101 to 130 ps at FF), so they are
 estimates until flat timing of both levels confirms them.
