@@ -13,3 +13,4 @@ top-r5,ebc3f6a + work tree,mxu_top,6_final (GDS),98.1,0,5.8,0,6234,5333,"whole s
 slice-r7,e7d140d,mxu_slice,6_final (GDS),49.1,0,13.6,0,0,1758,"whole sign-off PASS, 27 passed; shift mode keeps the measured earliest port times; clock latency 204 ps, skew 13.6 ps, ir 0.291%, power 19.6 mW"
 top-r6,e7d140d (layout) db6273c (run),mxu_top,6_final (GDS),85.2,0,2.4,0,0,5209,"whole sign-off PASS, 29 passed; mesh at 10 um, straps over the slices at 2.7 and 5.4 um, wider cut pitch on the M5 to M8 stacks; drop 1.28%, clock latency 322.6 ps, skew 31.3 ps; flat hold -1.2 ps on one top input"
 top-r7,703748a,mxu_top,6_final (GDS),62.9,0,1.9,0,0,5298,"whole sign-off PASS, 29 passed; hold margin 8 ps: flat hold +2.0 ps, flat setup +39.4 ps; hold buffers 6.46%; every own target check passes"
+signoff-full,5134aba,both,6_final (GDS),49.1 slice / 62.9 top / 39.4 flat,0,13.6 slice / 1.9 top / 2.0 flat,0,0,1758 / 5298,"make signoff: SIGNOFF PASS at both levels and 16 of 16 steps passed"
