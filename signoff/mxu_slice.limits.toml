@@ -1,8 +1,11 @@
 # Vestibule-MXU slice partition (mxu_slice): limits from the specification
 kind = "block"
 kit = "asap7"
-# Planned size: twice the estimate of 22,000 cells, since synthesis settings alone move the count by half
-cells = 44000
+# Planned size: twice the corrected estimate of 10,000 cells, since synthesis
+# settings alone move the count by half. The first synthesis gave 10,006 cells
+# at 8 columns, the largest width whose 16 tiles fit the two 64x64 memories,
+# against a first estimate of 22,000.
+cells = 20000
 
 # Static IR drop: 2% per rail shared out as 0.5% here and 1.5% at the top
 [limits]
@@ -31,3 +34,11 @@ top_supply_layer = "M5"
 # Memory power estimate from the specification
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
+
+# Outline at 54% utilization: the synthesized cells (1,461 um2) and the two
+# memories (468 um2) fill 54% of a 3,572 um2 core, which with its 1.08 um
+# margin makes a die of 3,837 um2. The bounds allow 2% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 3760
+max = 3915
