@@ -73,7 +73,9 @@ of your choice.
 | `make bench`, `make xcheck` | the testbench runs and the four-state run in the simulator |
 | `make model` | the Murphi models of the ordering protocol (outside CI, needs Rumur) |
 
-.ci/run installs what CI needs, copies the locked limits and runs `make ci`.
+.ci/run installs what CI needs and runs `make ci`. The limits in
+signoff/*.limits.toml are committed, and sign-off compares them with the
+locked copies where these exist.
 
 | Folder | Content |
 |---|---|
