@@ -1,28 +1,24 @@
 Vestibule-MXU design review
 ===========================
 
-Before design work started, the plan was given with the statement of work to
-three reviewers who had no part in it. Each took one class of fault
-(ordinary operation, limits with errors and mode changes, and budgets), worked
-concrete cases through the plan step by step and recomputed its numbers, and
-reported only faults that a failing case showed. The plan was fixed for each
-finding (DR-1 to DR-10). A second review of the revised plan found six more
-cases (R2-1 to R2-6), which are fixed in doc/interface.rst.
-
-High severity marks a wrong result, a hang or a missed target in normal
-operation. Medium marks a lost margin, a fault that needs a reset or a
-configuration write to appear, or a floorplan fault. A run named
+Each row is a fault of the plan, shown by a failing case, with its fix and
+the testbench run or check that covers it. High severity marks a wrong
+result, a hang or a missed target in normal operation, and medium a lost
+margin, a fault that needs a reset or a configuration write to appear, or a
+floorplan fault. The last column names the section of doc/specification.rst
+(S) or doc/interface.rst (I) into which the fix is written. A run named
 ``test=NAME`` is a run of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 38 8 35 12
+   :widths: 6 34 7 31 11 11
 
    * - Case
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Written into
    * - DR-1
      - Core 0 queues LOAD 0, MAC 0, LOAD 1, MAC 1, and the L2 returns both
        beats in consecutive cycles. LOAD 1 is still behind MAC 0 in the queue,
@@ -34,6 +30,7 @@ configuration write to appear, or a floorplan fault. A run named
        core sends its L2 read only after the reservation, so every beat finds
        its slot, and ``l2_ld_ready`` stays high outside reset.
      - ``test=fast_l2``
+     - I: Command port and LOAD reservation
    * - DR-2
      - With LOADs taking a queue head cycle, one core streaming LOAD, MAC
        pairs reaches one outer product every three cycles, and two cores
@@ -43,6 +40,7 @@ configuration write to appear, or a floorplan fault. A run named
        rate for an L2 round trip of up to 12 cycles, a condition that the
        specification states.
      - ``test=workload``, ``FIGURE macs_per_cycle`` must be 64
+     - S: Operand slots
    * - DR-3
      - Cores 0 and 1 keep both banks busy with updates in flight. No bank is
        ever free of them, so core 2's swap request waits until a whole stream
@@ -53,6 +51,7 @@ configuration write to appear, or a floorplan fault. A run named
        updates and drain are done. A MAC or MUL whose slot has landed is
        granted within 200 cycles.
      - ``test=four_cores`` (three and four cores)
+     - S: Residency and swaps
    * - DR-4
      - A late beat lets core 0's MAC to bank 0 be granted in the cycle in
        which the swap engine picks bank 0 from registered busy bits. The
@@ -61,6 +60,7 @@ configuration write to appear, or a floorplan fault. A run named
      - A bank granted in the current cycle is never chosen as victim, and
        nothing is granted to the victim from the cycle after the choice.
      - ``test=swap_race``
+     - S: Residency and swaps
    * - DR-5
      - A row's credit can be spent again about 9 cycles after the row leaves,
        so with 8 credits back-to-back stores of two cores lose a cycle on
@@ -70,6 +70,7 @@ configuration write to appear, or a floorplan fault. A run named
      - 16 store credits. The counter sits in the south spine beside the
        scheduler (see R2-3).
      - ``test=store_stream``
+     - S: Store credits
    * - DR-6
      - Cores 1 and 2 head MACs on tiles that are not resident and whose slots
        have not landed. Both take a bank and keep it for the whole L2 wait,
@@ -80,6 +81,7 @@ configuration write to appear, or a floorplan fault. A run named
        swapped-in context is held only until eight grants or until its core
        has no ready operation on it (see R2-2).
      - ``test=slow_core``
+     - S: Residency and swaps
    * - DR-7
      - ``COLUMNS`` = 10 needs 10,240 backing bits per slice against 8,192, a
        10-byte B vector against 8 bytes in the beat, and a 320-bit row against
@@ -90,6 +92,7 @@ configuration write to appear, or a floorplan fault. A run named
        estimate, the planned size is corrected.
      - CI elaboration at ``COLUMNS`` 6 (passes) and 7 (must fail), and the
        first synthesis count in runs/
+     - S: Sizing parameter
    * - DR-8
      - ``rst_n`` alone, with 5 rows unacknowledged, sets the credit count back
        to 16 while the L2 store buffer is still part full. A beat for a LOAD
@@ -99,6 +102,7 @@ configuration write to appear, or a floorplan fault. A run named
        outstanding commands, which share the core domain, and the
        specification says so.
      - ``test=core_reset``
+     - S: Resets
    * - DR-9
      - ``ring_rst_n`` is asserted while the core side loads the held
        configuration bits, so it can load a value that was never written, or
@@ -108,6 +112,7 @@ configuration write to appear, or a floorplan fault. A run named
        flops return to idle, and a transfer in flight completes with the held
        value or is dropped.
      - ``test=ring_reset``
+     - S: Resets
    * - DR-10
      - The slots and queues alone fill 47% of the 30 x 84 um south spine
        before the scheduler is placed, while the north spine holds about 10%
@@ -117,6 +122,7 @@ configuration write to appear, or a floorplan fault. A run named
        width is set from each region's synthesis area.
      - floorplan check in CI (utilization per spine region, widest empty
        channel)
+     - S: Floorplan
    * - R2-1
      - A MAC on slot 3 waits for its grant when LOAD 3 arrives. A registered
        ``coreN_cmd_ready`` cannot hold back that one LOAD, because the port
@@ -129,6 +135,7 @@ configuration write to appear, or a floorplan fault. A run named
        reserved at its head only when the order rules allow. The core sends
        its L2 read on the new ``coreN_rsp_load`` pulse.
      - ``test=order``
+     - I: Command port and LOAD reservation
    * - R2-2
      - Cores 0 and 1 each send one LOAD and one MUL and go idle. Their
        contexts stay pinned (fewer than eight grants, no head on another
@@ -137,6 +144,7 @@ configuration write to appear, or a floorplan fault. A run named
      - After the first grant, a pin is also released in any cycle in which
        its core has no ready operation on that tile.
      - ``test=order``
+     - S: Scheduler rules
    * - R2-3
      - One credit is left and credits stop. The drain reads a credit-available
        bit that lags the counter, and sends rows without credits, past the
@@ -146,6 +154,7 @@ configuration write to appear, or a floorplan fault. A run named
        spent when each row request is issued, and ``l2_st_credit`` comes south
        through flops.
      - ``test=store_stream``
+     - S: Store credits
    * - R2-4
      - LOAD 3, LOAD 3 and MAC 3 are sent before any beat. The MAC reads the
        first beat instead of the second, and the landing order can grow
@@ -154,6 +163,7 @@ configuration write to appear, or a floorplan fault. A run named
      - A LOAD is reserved only when its slot has no reservation waiting for a
        beat, so the landing order holds at most eight entries per core.
      - ``test=order``
+     - I: Command port and LOAD reservation
    * - R2-5
      - Two writes of ``CTRL`` one ring cycle apart (1111, then 1110). The
        second arrives while the first is crossing and is lost, so core 0
@@ -163,6 +173,7 @@ configuration write to appear, or a floorplan fault. A run named
        it differs from the value last sent, after a ring reset and after a
        core-domain reset.
      - ``test=ring_reset``
+     - I: Configuration ring
    * - R2-6
      - ``rst_n`` is pulsed while a status transfer is in flight. The core
        side, just out of reset, can change the holding register while the
@@ -172,6 +183,7 @@ configuration write to appear, or a floorplan fault. A run named
        ``ring_clk`` cycles) before it writes a holding register or raises a
        request.
      - ``test=core_reset``
+     - I: Resets
 
 The run ``test=ring`` covers no single case. It checks the register map,
 disabled cores and the error flags.
