@@ -95,3 +95,13 @@ set_input_delay {*}$outside -max $scan_max [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_max [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+
+# Scan enable in the flow
+# The flow leaves scan_en free so that the shift paths get hold repair, but
+# scan_en itself switches only while clk runs at the 10 ns shift period. Its
+# paths therefore get nine core periods (9.999 ns) for setup and keep the
+# launch edge for hold, as in shift mode. Sign-off holds it by case analysis.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
+}

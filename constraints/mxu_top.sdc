@@ -87,6 +87,19 @@ set_input_delay {*}$outside -min 0 $core_scan_inputs
 set_output_delay {*}$outside -max $scan_max $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 
+# Scan enable in the flow
+# The flow leaves scan_en free so that the shift paths get hold repair, but
+# scan_en itself switches only while clk runs at the 10 ns shift period. Its
+# paths therefore get nine core periods (9.999 ns) for setup and keep the
+# launch edge for hold, as in shift mode. Sign-off holds it by case analysis.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
+  # The ring_clk flops take scan_en under the crossing bound below, so they
+  # get the shift period by a bound of their own.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # Configuration ring
 set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]

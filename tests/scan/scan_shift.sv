@@ -91,6 +91,28 @@ module scan_shift #(
     cycle++;
   endtask
 
+  // Check the shift period around every change of scan_en
+  // The flow times scan_en with nine core periods (9.999 ns) of setup, which
+  // holds only if scan_en changes between two rising edges at least that far
+  // apart.
+  realtime last_rise;
+  realtime last_change;
+  bit      change_pending;
+
+  always @(scan_en) begin
+    last_change = $realtime;
+    change_pending = 1;
+  end
+
+  always @(posedge clk) begin
+    if (change_pending && $realtime - last_rise < 9.999) begin
+      fail($sformatf("scan_en changed at %0.3f ns inside a clk period of %0.3f ns", last_change,
+                     $realtime - last_rise));
+    end
+    change_pending = 0;
+    last_rise = $realtime;
+  end
+
   function automatic bit expected_out(int c, int step);
     return ((step - length[c] < PATTERN) ? pattern[c][step - length[c]] : 1'b0) ^ 1'(length[c]);
   endfunction
@@ -105,10 +127,14 @@ module scan_shift #(
 
     errors = 0;
     cycle = 0;
-    scan_en = 1'b1;
     scan_in = '0;
     read_expected();
     build_patterns();
+
+    // Enter shift mode between two rising edges
+    @(posedge clk);
+    @(negedge clk);
+    scan_en = 1'b1;
 
     // Flush every chain with zeros
     $display("scan: flush %0d chains with %0d cycles of zeros", CHAINS, FLUSH);
