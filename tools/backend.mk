@@ -21,3 +21,9 @@ route_corners = $(subst --no-guess,--no-guess --allow STA-1122 --allow STA-1556 
 # The top's timing model leaves out its set_max_delay exceptions on the
 # ring crossings (LPN-0006), which only makes the model's arcs tighter.
 route_views = $(subst --no-guess,--no-guess --allow LPN-0006,$(call route,$(1),$(2),$(3)))
+
+# Options of the ECO's hold repair
+# Only the ends inside the hold margin get buffers; without the option the
+# repair also pads ends that meet it, for crosstalk that sign-off does not
+# time (155 against 1,512 buffers on the top of top-r7).
+eco_env = ECO_HOLD_OPTIONS=-hold_missed_only
