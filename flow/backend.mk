@@ -1,6 +1,6 @@
 # Clock tree, routing, finishing and hand-off stages
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-finish $(level)-handoff $(level)-signoff)
+.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-eco $(level)-finish $(level)-handoff $(level)-signoff)
 
 # Fast corner views of the macros
 # The memory has a typical view only. A copy under another library name
@@ -50,12 +50,24 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route.sum $(BUILD)/$(1)/4_cts.od
 
 $(1)-route: $(BUILD)/$(1)/5_route.odb
 
+# Timing ECO on the routed database
+$(BUILD)/$(1)/stamps/eco.sum: $(BUILD)/$(1)/stamps/route.sum FORCE
+	$$(call stamp,$$@,$$< flow/eco.tcl $$(call backend_inputs,$(1)),$$(call route_corners,flow/eco.tcl,LOG) $$(eco_env))
+
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/eco.sum $(BUILD)/$(1)/5_route.odb
+	@echo "$(1): timing ECO"
+	@$$(call backend_env,$(1)) $$(eco_env) $$(call route_corners,flow/eco.tcl,$(BUILD)/$(1)/5_eco.log,placement power_grid routed route_violations clocked timed) \
+	  || { tail -20 $(BUILD)/$(1)/5_eco.log; exit 1; }
+	@grep -E "^(eco|hold buffers):" $(BUILD)/$(1)/5_eco.log || true
+
+$(1)-eco: $(BUILD)/$(1)/5_eco.odb
+
 # Final database, GDS and picture
-$(BUILD)/$(1)/stamps/finish.sum: $(BUILD)/$(1)/stamps/route.sum FORCE
+$(BUILD)/$(1)/stamps/finish.sum: $(BUILD)/$(1)/stamps/eco.sum FORCE
 	$$(call stamp,$$@,$$< flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl $$(call backend_inputs,$(1)) $$($(1)_MACRO_GDS),\
 	  $$(call route_corners,flow/finish.tcl,LOG) $$(call merge_gds,DEF,GDS,LEFS) $$(PLATFORM_GDS))
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/finish.sum $(BUILD)/$(1)/5_route.odb
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/finish.sum $(BUILD)/$(1)/5_eco.odb
 	@echo "$(1): final database, GDS and picture"
 	@$$(call backend_env,$(1)) $$(call route_corners,flow/finish.tcl,$(BUILD)/$(1)/6_final.log,placement power_grid routed clocked timed) \
 	  || { tail -20 $(BUILD)/$(1)/6_final.log; exit 1; }

@@ -2,7 +2,7 @@
 
 set clock_tree_built 1
 source flow/corners.tcl
-open_stage 5_route.odb
+open_stage 5_eco.odb
 
 # Write the final database, DEF and netlist
 # They are written before extraction, which drops the router's patches.

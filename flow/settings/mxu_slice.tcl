@@ -99,5 +99,13 @@ set hold_margin 15
 set hold_buffer_limit 10
 set hold_buffer_share 0.08
 
+# Timing ECO on the routed layout
+# Hold at FF gets 10 ps: 2.4 ps between sign-off and the router on the same
+# extraction, 4 to 6 ps that flat timing takes from hold inside a block, and
+# about 1.5 ps for rerouting. Setup gets 10 ps, which the last runs never
+# came near.
+set eco_setup_margin 10
+set eco_hold_margin 10
+
 # Routing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -133,5 +133,14 @@ set hold_buffer_share 0.08
 # which the router's repair adds for crosstalk that sign-off does not time.
 set route_hold_margin -0.5
 
+# Timing ECO on the routed layout
+# Both margins are read on extracted wires. Hold at FF gets 10 ps: sign-off
+# read the top's worst shift path 2.4 ps below the router (1.9 against 4.3
+# ps), flat timing moves the reference of the top's inputs 6.1 ps earlier
+# than the top alone does (scan_in[16], top-r7), and rerouting leaves about
+# 1.5 ps. Setup gets 10 ps, which the last runs never came near.
+set eco_setup_margin 10
+set eco_hold_margin 10
+
 # Routing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
