@@ -27,3 +27,9 @@ route_views = $(subst --no-guess,--no-guess --allow LPN-0006,$(call route,$(1),$
 # repair also pads ends that meet it, for crosstalk that sign-off does not
 # time (155 against 1,512 buffers on the top of top-r7).
 eco_env = ECO_HOLD_OPTIONS=-hold_missed_only
+
+# One session that writes a mode's constraints: $(call route_modes,SCRIPT,LOG,CHECKS)
+# Case analysis on scan_en reaches the slices' timing models, whose inner
+# gates the router cannot see (STA-3793). The session only writes the
+# constraints, so it times nothing that the warning bears on.
+route_modes = $(subst --no-guess,--no-guess --allow STA-3793,$(call route_views,$(1),$(2),$(3)))
