@@ -1,33 +1,35 @@
 # Clock tree, routing, finishing and hand-off stages
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-eco $(level)-finish $(level)-handoff $(level)-signoff)
+.PHONY: handoff $(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-eco $(level)-finish $(level)-handoff $(level)-signoff)
 
 # Fast corner views of the macros
 # The memory has a typical view only. A copy under another library name
 # serves the fast corner, since a library can be read only once a session.
 MEMORY_LIB_FAST := $(BUILD)/kit/fakeregfile_64x64_fast.lib
 mxu_slice_FAST_MACRO_LIBS := $(MEMORY_LIB_FAST)
-mxu_top_FAST_MACRO_LIBS := $(wildcard $(BUILD)/mxu_slice/handoff/mxu_slice_FF.lib)
+mxu_top_FAST_MACRO_LIBS := $(BUILD)/mxu_slice/handoff/mxu_slice_FF.lib
+mxu_top_TYPICAL_MACRO_LIBS := $(BUILD)/mxu_slice/handoff/mxu_slice_TT.lib
 
 # Routed slice at the top
 # From the clock tree on, the top times the slice by the views of its routed
 # layout, and its GDS holds the slice's.
 mxu_top_BACKEND_MACRO_LIBS := $(BUILD)/mxu_slice/handoff/mxu_slice_SS.lib $(MEMORY_LIB)
 mxu_top_MACRO_GDS := $(BUILD)/mxu_slice/6_final.gds
-mxu_top_BACKEND_INPUTS := flow/htree.tcl $(mxu_top_BACKEND_MACRO_LIBS)
+mxu_top_BACKEND_INPUTS := flow/htree.tcl $(mxu_top_BACKEND_MACRO_LIBS) $(mxu_top_FAST_MACRO_LIBS) $(mxu_top_TYPICAL_MACRO_LIBS)
 
 $(MEMORY_LIB_FAST): $(MEMORY_LIB)
 	@mkdir -p $(@D)
 	@sed 's/^library *( *fakeregfile_64x64 *)/library (fakeregfile_64x64_fast)/' $< > $@
 
 backend_env = $(call stage_env,$(1)) FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)" \
+  $(if $($(1)_TYPICAL_MACRO_LIBS),TYPICAL_MACRO_LIBS="$($(1)_TYPICAL_MACRO_LIBS)") \
   $(if $($(1)_BACKEND_MACRO_LIBS),MACRO_LIBS="$($(1)_BACKEND_MACRO_LIBS)")
 backend_inputs = flow/corners.tcl tools/backend.mk $($(1)_COMMON) tools/stage.tcl $($(1)_BACKEND_INPUTS)
 
 define backend_rules
 
 # Clock tree
-$(BUILD)/$(1)/stamps/cts.sum: $(BUILD)/$(1)/stamps/place.sum FORCE
+$(BUILD)/$(1)/stamps/cts.sum: $(BUILD)/$(1)/stamps/place.sum $$($(1)_BACKEND_INPUTS) $$($(1)_FAST_MACRO_LIBS) FORCE
 	$$(call stamp,$$@,$$< flow/cts.tcl $$(call backend_inputs,$(1)),$$(call route_corners,flow/cts.tcl,LOG))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sum $(BUILD)/$(1)/3_place.odb $$($(1)_FAST_MACRO_LIBS)
@@ -81,11 +83,15 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/finish.sum $(BUILD)/$(1)/5_eco.o
 
 $(1)-finish: $(BUILD)/$(1)/6_final.odb
 
-# Hand-off views, one session a corner
+# Hand-off views, one session a corner and a mode
 # The typical view serves the level above at sign-off's typical corner.
 # The views' SDC leaves out set_driving_cell, which the timing model would
-# count into every arc from a port.
-$(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl flow/corners.tcl constraints/$(1).sdc
+# count into every arc from a port. The SDC of each mode is written from the
+# constraints as sign-off reads them.
+$(BUILD)/$(1)/stamps/handoff.sum: $(BUILD)/$(1)/stamps/finish.sum FORCE
+	$$(call stamp,$$@,$$< flow/handoff.tcl flow/handoff_sdc.tcl $$(call backend_inputs,$(1)),$$(call route_views,flow/handoff.tcl,LOG) $$(call route_modes,flow/handoff_sdc.tcl,LOG))
+
+$(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/stamps/handoff.sum $(BUILD)/$(1)/6_final.odb
 	@echo "$(1): hand-off views"
 	@rm -rf $(BUILD)/$(1)/handoff && mkdir -p $(BUILD)/$(1)/handoff
 	@grep -v "^ *set_driving_cell" constraints/$(1).sdc > $(BUILD)/$(1)/handoff/$(1)_views.sdc
@@ -95,6 +101,16 @@ $(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl flow/
 	    || { tail -20 $(BUILD)/$(1)/handoff/$$$$corner.log; exit 1; }; \
 	  grep -E "^handoff:" $(BUILD)/$(1)/handoff/$$$$corner.log; \
 	done
+	@for mode in func shift; do \
+	  $$(call backend_env,$(1)) SDC_MODE=$$$$mode \
+	    $$(call route_modes,flow/handoff_sdc.tcl,$(BUILD)/$(1)/handoff/$$$$mode.log,) \
+	    || { tail -20 $(BUILD)/$(1)/handoff/$$$$mode.log; exit 1; }; \
+	  grep -E "^handoff:" $(BUILD)/$(1)/handoff/$$$$mode.log; \
+	done
+	@cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/handoff/$(1).gds
+	@echo "handoff: layout in $(BUILD)/$(1)/handoff/$(1).gds"
+
+$(BUILD)/$(1)/handoff/$(1)_SS.lib $(BUILD)/$(1)/handoff/$(1)_FF.lib $(BUILD)/$(1)/handoff/$(1)_TT.lib: $(BUILD)/$(1)/handoff/$(1).lef ;
 
 $(1)-handoff: $(BUILD)/$(1)/handoff/$(1).lef
 
@@ -108,3 +124,6 @@ $(1)-signoff: $(BUILD)/$(1)/6_final.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# Hand-off views of both levels
+handoff: mxu_slice-handoff mxu_top-handoff

@@ -30,6 +30,9 @@ foreach corner $corner_names {
   if {$corner eq "fast" && [info exists ::env(FAST_MACRO_LIBS)]} {
     set macro_libs $::env(FAST_MACRO_LIBS)
   }
+  if {$corner eq "typical" && [info exists ::env(TYPICAL_MACRO_LIBS)]} {
+    set macro_libs $::env(TYPICAL_MACRO_LIBS)
+  }
   foreach file $macro_libs {
     read_liberty -corner $corner $file
   }

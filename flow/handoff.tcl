@@ -18,10 +18,9 @@ report_corners handoff
 write_timing_model -corner $corner -library_name ${design}_$kit $views/${design}_$kit.lib
 puts "handoff: $corner timing model in $views/${design}_$kit.lib"
 
-# Write the abstract, netlist and constraints once
+# Write the abstract and netlist once
 if {$corner eq "slow"} {
   write_abstract_lef $views/$design.lef
   write_verilog $views/$design.v
-  write_sdc $views/$design.sdc
-  puts "handoff: abstract, netlist and constraints in $views"
+  puts "handoff: abstract and netlist in $views"
 }
