@@ -5,8 +5,8 @@ FLAT_TIMING   := laypnr -threads 4 -no_init -no_splash -exit
 CHECK_TARGETS := laypnr -threads 4 -no_init -no_splash -exit
 FLAT_CUT      := op_a_q[9]$$_DFF_P_
 
-.PHONY: flat-timing flat-timing-bad check-targets-mxu_slice check-targets-mxu_slice-bad \
-  check-targets-mxu_top check-targets-mxu_top-bad
+.PHONY: flat-timing flat-timing-bad slice-budgets slice-budgets-bad check-targets-mxu_slice \
+  check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad
 
 # Final netlists and parasitics of both levels
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LEF=$(MEMORY_LEF) MEMORY_LIB=$(MEMORY_LIB) \
@@ -17,7 +17,7 @@ flat_env = PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LEF=$(MEMORY_LEF) MEMORY_LIB=$(ME
 flat_session = $(flat_env) $(4) FLAT_OUT=$(3) SDC_MODE=$(1) FLAT_CORNER=$(2) $(FLAT_TIMING) scripts/flat_timing.tcl \
   > $(3)/$(1)_$(2).log 2>&1
 
-# Time both modes, setup at the slow corner and hold at the fast one
+# Time setup and hold in both modes at both corners
 flat-timing:
 	@mkdir -p $(TARGETS_DIR)/flat
 	@status=0; \
@@ -42,6 +42,38 @@ flat-timing-bad:
 	  grep "^FAIL  clocks:" $(TARGETS_DIR)/flat-bad/func_slow.log; echo "PASS  flat timing caught the cut clock"; \
 	else \
 	  tail -5 $(TARGETS_DIR)/flat-bad/func_slow.log; echo "FAIL  flat timing stopped without naming the cut clock"; exit 1; \
+	fi
+
+# One budget session in mode func: $(call budget_session,CORNER,OUT,ENV)
+budget_session = $(flat_env) SLICE_SDC=constraints/mxu_slice.sdc $(3) FLAT_OUT=$(2) SDC_MODE=func FLAT_CORNER=$(1) \
+  $(FLAT_TIMING) scripts/slice_budgets.tcl > $(2)/func_$(1).log 2>&1
+
+# Measure the slice port budgets, latest times at the slow corner and earliest at the fast one
+slice-budgets:
+	@mkdir -p $(TARGETS_DIR)/budgets
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "budget: mode func, $$corner corner"; \
+	  $(call budget_session,$${corner},$(TARGETS_DIR)/budgets) || status=1; \
+	  grep -E "^(budget:|FAIL)|ERROR|^Error" $(TARGETS_DIR)/budgets/func_$${corner}.log \
+	    || tail -5 $(TARGETS_DIR)/budgets/func_$${corner}.log || true; \
+	done; \
+	exit $$status
+
+# The budgets must fail on a top netlist with a delay cell driving u_slice2/drain_valid
+slice-budgets-bad:
+	@mkdir -p $(TARGETS_DIR)/budgets-bad
+	@echo "budget: top netlist with a delay cell driving u_slice2/drain_valid"
+	@tclsh tests/cases/slow_driver.tcl $(BUILD)/mxu_top/6_final.v u_slice2 drain_valid HB4xp67_ASAP7_75t_R \
+	  $(TARGETS_DIR)/budgets-bad/mxu_top.v
+	@if $(call budget_session,slow,$(TARGETS_DIR)/budgets-bad,TOP_NETLIST=$(TARGETS_DIR)/budgets-bad/mxu_top.v); then \
+	  echo "FAIL  the budget check passed a slow driver on u_slice2/drain_valid"; exit 1; \
+	elif grep -q "^FAIL  u_slice2 drain inputs latest:" $(TARGETS_DIR)/budgets-bad/func_slow.log; then \
+	  grep "^FAIL  u_slice2 drain inputs latest:" $(TARGETS_DIR)/budgets-bad/func_slow.log; \
+	  echo "PASS  the budget check caught the slow driver"; \
+	else \
+	  tail -5 $(TARGETS_DIR)/budgets-bad/func_slow.log; \
+	  echo "FAIL  the budget check stopped without naming u_slice2 drain inputs"; exit 1; \
 	fi
 
 # Layout, clock and bench figures of each level
