@@ -5,12 +5,11 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(SDC_MODE)
 set out $::env(FLAT_OUT)
 set kit [dict get {slow SS fast FF} $corner]
-set check [dict get {slow max fast min} $corner]
 set name ${mode}_$corner
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set groups {op_ swap_ drain_ rst_n scan_}
 set misses 0
-puts "flat: mode $mode, $corner corner ($kit), [expr {$check eq "max" ? "setup" : "hold"}]"
+puts "flat: mode $mode, $corner corner ($kit), setup and hold"
 
 proc miss {text} {
   global misses
@@ -108,6 +107,11 @@ if {$unclocked > 0 || [string match *unclocked* $unclocked_text]} {
   miss "clocks: registers without a clock, listed in $out/$name.unclocked.rpt"
 }
 
+# Stop here for a script that sources this one for the linked design
+if {[info exists design_only] && $design_only} {
+  return
+}
+
 # Open the figures file
 set figures [open $out/$name.figures w]
 proc figure {key args} {
@@ -123,58 +127,73 @@ figure unannotated_drivers [llength $unannotated]
 figure partly_annotated_drivers $partial
 
 # Report the whole design
-set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
-set total [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
-if {$check eq "max"} {
-  puts [format "flat: setup WNS %.1f ps, TNS %.1f ps" $worst $total]
-  figure setup_wns_ps [format %.1f $worst]
-  figure setup_tns_ps [format %.1f $total]
-  if {$worst < 0} {
-    miss [format "setup: WNS %.1f ps, TNS %.1f ps" $worst $total]
+file delete $out/$name.rpt
+foreach check {max min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
+  if {$check eq "max"} {
+    puts [format "flat: setup WNS %.1f ps, TNS %.1f ps" $worst $total]
+    figure setup_wns_ps [format %.1f $worst]
+    figure setup_tns_ps [format %.1f $total]
+    if {$worst < 0} {
+      miss [format "setup: WNS %.1f ps, TNS %.1f ps" $worst $total]
+    }
+  } else {
+    puts [format "flat: worst hold %.1f ps, total %.1f ps" $worst $total]
+    figure hold_worst_ps [format %.1f $worst]
+    figure hold_tns_ps [format %.1f $total]
+    if {$worst < 0} {
+      miss [format "hold: worst %.1f ps, total %.1f ps" $worst $total]
+    }
   }
-} else {
-  puts [format "flat: worst hold %.1f ps, total %.1f ps" $worst $total]
-  figure hold_worst_ps [format %.1f $worst]
-  figure hold_tns_ps [format %.1f $total]
-  if {$worst < 0} {
-    miss [format "hold: worst %.1f ps, total %.1f ps" $worst $total]
-  }
+  report_checks -path_delay $check -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $out/$name.rpt
 }
-report_checks -path_delay $check -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $out/$name.rpt
 
 # Report the paths between levels by slice and port group
 # Paths through an input pin run from the top into the slice, and paths
 # through an output pin from the slice into the top. The operation, swap and
 # drain groups must have timed paths in every mode, while case analysis on
-# scan_en can leave the scan pins untimed.
-foreach slice $slices {
-  foreach group $groups {
-    foreach {direction label} {input top_to_slice output slice_to_top} {
-      set pins [get_pins -quiet -filter "direction == $direction" $slice/$group*]
-      if {![llength $pins]} continue
-      set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 1 -sort_by_slack]
-      if {![llength $paths]} {
-        if {$group in {op_ swap_ drain_}} {
-          miss "$slice $group $label: [llength $pins] pins and no timed path"
-        } else {
-          puts [format "flat: %-8s %-6s %-12s %4d pins  no timed path" $slice $group $label [llength $pins]]
+# scan_en can leave the scan pins untimed. Each path goes to the figures as
+# setup_path or hold_path. The corner's main check (setup at SS, hold at FF)
+# is also written under the older key path.
+set own_check [dict get {slow max fast min} $corner]
+foreach check {max min} {
+  set kind [dict get {max setup min hold} $check]
+  foreach slice $slices {
+    foreach group $groups {
+      foreach {direction label} {input top_to_slice output slice_to_top} {
+        set pins [get_pins -quiet -filter "direction == $direction" $slice/$group*]
+        if {![llength $pins]} continue
+        set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+          if {$group in {op_ swap_ drain_}} {
+            miss "$slice $group $label $kind: [llength $pins] pins and no timed path"
+          } else {
+            puts [format "flat: %-5s %-8s %-6s %-12s %4d pins  no timed path" $kind $slice $group $label [llength $pins]]
+          }
+          figure ${kind}_path $slice $group $label none
+          if {$check eq $own_check} {
+            figure path $slice $group $label none
+          }
+          continue
         }
-        figure path $slice $group $label none
-        continue
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts [format "flat: %-5s %-8s %-6s %-12s %4d pins  slack %7.1f ps  %s -> %s" $kind $slice $group $label \
+          [llength $pins] $slack $start $end]
+        figure ${kind}_path $slice $group $label [format %.1f $slack] $start $end
+        if {$check eq $own_check} {
+          figure path $slice $group $label [format %.1f $slack] $start $end
+        }
+        if {$slack < 0} {
+          miss [format "%s %s %s %s: slack %.1f ps" $slice $group $label $kind $slack]
+        }
+        report_checks -path_delay $check -through $pins -format full_clock_expanded -fields {slew cap fanout} \
+          -digits 1 >> $out/$name.ports.rpt
       }
-      set path [lindex $paths 0]
-      set slack [get_property $path slack]
-      set start [get_full_name [get_property $path startpoint]]
-      set end [get_full_name [get_property $path endpoint]]
-      puts [format "flat: %-8s %-6s %-12s %4d pins  slack %7.1f ps  %s -> %s" $slice $group $label \
-        [llength $pins] $slack $start $end]
-      figure path $slice $group $label [format %.1f $slack] $start $end
-      if {$slack < 0} {
-        miss [format "%s %s %s: slack %.1f ps" $slice $group $label $slack]
-      }
-      report_checks -path_delay $check -through $pins -format full_clock_expanded -fields {slew cap fanout} \
-        -digits 1 >> $out/$name.ports.rpt
     }
   }
 }
