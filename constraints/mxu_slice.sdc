@@ -52,16 +52,19 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Spine budget
 # The outside part of each port path is measured on the routed top, from the
-# slice's mean clock arrival. Inputs arrive at most 241 ps after it at SS and
-# at least 36 ps after it at FF. Drain data must reach its pins 605 ps before
-# the next edge at SS and stay 6 ps past the edge at FF. The budgets round
-# these out. Scan ports keep 60% of the period, since only the 10 ns shift
-# clock times them.
+# slice's mean clock arrival (make slice-budgets). On the layouts of commit
+# f10f24a the inputs arrived at most 482 ps after it at SS and at least 51 ps
+# after it at FF, and the drain data needed 620 ps before the next edge at SS
+# and 7.5 ps past the edge at FF. The budgets give the top about 80 ps more
+# on the latest times and 10 to 20 ps on the earliest. Every slice port is
+# registered at the pin, so the slice still keeps over 350 ps of setup slack
+# on its inputs and over 100 ps on its outputs. Scan ports keep 60% of the
+# period, since only the 10 ns shift clock times them.
 set outside [at_mean_arrival clk]
-set input_max 260
+set input_max 560
 set input_min 30
-set output_max 620
-set output_min -10
+set output_max 700
+set output_min -20
 set scan_max [expr {round(0.6 * $clk_period)}]
 
 # Shift mode times every port at the 10 ns shift clock, so the spine ports

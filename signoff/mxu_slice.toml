@@ -28,8 +28,8 @@ load_ff = 5
 [[timing.port]]
 name = ["op_*", "swap_*", "drain_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.030, 0.260]
-output_ns = [-0.010, 0.620]
+input_ns = [0.030, 0.560]
+output_ns = [-0.020, 0.700]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -43,7 +43,7 @@ output_ns = [0.0, 0.667]
 name = ["op_*", "swap_*", "drain_*", "rst_n"]
 modes = ["shift"]
 input_ns = [0.030, 6.0]
-output_ns = [-0.010, 6.0]
+output_ns = [-0.020, 6.0]
 
 [[timing.port]]
 name = ["scan_*"]
