@@ -1,12 +1,86 @@
 Vestibule-MXU integration notes
 ===============================
 
-Vestibule-MXU is delivered as one hard block, ``mxu_top``, about 170 x 205 um
-in ASAP7, with its four ``mxu_slice`` partitions already placed inside it. You
-connect it to the four cores and the L2 of one cluster, to the configuration
-ring, to the clocks and resets, to the scan ports and to the power grid. Ports,
-budgets and behaviour are specified in doc/interface.rst, and the design in
-doc/specification.rst.
+Vestibule-MXU is delivered as one hard block, ``mxu_top``, with its four
+``mxu_slice`` partitions already placed inside it. You place it in a cluster
+and connect it to the four cores, the cluster L2, the configuration ring, the
+clocks and resets, the scan ports and the supply grid. The behaviour at the
+ports is specified in *Vestibule-MXU interface*, which is binding, and the
+design behind it in *Vestibule-MXU specification*.
+
+The figures on this page come from the layouts of runs top-r7 (commit
+703748a) and slice-r7 (commit e7d140d). Run signoff-full (commit 5134aba)
+judged the same two layouts again and wrote the sign-off reports, the flat
+timing, the scan shift simulation and the hand-off views that the build
+folder holds now. A figure that was read from those outputs names
+signoff-full. Limits and settings name no run.
+
+Outline and pins
+----------------
+
+The outline is set by the floorplan, which is frozen with the RTL. The
+values below are read from the routed top of top-r7.
+
+==========================  ===================================================
+Item                        Value
+==========================  ===================================================
+Die                         144.288 x 174.960 um, origin at the south-west corner
+Core                        142.128 x 172.800 um, 1.08 um inside each die edge
+Signal pins                 772, on M5, each 0.024 x 0.192 um, at 0.096 um pitch
+East and west edges         no pins
+Signal routing              M2 to M7
+Supply mesh                 M8 and M9 over the whole outline
+==========================  ===================================================
+
+The pins of an edge are placed as the groups in ``pin_groups`` of
+flow/settings/mxu_top.tcl, one group after the other from west to east and
+centred on the edge. Inside a group the names are in dictionary
+order and the bits in index order, so a core port runs from
+``coreN_cmd_addr[0]`` to ``[31]``, then ``cmd_op``, ``cmd_ready``,
+``cmd_slot``, ``cmd_tile``, ``cmd_valid``, ``rsp_load``, ``rsp_slot``,
+``rsp_tile`` and ``rsp_valid``. Each pin touches the die edge, so a south pin
+spans y = 0 to 0.192 um and a north pin y = 174.768 to 174.960 um. The
+positions are the x coordinates of the pin centres.
+
+=====  ==================================================  =====  ===================
+Edge   Group, west to east                                 Pins   x (um)
+=====  ==================================================  =====  ===================
+south  ``core0_*``                                         48     52.812 to 57.324
+south  ``core1_*``                                         48     57.420 to 61.932
+south  ``ring_in_data[0:41]``, ``ring_in_valid``           43     62.028 to 66.060
+south  ``scan_in[0:31]``                                   32     66.156 to 69.132
+south  ``ring_clk``, ``ring_rst_n``, ``rst_n``,            4      69.228 to 69.516
+       ``scan_en``
+south  ``clk``                                             1      69.612
+south  ``l2_ld_core``, ``l2_ld_data[0:127]``,              132    69.708 to 82.284
+       ``l2_ld_ready``, ``l2_ld_valid``
+south  ``core2_*``                                         48     82.380 to 86.892
+south  ``core3_*``                                         48     86.988 to 91.500
+north  ``l2_st_addr``, ``l2_st_core``, ``l2_st_credit``,   293    54.540 to 82.572
+       ``l2_st_data[0:255]``, ``l2_st_last``,
+       ``l2_st_valid``
+north  ``ring_out_data[0:41]``, ``ring_out_valid``         43     82.668 to 86.700
+north  ``scan_out[0:31]``                                  32     86.796 to 89.772
+=====  ==================================================  =====  ===================
+
+Place the block with its south edge towards the cores and the L2 load
+return, and its north edge towards the L2 store port. Inside the block the
+slices sit as two mirrored pairs either side of a spine about 28 um wide.
+The corners below are the lower-left corners of the slices' outlines of
+55.944 x 68.580 um.
+
+==============  ===========  ===========  ===================
+Instance        Place        Orientation  Lower-left corner
+==============  ===========  ===========  ===================
+``u_slice0``    south-west   R0           (2.160, 12.960)
+``u_slice1``    south-east   MY           (86.400, 12.960)
+``u_slice2``    north-west   MX           (2.160, 92.916)
+``u_slice3``    north-east   R180         (86.400, 92.916)
+==============  ===========  ===========  ===================
+
+The abstract obstructs M1 to M9 where the block has shapes, and the M8 and M9
+supply mesh covers the whole outline, so plan no chip signals across the
+block.
 
 What the unit needs from its neighbours
 ---------------------------------------
@@ -32,8 +106,8 @@ L2
 ~~
 
 * Return the beats of each core in the order of that core's
-  ``coreN_rsp_load`` pulses, with the core in ``l2_ld_core``. The unit never
-  holds back a beat outside reset, so the L2 needs no buffer for it.
+  ``coreN_rsp_load`` pulses, with the core in ``l2_ld_core``. The unit does
+  not hold back a beat outside reset, so the L2 needs no buffer for it.
 * For the full rate, deliver each beat at most 12 cycles after its
   ``coreN_rsp_load`` pulse.
 * Give the store port a buffer of 16 rows (``L2_STORE_CREDITS``), and pulse
@@ -45,110 +119,395 @@ L2
   outstanding reads and rows. After the reset the unit counts 16 free
   entries again.
 
+Clocks
+------
+
+==============  ======================  ======================  ==================================
+Clock           Mode ``func``           Mode ``shift``          Pin
+==============  ======================  ======================  ==================================
+``clk``         1.111 ns (900 MHz)      10 ns (100 MHz)         south, x = 69.612 um, on M5
+``ring_clk``    5.0 ns (200 MHz)        10 ns (100 MHz)         south, x = 69.228 um, on M5
+==============  ======================  ======================  ==================================
+
+``ring_clk`` is asynchronous to ``clk``. Both clocks are constrained with
+35 ps of setup and 10 ps of hold uncertainty.
+
+``clk`` enters 2.5 um west of the centre of the south edge. An M7 trunk takes
+it up the spine to the root of an H-tree, which drives one tap beside each
+slice's clock pin and a fifth tap for the top's own tree (*Vestibule-MXU
+clocking*, section The H-tree). Every register is therefore clocked well
+after the pin, and the port budgets count from the mean of those arrivals.
+Balance the ``clk`` pin in your tree as a sink with an insertion delay equal
+to the mean arrival in the first row below, so that the registers of the
+cores and the L2 that exchange data with the unit are clocked together with
+the unit's registers. Any difference between the two comes off the port
+budgets. Treat ``ring_clk`` the same way against the other ring nodes. The
+Liberty views carry these delays as clock tree path arcs on ``clk`` and
+``ring_clk``.
+
+=======================================================  ================  =======  =======  ==============
+Figure (ps)                                              SS                TT       FF       Run
+=======================================================  ================  =======  =======  ==============
+``clk``, mean arrival at the registers                   324.4             235.2    186.3    signoff-full
+``clk``, port register farthest from that mean           14.2              9.3      8.0      signoff-full
+``clk``, the four slice clock pins                       124.4 to 126.0                      top-r7, flat
+``clk``, earliest of the 16,071 registers                319.1                               top-r7, flat
+``clk``, latest register (insertion delay)               352.2                               top-r7, flat
+``clk``, skew over all registers                         33.1                                top-r7, flat
+``clk``, the eight memory clock pins                     368.2 to 379.9                      top-r7, flat
+``ring_clk``, mean arrival at its registers              173.6             132.3    109.2    signoff-full
+=======================================================  ================  =======  =======  ==============
+
+Flat timing measures the tree at SS only. The limits are 595 ps of insertion
+delay from the pin to any register and 100 ps of skew over all ``clk``
+registers.
+
+Port budgets
+------------
+
+Each budget is an input or output delay in constraints/mxu_top.sdc, and
+sign-off holds that SDC to the limits in signoff/mxu_top.limits.toml. As the
+sign-off defines them (its help on timing, under port budgets), the budgets
+count from the mean clock arrival at the registers. The SDC sets each delay
+against the register whose clock arrival is nearest that mean, at each
+corner. Mode ``shift`` keeps the functional budgets on the functional ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 26 26
+
+   * - Interface
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - Core ports, ``coreN_cmd_*`` in, ``coreN_cmd_ready`` and
+       ``coreN_rsp_*`` out (south)
+     - clk
+     - 0 to 500
+     - 0 to 500
+   * - L2 load return, ``l2_ld_valid``, ``l2_ld_core`` and ``l2_ld_data``
+       in, ``l2_ld_ready`` out (south)
+     - clk
+     - 0 to 560
+     - 0 to 560
+   * - L2 store, ``l2_st_credit`` in, the other ``l2_st_*`` out (north)
+     - clk
+     - 0 to 450
+     - 0 to 450
+   * - Ring, ``ring_in_*`` in (south), ``ring_out_*`` out (north)
+     - ring_clk
+     - 0 to 2000
+     - 0 to 2000
+   * - Scan, ``scan_en`` and ``scan_in[0:30]`` in (south),
+       ``scan_out[0:30]`` out (north)
+     - clk
+     - 0 to half the period, 556 in ``func`` and 5000 in ``shift``
+     - the same
+   * - Scan chain 31, ``scan_in[31]`` in, ``scan_out[31]`` out
+     - ring_clk
+     - 0 to half the period, 2500 in ``func`` and 5000 in ``shift``
+     - the same
+   * - Resets, ``rst_n`` and ``ring_rst_n`` (south)
+     - none
+     - at most 1111 from the pin to the synchronizer, no hold check
+     - none
+
+The larger figure is the longest time that the outside may take. For an
+input it runs from the reference edge to the data at the pin, so it holds
+your launch register's clock-to-output time and the wire. For an output it
+runs from the data at the pin to the reference edge, so it holds the wire and
+the setup time of your capture register. The smaller figure, 0, is the
+shortest: new data must not reach an input before the reference edge, and
+the path from an output to your capture register must be at least as long
+as that register's hold time.
+
+Sign-off drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output
+with 10 fF. Drive the inputs at least as strongly and keep each output's load
+at or below 10 fF, or time the ports again with your own values.
+
+The slack that sign-off left inside the block with these budgets, in mode
+``func``, is given below. It belongs to the block's layout and can be used
+outside only when you time the chip with the block's Liberty view rather
+than with the budgets.
+
+==================  ===========  ==========  ===========  ==========  ==============
+Interface           Input        Input       Output       Output      Run
+                    setup, SS    hold, FF    setup, SS    hold, FF
+==================  ===========  ==========  ===========  ==========  ==============
+Core ports          330.5        10.9        349.9        44.7        signoff-full
+L2 load return      241.0        10.5        354.9        53.3        signoff-full
+L2 store            392.9        23.4        380.4        52.8        signoff-full
+Ring                1896.2       74.6        2705.9       31.3        signoff-full
+==================  ===========  ==========  ===========  ==========  ==============
+
+Resets
+------
+
+Both resets are active low. Each may be asserted asynchronously and is
+released through a two-flop reset synchronizer of its own domain inside the
+block, so you need not add one. Behind the synchronizer the
+domain is reset synchronously through a registered reset tree, so the clock
+of a domain must run while its reset is asserted. The reset pins are not
+timed to a clock. The SDC bounds the wire from each pin to its synchronizer
+to one core period and sets no hold check on it.
+
+Bring the unit up in this order, which is the order that the testbench uses:
+
+#. Assert ``rst_n`` and ``ring_rst_n`` and start ``clk`` and ``ring_clk``.
+#. Hold both resets for several cycles of their clocks. The testbench never
+   holds ``rst_n`` for fewer than 3 ``clk`` cycles or ``ring_rst_n`` for
+   fewer than 2 ``ring_clk`` cycles, so shorter pulses are untested.
+#. Release ``ring_rst_n``, then ``rst_n``. The testbench releases ``rst_n``
+   four ``ring_clk`` cycles after ``ring_rst_n``.
+#. Wait for ``coreN_cmd_ready``. A command port opens once the ring's
+   ``CTRL`` has crossed into the core domain, within 48 ``clk`` cycles of the
+   release of ``rst_n``, and stays closed while ``ring_rst_n`` is asserted.
+
+Either reset can also be used alone. *Vestibule-MXU interface*, section
+Resets, states the behaviour in full, and the table summarizes it.
+
+==============  ================================================  ==============================================
+Reset alone     What it resets                                    What the other domain sees
+==============  ================================================  ==============================================
+``rst_n``       the whole core domain: command buffers, queues,   The ring keeps running. Status reads return
+                reservations, slots, tiles, credits, the drain    the old values until the counters have been
+                and the status counters. Every ready falls at     read again, then the cleared ones. The
+                the first ``clk`` edge after ``rst_n`` falls.     command ports open again once ``CTRL`` has
+                                                                  crossed afresh.
+``ring_rst_n``  the ring node. ``CTRL`` returns to 0xF, and       The command ports keep their current enables
+                flits are dropped, with ``ring_out_valid`` low,   until the new ``CTRL`` arrives. A core that
+                until the release.                                ``CTRL`` had disabled is then enabled again.
+==============  ================================================  ==============================================
+
+The cores, the L2 load channel and the L2 store buffer share ``rst_n`` with
+the unit, so they must drop their outstanding commands, reads and store rows
+with it. This keeps the landing order and the credit count in step with the
+L2.
+
 Configuration ring
-~~~~~~~~~~~~~~~~~~
+------------------
 
-The unit is one node of a daisy-chained ring on ``ring_clk``. Flits (42 bits
-with a valid) enter on the south edge and leave on the north edge one ring
-cycle later, and the ring has no backpressure. Each cluster has
-its own ring, and the unit answers to node ``RING_NODE``, which is 0. The
-other nodes of the cluster's ring must therefore use numbers 1 to 15. While the ring domain is in reset the unit drops
-flits and holds ``ring_out_valid`` low.
+The unit is one node of a daisy-chained ring on ``ring_clk``. Flits of 42
+bits with a valid enter at ``ring_in_*`` on the south edge and leave at
+``ring_out_*`` on the north edge one ring cycle later. The ring has no
+backpressure. The unit answers to node ``RING_NODE``, which is 0 in the
+hardened block, so the other nodes of a ring that holds one unit must use
+numbers 1 to 15.
 
-Clocks and resets
------------------
+When you chain the rings of several clusters into one, all units on it
+answer to node 0. A flit for node 0 is carried out by the first unit that it
+meets, which sets its done bit, and each later unit passes it on unchanged.
+Only the first unit after the ring's master can therefore be reached. Give
+each cluster's unit a separate ring and master, or use blocks built with
+other values of ``RING_NODE``. That value is a parameter of the RTL, and the
+hand-off holds only the block built with 0.
 
-==============  ===========================  ==========================================
-Signal          Value                        Notes
-==============  ===========================  ==========================================
-``clk``         900 MHz (func), 100 MHz      enters at the centre of the south edge,
-                (shift)                      insertion delay in the block at most 595 ps
-``ring_clk``    200 MHz (func), 100 MHz      asynchronous to ``clk``
-                (shift)
-``rst_n``       active low                   core domain, shared with the cores and the
-                                             L2 channels
-``ring_rst_n``  active low                   ring domain
-``scan_en``     low in func, high in shift   both clocks run in shift
-==============  ===========================  ==========================================
+A unit whose ring domain is in reset drops all flits, so a ``ring_rst_n``
+of one cluster stops the ring for all nodes after it until the release.
+Release the ring resets of a chain together.
 
-Both resets may be asserted asynchronously, and each is released through a
-synchronizer inside the block, so you need no synchronizer of your own. Keep
-each clock running while its reset is asserted. Either reset can be used
-alone, and doc/interface.rst states what the other domain then sees. The
-block's Liberty arcs include its clock insertion delay of up to 595 ps, which
-your clock tree balances against the cores' and the L2's flops.
-
-Hand-off views
---------------
-
-``make signoff`` builds every level from the checkout, and ``make
-mxu_top-handoff`` (or ``mxu_slice-handoff``) writes the views of a level
-into build/<level>/handoff/. Each timing view is written in a session with
-that corner alone, from the level's SDC without ``set_driving_cell``.
-
-=================  ==================================================  ===============================
-View               File                                                Notes
-=================  ==================================================  ===============================
-Layout             build/<level>/6_final.gds                           the top holds the slices' GDS
-Abstract           handoff/<level>.lef                                 pins and obstructions
-Timing             handoff/<level>_SS.lib, _TT.lib, _FF.lib            SS 0.63 V 100 C, TT, FF
-Netlist            handoff/<level>.v                                   slices as instances at the top
-Parasitics         handoff/<level>_SS.spef, _FF.spef                   for flat timing
-Constraints        handoff/<level>.sdc, constraints/<level>.sdc        ps and fF, ``SDC_MODE`` func or
-                                                                       shift
-=================  ==================================================  ===============================
-
-For timing at the chip you can use the block's Liberty, or time it flat from
-both netlists with each slice's SPEF read under its instance path. The SDC
-sources a script installed with the sign-off command for its port budgets.
-
-The backing memories are the kit's ``fakeregfile_64x64``, which has a LEF and
-a typical-corner Liberty view but no layout. The GDS therefore holds an empty
-cell for each of the eight memories, and its timing and power figures for the
-memories are estimates.
-
-Placement and orientation
--------------------------
-
-You place only ``mxu_top``. Its core, L2 load return, ring input and scan
-input ports are on the south edge, and its L2 store, ring output and scan
-output ports on the north edge, so place the block with its south edge towards
-the cores and the L2 load path. Inside the block the slices sit as two
-mirrored pairs around the spine.
-
-==============  ===========  ============
-Instance        Place        Orientation
-==============  ===========  ============
-``u_slice0``    south-west   R0
-``u_slice1``    south-east   MY
-``u_slice2``    north-west   MX
-``u_slice3``    north-east   R180
-==============  ===========  ============
-
-The block routes signals on M1 to M7 and uses M8 and M9 for its own power
-grid over its whole outline, so chip signals cannot be routed across it.
-
-Power
------
-
-The block's supplies are ``VDD`` and ``VSS``, brought out as straps on M9.
-Connect your grid to those straps. The block's static IR drop budget is 2% of
-the supply on each rail from its M9 straps inward (0.5% in a slice and 1.5% in
-the top), and the drop of your grid up to the straps comes on top of it. The
-analysis assumes 2 mW for each of the eight memories, which is an estimate.
+A link from one unit to the next runs from the north edge of the first to the
+south edge of the second. The budgets of 2.0 ns at each end do not add up for
+such a link, because each unit may use up to 3.0 ns of the 5.0 ns period
+inside. Time the link with the Liberty views of both units instead. The
+ring slacks of signoff-full in the section on port budgets show that the unit
+uses about 0.3 ns from ``ring_clk`` to ``ring_out_*`` and about 1.1 ns from
+``ring_in_*`` to its capture register at SS, setup uncertainty included. A
+direct link therefore has about 3.6 ns for its wire and for the ``ring_clk``
+skew between the two clusters. Hold is met on such a link at FF unless
+``ring_clk`` reaches the receiving unit later than the sending one by more
+than about 100 ps plus the delay of the link.
 
 Scan
 ----
 
-============  ===  =====  ======  =================================================
-Port          Dir  Width  Edge    Chains
-============  ===  =====  ======  =================================================
-``scan_en``   in   1      south   shift enable of every chain and clock gate
-``scan_in``   in   32     south   chains 0 to 15 in the slices, 16 to 31 in the top
-``scan_out``  out  32     north   same numbering
-============  ===  =====  ======  =================================================
+The unit has 32 scan chains, and bit i of ``scan_in`` and ``scan_out`` is
+chain i. Chain ``4*i + j`` is chain ``j`` of ``u_slice<i>``, chains 16 to 30
+hold the top's ``clk`` registers, and chain 31 holds its ``ring_clk``
+registers. The lengths come from the placement logs of slice-r7 and top-r7,
+and the output after a flush with zeros from the scan shift simulation of
+signoff-full.
 
-Every chain is under 600 flops. Some of the top's chains hold the ``ring_clk``
-flops, so pulse both clocks during shift. The ASAP7 scan flop has only an
-inverted output, so take each chain's length and polarity from the stitched
-netlist when you write patterns.
+==================================  ==========================  ==========  ======  ===============
+Chains                              Registers                   Clock       Flops   ``scan_out``
+                                                                                    after zeros
+==================================  ==========================  ==========  ======  ===============
+0 to 2, 4 to 6, 8 to 10, 12 to 14   chains 0 to 2 of a slice    clk         501     1
+3, 7, 11, 15                        chain 3 of a slice          clk         498     0
+16 to 29                            top                         clk         538     0
+30                                  top                         clk         531     1
+31                                  top                         ring_clk    160     0
+==================================  ==========================  ==========  ======  ===============
+
+That is 16,227 scan flops in all. The longest chain has 538, so loading
+a full load takes 538 shift cycles. The ASAP7 scan flop has only an inverted
+output, and each flop inverts the data that passes it, so a chain of odd
+length gives out the complement of what was shifted in. The first stages of
+the synchronizers and the flops of the reset synchronizers are not on any
+chain. No chain crosses from one clock or clock branch to another, so the
+chains need no lockup latches.
+
+Shift in mode ``shift``, with ``scan_en`` high and both clocks at 10 ns.
+Pulse ``ring_clk`` as well as ``clk`` while shifting, because chain 31 is on
+``ring_clk``. ``scan_en`` is also the test enable of all clock gates, so the
+gated registers shift too. Hold ``scan_en`` low in functional operation.
+Sign-off does the same by case analysis in mode ``func``.
+
+``make scan-shift-mxu_top`` simulates the routed netlists of both levels
+with one 100 MHz clock on ``clk`` and ``ring_clk`` and both resets released.
+It flushes all chains with zeros and shifts a marker through each. The run has
+no cell delays, so it checks the connections, lengths and polarity of the
+chains but not their timing, which sign-off checks in mode ``shift``. No
+capture test and no test patterns have been generated for the unit.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS``. Their pins are the M9 straps,
+which run north to south over the whole height. The M8 straps of the mesh
+below them carry the same nets and join them through vias, but they are not
+pins of the abstract. The analysis assumes 2 mW for each of the eight
+memories, which is an estimate.
+
+=======  =====  ======================================  ============================================
+Net      Layer  Straps                                  Extent and width
+=======  =====  ======================================  ============================================
+``VDD``  M9     14 pins, at x = 8.68 + 10k um           y = 1.071 to 173.889 um, 1.6 um wide
+                (k = 0 to 13)
+``VSS``  M9     14 pins, at x = 6.08 + 10k um           y = 1.071 to 173.889 um, 1.6 um wide
+                (k = 0 to 13)
+``VDD``  M8     17 straps, at y = 8.68 + 10k um         across the core, 1.6 um wide, not pins
+                (k = 0 to 16)
+``VSS``  M8     17 straps, at y = 6.08 + 10k um         across the core, 1.6 um wide, not pins
+                (k = 0 to 16)
+=======  =====  ======================================  ============================================
+
+No package plan exists yet, so the static IR drop of the top was computed
+with the supplies fed from an assumed bump array, set in signoff/mxu_top.toml.
+The bumps lie 40 um apart for each rail, with the rails alternating along
+each row. Each bump's 12 um pad feeds the two M9 straps of its rail under it,
+5 um either side of its centre, at the rows of the table. Feed the M9 straps
+at least as densely as this, or the drop figures below do not hold.
+
+=======  =============================  =============================  ==============================  ======
+Net      Bump centres, x (um)           Straps fed, x (um)             Feed rows, y (um)               Points
+=======  =============================  =============================  ==============================  ======
+``VDD``  13.68, 53.68, 93.68, 133.68    8.68 and 18.68, 48.68 and      7, 13, 41, 47, 53, 81, 87, 93,  112
+                                        58.68, 88.68 and 98.68,        121, 127, 133, 161, 167, 173
+                                        128.68 and 138.68
+``VSS``  31.08, 71.08, 111.08           26.08 and 36.08, 66.08 and     the same                        84
+                                        76.08, 106.08 and 116.08
+=======  =============================  =============================  ==============================  ======
+
+The specification allows a static drop of 2% of the supply on each rail. It
+is shared out as 1.5% in the top, from the feed points to the slices' supply
+pins and the top's cells, and 0.5% in each slice, from its pins to its cells.
+The two add along a path into a slice. The drop was analysed at TT in mode
+``func`` with the power of the workload run.
+
+============================================  ======  ======================================  ================
+Part of the path                              Limit   Measured                                Run
+============================================  ======  ======================================  ================
+Top, feed points to slice pins and top cells  1.5%    1.28% of ``VSS`` (8.93 mV), 1.20% of    signoff-full
+                                                      ``VDD`` (8.38 mV)
+Slice, its pins to its cells                  0.5%    0.29%                                   slice-r7
+Both, along a path into a slice               2.0%    1.57% at most, the sum of the two       both of the above
+Left to the parent, up to the feed points     0%      0.43%, with the assumed feed only       both of the above
+============================================  ======  ======================================  ================
+
+Under the limits the block takes the whole 2% (2% less the 1.5% at the top
+and the 0.5% in a slice), so nothing of it is left to the parent. The drop of
+your grid and package up to the M9 straps must therefore be budgeted apart
+from the 2%. The measured drops leave 0.43%, but only while the straps are
+fed as assumed.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels from the checkout and writes every view
+below into build/<level>/handoff/, after emptying that folder. ``make
+signoff`` builds them too. The top's flow waits for the slice's views, so
+``make mxu_top-handoff`` alone also builds the slice first. Each timing view
+is written in a session for its corner alone, from the level's SDC without
+its ``set_driving_cell`` lines, because a driver on the clock pin would count
+into each arc of the timing model. Each SDC is written in a session for its
+mode alone, on the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - View
+     - Path
+     - Corner and mode
+     - Rests on
+   * - GDS
+     - build/<level>/handoff/<level>.gds
+     - none
+     - the final DEF merged with the kit's cell layouts (a copy of
+       build/<level>/6_final.gds). The top holds the slice's GDS under each
+       of its four instances. The memory ``fakeregfile_64x64`` has no layout
+       and stays an empty cell, two in each slice.
+   * - LEF abstract
+     - build/<level>/handoff/<level>.lef
+     - none
+     - the routed layout. Supply pins are on M5 in the slice and on M9 in
+       the top.
+   * - Liberty
+     - build/<level>/handoff/<level>_SS.lib, _TT.lib, _FF.lib
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), the flow's
+       mode
+     - extracted wires of the routed layout. The memory has a typical view
+       only, which serves every corner, so paths through it are estimates.
+       The top's view of each corner times the slices by their view of the
+       same corner.
+   * - Netlist
+     - build/<level>/handoff/<level>.v
+     - none
+     - the final database, the same as build/<level>/6_final.v. At the top
+       the slices and at the slice the memories are instances.
+   * - SPEF
+     - build/<level>/handoff/<level>_SS.spef, _TT.spef, _FF.spef
+     - named by corner
+     - one extraction with the kit's only set of extraction rules, written
+       once in each corner's session. The three files hold the same values.
+   * - SDC
+     - build/<level>/handoff/<level>_func.sdc, _shift.sdc
+     - ``func``, ``shift``
+     - constraints/<level>.sdc read with ``SDC_MODE`` set to the mode, on
+       the layout extracted at SS. Each port budget names the register
+       whose clock arrival was nearest the mean, so the file needs no
+       sign-off script.
+
+The flow's mode has the functional periods and leaves ``scan_en`` free, with
+its paths timed at the 10 ns shift period. The timing model of the top leaves
+out the ``set_max_delay`` bounds on the crossings between ``clk`` and
+``ring_clk``, which only makes its arcs tighter. For timing at the chip you
+can use the block's Liberty view, or time the block flat from both netlists
+with each slice's SPEF read under its instance path, as ``make flat-timing``
+does with build/<level>/6_final.v and build/<level>/6_final.spef.
+
+Known limits
+------------
+
+These items are open for the unit as a whole (*Vestibule-MXU*, section Open
+items). The gaps in the hand-off views are listed in the section above.
+
+* The last ``make signoff`` reused the build of an earlier full run through
+  its content stamps. A run from an empty build last ran at commit e7d140d,
+  before the top's hold margin changed.
+* The top's drop rests on the assumed bump array, since no package plan
+  exists yet.
+* The figures of the backing memory are estimates, because
+  ``fakeregfile_64x64`` has a typical-only timing view and no layout. The
+  same holds for its assumed 2 mW.
+* Two mutants of the top survive, neither observable at the pins. One is a
+  constant bit in the drain's completion pipeline that does not differ while
+  its valid bit is set. The other is one inverted clock pin of a clock gate
+  in a PE, which a simulation without delays cannot tell apart.
+* The protocol models run at a reduced size of two cores and three
+  contexts. Starvation with four cores and the service bound of 200 cycles
+  are checked by the testbench only.
+* The flow's own setup report at the top reads about -39 ps, because its SDC
+  leaves ``scan_en`` free and so times it at the functional period. Sign-off
+  holds ``scan_en`` by case analysis in each mode and passes.
