@@ -244,10 +244,14 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# README picture of the final top, at 0.25 um per pixel
-picture: $(BUILD)/mxu_top/6_final.odb
-	@DEF=$(BUILD)/mxu_top/6_final.def IMAGE=doc/mxu_top_layout.png LEFS="$(mxu_top_MACRO_LEFS)" \
-	  PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/layout_picture.tcl
+# Pictures of both final layouts, cells coloured by unit
+picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
+	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top/6_final.def IMAGE=doc/mxu_top_layout.png \
+	  LEFS="$(BUILD)/mxu_slice/handoff/mxu_slice.lef $(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
+	@LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def IMAGE=doc/mxu_slice_layout.png \
+	  LEFS="$(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
 
 # Protocol models, outside CI
 model:
