@@ -223,10 +223,12 @@ ci:
 # Full sign-off, outside CI
 # Both levels from their sources to GDS, the sign-off runs, and the
 # project's own checks with their bad-input cases. Every step runs, whatever
-# came before, and the summary counts them.
-SIGNOFF_STEPS := mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff flat-timing flat-timing-bad slice-budgets slice-budgets-bad \
+# came before, and the summary counts them. The testbench runs first, since
+# the top's target check reads its figures.
+SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff \
+  flat-timing flat-timing-bad slice-budgets slice-budgets-bad \
   check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad \
-  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad bench xcheck
+  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad
 
 signoff:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
