@@ -222,3 +222,41 @@ The budget rounds each figure out, so that the slice still meets it after
 small changes of the top. An input's budget is its external delay, and an
 output's is its output delay. The scan ports are timed only by the 10 ns
 shift clock and keep 60% of the period outside.
+
+Timing margins of the flow
+--------------------------
+
+The flow repairs against margins that cover what sign-off and flat timing
+see and the flow's own timer does not. Each stage's settings hold the values
+(flow/settings/LEVEL.tcl), and the reasons are these.
+
+======================================  ========  ========  ===========================================================
+Margin                                  Slice     Top       Reason
+======================================  ========  ========  ===========================================================
+Setup, clock tree and routing           20 ps     20 ps     estimates before extraction
+Hold, clock tree                        15 ps     8 ps      memories ask 50 ps of hold at their inputs (slice), flat
+                                                            reference offset (top-r6, top-r7)
+Hold, global routes                     15 ps     -0.5 ps   at the top, only ends that miss are padded, because a
+                                                            positive margin also pads ends against crosstalk
+Setup, ECO on extracted wires           10 ps     10 ps     not reached by any run so far
+Hold, ECO on extracted wires, FF        10 ps     10 ps     sign-off read hold 2.4 to 4 ps below the router on the
+                                                            same extraction, rerouting moves it by about 1.5 ps, and
+                                                            flat timing takes 4 to 6 ps inside a block
+Earliest time of the top's data         none      -15 ps    flat, the reference of the top's inputs lies 6 to 13 ps
+inputs, flow only                                           earlier at FF than the top's own mean clock arrival
+======================================  ========  ========  ===========================================================
+
+The top's SDC applies the last row only in the flow's own mode, so sign-off
+still holds the inputs to 0 ps. In the same mode ``scan_en`` is left free,
+so that the shift paths get hold repair, and its own paths get the 10 ns
+shift period, since it changes only while ``clk`` runs at that period. The
+scan shift testbench asserts that condition.
+
+The ECO stage (``make LEVEL-eco``) runs on the routed database. It extracts
+the wires, repairs setup at SS and hold at FF against the margins above,
+legalizes only the new and resized cells, routes their nets again, fills the
+rows, extracts again and writes build/LEVEL/5_eco.odb, which the final stage
+reads. When every end meets its margins it writes the routed database
+unchanged. Its log (build/LEVEL/5_eco.log) gives the cells added and
+resized, the nets routed again, the wire length and the slack before and
+after.
