@@ -60,17 +60,17 @@ slice-budgets:
 	done; \
 	exit $$status
 
-# The budgets must fail on a top netlist with a delay cell driving u_slice2/drain_valid
+# The budgets must fail on parasitics whose wire to u_slice2/drain_valid has a thousand times its resistance
 slice-budgets-bad:
 	@mkdir -p $(TARGETS_DIR)/budgets-bad
-	@echo "budget: top netlist with a delay cell driving u_slice2/drain_valid"
-	@tclsh tests/cases/slow_driver.tcl $(BUILD)/mxu_top/6_final.v u_slice2 drain_valid HB4xp67_ASAP7_75t_R \
-	  $(TARGETS_DIR)/budgets-bad/mxu_top.v
-	@if $(call budget_session,slow,$(TARGETS_DIR)/budgets-bad,TOP_NETLIST=$(TARGETS_DIR)/budgets-bad/mxu_top.v); then \
-	  echo "FAIL  the budget check passed a slow driver on u_slice2/drain_valid"; exit 1; \
+	@echo "budget: top parasitics with the wire to u_slice2/drain_valid made slow"
+	@tclsh tests/cases/slow_wire.tcl $(BUILD)/mxu_top/6_final.v $(BUILD)/mxu_top/6_final.spef u_slice2 drain_valid 1000 \
+	  $(TARGETS_DIR)/budgets-bad/mxu_top.spef
+	@if $(call budget_session,slow,$(TARGETS_DIR)/budgets-bad,TOP_SPEF=$(TARGETS_DIR)/budgets-bad/mxu_top.spef); then \
+	  echo "FAIL  the budget check passed a slow wire to u_slice2/drain_valid"; exit 1; \
 	elif grep -q "^FAIL  u_slice2 drain inputs latest:" $(TARGETS_DIR)/budgets-bad/func_slow.log; then \
 	  grep "^FAIL  u_slice2 drain inputs latest:" $(TARGETS_DIR)/budgets-bad/func_slow.log; \
-	  echo "PASS  the budget check caught the slow driver"; \
+	  echo "PASS  the budget check caught the slow wire"; \
 	else \
 	  tail -5 $(TARGETS_DIR)/budgets-bad/func_slow.log; \
 	  echo "FAIL  the budget check stopped without naming u_slice2 drain inputs"; exit 1; \
