@@ -14,3 +14,7 @@ slice-r7,e7d140d,mxu_slice,6_final (GDS),49.1,0,13.6,0,0,1758,"whole sign-off PA
 top-r6,e7d140d (layout) db6273c (run),mxu_top,6_final (GDS),85.2,0,2.4,0,0,5209,"whole sign-off PASS, 29 passed; mesh at 10 um, straps over the slices at 2.7 and 5.4 um, wider cut pitch on the M5 to M8 stacks; drop 1.28%, clock latency 322.6 ps, skew 31.3 ps; flat hold -1.2 ps on one top input"
 top-r7,703748a,mxu_top,6_final (GDS),62.9,0,1.9,0,0,5298,"whole sign-off PASS, 29 passed; hold margin 8 ps: flat hold +2.0 ps, flat setup +39.4 ps; hold buffers 6.46%; every own target check passes"
 signoff-full,5134aba,both,6_final (GDS),49.1 slice / 62.9 top / 39.4 flat,0,13.6 slice / 1.9 top / 2.0 flat,0,0,1758 / 5298,"make signoff: SIGNOFF PASS at both levels and 16 of 16 steps passed"
+empty-af3301d,af3301d,both,6_final (GDS),49.1 slice / 62.9 top / 39.4 flat,0,13.6 slice / 1.9 top / 2.0 flat,0,0,1758 / 5298,"make signoff from an empty build: SIGNOFF PASS at both levels, same figures as slice-r7 and top-r7; the top's target check failed on missing bench logs (bench ran after it)"
+top-r8,f10f24a,both,6_final (GDS),52.4 slice / 126.1 top (flow),0,14.3 slice / 10.1 top (flow),0,0,1742 / 5381,"scan_en at the shift period in the flow's mode and the new ECO stage (top: 125 cells added, 22 resized; slice: nothing to repair); slice budget check fails, inputs up to 482 ps against 260"
+top-r9,6b3c851,both,6_final (GDS),44.0 flat,0,6.0 top / -3.1 flat,0,0,1723 / 5410,"slice budgets 30 to 560 ps in, -20 to 700 ps out: every group within them; flat hold -3.1 ps on l2_ld_data into the landing flops at FF"
+top-r10,290218b,both,6_final (GDS),51.6 slice / 143.7 top / 44.0 flat,0,13.9 slice / 7.6 top / 10.1 flat,0,0,1729 / 5445,"top data inputs padded 15 ps in the flow: SIGNOFF PASS at both levels with --record, flat hold +10.1 ps; hold buffers 7.56%; the top's target check and the budget check's bad case failed (both mended)"
