@@ -18,3 +18,4 @@ empty-af3301d,af3301d,both,6_final (GDS),49.1 slice / 62.9 top / 39.4 flat,0,13.
 top-r8,f10f24a,both,6_final (GDS),52.4 slice / 126.1 top (flow),0,14.3 slice / 10.1 top (flow),0,0,1742 / 5381,"scan_en at the shift period in the flow's mode and the new ECO stage (top: 125 cells added, 22 resized; slice: nothing to repair); slice budget check fails, inputs up to 482 ps against 260"
 top-r9,6b3c851,both,6_final (GDS),44.0 flat,0,6.0 top / -3.1 flat,0,0,1723 / 5410,"slice budgets 30 to 560 ps in, -20 to 700 ps out: every group within them; flat hold -3.1 ps on l2_ld_data into the landing flops at FF"
 top-r10,290218b,both,6_final (GDS),51.6 slice / 143.7 top / 44.0 flat,0,13.9 slice / 7.6 top / 10.1 flat,0,0,1729 / 5445,"top data inputs padded 15 ps in the flow: SIGNOFF PASS at both levels with --record, flat hold +10.1 ps; hold buffers 7.56%; the top's target check and the budget check's bad case failed (both mended)"
+release-1.0,91f0430,both,6_final (GDS),51.6 slice / 143.7 top / 44.0 flat,0,13.9 slice / 7.6 top / 10.1 flat,0,0,1729 / 5445,"make signoff --release from an empty build: SIGNOFF PASS at both levels with the lock compared, 18 of 18 steps passed"
