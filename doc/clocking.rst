@@ -69,26 +69,26 @@ Placement
 
 The script creates the buffers below and connects them as the table says.
 Every other sink of ``clk`` then moves from the trunk to the fifth tap
-(2,939 sinks on top-r7). ``detailed_placement`` legalizes the new buffers,
-and the script sets them ``FIRM`` and prints the origin of each. On top-r7
-the root's centre was computed at (72.25, 87.23) um. The origins in the table
-are read from the routed top of that run.
+(2,939 sinks on release-1.0). ``detailed_placement`` legalizes the new
+buffers, and the script sets them ``FIRM`` and prints the origin of each. On
+release-1.0 the root's centre was computed at (72.17, 87.08) um. The origins
+in the table are read from the routed top of that run.
 
-======================  ========================  ====================================================  ====================
-Instance                Cell                      Placed at                                             Origin on top-r7 (um)
-======================  ========================  ====================================================  ====================
-``htree_root``          ``BUFx16f_ASAP7_75t_R``   the mean of the four slice clock pins, with its       (71.604, 87.210)
+======================  ========================  ====================================================  ==========================
+Instance                Cell                      Placed at                                             Origin on release-1.0 (um)
+======================  ========================  ====================================================  ==========================
+``htree_root``          ``BUFx16f_ASAP7_75t_R``   the mean of the four slice clock pins, with its       (71.496, 87.210)
                                                   input on the trunk
-``htree_tap_u_slice0``  ``BUFx12f_ASAP7_75t_R``   in the spine, at the height of the slice's clock      (59.292, 59.670)
+``htree_tap_u_slice0``  ``BUFx12f_ASAP7_75t_R``   in the spine, at the height of the slice's clock      (59.130, 59.670)
                                                   pin, with its near edge ``htree_tap_gap`` from the
                                                   pin. It drives that pin alone.
-``htree_tap_u_slice1``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (84.240, 59.940)
-``htree_tap_u_slice2``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (59.292, 114.750)
-``htree_tap_u_slice3``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (84.240, 115.290)
-``htree_tap_top``       ``BUFx12f_ASAP7_75t_R``   1 um north of the root. It drives the top's tree.     (71.766, 88.290)
-``htree_delay*``        ``BUFx2_ASAP7_75t_R``     2 um north of the root, between the fifth tap and     none on top-r7
+``htree_tap_u_slice1``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (84.240, 60.210)
+``htree_tap_u_slice2``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (59.130, 114.750)
+``htree_tap_u_slice3``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (84.240, 114.480)
+``htree_tap_top``       ``BUFx12f_ASAP7_75t_R``   1 um north of the root. It drives the top's tree.     (71.604, 88.290)
+``htree_delay*``        ``BUFx2_ASAP7_75t_R``     2 um north of the root, between the fifth tap and     none on release-1.0
                                                   its loads
-======================  ========================  ====================================================  ====================
+======================  ========================  ====================================================  ==========================
 
 Routing
 ~~~~~~~
@@ -97,9 +97,9 @@ The script gives the trunk (net ``clk``) the layers of
 ``htree_trunk_layers`` and the H (net ``htree_root_out``) those of
 ``htree_layers``, both with ``set_net_routing -layers``. The nets from the
 slice taps to the slice pins get no layers of their own and are routed within
-the level's clock layers, M4 to M7. On the routed top of top-r7 the trunk is
-87 um of M7 with short M6 jogs at both ends, the H is 107.6 um of M6 and M7,
-and each slice tap reaches its pin with about 2 um of M4.
+the level's clock layers, M4 to M7. On the routed top of release-1.0 the
+trunk is 87.2 um of M7 with short M6 jogs at both ends, the H is 106.6 um of
+M6 and M7, and each slice tap reaches its pin with 1.2 to 2.2 um of M4.
 
 The trunk, the H, the four nets from the slice taps, the root and the five
 taps are then marked with ``set_dont_touch``, and so is each delay buffer
@@ -116,8 +116,8 @@ The second builds the trees of the fifth tap and of ``ring_clk``. That pass
 sees the gated trees' delay and clocks the gates early, which balances gated
 against free registers. Both passes use LVT buffers, which keep each level
 near 30 ps at SS, because with RVT buffers the gated registers were clocked
-622 ps after the port (top-r1). On top-r7 the trees below the taps hold 780
-buffers, 20 of them on ``ring_clk``.
+622 ps after the port (top-r1). On release-1.0 the trees below the taps hold
+861 buffers, 15 of them on ``ring_clk``.
 
 The top's registers must be clocked together with the slices' registers, so
 the script reads the slices' internal latency from their slow timing view.
@@ -125,9 +125,11 @@ It takes the view's shortest and longest clock tree path at the slew of a tap
 output, interpolated in the view's table, and adds their mean to the mean
 arrival at the four slice taps at SS. Delay buffers then go between the fifth
 tap and its tree, one at a time as a trial, and each is kept only while it
-brings the top's mean arrival nearer that target. On top-r7 the target was
-342.0 ps and the tree alone gave 323.6 ps at SS with placement estimates,
-nearer than one buffer of about 33 ps would bring it, so none was added.
+brings the top's mean arrival nearer that target. On release-1.0 the
+slices' internal latency was 162.5 to 202.3 ps at a tap slew of 14.0 ps, and
+the target was 316.5 ps. The tree alone gave 328.1 ps at SS with placement
+estimates, which is already later than the target, so no delay buffer was
+added.
 
 The script reports its progress in build/mxu_top/4_cts.log on lines that
 begin with ``htree:``. They give the die and the root, the sinks moved, the
@@ -154,15 +156,57 @@ flat-timing`` measures it with the slices.
 Measured figures
 ----------------
 
-The figures below come from the final layout of ``mxu_top`` of run top-r5
-(run record *top-r5: the top on the rebuilt slice, open on drop, DRC and
-levels*) with extracted parasitics. The later runs changed the power grid and
-the hold margin, not the H-tree. Flat timing of top-r7 reads the four taps at 124.1 to 125.6 ps at SS (1.5 ps apart), an insertion delay
-of 352.2 ps and a spread of 33.1 ps over the late arrivals of all 16,071
-``clk`` registers. An arrival is the mean of the early and late arrival with 5%
-derates. The slices' register figures add their internal latency from their
-timing views (187 to 242 ps at SS, 101 to 130 ps at FF), so they are
-estimates until flat timing of both levels confirms them.
+The figures below come from the routed layouts of release-1.0 with extracted
+parasitics, timed flat with the netlists of both levels. ``make
+flat-timing`` reports the tree at SS only, so the FF column and the mean
+arrivals were read in separate sessions of the router's timer, one for each
+corner, on the same netlists, parasitics and SDC. Each arrival is the late
+arrival at the rising edge with the 5% derate, and the skew is the latest of
+these less the earliest, over the top's and the slices' registers.
+
+==========================================  ==============  ==============
+Figure (ps)                                 SS              FF
+==========================================  ==============  ==============
+Root input, end of the trunk                37.0            19.7
+Root output                                 94.4            46.7
+Tap ``u_slice0``                            135.1           70.4
+Tap ``u_slice1``                            134.9           70.3
+Tap ``u_slice2``                            136.0           71.3
+Tap ``u_slice3``                            135.8           71.1
+Spread of the four slice taps               1.1             1.0
+Fifth tap                                   131.3           66.5
+Top registers of ``clk``, mean              356.4           203.5
+Slice registers, mean                       330.4           175.6
+Latest register, insertion delay            372.5           217.8
+Skew over all ``clk`` registers             57.0            52.5
+``ring_clk`` registers                      158.3 to 164.8  99.9 to 105.8
+==========================================  ==============  ==============
+
+Every figure is within its limit: 595 ps of insertion delay, 100 ps of skew
+and 15 ps between the slice taps. Most of the skew is the offset between the
+two groups of registers, because the top's registers are clocked 26 ps after
+the slices' registers on average at SS and 28 ps at FF. The slice's own tree
+came out shorter than in earlier runs (a mean latency of 192 ps at SS in the
+slice's sign-off, against 204 ps in slice-r7), and the script can only delay
+the top's registers, which its placement estimate already put past the
+target (run record *top-r10: the top's data inputs padded for flat timing*).
+
+The port budgets of the top count from the mean arrival that sign-off
+reports for the top's registers, which *Vestibule-MXU integration notes*,
+section Clocks, gives. Sign-off times the top alone with the slices' timing
+views, so that mean differs from the flat means above.
+
+Earlier layout (top-r5)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below is kept from the final layout of run top-r5 (run record
+*top-r5: the top on the rebuilt slice, open on drop, DRC and levels*). It
+does not describe the release, and its figures are defined differently. Each
+arrival is the mean of the early and the late arrival with 5% derates. The
+slices' register figures add their internal latency from their timing views
+(187 to 242 ps at SS, 101 to 130 ps at FF), so they are estimates. The skew
+is the latest late arrival less the earliest early one, without credit for
+the shared path.
 
 ==========================================  =========  =========
 Figure (ps)                                 SS         FF
@@ -182,12 +226,6 @@ Skew over all ``clk`` registers             93.9       51.6
 ``ring_clk`` registers, latency             150-182    97-115
 ==========================================  =========  =========
 
-The skew is the latest late arrival less the earliest early one over the
-top's registers and the slices' registers, with derates and without credit
-for the shared path, so it bounds the skew that timing sees. Every figure is
-within its limit: 595 ps of insertion delay, 100 ps of skew and 15 ps
-between the slice taps.
-
 Slice port budgets
 ------------------
 
@@ -201,27 +239,43 @@ figure is the wire to the top's capture flop and its setup or hold, less
 that flop's clock arrival.
 
 The inputs are ``op_*``, ``swap_*``, ``drain_valid``, ``drain_bank``,
-``drain_row`` and ``rst_n``, and the outputs are ``drain_data*``.
+``drain_row`` and ``rst_n``, and the outputs are ``drain_data*``. The table
+gives the worst figure over the four slices. ``make slice-budgets`` measured
+the column "release-1.0" on the release layouts. Its reference is the mean
+of the early and the late arrival at each slice's registers, which lay at
+306.8 to 307.9 ps at SS and 163.2 to 164.2 ps at FF.
 
-=========  ======  =========  =========  ======
-Ports      Corner  Set from   Measured   Budget
-=========  ======  =========  =========  ======
-Inputs     SS      241.1      255.9      260
-Inputs     FF      36.0       30.1       30
-Outputs    SS      604.8      601.6      620
-Outputs    FF      -6.1       1.2        -10
-=========  ======  =========  =========  ======
+=========  ======  ===============  ===============  ==============
+Ports      Corner  Set from top-r8  release-1.0      Budget
+=========  ======  ===============  ===============  ==============
+Inputs     SS      482.3            481.1            at most 560
+Inputs     FF      50.9             50.6             at least 30
+Outputs    SS      620.0            576.5            at most 700
+Outputs    FF      -7.5             -8.2             at least -20
+=========  ======  ===============  ===============  ==============
 
-The budgets were set from the first routed top (column "Set from"). The
-slice was then rebuilt to them, and its internal latency grew by 26 ps, so
-the top was rebuilt too. The second column is measured on that pair, and it
-still lies inside every budget, though by only 4 ps at the inputs at SS and
-0.1 ps at FF.
+The latest input is ``op_b[61]`` of ``u_slice0``, and the earliest is
+``swap_in_ctx[2]`` of ``u_slice1``. The outputs are the drain data of
+``u_slice0`` at SS and of ``u_slice3`` at FF.
 
-The budget rounds each figure out, so that the slice still meets it after
-small changes of the top. An input's budget is its external delay, and an
-output's is its output delay. The scan ports are timed only by the 10 ns
-shift clock and keep 60% of the period outside.
+The budgets were widened after top-r8 (run record *top-r9: slice budgets
+from the routed top*). Until then they were 30 to 260 ps for the inputs and
+-10 to 620 ps for the outputs. The top sees each slice only through its
+timing view, which shows the short paths from the pins to the slice's port
+flops. The top's flow therefore found several hundred picoseconds of slack on
+every path into a slice and did not hold these paths to the budgets. On the
+layouts of top-r8 the ``op_b`` inputs of ``u_slice0`` arrived far later than
+260 ps, and the drain data used the whole 620 ps (column "Set from top-r8").
+The slice registers its data ports at the pins, so the budgets were set from
+those figures with about 80 ps in hand on the latest times and 10 to 20 ps on
+the earliest. Under the new budgets the slice's sign-off of release-1.0 still
+leaves over 350 ps of setup slack on the registered inputs and 190 ps on the
+drain outputs. Because the flow does not see the budgets, only ``make
+slice-budgets`` checks them, after routing.
+
+An input's budget is its external delay, and an output's is its output
+delay. The scan ports are timed only by the 10 ns shift clock and keep 60%
+of the period outside.
 
 Timing margins of the flow
 --------------------------

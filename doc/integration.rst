@@ -8,24 +8,26 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-The figures on this page come from the layouts of runs top-r7 (commit
-703748a) and slice-r7 (commit e7d140d). Run signoff-full (commit 5134aba)
-judged the same two layouts again and wrote the sign-off reports, the flat
-timing, the scan shift simulation and the hand-off views that the build
-folder holds now. A figure that was read from those outputs names
-signoff-full. Limits and settings name no run.
+The figures on this page come from run release-1.0 (commit 91f0430), which
+is one ``make signoff`` from a clean checkout with an empty build folder and
+sign-off in release mode at both levels. That run built both levels with the
+timing ECO, judged them with the whole sign-off, timed them flat, measured
+the slice port budgets, simulated the scan shift and wrote the hand-off
+views. Every figure names its run, in its table or in the text before it,
+and "flat" marks a figure of flat timing of both levels. Limits and settings
+name no run.
 
 Outline and pins
 ----------------
 
-The outline is set by the floorplan, which is frozen with the RTL. The
-values below are read from the routed top of top-r7.
+The outline follows from the floorplan settings and the size of the slice.
+The values below are read from the routed top of release-1.0.
 
 ==========================  ===================================================
 Item                        Value
 ==========================  ===================================================
-Die                         144.288 x 174.960 um, origin at the south-west corner
-Core                        142.128 x 172.800 um, 1.08 um inside each die edge
+Die                         143.964 x 174.420 um, origin at the south-west corner
+Core                        141.804 x 172.260 um, 1.08 um inside each die edge
 Signal pins                 772, on M5, each 0.024 x 0.192 um, at 0.096 um pitch
 East and west edges         no pins
 Signal routing              M2 to M7
@@ -39,43 +41,43 @@ order and the bits in index order, so a core port runs from
 ``coreN_cmd_addr[0]`` to ``[31]``, then ``cmd_op``, ``cmd_ready``,
 ``cmd_slot``, ``cmd_tile``, ``cmd_valid``, ``rsp_load``, ``rsp_slot``,
 ``rsp_tile`` and ``rsp_valid``. Each pin touches the die edge, so a south pin
-spans y = 0 to 0.192 um and a north pin y = 174.768 to 174.960 um. The
+spans y = 0 to 0.192 um and a north pin y = 174.228 to 174.420 um. The
 positions are the x coordinates of the pin centres.
 
 =====  ==================================================  =====  ===================
 Edge   Group, west to east                                 Pins   x (um)
 =====  ==================================================  =====  ===================
-south  ``core0_*``                                         48     52.812 to 57.324
-south  ``core1_*``                                         48     57.420 to 61.932
-south  ``ring_in_data[0:41]``, ``ring_in_valid``           43     62.028 to 66.060
-south  ``scan_in[0:31]``                                   32     66.156 to 69.132
-south  ``ring_clk``, ``ring_rst_n``, ``rst_n``,            4      69.228 to 69.516
+south  ``core0_*``                                         48     52.620 to 57.132
+south  ``core1_*``                                         48     57.228 to 61.740
+south  ``ring_in_data[0:41]``, ``ring_in_valid``           43     61.836 to 65.868
+south  ``scan_in[0:31]``                                   32     65.964 to 68.940
+south  ``ring_clk``, ``ring_rst_n``, ``rst_n``,            4      69.036 to 69.324
        ``scan_en``
-south  ``clk``                                             1      69.612
-south  ``l2_ld_core``, ``l2_ld_data[0:127]``,              132    69.708 to 82.284
+south  ``clk``                                             1      69.420
+south  ``l2_ld_core``, ``l2_ld_data[0:127]``,              132    69.516 to 82.092
        ``l2_ld_ready``, ``l2_ld_valid``
-south  ``core2_*``                                         48     82.380 to 86.892
-south  ``core3_*``                                         48     86.988 to 91.500
-north  ``l2_st_addr``, ``l2_st_core``, ``l2_st_credit``,   293    54.540 to 82.572
+south  ``core2_*``                                         48     82.188 to 86.700
+south  ``core3_*``                                         48     86.796 to 91.308
+north  ``l2_st_addr``, ``l2_st_core``, ``l2_st_credit``,   293    54.348 to 82.380
        ``l2_st_data[0:255]``, ``l2_st_last``,
        ``l2_st_valid``
-north  ``ring_out_data[0:41]``, ``ring_out_valid``         43     82.668 to 86.700
-north  ``scan_out[0:31]``                                  32     86.796 to 89.772
+north  ``ring_out_data[0:41]``, ``ring_out_valid``         43     82.476 to 86.508
+north  ``scan_out[0:31]``                                  32     86.604 to 89.580
 =====  ==================================================  =====  ===================
 
 Place the block with its south edge towards the cores and the L2 load
 return, and its north edge towards the L2 store port. Inside the block the
 slices sit as two mirrored pairs either side of a spine about 28 um wide.
 The corners below are the lower-left corners of the slices' outlines of
-55.944 x 68.580 um.
+55.782 x 68.310 um.
 
 ==============  ===========  ===========  ===================
 Instance        Place        Orientation  Lower-left corner
 ==============  ===========  ===========  ===================
 ``u_slice0``    south-west   R0           (2.160, 12.960)
 ``u_slice1``    south-east   MY           (86.400, 12.960)
-``u_slice2``    north-west   MX           (2.160, 92.916)
-``u_slice3``    north-east   R180         (86.400, 92.916)
+``u_slice2``    north-west   MX           (2.160, 92.898)
+``u_slice3``    north-east   R180         (86.400, 92.898)
 ==============  ===========  ===========  ===================
 
 The abstract obstructs M1 to M9 where the block has shapes, and the M8 and M9
@@ -125,8 +127,8 @@ Clocks
 ==============  ======================  ======================  ==================================
 Clock           Mode ``func``           Mode ``shift``          Pin
 ==============  ======================  ======================  ==================================
-``clk``         1.111 ns (900 MHz)      10 ns (100 MHz)         south, x = 69.612 um, on M5
-``ring_clk``    5.0 ns (200 MHz)        10 ns (100 MHz)         south, x = 69.228 um, on M5
+``clk``         1.111 ns (900 MHz)      10 ns (100 MHz)         south, x = 69.420 um, on M5
+``ring_clk``    5.0 ns (200 MHz)        10 ns (100 MHz)         south, x = 69.036 um, on M5
 ==============  ======================  ======================  ==================================
 
 ``ring_clk`` is asynchronous to ``clk``. Both clocks are constrained with
@@ -145,20 +147,21 @@ budgets. Treat ``ring_clk`` the same way against the other ring nodes. The
 Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ``ring_clk``.
 
-=======================================================  ================  =======  =======  ==============
+=======================================================  ================  =======  =======  ==================
 Figure (ps)                                              SS                TT       FF       Run
-=======================================================  ================  =======  =======  ==============
-``clk``, mean arrival at the registers                   324.4             235.2    186.3    signoff-full
-``clk``, port register farthest from that mean           14.2              9.3      8.0      signoff-full
-``clk``, the four slice clock pins                       124.4 to 126.0                      top-r7, flat
-``clk``, earliest of the 16,071 registers                319.1                               top-r7, flat
-``clk``, latest register (insertion delay)               352.2                               top-r7, flat
-``clk``, skew over all registers                         33.1                                top-r7, flat
-``clk``, the eight memory clock pins                     368.2 to 379.9                      top-r7, flat
-``ring_clk``, mean arrival at its registers              173.6             132.3    109.2    signoff-full
-=======================================================  ================  =======  =======  ==============
+=======================================================  ================  =======  =======  ==================
+``clk``, mean arrival at the registers                   338.2             245.0    194.0    release-1.0
+``clk``, port register farthest from that mean           12.8              10.8     10.0     release-1.0
+``clk``, the four slice clock pins                       136.8 to 137.9                      release-1.0, flat
+``clk``, earliest of the 16,071 registers                315.6                               release-1.0, flat
+``clk``, latest register (insertion delay)               372.5                               release-1.0, flat
+``clk``, skew over all registers                         57.0                                release-1.0, flat
+``clk``, the eight memory clock pins                     345.7 to 348.6                      release-1.0, flat
+``ring_clk``, mean arrival at its registers              156.1             120.9    101.5    release-1.0
+=======================================================  ================  =======  =======  ==================
 
-Flat timing measures the tree at SS only. The limits are 595 ps of insertion
+Flat timing measures the tree at SS, and *Vestibule-MXU clocking*, section
+Measured figures, gives it at FF as well. The limits are 595 ps of insertion
 delay from the pin to any register and 100 ps of skew over all ``clk``
 registers.
 
@@ -234,11 +237,16 @@ than with the budgets.
 Interface           Input        Input       Output       Output      Run
                     setup, SS    hold, FF    setup, SS    hold, FF
 ==================  ===========  ==========  ===========  ==========  ==============
-Core ports          330.5        10.9        349.9        44.7        signoff-full
-L2 load return      241.0        10.5        354.9        53.3        signoff-full
-L2 store            392.9        23.4        380.4        52.8        signoff-full
-Ring                1896.2       74.6        2705.9       31.3        signoff-full
+Core ports          285.1        27.3        372.1        44.8        release-1.0
+L2 load return      216.5        23.8        353.2        55.1        release-1.0
+L2 store            371.4        26.7        422.0        48.9        release-1.0
+Ring                2117.0       53.4        2656.1       45.7        release-1.0
 ==================  ===========  ==========  ===========  ==========  ==============
+
+The flow repairs hold on the ``clk`` data inputs as if they could change
+15 ps before the reference edge, because flat timing counts the budgets from
+an earlier mean arrival that includes the slices' registers. The input hold
+slacks above include that padding.
 
 Resets
 ------
@@ -310,10 +318,10 @@ A link from one unit to the next runs from the north edge of the first to the
 south edge of the second. The budgets of 2.0 ns at each end do not add up for
 such a link, because each unit may use up to 3.0 ns of the 5.0 ns period
 inside. Time the link with the Liberty views of both units instead. The
-ring slacks of signoff-full in the section on port budgets show that the unit
-uses about 0.3 ns from ``ring_clk`` to ``ring_out_*`` and about 1.1 ns from
+ring slacks of release-1.0 in the section on port budgets show that the unit
+uses about 0.35 ns from ``ring_clk`` to ``ring_out_*`` and about 0.9 ns from
 ``ring_in_*`` to its capture register at SS, setup uncertainty included. A
-direct link therefore has about 3.6 ns for its wire and for the ``ring_clk``
+direct link therefore has about 3.75 ns for its wire and for the ``ring_clk``
 skew between the two clusters. Hold is met on such a link at FF unless
 ``ring_clk`` reaches the receiving unit later than the sending one by more
 than about 100 ps plus the delay of the link.
@@ -324,9 +332,9 @@ Scan
 The unit has 32 scan chains, and bit i of ``scan_in`` and ``scan_out`` is
 chain i. Chain ``4*i + j`` is chain ``j`` of ``u_slice<i>``, chains 16 to 30
 hold the top's ``clk`` registers, and chain 31 holds its ``ring_clk``
-registers. The lengths come from the placement logs of slice-r7 and top-r7,
-and the output after a flush with zeros from the scan shift simulation of
-signoff-full.
+registers. The lengths come from the placement logs of both levels of
+release-1.0, and the output after a flush with zeros from the scan shift
+simulation of the same run.
 
 ==================================  ==========================  ==========  ======  ===============
 Chains                              Registers                   Clock       Flops   ``scan_out``
@@ -372,9 +380,9 @@ memories, which is an estimate.
 =======  =====  ======================================  ============================================
 Net      Layer  Straps                                  Extent and width
 =======  =====  ======================================  ============================================
-``VDD``  M9     14 pins, at x = 8.68 + 10k um           y = 1.071 to 173.889 um, 1.6 um wide
+``VDD``  M9     14 pins, at x = 8.68 + 10k um           y = 1.071 to 173.349 um, 1.6 um wide
                 (k = 0 to 13)
-``VSS``  M9     14 pins, at x = 6.08 + 10k um           y = 1.071 to 173.889 um, 1.6 um wide
+``VSS``  M9     14 pins, at x = 6.08 + 10k um           y = 1.071 to 173.349 um, 1.6 um wide
                 (k = 0 to 13)
 ``VDD``  M8     17 straps, at y = 8.68 + 10k um         across the core, 1.6 um wide, not pins
                 (k = 0 to 16)
@@ -408,17 +416,17 @@ The two add along a path into a slice. The drop was analysed at TT in mode
 ============================================  ======  ======================================  ================
 Part of the path                              Limit   Measured                                Run
 ============================================  ======  ======================================  ================
-Top, feed points to slice pins and top cells  1.5%    1.28% of ``VSS`` (8.93 mV), 1.20% of    signoff-full
-                                                      ``VDD`` (8.38 mV)
-Slice, its pins to its cells                  0.5%    0.29%                                   slice-r7
-Both, along a path into a slice               2.0%    1.57% at most, the sum of the two       both of the above
-Left to the parent, up to the feed points     0%      0.43%, with the assumed feed only       both of the above
+Top, feed points to slice pins and top cells  1.5%    1.23% of ``VSS`` (8.62 mV), 1.18% of    release-1.0
+                                                      ``VDD`` (8.28 mV)
+Slice, its pins to its cells                  0.5%    0.29%                                   release-1.0
+Both, along a path into a slice               2.0%    1.52% at most, the sum of the two       release-1.0
+Left to the parent, up to the feed points     0%      0.48%, with the assumed feed only       release-1.0
 ============================================  ======  ======================================  ================
 
 Under the limits the block takes the whole 2% (2% less the 1.5% at the top
 and the 0.5% in a slice), so nothing of it is left to the parent. The drop of
 your grid and package up to the M9 straps must therefore be budgeted apart
-from the 2%. The measured drops leave 0.43%, but only while the straps are
+from the 2%. The measured drops leave 0.48%, but only while the straps are
 fed as assumed.
 
 Hand-off views
@@ -470,7 +478,9 @@ mode alone, on the extracted layout.
      - build/<level>/handoff/<level>_SS.spef, _TT.spef, _FF.spef
      - named by corner
      - one extraction with the kit's only set of extraction rules, written
-       once in each corner's session. The three files hold the same values.
+       once in each corner's session. The three files hold the same values,
+       except on one net of the top and eleven nets of the slice, where
+       they differ by at most 0.11%.
    * - SDC
      - build/<level>/handoff/<level>_func.sdc, _shift.sdc
      - ``func``, ``shift``
@@ -493,21 +503,27 @@ Known limits
 These items are open for the unit as a whole (*Vestibule-MXU*, section Open
 items). The gaps in the hand-off views are listed in the section above.
 
-* The last ``make signoff`` reused the build of an earlier full run through
-  its content stamps. A run from an empty build last ran at commit e7d140d,
-  before the top's hold margin changed.
-* The top's drop rests on the assumed bump array, since no package plan
-  exists yet.
+* No package plan exists, so the top's drop rests on the assumed bump array
+  described under Power. Under the limits the two levels take the whole 2%,
+  and none of it is left to the parent.
 * The figures of the backing memory are estimates, because
   ``fakeregfile_64x64`` has a typical-only timing view and no layout. The
   same holds for its assumed 2 mW.
-* Two mutants of the top survive, neither observable at the pins. One is a
-  constant bit in the drain's completion pipeline that does not differ while
-  its valid bit is set. The other is one inverted clock pin of a clock gate
-  in a PE, which a simulation without delays cannot tell apart.
+* Four mutants survive, none of them observable at the pins. In the top, one
+  is a constant bit in the drain's completion pipeline, and the other is one
+  inverted clock pin of a clock gate in a PE, which a simulation without
+  delays cannot tell apart. In the slice, ``held_spill`` stuck at 1 and a
+  capture of ``held_out_ctx`` in every cycle change the backing store only
+  where its contents are not read again.
 * The protocol models run at a reduced size of two cores and three
   contexts. Starvation with four cores and the service bound of 200 cycles
   are checked by the testbench only.
-* The flow's own setup report at the top reads about -39 ps, because its SDC
-  leaves ``scan_en`` free and so times it at the functional period. Sign-off
-  holds ``scan_en`` by case analysis in each mode and passes.
+* Hold buffers take 7.56% of the top's cell area in release-1.0, against a
+  limit of 8%. Most of the rise from 6.46% in top-r7 pads the top's data
+  inputs for flat timing.
+* The hardened block answers to ring node 0, so on a ring that chains several
+  clusters only the first unit can be reached (section Configuration ring).
+* The top's flow does not see the slice port budgets, because the slices'
+  timing views show only their short paths from the pins. ``make
+  slice-budgets`` checks the budgets on the routed top instead
+  (*Vestibule-MXU clocking*, section Slice port budgets).
