@@ -22,7 +22,9 @@ doc/mxu_slice_layout.png shows the slice in the same way.
 
 Release 1.0 is commit 91f0430. Its figures come from one `make signoff` run
 from a clean checkout with an empty build folder at that commit, with
-`signoff run --release` at both levels (runs/release-1.0.rst).
+`signoff run --release` at both levels (runs/release-1.0.rst). The tag
+v1.0 marks it, and the commits after it change only documents and run
+records.
 
 **Status: signed off.** That run gave SIGNOFF PASS at `mxu_slice` and
 `mxu_top` in both modes, and every check of the project's own passed: flat
@@ -154,6 +156,10 @@ report, a review or a failing test, named in its commit. None has been made.
 - The top's hold buffers rose from 6.46% (top-r7) to 7.56% of the cell
   area, most of it to pad the top's data inputs for flat timing. The limit
   is under 8%.
+- The top's registers are clocked about 26 ps after the slices' registers
+  at SS, because the slices' own tree came out shorter than the H-tree's
+  target assumed and the script can only add delay. The skew of 57 ps is
+  within the limit of 100 ps.
 - The slice's configured `RING_NODE` is 0, so on a ring that chains several
   clusters only the first unit answers. Each cluster needs a ring of its own.
 - The top's flow does not see the slice budgets, since the slices' timing
