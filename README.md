@@ -157,9 +157,10 @@ report, a review or a failing test, named in its commit. None has been made.
   area, most of it to pad the top's data inputs for flat timing. The limit
   is under 8%.
 - The top's registers are clocked about 26 ps after the slices' registers
-  at SS, because the slices' own tree came out shorter than the H-tree's
-  target assumed and the script can only add delay. The skew of 57 ps is
-  within the limit of 100 ps.
+  at SS. The top's tree alone already reaches its registers later than the
+  target that the H-tree script takes from the slices' timing views (328.1
+  against 316.5 ps in its placement estimate), and the script can only add
+  delay. The skew of 57 ps is within the limit of 100 ps.
 - The slice's configured `RING_NODE` is 0, so on a ring that chains several
   clusters only the first unit answers. Each cluster needs a ring of its own.
 - The top's flow does not see the slice budgets, since the slices' timing
