@@ -12,6 +12,9 @@ tool_versions = $(shell gatesyn --version | head -1; laypnr --version | head -1;
 # Synthesis: $(call synthesize,LOG)
 synthesize = gatesyn --run-record $(basename $(1)).record tools/synth.tcl > $(1) 2>&1
 
+# Last summary line of a synthesis log: $(call synthesis_summary,LOG)
+synthesis_summary = grep -E "FLOW-040" $(1) | tail -1 || true
+
 # One router stage: $(call route,SCRIPT,LOG,CHECKS)
 # The stage ends at the first error, at an object that a constraint names and
 # the design lacks, and at a miss of the checks named.

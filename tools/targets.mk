@@ -1,6 +1,8 @@
 # Flat timing and the targets outside sign-off
 
 TARGETS_DIR   := $(BUILD)/targets
+TOP_DIR       := $(BUILD)/mxu_top
+TOP_SDC       := constraints/mxu_top.sdc
 FLAT_TIMING   := laypnr -threads 4 -no_init -no_splash -exit
 CHECK_TARGETS := laypnr -threads 4 -no_init -no_splash -exit
 FLAT_CUT      := op_a_q[9]$$_DFF_P_
@@ -9,8 +11,8 @@ FLAT_CUT      := op_a_q[9]$$_DFF_P_
   check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad
 
 # Final netlists and parasitics of both levels
-flat_env = PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LEF=$(MEMORY_LEF) MEMORY_LIB=$(MEMORY_LIB) \
-  TOP_NETLIST=$(BUILD)/mxu_top/6_final.v TOP_SPEF=$(BUILD)/mxu_top/6_final.spef \
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LEF=$(MEMORY_LEF) MEMORY_LIB=$(MEMORY_LIB) TOP_SDC=$(TOP_SDC) \
+  TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef \
   SLICE_NETLIST=$(BUILD)/mxu_slice/6_final.v SLICE_SPEF=$(BUILD)/mxu_slice/6_final.spef
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,ENV)
@@ -64,7 +66,7 @@ slice-budgets:
 slice-budgets-bad:
 	@mkdir -p $(TARGETS_DIR)/budgets-bad
 	@echo "budget: top parasitics with the wire to u_slice2/drain_valid made slow"
-	@tclsh tests/cases/slow_wire.tcl $(BUILD)/mxu_top/6_final.v $(BUILD)/mxu_top/6_final.spef u_slice2 drain_valid 1000 \
+	@tclsh tests/cases/slow_wire.tcl $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef u_slice2 drain_valid 1000 \
 	  $(TARGETS_DIR)/budgets-bad/mxu_top.spef
 	@if $(call budget_session,slow,$(TARGETS_DIR)/budgets-bad,TOP_SPEF=$(TARGETS_DIR)/budgets-bad/mxu_top.spef); then \
 	  echo "FAIL  the budget check passed a slow wire to u_slice2/drain_valid"; exit 1; \
@@ -79,7 +81,7 @@ slice-budgets-bad:
 # Layout, clock and bench figures of each level
 check_targets_env_mxu_slice = LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def MACRO_LEFS="$(mxu_slice_MACRO_LEFS)" \
   SETTINGS=flow/settings/mxu_slice.tcl SYNTH_NETLIST=$(BUILD)/mxu_slice/1_synth.v
-check_targets_env_mxu_top = LEVEL=mxu_top DEF=$(BUILD)/mxu_top/6_final.def MACRO_LEFS="$(mxu_top_MACRO_LEFS)" \
+check_targets_env_mxu_top = LEVEL=mxu_top DEF=$(TOP_DIR)/6_final.def MACRO_LEFS="$(mxu_top_MACRO_LEFS)" \
   FLAT_FIGURES=$(TARGETS_DIR)/flat/func_slow.figures HTREE=flow/htree.tcl \
   BENCH_LOGS="$(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)"
 
