@@ -64,7 +64,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth.sum
 	@mkdir -p $$(@D)
 	@rm -rf $(BUILD)/$(1)/1_synth_stages
 	@$$(call stage_env,$(1)) $$(call synthesize,$(BUILD)/$(1)/1_synth.log) || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }
-	@grep -E "FLOW-040" $(BUILD)/$(1)/1_synth.log | tail -1 || true
+	@$$(call synthesis_summary,$(BUILD)/$(1)/1_synth.log)
 
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 
@@ -201,8 +201,8 @@ mxu_slice-columns:
 
 # Continuous integration
 # Every step runs, whatever came before, and the summary counts them.
-CI_STEPS := mxu_slice-design mxu_top-design mxu_slice-columns mxu_slice-place mxu_slice-equivalence \
-  mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad
+CI_STEPS := mxu_slice-design mxu_top-design mxu_top_eco-design eco-ring-chain mxu_slice-columns mxu_slice-place \
+  mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -228,7 +228,10 @@ ci:
 SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff \
   flat-timing flat-timing-bad slice-budgets slice-budgets-bad \
   check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad \
-  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad
+  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad \
+  eco-bench eco-xcheck eco-xcheck-netlist mxu_top_eco-signoff mxu_top_eco-handoff mxu_top_eco-equivalence mxu_top_eco-equivalence-bad \
+  eco-flat-timing eco-flat-timing-bad eco-slice-budgets eco-slice-budgets-bad \
+  check-targets-mxu_top_eco check-targets-mxu_top_eco-bad scan-shift-mxu_top_eco scan-shift-mxu_top_eco-bad
 
 signoff:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -264,3 +267,4 @@ clean:
 
 # Clock tree, routing, finishing and hand-off views
 include flow/backend.mk
+include flow/eco.mk

@@ -64,7 +64,11 @@ read_parasitics
 # The SPEF is read again after the SDC, because set_load in the SDC is timed
 # wrongly until the parasitics are read once more.
 set clock_tree_built 1
-read_sdc constraints/mxu_top.sdc
+set top_sdc constraints/mxu_top.sdc
+if {[info exists ::env(TOP_SDC)]} {
+  set top_sdc $::env(TOP_SDC)
+}
+read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 
