@@ -314,3 +314,20 @@ reads. When every end meets its margins it writes the routed database
 unchanged. Its log (build/LEVEL/5_eco.log) gives the cells added and
 resized, the nets routed again, the wire length and the slack before and
 after.
+
+The functional ECO of release 1.1 (``make mxu_top_eco-route``) starts from
+the released top, whose worst hold at FF in the router's timer was 8.6 ps,
+under the 10 ps margin above, and which signed off. Its timing ECO therefore
+repairs only what the edit makes worse, and the new paths keep the full
+margins:
+
+==========================================  ========  ======================================================
+Margin of the ring node ECO                 Value     Reason
+==========================================  ========  ======================================================
+Setup, every end                            10 ps     as for the top
+Hold at FF, every end                       7.0 ps    the released worst, 8.6 ps, less the 1.5 ps by which
+                                                      rerouting moves a path
+Setup and hold through the new cells        10 ps     the full margins of the top, checked by the ECO
+                                                      script itself
+==========================================  ========  ======================================================
+

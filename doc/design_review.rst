@@ -187,3 +187,105 @@ floorplan fault. The last column names the section of doc/specification.rst
 
 The run ``test=ring`` covers no single case. It checks the register map,
 disabled cores and the error flags.
+
+Release 1.1: node number straps
+-------------------------------
+
+The change that gives each unit its ring node number from four strap pins
+(``ring_node_id``) was reviewed in the same way before it was built, from
+the requirements, the specification and the change alone. The reviewer
+worked a ring of 16 units, a strap that changes, the ring reset, the pin
+slots against the south edge's pin order and the M5 rules, and the straps'
+timing in both modes. The four planned slots were found free and on M5
+tracks, and the straps' setup at SS has about 2.1 ns to spare. The rows
+below are the faults that the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - E1-1
+     - Sixteen units strapped 0 to 15 share one ring with a node of another
+       kind numbered 3. A write for that node is carried out by unit 3,
+       which closes its four command ports and sets done, so the other node
+       never sees it.
+     - high
+     - The node field is shared by every node on a ring, so each node of
+       any kind needs its own number and a ring holds at most 16 nodes.
+     - ``test=ring_node``, ``make eco-ring-chain``
+     - I: Configuration ring, integration notes
+   * - E1-2
+     - The specification promised that a flit in the first ring cycle after
+       ``ring_rst_n`` rises is carried out. The ring reset synchronizer drops
+       the flits sampled at the first two edges, so a master that sends at
+       once waits for an answer that never comes.
+     - medium
+     - The specification gives the two dropped edges and the third as the
+       first handled, and the testbench expects the answer at exactly that
+       edge for every strap value.
+     - ``test=ring_node``
+     - I: Configuration ring
+   * - E1-3
+     - The straps change at the moment ``ring_rst_n`` falls, as the first
+       rule allowed. At the next ``ring_clk`` edge the reset has not yet
+       reached the node, a valid flit still leaves, and its done bit, data
+       and a ``CTRL`` write can each follow a different number.
+     - medium
+     - The straps stay steady until two ``ring_clk`` cycles after the reset
+       is asserted, and a change outside the rule is stated to corrupt the
+       flit in flight.
+     - ``test=ring_node`` (changes the straps one cycle before the release,
+       the least that the rule allows)
+     - I: Configuration ring
+   * - E1-4
+     - The straps are timed as ring inputs, but no port budget in the
+       sign-off configuration names them, so the check of the SDC fails in
+       both modes.
+     - high
+     - The ECO's sign-off configuration gives ``ring_node_id`` the ring's
+       2.0 ns input budget in modes ``func`` and ``shift``. The locked
+       limits name only ``ring_in_*``.
+     - sign-off of ``mxu_top_eco``
+     - signoff/mxu_top_eco.toml
+   * - E1-5
+     - The chain test instantiates a second ``mxu_top`` in the top-level
+       testbench. Sign-off's testbench check requires the design to stand
+       once, as ``dut``, and fails.
+     - high
+     - The second unit is built only when the testbench is compiled with
+       ``RING_CHAIN``, which ``make eco-ring-chain`` does outside sign-off.
+     - sign-off of ``mxu_top_eco`` (bench), ``make eco-ring-chain``
+     - eco/ring_node_testbench.patch
+   * - E1-6
+     - The integration notes still tell you to give each cluster a ring of
+       its own. A ring reset of one unit drops every flit that reaches it,
+       so answers of all other units are lost, not only those after it, and
+       straps left open are unknown in a four-state simulation.
+     - medium
+     - The integration notes describe the straps, how to tie them, the rule
+       for a change and the loss of flits while any unit of a ring is in
+       reset.
+     - ``test=ring_reset``, ``make eco-xcheck``
+     - integration notes: Configuration ring
+   * - E1-7
+     - The straps stand between released pins, so a frozen check of the
+       pin order sees ``ring_in_data[37]`` to ``[40]`` follow new
+       neighbours and fails, though no pin moved.
+     - low
+     - The ECO's frozen check keeps the pins' shapes and the outline, with
+       the four straps excepted, and not the order.
+     - sign-off of ``mxu_top_eco`` (frozen)
+     - signoff/mxu_top_eco.toml
+   * - E1-8
+     - The specification gave one pin every 0.36 um on the south edge, but
+       the pins stand 0.096 um apart in a group at the edge's centre.
+     - low
+     - The specification gives the real pitch and the group's length.
+     - floorplan check
+     - S: Pins

@@ -28,7 +28,9 @@ Item                        Value
 ==========================  ===================================================
 Die                         143.964 x 174.420 um, origin at the south-west corner
 Core                        141.804 x 172.260 um, 1.08 um inside each die edge
-Signal pins                 772, on M5, each 0.024 x 0.192 um, at 0.096 um pitch
+Signal pins                 776, on M5, each 0.024 x 0.192 um, at 0.096 um pitch,
+                            with the four straps of release 1.1 at half that
+                            pitch between ring inputs
 East and west edges         no pins
 Signal routing              M2 to M7
 Supply mesh                 M8 and M9 over the whole outline
@@ -50,6 +52,8 @@ Edge   Group, west to east                                 Pins   x (um)
 south  ``core0_*``                                         48     52.620 to 57.132
 south  ``core1_*``                                         48     57.228 to 61.740
 south  ``ring_in_data[0:41]``, ``ring_in_valid``           43     61.836 to 65.868
+south  ``ring_node_id[0:3]``, each 0.048 um east of         4      65.340 to 65.628
+       ``ring_in_data[36:39]``
 south  ``scan_in[0:31]``                                   32     65.964 to 68.940
 south  ``ring_clk``, ``ring_rst_n``, ``rst_n``,            4      69.036 to 69.324
        ``scan_en``
@@ -197,7 +201,8 @@ corner. Mode ``shift`` keeps the functional budgets on the functional ports.
      - clk
      - 0 to 450
      - 0 to 450
-   * - Ring, ``ring_in_*`` in (south), ``ring_out_*`` out (north)
+   * - Ring, ``ring_in_*`` and ``ring_node_id`` in (south),
+       ``ring_out_*`` out (north)
      - ring_clk
      - 0 to 2000
      - 0 to 2000
@@ -298,21 +303,43 @@ Configuration ring
 The unit is one node of a daisy-chained ring on ``ring_clk``. Flits of 42
 bits with a valid enter at ``ring_in_*`` on the south edge and leave at
 ``ring_out_*`` on the north edge one ring cycle later. The ring has no
-backpressure. The unit answers to node ``RING_NODE``, which is 0 in the
-hardened block, so the other nodes of a ring that holds one unit must use
-numbers 1 to 15.
+backpressure. From release 1.1 the unit answers to the node number on its
+four strap inputs ``ring_node_id``, so one hardened block serves every
+cluster of a ring. Release 1.0 answered to node 0 only.
 
-When you chain the rings of several clusters into one, all units on it
-answer to node 0. A flit for node 0 is carried out by the first unit that it
-meets, which sets its done bit, and each later unit passes it on unchanged.
-Only the first unit after the ring's master can therefore be reached. Give
-each cluster's unit a separate ring and master, or use blocks built with
-other values of ``RING_NODE``. That value is a parameter of the RTL, and the
-hand-off holds only the block built with 0.
+Tie ``ring_node_id`` of each cluster's unit to that cluster's node number
+with tie cells in the parent, or drive it from a register that changes only
+while the ring domain is in reset. The straps are timed as ring inputs, with
+the same 2.0 ns budget as ``ring_in_*``, so a driving register needs no
+timing exception. Every node of a ring, a unit or a node of another kind,
+needs a number of its own, because all nodes read the same 4-bit field, so a
+ring holds at most 16 nodes. Two nodes with one number both answer, and the
+later one never sees the flits that the first has carried out.
 
-A unit whose ring domain is in reset drops all flits, so a ``ring_rst_n``
-of one cluster stops the ring for all nodes after it until the release.
-Release the ring resets of a chain together.
+=====================  ========================================================
+Rule                   Value
+=====================  ========================================================
+Pins                   ``ring_node_id[0]`` to ``[3]``, south edge, M5, each on
+                       the free track 0.048 um east of ``ring_in_data[36]`` to
+                       ``[39]`` (x = 65.340, 65.436, 65.532, 65.628 um)
+Input budget           0 to 2000 ps from the mean ``ring_clk`` arrival, modes
+                       ``func`` and ``shift``
+Steady                 from one ``ring_clk`` cycle before ``ring_rst_n`` is
+                       released until two ``ring_clk`` cycles after it is
+                       next asserted
+First flit handled     the one sampled at the third ``ring_clk`` edge after
+                       ``ring_rst_n`` rises
+=====================  ========================================================
+
+Leave no strap open: an open strap is unknown in a four-state simulation,
+which makes the done bit of every flit unknown. A change of the straps
+outside the rule can corrupt the flit in flight.
+
+A unit whose ring domain is in reset drops every flit that reaches it, and
+so do the two ring cycles after the release. On a ring that returns to its
+master, that loses the flits and answers of every node while any one unit
+is in reset, not only of those after it. Release the ring resets of a chain
+together, and let the master send again after it.
 
 A link from one unit to the next runs from the north edge of the first to the
 south edge of the second. The budgets of 2.0 ns at each end do not add up for
@@ -489,6 +516,29 @@ mode alone, on the extracted layout.
        whose clock arrival was nearest the mean, so the file needs no
        sign-off script.
 
+From release 1.1 the top is the ECO'd layout, and ``make handoff`` also
+writes its views into build/mxu_top_eco/handoff/, under the same file names
+(``mxu_top.gds`` and so on) and on the same basis as above. Its constraints
+are the patched constraints/mxu_top.sdc, which time the straps as ring
+inputs. The slice's views in build/mxu_slice/handoff/ are those of release
+1.0, unchanged, and the top's views in build/mxu_top/handoff/ remain those of
+release 1.0.
+
+=================================  =====================================  =======================
+View                               Release 1.1 file                       Built from
+=================================  =====================================  =======================
+Top GDS, slices merged             build/mxu_top_eco/handoff/mxu_top.gds  the ECO'd routed top
+Top LEF, with the four straps      build/mxu_top_eco/handoff/mxu_top.lef  the ECO'd routed top
+Top Liberty SS, TT, FF             build/mxu_top_eco/handoff/             the ECO'd routed top
+                                   mxu_top_SS.lib, _TT.lib, _FF.lib
+Top netlist                        build/mxu_top_eco/handoff/mxu_top.v    the ECO'd routed top
+Top SPEF SS, TT, FF                build/mxu_top_eco/handoff/             the ECO'd routed top
+                                   mxu_top_SS.spef, _TT.spef, _FF.spef
+Top SDC ``func``, ``shift``        build/mxu_top_eco/handoff/             the patched SDC
+                                   mxu_top_func.sdc, _shift.sdc
+Slice views                        build/mxu_slice/handoff/               release 1.0, unchanged
+=================================  =====================================  =======================
+
 The flow's mode has the functional periods and leaves ``scan_en`` free, with
 its paths timed at the 10 ns shift period. The timing model of the top leaves
 out the ``set_max_delay`` bounds on the crossings between ``clk`` and
@@ -521,8 +571,6 @@ items). The gaps in the hand-off views are listed in the section above.
 * Hold buffers take 7.56% of the top's cell area in release-1.0, against a
   limit of 8%. Most of the rise from 6.46% in top-r7 pads the top's data
   inputs for flat timing.
-* The hardened block answers to ring node 0, so on a ring that chains several
-  clusters only the first unit can be reached (section Configuration ring).
 * The top's flow does not see the slice port budgets, because the slices'
   timing views show only their short paths from the pins. ``make
   slice-budgets`` checks the budgets on the routed top instead

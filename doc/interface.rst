@@ -20,7 +20,6 @@ Name                      Value    Meaning
 ========================  =======  ==============================================
 ``COLUMNS``               8        PE columns per slice (6 also elaborates)
 ``L2_STORE_CREDITS``      16       depth of the L2 store buffer, credits at reset
-``RING_NODE``             0        node number of the unit on the ring
 ========================  =======  ==============================================
 
 ``COLUMNS`` values other than 6 and 8 stop elaboration with a message. Only 8
@@ -61,6 +60,7 @@ Port                   Dir  Width  Edge    Meaning
 ``l2_st_credit``       in   1      north   one store buffer entry freed
 ``ring_in_valid``      in   1      south   ring flit valid, on ``ring_clk``
 ``ring_in_data``       in   42     south   ring flit
+``ring_node_id``       in   4      south   node number of the unit on the ring, tied by the parent
 ``ring_out_valid``     out  1      north   ring flit valid, on ``ring_clk``
 ``ring_out_data``      out  42     north   ring flit
 ``scan_en``            in   1      south   scan shift enable
@@ -74,7 +74,8 @@ Interface                           Clock     Input    Output
 ``coreN_cmd_*``, ``coreN_rsp_*``    clk       500 ps   500 ps
 ``l2_ld_*``                         clk       560 ps   560 ps
 ``l2_st_*``                         clk       450 ps   450 ps
-``ring_in_*``, ``ring_out_*``       ring_clk  2.0 ns   2.0 ns
+``ring_in_*``, ``ring_node_id``     ring_clk  2.0 ns
+``ring_out_*``                      ring_clk           2.0 ns
 ==================================  ========  =======  =======
 
 Scan chains 0 to 15 run through the slices (chain ``4*i + j`` is chain ``j``
@@ -230,10 +231,23 @@ Bits       Field
 31:0       write data, or read data on the way out
 =========  ====================================================================
 
-A valid flit whose node is ``RING_NODE`` and whose done bit is clear is
-carried out: a write updates the register and leaves with done set and its
+A valid flit whose node equals ``ring_node_id`` and whose done bit is clear
+is carried out: a write updates the register and leaves with done set and its
 data unchanged, and a read leaves with done set and the register's value in
-bits 31:0. Any other flit leaves unchanged.
+bits 31:0. Any other flit leaves unchanged. The node field is shared by every
+node on the ring, so each node, whether a unit or a node of another kind,
+needs a number of its own, and a ring holds at most 16 nodes.
+
+``ring_node_id`` must be tied to a constant, or held steady from at least one
+``ring_clk`` cycle before ``ring_rst_n`` is released until at least two
+``ring_clk`` cycles after ``ring_rst_n`` is next asserted. A change at any
+other time can corrupt the flit in flight, because its done bit, its data and
+a ``CTRL`` write may each follow the old or the new number.
+
+The ring domain leaves reset two ``ring_clk`` edges after ``ring_rst_n``
+rises. Flits sampled at those two edges are dropped, and the flit sampled at
+the third edge is the first that the unit forwards or carries out, already
+under the new ``ring_node_id``.
 
 ========  ====================  ====  =====  ==========================================================
 Register  Name                  Type  Reset  Content

@@ -341,10 +341,14 @@ floorplan below says, and not from that estimate.
 Pins
 ~~~~
 
-The top has 404 pins on the south edge (clocks and resets, four command and
-response ports of 48 pins, the L2 load return, the ring input and the scan
-inputs) and 368 on the north edge (the L2 store port, the ring output and the
-scan outputs). Along the 144 um south edge that is one pin every 0.36 um. A slice has 365
+The top has 408 pins on the south edge (clocks and resets, four command and
+response ports of 48 pins, the L2 load return, the ring input with its four
+node number straps ``ring_node_id`` and the scan inputs) and 368 on the north edge (the L2 store port, the ring output and the
+scan outputs). The pins of each edge stand 0.096 um apart, two M5 tracks,
+in one group at its centre, 38.7 um long on the 144 um south edge.
+The straps came with release 1.1 as an ECO on the routed top, so they sit on
+free M5 tracks between the last ring input pins rather than in a group of
+their own. A slice has 365
 pins on its 68.6 um spine-facing edge, one every 0.19 um, which is about
 four M4 tracks per pin.
 
@@ -596,7 +600,8 @@ Clock uncertainty                               setup 35 ps, hold 10 ps         
 Core command and response ports                 south edge, 500 ps                          sign-off timing
 L2 load return                                  south edge, 560 ps                          sign-off timing
 L2 store                                        north edge, 450 ps                          sign-off timing
-Ring                                            in south, out north, 2.0 ns each way        sign-off timing
+Ring                                            in south, out north, 2.0 ns each way,       sign-off timing
+                                                node number straps timed as ring inputs
 Grant to accumulator update                     at most 6 cycles, equal in all slices       RTL assertions, testbench
 Store grant to data at the north pins           at most 5 cycles                            RTL assertions, testbench
 Throughput                                      64 MACs per cycle                           workload run
