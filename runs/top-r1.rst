@@ -17,7 +17,7 @@ register was clocked behind two full trees::
 
 An RVT clock buffer took 50 to 60 ps a level at SS, and the gated path had
 eight levels. The latest register was 27 ps past the 595 ps insertion limit,
-and hold repair stopped at its buffer limit (RSZ-0060).
+and hold repair stopped at its buffer limit.
 
 Left out, the gated nets got no tree at all (slews of 900 ps at the slot
 registers). The fix builds the gated trees in a first call and the fifth

@@ -14,9 +14,9 @@ buffers::
 The top has no memory inputs, which were the reason for that margin, so the
 top's margin became 2 ps. The clock tree stage then passed at 6.13%, but
 routing stopped at 8.10%. Its repair on global routes found every end
-meeting hold and still added 1,301 buffers::
+meeting hold and still added 1,301 buffers, because the router judged 2,175
+ends to meet hold too narrowly for coupling and variation::
 
-    [INFO RSZ-9495] 2175 endpoints meet hold too narrowly for coupling and variation.
     hold buffers: 5386 cells, 440.1 um2, 8.11% of cell area 5427.0 um2
 
 That padding is for crosstalk, which sign-off does not time. A margin just
@@ -33,6 +33,6 @@ Hold at FF on global routes (ps)    (stopped)   2.4         2.4
 ==================================  ==========  ==========  ==========
 
 The repair on global routes also added 1,890 buffers on 1,877 nets into or
-over the slices (RSZ-9972, sharper edges against switching neighbours). No
+over the slices, to sharpen edges against switching neighbours. No
 limit asks for them. They were left in, because routing closed without
 overflow, and are watched in later runs.
