@@ -2,7 +2,7 @@
 
 # Testbench on the patched sources
 ECO_BENCH_DIR   := $(BUILD)/eco/tb
-ECO_BENCH_RUNS  := $(BENCH_RUNS) ring_node
+ECO_BENCH_RUNS  := $(filter-out ring_node,$(BENCH_RUNS)) ring_node
 ECO_BENCH_FILES  = $(ECO_SRC)/model/mxu_model.sv $(call design_list,mxu_top_eco,files) \
   $(ECO_SRC)/rtl/macros/fakeregfile_64x64.sv $(ECO_SRC)/tb/tb_mxu.sv
 
