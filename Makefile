@@ -250,8 +250,9 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # Pictures of both final layouts, cells coloured by unit
-picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
-	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top/6_final.def IMAGE=doc/mxu_top_layout.png \
+# The top is the one of the latest release, after the ring node ECO.
+picture: $(BUILD)/mxu_top_eco/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
+	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top_eco/6_final.def IMAGE=doc/mxu_top_layout.png \
 	  LEFS="$(BUILD)/mxu_slice/handoff/mxu_slice.lef $(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
 	@LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def IMAGE=doc/mxu_slice_layout.png \
