@@ -7,3 +7,6 @@
 # extracted again before the slack after the edit is read.
 route_eco = $(subst --no-guess,--no-guess --allow STA-3192,$(call route_corners,$(1),$(2),$(3)))
 
+
+# The router's own netlist update, sourced by the ECO stage
+ECO_NETLIST_UPDATE := tools/eco_netlist.tcl
