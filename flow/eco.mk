@@ -13,7 +13,7 @@ ECO_SETTINGS := flow/settings/mxu_top_eco.tcl
 ECO_CELL_LIBS := $(CELL_LIBS_SS) $(BUILD)/mxu_slice/handoff/mxu_slice_SS.lib
 ECO_PORT_BUFFER := $(shell sed -n 's/^set port_buffer //p' flow/settings/mxu_top.tcl)
 
-.PHONY: eco-sources $(ECO)-synth $(ECO)-cone $(ECO)-route $(ECO)-eco $(ECO)-finish $(ECO)-handoff \
+.PHONY: eco-sources $(ECO)-synth $(ECO)-cone $(ECO)-target $(ECO)-route $(ECO)-eco $(ECO)-finish $(ECO)-handoff \
   $(ECO)-equivalence $(ECO)-signoff $(ECO)-design
 
 # Patched copy of the sources
@@ -63,14 +63,26 @@ $(ECO_DIR)/eco_cone.tcl: $(ECO_DIR)/stamps/cone.sum $(ECO_DIR)/1_synth.v $(BUILD
 
 $(ECO)-cone: $(ECO_DIR)/eco_cone.tcl
 
-# Functional ECO on the released routed database
-$(ECO_DIR)/stamps/route.sum: $(ECO_DIR)/stamps/cone.sum FORCE
-	$(call stamp,$@,$< flow/ring_node_eco.tcl $(eco_inputs),$(call route_eco,flow/ring_node_eco.tcl,LOG))
+# Netlist that the ECO aims at: the released netlist with the cone copied in
+$(ECO_DIR)/stamps/target.sum: $(ECO_DIR)/stamps/cone.sum FORCE
+	$(call stamp,$@,$< flow/ring_node_target.tcl $(eco_inputs),$(call route,flow/ring_node_target.tcl,LOG))
 
-$(ECO_DIR)/5_route.odb: $(ECO_DIR)/stamps/route.sum $(ECO_DIR)/eco_cone.tcl
+$(ECO_DIR)/eco_target.v: $(ECO_DIR)/stamps/target.sum $(ECO_DIR)/eco_cone.tcl
+	@echo "$(ECO): netlist that the ECO aims at"
+	@$(eco_stage_env) START_DB=$(BUILD)/mxu_top/6_final.odb ECO_CONE=$(ECO_DIR)/eco_cone.tcl \
+	  $(call route,flow/ring_node_target.tcl,$(ECO_DIR)/eco_target.log,) || { tail -20 $(ECO_DIR)/eco_target.log; exit 1; }
+	@grep -E "^target:" $(ECO_DIR)/eco_target.log
+
+$(ECO)-target: $(ECO_DIR)/eco_target.v
+
+# Functional ECO on the released routed database
+$(ECO_DIR)/stamps/route.sum: $(ECO_DIR)/stamps/target.sum FORCE
+	$(call stamp,$@,$< flow/ring_node_eco.tcl $(ECO_NETLIST_UPDATE) $(eco_inputs),$(call route_eco,flow/ring_node_eco.tcl,LOG))
+
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/stamps/route.sum $(ECO_DIR)/eco_target.v
 	@echo "$(ECO): functional ECO on the released top"
 	@$(eco_stage_env) START_DB=$(BUILD)/mxu_top/6_final.odb START_SPEF=$(BUILD)/mxu_top/6_final.spef \
-	  ECO_CONE=$(ECO_DIR)/eco_cone.tcl \
+	  ECO_CONE=$(ECO_DIR)/eco_cone.tcl ECO_TARGET=$(ECO_DIR)/eco_target.v ECO_NETLIST_UPDATE=$(ECO_NETLIST_UPDATE) \
 	  $(call route_eco,flow/ring_node_eco.tcl,$(ECO_DIR)/5_route.log,placement power_grid routed route_violations clocked timed) \
 	  || { tail -20 $(ECO_DIR)/5_route.log; exit 1; }
 	@grep -E "^(eco|before|after):" $(ECO_DIR)/5_route.log | grep -v "^eco: eco_"

@@ -34,6 +34,28 @@ proc worst_slacks {} {
   return [list $setup $hold]
 }
 
+# List the logic cells whose outputs drive nothing
+proc unloaded_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+        set loaded 1
+      }
+    }
+    if {$outputs && !$loaded} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
 # Note every cell's master and place
 # Fill is kept apart, because filling again may reuse a name for another
 # master.
@@ -48,10 +70,11 @@ foreach inst [$block getInsts] {
   }
 }
 set wire_before [wire_length]
+set released_unloaded [unloaded_cells]
 
 # Read the edit
 source $::env(ECO_CONE)
-puts "eco: [llength $eco_ports] new ports, [llength $eco_cells] cells to add, [llength $eco_sinks] register pins to move, [llength $eco_dead] cells to remove"
+puts "eco: the aimed netlist adds [llength $eco_ports] ports and [llength $eco_cells] cells, moves [llength $eco_sinks] register pins and removes [llength $eco_dead] cells"
 
 # Add the strap pins
 # Each pin copies the shape of its neighbour and takes the next track east.
@@ -103,84 +126,106 @@ puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps, %.1f um of wire" $
 # Open an incremental route
 global_route -start_incremental
 
-# Add the new cells and nets
-set new_insts {}
-foreach cell $eco_cells {
-  lassign $cell name master pins
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  lappend new_insts $inst
-  foreach {pin net_name} $pins {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      if {![string match eco_* $net_name]} {
-        error "eco: $name/$pin names $net_name, which the layout lacks"
-      }
-      set net [odb::dbNet_create $block $net_name]
+# Bring the layout to the aimed netlist
+# The router keeps every cell that still serves, proves which nets stay
+# equal, and adds only the gates that the aimed netlist needs beyond them.
+source $::env(ECO_NETLIST_UPDATE)
+
+# Keep every released input behind its buffer
+# The netlist update may join a new gate to an input port's own net, since
+# the port and its buffer carry the same signal. Such pins move behind the
+# buffer, because every port must reach its logic through one.
+set moved_pins 0
+set touched [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $eco_ports} continue
+  set net [$bterm getNet]
+  set buffers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $released [[$iterm getInst] getName]]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      lappend others $iterm
     }
-    [$inst findITerm $pin] connect $net
+  }
+  if {![llength $others]} continue
+  if {[llength $buffers] != 1 || ![string match BUF* [[[lindex $buffers 0] getMaster] getName]]} {
+    error "eco: [$bterm getName] has no single buffer to put the new pins behind"
+  }
+  foreach iterm [[lindex $buffers 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffered [$iterm getNet]
+    }
+  }
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $buffered
+    incr moved_pins
+  }
+  dict set touched [$net getName] 1
+}
+puts "eco: $moved_pins new pins moved from input ports behind their buffers"
+
+# Remove the gates that the change left without a load
+# Cells that drove nothing in the released layout stay as they were.
+set dead {}
+while {[llength [set found [lmap name [unloaded_cells] {
+    if {$name in $released_unloaded} continue
+    set name
+  }]]]} {
+  foreach name $found {
+    odb::dbInst_destroy [$block findInst $name]
+    lappend dead $name
   }
 }
+puts "eco: [llength $dead] gates left without a load removed"
 
-# Move the register pins to the new cone
-set touched [dict create]
-foreach sink $eco_sinks {
-  lassign $sink inst_name pin net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  set old [$iterm getNet]
-  dict set touched [$old getName] 1
-  $iterm disconnect
-  $iterm connect [$block findNet $net_name]
+# Buffer the strap inputs
+foreach port $eco_ports {
+  set net [$block findNet $port]
+  set loads [$net getITerms]
+  set name [string map {[ _ ] {}} $port]
+  set buffered [odb::dbNet_create $block eco_${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] eco_${name}_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
 }
 
-# Remove the dead gates
-# A listed cell goes only once none of its outputs has a load.
+# Sort out the new and removed cells
+set new_insts {}
 set removed {}
-set remaining $eco_dead
-while {[llength $remaining]} {
-  set kept {}
-  foreach name $remaining {
-    set inst [$block findInst $name]
-    set loaded 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
-      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
-        set loaded 1
-      }
-    }
-    if {$loaded} {
-      lappend kept $name
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
-    odb::dbInst_destroy $inst
+foreach inst [$block getInsts] {
+  if {![dict exists $released [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    lappend new_insts $inst
+  }
+}
+dict for {name record} $released {
+  if {[$block findInst $name] eq "NULL"} {
     lappend removed $name
   }
-  if {[llength $kept] == [llength $remaining]} {
-    error "eco: [llength $kept] listed cells still drive loads, such as [lindex $kept 0]"
-  }
-  set remaining $kept
 }
-
-# Drop the nets left with no terminal
-set nets_removed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    incr nets_removed
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
   }
 }
-puts "eco: [llength $new_insts] cells added, [llength $removed] removed, $nets_removed nets removed"
+puts "eco: [llength $new_insts] cells added, [llength $removed] removed: [join $removed {, }]"
 
 # Place each new cell at the mean of the pins it joins
 # Cells joined only to other new cells take the mean of those, so the
 # places are worked out in a few rounds.
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
 set places [dict create]
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $new_insts {
@@ -193,7 +238,7 @@ for {set round 0} {$round < 4} {incr round} {
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
-        if {[string match eco_* [$other_inst getName]]} {
+        if {[dict exists $new_names [$other_inst getName]]} {
           if {![dict exists $places [$other_inst getName]]} continue
           lassign [dict get $places [$other_inst getName]] other_x other_y
         } else {
@@ -218,9 +263,7 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Clear fill around those places
 set window [expr {round($eco_fill_window * $dbu)}]
-set new_names [dict create]
 foreach inst $new_insts {
-  dict set new_names [$inst getName] 1
   lassign [dict get $places [$inst getName]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -346,7 +389,7 @@ puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps, %.1f um of wire (%+
   $setup_after $hold_after $wire_after [expr {$wire_after - $wire_before}]]
 
 # Hold the new cells' paths to the released margins
-set new_pins [get_pins -of_objects [get_cells eco_*]]
+set new_pins [get_pins -of_objects [get_cells [dict keys $new_names]]]
 set new_setup [get_property [lindex [find_timing_paths -through $new_pins -path_delay max -sort_by_slack] 0] slack]
 set new_hold [get_property [lindex [find_timing_paths -through $new_pins -path_delay min -sort_by_slack] 0] slack]
 puts [format "eco: paths through the new cells, setup %.1f ps, hold %.1f ps" $new_setup $new_hold]
