@@ -42,16 +42,16 @@ mxu_top_eco,bench_macs_per_cycle,64
 mxu_top_eco,bench_store_rows_per_cycle,1
 mxu_top_eco,bench_store_to_first_row_cycles,8
 mxu_top_eco,bench_store_to_pins_cycles,5
-mxu_top_eco,cell_area_um2,5441.49
+mxu_top_eco,cell_area_um2,5445.63
 mxu_top_eco,core_area_um2,24427.2
 mxu_top_eco,die_area_um2,25110.2
 mxu_top_eco,excepted_endpoints,456
 mxu_top_eco,exceptions,8
-mxu_top_eco,hold_slack_ns,0.006948
+mxu_top_eco,hold_slack_ns,0.007069
 mxu_top_eco,max_delays_ns,1.111
 mxu_top_eco,period_ns,1.111
-mxu_top_eco,power_mw,88.0187
-mxu_top_eco,setup_slack_ns,0.144453
+mxu_top_eco,power_mw,88.0131
+mxu_top_eco,setup_slack_ns,0.145451
 mxu_top_eco,synth_cells,18080
 mxu_top_eco,timed_endpoints,34658
-mxu_top_eco,wire_length_um,283327
+mxu_top_eco,wire_length_um,279622
