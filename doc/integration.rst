@@ -17,7 +17,7 @@ views. Every figure names its run, in its table or in the text before it,
 and "flat" marks a figure of flat timing of both levels. Limits and settings
 name no run.
 
-Release 1.1 (run release-1.1, commit f4f246e) changes the top only by the
+Release 1.1 (run release-1.1, commit 9fafe42) changes the top only by the
 ring node ECO, which adds the four straps and their logic and moves no
 released cell or pin. The figures of release-1.0 below still hold for it
 within 3 ps of timing, except where a table names release-1.1, and

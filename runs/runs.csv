@@ -19,4 +19,6 @@ top-r8,f10f24a,both,6_final (GDS),52.4 slice / 126.1 top (flow),0,14.3 slice / 1
 top-r9,6b3c851,both,6_final (GDS),44.0 flat,0,6.0 top / -3.1 flat,0,0,1723 / 5410,"slice budgets 30 to 560 ps in, -20 to 700 ps out: every group within them; flat hold -3.1 ps on l2_ld_data into the landing flops at FF"
 top-r10,290218b,both,6_final (GDS),51.6 slice / 143.7 top / 44.0 flat,0,13.9 slice / 7.6 top / 10.1 flat,0,0,1729 / 5445,"top data inputs padded 15 ps in the flow: SIGNOFF PASS at both levels with --record, flat hold +10.1 ps; hold buffers 7.56%; the top's target check and the budget check's bad case failed (both mended)"
 release-1.0,91f0430,both,6_final (GDS),51.6 slice / 143.7 top / 44.0 flat,0,13.9 slice / 7.6 top / 10.1 flat,0,0,1729 / 5445,"make signoff --release from an empty build: SIGNOFF PASS at both levels with the lock compared, 18 of 18 steps passed"
-release-1.1,f4f246e,both,6_final (GDS) and ECO,51.6 slice / 144.5 top / 44.0 flat,0,13.9 slice / 6.9 top / 9.5 flat,0,0,1729 / 5441,"ring node ECO on the release 1.0 top (99 cells added, 128 removed, 0 moved, 502 nets rerouted); make signoff --release from an empty build: SIGNOFF PASS for mxu_slice, mxu_top and mxu_top_eco with the lock compared, 33 of 33 steps passed"
+eco-r1,f4f246e,both,6_final (GDS) and ECO,51.6 slice / 144.5 top / 44.0 flat,0,13.9 slice / 6.9 top / 9.5 flat,0,0,1729 / 5441,"ring node ECO on the release 1.0 top (99 cells added, 128 removed, 0 moved, 502 nets rerouted); make signoff --release from an empty build: SIGNOFF PASS for mxu_slice, mxu_top and mxu_top_eco with the lock compared, 33 of 33 steps passed"
+eco-r2,8e3df0d,both,6_final (GDS) and ECO,51.6 slice / 145.5 top / 44.0 flat,0,13.9 slice / 7.1 top / 9.4 flat,0,0,1729 / 5446,"the ECO reduced to the gates that the change needs, by the router's netlist update (13 cells added, 3 removed, 0 moved, 33 nets rerouted); make signoff --record from an empty build: 33 of 33 steps passed in 2275 s, the mxu_top_eco rows of runs/signoff.csv written, those of mxu_slice and mxu_top unchanged"
+release-1.1,9fafe42,both,6_final (GDS) and ECO,51.6 slice / 145.5 top / 44.0 flat,0,13.9 slice / 7.1 top / 9.4 flat,0,0,1729 / 5446,"ring node ECO on the release 1.0 top (13 cells added, 3 removed, 0 moved, 33 nets rerouted); make signoff --release from an empty build: SIGNOFF PASS for mxu_slice, mxu_top and mxu_top_eco with the lock compared and the record checked, 33 of 33 steps passed in 2117 s"
