@@ -228,7 +228,12 @@ mutant that inverts the new compare was caught.
 Continuous integration
 ----------------------
 
-CI
+.ci/run ran on a fresh clone of commit 241869a (which adds only this record
+and other documents to 9fafe42) with an empty build folder and an empty
+HOME: 11 of 11 steps passed in 308 s, among them the ECO variant's sign-off
+of lock, design and bench (the patched testbench on the patched RTL,
+``SIGNOFF PARTIAL mxu_top_eco (not signed off): 3 passed``, which is what
+``--only`` gives) and the two-unit ring chain.
 
 Picture
 -------
