@@ -28,7 +28,8 @@ checks and one of the four-state runs on its netlist). The record check of
 which a sign-off run of the same sequence with ``--record`` had written
 at commit 8e3df0d, on an empty build folder of its own (33 of 33 steps
 passed in 2,275 s, and the rows of ``mxu_slice`` and ``mxu_top`` came out
-unchanged). The steps were those of release 1.0 (the testbench, the
+unchanged). The final DEF files of both levels and of the ECO'd top, and the
+ECO'd netlist, were byte for byte the same in both runs. The steps were those of release 1.0 (the testbench, the
 four-state run, both whole sign-off runs, both hand-offs, flat timing, the
 slice budgets, the target checks and the scan shift of both levels, each
 own check with its bad input), then the patched testbench with the
@@ -105,7 +106,7 @@ The slack before and after is that of the router's timer at SS (setup) and
 the worst of all corners (hold). Every new cell stands within 0.74 um of
 the mean of its pins. One of the four inverters drives the match signal to
 the released read multiplexer and stands 60 um north of the compare, at the
-mean of its loads. The new paths are all on ``ring_clk``, with 2.0 ns of
+mean of its pins. The new paths are all on ``ring_clk``, with 2.0 ns of
 setup and 163 ps of hold to spare, and no released path lost slack in the
 router's timer, so the timing ECO that follows had nothing to repair. In
 the router's timer, on the final database with its extracted wires, the
@@ -190,8 +191,8 @@ layout keeps the released synthesis with the ECO's changes.
 What changed against release 1.0 beyond the ECO's own cells is small. No
 clock net was rerouted. Of the 19 released nets whose wires changed, seven
 join the new gates, four are the ring input nets whose new loads moved
-behind their buffers, and eight are neighbours that the router routed again
-beside the new cells (four of them into ring node registers). The output net
+behind their buffers, and eight are released nets that the ECO did not
+touch and the router routed again (four of them into ring node registers). The output net
 of ``clkbuf_0__09297_``, the first clock buffer behind the clock gate of
 slot 4 of core 1, keeps its wire but reads 1.1 fF more at sign-off, which
 leaves coupling to a changed wire nearby as the cause; the branch's
