@@ -1,12 +1,11 @@
 // Configuration ring
 
-module mxu_ring #(
-  parameter int RING_NODE = 0
-) (
+module mxu_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        ring_in_valid,
   input  logic [41:0] ring_in_data,
+  input  logic [3:0]  ring_node_id,
   output logic        ring_out_valid,
   output logic [41:0] ring_out_data,
   input  logic        clk,
@@ -74,13 +73,12 @@ module mxu_ring #(
   );
 
   // Ring node
-  mxu_ring_node #(
-    .RING_NODE (RING_NODE)
-  ) u_node (
+  mxu_ring_node u_node (
     .ring_clk       (ring_clk),
     .ring_reset_n   (ring_reset_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
+    .node_id        (ring_node_id),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .ctrl           (ctrl),

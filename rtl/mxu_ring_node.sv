@@ -1,12 +1,11 @@
 // Configuration ring node
 
-module mxu_ring_node #(
-  parameter int RING_NODE = 0
-) (
+module mxu_ring_node (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
   input  logic        ring_in_valid,
   input  logic [41:0] ring_in_data,
+  input  logic [3:0]  node_id,
   output logic        ring_out_valid,
   output logic [41:0] ring_out_data,
   output logic [3:0]  ctrl,
@@ -15,8 +14,6 @@ module mxu_ring_node #(
   input  logic [31:0] swaps,
   input  logic [31:0] stalls
 );
-
-  localparam logic [3:0] NODE = 4'(RING_NODE);
 
   localparam logic [3:0] REG_CTRL = 4'd0;
   localparam logic [3:0] REG_ERROR = 4'd1;
@@ -31,17 +28,13 @@ module mxu_ring_node #(
   logic        hit;
   logic [31:0] read_data;
 
-  if (RING_NODE < 0 || RING_NODE > 15) begin : g_node_check
-    $error("mxu_ring_node: RING_NODE must be 0 to 15");
-  end
-
   // Flit fields
   assign in_done = ring_in_data[41];
   assign in_write = ring_in_data[40];
   assign in_node = ring_in_data[39:36];
   assign in_register = ring_in_data[35:32];
 
-  assign hit = ring_in_valid && !in_done && (in_node == NODE);
+  assign hit = ring_in_valid && !in_done && (in_node == node_id);
 
   // Register read
   always_comb begin

@@ -2,8 +2,7 @@
 
 module mxu_top #(
   parameter int COLUMNS = 8,
-  parameter int L2_STORE_CREDITS = 16,
-  parameter int RING_NODE = 0
+  parameter int L2_STORE_CREDITS = 16
 ) (
   input  logic         clk,
   input  logic         ring_clk,
@@ -68,6 +67,7 @@ module mxu_top #(
 
   input  logic         ring_in_valid,
   input  logic [41:0]  ring_in_data,
+  input  logic [3:0]   ring_node_id,
   output logic         ring_out_valid,
   output logic [41:0]  ring_out_data,
 
@@ -448,13 +448,12 @@ module mxu_top #(
   assign unused_scan_in = scan_in[31:16];
 
   // Configuration ring and status
-  mxu_ring #(
-    .RING_NODE (RING_NODE)
-  ) u_ring (
+  mxu_ring u_ring (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
     .ring_in_valid       (ring_in_valid),
     .ring_in_data        (ring_in_data),
+    .ring_node_id        (ring_node_id),
     .ring_out_valid      (ring_out_valid),
     .ring_out_data       (ring_out_data),
     .clk                 (clk),

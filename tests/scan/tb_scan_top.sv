@@ -70,6 +70,7 @@ module tb_scan_top;
     .l2_st_credit    (1'b0),
     .ring_in_valid   (1'b0),
     .ring_in_data    (42'd0),
+    .ring_node_id    (4'd0),
     .ring_out_valid  (),
     .ring_out_data   (),
     .scan_en         (scan_en),
