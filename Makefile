@@ -201,7 +201,7 @@ mxu_slice-columns:
 
 # Continuous integration
 # Every step runs, whatever came before, and the summary counts them.
-CI_STEPS := mxu_slice-design mxu_top-design mxu_top_eco-design eco-ring-chain mxu_slice-columns mxu_slice-place \
+CI_STEPS := mxu_slice-design mxu_top-design ring-chain mxu_slice-columns mxu_slice-place \
   mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad
 
 ci:
@@ -225,13 +225,10 @@ ci:
 # project's own checks with their bad-input cases. Every step runs, whatever
 # came before, and the summary counts them. The testbench runs first, since
 # the top's target check reads its figures.
-SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff \
+SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff xcheck-netlist \
   flat-timing flat-timing-bad slice-budgets slice-budgets-bad \
   check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad \
-  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad \
-  eco-bench eco-xcheck eco-xcheck-netlist mxu_top_eco-signoff mxu_top_eco-handoff mxu_top_eco-equivalence mxu_top_eco-equivalence-bad \
-  eco-flat-timing eco-flat-timing-bad eco-slice-budgets eco-slice-budgets-bad \
-  check-targets-mxu_top_eco check-targets-mxu_top_eco-bad scan-shift-mxu_top_eco scan-shift-mxu_top_eco-bad
+  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad
 
 signoff:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -250,9 +247,8 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # Pictures of both final layouts, cells coloured by unit
-# The top is the one of the latest release, after the ring node ECO.
-picture: $(BUILD)/mxu_top_eco/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
-	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top_eco/6_final.def IMAGE=doc/mxu_top_layout.png \
+picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
+	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top/6_final.def IMAGE=doc/mxu_top_layout.png \
 	  LEFS="$(BUILD)/mxu_slice/handoff/mxu_slice.lef $(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
 	@LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def IMAGE=doc/mxu_slice_layout.png \
@@ -268,4 +264,3 @@ clean:
 
 # Clock tree, routing, finishing and hand-off views
 include flow/backend.mk
-include flow/eco.mk

@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=order"
+      "+test=order",
+      "+test=ring_node"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # Size the core on whole sites and rows
-# A block is sized by its utilization and aspect. The top is sized around its
+# A block is sized by its utilization and aspect, or takes a fixed number of
+# sites and rows. The top is sized around its
 # partitions: two columns either side of the spine, two rows with a channel
 # between them, and a routing band along the south and north edges.
 if {$floorplan_style eq "partitions"} {
@@ -34,6 +35,9 @@ if {$floorplan_style eq "partitions"} {
   set partition_height [expr {double([$partition getHeight]) / $dbu}]
   set core_width [expr {2 * $partition_width + $spine_width}]
   set core_height [expr {2 * $partition_height + $channel_height + 2 * $band_height}]
+} elseif {[info exists core_sites]} {
+  set core_width [expr {$core_sites * $site_width}]
+  set core_height [expr {$core_rows * $row_height}]
 } else {
   set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_width [expr {sqrt($core_area / $core_aspect)}]
@@ -127,6 +131,40 @@ foreach edge {left right top bottom} {
     set along [expr {$upright ? $along - $pitch : $along + $pitch}]
   }
   puts "floorplan: [llength $pin_names] pins on the $edge edge, [format %.3f $pitch] um apart"
+}
+
+# Place the pins that sit beside a neighbour
+# Each copies its neighbour's shape on the next track east. A slot that
+# another pin covers stops the floorplan.
+if {[info exists pin_slots]} {
+  foreach {name neighbour} $pin_slots {
+    set bterm [$block findBTerm $name]
+    set twin [$block findBTerm $neighbour]
+    if {$bterm eq "NULL" || $twin eq "NULL"} {
+      error "floorplan: no port $name or $neighbour for a pin slot"
+    }
+    set twin_pin [lindex [$twin getBPins] 0]
+    set box [lindex [$twin_pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set pitch [$layer getPitchX]
+    set x1 [expr {[$box xMin] + $pitch}]
+    set x2 [expr {[$box xMax] + $pitch}]
+    foreach other [$block getBTerms] {
+      foreach bpin [$other getBPins] {
+        foreach other_box [$bpin getBoxes] {
+          if {[$other_box getTechLayer] eq $layer && [$other_box xMax] > $x1 - $pitch / 2
+              && [$other_box xMin] < $x2 + $pitch / 2 && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            error "floorplan: the slot east of $neighbour is taken by [$other getName]"
+          }
+        }
+      }
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 [$box yMin] $x2 [$box yMax]
+    $bpin setPlacementStatus [$twin_pin getPlacementStatus]
+    puts [format "floorplan: pin %s on %s at x %.3f um, east of %s" $name [$layer getName] \
+      [expr {double($x1 + $x2) / 2 / $dbu}] $neighbour]
+  }
 }
 
 # Insert taps and end caps

@@ -53,6 +53,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Node number straps, timed as ring inputs in both modes
+[[timing.port]]
+name = ["ring_node_id*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 2.0]
+
 # Scan ports, timed in both modes on half the period of their clock
 [[timing.port]]
 name = ["scan_*"]

@@ -14,10 +14,13 @@ set max_routing_layer M5
 # Floorplan
 # The core holds the synthesized cells and memories at 54%. Its long edge
 # faces the spine, so the slice is taller than it is wide, as in the planned
-# 68 x 84 um.
+# 68 x 84 um. The core is fixed at the outline of release 1.0, 993 sites by
+# 245 rows (53.622 x 66.150 um), which that synthesis filled to 54.1%, so
+# that the top's floorplan no longer moves with the slice's synthesized area.
 set floorplan_style memories
 set core_utilization 0.54
-set core_aspect [expr {84.0 / 68.0}]
+set core_sites 993
+set core_rows 245
 set core_margin 1.08
 set partition_places {}
 

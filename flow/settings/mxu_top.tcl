@@ -47,6 +47,17 @@ set pin_groups {
   top {ring_out_* scan_out*}
 }
 
+# Node number straps
+# Each strap takes the M5 track just east of the ring input bit that it is
+# compared with. Release 1.1 put them there on free tracks, so every other
+# pin keeps its place.
+set pin_slots {
+  ring_node_id[0] ring_in_data[36]
+  ring_node_id[1] ring_in_data[37]
+  ring_node_id[2] ring_in_data[38]
+  ring_node_id[3] ring_in_data[39]
+}
+
 # Macros
 set macro_master {}
 set macro_orientation {}
