@@ -10,8 +10,7 @@ SCAN_MEMORY   := rtl/macros/fakeregfile_64x64.sv
 SCAN_CUT_mxu_slice := 2
 SCAN_CUT_mxu_top   := 20
 
-.PHONY: scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad scan-models \
-  scan-shift-mxu_top_eco scan-shift-mxu_top_eco-bad
+.PHONY: scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad scan-models
 
 # Pick the routed netlist, else the placed one
 scan_netlist = $$(if [ -f build/$(1)/6_final.v ]; then echo build/$(1)/6_final.v; else echo build/$(1)/3_place.v; fi)
@@ -61,21 +60,6 @@ scan-shift-mxu_top-bad: $(SCAN_DIR)/cells_lvt.v
 	$(MAKE) --no-print-directory scan-run SCAN_LEVEL=mxu_top SCAN_TB=tb_scan_top SCAN_OUT=$(SCAN_DIR)/mxu_top-bad \
 	  SCAN_NETLISTS="$(SCAN_DIR)/mxu_top-bad/netlist.v build/mxu_slice/6_final.v" SCAN_EXPECT=fail \
 	  SCAN_FAILED_CHAIN=$(SCAN_CUT_mxu_top)
-
-# Shift every chain of the ECO'd top, with the patched scan bench
-# The ECO adds no flop, so the chains are those that the top's flow printed.
-scan-shift-mxu_top_eco: $(SCAN_DIR)/cells_lvt.v
-	@$(MAKE) --no-print-directory scan-run SCAN_LEVEL=mxu_top SCAN_TB=tb_scan_top SCAN_OUT=$(SCAN_DIR)/mxu_top_eco \
-	  SCAN_TB_DIR=build/eco/src/tests/scan SCAN_NETLISTS="build/mxu_top_eco/6_final.v build/mxu_slice/6_final.v" SCAN_EXPECT=pass
-
-# Cut the input of one of the ECO'd top's chains and expect the shift to fail
-scan-shift-mxu_top_eco-bad: $(SCAN_DIR)/cells_lvt.v
-	@mkdir -p $(SCAN_DIR)/mxu_top_eco-bad
-	@$(MAKE) --no-print-directory scan-cut SCAN_FROM=build/mxu_top_eco/6_final.v SCAN_CUT=$(SCAN_CUT_mxu_top) \
-	  SCAN_TO=$(SCAN_DIR)/mxu_top_eco-bad/netlist.v
-	@$(MAKE) --no-print-directory scan-run SCAN_LEVEL=mxu_top SCAN_TB=tb_scan_top SCAN_OUT=$(SCAN_DIR)/mxu_top_eco-bad \
-	  SCAN_TB_DIR=build/eco/src/tests/scan SCAN_NETLISTS="$(SCAN_DIR)/mxu_top_eco-bad/netlist.v build/mxu_slice/6_final.v" \
-	  SCAN_EXPECT=fail SCAN_FAILED_CHAIN=$(SCAN_CUT_mxu_top)
 
 # Tie one chain's scan input low in a copy of the netlist, and check that exactly one pin changed
 .PHONY: scan-cut

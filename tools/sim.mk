@@ -1,16 +1,16 @@
 # Simulation of the top-level testbench
 
 BENCH_DIR         := build/tb
-BENCH_RUNS        := workload fast_l2 four_cores swap_race store_stream slow_core core_reset ring_reset ring order
+BENCH_RUNS        := workload fast_l2 four_cores swap_race store_stream slow_core core_reset ring_reset ring order ring_node
 BENCH_PERIOD_NS   := 1.111
 BENCH_FILES       := model/mxu_model.sv $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_64x64.sv tb/tb_mxu.sv
 BENCH_CELL_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_POPPY       := poppy sim --top tb_mxu --threads 4 --build-threads 4
 BENCH_VERILATOR   := verilator --binary --timing -Wno-fatal -j 4 --top-module tb_mxu
 
-.PHONY: bench bench-verilator xcheck $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-verilator xcheck xcheck-netlist ring-chain $(addprefix bench-,$(BENCH_RUNS))
 
-bench: $(addprefix bench-,$(BENCH_RUNS))
+bench: $(addprefix bench-,$(BENCH_RUNS)) ring-chain
 
 # Run one test in the simulator and pass only on a last line of BENCH PASS
 $(addprefix bench-,$(BENCH_RUNS)): bench-%:
@@ -37,13 +37,51 @@ bench-verilator:
 	echo "bench-verilator: all runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	exit $$status
 
-# Run a short test in four states, where the bench fails on any unknown control output after reset
+# Two units chained on one ring
+# Sign-off's testbench holds one design under test, so the second unit is
+# built only here.
+ring-chain:
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: run ring_chain with two units"
+	@$(BENCH_POPPY) +define+RING_CHAIN $(BENCH_FILES) $(BENCH_CELL_MODELS) +test=ring_chain \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/ring_chain.log 2>&1; \
+	result=$$(tail -n 1 $(BENCH_DIR)/ring_chain.log); \
+	echo "bench: ring_chain: $${result:-no output} ($(BENCH_DIR)/ring_chain.log)"; \
+	test "$$result" = "BENCH PASS"
+
+# Run short tests in four states, where the bench fails on any unknown control output after reset
+XCHECK_RUNS := core_reset ring_node
+
 xcheck:
 	@mkdir -p $(BENCH_DIR)
-	@echo "xcheck: four-state run of core_reset"
-	@$(BENCH_POPPY) $(BENCH_FILES) $(BENCH_CELL_MODELS) +test=core_reset +xcheck +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(BENCH_DIR)/xcheck.log 2>&1; \
-	grep -m 5 'unknown' $(BENCH_DIR)/xcheck.log || true; \
-	result=$$(tail -n 1 $(BENCH_DIR)/xcheck.log); \
-	echo "xcheck: $${result:-no output} ($(BENCH_DIR)/xcheck.log)"; \
-	test "$$result" = "BENCH PASS" && ! grep -q 'unknown' $(BENCH_DIR)/xcheck.log
+	@status=0; \
+	for run in $(XCHECK_RUNS); do \
+	  echo "xcheck: four-state run of $$run"; \
+	  $(BENCH_POPPY) $(BENCH_FILES) $(BENCH_CELL_MODELS) +test=$$run +xcheck +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_DIR)/xcheck_$$run.log 2>&1; \
+	  grep -m 5 'unknown' $(BENCH_DIR)/xcheck_$$run.log || true; \
+	  result=$$(tail -n 1 $(BENCH_DIR)/xcheck_$$run.log); \
+	  echo "xcheck: $$run: $${result:-no output} ($(BENCH_DIR)/xcheck_$$run.log)"; \
+	  test "$$result" = "BENCH PASS" && ! grep -q 'unknown' $(BENCH_DIR)/xcheck_$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# The same runs on the routed top's netlist
+# The slices stay RTL, and the cells come from the kit's models without
+# delays, as in the scan shift simulation.
+XCHECK_NETLIST_FILES = model/mxu_model.sv $(BUILD)/mxu_top/6_final.v $(call design_list,mxu_slice,files) \
+  rtl/macros/fakeregfile_64x64.sv tb/tb_mxu.sv $(SCAN_MODELS) $(SCAN_DIR)/cells_lvt.v
+
+xcheck-netlist: $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
+	@mkdir -p $(BENCH_DIR)
+	@status=0; \
+	for run in $(XCHECK_RUNS); do \
+	  echo "xcheck: four-state run of $$run on the routed top"; \
+	  $(SCAN_POPPY) --top tb_mxu $(XCHECK_NETLIST_FILES) +test=$$run +xcheck +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_DIR)/xcheck_netlist_$$run.log 2>&1; \
+	  grep -m 5 'unknown' $(BENCH_DIR)/xcheck_netlist_$$run.log || true; \
+	  result=$$(tail -n 1 $(BENCH_DIR)/xcheck_netlist_$$run.log); \
+	  echo "xcheck: $$run on the routed top: $${result:-no output} ($(BENCH_DIR)/xcheck_netlist_$$run.log)"; \
+	  test "$$result" = "BENCH PASS" && ! grep -q 'unknown' $(BENCH_DIR)/xcheck_netlist_$$run.log || status=1; \
+	done; \
+	exit $$status
