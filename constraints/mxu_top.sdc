@@ -54,31 +54,19 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Earliest input times in the flow
-# Flat timing counts the port budgets from the mean clock arrival over the
-# slices' registers too. At FF that mean lies before the top's own mean,
-# which this SDC finds, by 6 ps on top-r7 and 9 to 13 ps at commit 6b3c851,
-# where a top input that met hold here by 10 ps missed it flat by 3 ps. The
-# flow therefore pads the core-clock data inputs as if they could change
-# 15 ps before the reference.
-set input_min 0
-if {$mode eq "flow"} {
-  set input_min -15
-}
-
 # Core command and response ports
 set outside [at_mean_arrival clk]
 set core_inputs [get_ports -filter "direction == input" {core*_cmd_*}]
 set core_outputs [get_ports {core*_cmd_ready core*_rsp_*}]
 set_input_delay {*}$outside -max 500 $core_inputs
-set_input_delay {*}$outside -min $input_min $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 500 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # L2 load return
 set l2_load_inputs [get_ports {l2_ld_valid l2_ld_core* l2_ld_data*}]
 set_input_delay {*}$outside -max 560 $l2_load_inputs
-set_input_delay {*}$outside -min $input_min $l2_load_inputs
+set_input_delay {*}$outside -min 0 $l2_load_inputs
 set_output_delay {*}$outside -max 560 [get_ports l2_ld_ready]
 set_output_delay {*}$outside -min 0 [get_ports l2_ld_ready]
 
@@ -87,7 +75,7 @@ set l2_store_outputs [get_ports {l2_st_valid l2_st_last l2_st_core* l2_st_addr* 
 set_output_delay {*}$outside -max 450 $l2_store_outputs
 set_output_delay {*}$outside -min 0 $l2_store_outputs
 set_input_delay {*}$outside -max 450 [get_ports l2_st_credit]
-set_input_delay {*}$outside -min $input_min [get_ports l2_st_credit]
+set_input_delay {*}$outside -min 0 [get_ports l2_st_credit]
 
 # Scan ports
 # Chain 31 holds the ring_clk flops, so its ends are timed on ring_clk.
@@ -96,7 +84,7 @@ set core_scan_outputs [get_ports -filter "name != scan_out\[31\]" {scan_out*}]
 set scan_max [expr {round(0.5 * $clk_period)}]
 set_input_delay {*}$outside -max $scan_max $core_scan_inputs
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -min $input_min [get_ports -filter "name != scan_in\[31\]" {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports -filter "name != scan_in\[31\]" {scan_in*}]
 set_output_delay {*}$outside -max $scan_max $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 

@@ -15,7 +15,8 @@ mxu_top_TYPICAL_MACRO_LIBS := $(BUILD)/mxu_slice/handoff/mxu_slice_TT.lib
 # layout, and its GDS holds the slice's.
 mxu_top_BACKEND_MACRO_LIBS := $(BUILD)/mxu_slice/handoff/mxu_slice_SS.lib $(MEMORY_LIB)
 mxu_top_MACRO_GDS := $(BUILD)/mxu_slice/6_final.gds
-mxu_top_BACKEND_INPUTS := flow/htree.tcl $(mxu_top_BACKEND_MACRO_LIBS) $(mxu_top_FAST_MACRO_LIBS) $(mxu_top_TYPICAL_MACRO_LIBS)
+mxu_top_BACKEND_INPUTS := flow/htree.tcl $(mxu_top_BACKEND_MACRO_LIBS) $(mxu_top_FAST_MACRO_LIBS) $(mxu_top_TYPICAL_MACRO_LIBS) \
+  $(BUILD)/mxu_slice/handoff/mxu_slice_SS.clock $(BUILD)/mxu_slice/handoff/mxu_slice_FF.clock
 
 $(MEMORY_LIB_FAST): $(MEMORY_LIB)
 	@mkdir -p $(@D)
@@ -110,7 +111,8 @@ $(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/stamps/handoff.sum $(BUILD)/$(1)/6
 	@cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/handoff/$(1).gds
 	@echo "handoff: layout in $(BUILD)/$(1)/handoff/$(1).gds"
 
-$(BUILD)/$(1)/handoff/$(1)_SS.lib $(BUILD)/$(1)/handoff/$(1)_FF.lib $(BUILD)/$(1)/handoff/$(1)_TT.lib: $(BUILD)/$(1)/handoff/$(1).lef ;
+$(BUILD)/$(1)/handoff/$(1)_SS.lib $(BUILD)/$(1)/handoff/$(1)_FF.lib $(BUILD)/$(1)/handoff/$(1)_TT.lib \
+  $(BUILD)/$(1)/handoff/$(1)_SS.clock $(BUILD)/$(1)/handoff/$(1)_FF.clock: $(BUILD)/$(1)/handoff/$(1).lef ;
 
 $(1)-handoff: $(BUILD)/$(1)/handoff/$(1).lef
 

@@ -115,12 +115,12 @@ foreach inst [$block getInsts] {
 }
 puts "htree: [llength $gated_nets] gated nets to the tree builder"
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr none
+  -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr $htree_tree_ndr
 
 # Hand the fifth tap and ring_clk to the tree builder
 set tree_nets [list [$top_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr none
+  -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr $htree_tree_ndr
 set count 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]]} {
@@ -128,35 +128,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "htree: $count tree buffers below the taps"
-
-# Read the slices' internal clock latency from their slow view
-# The view gives the earliest and latest tree path inside the block by input
-# slew. Their mean at the tap's slew is the latency to match.
-proc view_latency {file slew} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]*)"\)} $text -> index
-  set index [split $index ,]
-  set found {}
-  foreach kind {min max} {
-    set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(template_2\) \{\s*values\("([^"]*)"\)}
-    regexp [string map [list KIND $kind] $pattern] $text -> values
-    set values [split $values ,]
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      set low [lindex $index [expr {$i - 1}]]
-      set high [lindex $index $i]
-      if {$slew <= $high} {
-        set share [expr {($slew - $low) / ($high - $low)}]
-        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
-        break
-      }
-    }
-    lappend found $value
-  }
-  return $found
-}
 
 # Give the clock arrival at a pin, midway between early and late
 proc pin_arrival {pin corner} {
@@ -167,52 +138,202 @@ proc pin_arrival {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
+# Read the slices' register latency at both corners
+# The slice's hand-off writes the mean clock latency of its registers beside
+# each timing view. The target at a corner is the mean arrival at the four
+# slice taps plus that latency.
+set slice_master [[[lindex $slice_pins 0] getInst] getMaster]
+set latency {}
+foreach {corner variable} {slow MACRO_LIBS fast FAST_MACRO_LIBS} {
+  foreach file $::env($variable) {
+    if {[string match [$slice_master getName]_* [file tail $file]]} {
+      set clock_file [file rootname $file].clock
+      if {![file isfile $clock_file]} {
+        error "htree: no clock latency file $clock_file beside the $corner view"
+      }
+      set handle [open $clock_file]
+      if {![regexp {clock_mean_ps (-?[0-9.]+)} [read $handle] -> value]} {
+        error "htree: no clock_mean_ps in $clock_file"
+      }
+      close $handle
+      dict set latency $corner $value
+    }
+  }
+  if {![dict exists $latency $corner]} {
+    error "htree: no $corner view of [$slice_master getName] among $variable"
+  }
+}
+
 # Time the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set slice_master [[[lindex $slice_pins 0] getInst] getMaster]
-set view ""
-foreach file $::env(MACRO_LIBS) {
-  if {[string match [$slice_master getName]_* [file tail $file]]} {
-    set view $file
-  }
-}
-if {$view eq ""} {
-  error "htree: no slow view of [$slice_master getName] among MACRO_LIBS"
-}
 set tap_pins {}
-set tap_sum 0.0
 foreach tap $taps {
   lappend tap_pins [$tap getName]/Y
-  set tap_sum [expr {$tap_sum + [pin_arrival [$tap getName]/Y slow]}]
 }
-set tap_slew [get_property [get_pins [lindex $tap_pins 0]] slew_max]
-lassign [view_latency $view $tap_slew] inside_min inside_max
-set target [expr {$tap_sum / [llength $taps] + ($inside_min + $inside_max) / 2}]
-puts [format "htree: slice tree inside %.1f to %.1f ps at %.1f ps slew, top registers aimed at %.1f ps" \
-  $inside_min $inside_max $tap_slew $target]
+proc slice_target {corner} {
+  global tap_pins latency
+  set sum 0.0
+  foreach pin $tap_pins {
+    set sum [expr {$sum + [pin_arrival $pin $corner]}]
+  }
+  expr {$sum / [llength $tap_pins] + [dict get $latency $corner]}
+}
 
-# Delay the top's tree to the slices' registers
-# Buffers go between the fifth tap and the tree, one at a time, while each
-# brings the top's mean arrival nearer the target.
+# Give the offset of the top's registers at both corners
+# Each offset adds htree_estimate_bias, by which the flat, extracted offset
+# differed from this placement estimate on an earlier run.
+proc offsets {} {
+  global htree_estimate_bias
+  set result {}
+  foreach corner {slow fast} {
+    set offset [expr {[mean_clock_arrival clk $corner] - [slice_target $corner] + [dict get $htree_estimate_bias $corner]}]
+    dict set result $corner $offset
+  }
+  return $result
+}
+proc worst {offsets} {
+  tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]
+}
+proc offset_text {offsets} {
+  format "%+.1f ps slow, %+.1f ps fast" [dict get $offsets slow] [dict get $offsets fast]
+}
+
+# Feed the top's tree from the root output
+# The fifth tap only served the tree builder as a driver. Taking it out
+# starts the top's tree one buffer stage ahead of the slice taps, so that the
+# tree below, which is deeper than the slices' own, can be balanced from
+# either side. The tree's root buffer joins the H, and the H is routed to it.
+set before [offsets]
+unset_dont_touch [get_nets [$h_net getName]]
+set tree_roots {}
+foreach iterm [$top_net getITerms] {
+  if {[$iterm getInst] ne $top_tap} {
+    lappend tree_roots [$iterm getInst]
+  }
+}
+if {[llength $tree_roots] != 1} {
+  error "htree: the top's tree has [llength $tree_roots] roots below the fifth tap"
+}
+set tree_root [lindex $tree_roots 0]
+puts [format "htree: slice registers aimed at %.1f ps slow, %.1f ps fast" [slice_target slow] [slice_target fast]]
+puts "htree: top registers less slice registers, with the fifth tap [offset_text $before]"
+[$tree_root findITerm A] disconnect
+[$tree_root findITerm A] connect $h_net
+unset_dont_touch [get_cells [$top_tap getName]]
+odb::dbInst_destroy $top_tap
+odb::dbNet_destroy $top_net
+estimate_parasitics -placement
+set after [offsets]
+puts "htree: top registers less slice registers, from the root output [offset_text $after]"
+
+# Swap cells of one size for another or for another threshold flavour
+proc swap_cells {instances name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "htree: no cell $name"
+  }
+  foreach inst $instances {
+    $inst swapMaster $master
+  }
+}
+
+# Trim with the slice taps' cell
+# A weaker tap clocks the slices later, by about twice as much at SS as at
+# FF. The four taps always share one cell, so that they stay together.
+set best_tap [[[lindex $taps 0] getMaster] getName]
+set best $after
+foreach tap $taps {
+  unset_dont_touch [get_cells [$tap getName]]
+}
+foreach name $htree_tap_trim_cells {
+  swap_cells $taps $name
+  estimate_parasitics -placement
+  set trial [offsets]
+  puts "htree: slice taps $name, [offset_text $trial]"
+  if {[worst $trial] < [worst $best]} {
+    set best $trial
+    set best_tap $name
+  }
+}
+swap_cells $taps $best_tap
+foreach tap $taps {
+  set_dont_touch [get_cells [$tap getName]]
+}
+
+# Trim with the tree root's cell
+set best_root [[$tree_root getMaster] getName]
+foreach name $htree_trim_cells {
+  swap_cells [list $tree_root] $name
+  estimate_parasitics -placement
+  set trial [offsets]
+  puts "htree: tree root $name, [offset_text $trial]"
+  if {[worst $trial] < [worst $best]} {
+    set best $trial
+    set best_root $name
+  }
+}
+swap_cells [list $tree_root] $best_root
+
+# Trim with the flavour of the first level
+# The first k buffers that the tree root drives, by name, take the flavour
+# htree_trim_flavour, which delays their branches by a few picoseconds each.
+# A flavour swap keeps the cell's size and pins.
+set first_level {}
+foreach iterm [[[$tree_root findITerm Y] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {$inst ne $tree_root && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend first_level [list [$inst getName] $inst [[$inst getMaster] getName]]
+  }
+}
+set first_level [lsort -index 0 $first_level]
+proc flavour_first {count} {
+  global first_level htree_trim_flavour
+  foreach entry $first_level {
+    lassign $entry label inst name
+    if {[incr count -1] >= 0} {
+      regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_$htree_trim_flavour name
+    }
+    swap_cells [list $inst] $name
+  }
+}
+set best_count 0
+for {set count 1} {$count <= [llength $first_level]} {incr count} {
+  flavour_first $count
+  estimate_parasitics -placement
+  set trial [offsets]
+  puts "htree: $count of [llength $first_level] first level buffers $htree_trim_flavour, [offset_text $trial]"
+  if {[worst $trial] < [worst $best]} {
+    set best $trial
+    set best_count $count
+  }
+}
+flavour_first $best_count
+estimate_parasitics -placement
+puts "htree: slice taps $best_tap, tree root $best_root, $best_count of [llength $first_level] first level buffers $htree_trim_flavour, [offset_text [offsets]]"
+
+# Delay the top's tree where that brings it nearer
+# Buffers go between the H and the tree's root, one at a time as a trial,
+# while each brings the worst offset down.
 set chain {}
-set mean [mean_clock_arrival clk slow]
+set offsets_now [offsets]
 while {1} {
   begin_trial
-  set loads [get_pins -of_objects [get_nets [$top_net getName]] -filter "direction == input"]
-  set buffer [insert_buffer -buffer_cell $htree_delay_buffer -load_pins $loads -load_pins_on_diff_nets \
+  set buffer [insert_buffer -buffer_cell $htree_delay_buffer -load_pins [get_pins [$tree_root getName]/A] \
     -location [list $root_x [expr {$root_y + 2.0}]] -buffer_name htree_delay -net_name htree_delay]
   estimate_parasitics -placement
-  set later [mean_clock_arrival clk slow]
-  if {abs($later - $target) >= abs($mean - $target)} {
+  set trial [offsets]
+  if {[worst $trial] >= [worst $offsets_now]} {
     end_trial -undo
     break
   }
   end_trial -keep
   lappend chain $buffer
-  set mean $later
+  set offsets_now $trial
 }
-puts [format "htree: %d delay buffers, top registers at %.1f ps for %.1f ps" [llength $chain] $mean $target]
+set_dont_touch [get_nets [$h_net getName]]
+set_dont_touch [get_cells [$tree_root getName]]
+puts "htree: [llength $chain] delay buffers, [offset_text $offsets_now]"
 detailed_placement
 foreach buffer $chain {
   set_dont_touch $buffer
@@ -225,7 +346,6 @@ foreach corner {slow fast} {
     lappend arrivals [pin_arrival $pin $corner]
   }
   set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  puts [format "htree: %s taps %s ps, spread %.1f ps, top tap %.1f ps, top registers %.1f ps" $corner \
-    [join [lmap value $arrivals {format %.1f $value}] " "] $spread [pin_arrival htree_tap_top/Y $corner] \
-    [mean_clock_arrival clk $corner]]
+  puts [format "htree: %s taps %s ps, spread %.1f ps, top registers %.1f ps, slice registers %.1f ps" $corner \
+    [join [lmap value $arrivals {format %.1f $value}] " "] $spread [mean_clock_arrival clk $corner] [slice_target $corner]]
 }

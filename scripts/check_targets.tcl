@@ -237,7 +237,7 @@ if {$level eq "mxu_top"} {
         if {![file isfile $path] || [file mtime $path] != $time} {
           lappend stale $path
         }
-      } elseif {$key in {mode corner clock_insertion_ps clock_skew_ps clock_registers}} {
+      } elseif {$key in {mode corner clock_insertion_ps clock_skew_ps clock_registers clock_offset_ps}} {
         dict set clock $key [lrange $line 1 end]
       } elseif {$key eq "clock_stage"} {
         dict lappend clock stages [lrange $line 1 end]
@@ -265,6 +265,44 @@ if {$level eq "mxu_top"} {
     set skew [lindex [dict get $clock clock_skew_ps] 0]
     report clock_skew_ps [expr {$skew <= 100.0}] \
       [format "%.1f ps over %s clk registers, flat at SS (limit 100 ps)" $skew [dict get $clock clock_registers]]
+  }
+
+  # Judge the offset of the top's registers from the slices' at both corners
+  # Each flat run gives the mean late arrival of the top's registers less
+  # that of the slices' registers. The fast run's figures lie beside the slow
+  # run's, and must be as new as their inputs too.
+  set offsets {}
+  if {[dict exists $clock clock_offset_ps]} {
+    dict set offsets slow [lindex [dict get $clock clock_offset_ps] 0]
+  }
+  set fast_figures [file join [file dirname $figures] func_fast.figures]
+  if {$figures ne "" && [file isfile $fast_figures]} {
+    set file [open $fast_figures]
+    set fast_stale 0
+    while {[gets $file line] >= 0} {
+      set key [lindex $line 0]
+      if {$key eq "input"} {
+        lassign $line key variable path time
+        if {![file isfile $path] || [file mtime $path] != $time} {
+          set fast_stale 1
+        }
+      } elseif {$key eq "clock_offset_ps"} {
+        set fast_offset [lindex $line 1]
+      }
+    }
+    close $file
+    if {!$fast_stale && [info exists fast_offset]} {
+      dict set offsets fast $fast_offset
+    }
+  }
+  if {[dict size $offsets] != 2} {
+    report clock_offset_ps 0 "not measured at both corners, found [dict keys $offsets]"
+  } else {
+    set slow_offset [dict get $offsets slow]
+    set fast_offset [dict get $offsets fast]
+    report clock_offset_ps [expr {abs($slow_offset) <= 10.0 && abs($fast_offset) <= 10.0}] \
+      [format "top registers less slice registers %+.1f ps at SS, %+.1f ps at FF, flat (limit 10 ps either way)" \
+      $slow_offset $fast_offset]
   }
 
   # Find the slice taps

@@ -202,87 +202,108 @@ foreach check {max min} {
   }
 }
 
-# Measure the tree at the slow corner
+# Measure the tree
 # Each register's clock arrival is its late (derated) arrival at the rising
 # edge, so the skew is taken between arrivals of one kind and does not count
 # the derate twice. Memories and clock gates are no registers here, and the
 # memories' arrivals are printed apart.
-if {$corner eq "slow"} {
-  set late {}
-  set memories {}
-  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-      miss "clock: no arrival at [get_full_name $pin]"
+set late {}
+set memories {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    miss "clock: no arrival at [get_full_name $pin]"
+    continue
+  }
+  set arrival [sta::time_sta_ui [$path arrival]]
+  set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+  if {$master ne "NULL" && [$master isBlock]} {
+    lappend memories [list $arrival [get_full_name $pin]]
+  } else {
+    lappend late [list $arrival [get_full_name $pin]]
+  }
+}
+if {![llength $late]} {
+  miss "clock: no registers on clk"
+} else {
+  set late [lsort -real -index 0 $late]
+  lassign [lindex $late 0] first first_pin
+  lassign [lindex $late end] last last_pin
+  puts [format "flat: clk reaches %d registers from %.1f ps (%s) to %.1f ps (%s)" \
+    [llength $late] $first $first_pin $last $last_pin]
+  figure clock_registers [llength $late]
+  figure clock_insertion_ps [format %.1f $last] $last_pin
+  figure clock_earliest_ps [format %.1f $first] $first_pin
+  figure clock_skew_ps [format %.1f [expr {$last - $first}]]
+
+  # Compare the top's registers with the slices'
+  set groups_by_level [dict create top {} slices {}]
+  foreach entry $late {
+    set level [expr {[lindex [split [lindex $entry 1] /] 0] in $slices ? "slices" : "top"}]
+    dict lappend groups_by_level $level [lindex $entry 0]
+  }
+  set means {}
+  foreach level {top slices} {
+    set values [dict get $groups_by_level $level]
+    if {![llength $values]} {
+      miss "clock: no $level registers on clk"
       continue
     }
-    set arrival [sta::time_sta_ui [$path arrival]]
-    set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
-    if {$master ne "NULL" && [$master isBlock]} {
-      lappend memories [list $arrival [get_full_name $pin]]
-    } else {
-      lappend late [list $arrival [get_full_name $pin]]
+    dict set means $level [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    figure clock_mean_${level}_ps [format %.1f [dict get $means $level]] [llength $values]
+  }
+  if {[dict size $means] == 2} {
+    set offset [expr {[dict get $means top] - [dict get $means slices]}]
+    puts [format "flat: clk mean arrival, top registers %.1f ps, slice registers %.1f ps, offset %+.1f ps" \
+      [dict get $means top] [dict get $means slices] $offset]
+    figure clock_offset_ps [format %.1f $offset]
+  }
+}
+if {[llength $memories]} {
+  set memories [lsort -real -index 0 $memories]
+  puts [format "flat: clk reaches %d memory clock pins from %.1f to %.1f ps" [llength $memories] \
+    [lindex $memories 0 0] [lindex $memories end 0]]
+  figure memory_clock_ps [format %.1f [lindex $memories 0 0]] [format %.1f [lindex $memories end 0]]
+}
+
+# Trace each slice's clock pin back to the port
+# Every stage on the way is recorded with its arrival, so that the taps
+# can be found by name later.
+foreach slice $slices {
+  set pin [get_pins $slice/clk]
+  set stage 0
+  while {1} {
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $candidate direction] eq "output" && ![get_property $candidate is_hierarchical]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} break
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$driver vertices] 0] rise max]
+    set arrival [expr {$path eq "NULL" ? "none" : [format %.1f [sta::time_sta_ui [$path arrival]]]}]
+    set instance [$driver instance]
+    figure clock_stage $slice $stage [get_full_name $instance] [get_property $instance ref_name] $arrival
+    incr stage
+    set pin [get_pins -quiet -filter "direction == input" [get_full_name $instance]/*]
+    if {[llength $pin] != 1} break
+  }
+
+  # Time the slice's clock at the first cells inside it
+  set arrivals {}
+  foreach load [get_pins -quiet -of_objects [get_nets $slice/clk]] {
+    if {[get_property $load direction] ne "input" || [get_property $load is_hierarchical]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$load vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
     }
   }
-  if {![llength $late]} {
-    miss "clock: no registers on clk"
+  if {![llength $arrivals]} {
+    miss "clock: no arrival inside $slice at its clock pin"
   } else {
-    set late [lsort -real -index 0 $late]
-    lassign [lindex $late 0] first first_pin
-    lassign [lindex $late end] last last_pin
-    puts [format "flat: clk reaches %d registers from %.1f ps (%s) to %.1f ps (%s)" \
-      [llength $late] $first $first_pin $last $last_pin]
-    figure clock_registers [llength $late]
-    figure clock_insertion_ps [format %.1f $last] $last_pin
-    figure clock_earliest_ps [format %.1f $first] $first_pin
-    figure clock_skew_ps [format %.1f [expr {$last - $first}]]
-  }
-  if {[llength $memories]} {
-    set memories [lsort -real -index 0 $memories]
-    puts [format "flat: clk reaches %d memory clock pins from %.1f to %.1f ps" [llength $memories] \
-      [lindex $memories 0 0] [lindex $memories end 0]]
-    figure memory_clock_ps [format %.1f [lindex $memories 0 0]] [format %.1f [lindex $memories end 0]]
-  }
-
-  # Trace each slice's clock pin back to the port
-  # Every stage on the way is recorded with its arrival, so that the taps
-  # can be found by name later.
-  foreach slice $slices {
-    set pin [get_pins $slice/clk]
-    set stage 0
-    while {1} {
-      set driver ""
-      foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
-        if {[get_property $candidate direction] eq "output" && ![get_property $candidate is_hierarchical]} {
-          set driver $candidate
-        }
-      }
-      if {$driver eq ""} break
-      set path [sta::vertex_worst_arrival_path_rf [lindex [$driver vertices] 0] rise max]
-      set arrival [expr {$path eq "NULL" ? "none" : [format %.1f [sta::time_sta_ui [$path arrival]]]}]
-      set instance [$driver instance]
-      figure clock_stage $slice $stage [get_full_name $instance] [get_property $instance ref_name] $arrival
-      incr stage
-      set pin [get_pins -quiet -filter "direction == input" [get_full_name $instance]/*]
-      if {[llength $pin] != 1} break
-    }
-
-    # Time the slice's clock at the first cells inside it
-    set arrivals {}
-    foreach load [get_pins -quiet -of_objects [get_nets $slice/clk]] {
-      if {[get_property $load direction] ne "input" || [get_property $load is_hierarchical]} continue
-      set path [sta::vertex_worst_arrival_path_rf [lindex [$load vertices] 0] rise max]
-      if {$path ne "NULL"} {
-        lappend arrivals [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    if {![llength $arrivals]} {
-      miss "clock: no arrival inside $slice at its clock pin"
-    } else {
-      set arrival [tcl::mathfunc::max {*}$arrivals]
-      puts [format "flat: %s/clk at %.1f ps, %d stages from the port" $slice $arrival $stage]
-      figure clock_pin $slice [format %.1f $arrival]
-    }
+    set arrival [tcl::mathfunc::max {*}$arrivals]
+    puts [format "flat: %s/clk at %.1f ps, %d stages from the port" $slice $arrival $stage]
+    figure clock_pin $slice [format %.1f $arrival]
   }
 }
 

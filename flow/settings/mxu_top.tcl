@@ -112,12 +112,24 @@ set place_density 0.60
 
 # Clock tree
 # The core clock reaches the slices and the top's own tree through the
-# H-tree, built by its own script. Below the fifth tap the tree builder works
-# as in the slice.
+# H-tree, built by its own script. The top's tree hangs on the root output,
+# one buffer stage ahead of the slice taps, and the script trims the taps,
+# the tree's root and its first level to bring the top's registers to the
+# slices' at both corners. Below the root the tree builder works as in the
+# slice, with LVT buffers and a non-default rule on every level above the
+# registers, which cut the top's wire delay by about 5 ps at SS (top-r13).
 set htree_script flow/htree.tcl
 set htree_root_buffer BUFx16f_ASAP7_75t_R
 set htree_tap_buffer BUFx12f_ASAP7_75t_R
 set htree_delay_buffer BUFx2_ASAP7_75t_R
+set htree_tap_trim_cells {BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set htree_trim_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
+set htree_trim_flavour R
+set htree_tree_ndr full
+# The placement estimate misses part of the extracted wire and the slower
+# edge that a tap gives the slice's clock pin. The flat offset came out
+# this much below the script's estimate on top-r14, with the taps it kept.
+set htree_estimate_bias {slow -7.8 fast -3.5}
 set htree_trunk_layers M7
 set htree_layers M6-M7
 set htree_tap_gap 1.0
@@ -132,10 +144,11 @@ set cts_cluster_size 20
 # hold repair needs more buffers than in the slice. The top has no memory
 # inputs, so a smaller hold margin than the slice's serves.
 set setup_margin 20
-# The margin is 8 ps rather than 2: timed flat, the mean clock arrival that
-# the port budgets count from takes in the slices' registers, and one input
-# path that held by 2.4 ps here missed by 1.2 ps flat (top-r6).
-set hold_margin 8
+# The margin is 5 ps rather than 2: timed flat, the mean clock arrival that
+# the port budgets count from takes in the slices' registers, which lies
+# up to 4.4 ps before the top's own mean at FF while the top's registers
+# are clocked at most 10 ps after the slices' (8,004 of 16,071 registers).
+set hold_margin 5
 set hold_buffer_limit 30
 set hold_buffer_share 0.08
 
@@ -145,13 +158,13 @@ set hold_buffer_share 0.08
 set route_hold_margin -0.5
 
 # Timing ECO on the routed layout
-# Both margins are read on extracted wires. Hold at FF gets 10 ps: sign-off
+# Both margins are read on extracted wires. Hold at FF gets 8 ps: sign-off
 # read the top's worst shift path 2.4 ps below the router (1.9 against 4.3
-# ps), flat timing moves the reference of the top's inputs 6.1 ps earlier
-# than the top alone does (scan_in[16], top-r7), and rerouting leaves about
-# 1.5 ps. Setup gets 10 ps, which the last runs never came near.
+# ps, top-r7), the flat reference of the top's inputs lies up to 4.4 ps
+# before the top's own mean, and rerouting leaves about 1.5 ps. Setup gets
+# 10 ps, which the last runs never came near.
 set eco_setup_margin 10
-set eco_hold_margin 10
+set eco_hold_margin 8
 
 # Routing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
