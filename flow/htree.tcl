@@ -117,10 +117,15 @@ puts "htree: [llength $gated_nets] gated nets to the tree builder"
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr $htree_tree_ndr
 
-# Hand the fifth tap and ring_clk to the tree builder
-set tree_nets [list [$top_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# Hand the fifth tap to the tree builder
+clock_tree_synthesis -clk_nets [list [$top_net getName]] -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr $htree_tree_ndr
+
+# Hand ring_clk to the tree builder
+# Its tree takes no non-default rule, as in release 1.1, so that the ring's
+# register arrivals, which the ring's port budgets count from, stay put.
+clock_tree_synthesis -clk_nets [list [[[$block findBTerm ring_clk] getNet] getName]] -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr none
 set count 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]]} {
