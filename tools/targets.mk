@@ -8,7 +8,7 @@ CHECK_TARGETS := laypnr -threads 4 -no_init -no_splash -exit
 FLAT_CUT      := op_a_q[9]$$_DFF_P_
 
 .PHONY: flat-timing flat-timing-bad slice-budgets slice-budgets-bad check-targets-mxu_slice \
-  check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad
+  check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad check-targets-mxu_top-offset-bad
 
 # Final netlists and parasitics of both levels
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LEF=$(MEMORY_LEF) MEMORY_LIB=$(MEMORY_LIB) TOP_SDC=$(TOP_SDC) \
@@ -118,4 +118,18 @@ check-targets-mxu_top-bad:
 	  grep "^FAIL  bench_macs_per_cycle:" $(TARGETS_DIR)/mxu_top-bad.log; echo "PASS  the check caught the throughput"; \
 	else \
 	  tail -5 $(TARGETS_DIR)/mxu_top-bad.log; echo "FAIL  the check stopped without naming the throughput"; exit 1; \
+	fi
+
+# The top check must also fail on flat figures with the top's registers 28 ps after the slices' at FF
+check-targets-mxu_top-offset-bad:
+	@mkdir -p $(TARGETS_DIR)/offset-bad
+	@echo "mxu_top: target check on flat figures with an offset of +28 ps at FF"
+	@cp $(TARGETS_DIR)/flat/func_slow.figures $(TARGETS_DIR)/offset-bad/func_slow.figures
+	@sed 's/^clock_offset_ps .*/clock_offset_ps 28.0/' $(TARGETS_DIR)/flat/func_fast.figures > $(TARGETS_DIR)/offset-bad/func_fast.figures
+	@if $(call check_targets,mxu_top,$(TARGETS_DIR)/mxu_top-offset-bad.log,FLAT_FIGURES=$(TARGETS_DIR)/offset-bad/func_slow.figures); then \
+	  echo "FAIL  the check passed an offset of +28 ps"; exit 1; \
+	elif grep -q "^FAIL  clock_offset_ps:" $(TARGETS_DIR)/mxu_top-offset-bad.log; then \
+	  grep "^FAIL  clock_offset_ps:" $(TARGETS_DIR)/mxu_top-offset-bad.log; echo "PASS  the check caught the offset"; \
+	else \
+	  tail -5 $(TARGETS_DIR)/mxu_top-offset-bad.log; echo "FAIL  the check stopped without naming the offset"; exit 1; \
 	fi
