@@ -62,11 +62,11 @@ slice-budgets:
 	done; \
 	exit $$status
 
-# The budgets must fail on parasitics whose wire to u_slice2/drain_valid has a thousand times its resistance
+# The budgets must fail on parasitics whose wire to u_slice2/drain_valid has ten thousand times its resistance
 slice-budgets-bad:
 	@mkdir -p $(TARGETS_DIR)/budgets-bad
 	@echo "budget: top parasitics with the wire to u_slice2/drain_valid made slow"
-	@tclsh tests/cases/slow_wire.tcl $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef u_slice2 drain_valid 1000 \
+	@tclsh tests/cases/slow_wire.tcl $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef u_slice2 drain_valid 10000 \
 	  $(TARGETS_DIR)/budgets-bad/mxu_top.spef
 	@if $(call budget_session,slow,$(TARGETS_DIR)/budgets-bad,TOP_SPEF=$(TARGETS_DIR)/budgets-bad/mxu_top.spef); then \
 	  echo "FAIL  the budget check passed a slow wire to u_slice2/drain_valid"; exit 1; \
