@@ -23,35 +23,16 @@ mxu_top,bench_macs_per_cycle,64
 mxu_top,bench_store_rows_per_cycle,1
 mxu_top,bench_store_to_first_row_cycles,8
 mxu_top,bench_store_to_pins_cycles,5
-mxu_top,cell_area_um2,5444.65
+mxu_top,cell_area_um2,5316.1
 mxu_top,core_area_um2,24427.2
 mxu_top,die_area_um2,25110.2
 mxu_top,excepted_endpoints,456
 mxu_top,exceptions,8
-mxu_top,hold_slack_ns,0.007559
+mxu_top,hold_slack_ns,0.007215
 mxu_top,max_delays_ns,1.111
 mxu_top,period_ns,1.111
-mxu_top,power_mw,88.0116
-mxu_top,setup_slack_ns,0.143732
-mxu_top,synth_cells,18300
+mxu_top,power_mw,87.8214
+mxu_top,setup_slack_ns,0.120206
+mxu_top,synth_cells,18080
 mxu_top,timed_endpoints,34658
-mxu_top,wire_length_um,279283
-mxu_top_eco,bench_grant_to_update_cycles,6
-mxu_top_eco,bench_load_to_reservation_cycles,3
-mxu_top_eco,bench_macs_per_cycle,64
-mxu_top_eco,bench_store_rows_per_cycle,1
-mxu_top_eco,bench_store_to_first_row_cycles,8
-mxu_top_eco,bench_store_to_pins_cycles,5
-mxu_top_eco,cell_area_um2,5445.63
-mxu_top_eco,core_area_um2,24427.2
-mxu_top_eco,die_area_um2,25110.2
-mxu_top_eco,excepted_endpoints,456
-mxu_top_eco,exceptions,8
-mxu_top_eco,hold_slack_ns,0.007069
-mxu_top_eco,max_delays_ns,1.111
-mxu_top_eco,period_ns,1.111
-mxu_top_eco,power_mw,88.0131
-mxu_top_eco,setup_slack_ns,0.145451
-mxu_top_eco,synth_cells,18080
-mxu_top_eco,timed_endpoints,34658
-mxu_top_eco,wire_length_um,279622
+mxu_top,wire_length_um,265070
