@@ -22,3 +22,11 @@ release-1.0,91f0430,both,6_final (GDS),51.6 slice / 143.7 top / 44.0 flat,0,13.9
 eco-r1,f4f246e,both,6_final (GDS) and ECO,51.6 slice / 144.5 top / 44.0 flat,0,13.9 slice / 6.9 top / 9.5 flat,0,0,1729 / 5441,"ring node ECO on the release 1.0 top (99 cells added, 128 removed, 0 moved, 502 nets rerouted); make signoff --release from an empty build: SIGNOFF PASS for mxu_slice, mxu_top and mxu_top_eco with the lock compared, 33 of 33 steps passed"
 eco-r2,8e3df0d,both,6_final (GDS) and ECO,51.6 slice / 145.5 top / 44.0 flat,0,13.9 slice / 7.1 top / 9.4 flat,0,0,1729 / 5446,"the ECO reduced to the gates that the change needs, by the router's netlist update (13 cells added, 3 removed, 0 moved, 33 nets rerouted); make signoff --record from an empty build: 33 of 33 steps passed in 2275 s, the mxu_top_eco rows of runs/signoff.csv written, those of mxu_slice and mxu_top unchanged"
 release-1.1,9fafe42,both,6_final (GDS) and ECO,51.6 slice / 145.5 top / 44.0 flat,0,13.9 slice / 7.1 top / 9.4 flat,0,0,1729 / 5446,"ring node ECO on the release 1.0 top (13 cells added, 3 removed, 0 moved, 33 nets rerouted); make signoff --release from an empty build: SIGNOFF PASS for mxu_slice, mxu_top and mxu_top_eco with the lock compared and the record checked, 33 of 33 steps passed in 2117 s"
+top-r11,7a8e3e9 + work tree,mxu_top,6_final (GDS),44.0 flat,0,9.3 flat,0,0,5416,"release 1.1's tree and padding on the folded sources: offset of the top's registers +26.4 ps at SS and +26.6 ps at FF; the H-tree script's target 11 ps early, its estimate 25 ps low"
+top-r12,7a8e3e9 + work tree,mxu_top,6_final (GDS),44.0 flat,0,2.7 flat,0,0,5384,"top's tree fed from the root output, padding removed: offset +2.0 ps SS, +13.7 ps FF (FF misses 10 ps); hold buffers 6.46%; shallower gated trees tried without effect"
+top-r13,7a8e3e9 + work tree,mxu_top,6_final (GDS),44.0 flat,0,2.7 flat,0,0,5371,"non-default rule on the top's trees: offset -2.9 ps SS, +11.3 ps FF (FF misses); upper tree nets on M6 and M7 instead gave +3.3 and +14.6 ps and were dropped"
+top-r14,7a8e3e9 + work tree,mxu_top,6_final (GDS),44.0 flat,0,1.4 flat,0,0,5327,"slice taps trimmed to BUFx10: offset -10.5 ps SS (misses by 0.5), +7.6 ps FF; estimate allowance measured on this run"
+top-r15,7a8e3e9 + work tree,mxu_top,6_final (GDS),44.0 flat,0,5.7 flat,0,0,5373,"one of nine first-level buffers RVT: offset -8.2 ps SS, +8.5 ps FF; hold buffers 6.84%, over the 6.5% aimed at"
+top-r16,cff943b,mxu_top,6_final (GDS),44.0 flat,0,3.4 flat,0,0,5323,"top hold margins 5 ps at the tree and 8 ps in the ECO: offset -8.1 ps SS, +8.7 ps FF, hold buffers 5.95%"
+record-1.2,6bc3b1e,both,6_final (GDS),51.6 slice / 120.2 top / 44.0 flat,0,13.9 slice / 7.2 top / 2.5 flat,0,0,1729 / 5316,"make signoff --record from an empty build: SIGNOFF PASS at both levels, offset -7.9 ps SS, +8.8 ps FF, hold buffers 5.94%; the budget check's bad case passed its input (mended in b81472b)"
+release-1.2,f997fb6,both,6_final (GDS),51.6 slice / 120.2 top / 44.0 flat,0,13.9 slice / 7.2 top / 2.5 flat,0,0,1729 / 5316,"make signoff --release from an empty build: SIGNOFF PASS at both levels with the lock compared and the record checked, 20 of 20 steps passed in 1414 s; offset -7.9 ps SS, +8.8 ps FF; hold buffers 5.94%; final DEF files equal to the record run's"
