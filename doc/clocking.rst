@@ -14,11 +14,10 @@ The H-tree
 
 ``clk`` enters near the centre of the south edge. Its port drives an M7 trunk
 that runs 87 um north up the spine to the root buffer, which stands at the
-centre of the four slice clock pins. The root drives one net on M6 and M7
-that reaches five taps: one beside each slice clock pin, about 2 um of M4
-from it, and a fifth just north of the root for the top's own tree. The
-slices are mirrored about the spine and the channel, so the four arms have
-equal length.
+centre of the four slice clock pins. The root drives one net on M6 and M7,
+the H, that reaches a tap beside each slice clock pin, about 2 um of M4 from
+it, and the root buffer of the top's own tree. The slices are mirrored about
+the spine and the channel, so the four arms have equal length.
 
 Inputs
 ~~~~~~
@@ -31,8 +30,18 @@ below the taps.
 Setting                     Value                                      Use
 ==========================  =========================================  ========================================
 ``htree_root_buffer``       ``BUFx16f_ASAP7_75t_R``                    the root
-``htree_tap_buffer``        ``BUFx12f_ASAP7_75t_R``                    the five taps
+``htree_tap_buffer``        ``BUFx12f_ASAP7_75t_R``                    the taps as first placed
+``htree_tap_trim_cells``    ``BUFx12_ASAP7_75t_R``,                    cells tried in the four slice taps
+                            ``BUFx10_ASAP7_75t_R``,
+                            ``BUFx8_ASAP7_75t_R``
+``htree_trim_cells``        ``BUFx12f_ASAP7_75t_L``,                   cells tried at the root of the top's
+                            ``BUFx12_ASAP7_75t_L``,                    tree
+                            ``BUFx10_ASAP7_75t_L``,
+                            ``BUFx16f_ASAP7_75t_R``
+``htree_trim_flavour``      R                                          flavour tried on the tree's first level
 ``htree_delay_buffer``      ``BUFx2_ASAP7_75t_R``                      delay buffers before the top's tree
+``htree_tree_ndr``          full                                       non-default rule of the ``clk`` trees
+``htree_estimate_bias``     -7.8 ps at SS, -3.5 ps at FF               allowance from estimate to extraction
 ``htree_trunk_layers``      M7                                         layers of the trunk
 ``htree_layers``            M6-M7                                      layers of the H
 ``htree_tap_gap``           1.0 um                                     from a slice clock pin to its tap
@@ -52,92 +61,141 @@ Everything else it finds by query:
 * the clock gates, as the instances of cells named ``ICG*``, and the nets on
   their ``GCLK`` outputs;
 * the net of the ``ring_clk`` port;
-* the slice's slow timing view, as the file named ``mxu_slice_*`` among the
-  stage's macro Liberty files, which from the clock tree on is
-  build/mxu_slice/handoff/mxu_slice_SS.lib;
-* the slew at a tap output, the arrival at each tap and the mean clock
-  arrival at the top's registers, from the timer with wire estimates from
+* the slices' mean register latency at SS and FF, from the files
+  ``mxu_slice_SS.clock`` and ``mxu_slice_FF.clock`` that the slice's
+  hand-off writes beside its timing views. The script stops with an error
+  if either is missing;
+* the arrival at each tap and the mean clock arrival at the top's
+  registers at both corners, from the timer with wire estimates from
   placement. The mean comes from ``mean_clock_arrival``, which the SDC makes
   available through the sign-off's script.
-
-Before it sources the script, the stage prices clock wires at the values of
-M5 (``set_wire_rc -clock -layer M5``). The platform's clock wire values are
-those of the thin layers, about three times the resistance of M5.
 
 Placement
 ~~~~~~~~~
 
 The script creates the buffers below and connects them as the table says.
-Every other sink of ``clk`` then moves from the trunk to the fifth tap
-(2,939 sinks on release-1.0). ``detailed_placement`` legalizes the new
-buffers, and the script sets them ``FIRM`` and prints the origin of each. On
-release-1.0 the root's centre was computed at (72.17, 87.08) um. The origins
-in the table are read from the routed top of that run.
+Every other sink of ``clk`` first moves from the trunk to a fifth tap just
+north of the root, which serves the tree builder as the driver of the top's
+tree. Once that tree stands, the fifth tap is taken out and the tree's root
+buffer joins the H. ``detailed_placement`` legalizes the new buffers, and
+the script sets them ``FIRM`` and prints the origin of each. The cells in
+the table are those that the trim kept on run release-1.2.
 
-======================  ========================  ====================================================  ==========================
-Instance                Cell                      Placed at                                             Origin on release-1.0 (um)
-======================  ========================  ====================================================  ==========================
-``htree_root``          ``BUFx16f_ASAP7_75t_R``   the mean of the four slice clock pins, with its       (71.496, 87.210)
-                                                  input on the trunk
-``htree_tap_u_slice0``  ``BUFx12f_ASAP7_75t_R``   in the spine, at the height of the slice's clock      (59.130, 59.670)
-                                                  pin, with its near edge ``htree_tap_gap`` from the
-                                                  pin. It drives that pin alone.
-``htree_tap_u_slice1``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (84.240, 60.210)
-``htree_tap_u_slice2``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (59.130, 114.750)
-``htree_tap_u_slice3``  ``BUFx12f_ASAP7_75t_R``   as ``htree_tap_u_slice0``                             (84.240, 114.480)
-``htree_tap_top``       ``BUFx12f_ASAP7_75t_R``   1 um north of the root. It drives the top's tree.     (71.604, 88.290)
-``htree_delay*``        ``BUFx2_ASAP7_75t_R``     2 um north of the root, between the fifth tap and     none on release-1.0
-                                                  its loads
-======================  ========================  ====================================================  ==========================
+========================================  ========================  ======================================================
+Instance                                  Cell                      Placed at
+========================================  ========================  ======================================================
+``htree_root``                            ``BUFx16f_ASAP7_75t_R``   the mean of the four slice clock pins, with its input
+                                                                    on the trunk
+``htree_tap_u_slice0`` to ``u_slice3``    ``BUFx10_ASAP7_75t_R``    in the spine, at the height of the slice's clock pin,
+                                                                    with its near edge ``htree_tap_gap`` from the pin.
+                                                                    Each drives that pin alone.
+``clkbuf_0_htree_tap_top_out``            ``BUFx12f_ASAP7_75t_L``   where the tree builder put it, 18 um south of the root.
+                                                                    It is the root of the top's tree.
+``htree_delay*``                          ``BUFx2_ASAP7_75t_R``     2 um north of the root, between the H and the top's
+                                                                    tree, where the trim asks for them (none on
+                                                                    release-1.2)
+========================================  ========================  ======================================================
 
 Routing
 ~~~~~~~
 
 The script gives the trunk (net ``clk``) the layers of
 ``htree_trunk_layers`` and the H (net ``htree_root_out``) those of
-``htree_layers``, both with ``set_net_routing -layers``. The nets from the
-slice taps to the slice pins get no layers of their own and are routed within
-the level's clock layers, M4 to M7. On the routed top of release-1.0 the
-trunk is 87.2 um of M7 with short M6 jogs at both ends, the H is 106.6 um of
-M6 and M7, and each slice tap reaches its pin with 1.2 to 2.2 um of M4.
+``htree_layers``, both with ``set_net_routing -layers``. The H now also
+reaches the root of the top's tree. The nets from the slice taps to the
+slice pins get no layers of their own and are routed within the level's
+clock layers, M4 to M7.
 
-The trunk, the H, the four nets from the slice taps, the root and the five
-taps are then marked with ``set_dont_touch``, and so is each delay buffer
-once it is kept, so that no later repair resizes or moves them. The net of
-the fifth tap stays free, because the tree builder drives it.
+The trunk, the H, the four nets from the slice taps, the root and the four
+taps are then marked with ``set_dont_touch``, and so are the root of the
+top's tree and each delay buffer once the trim has kept them, so that no
+later repair resizes or moves them.
 
 The top's tree
 --------------
 
-The script hands the tree builder the nets below the taps in two passes, and
-the H-tree stays as it is. The first pass builds a tree on the output of each
-of the 60 clock gates, which the builder would otherwise leave unbuffered.
-The second builds the trees of the fifth tap and of ``ring_clk``. That pass
-sees the gated trees' delay and clocks the gates early, which balances gated
-against free registers. Both passes use LVT buffers, which keep each level
-near 30 ps at SS, because with RVT buffers the gated registers were clocked
-622 ps after the port (top-r1). On release-1.0 the trees below the taps hold
-861 buffers, 15 of them on ``ring_clk``.
+The script hands the tree builder the nets below the taps in three calls,
+and the H-tree stays as it is. The first builds a tree on the output of
+each of the 60 clock gates, which the builder would otherwise leave
+unbuffered. The second builds the tree of the fifth tap. That call sees the
+gated trees' delay and clocks the gates early, which balances gated against
+free registers. Both use LVT buffers, which keep each level near 30 ps at
+SS, and the builder's non-default rule on every level above the registers,
+which took about 5 ps off the top's registers at SS and 2 ps at FF
+(top-r13). The third builds the ``ring_clk`` tree without the rule, as in
+release 1.1.
 
-The top's registers must be clocked together with the slices' registers, so
-the script reads the slices' internal latency from their slow timing view.
-It takes the view's shortest and longest clock tree path at the slew of a tap
-output, interpolated in the view's table, and adds their mean to the mean
-arrival at the four slice taps at SS. Delay buffers then go between the fifth
-tap and its tree, one at a time as a trial, and each is kept only while it
-brings the top's mean arrival nearer that target. On release-1.0 the
-slices' internal latency was 162.5 to 202.3 ps at a tap slew of 14.0 ps, and
-the target was 316.5 ps. The tree alone gave 328.1 ps at SS with placement
-estimates, which is already later than the target, so no delay buffer was
-added.
+Balancing the top against the slices
+------------------------------------
 
-The script reports its progress in build/mxu_top/4_cts.log on lines that
-begin with ``htree:``. They give the die and the root, the sinks moved, the
-origin of each buffer, the gated nets and the tree buffers, the slices'
-internal latency and the target, the delay buffers kept, and at both corners
-the tap arrivals with their spread, the fifth tap and the top's mean arrival.
-These are placement estimates. The measured figures below come from extracted
-parasitics.
+The top's registers must be clocked together with the slices' registers at
+both corners. At each corner the script takes the slices' target as the
+mean arrival at the four slice taps plus the slices' mean register latency
+from their hand-off, and the offset as the top's mean arrival less that
+target. Each offset adds ``htree_estimate_bias``, by which the flat,
+extracted offset differed from the placement estimate on run top-r14. The
+estimate misses part of the extracted wire and the slower edge that a weak
+tap gives the slice's clock pin.
+
+In release 1.1 the top's tree hung on a fifth tap at the level of the slice
+taps, and its registers came out 26 ps after the slices' at SS and 28 ps
+at FF. The script could only add delay buffers, which make the top later.
+The top's tree now starts at the root output, one buffer stage ahead of the
+slice taps, and the script can move it either way:
+
+#. The four slice taps try the cells of ``htree_tap_trim_cells``. A weaker
+   tap clocks the slices later, by up to about 10 ps at SS and 5 ps at FF.
+#. The root of the top's tree tries the cells of ``htree_trim_cells``.
+#. The first k of the buffers below that root, by name, take the flavour
+   ``htree_trim_flavour``, for k from 1 to all of them. Each RVT buffer
+   delays its branch by about 10 ps.
+#. Delay buffers go between the H and the tree's root, one at a time.
+
+Each step keeps the choice with the smallest worst offset over SS and FF,
+and only a choice that lowers it. The ``htree:`` lines of
+build/mxu_top/4_cts.log give every trial.
+
+The two corners cannot both be brought to zero. The top's path below the
+root spans the whole top, so it holds more wire delay than the slices'
+path, while the slices' path holds more buffer delay. Wire delay is the same
+at both corners, and buffer delay at SS is about twice that at FF, so every
+change of a cell moves the offset about twice as far at SS as at FF, and
+the offsets of one layout lie about 17 ps apart. The trim centres them.
+On run release-1.2 it kept these, and the flat offsets came out at
+-7.9 ps at SS and +8.8 ps at FF::
+
+    htree: slice registers aimed at 309.8 ps slow, 167.2 ps fast
+    htree: top registers less slice registers, with the fifth tap +14.1 ps slow, +17.7 ps fast
+    htree: top registers less slice registers, from the root output -4.7 ps slow, +11.3 ps fast
+    htree: slice taps BUFx10_ASAP7_75t_R, -11.2 ps slow, +8.0 ps fast
+    htree: tree root BUFx12f_ASAP7_75t_L, -10.5 ps slow, +7.6 ps fast
+    htree: 1 of 9 first level buffers R, -8.1 ps slow, +8.5 ps fast
+    htree: slice taps BUFx10_ASAP7_75t_R, tree root BUFx12f_ASAP7_75t_L, 1 of 9 first level buffers R, -8.1 ps slow, +8.5 ps fast
+    htree: 0 delay buffers, -8.1 ps slow, +8.5 ps fast
+
+The estimate allowance holds only for layouts close to the one it was
+measured on. The top's target check therefore judges the flat, extracted
+offset of every routed top against ±10 ps at SS and FF
+(``make check-targets-mxu_top``), and a miss fails it. A slice rebuilt with
+a tree that differs by more than the trim can take up is seen there.
+
+The common clock path under OCV
+-------------------------------
+
+Under 5% OCV a path between two registers earns back the derate on the part
+of the clock path that both share. Paths between the top and the slices
+share the trunk and the root up to the root's output, in release 1.1 as now,
+because the fifth tap was itself a load of the H. Their credit is 0.10 x
+93.9/1.05 = 8.9 ps at SS and 4.4 ps at FF in release 1.1, with the root
+output at 93.9 and 46.5 ps (flat, late arrivals), and 8.5 and 4.2 ps in
+release 1.2. The root output now comes 5.1 ps earlier at SS, because the H
+lost the fifth tap's input and the weaker taps load it less, and the credit
+falls with it by 0.4 ps at SS and 0.2 ps at FF. Paths inside the top lost
+the credit of the fifth tap, 3.5 ps at SS and 1.9 ps at FF, but they lost
+that stage's pessimism with it, so their slack is unchanged by it. Nothing
+else in the change shortens a shared path, and the change is worth its
+small cost because it takes 34 ps at SS and 19 ps at FF off the offset that
+release 1.1 paid for in hold buffers.
 
 Rerunning the H-tree
 --------------------
@@ -147,84 +205,44 @@ stage always starts from the placed database, build/mxu_top/3_place.odb,
 because the script creates its buffers afresh, and it writes
 build/mxu_top/4_cts.odb and its DEF. It reruns when the content of one of its
 inputs changes, among them flow/htree.tcl, flow/cts.tcl,
-flow/settings/mxu_top.tcl, constraints/mxu_top.sdc and the slice's slow
-hand-off view, so a rebuilt slice moves the target with its own latency. The
-stage builds the slice's hand-off views first where they are out of date.
-``make mxu_top-finish`` then routes and finishes the new tree, and ``make
-flat-timing`` measures it with the slices.
+flow/settings/mxu_top.tcl, constraints/mxu_top.sdc, the slice's hand-off
+views and its latency files, so a rebuilt slice moves the target with its
+own latency. The stage builds the slice's hand-off first where it is out of
+date. ``make mxu_top-finish`` then routes and finishes the new tree, ``make
+flat-timing`` measures it with the slices, and ``make check-targets-mxu_top``
+judges the offset.
 
 Measured figures
 ----------------
 
-The figures below come from the routed layouts of release-1.0 with extracted
-parasitics, timed flat with the netlists of both levels. ``make
-flat-timing`` reports the tree at SS only, so the FF column and the mean
-arrivals were read in separate sessions of the router's timer, one for each
-corner, on the same netlists, parasitics and SDC. Each arrival is the late
-arrival at the rising edge with the 5% derate, and the skew is the latest of
-these less the earliest, over the top's and the slices' registers.
+The figures below come from the routed layouts with extracted parasitics,
+timed flat with the netlists of both levels by ``make flat-timing``, which
+measures the tree at SS and FF. Each arrival is the late arrival at the
+rising edge with the 5% derate, and the skew is the latest of these less
+the earliest, over the top's and the slices' registers. The release 1.1
+column is the ECO'd top of that release, timed by the same script.
 
-==========================================  ==============  ==============
-Figure (ps)                                 SS              FF
-==========================================  ==============  ==============
-Root input, end of the trunk                37.0            19.7
-Root output                                 94.4            46.7
-Tap ``u_slice0``                            135.1           70.4
-Tap ``u_slice1``                            134.9           70.3
-Tap ``u_slice2``                            136.0           71.3
-Tap ``u_slice3``                            135.8           71.1
-Spread of the four slice taps               1.1             1.0
-Fifth tap                                   131.3           66.5
-Top registers of ``clk``, mean              356.4           203.5
-Slice registers, mean                       330.4           175.6
-Latest register, insertion delay            372.5           217.8
-Skew over all ``clk`` registers             57.0            52.5
-``ring_clk`` registers                      158.3 to 164.8  99.9 to 105.8
-==========================================  ==============  ==============
+==========================================  ==============  ==============  ==============  ==============
+Figure (ps)                                 1.1 SS          1.2 SS          1.1 FF          1.2 FF
+==========================================  ==============  ==============  ==============  ==============
+Root output                                 93.9            88.8            46.5            44.3
+Slice clock pins                            136.3 to 137.4  137.0 to 137.3  72.0 to 73.0    72.8 to 73.0
+Top registers of ``clk``, mean              356.0           323.4           203.3           185.0
+Slice registers, mean                       329.9           331.3           175.4           176.2
+Offset, top less slices                     +26.1           -7.9            +28.0           +8.8
+Earliest register                           315.1           307.5           165.1           166.3
+Latest register, insertion delay            373.5           344.1           217.6           195.7
+Skew over all ``clk`` registers             58.4            36.6            52.5            29.4
+==========================================  ==============  ==============  ==============  ==============
 
 Every figure is within its limit: 595 ps of insertion delay, 100 ps of skew
-and 15 ps between the slice taps. Most of the skew is the offset between the
-two groups of registers, because the top's registers are clocked 26 ps after
-the slices' registers on average at SS and 28 ps at FF. The slice's own tree
-came out shorter than in earlier runs (a mean latency of 192 ps at SS in the
-slice's sign-off, against 204 ps in slice-r7), and the script can only delay
-the top's registers, which its placement estimate already put past the
-target (run record *top-r10: the top's data inputs padded for flat timing*).
+and 15 ps between the slice taps. The skew fell with the offset, since most
+of it in release 1.1 was the offset between the two groups of registers.
 
 The port budgets of the top count from the mean arrival that sign-off
 reports for the top's registers, which *Vestibule-MXU integration notes*,
 section Clocks, gives. Sign-off times the top alone with the slices' timing
 views, so that mean differs from the flat means above.
-
-Earlier layout (top-r5)
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The table below is kept from the final layout of run top-r5 (run record
-*top-r5: the top on the rebuilt slice, open on drop, DRC and levels*). It
-does not describe the release, and its figures are defined differently. Each
-arrival is the mean of the early and the late arrival with 5% derates. The
-slices' register figures add their internal latency from their timing views
-(187 to 242 ps at SS, 101 to 130 ps at FF), so they are estimates. The skew
-is the latest late arrival less the earliest early one, without credit for
-the shared path.
-
-==========================================  =========  =========
-Figure (ps)                                 SS         FF
-==========================================  =========  =========
-Root input, end of the trunk                30.9       16.4
-Root output                                 82.1       40.9
-Tap ``u_slice0``                            118.3      62.6
-Tap ``u_slice1``                            118.1      62.4
-Tap ``u_slice2``                            118.9      63.2
-Tap ``u_slice3``                            118.7      63.0
-Spread of the four slice taps               0.8        0.8
-Fifth tap                                   115.7      59.1
-Top registers of ``clk``, mean              316.1      181.7
-Slice registers, mean (estimate)            333.2      178.5
-Latest register, insertion delay            369.7      209.6
-Skew over all ``clk`` registers             93.9       51.6
-``ring_clk`` registers, latency             150-182    97-115
-==========================================  =========  =========
 
 Slice port budgets
 ------------------
@@ -241,22 +259,27 @@ that flop's clock arrival.
 The inputs are ``op_*``, ``swap_*``, ``drain_valid``, ``drain_bank``,
 ``drain_row`` and ``rst_n``, and the outputs are ``drain_data*``. The table
 gives the worst figure over the four slices. ``make slice-budgets`` measured
-the column "release-1.0" on the release layouts. Its reference is the mean
-of the early and the late arrival at each slice's registers, which lay at
-306.8 to 307.9 ps at SS and 163.2 to 164.2 ps at FF.
+the columns on the release layouts. Its reference is the mean of the early
+and the late arrival at each slice's registers, which lay at 308.4 to 308.8
+ps at SS and 164.3 to 164.6 ps at FF on release-1.2.
 
-=========  ======  ===============  ===============  ==============
-Ports      Corner  Set from top-r8  release-1.0      Budget
-=========  ======  ===============  ===============  ==============
-Inputs     SS      482.3            481.1            at most 560
-Inputs     FF      50.9             50.6             at least 30
-Outputs    SS      620.0            576.5            at most 700
-Outputs    FF      -7.5             -8.2             at least -20
-=========  ======  ===============  ===============  ==============
+=========  ======  ===============  ===============  ===============  ==============
+Ports      Corner  Set from top-r8  release-1.1      release-1.2      Budget
+=========  ======  ===============  ===============  ===============  ==============
+Inputs     SS      482.3            481.1            304.6            at most 560
+Inputs     FF      50.9             50.7             32.1             at least 30
+Outputs    SS      620.0            576.6            564.7            at most 700
+Outputs    FF      -7.5             -8.2             10.8             at least -20
+=========  ======  ===============  ===============  ===============  ==============
 
-The latest input is ``op_b[61]`` of ``u_slice0``, and the earliest is
-``swap_in_ctx[2]`` of ``u_slice1``. The outputs are the drain data of
-``u_slice0`` at SS and of ``u_slice3`` at FF.
+On release-1.2 the latest input is ``op_b[23]`` of ``u_slice0`` and the
+earliest ``swap_out_ctx[2]`` of ``u_slice0``. The outputs are the drain data
+of ``u_slice1`` at SS and of ``u_slice3`` at FF. The top's registers now
+launch 19 ps earlier against the slices at FF than in release 1.1, so the
+earliest input came 18.6 ps nearer its budget and keeps 2.1 ps. That is why
+the offset at FF must stay above about +5 ps, and why the trim leaves it at
++8.8 ps rather than nearer zero. The latest inputs and the drain data gained
+in turn.
 
 The budgets were widened after top-r8 (run record *top-r9: slice budgets
 from the routed top*). Until then they were 30 to 260 ps for the inputs and
@@ -282,29 +305,43 @@ Timing margins of the flow
 
 The flow repairs against margins that cover what sign-off and flat timing
 see and the flow's own timer does not. Each stage's settings hold the values
-(flow/settings/LEVEL.tcl), and the reasons are these.
+(flow/settings/LEVEL.tcl). The top's margins were derived again for release
+1.2 from the new tree, and the reasons are these.
 
 ======================================  ========  ========  ===========================================================
 Margin                                  Slice     Top       Reason
 ======================================  ========  ========  ===========================================================
 Setup, clock tree and routing           20 ps     20 ps     estimates before extraction
-Hold, clock tree                        15 ps     8 ps      memories ask 50 ps of hold at their inputs (slice), flat
-                                                            reference offset (top-r6, top-r7)
+Hold, clock tree                        15 ps     5 ps      memories ask 50 ps of hold at their inputs (slice), flat
+                                                            reference of the top's inputs (top)
 Hold, global routes                     15 ps     -0.5 ps   at the top, only ends that miss are padded, because a
                                                             positive margin also pads ends against crosstalk
 Setup, ECO on extracted wires           10 ps     10 ps     not reached by any run so far
-Hold, ECO on extracted wires, FF        10 ps     10 ps     sign-off read hold 2.4 to 4 ps below the router on the
-                                                            same extraction, rerouting moves it by about 1.5 ps, and
-                                                            flat timing takes 4 to 6 ps inside a block
-Earliest time of the top's data         none      -15 ps    flat, the reference of the top's inputs lies 6 to 13 ps
-inputs, flow only                                           earlier at FF than the top's own mean clock arrival
+Hold, ECO on extracted wires, FF        10 ps     8 ps      sign-off reads hold up to 2.4 ps below the router on the
+                                                            same extraction, rerouting moves it by about 1.5 ps, flat
+                                                            timing takes 4 to 6 ps inside a block (slice) and moves
+                                                            the reference of the top's inputs (top)
 ======================================  ========  ========  ===========================================================
 
-The top's SDC applies the last row only in the flow's own mode, so sign-off
-still holds the inputs to 0 ps. In the same mode ``scan_en`` is left free,
-so that the shift paths get hold repair, and its own paths get the 10 ns
-shift period, since it changes only while ``clk`` runs at that period. The
-scan shift testbench asserts that condition.
+The flat reference of the top's inputs is the mean clock arrival over all
+16,071 ``clk`` registers, 8,004 of them in the slices, while the top's own
+flow and sign-off count the port budgets from the top's 8,067 registers
+alone. With the top's registers clocked an offset d after the slices', the
+flat reference lies 8,004/16,071 x d before the top's, which is 4.4 ps at
+the ±10 ps that the target check allows and 4.4 ps at FF on release-1.2
+(+8.8 ps). A top input that meets hold in the flow by that much meets it
+flat. The top's hold margin at the tree is therefore 5 ps, and the ECO's is
+2.4 + 1.5 + 4.4 = 8.3 ps, rounded to 8 ps. Release 1.1 held 8 and 10 ps
+here, and padded the data inputs by 15 ps in the flow's mode, because its
+top was clocked 26 to 28 ps late and the flat reference lay 6 to 13 ps
+early. On release-1.2 the worst flat hold is 2.5 ps at FF, on
+``l2_ld_data[4]`` into the landing flops, and the top's hold buffers take
+5.94% of the cell area against 7.56%.
+
+In the flow's own mode of the top's SDC ``scan_en`` is left free, so that
+the shift paths get hold repair, and its own paths get the 10 ns shift
+period, since it changes only while ``clk`` runs at that period. The scan
+shift testbench asserts that condition.
 
 The ECO stage (``make LEVEL-eco``) runs on the routed database. It extracts
 the wires, repairs setup at SS and hold at FF against the margins above,
@@ -314,20 +351,3 @@ reads. When every end meets its margins it writes the routed database
 unchanged. Its log (build/LEVEL/5_eco.log) gives the cells added and
 resized, the nets routed again, the wire length and the slack before and
 after.
-
-The functional ECO of release 1.1 (``make mxu_top_eco-route``) starts from
-the released top, whose worst hold at FF in the router's timer was 8.6 ps,
-under the 10 ps margin above, and which signed off. Its timing ECO therefore
-repairs only what the edit makes worse, and the new paths keep the full
-margins:
-
-==========================================  ========  ======================================================
-Margin of the ring node ECO                 Value     Reason
-==========================================  ========  ======================================================
-Setup, every end                            10 ps     as for the top
-Hold at FF, every end                       7.0 ps    the released worst, 8.6 ps, less the 1.5 ps by which
-                                                      rerouting moves a path
-Setup and hold through the new cells        10 ps     the full margins of the top, checked by the ECO
-                                                      script itself
-==========================================  ========  ======================================================
-

@@ -218,7 +218,7 @@ below are the faults that the review showed.
      - high
      - The node field is shared by every node on a ring, so each node of
        any kind needs its own number and a ring holds at most 16 nodes.
-     - ``test=ring_node``, ``make eco-ring-chain``
+     - ``test=ring_node``, ``make ring-chain``
      - I: Configuration ring, integration notes
    * - E1-2
      - The specification promised that a flit in the first ring cycle after
@@ -248,20 +248,20 @@ below are the faults that the review showed.
        sign-off configuration names them, so the check of the SDC fails in
        both modes.
      - high
-     - The ECO's sign-off configuration gives ``ring_node_id`` the ring's
+     - The top's sign-off configuration gives ``ring_node_id`` the ring's
        2.0 ns input budget in modes ``func`` and ``shift``. The locked
        limits name only ``ring_in_*``.
-     - sign-off of ``mxu_top_eco``
-     - signoff/mxu_top_eco.toml
+     - sign-off of ``mxu_top``
+     - signoff/mxu_top.toml
    * - E1-5
      - The chain test instantiates a second ``mxu_top`` in the top-level
        testbench. Sign-off's testbench check requires the design to stand
        once, as ``dut``, and fails.
      - high
      - The second unit is built only when the testbench is compiled with
-       ``RING_CHAIN``, which ``make eco-ring-chain`` does outside sign-off.
-     - sign-off of ``mxu_top_eco`` (bench), ``make eco-ring-chain``
-     - eco/ring_node_testbench.patch
+       ``RING_CHAIN``, which ``make ring-chain`` does outside sign-off.
+     - sign-off of ``mxu_top`` (bench), ``make ring-chain``
+     - tb/tb_mxu.sv
    * - E1-6
      - The integration notes still tell you to give each cluster a ring of
        its own. A ring reset of one unit drops every flit that reaches it,
@@ -271,17 +271,19 @@ below are the faults that the review showed.
      - The integration notes describe the straps, how to tie them, the rule
        for a change and the loss of flits while any unit of a ring is in
        reset.
-     - ``test=ring_reset``, ``make eco-xcheck``
+     - ``test=ring_reset``, ``make xcheck``
      - integration notes: Configuration ring
    * - E1-7
      - The straps stand between released pins, so a frozen check of the
        pin order sees ``ring_in_data[37]`` to ``[40]`` follow new
        neighbours and fails, though no pin moved.
      - low
-     - The ECO's frozen check keeps the pins' shapes and the outline, with
-       the four straps excepted, and not the order.
-     - sign-off of ``mxu_top_eco`` (frozen)
-     - signoff/mxu_top_eco.toml
+     - The ECO's frozen check kept the pins' shapes and the outline, with
+       the four straps excepted, and not the order. From release 1.2 the
+       floorplan places the straps on the same tracks, and the pins of the
+       two releases' abstracts are compared instead.
+     - LEF pin comparison in run record *release-1.2*
+     - flow/settings/mxu_top.tcl (``pin_slots``)
    * - E1-8
      - The specification gave one pin every 0.36 um on the south edge, but
        the pins stand 0.096 um apart in a group at the edge's centre.
@@ -289,3 +291,98 @@ below are the faults that the review showed.
      - The specification gives the real pitch and the group's length.
      - floorplan check
      - S: Pins
+
+Release 1.2: the top's tree against the slices
+----------------------------------------------
+
+The change that feeds the top's clock tree from the H-tree root and trims
+it against the slices (*Vestibule-MXU clocking*, section Balancing the top
+against the slices) was reviewed from the requirements, the clocking
+document and the change alone, with the layouts of release 1.1 and of the
+first runs of the change to read from. The reviewer worked hold between the
+levels at FF in ``func`` and ``shift``, gated against free top registers, a
+slice rebuilt with a shorter or longer tree, ``ring_clk``, and the common
+clock path under 5% OCV. Hold between the levels at FF falls from the top
+into the slices and rises from the slices into the top, and stays positive
+both ways (on release-1.2, flat, at least 36.0 and 40.3 ps in ``func`` and
+``shift``). Gated and free registers stay balanced because every change
+acts above the first gate, and the common path of paths between the levels
+still ends at the root's output. The rows below are the faults that the
+review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - C1
+     - The slice's inputs must change no earlier than 30 ps after the
+       slice's mean clock arrival at FF. Release 1.1 met that by 50.7 ps
+       only because the top's registers were clocked 28 ps late. With the
+       top at the slices' mean at FF the earliest input would arrive 25.3 ps
+       after it, and the top's flow, which sees only the slice's timing
+       model, would not repair it.
+     - high
+     - The trim leaves the offset at FF between +5 and +10 ps (+8.8 ps on
+       release-1.2, earliest input 32.1 ps), and the slice budgets are
+       measured on every routed top.
+     - ``make slice-budgets``
+     - clocking: Slice port budgets
+   * - C2
+     - The first layouts of the change left the top 11.3 ps late at FF,
+       outside the ±10 ps aimed at, and neither flat timing nor the target
+       check judged the offset. The script could only delay the top, so no
+       trim could mend it.
+     - high
+     - Flat timing reports the offset at every corner, the target check
+       fails outside ±10 ps at SS or FF, and the script can also clock the
+       slices later, by a weaker cell in the four taps.
+     - ``make check-targets-mxu_top`` and its bad case
+       ``check-targets-mxu_top-offset-bad``
+     - clocking: Balancing the top against the slices
+   * - C3
+     - A slice rebuilt with a tree 10 ps shorter at SS moves the offsets to
+       +7.1 ps at SS and +16.7 ps at FF, and 20 ps shorter to +17.1 and
+       +22.1 ps. The target follows the slice's hand-off, but the trim had
+       no step that makes the top earlier against the slices.
+     - medium
+     - The tap trim clocks the slices up to about 10 ps later at SS and
+       5 ps at FF, and a miss beyond the trim's reach fails the target check
+       after routing instead of passing unseen.
+     - ``make check-targets-mxu_top``
+     - clocking: Balancing the top against the slices
+   * - C4
+     - Without the padding the worst flat hold, ``l2_ld_data[105]`` into
+       the landing flops, is 2.7 ps at FF, because the flat reference of the
+       top's inputs lies half the offset before the top's own mean. An
+       offset 10 ps larger would take it below zero.
+     - medium
+     - The offset is held within ±10 ps by the target check, and the top's
+       hold margin of 5 ps covers the flat reference, which then lies at
+       most 5 ps before the top's own mean.
+     - ``make flat-timing``
+     - clocking: Timing margins of the flow
+   * - C5
+     - ``htree_estimate_bias`` is the difference between the placement
+       estimate and the flat result of the same layout. A later change of
+       either level changes that difference while the setting stays, and
+       nothing after routing caught the error.
+     - medium
+     - The setting names the run it was measured on, and the target check
+       judges the flat offset of every routed top.
+     - ``make check-targets-mxu_top``
+     - clocking: Balancing the top against the slices
+   * - C6
+     - ``ring_clk`` was built in the same call of the tree builder as the
+       top's ``clk`` tree and took its non-default rule.
+     - low
+     - ``ring_clk`` gets a call of its own without the rule, as in release
+       1.1. No check depends on its latency, since the ring's ports count
+       from the ring's own mean and both crossings ignore clock latency.
+     - sign-off of ``mxu_top``
+     - clocking: The top's tree

@@ -8,26 +8,49 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-The figures on this page come from run release-1.0 (commit 91f0430), which
-is one ``make signoff`` from a clean checkout with an empty build folder and
-sign-off in release mode at both levels. That run built both levels with the
-timing ECO, judged them with the whole sign-off, timed them flat, measured
-the slice port budgets, simulated the scan shift and wrote the hand-off
-views. Every figure names its run, in its table or in the text before it,
-and "flat" marks a figure of flat timing of both levels. Limits and settings
-name no run.
+The figures on this page come from run release-1.2, which is one ``make
+signoff`` from a clean checkout with an empty build folder and sign-off in
+release mode at both levels, except where a table names release-1.0. That
+run built both levels with the timing ECO, judged them with the whole
+sign-off, timed them flat, measured the slice port budgets, simulated the
+scan shift and wrote the hand-off views. Every figure names its run, in its
+table or in the text before it, and "flat" marks a figure of flat timing of
+both levels. Limits and settings name no run. runs/release-1.2.rst gives
+the figures of releases 1.1 and 1.2 side by side.
 
-Release 1.1 (run release-1.1, commit 9fafe42) changes the top only by the
-ring node ECO, which adds the four straps and their logic and moves no
-released cell or pin. The figures of release-1.0 below still hold for it
-within 3 ps of timing, except where a table names release-1.1, and
-runs/release-1.1.rst gives both runs' figures side by side.
+What changed for you in release 1.2
+-----------------------------------
+
+Release 1.2 is a new layout of the top with the function of release 1.1
+(the ring node straps included) and the slices of release 1.0. For the
+level above, only the clock arrivals inside the block changed. The outline
+and every pin of the abstract stand as in release 1.1, on the same layer and
+with the same shape (all 778 pins compared in run release-1.2), and the
+port budgets, the supply pins and the slices' GDS are unchanged.
+
+=======================================================  ==============  ==============
+``clk``, mean arrival at the top's registers (ps)        release-1.1     release-1.2
+=======================================================  ==============  ==============
+SS                                                       338.2           308.1
+TT                                                       245.0           223.4
+FF                                                       194.0           177.1
+=======================================================  ==============  ==============
+
+The top's registers are now clocked together with the slices' registers
+(*Vestibule-MXU clocking*, section Balancing the top against the slices),
+so the mean arrival that the port budgets count from came 30.1 ps earlier
+at SS and 16.9 ps earlier at FF. Balance the ``clk`` pin in your tree to
+the new figures. The hand-off views carry them as the Liberty views' clock
+tree path arcs, and the files ``mxu_top_SS.clock``, ``mxu_top_TT.clock``
+and ``mxu_top_FF.clock`` give the mean register latency from the ``clk``
+pin at an ideal edge, without the port's driving cell.
 
 Outline and pins
 ----------------
 
 The outline follows from the floorplan settings and the size of the slice.
-The values below are read from the routed top of release-1.0.
+The values below are read from the routed top of release-1.0, and releases
+1.1 and 1.2 keep them.
 
 ==========================  ===================================================
 Item                        Value
@@ -146,7 +169,7 @@ Clock           Mode ``func``           Mode ``shift``          Pin
 
 ``clk`` enters 2.5 um west of the centre of the south edge. An M7 trunk takes
 it up the spine to the root of an H-tree, which drives one tap beside each
-slice's clock pin and a fifth tap for the top's own tree (*Vestibule-MXU
+slice's clock pin and the root of the top's own tree (*Vestibule-MXU
 clocking*, section The H-tree). Every register is therefore clocked well
 after the pin, and the port budgets count from the mean of those arrivals.
 Balance the ``clk`` pin in your tree as a sink with an insertion delay equal
@@ -157,21 +180,21 @@ budgets. Treat ``ring_clk`` the same way against the other ring nodes. The
 Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ``ring_clk``.
 
-=======================================================  ================  =======  =======  ==================
-Figure (ps)                                              SS                TT       FF       Run
-=======================================================  ================  =======  =======  ==================
-``clk``, mean arrival at the registers                   338.2             245.0    194.0    release-1.0
-``clk``, port register farthest from that mean           12.8              10.8     10.0     release-1.0
-``clk``, the four slice clock pins                       136.8 to 137.9                      release-1.0, flat
-``clk``, earliest of the 16,071 registers                315.6                               release-1.0, flat
-``clk``, latest register (insertion delay)               372.5                               release-1.0, flat
-``clk``, skew over all registers                         57.0                                release-1.0, flat
-``clk``, the eight memory clock pins                     345.7 to 348.6                      release-1.0, flat
-``ring_clk``, mean arrival at its registers              156.1             120.9    101.5    release-1.0
-=======================================================  ================  =======  =======  ==================
+==============================================  ==============  =====  ==============  =================
+Figure (ps)                                     SS              TT     FF              Run
+==============================================  ==============  =====  ==============  =================
+``clk``, mean arrival at the registers          308.1           223.4  177.1           release-1.2
+``clk``, port register farthest from that mean  11.3                                   release-1.2
+``clk``, the four slice clock pins              137.0 to 137.3         72.8 to 73.0    release-1.2, flat
+``clk``, earliest of the 16,071 registers       307.5                  166.3           release-1.2, flat
+``clk``, latest register (insertion delay)      344.1                  195.7           release-1.2, flat
+``clk``, skew over all registers                36.6                   29.4            release-1.2, flat
+``clk``, the eight memory clock pins            347.0 to 349.0         184.6 to 186.7  release-1.2, flat
+``ring_clk``, mean arrival at its registers     153.8           118.3  98.4            release-1.2
+==============================================  ==============  =====  ==============  =================
 
-Flat timing measures the tree at SS, and *Vestibule-MXU clocking*, section
-Measured figures, gives it at FF as well. The limits are 595 ps of insertion
+Flat timing measures the tree at SS and FF (*Vestibule-MXU clocking*,
+section Measured figures). The limits are 595 ps of insertion
 delay from the pin to any register and 100 ps of skew over all ``clk``
 registers.
 
@@ -239,25 +262,28 @@ Sign-off drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output
 with 10 fF. Drive the inputs at least as strongly and keep each output's load
 at or below 10 fF, or time the ports again with your own values.
 
-The slack that sign-off left inside the block with these budgets, in mode
-``func``, is given below. It belongs to the block's layout and can be used
-outside only when you time the chip with the block's Liberty view rather
-than with the budgets.
+The slack left inside the block with these budgets, in mode ``func``, is
+given below. It belongs to the block's layout and can be used outside only
+when you time the chip with the block's Liberty view rather than with the
+budgets. Sign-off reports no slack by port, so these figures were read with
+the router's timer on the final database of release-1.2 and the hand-off's
+parasitics, in one session for each corner.
 
 ==================  ===========  ==========  ===========  ==========  ==============
 Interface           Input        Input       Output       Output      Run
                     setup, SS    hold, FF    setup, SS    hold, FF
 ==================  ===========  ==========  ===========  ==========  ==============
-Core ports          285.1        27.3        372.1        44.8        release-1.0
-L2 load return      216.5        23.8        353.2        55.1        release-1.0
-L2 store            371.4        26.7        422.0        48.9        release-1.0
-Ring                2117.0       53.4        2656.1       45.7        release-1.0
+Core ports          311.1        11.7        324.8        30.1        release-1.2
+L2 load return      242.9        6.9         316.7        40.6        release-1.2
+L2 store            417.2        14.9        408.0        39.4        release-1.2
+Ring and straps     2086.5       13.5        2474.7       48.7        release-1.2
 ==================  ===========  ==========  ===========  ==========  ==============
 
-The flow repairs hold on the ``clk`` data inputs as if they could change
-15 ps before the reference edge, because flat timing counts the budgets from
-an earlier mean arrival that includes the slices' registers. The input hold
-slacks above include that padding.
+Release 1.1 padded the ``clk`` data inputs in the flow by 15 ps, because its
+top was clocked late against the slices and flat timing counted the budgets
+from an earlier mean arrival. Release 1.2 repairs hold only where timing
+asks for it, so its input hold slacks are smaller than release-1.0's (23.8
+to 27.3 ps) and still met at every corner, flat as well.
 
 Resets
 ------
@@ -522,28 +548,13 @@ mode alone, on the extracted layout.
        whose clock arrival was nearest the mean, so the file needs no
        sign-off script.
 
-From release 1.1 the top is the ECO'd layout, and ``make handoff`` also
-writes its views into build/mxu_top_eco/handoff/, under the same file names
-(``mxu_top.gds`` and so on) and on the same basis as above. Its constraints
-are the patched constraints/mxu_top.sdc, which time the straps as ring
-inputs. The slice's views in build/mxu_slice/handoff/ are those of release
-1.0, unchanged, and the top's views in build/mxu_top/handoff/ remain those of
-release 1.0.
-
-=================================  =====================================  =======================
-View                               Release 1.1 file                       Built from
-=================================  =====================================  =======================
-Top GDS, slices merged             build/mxu_top_eco/handoff/mxu_top.gds  the ECO'd routed top
-Top LEF, with the four straps      build/mxu_top_eco/handoff/mxu_top.lef  the ECO'd routed top
-Top Liberty SS, TT, FF             build/mxu_top_eco/handoff/             the ECO'd routed top
-                                   mxu_top_SS.lib, _TT.lib, _FF.lib
-Top netlist                        build/mxu_top_eco/handoff/mxu_top.v    the ECO'd routed top
-Top SPEF SS, TT, FF                build/mxu_top_eco/handoff/             the ECO'd routed top
-                                   mxu_top_SS.spef, _TT.spef, _FF.spef
-Top SDC ``func``, ``shift``        build/mxu_top_eco/handoff/             the patched SDC
-                                   mxu_top_func.sdc, _shift.sdc
-Slice views                        build/mxu_slice/handoff/               release 1.0, unchanged
-=================================  =====================================  =======================
+From release 1.2 the top's views in build/mxu_top/handoff/ are again built
+from the top's own flow, with the straps in its sources and constraints.
+The hand-off also writes ``<level>_SS.clock``, ``_TT.clock`` and
+``_FF.clock``, each with the mean clock latency of the level's registers at
+that corner (section What changed for you in release 1.2). The slice's
+views are those of release 1.0, whose final DEF the release 1.2 build
+reproduced byte for byte.
 
 The flow's mode has the functional periods and leaves ``scan_en`` free, with
 its paths timed at the 10 ns shift period. The timing model of the top leaves

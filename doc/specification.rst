@@ -418,12 +418,14 @@ Clocks
 
 ``clk`` enters at the centre of the south edge. An M7 trunk runs north up the
 spine to a root buffer at the spine centre. From there an H-tree on M6 and M7
-reaches one tap buffer beside each slice's clock pin and a fifth tap for the
+reaches one tap buffer beside each slice's clock pin and the root of the
 top's own tree. The mirrored placement puts the four slice clock pins
 symmetrically about the root, so the four arms have equal length and the taps
-match within 15 ps. The top's tree is built from the fifth tap with a target
-latency equal to the slices' internal latency, taken from their timing views,
-so that the top's flops and the slices' port flops are clocked together.
+match within 15 ps. The top's tree starts at the root's output, one buffer
+stage ahead of the slice taps, and is trimmed at SS and FF against the
+slices' register latency from their hand-off, so that the top's registers
+and the slices' registers are clocked together, within 10 ps of each other's
+mean at both corners.
 
 The memories' clock pins hang on the slice's register tree, not on a tree of
 their own, to keep them in step with the flops that they exchange data with.
@@ -436,6 +438,7 @@ Clock target                        Limit
 Insertion delay, port to register   595 ps
 Skew, all registers of ``clk``      100 ps
 Four slice taps                     within 15 ps
+Top against slice registers, mean   within 10 ps at SS and FF (release 1.2)
 Hold buffers                        under 8% of cell area
 ==================================  ==================
 

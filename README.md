@@ -12,75 +12,88 @@ the spine, the tile drain and the configuration ring.
 
 ![Layout of mxu_top](doc/mxu_top_layout.png)
 
-The picture is the routed top of release 1.1 (commit 9fafe42), drawn by
+The picture is the routed top of release 1.2 (commit f997fb6), drawn by
 `make picture` (scripts/layout_units.tcl): the four slices as two mirrored
 pairs around the spine, with their memories along the outer edges, the top's
 cells coloured by unit, and the H-tree in blue. The supply mesh is hidden.
-doc/mxu_slice_layout.png shows the slice of release 1.0, which release 1.1
-keeps, in the same way.
+doc/mxu_slice_layout.png shows the slice of release 1.0, which every later
+release keeps, in the same way.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 9fafe42. It is release 1.0 with one functional ECO:
-four strap inputs, `ring_node_id`, give each unit its node number on the
-configuration ring, so that one hardened block serves every cluster of a
-daisy-chained ring. Release 1.0 answered to node 0 only. The ECO was made
-on the routed top of release 1.0. The released RTL, testbench and scripts
-are unchanged and `make` still rebuilds the 1.0 databases exactly. The RTL,
-testbench and constraint changes are patches in eco/, which make applies to
-a copy. flow/ring_node_eco.tcl takes the released top to the released
-netlist with the changed cone of the patched RTL's synthesis copied in, by
-the router's own netlist update (tools/README.rst), which keeps every
-released gate that still serves: 9 gates and 4 strap buffers came, and the
-3 gates of the old compare with node 0 went. The slices are those of
-release 1.0.
+Release 1.2 is commit f997fb6. It is a new layout of the top with the
+function of release 1.1 and the slices of release 1.0. Its clock tree brings
+the top's registers to the slices' registers at both corners, which release
+1.1 clocked 26 ps (SS) and 28 ps (FF) late, and it drops the 15 ps padding
+of the top's data inputs that made up for that in hold. The top's tree now
+hangs on the H-tree's root output, one buffer stage ahead of the slice taps,
+and the H-tree script trims the slice taps, the tree's root and its first
+level against the slices' register latency at SS and FF (doc/clocking.rst).
+The ring node change of release 1.1 is now part of the sources, so the
+ECO's patches, configuration and rules are gone.
 
-**Status: signed off.** One `make signoff` run from a clean checkout with
-an empty build folder at commit 9fafe42 (runs/release-1.1.rst) rebuilt release
-1.0 at both levels, applied the ECO, and gave SIGNOFF PASS under `--release`
-at `mxu_slice`, at `mxu_top` (release 1.0) and at `mxu_top_eco`, the ECO'd
-top. Every check of the project's own passed on both tops, each with its bad
-input. signoff/pending is empty.
+**Status: signed off.** One `make signoff SIGNOFF_ARGS=--release` run from
+a clean checkout with an empty build folder at commit f997fb6
+(runs/release-1.2.rst) gave SIGNOFF PASS at `mxu_slice` and at `mxu_top`,
+and every check of the project's own passed, each with its bad input.
+signoff/pending is empty.
 
-| Change since 1.0 | Release 1.0 | Release 1.1 |
+| Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Ring node number | fixed at 0 | `ring_node_id[3:0]`, tied by the parent |
-| Top pins | 772 | 776, the straps on free M5 tracks beside `ring_in_data[36:39]` |
-| Top cells | 33,526 placed | 13 added (9 gates, 4 strap buffers), 3 removed, none moved or resized |
-| Top wire | 279,283 um | 279,622 um, 33 nets rerouted |
-| Top setup at SS, hold at FF (sign-off) | +143.7 ps, +7.6 ps | +145.5 ps, +7.1 ps |
-| Flat setup at SS, hold at FF | +44.0 ps, +10.1 ps | +44.0 ps, +9.4 ps |
-| Hold buffers, top | 7.56% | 7.56% |
+| Top registers less slice registers, mean arrival, flat | +26.1 ps SS, +28.0 ps FF | -7.9 ps SS, +8.8 ps FF |
+| Hold buffers, top | 7.56% of cell area | 5.94% of cell area |
+| Flat hold, FF, both modes | +9.4 ps (inputs padded 15 ps) | +2.5 ps (no padding) |
+| Flat skew, all `clk` registers, SS | 58.4 ps | 36.6 ps |
+| Flat insertion delay, SS | 373.5 ps | 344.1 ps |
+| Setup at SS: slice, top, flat | +51.6, +145.5, +44.0 ps | +51.6, +120.2, +44.0 ps |
+| Hold at FF: slice, top | +13.9, +7.1 ps | +13.9, +7.2 ps |
+| Slice inputs, earliest at FF and latest at SS | 50.7, 481.1 ps | 32.1, 304.6 ps |
+| Slice outputs, hold at FF and setup at SS | -8.2, 576.6 ps | 10.8, 564.7 ps |
+| Static drop, slice and top | 0.29%, 1.23% | 0.29%, 1.23% |
+| Top cell area, wire | 5,445.6 um2, 279,622 um | 5,316.1 um2, 265,070 um |
+| Power of the workload (TT), unit | 88.0 mW | 87.8 mW |
 
-Release 1.0 is commit 91f0430 (runs/release-1.0.rst), and its databases
-are the start of the ECO. The tags v1.0 and v1.1 mark the two releases, and
-the commits after 9fafe42 change only documents and run records. A first
-version of the ECO, which copied the whole changed cone (99 cells added, 128
-removed), signed off at commit f4f246e (runs/eco-r1.rst) and was replaced by
-this one.
+The outline (25,110 um2) and every pin of the top's abstract stand as in
+release 1.1, and the slice's final DEF is byte for byte that of release
+1.0. The mean arrival of the top's registers, which the port budgets count
+from, came 30.1 ps earlier at SS and 16.9 ps earlier at FF
+(doc/integration.rst). The top's setup at SS fell by 25.3 ps because the
+scan outputs of the slices now reach the top's output budget against an
+earlier reference. That margin is the price of the balance, and 120 ps
+remain.
+
+## Releases
+
+| Release | Commit | What it is | How to rebuild it |
+|---|---|---|---|
+| 1.0 | 91f0430 | the first signed-off unit, ring node 0 only | `make signoff` in a clean checkout of 91f0430 |
+| 1.1 | 9fafe42 | release 1.0 with the ring node straps, as an ECO on its routed top | `make signoff` in a clean checkout of 9fafe42; its top's views alone by `make mxu_slice-handoff mxu_top-finish` and then `make mxu_top_eco-handoff` |
+| 1.2 | f997fb6 | the folded sources and the balanced tree, this page | `make signoff` in a clean checkout of f997fb6 |
+
+Each commit builds with its own sources and scripts, so check one out in a
+folder of its own. Commit f997fb6 carries the local tag v1.2.
 
 ## Targets and results
 
-All figures are from the release 1.1 run at commit 9fafe42. The top's are
-those of the ECO'd top, and the slice's are those of release 1.0, which the
-run rebuilt and signed off again. "Flat" figures time both levels' netlists
-and parasitics together (`make eco-flat-timing`), and "own" figures come from
-the project's target checks (`make check-targets-mxu_slice`,
-`make check-targets-mxu_top_eco`).
+All figures are from the release 1.2 run at commit f997fb6. "Flat" figures
+time both levels' netlists and parasitics together (`make flat-timing`), and
+"own" figures come from the project's target checks
+(`make check-targets-mxu_slice`, `make check-targets-mxu_top`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +51.6 ps, top +145.5 ps, flat +44.0 ps | sign-off, flat |
-| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +13.9 ps, top +7.1 ps, flat +9.4 ps | sign-off, flat |
-| Ring clock 200 MHz, asynchronous, with the node number straps | slack >= 0 | included in the top's figures above; straps +2.00 ns setup at SS, +174 ps hold at FF | sign-off; straps in the router's timer |
-| Scan shift mode, 100 MHz | slack >= 0 | setup slice +3.69 ns, top +0.85 ns; all 32 chains shift | sign-off, scan shift simulation |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +51.6 ps, top +120.2 ps, flat +44.0 ps | sign-off, flat |
+| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +13.9 ps, top +7.2 ps, flat +2.5 ps | sign-off, flat |
+| Ring clock 200 MHz, asynchronous, with the node number straps | slack >= 0 | included in the top's figures above | sign-off |
+| Scan shift mode, 100 MHz | slack >= 0 | setup slice +3.69 ns, top +0.84 ns; all 32 chains shift | sign-off, scan shift simulation |
 | Throughput | 64 MACs per cycle | 64.0 | testbench `workload` |
 | Issue grant to accumulator update, equal in all slices | at most 6 cycles | 6 in every slice | testbench probes and RTL assertions |
 | Store grant to data at the north pins | at most 5 cycles | 5 | testbench probes |
-| Clock insertion delay, port to any register | at most 595 ps | 373.5 ps at SS | flat |
-| Clock skew, all `clk` registers | at most 100 ps | 58.4 ps at SS | flat |
-| Four slice taps | within 15 ps | 1.1 ps apart | flat |
-| Hold buffers | under 8% of cell area | slice 2.89%, top 7.56% | own |
+| Clock insertion delay, port to any register | at most 595 ps | 344.1 ps at SS | flat |
+| Clock skew, all `clk` registers | at most 100 ps | 36.6 ps at SS, 29.4 ps at FF | flat |
+| Four slice taps | within 15 ps | 0.2 ps apart | flat |
+| Top registers against slice registers (release 1.2) | within 10 ps | -7.9 ps at SS, +8.8 ps at FF | flat, own |
+| Hold buffers | under 8% of cell area | slice 2.89%, top 5.94% | own |
 | SLVT cells | at most 25% at each level | 0% at both levels | own |
 | Slice utilization | 54% | 54.1% at the floorplan, 61.8% with scan, tree and repair | own |
 | Slice outline (locked goal) | 3,760 to 3,915 um2 | 3,810.5 um2 | sign-off |
@@ -89,9 +102,9 @@ the project's target checks (`make check-targets-mxu_slice`,
 | Plain channels between slices | at most 12 um | 1.19 um widest | own |
 | Static IR drop (2% per rail, shared as 0.5% slice and 1.5% top, 2 mW per memory) | 0.5% slice, 1.5% top | 0.29% slice, 1.23% top | sign-off |
 | DRC, LVS, routing | clean | 0 violations at both levels | sign-off |
-| Slice port budgets (inputs 30 to 560 ps, outputs -20 to 700 ps) | within | inputs 50.7 to 481.1 ps, outputs -8.2 to 576.6 ps | `make eco-slice-budgets` |
-| Cells | planned 20,000 slice, 34,000 top | 9,945 slice, 18,080 top synthesized from the patched RTL; 57,823 in all | sign-off |
-| Power of the workload (TT) | none | 19.4 mW a slice, 88.0 mW the unit | sign-off |
+| Slice port budgets (inputs 30 to 560 ps, outputs -20 to 700 ps) | within | inputs 32.1 to 304.6 ps, outputs 10.8 to 564.7 ps | `make slice-budgets` |
+| Cells | planned 20,000 slice, 34,000 top | 9,945 slice, 18,080 top synthesized; 57,823 in all | sign-off |
+| Power of the workload (TT) | none | 19.4 mW a slice, 87.8 mW the unit | sign-off |
 
 The backing memory `fakeregfile_64x64` has a typical-corner timing view and
 no layout, so figures on paths through it and the memory power of 2 mW each
@@ -109,18 +122,17 @@ of your choice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, of lock, design and bench for the ECO, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case (about 10 minutes) |
-| `make signoff` | release 1.0 as before (the testbench, both levels from their sources to GDS, both whole sign-off runs, the hand-off views, flat timing, the slice budgets, the target checks and the scan shift simulation), then the ECO and the same on the ECO'd top, with its sign-off, equivalence and four-state runs, each own check with its bad input (2,117 s on eight threads for release 1.1) |
-| `make handoff` | the hand-off views of both levels and of the ECO'd top |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case |
+| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, flat timing, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (1,414 s on eight threads for release 1.2) |
+| `make handoff` | the hand-off views of both levels |
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
-| `make flat-timing`, `make slice-budgets` | flat timing of both levels, and the slice budgets measured on the routed top |
-| `make bench`, `make xcheck` | the testbench runs and the four-state run in the simulator |
-| `make mxu_top_eco-finish` | the release 1.1 top: the patched copy of the sources, its synthesis, the changed cone (`mxu_top_eco-cone`), the released netlist with that cone copied in (`mxu_top_eco-target`), the functional ECO on the released top (`mxu_top_eco-route`), the timing ECO and the final stage |
-| `make mxu_top_eco-signoff`, `make mxu_top_eco-equivalence` | sign-off of the ECO'd top, and its equivalence with the patched RTL |
-| `make eco-bench`, `make eco-ring-chain`, `make eco-xcheck`, `make eco-xcheck-netlist` | the patched testbench on the patched RTL, two chained units, and the four-state runs on the patched RTL and on the ECO'd netlist |
-| `make eco-flat-timing`, `make eco-slice-budgets`, `make check-targets-mxu_top_eco`, `make scan-shift-mxu_top_eco` | the own checks on the ECO'd top |
+| `make flat-timing`, `make slice-budgets` | flat timing of both levels at SS and FF with the clock offset, and the slice budgets measured on the routed top |
+| `make bench`, `make ring-chain`, `make xcheck`, `make xcheck-netlist` | the testbench runs, two units chained on one ring, and the four-state runs on the RTL and on the routed top |
 | `make picture` | the layout pictures in doc/ |
 | `make model` | the Murphi models of the ordering protocol (outside CI, needs Rumur) |
+
+`python3 scripts/lef_pins.py OLD.lef NEW.lef` compares the pins of two
+abstracts by name, direction, layer and shape.
 
 .ci/run installs what CI needs and runs `make ci`. The limits in
 signoff/*.limits.toml are committed, and sign-off compares them with the
@@ -128,10 +140,8 @@ locked copies where these exist.
 
 ### Hand-off views
 
-`make handoff` writes each level's views into build/LEVEL/handoff/, and
-those of the release 1.1 top, after the ECO, into build/mxu_top_eco/handoff/
-under the top's file names. The integration notes (doc/integration.rst) say
-what each view rests on.
+`make handoff` writes each level's views into build/LEVEL/handoff/. The
+integration notes (doc/integration.rst) say what each view rests on.
 
 | View | File |
 |---|---|
@@ -141,15 +151,15 @@ what each view rests on.
 | Gate-level netlist | `LEVEL.v` |
 | SPEF of each corner | `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` |
 | SDC of each mode | `LEVEL_func.sdc`, `LEVEL_shift.sdc` |
+| Mean clock latency of the registers at SS, TT and FF | `LEVEL_SS.clock`, `LEVEL_TT.clock`, `LEVEL_FF.clock` |
 
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/macros/ holds the memory's simulation model |
-| eco/ | the RTL, testbench and constraint patches of the release 1.1 ECO |
 | tb/, model/ | the top-level testbench and the transaction-level reference model |
 | model/murphi/ | protocol models |
 | constraints/ | SDC of each level, modes `func` and `shift` and the flow's own mode |
-| flow/ | one Tcl script per stage, the timing ECO, the ring node ECO and its make rules, per-level settings, the H-tree script |
+| flow/ | one Tcl script per stage, the timing ECO, per-level settings, the H-tree script |
 | tools/ | everything that names the four tools: make includes, the synthesis script, the stage wrapper |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | scripts/, tests/ | the project's own checks and their cases |
@@ -160,22 +170,28 @@ what each view rests on.
 
 The RTL is frozen at commit f19d179. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The only change so
-far is the strap inputs of release 1.1, which stands as a patch in eco/
-(eco/ring_node_rtl.patch) because on a ring that chains the clusters only
-the first unit could be reached.
+far is the strap inputs of release 1.1, because on a ring that chains the
+clusters only the first unit could be reached. Release 1.1 carried it as a
+patch on a copy, and release 1.2 folded it into rtl/, tb/, tests/scan/ and
+constraints/ byte for byte (commit fbd5834).
 
 ## Closed in this release
 
-- The unit answers to the node number on `ring_node_id`, so the 16 clusters
-  can share one ring (the node 0 limit of release 1.0).
-- The change is an ECO on the routed top of release 1.0, made by make from a
-  clean checkout: 13 cells added, 3 removed, none of the released cells
-  moved or resized, the four pins on free M5 tracks, and the slices
-  untouched. signoff/mxu_top_eco.toml signs it off with the top's limits, a
-  frozen table on release 1.0 and goals on the changes.
-- The change had its own review, whose eight findings stand in
+- The top's registers are clocked with the slices' registers, -7.9 ps at
+  SS and +8.8 ps at FF, where release 1.1 had +26.1 and +28.0 ps. The top's
+  tree hangs on the H-tree's root output, and the H-tree script trims the
+  slice taps, the tree's root and its first level at both corners.
+- The 15 ps padding of the top's data inputs is gone, and the top's hold
+  buffers fell from 7.56% to 5.94% of the cell area.
+- Flat timing reports the offset at every corner, and the top's target
+  check judges it, with a bad-input case.
+- The ring node change is part of the sources. The ECO's patches,
+  configuration and make rules are gone, ring_node is a sign-off testbench
+  run, and the two-unit ring chain runs in `make bench` and CI.
+- The slice's outline is fixed in its settings at that of release 1.0, so
+  the slice no longer follows its synthesized area.
+- The change had its own review, whose six findings stand in
   doc/design_review.rst with their fixes.
-- The run records top-r1 and top-r2 describe the router's messages in words.
 
 ## Open items
 
@@ -190,29 +206,25 @@ the first unit could be reached.
   simulation without delays cannot see; in the slice `held_spill` stuck at 1
   and the capture of `held_out_ctx` in every cycle, both of which change the
   backing store only where its contents are never read again. The mutants
-  of the patched RTL left the same two at the top.
+  of the folded RTL left the same four.
 - The protocol models run at a reduced size (two cores, three contexts), as
   model/murphi/README.rst says. Four-core starvation and the 200-cycle
   service bound are checked by the testbench only.
-- The top's hold buffers take 7.56% of the cell area, against a limit under
-  8%. Most of the rise from 6.46% (top-r7) pads the top's data inputs for
-  flat timing. The ECO added none.
-- The top's registers are clocked about 26 ps after the slices' registers
-  at SS. The top's tree alone already reaches its registers later than the
-  target that the H-tree script takes from the slices' timing views (328.1
-  against 316.5 ps in its placement estimate), and the script can only add
-  delay. The skew of 58.4 ps is within the limit of 100 ps.
+- The two offsets cannot both be zero. The top's path below the root holds
+  more wire than the slices', so a change of a cell moves SS about twice as
+  far as FF, and the offsets of one layout lie about 17 ps apart. The trim
+  centres them, and the earliest slice input at FF, 32.1 ps against its
+  30 ps budget, keeps the FF offset above about +5 ps.
+- The H-tree script's estimate allowance (`htree_estimate_bias`) was
+  measured on run top-r14. A later change of either level that moves the
+  estimate's error is caught only after routing, by the target check.
 - The top's flow does not see the slice budgets, since the slices' timing
-  views show only their short internal paths. `make slice-budgets` and
-  `make eco-slice-budgets` check them after routing.
-- The two-unit ring chain runs only in `make eco-ring-chain`, since
-  sign-off's testbench holds one design under test. No chain of two
-  hardened units was timed through their Liberty views.
-- The locked limits give no budget to the straps. The ECO's configuration
-  gives them the ring's 2.0 ns input budget in both modes.
-- Sign-off reports no slack by port, so the straps' own figures (+2.00 ns
-  setup at SS, +174 ps hold at FF) come from the router's timer on the ECO'd
-  database; sign-off times them within the ring clock's paths.
-- The ECO's rerouting left one released clock net of the top, behind the
-  clock gate of slot 4 of core 1, 1.1 fF heavier by coupling, which moved
-  the top's worst hold at FF from 7.6 to 7.1 ps (runs/release-1.1.rst).
+  views show only their short internal paths. `make slice-budgets` checks
+  them after routing.
+- The two-unit ring chain runs outside sign-off, since sign-off's testbench
+  holds one design under test. No chain of two hardened units was timed
+  through their Liberty views.
+- The locked limits give no budget to the straps. The top's sign-off
+  configuration gives them the ring's 2.0 ns input budget in both modes.
+- Sign-off reports no slack by port, so the slack by interface in the
+  integration notes comes from the router's timer.
