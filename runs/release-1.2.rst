@@ -46,6 +46,29 @@ views, and a sign-off of release 1.1 itself. Its figures below are those of
 runs/release-1.1.rst and of flat timing of its ECO'd top, rebuilt from
 commit 9fafe42 and timed by this release's flat timing script.
 
+The folded sources
+------------------
+
+The first commit of release 1.2 (fbd5834) applied eco/ring_node_rtl.patch,
+eco/ring_node_testbench.patch and eco/ring_node_constraints.patch to rtl/,
+tb/, tests/scan/ and constraints/. ``cmp`` found each of the six changed
+files equal to the patched copy that make had built in build/eco/src from a
+clean clone of commit 9fafe42, and ``diff -r`` found rtl/, tb/, model/,
+constraints/ and tests/scan/ equal to that copy as a whole. tb/tb_mxu.sv
+and model/mxu_model.sv equal the locked testbench and reference model, and
+sign-off's lock check passed in both runs.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 894995f (release 1.2 with documents
+and run records only), with an empty build folder and an empty HOME, passed
+10 of 10 steps in 339 s: the lock, design, bench, coverage and mutants of
+both levels, the two-unit ring chain, the slice's widths, the slice flow
+through placement with its equivalence check, early sign-off of both levels
+and the floorplan check with its bad case. The mutants of the folded RTL
+left the same four survivors as release 1.0.
+
 The tree
 --------
 

@@ -36,7 +36,8 @@ ECO's patches, configuration and rules are gone.
 a clean checkout with an empty build folder at commit f997fb6
 (runs/release-1.2.rst) gave SIGNOFF PASS at `mxu_slice` and at `mxu_top`,
 and every check of the project's own passed, each with its bad input.
-signoff/pending is empty.
+signoff/pending is empty. CI (`.ci/run`) passed on a clean clone with an
+empty HOME in 339 s.
 
 | Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
@@ -122,7 +123,7 @@ of your choice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case (339 s for release 1.2) |
 | `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, flat timing, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (1,414 s on eight threads for release 1.2) |
 | `make handoff` | the hand-off views of both levels |
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
