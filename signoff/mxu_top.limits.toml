@@ -11,10 +11,12 @@ ir_drop_pct = 1.5
 [timing]
 
 # Clocks by mode
+# The core clock is held to the 1 GHz speed grade. Release 1.2 closed at
+# the specification's 900 MHz (1.111 ns) and rebuilds from its own commit.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.010, 0.035]
 
 [[timing.clock]]
