@@ -300,6 +300,41 @@ An input's budget is its external delay, and an output's is its output
 delay. The scan ports are timed only by the 10 ns shift clock and keep 60%
 of the period outside.
 
+The tree at 1 GHz
+-----------------
+
+Release 2.0 keeps the tree of release 1.2 and its targets. None of the
+clock figures depends on the period, so the budgets for 1 GHz are those of
+release 1.2's tree:
+
+===================================  ==============  ======================  ==========================
+Figure                               Limit           Release 1.2, flat       Room at 1.000 ns
+===================================  ==============  ======================  ==========================
+Insertion delay at SS                595 ps          344.1 ps                250.9 ps
+Skew over all ``clk`` registers      100 ps          36.6 ps SS, 29.4 ps FF  63.4 ps
+Slice taps apart                     15 ps           0.2 ps                  14.8 ps
+Offset, top less slices              ±10 ps          -7.9 ps SS, +8.8 ps FF  2.1 ps SS, 1.2 ps FF
+Slice inputs, earliest at FF         at least 30 ps  32.1 ps                 2.1 ps
+Flat hold at FF                      at least 0      +2.5 ps                 2.5 ps
+===================================  ==============  ======================  ==========================
+
+The slice port budgets above stay in picoseconds, because the outside part
+of each path is the top's flop and wire, not a share of the period. The
+period comes off the part inside the slice, which is the wire from the pin
+to the port flop for an input (405 ps left of 1,000 ps after the 560 ps
+budget and 35 ps of uncertainty) and the flop's clock-to-output and the wire
+to the pin for an output (265 ps left after the 700 ps budget). The scan
+ports keep 60% of the period in mode ``func``, now 600 ps.
+
+The tightest figures are on the hold side, and none of them depends on the
+period. A faster slice synthesis changes the slice's register latency, so
+the H-tree script retrims the top's tree against the new hand-off, and the
+offset at FF must stay between about +5 ps (for the earliest slice input)
+and +10 ps. A cell that the 1 GHz work makes faster on a path from the top
+into a slice makes that input earlier at FF. The SLVT step, if one is
+needed, therefore leaves alone every cell whose hold slack at FF is under
+the flow's hold margin.
+
 Timing margins of the flow
 --------------------------
 

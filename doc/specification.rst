@@ -5,8 +5,9 @@ Vestibule-MXU is the shared matrix unit front end of a four-core CPU cluster.
 Each of the server processor's 16 clusters carries one. The unit takes
 outer-product, operand-load and tile-store commands from the four cores, runs
 them on one 8 x 8 grid of INT8 multipliers with INT32 accumulators, and writes
-finished tiles to the cluster L2. It is built in ASAP7 for 900 MHz (1.111 ns)
-at the slow corner, in two levels: the slice partition ``mxu_slice``, hardened
+finished tiles to the cluster L2. It is built in ASAP7 for 1 GHz (1.000 ns)
+at the slow corner, so that one layout serves the 1 GHz and the 900 MHz
+parts of the cluster, in two levels: the slice partition ``mxu_slice``, hardened
 once and placed four times, and the top ``mxu_top``, which holds the command
 queues, the scheduler, the spine, the tile drain and the configuration ring.
 The grid is of the kind used as a matrix engine beside RISC-V cores (see
@@ -30,7 +31,7 @@ Slice instances                   ``u_slice0`` (south-west, rows 0 and 1),
                                   ``u_slice1`` (south-east, rows 2 and 3),
                                   ``u_slice2`` (north-west, rows 4 and 5),
                                   ``u_slice3`` (north-east, rows 6 and 7)
-Clocks (SDC names equal ports)    ``clk`` (1.111 ns), ``ring_clk`` (5.0 ns, asynchronous)
+Clocks (SDC names equal ports)    ``clk`` (1.000 ns), ``ring_clk`` (5.0 ns, asynchronous)
 Modes                             ``func``, ``shift`` (both clocks at 10.0 ns, ``scan_en`` high)
 Resets                            ``rst_n`` (core domain), ``ring_rst_n`` (ring domain)
 Sizing parameter                  ``COLUMNS`` = 8, PE columns per slice
@@ -473,6 +474,94 @@ the parasitics of both levels then checks every top-to-slice path for setup
 and hold, since hold between neighbours on different tree branches, with 5%
 derates, is the main clock risk.
 
+Budgets at 1 GHz
+~~~~~~~~~~~~~~~~
+
+Release 2.0 closes ``clk`` at 1.000 ns in mode ``func`` at SS, with 5% OCV
+and 35 ps of setup uncertainty. Hold, the ring clock, scan shift and every
+port delay stay as they were, because the external logic that drives the
+ports keeps its own delay. Each path therefore loses 111 ps against release
+1.2, and a port path loses it from the part inside the unit. The tables
+below derive the budgets from the release 1.2 tree and layouts (run records
+*release-1.2* and *top-r16*), before any layout at the new period.
+
+The top's ports count from the mean clock arrival at the top's registers,
+and the part inside the unit is the period less the uncertainty and the
+external delay. The last two columns are release 1.2's sign-off slack at
+SS and that slack less what the new period takes.
+
+=======================================  ========  ==========  ==========  ==========  ===========
+Port group                               External  Inside at   Inside at   Slack, 1.2  Expected at
+                                         delay     1.111 ns    1.000 ns                1.000 ns
+=======================================  ========  ==========  ==========  ==========  ===========
+Core commands in (``core*_cmd_*``)       500 ps    576 ps      465 ps      +313.8 ps   +203 ps
+Core responses out (``core*_rsp_*``)     500 ps    576 ps      465 ps      +357.9 ps   +247 ps
+L2 load return in (``l2_ld_*``)          560 ps    516 ps      405 ps      +245.0 ps   +134 ps
+L2 load ready out (``l2_ld_ready``)      560 ps    516 ps      405 ps      +345.0 ps   +234 ps
+L2 store out (``l2_st_*``)               450 ps    626 ps      515 ps      +423.4 ps   +312 ps
+L2 store credit in (``l2_st_credit``)    450 ps    626 ps      515 ps      +420.3 ps   +309 ps
+Ring in and out, on ``ring_clk``         2.0 ns    2.965 ns    2.965 ns    +2,491.7 ps unchanged
+Scan in and out, mode ``func``           half the  520 ps      465 ps      +120.2 ps   +65 ps
+                                         period
+=======================================  ========  ==========  ==========  ==========  ===========
+
+The scan ports are the only ones whose budget follows the period, because
+the SDC takes half of it (556 ps at 1.111 ns, 500 ps at 1.000 ns), so the
+scan paths lose 55 ps rather than 111 ps. In mode ``shift`` every port is
+timed at 10 ns and nothing changes.
+
+The slice's budgets stay as they are. The outside part of each slice port
+path is the top's launch flop, its clock-to-output time and the spine wire,
+which do not depend on the period, so the budgets in picoseconds stand and
+the whole loss falls on the part inside the slice. Every slice port is
+registered at the pin, so that part is short.
+
+===============================  ==========  ======================  =======================  ===============
+Slice port                       Budget      Inside at 1.000 ns      Measured on release 1.2  Inside slack at
+                                 (outside)                           (outside, worst)         1.000 ns, est.
+===============================  ==========  ======================  =======================  ===============
+Inputs, latest at SS             560 ps      405 ps to the port flop 304.6 ps                 over 235 ps
+Inputs, earliest at FF           30 ps       hold of the port flop   32.1 ps                  unchanged
+Outputs, latest at SS            700 ps      265 ps from the flop    564.7 ps                 about 80 ps
+Outputs, earliest at FF          -20 ps      hold at the top         10.8 ps                  unchanged
+Scan ports, mode ``func``        60% of the  365 ps                  not measured             not timed apart
+                                 period
+===============================  ==========  ======================  =======================  ===============
+
+The register-to-register paths carry the real risk. On release 1.2 the
+slice met setup by 51.6 ps on the accumulate loop of the PEs (bank select,
+then a 32-bit add that the synthesis built as a ripple chain in its upper
+half, because it had the time), the top by 137.3 ps on the drain's address
+tag, and flat timing by 44.0 ps on the same PE loop. At 1.000 ns these
+become -59.4 ps, +26.3 ps and -67.0 ps if nothing else changes. The
+synthesis builds every adder and multiplier to the clock that it is given,
+so the first step is to synthesize both levels at 1.000 ns as they stand and
+time them flat at placement. The fixes then follow the cause of each
+failing group. Logic depth is fixed in the RTL within the same cycle counts
+(the grant to accumulator update stays at 6 cycles and the store grant to
+the north pins at 5), wire by the floorplan, the spine's register placement
+or the pin order, and a last few picoseconds by a scripted step that swaps
+only cells on failing paths to SLVT.
+
+The workload's power and the static drop rise with the clock. On release
+1.2 the workload took 87.8 mW at TT (19.4 mW a slice, of which 0.26 mW
+leakage, mostly in the memories), and the drop was 1.23% at the top and
+0.29% in the slice. Switching and internal power scale with the frequency,
+so at 1 GHz the workload takes about 97.5 mW and the drop comes to about
+1.37% and 0.32%, against limits of 1.5% and 0.5%. An SLVT cell leaks about
+13.6 nW at TT, ten times an LVT cell and a hundred times an RVT cell. At the
+limit of 25% of the cells, that is about 2,500 cells a slice and 4,500 at
+the top, which would leak about 0.2 mW in the unit, 0.2% of its power, and
+add under 0.01 points to either drop. The drop therefore does not bound the
+SLVT share, and each level can afford the full 25% by count.
+
+Hold bounds it instead. An SLVT cell on a path from the top into a slice
+makes the input earlier at FF, where release 1.2 measured 32.1 ps against
+the 30 ps budget and 2.5 ps of flat hold. The SLVT step therefore swaps only
+cells on paths that miss setup, never a cell whose hold slack at FF is below
+the flow's hold margin, and the budgets, flat hold and the target check
+judge the result after routing.
+
 Resets
 ------
 
@@ -595,7 +684,7 @@ checks, for a target that sign-off does not measure.
 ==============================================  ==========================================  =========================
 Target                                          Limit                                       Judged by
 ==============================================  ==========================================  =========================
-Core clock                                      900 MHz at SS, 0.63 V, 100 C, 5% OCV,       sign-off timing
+Core clock                                      1 GHz at SS, 0.63 V, 100 C, 5% OCV,         sign-off timing
                                                 hold also at FF
 Ring clock                                      200 MHz, asynchronous to ``clk``            sign-off timing, crossings
 Scan shift                                      100 MHz, mode ``shift``                     sign-off timing
