@@ -12,7 +12,7 @@ if {[info exists ::env(SDC_MODE)]} {
 }
 
 # Core clock
-set clk_period 1111
+set clk_period 1000
 if {$mode eq "shift"} {
   set clk_period 10000
 }

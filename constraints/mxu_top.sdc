@@ -12,7 +12,8 @@ if {[info exists ::env(SDC_MODE)]} {
 }
 
 # Core clock
-set clk_period 1111
+set core_period 1000
+set clk_period $core_period
 if {$mode eq "shift"} {
   set clk_period 10000
 }
@@ -124,7 +125,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[31]}]
 # Both resets are asserted at any time and released through a reset
 # synchronizer of their own domain, so their wires are bounded to one core
 # period rather than timed to a clock edge.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 # The synchronizer's first stage absorbs any arrival, so no hold applies.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -132,9 +133,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # clk and ring_clk are asynchronous. Each crossing enters a two-flop
 # synchronizer or a held register qualified by one, so its wire and logic are
 # bounded to one core period in place of a phase relation.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound from the ring to the core domain.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # An asynchronous capture has no hold relation to the launching edge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same from the ring to the core domain.

@@ -34,8 +34,8 @@ output_ns = [-0.020, 0.700]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.667]
-output_ns = [0.0, 0.667]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 
 # Shift mode: the same earliest times, since the same top flops drive the
 # ports, and 60% of the 10 ns period as the latest
