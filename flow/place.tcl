@@ -22,8 +22,9 @@ check_placement -verbose
 # Check constraints and supplies
 # Any gap that check_setup finds, such as an unconstrained endpoint, ends the
 # stage. Inputs without a delay are left out of it, since the asynchronous
-# resets have a maximum delay in place of one.
-estimate_parasitics -placement
+# resets have a maximum delay in place of one. The estimated wires are kept
+# for flat timing of the placed levels.
+estimate_parasitics -placement -spef_file $results/3_place.spef
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
   > $results/3_place_check_setup.rpt
 set file [open $results/3_place_check_setup.rpt]

@@ -62,14 +62,18 @@ read_parasitics
 
 # Read the constraints behind the tree
 # The SPEF is read again after the SDC, because set_load in the SDC is timed
-# wrongly until the parasitics are read once more.
-set clock_tree_built 1
+# wrongly until the parasitics are read once more. Placed layouts have no
+# tree yet, so their clocks stay ideal.
+set placed [expr {[info exists ::env(FLAT_STAGE)] && $::env(FLAT_STAGE) eq "placed"}]
+set clock_tree_built [expr {!$placed}]
 set top_sdc constraints/mxu_top.sdc
 if {[info exists ::env(TOP_SDC)]} {
   set top_sdc $::env(TOP_SDC)
 }
 read_sdc $top_sdc
-set_propagated_clock [all_clocks]
+if {!$placed} {
+  set_propagated_clock [all_clocks]
+}
 read_parasitics
 
 # Check the annotation
@@ -200,6 +204,20 @@ foreach check {max min} {
       }
     }
   }
+}
+
+# Stop before the tree on a placed layout
+if {$placed} {
+  figure misses $misses
+  close $figures
+  puts "flat: figures in $out/$name.figures, paths in $out/$name.rpt and $out/$name.ports.rpt"
+  puts "flat: $name: placed layout with ideal clocks, no tree measured"
+  if {$misses} {
+    puts "flat: $name: $misses misses"
+    exit 1
+  }
+  puts "flat: $name: every check met"
+  return
 }
 
 # Measure the tree
