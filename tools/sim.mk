@@ -2,7 +2,7 @@
 
 BENCH_DIR         := build/tb
 BENCH_RUNS        := workload fast_l2 four_cores swap_race store_stream slow_core core_reset ring_reset ring order ring_node
-BENCH_PERIOD_NS   := 1.111
+BENCH_PERIOD_NS   := 1.0
 BENCH_FILES       := model/mxu_model.sv $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_64x64.sv tb/tb_mxu.sv
 BENCH_CELL_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_POPPY       := poppy sim --top tb_mxu --threads 4 --build-threads 4

@@ -7,7 +7,7 @@ FLAT_TIMING   := laypnr -threads 4 -no_init -no_splash -exit
 CHECK_TARGETS := laypnr -threads 4 -no_init -no_splash -exit
 FLAT_CUT      := op_a_q[9]$$_DFF_P_
 
-.PHONY: flat-timing flat-timing-bad slice-budgets slice-budgets-bad check-targets-mxu_slice \
+.PHONY: path-groups path-groups-placed flat-timing flat-timing-bad slice-budgets slice-budgets-bad check-targets-mxu_slice \
   check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad check-targets-mxu_top-offset-bad
 
 # Final netlists and parasitics of both levels
@@ -45,6 +45,26 @@ flat-timing-bad:
 	else \
 	  tail -5 $(TARGETS_DIR)/flat-bad/func_slow.log; echo "FAIL  flat timing stopped without naming the cut clock"; exit 1; \
 	fi
+
+# Setup paths by cause, flat at SS in mode func: $(call group_session,OUT,ENV)
+group_session = $(flat_env) $(2) FLAT_OUT=$(1) SDC_MODE=func FLAT_CORNER=slow $(FLAT_TIMING) scripts/path_groups.tcl \
+  > $(1)/func_slow.log 2>&1
+placed_env = TOP_NETLIST=$(TOP_DIR)/3_place.v TOP_SPEF=$(TOP_DIR)/3_place.spef \
+  SLICE_NETLIST=$(BUILD)/mxu_slice/3_place.v SLICE_SPEF=$(BUILD)/mxu_slice/3_place.spef FLAT_STAGE=placed
+
+# Group the paths of the placed levels, with ideal clocks and estimated wires
+path-groups-placed: mxu_top-place
+	@mkdir -p $(TARGETS_DIR)/groups-placed
+	@$(call group_session,$(TARGETS_DIR)/groups-placed,$(placed_env)) \
+	  || { grep -E "^(flat:|FAIL)|ERROR|^Error" $(TARGETS_DIR)/groups-placed/func_slow.log; exit 1; }
+	@grep -E "^(flat: setup|groups:)" $(TARGETS_DIR)/groups-placed/func_slow.log
+
+# Group the paths of the routed levels
+path-groups:
+	@mkdir -p $(TARGETS_DIR)/groups
+	@$(call group_session,$(TARGETS_DIR)/groups,) \
+	  || { grep -E "^(flat:|FAIL)|ERROR|^Error" $(TARGETS_DIR)/groups/func_slow.log; exit 1; }
+	@grep -E "^(flat: setup|groups:)" $(TARGETS_DIR)/groups/func_slow.log
 
 # One budget session in mode func: $(call budget_session,CORNER,OUT,ENV)
 budget_session = $(flat_env) SLICE_SDC=constraints/mxu_slice.sdc $(3) FLAT_OUT=$(2) SDC_MODE=func FLAT_CORNER=$(1) \
