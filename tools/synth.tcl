@@ -51,8 +51,11 @@ foreach module $::env(BLACKBOXES) {
 read_rtl -top $top {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Build
-synthesize -stages $results/1_synth_stages
+# Build at high effort, best of four draws
+# At 1.000 ns the medium build grew the slice's cells by 1.8%, which put it
+# at 55.1% of its fixed core against the 54% of its floorplan. The longer
+# search kept the timing and took the area back to 1,911.5 um2.
+synthesize -effort high -tries 4 -stages $results/1_synth_stages
 report_results
 report_cell_usage -flat > $results/1_synth_cells.rpt
 report_checks -path_count 5 > $results/1_synth_paths.rpt
