@@ -105,9 +105,9 @@ set hold_buffer_share 0.08
 # Timing ECO on the routed layout
 # Hold at FF gets 10 ps: 2.4 ps between sign-off and the router on the same
 # extraction, 4 to 6 ps that flat timing takes from hold inside a block, and
-# about 1.5 ps for rerouting. Setup gets 10 ps, which the last runs never
-# came near.
-set eco_setup_margin 10
+# about 1.5 ps for rerouting. Setup gets 12 ps, since the PE loop read 7.6
+# ps worse flat than alone on release 1.2, with the same 2.4 and 1.5 ps.
+set eco_setup_margin 12
 set eco_hold_margin 10
 
 # Routing

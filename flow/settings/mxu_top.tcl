@@ -146,7 +146,7 @@ set cts_cluster_size 20
 set setup_margin 20
 # The margin is 5 ps rather than 2: timed flat, the mean clock arrival that
 # the port budgets count from takes in the slices' registers, which lies
-# up to 4.4 ps before the top's own mean at FF while the top's registers
+# up to 5.0 ps before the top's own mean at FF while the top's registers
 # are clocked at most 10 ps after the slices' (8,004 of 16,071 registers).
 set hold_margin 5
 set hold_buffer_limit 30
@@ -158,13 +158,13 @@ set hold_buffer_share 0.08
 set route_hold_margin -0.5
 
 # Timing ECO on the routed layout
-# Both margins are read on extracted wires. Hold at FF gets 8 ps: sign-off
+# Both margins are read on extracted wires. Hold at FF gets 9 ps: sign-off
 # read the top's worst shift path 2.4 ps below the router (1.9 against 4.3
-# ps, top-r7), the flat reference of the top's inputs lies up to 4.4 ps
+# ps, top-r7), the flat reference of the top's inputs lies up to 5.0 ps
 # before the top's own mean, and rerouting leaves about 1.5 ps. Setup gets
 # 10 ps, which the last runs never came near.
 set eco_setup_margin 10
-set eco_hold_margin 8
+set eco_hold_margin 9
 
 # Routing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
