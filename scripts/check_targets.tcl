@@ -54,6 +54,7 @@ if {$def eq ""} {
   set cell_area 0.0
   set cell_count 0
   set slvt_count 0
+  set lvt_count 0
   set hold_area 0.0
   set hold_count 0
   set hold_other {}
@@ -64,6 +65,9 @@ if {$def eq ""} {
     incr cell_count
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt_count
+    }
+    if {[string match *_ASAP7_75t_L [$master getName]]} {
+      incr lvt_count
     }
 
     # Count the hold buffers by name
@@ -87,6 +91,7 @@ if {$def eq ""} {
   } else {
     set share [expr {100.0 * $slvt_count / $cell_count}]
     report slvt_share_pct [expr {$share <= 25.0}] [format "%.1f%% of cells SLVT, %d of %d (limit 25%%)" $share $slvt_count $cell_count]
+    puts [format "check: %.1f%% of cells LVT, %d of %d (no limit)" [expr {100.0 * $lvt_count / $cell_count}] $lvt_count $cell_count]
   }
 
   # Measure the hold buffer share
