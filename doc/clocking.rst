@@ -303,9 +303,10 @@ of the period outside.
 The tree at 1 GHz
 -----------------
 
-Release 2.0 keeps the tree of release 1.2 and its targets. None of the
-clock figures depends on the period, so the budgets for 1 GHz are those of
-release 1.2's tree:
+Release 2.0 keeps the structure of release 1.2's tree, its script and its
+targets, and the script trims it again against the slice that the 1 GHz
+synthesis gives. None of the clock figures depends on the period, so the
+budgets for 1 GHz are those of release 1.2's tree:
 
 ===================================  ==============  ======================  ==========================
 Figure                               Limit           Release 1.2, flat       Room at 1.000 ns
@@ -315,7 +316,9 @@ Skew over all ``clk`` registers      100 ps          36.6 ps SS, 29.4 ps FF  63.
 Slice taps apart                     15 ps           0.2 ps                  14.8 ps
 Offset, top less slices              ±10 ps          -7.9 ps SS, +8.8 ps FF  2.1 ps SS, 1.2 ps FF
 Slice inputs, earliest at FF         at least 30 ps  32.1 ps                 2.1 ps
+Offset at FF for that input          at least +6.6   +8.8 ps                 2.2 ps
 Flat hold at FF                      at least 0      +2.5 ps                 2.5 ps
+Hold buffers, slice and top          under 8%        2.89%, 5.94%            5.1 and 2.1 points
 ===================================  ==============  ======================  ==========================
 
 The slice port budgets above stay in picoseconds, because the outside part
@@ -324,13 +327,19 @@ period comes off the part inside the slice, which is the wire from the pin
 to the port flop for an input (405 ps left of 1,000 ps after the 560 ps
 budget and 35 ps of uncertainty) and the flop's clock-to-output and the wire
 to the pin for an output (265 ps left after the 700 ps budget). The scan
-ports keep 60% of the period in mode ``func``, now 600 ps.
+ports are not among the port delays that the specification fixes. Their
+budgets are the project's own and are taken as a share of the period in
+mode ``func``, 60% at the slice and half at the top (600 and 500 ps), and
+as the same share of the 10 ns period in mode ``shift``.
 
 The tightest figures are on the hold side, and none of them depends on the
 period. A faster slice synthesis changes the slice's register latency, so
-the H-tree script retrims the top's tree against the new hand-off, and the
-offset at FF must stay between about +5 ps (for the earliest slice input)
-and +10 ps. A cell that the 1 GHz work makes faster on a path from the top
+the H-tree script retrims the top's tree against the new hand-off. From
+release 1.1 to release 1.2 the earliest slice input moved 0.97 ps for each
+picosecond of the offset at FF, so on release 1.2's layout the offset must
+stay above +6.6 ps to keep that input at 30 ps, and below +10 ps. The trim
+does not see the input, so ``make slice-budgets`` judges it on every routed
+top. A cell that the 1 GHz work makes faster on a path from the top
 into a slice makes that input earlier at FF. The SLVT step, if one is
 needed, therefore leaves alone every cell whose hold slack at FF is under
 the flow's hold margin.
@@ -351,8 +360,10 @@ Hold, clock tree                        15 ps     5 ps      memories ask 50 ps o
                                                             reference of the top's inputs (top)
 Hold, global routes                     15 ps     -0.5 ps   at the top, only ends that miss are padded, because a
                                                             positive margin also pads ends against crosstalk
-Setup, ECO on extracted wires           10 ps     10 ps     not reached by any run so far
-Hold, ECO on extracted wires, FF        10 ps     8 ps      sign-off reads hold up to 2.4 ps below the router on the
+Setup, ECO on extracted wires           12 ps     10 ps     the PE loop reads 7.6 ps worse flat than alone (slice,
+                                                            release 1.2), with 2.4 ps to sign-off and 1.5 ps for
+                                                            rerouting; not reached by any run so far (top)
+Hold, ECO on extracted wires, FF        10 ps     9 ps      sign-off reads hold up to 2.4 ps below the router on the
                                                             same extraction, rerouting moves it by about 1.5 ps, flat
                                                             timing takes 4 to 6 ps inside a block (slice) and moves
                                                             the reference of the top's inputs (top)
@@ -362,11 +373,13 @@ The flat reference of the top's inputs is the mean clock arrival over all
 16,071 ``clk`` registers, 8,004 of them in the slices, while the top's own
 flow and sign-off count the port budgets from the top's 8,067 registers
 alone. With the top's registers clocked an offset d after the slices', the
-flat reference lies 8,004/16,071 x d before the top's, which is 4.4 ps at
+flat reference lies 8,004/16,071 x d before the top's, which is 5.0 ps at
 the ±10 ps that the target check allows and 4.4 ps at FF on release-1.2
 (+8.8 ps). A top input that meets hold in the flow by that much meets it
 flat. The top's hold margin at the tree is therefore 5 ps, and the ECO's is
-2.4 + 1.5 + 4.4 = 8.3 ps, rounded to 8 ps. Release 1.1 held 8 and 10 ps
+2.4 + 1.5 + 5.0 = 8.9 ps, rounded to 9 ps. Release 1.2 took 4.4 ps for
+the first term and ran its ECO at 8 ps, which covered only offsets up to
++8.2 ps. Release 1.1 held 8 and 10 ps
 here, and padded the data inputs by 15 ps in the flow's mode, because its
 top was clocked 26 to 28 ps late and the flat reference lay 6 to 13 ps
 early. On release-1.2 the worst flat hold is 2.5 ps at FF, on

@@ -386,3 +386,135 @@ review showed.
        from the ring's own mean and both crossings ignore clock latency.
      - sign-off of ``mxu_top``
      - clocking: The top's tree
+
+Release 2.0: the 1 GHz speed grade
+----------------------------------
+
+The plan for 1 GHz (*Vestibule-MXU specification*, section Budgets at
+1 GHz, and *Vestibule-MXU clocking*, section The tree at 1 GHz) was
+reviewed from the requirements, the plan and the run records of release
+1.2 alone, before any layout at the new period was read. The reviewer
+worked the grant path with its tag match, bank select and fan-out to the
+accumulator bits, the A and B broadcasts to the far slice, the drain merge
+onto the north port, hold at FF with SLVT cells on paths into the slices,
+and the top's drop at the new frequency and leakage, and recomputed every
+table of the plan. The grant path keeps at least +26.2 ps at the top, the
+broadcasts about +494 ps flat, the drain merge about +214 ps flat within
+its 5 cycles, and the drop about 1.37% at the top and 0.32% in the slice,
+so these cases hold, and every table added up. The rows below are the
+faults that the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - D1
+     - The PE's accumulate loop took 1,024.5 ps from the bank select flop
+       to the bank on release 1.2 and reads -59.5 ps at 1.000 ns, but the
+       plan gave it no budget. The sizes table counted 32 gate enables per
+       slice for the bank select and left out the 512 read selects of the
+       banks that the add takes, which lie on that loop.
+     - medium
+     - The plan states the loop's budget (937 ps from flop to flop, less
+       the flat loss) and counts the read selects. Each PE registers the
+       select in a flop of its own, which drives only the 32 read selects
+       and two gate enables of that PE.
+     - runs speed-r1 and speed-r2, ``make path-groups-placed``
+     - S: Bank select, Budgets at 1 GHz
+   * - D2
+     - The slice's ECO setup margin of 10 ps was set when no run came near
+       it. On release 1.2 the PE loop read 7.6 ps worse flat than in the
+       slice's own timing, so an end repaired to +10 ps would read about
+       -1.5 ps flat after the 2.4 ps between the router and sign-off and
+       the 1.5 ps of rerouting.
+     - medium
+     - The slice's ECO setup margin is 12 ps.
+     - ``make flat-timing``
+     - clocking: Timing margins of the flow
+   * - D3
+     - The slice's outline is fixed, and a synthesis at 1.000 ns rebuilds
+       every adder and multiplier for the shorter period. At 2.2 um2 a PE
+       for each point of the core, 5% more cell area puts the slice at
+       56.4% against its 54% at the floorplan, and the plan gave no area
+       budget.
+     - medium
+     - The plan states the area that the floorplan check allows (54% of
+       the core within half a point). The first synthesis at 1.000 ns
+       filled 55.1%, and synthesis at high effort, best of four draws,
+       takes it back within the budget.
+     - ``make mxu_slice-check-floorplan`` (CI), runs speed-r1 and speed-r2
+     - S: Budgets at 1 GHz
+   * - D4
+     - An SLVT step that guards only hold slack at FF would pass a swap on
+       the path to ``swap_out_ctx[2]`` of ``u_slice0``, which the top sees
+       with about 16 ps of hold through the slice's timing view, while the
+       slice input keeps only 2.1 ps over its 30 ps budget.
+     - medium
+     - An SLVT step leaves out every cell in the fan-in of a slice input
+       pin. No SLVT step was needed for release 2.0, and both levels have
+       no SLVT cell.
+     - ``make slice-budgets``, ``make check-targets-mxu_top``
+     - S: Budgets at 1 GHz
+   * - D5
+     - The SLVT guard was judged before the swap, so a cell at exactly the
+       hold margin could be swapped and lose its margin to the swap.
+     - medium
+     - An SLVT step times hold at FF again after each swap and takes it
+       back under the margin. No such step was needed.
+     - ``make flat-timing``
+     - S: Budgets at 1 GHz
+   * - D6
+     - The earliest slice input moved 0.97 ps for each picosecond of the
+       offset at FF, so on release 1.2's layout it reaches 30 ps at an
+       offset of +6.6 ps, not +5 ps, and the trim, which centres the two
+       corners, does not see that bound.
+     - medium
+     - The bound is +6.6 ps on release 1.2's layout and is judged as the
+       earliest slice input itself on every routed top.
+     - ``make slice-budgets``
+     - clocking: The tree at 1 GHz
+   * - D7
+     - With the top 10 ps after the slices the flat reference of the top's
+       inputs lies 8,004/16,071 x 10 = 5.0 ps early, not 4.4 ps, so the
+       top's ECO hold margin of 8 ps covers offsets only up to +8.2 ps. A
+       top input repaired to 8 ps reads -0.9 ps flat at +10 ps.
+     - medium
+     - The top's ECO hold margin is 9 ps (2.4 + 1.5 + 5.0).
+     - ``make flat-timing``
+     - clocking: Timing margins of the flow
+   * - D8
+     - The scan ports' budgets follow the period (half of it at the top,
+       60% at the slice), while every port delay of the specification stays
+       in nanoseconds. Held at 555.6 ps the top's path from ``u_slice0`` to
+       ``scan_out[3]`` would keep about 9 ps. The clocking document also
+       said in one place that only the shift clock times the scan ports.
+     - low
+     - The scan ports are not among the port delays that the specification
+       fixes, and their budgets are the project's own share of the period,
+       as the constraints have taken them since release 1.0. The share
+       stays. The clocking document now states once how each mode times
+       them.
+     - sign-off of ``mxu_top``
+     - clocking: The tree at 1 GHz
+   * - D9
+     - Three places still gave 900 MHz figures: the ``clk`` row of the
+       interface, the 890 ps left for the swap's read path, and the
+       statement that release 2.0 keeps release 1.2's tree while its
+       script retrims it.
+     - low
+     - The three places give the 1 GHz figures.
+     - none needed
+     - I: Ports, S: Residency and swaps, clocking: The tree at 1 GHz
+   * - D10
+     - The table of clock figures at 1 GHz left out the hold buffer share
+       and the bound on the offset at FF.
+     - low
+     - Both rows are in the table with their room.
+     - ``make check-targets-mxu_slice``, ``make check-targets-mxu_top``
+     - clocking: The tree at 1 GHz

@@ -34,7 +34,7 @@ clock at the registers, in mode ``func``.
 =====================  ===  =====  ======  ======================================
 Port                   Dir  Width  Edge    Meaning
 =====================  ===  =====  ======  ======================================
-``clk``                in   1      south   core clock, 900 MHz
+``clk``                in   1      south   core clock, 1 GHz
 ``ring_clk``           in   1      south   ring clock, 200 MHz, asynchronous
 ``rst_n``              in   1      south   core domain reset, active low
 ``ring_rst_n``         in   1      south   ring domain reset, active low

@@ -184,9 +184,10 @@ the choice of victim to the first grant on the new context a swap takes about
 
 The memory gives read data 218 ps after its clock in its Liberty view, which
 is a typical-corner view only, and asks for 50 ps of setup and hold on its
-inputs. The bank write at the end of the next cycle leaves about 890 ps of the
-period, before uncertainty and setup, for the wire back across the slice and
-the bank's input select. These margins are estimates, and sign-off derates the
+inputs. The bank write at the end of the next cycle leaves about 780 ps of the
+1,000 ps period (760 ps under the 10% derate on the memory), before
+uncertainty and setup, for the wire back across the slice and the bank's
+input select. These margins are estimates, and sign-off derates the
 memory's typical-only view by 10% when it times the path.
 
 Scheduler rules
@@ -252,7 +253,9 @@ Command buffer per core       4                    ``coreN_cmd_ready`` is a flop
                                                    kept free for commands already on their way
 Store credits                 16                   credit loop of at most 15 cycles at one row a cycle
 Accumulator bits per slice    1,024                16 PEs x 2 banks x 32 bits
-Bank-select loads per slice   32 gate enables      one clock gate per PE bank
+Bank-select loads per slice   32 gate enables,     one clock gate per PE bank, and the
+                              512 read selects     read of the bank that the add takes, 32
+                                                   bits in each PE from its own flop
 Backing bits per slice        8,192                16 contexts x 512 bits, two 64 x 64 memories
 Slot flip-flops               4,096                4 cores x 8 slots x 128 bits
 ============================  ===================  ======================================================
@@ -292,7 +295,10 @@ cycle 0, copied into each slice's launch flops in cycle 1 and into the copies
 per PE group in cycle 3, and it reaches the banks only through their clock
 gates. Each slice has one clock gate for each bank of each PE, so the select
 drives 32 gate enables per slice, each from its group's copy, rather than
-1,024 flop enables, and no single net drives them all.
+1,024 flop enables, and no single net drives them all. The select also
+chooses the bank that the PE's add reads in cycle 5. Each PE registers the
+select in its own flop in cycle 4, so that flop drives the 32 read selects
+and the two gate enables of its PE and nothing else.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -533,7 +539,18 @@ slice met setup by 51.6 ps on the accumulate loop of the PEs (bank select,
 then a 32-bit add that the synthesis built as a ripple chain in its upper
 half, because it had the time), the top by 137.3 ps on the drain's address
 tag, and flat timing by 44.0 ps on the same PE loop. At 1.000 ns these
-become -59.4 ps, +26.3 ps and -67.0 ps if nothing else changes. The
+become -59.4 ps, +26.3 ps and -67.0 ps if nothing else changes. The loop
+took 1,024.5 ps from the select flop to the bank, so it must lose about
+87 ps to meet the flow's 20 ps setup margin at 1,000 ps (937 ps from flop
+to flop, less the 7.6 ps that flat timing takes inside the slice).
+
+The slice's outline is fixed, so a faster synthesis must also fit its
+area. The core of 993 sites by 245 rows holds 3,547.1 um2, and the
+floorplan check takes the synthesized cells and memories to 54% of it
+within half a point, so at most 1,933 um2 by the cells' outlines, where
+release 1.2 stood at 54.1%. Every point of the core is about 35 um2, or
+2.2 um2 a PE. Where a swap to a faster Vt and a larger cell would both
+close a path, the swap keeps the area. The
 synthesis builds every adder and multiplier to the clock that it is given,
 so the first step is to synthesize both levels at 1.000 ns as they stand and
 time them flat at placement. The fixes then follow the cause of each
@@ -557,10 +574,13 @@ SLVT share, and each level can afford the full 25% by count.
 
 Hold bounds it instead. An SLVT cell on a path from the top into a slice
 makes the input earlier at FF, where release 1.2 measured 32.1 ps against
-the 30 ps budget and 2.5 ps of flat hold. The SLVT step therefore swaps only
-cells on paths that miss setup, never a cell whose hold slack at FF is below
-the flow's hold margin, and the budgets, flat hold and the target check
-judge the result after routing.
+the 30 ps budget, and the top's flow sees the slice only through its timing
+view, so it cannot see that budget. An SLVT step, where one is needed,
+therefore leaves out every cell in the fan-in of a slice input pin, which
+keep over 235 ps of setup in any case. It swaps only cells on paths that
+miss setup, times hold at FF again after each swap and takes the swap back
+if the hold slack falls under the flow's hold margin. The budgets, flat
+hold and the target check judge the result after routing.
 
 Resets
 ------
