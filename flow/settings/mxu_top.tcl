@@ -128,8 +128,9 @@ set htree_trim_flavour R
 set htree_tree_ndr full
 # The placement estimate misses part of the extracted wire and the slower
 # edge that a tap gives the slice's clock pin. The flat offset came out
-# this much below the script's estimate on top-r14, with the taps it kept.
-set htree_estimate_bias {slow -7.8 fast -3.5}
+# this much below the script's raw estimate on speed-r2, the first top on
+# the 1 GHz slice, with the taps it kept (speed-r1 agreed within 0.1 ps).
+set htree_estimate_bias {slow -6.2 fast -2.7}
 set htree_trunk_layers M7
 set htree_layers M6-M7
 set htree_tap_gap 1.0
