@@ -17,23 +17,16 @@ set titles {
   other      "other paths"
 }
 
-# Sort a path into one group
+# Sort a path into one group by its ends
 # The first rule that matches decides, so a path to a scan port counts under
 # scan whatever it passes, a path into a memory counts as a memory path
-# wherever it starts, and a slice pin that carries operands,
+# wherever it starts, and a path between the levels that carries operands,
 # drain data or the bank select counts under that traffic, not as a port.
 proc path_group {path} {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  set through {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_hierarchical]} {
-      lappend through [get_full_name $pin]
-    }
-  }
-  set names [concat [list $start $end] $through]
-  set slice_pins [lsearch -all -inline -regexp $through {^u_slice[0-3]/[^/]+$}]
+  set names [list $start $end]
+  set levels [lmap name $names {expr {[regexp {^u_slice[0-3]/} $name] ? "slice" : "top"}}]
   if {[regexp {^scan_(in|out)} $start] || [regexp {^scan_(in|out)} $end]} {
     return scan
   }
@@ -49,7 +42,7 @@ proc path_group {path} {
   if {[lsearch -regexp $names {op_a|op_b|u_spine|copy_a|copy_b}] >= 0 && ![string match *product* $end]} {
     return operand
   }
-  if {[llength $slice_pins]} {
+  if {[lindex $levels 0] ne [lindex $levels 1]} {
     return ports
   }
   if {[string match *product* $end]} {
@@ -63,15 +56,19 @@ proc path_group {path} {
 
 # Measure depth and wire share of one path
 # Depth counts the cells between launch and capture. The wire share is the
-# delay of the nets over the data path from the launching clock pin.
+# delay of the nets over the data path from the launching clock pin. The
+# path is found again alone, because the points of paths far down a long
+# list come back without pins, and a port's point has no pin either, so
+# such points are passed over.
 proc path_shape {path} {
   set cells 0
   set wire 0.0
   set previous ""
   set first ""
   set last 0.0
+  set path [lindex [find_timing_paths -path_delay max -to [get_property $path endpoint] -group_path_count 1] 0]
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
+    if {[catch {get_property $point pin} pin]} continue
     set arrival [get_property $point arrival]
     if {[get_property $pin is_hierarchical]} continue
     if {$first eq ""} {
@@ -86,6 +83,9 @@ proc path_shape {path} {
     }
     set previous $arrival
     set last $arrival
+  }
+  if {$first eq ""} {
+    error "groups: no point of the path to [get_full_name [get_property $path endpoint]] has a pin"
   }
   set total [expr {$last - $first}]
   set share [expr {$total > 0 ? 100.0 * $wire / $total : 0.0}]
