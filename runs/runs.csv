@@ -30,3 +30,7 @@ top-r15,7a8e3e9 + work tree,mxu_top,6_final (GDS),44.0 flat,0,5.7 flat,0,0,5373,
 top-r16,cff943b,mxu_top,6_final (GDS),44.0 flat,0,3.4 flat,0,0,5323,"top hold margins 5 ps at the tree and 8 ps in the ECO: offset -8.1 ps SS, +8.7 ps FF, hold buffers 5.95%"
 record-1.2,6bc3b1e,both,6_final (GDS),51.6 slice / 120.2 top / 44.0 flat,0,13.9 slice / 7.2 top / 2.5 flat,0,0,1729 / 5316,"make signoff --record from an empty build: SIGNOFF PASS at both levels, offset -7.9 ps SS, +8.8 ps FF, hold buffers 5.94%; the budget check's bad case passed its input (mended in b81472b)"
 release-1.2,f997fb6,both,6_final (GDS),51.6 slice / 120.2 top / 44.0 flat,0,13.9 slice / 7.2 top / 2.5 flat,0,0,1729 / 5316,"make signoff --release from an empty build: SIGNOFF PASS at both levels with the lock compared and the record checked, 20 of 20 steps passed in 1414 s; offset -7.9 ps SS, +8.8 ps FF; hold buffers 5.94%; final DEF files equal to the record run's"
+speed-r1,fdfcf66,both,6_final (GDS),42.5 slice / 63.8 top / 42.5 flat,0,14.1 slice / 8.1 top / 0.1 flat,0,0,1790 / 5240,"release 1.2 synthesized at 1.000 ns as it stands: no failing end in any path group (release 1.2's layout timed at 1.000 ns had 688, all deep logic in the PEs); both sign-offs pass but for the record; the slice fills 55.1% of its core at the floorplan (fails 54%)"
+speed-r2,077a7b5,both,6_final (GDS),38.3 slice / 54.6 top / 40.7 flat,0,14.0 slice / 9.1 top / 3.5 flat,0,0,1754 / 5271,"synthesis at high effort, best of four: slice 54.2% at the floorplan; slice ECO setup margin 12 ps, top ECO hold margin 9 ps; offset -5.4 ps SS, +9.5 ps FF; estimate allowance derived again from this run"
+speed-r3,10261ce,mxu_top,6_final (GDS),40.7 flat,0,3.2 flat,0,0,5320,"H-tree allowance -6.2 ps SS, -2.7 ps FF: offset -7.7 ps SS, +9.2 ps FF, hold buffers 6.90%, earliest slice input 35.3 ps"
+record-2.0,10261ce,both,6_final (GDS),46.9 slice / 106.3 top / 40.7 flat,0,13.2 slice / 6.8 top / 3.2 flat,0,0,1759 / 5321,"make signoff --record from an empty build at 1.000 ns: SIGNOFF PASS at both levels, 20 of 20 steps in 1410 s; final DEF files equal to speed-r3's"
