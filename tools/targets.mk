@@ -7,7 +7,7 @@ FLAT_TIMING   := laypnr -threads 4 -no_init -no_splash -exit
 CHECK_TARGETS := laypnr -threads 4 -no_init -no_splash -exit
 FLAT_CUT      := op_a_q[9]$$_DFF_P_
 
-.PHONY: path-groups path-groups-placed flat-timing flat-timing-bad slice-budgets slice-budgets-bad check-targets-mxu_slice \
+.PHONY: port-slack path-groups path-groups-placed flat-timing flat-timing-bad slice-budgets slice-budgets-bad check-targets-mxu_slice \
   check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad check-targets-mxu_top-offset-bad
 
 # Final netlists and parasitics of both levels
@@ -65,6 +65,16 @@ path-groups:
 	@$(call group_session,$(TARGETS_DIR)/groups,) \
 	  || { grep -E "^(flat:|FAIL)|ERROR|^Error" $(TARGETS_DIR)/groups/func_slow.log; exit 1; }
 	@grep -E "^(flat: setup|groups:)" $(TARGETS_DIR)/groups/func_slow.log
+
+# Slack of the top's ports by interface, setup at SS and hold at FF, on the hand-off's parasitics
+port-slack:
+	@mkdir -p $(TARGETS_DIR)/ports
+	@for corner in slow fast; do \
+	  $(call backend_env,mxu_top) SDC_MODE=func PORT_CORNER=$$corner $(FLAT_TIMING) scripts/port_slack.tcl \
+	    > $(TARGETS_DIR)/ports/func_$$corner.log 2>&1 \
+	    || { grep -E "^(ports:|FAIL)|ERROR|^Error" $(TARGETS_DIR)/ports/func_$$corner.log; exit 1; }; \
+	  grep -E "^ports:" $(TARGETS_DIR)/ports/func_$$corner.log; \
+	done
 
 # One budget session in mode func: $(call budget_session,CORNER,OUT,ENV)
 budget_session = $(flat_env) SLICE_SDC=constraints/mxu_slice.sdc $(3) FLAT_OUT=$(2) SDC_MODE=func FLAT_CORNER=$(1) \
