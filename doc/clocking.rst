@@ -41,7 +41,7 @@ Setting                     Value                                      Use
 ``htree_trim_flavour``      R                                          flavour tried on the tree's first level
 ``htree_delay_buffer``      ``BUFx2_ASAP7_75t_R``                      delay buffers before the top's tree
 ``htree_tree_ndr``          full                                       non-default rule of the ``clk`` trees
-``htree_estimate_bias``     -7.8 ps at SS, -3.5 ps at FF               allowance from estimate to extraction
+``htree_estimate_bias``     -6.2 ps at SS, -2.7 ps at FF               allowance from estimate to extraction
 ``htree_trunk_layers``      M7                                         layers of the trunk
 ``htree_layers``            M6-M7                                      layers of the H
 ``htree_tap_gap``           1.0 um                                     from a slice clock pin to its tap
@@ -79,21 +79,21 @@ north of the root, which serves the tree builder as the driver of the top's
 tree. Once that tree stands, the fifth tap is taken out and the tree's root
 buffer joins the H. ``detailed_placement`` legalizes the new buffers, and
 the script sets them ``FIRM`` and prints the origin of each. The cells in
-the table are those that the trim kept on run release-1.2.
+the table are those that the trim kept on run release-2.0.
 
 ========================================  ========================  ======================================================
 Instance                                  Cell                      Placed at
 ========================================  ========================  ======================================================
 ``htree_root``                            ``BUFx16f_ASAP7_75t_R``   the mean of the four slice clock pins, with its input
                                                                     on the trunk
-``htree_tap_u_slice0`` to ``u_slice3``    ``BUFx10_ASAP7_75t_R``    in the spine, at the height of the slice's clock pin,
+``htree_tap_u_slice0`` to ``u_slice3``    ``BUFx12f_ASAP7_75t_R``   in the spine, at the height of the slice's clock pin,
                                                                     with its near edge ``htree_tap_gap`` from the pin.
                                                                     Each drives that pin alone.
-``clkbuf_0_htree_tap_top_out``            ``BUFx12f_ASAP7_75t_L``   where the tree builder put it, 18 um south of the root.
+``clkbuf_0_htree_tap_top_out``            ``BUFx16f_ASAP7_75t_R``   where the tree builder put it, 17 um south of the root.
                                                                     It is the root of the top's tree.
 ``htree_delay*``                          ``BUFx2_ASAP7_75t_R``     2 um north of the root, between the H and the top's
                                                                     tree, where the trim asks for them (none on
-                                                                    release-1.2)
+                                                                    release-2.0)
 ========================================  ========================  ======================================================
 
 Routing
@@ -161,17 +161,26 @@ path, while the slices' path holds more buffer delay. Wire delay is the same
 at both corners, and buffer delay at SS is about twice that at FF, so every
 change of a cell moves the offset about twice as far at SS as at FF, and
 the offsets of one layout lie about 17 ps apart. The trim centres them.
-On run release-1.2 it kept these, and the flat offsets came out at
--7.9 ps at SS and +8.8 ps at FF::
+On run release-1.2 it kept BUFx10 taps, an LVT root of the top's tree and
+one RVT buffer on its first level, and the flat offsets came out at
+-7.9 ps at SS and +8.8 ps at FF. On run release-2.0 the slice's registers
+came 12.4 ps later at SS and 4.5 ps later at FF than on release-1.2, and
+the trim kept these, with flat offsets of -7.7 ps at SS and +9.2 ps at
+FF::
 
-    htree: slice registers aimed at 309.8 ps slow, 167.2 ps fast
-    htree: top registers less slice registers, with the fifth tap +14.1 ps slow, +17.7 ps fast
-    htree: top registers less slice registers, from the root output -4.7 ps slow, +11.3 ps fast
-    htree: slice taps BUFx10_ASAP7_75t_R, -11.2 ps slow, +8.0 ps fast
-    htree: tree root BUFx12f_ASAP7_75t_L, -10.5 ps slow, +7.6 ps fast
-    htree: 1 of 9 first level buffers R, -8.1 ps slow, +8.5 ps fast
-    htree: slice taps BUFx10_ASAP7_75t_R, tree root BUFx12f_ASAP7_75t_L, 1 of 9 first level buffers R, -8.1 ps slow, +8.5 ps fast
-    htree: 0 delay buffers, -8.1 ps slow, +8.5 ps fast
+    htree: slice registers aimed at 322.2 ps slow, 171.7 ps fast
+    htree: top registers less slice registers, with the fifth tap +3.1 ps slow, +15.5 ps fast
+    htree: top registers less slice registers, from the root output -20.1 ps slow, +4.2 ps fast
+    htree: tree root BUFx16f_ASAP7_75t_R, -8.4 ps slow, +8.4 ps fast
+    htree: 1 of 9 first level buffers R, -5.4 ps slow, +9.5 ps fast
+    htree: slice taps BUFx12f_ASAP7_75t_R, tree root BUFx16f_ASAP7_75t_R, 0 of 9 first level buffers R, -8.4 ps slow, +8.4 ps fast
+    htree: 0 delay buffers, -8.4 ps slow, +8.4 ps fast
+
+The allowance ``htree_estimate_bias`` was measured again on run speed-r2,
+the first top on the 1 GHz slice, where the flat offsets came out 1.6 ps
+(SS) and 0.8 ps (FF) above the estimate made with the allowance of top-r14.
+On release-2.0 the estimate was still 0.7 ps low at SS and 0.8 ps low at
+FF, since the trim kept other cells.
 
 The estimate allowance holds only for layouts close to the one it was
 measured on. The top's target check therefore judges the flat, extracted
@@ -219,25 +228,27 @@ The figures below come from the routed layouts with extracted parasitics,
 timed flat with the netlists of both levels by ``make flat-timing``, which
 measures the tree at SS and FF. Each arrival is the late arrival at the
 rising edge with the 5% derate, and the skew is the latest of these less
-the earliest, over the top's and the slices' registers. The release 1.1
-column is the ECO'd top of that release, timed by the same script.
+the earliest, over the top's and the slices' registers. The release 1.2
+columns are from runs/release-1.2.rst.
 
 ==========================================  ==============  ==============  ==============  ==============
-Figure (ps)                                 1.1 SS          1.2 SS          1.1 FF          1.2 FF
+Figure (ps)                                 1.2 SS          2.0 SS          1.2 FF          2.0 FF
 ==========================================  ==============  ==============  ==============  ==============
-Root output                                 93.9            88.8            46.5            44.3
-Slice clock pins                            136.3 to 137.4  137.0 to 137.3  72.0 to 73.0    72.8 to 73.0
-Top registers of ``clk``, mean              356.0           323.4           203.3           185.0
-Slice registers, mean                       329.9           331.3           175.4           176.2
-Offset, top less slices                     +26.1           -7.9            +28.0           +8.8
-Earliest register                           315.1           307.5           165.1           166.3
-Latest register, insertion delay            373.5           344.1           217.6           195.7
-Skew over all ``clk`` registers             58.4            36.6            52.5            29.4
+Root output                                 88.8            92.3            44.3            45.5
+Slice clock pins                            137.0 to 137.3  131.4 to 132.2  72.8 to 73.0    69.0 to 69.8
+Top registers of ``clk``, mean              323.4           339.5           185.0           193.4
+Slice registers, mean                       331.3           347.2           176.2           184.2
+Offset, top less slices                     -7.9            -7.7            +8.8            +9.2
+Earliest register                           307.5           328.2           166.3           176.0
+Latest register, insertion delay            344.1           358.8           195.7           205.6
+Skew over all ``clk`` registers             36.6            30.6            29.4            29.6
 ==========================================  ==============  ==============  ==============  ==============
 
 Every figure is within its limit: 595 ps of insertion delay, 100 ps of skew
-and 15 ps between the slice taps. The skew fell with the offset, since most
-of it in release 1.1 was the offset between the two groups of registers.
+and 15 ps between the slice taps. In release 2.0 the slice taps are
+stronger (BUFx12f against BUFx10) and reach the slice pins about 5 ps
+earlier at SS, and the slice's own tree is about 20 ps longer at SS, so
+every register is clocked later.
 
 The port budgets of the top count from the mean arrival that sign-off
 reports for the top's registers, which *Vestibule-MXU integration notes*,
@@ -261,25 +272,34 @@ The inputs are ``op_*``, ``swap_*``, ``drain_valid``, ``drain_bank``,
 gives the worst figure over the four slices. ``make slice-budgets`` measured
 the columns on the release layouts. Its reference is the mean of the early
 and the late arrival at each slice's registers, which lay at 308.4 to 308.8
-ps at SS and 164.3 to 164.6 ps at FF on release-1.2.
+ps at SS and 164.3 to 164.6 ps at FF on release-1.2, and at 321.5 to 322.2
+ps and 170.8 to 171.5 ps on release-2.0.
 
-=========  ======  ===============  ===============  ===============  ==============
-Ports      Corner  Set from top-r8  release-1.1      release-1.2      Budget
-=========  ======  ===============  ===============  ===============  ==============
-Inputs     SS      482.3            481.1            304.6            at most 560
-Inputs     FF      50.9             50.7             32.1             at least 30
-Outputs    SS      620.0            576.6            564.7            at most 700
-Outputs    FF      -7.5             -8.2             10.8             at least -20
-=========  ======  ===============  ===============  ===============  ==============
+=========  ======  ===============  ===============  ===============  ===============  ==============
+Ports      Corner  Set from top-r8  release-1.1      release-1.2      release-2.0      Budget
+=========  ======  ===============  ===============  ===============  ===============  ==============
+Inputs     SS      482.3            481.1            304.6            444.0            at most 560
+Inputs     FF      50.9             50.7             32.1             35.3             at least 30
+Outputs    SS      620.0            576.6            564.7            512.6            at most 700
+Outputs    FF      -7.5             -8.2             10.8             3.6              at least -20
+=========  ======  ===============  ===============  ===============  ===============  ==============
+
+On release-2.0 the latest input is ``op_b[41]`` of ``u_slice0`` and the
+earliest ``op_mul`` of ``u_slice1``. The outputs are the drain data of
+``u_slice1`` at SS and of ``u_slice3`` at FF. The latest input came 139 ps
+later than on release-1.2 and keeps 116 ps within its budget. The top's flow
+does not hold these wires to the budgets (see below), so such a figure moves
+from layout to layout, and ``make slice-budgets`` judges it on every routed
+top. The earliest input keeps 5.3 ps.
 
 On release-1.2 the latest input is ``op_b[23]`` of ``u_slice0`` and the
 earliest ``swap_out_ctx[2]`` of ``u_slice0``. The outputs are the drain data
 of ``u_slice1`` at SS and of ``u_slice3`` at FF. The top's registers now
 launch 19 ps earlier against the slices at FF than in release 1.1, so the
 earliest input came 18.6 ps nearer its budget and keeps 2.1 ps. That is why
-the offset at FF must stay above about +5 ps, and why the trim leaves it at
-+8.8 ps rather than nearer zero. The latest inputs and the drain data gained
-in turn.
+the offset at FF had to stay above about +6.6 ps on that layout (*Vestibule-MXU
+design review*, D6), and why the trim left it at +8.8 ps rather than nearer
+zero. The latest inputs and the drain data gained in turn.
 
 The budgets were widened after top-r8 (run record *top-r9: slice budgets
 from the routed top*). Until then they were 30 to 260 ps for the inputs and

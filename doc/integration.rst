@@ -8,15 +8,54 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-The figures on this page come from run release-1.2, which is one ``make
+The figures on this page come from run release-2.0, which is one ``make
 signoff`` from a clean checkout with an empty build folder and sign-off in
-release mode at both levels, except where a table names release-1.0. That
+release mode at both levels, except where a table names another run. That
 run built both levels with the timing ECO, judged them with the whole
 sign-off, timed them flat, measured the slice port budgets, simulated the
 scan shift and wrote the hand-off views. Every figure names its run, in its
 table or in the text before it, and "flat" marks a figure of flat timing of
-both levels. Limits and settings name no run. runs/release-1.2.rst gives
-the figures of releases 1.1 and 1.2 side by side.
+both levels. Limits and settings name no run. runs/release-2.0.rst gives
+the figures of releases 1.2 and 2.0 side by side.
+
+What changed for you in release 2.0
+-----------------------------------
+
+Release 2.0 closes ``clk`` at 1.000 ns (1 GHz) in mode ``func``, so the
+same block serves the 1 GHz and the 900 MHz parts. It drops in where
+release 1.2 stood. The outline and all 778 pins of the top's abstract, and
+all 367 pins of the slice's, stand at the same place, on the same layer and
+with the same shape as in release 1.2 (run release-2.0), and the supply
+pins and the assumed bump array are unchanged. The function is that of
+release 1.2. What changed for you is the timing views, the clock arrivals
+and the timing of the ports at 1 GHz.
+
+* The Liberty views of both levels are new, from the new layouts, and the
+  slice's GDS is new too, because the slice was synthesized again at
+  1.000 ns.
+* The port delays of the specification stay in nanoseconds and do not scale
+  with the period, so at 1 GHz each port keeps 111 ps less inside the
+  block. The slack left inside at each interface is in section Port
+  budgets. The scan ports' budgets are half the period, now 500 ps in mode
+  ``func``, and the resets' bound is one period, now 1,000 ps.
+* The top's registers are clocked later, because the new slice's registers
+  are, and the top's tree is trimmed to them. Balance the ``clk`` pin in
+  your tree to the new mean arrivals:
+
+=======================================================  ==============  ==============
+``clk``, mean arrival at the top's registers (ps)        release-1.2     release-2.0
+=======================================================  ==============  ==============
+SS                                                       308.1           323.2
+TT                                                       223.4           234.3
+FF                                                       177.1           185.5
+=======================================================  ==============  ==============
+
+The hand-off views carry them as the Liberty views' clock tree path arcs,
+and the files ``mxu_top_SS.clock``, ``mxu_top_TT.clock`` and
+``mxu_top_FF.clock`` give the mean register latency from the ``clk`` pin
+at an ideal edge, without the port's driving cell. A layout that closes at
+1.000 ns also meets 900 MHz with the same port delays, and release 1.2
+(commit f997fb6) stays the release built for 900 MHz alone.
 
 What changed for you in release 1.2
 -----------------------------------
@@ -50,7 +89,7 @@ Outline and pins
 
 The outline follows from the floorplan settings and the size of the slice.
 The values below are read from the routed top of release-1.0, and releases
-1.1 and 1.2 keep them.
+1.1, 1.2 and 2.0 keep them.
 
 ==========================  ===================================================
 Item                        Value
@@ -160,7 +199,7 @@ Clocks
 ==============  ======================  ======================  ==================================
 Clock           Mode ``func``           Mode ``shift``          Pin
 ==============  ======================  ======================  ==================================
-``clk``         1.111 ns (900 MHz)      10 ns (100 MHz)         south, x = 69.420 um, on M5
+``clk``         1.000 ns (1 GHz)        10 ns (100 MHz)         south, x = 69.420 um, on M5
 ``ring_clk``    5.0 ns (200 MHz)        10 ns (100 MHz)         south, x = 69.036 um, on M5
 ==============  ======================  ======================  ==================================
 
@@ -183,14 +222,14 @@ Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ==============================================  ==============  =====  ==============  =================
 Figure (ps)                                     SS              TT     FF              Run
 ==============================================  ==============  =====  ==============  =================
-``clk``, mean arrival at the registers          308.1           223.4  177.1           release-1.2
-``clk``, port register farthest from that mean  11.3                                   release-1.2
-``clk``, the four slice clock pins              137.0 to 137.3         72.8 to 73.0    release-1.2, flat
-``clk``, earliest of the 16,071 registers       307.5                  166.3           release-1.2, flat
-``clk``, latest register (insertion delay)      344.1                  195.7           release-1.2, flat
-``clk``, skew over all registers                36.6                   29.4            release-1.2, flat
-``clk``, the eight memory clock pins            347.0 to 349.0         184.6 to 186.7  release-1.2, flat
-``ring_clk``, mean arrival at its registers     153.8           118.3  98.4            release-1.2
+``clk``, mean arrival at the registers          323.2           234.3  185.5           release-2.0
+``clk``, port register farthest from that mean  7.7                                    release-2.0
+``clk``, the four slice clock pins              131.4 to 132.2         69.0 to 69.8    release-2.0, flat
+``clk``, earliest of the 16,071 registers       328.2                  176.0           release-2.0, flat
+``clk``, latest register (insertion delay)      358.8                  205.6           release-2.0, flat
+``clk``, skew over all registers                30.6                   29.6            release-2.0, flat
+``clk``, the eight memory clock pins            364.8 to 366.5         193.0 to 195.2  release-2.0, flat
+``ring_clk``, mean arrival at its registers     154.4           118.1  98.1            release-2.0
 ==============================================  ==============  =====  ==============  =================
 
 Flat timing measures the tree at SS and FF (*Vestibule-MXU clocking*,
@@ -238,7 +277,7 @@ corner. Mode ``shift`` keeps the functional budgets on the functional ports.
    * - Scan, ``scan_en`` and ``scan_in[0:30]`` in (south),
        ``scan_out[0:30]`` out (north)
      - clk
-     - 0 to half the period, 556 in ``func`` and 5000 in ``shift``
+     - 0 to half the period, 500 in ``func`` and 5000 in ``shift``
      - the same
    * - Scan chain 31, ``scan_in[31]`` in, ``scan_out[31]`` out
      - ring_clk
@@ -246,7 +285,7 @@ corner. Mode ``shift`` keeps the functional budgets on the functional ports.
      - the same
    * - Resets, ``rst_n`` and ``ring_rst_n`` (south)
      - none
-     - at most 1111 from the pin to the synchronizer, no hold check
+     - at most 1000 from the pin to the synchronizer, no hold check
      - none
 
 The larger figure is the longest time that the outside may take. For an
@@ -266,24 +305,27 @@ The slack left inside the block with these budgets, in mode ``func``, is
 given below. It belongs to the block's layout and can be used outside only
 when you time the chip with the block's Liberty view rather than with the
 budgets. Sign-off reports no slack by port, so these figures were read with
-the router's timer on the final database of release-1.2 and the hand-off's
-parasitics, in one session for each corner.
+the router's timer on the final database of release-2.0 and the hand-off's
+parasitics, in one session for each corner (``make port-slack``).
 
 ==================  ===========  ==========  ===========  ==========  ==============
 Interface           Input        Input       Output       Output      Run
                     setup, SS    hold, FF    setup, SS    hold, FF
 ==================  ===========  ==========  ===========  ==========  ==============
-Core ports          311.1        11.7        324.8        30.1        release-1.2
-L2 load return      242.9        6.9         316.7        40.6        release-1.2
-L2 store            417.2        14.9        408.0        39.4        release-1.2
-Ring and straps     2086.5       13.5        2474.7       48.7        release-1.2
+Core ports          210.4        17.1        160.1        22.8        release-2.0
+L2 load return      153.4        9.5         181.6        41.9        release-2.0
+L2 store            294.2        19.2        273.5        29.2        release-2.0
+Ring and straps     1953.6       16.8        2514.4       42.1        release-2.0
 ==================  ===========  ==========  ===========  ==========  ==============
 
-Release 1.1 padded the ``clk`` data inputs in the flow by 15 ps, because its
-top was clocked late against the slices and flat timing counted the budgets
-from an earlier mean arrival. Release 1.2 repairs hold only where timing
-asks for it, so its input hold slacks are smaller than release-1.0's (23.8
-to 27.3 ps) and still met at every corner, flat as well.
+At 1 GHz the setup slack of the ``clk`` interfaces is about 100 ps smaller
+than in release 1.2 (311.1, 242.9 and 417.2 ps on the inputs), because
+the period lost 111 ps and the port delays stayed. Release 1.1 padded the
+``clk`` data inputs in the flow by 15 ps, because its top was clocked late
+against the slices and flat timing counted the budgets from an earlier
+mean arrival. Releases 1.2 and 2.0 repair hold only where timing asks for
+it, so their input hold slacks are smaller than release-1.0's (23.8 to
+27.3 ps) and still met at every corner, flat as well.
 
 Resets
 ------
@@ -475,18 +517,19 @@ The two add along a path into a slice. The drop was analysed at TT in mode
 ============================================  ======  ======================================  ================
 Part of the path                              Limit   Measured                                Run
 ============================================  ======  ======================================  ================
-Top, feed points to slice pins and top cells  1.5%    1.23% of ``VSS`` (8.62 mV), 1.18% of    release-1.0
-                                                      ``VDD`` (8.28 mV)
-Slice, its pins to its cells                  0.5%    0.29%                                   release-1.0
-Both, along a path into a slice               2.0%    1.52% at most, the sum of the two       release-1.0
-Left to the parent, up to the feed points     0%      0.48%, with the assumed feed only       release-1.0
+Top, feed points to slice pins and top cells  1.5%    1.33% of ``VSS`` (9.34 mV), 1.28% of    release-2.0
+                                                      ``VDD`` (8.97 mV)
+Slice, its pins to its cells                  0.5%    0.31%                                   release-2.0
+Both, along a path into a slice               2.0%    1.65% at most, the sum of the two       release-2.0
+Left to the parent, up to the feed points     0%      0.35%, with the assumed feed only       release-2.0
 ============================================  ======  ======================================  ================
 
 Under the limits the block takes the whole 2% (2% less the 1.5% at the top
 and the 0.5% in a slice), so nothing of it is left to the parent. The drop of
 your grid and package up to the M9 straps must therefore be budgeted apart
-from the 2%. The measured drops leave 0.48%, but only while the straps are
-fed as assumed.
+from the 2%. The measured drops leave 0.35%, but only while the straps are
+fed as assumed. At 1 GHz the drops rose with the workload's power, from
+1.23% and 0.29% in release 1.2.
 
 Hand-off views
 --------------
@@ -548,13 +591,12 @@ mode alone, on the extracted layout.
        whose clock arrival was nearest the mean, so the file needs no
        sign-off script.
 
-From release 1.2 the top's views in build/mxu_top/handoff/ are again built
-from the top's own flow, with the straps in its sources and constraints.
-The hand-off also writes ``<level>_SS.clock``, ``_TT.clock`` and
-``_FF.clock``, each with the mean clock latency of the level's registers at
-that corner (section What changed for you in release 1.2). The slice's
-views are those of release 1.0, whose final DEF the release 1.2 build
-reproduced byte for byte.
+Both levels' views are built from their own flows. In release 2.0 the
+slice was synthesized again at 1.000 ns, so its views and GDS are new, and
+the top's views time it by them. The hand-off also writes
+``<level>_SS.clock``, ``_TT.clock`` and ``_FF.clock``, each with the mean
+clock latency of the level's registers at that corner (section What
+changed for you in release 2.0).
 
 The flow's mode has the functional periods and leaves ``scan_en`` free, with
 its paths timed at the 10 ns shift period. The timing model of the top leaves
@@ -585,9 +627,9 @@ items). The gaps in the hand-off views are listed in the section above.
 * The protocol models run at a reduced size of two cores and three
   contexts. Starvation with four cores and the service bound of 200 cycles
   are checked by the testbench only.
-* Hold buffers take 7.56% of the top's cell area in release-1.0, against a
-  limit of 8%. Most of the rise from 6.46% in top-r7 pads the top's data
-  inputs for flat timing.
+* Hold buffers take 6.90% of the top's cell area in release-2.0 (5.94% in
+  release 1.2), against a limit of 8%. Most of them sit on the paths into
+  the landing register, the 32 operand slots and the command ports.
 * The top's flow does not see the slice port budgets, because the slices'
   timing views show only their short paths from the pins. ``make
   slice-budgets`` checks the budgets on the routed top instead

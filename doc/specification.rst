@@ -318,7 +318,8 @@ came to less than half of it, because a PE maps to about 500 cells (a signed
 8 x 8 multiplier, a 32-bit adder, 64 accumulator bits and its copies of the
 operands). The function was kept, so the slice's sizing is now 10,000 cells,
 and the locked planned size stays as the bound that sign-off applies. The
-first counts stand in the run records.
+first counts stand in the run records. Synthesized for 1 GHz at high
+effort, release 2.0 has 9,761 cells in the slice and 17,824 at the top.
 
 The slice's core follows from its cells and memories at 54% utilization:
 (1,461 + 468) / 0.54 is about 3,570 um2, which the floorplan makes 52 x 68 um
