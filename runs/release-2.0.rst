@@ -34,6 +34,17 @@ runs on the routed top, flat timing at SS and FF in both modes, the slice
 budgets, the target checks (the offset and the SLVT share among them) and
 the scan shift of both levels, each own check with its bad input.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 0b5fcdc (release 2.0 with documents
+and run records only), with an empty build folder and an empty HOME,
+passed 10 of 10 steps in 405 s: the lock, design, bench, coverage and
+mutants of both levels, the two-unit ring chain, the slice's widths, the
+slice flow through placement with its equivalence check, early sign-off of
+both levels and the floorplan check with its bad case, which now passes at
+54.2%.
+
 What was not run: the protocol models (``make model``, outside CI and
 sign-off), timing of a chain of two hardened units through their Liberty
 views, and a timing of release 2.0 at 1.111 ns, which a layout that closes

@@ -33,3 +33,9 @@ The review of the change then moved ``ring_clk`` into a tree builder call
 of its own without the non-default rule (commit 6bc3b1e). The ``clk`` trees
 and the trim came out as before, with 5.94% of hold buffers. Sign-off of
 that commit is the record run of release 1.2 (runs/release-1.2.rst).
+
+Correction, found by the review of release 2.0 (*Vestibule-MXU design
+review*, D7): with the offset at ±10 ps the flat reference lies
+8,004/16,071 x 10 = 5.0 ps before the top's mean, not 4.4 ps, which holds
+only at the +8.8 ps of this layout. The ECO margin of 8 ps covered offsets
+up to +8.2 ps, and release 2.0 raised it to 9 ps.

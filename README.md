@@ -34,7 +34,9 @@ built for 900 MHz and rebuilds from its own commit.
 run from a clean checkout with an empty build folder at commit 1e3ce5f
 (runs/release-2.0.rst) gave SIGNOFF PASS at `mxu_slice` and at `mxu_top`
 in 1,460 s, and every check of the project's own passed, each with its bad
-input. signoff/pending is empty.
+input. signoff/pending is empty. CI (`.ci/run`) passed 10 of 10 steps on
+a clean clone of commit 0b5fcdc (release 2.0 with documents only) with an
+empty HOME in 405 s.
 
 What changed since release 1.2:
 
@@ -137,7 +139,7 @@ of your choice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case (339 s for release 1.2) |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case (405 s for release 2.0) |
 | `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, flat timing, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (1,460 s on eight threads for release 2.0) |
 | `make handoff` | the hand-off views of both levels |
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
