@@ -35,4 +35,4 @@ speed-r2,077a7b5,both,6_final (GDS),38.3 slice / 54.6 top / 40.7 flat,0,14.0 sli
 speed-r3,10261ce,mxu_top,6_final (GDS),40.7 flat,0,3.2 flat,0,0,5320,"H-tree allowance -6.2 ps SS, -2.7 ps FF: offset -7.7 ps SS, +9.2 ps FF, hold buffers 6.90%, earliest slice input 35.3 ps"
 record-2.0,10261ce,both,6_final (GDS),46.9 slice / 106.3 top / 40.7 flat,0,13.2 slice / 6.8 top / 3.2 flat,0,0,1759 / 5321,"make signoff --record from an empty build at 1.000 ns: SIGNOFF PASS at both levels, 20 of 20 steps in 1410 s; final DEF files equal to speed-r3's"
 release-2.0,1e3ce5f,both,6_final (GDS),46.9 slice / 106.3 top / 40.7 flat,0,13.2 slice / 6.8 top / 3.2 flat,0,0,1759 / 5321,"make signoff --release from an empty build at 1.000 ns: SIGNOFF PASS at both levels with the lock compared and the record checked, 20 of 20 steps passed in 1460 s; offset -7.7 ps SS, +9.2 ps FF; all pins of both abstracts equal to release 1.2's; final DEF files equal to the record run's"
-ci-2.0,0b5fcdc,mxu_slice,3_place,,,,0,,,".ci/run on a clean clone with an empty HOME: 10 of 10 steps passed in 405 s"
+ci-2.0,0b5fcdc,mxu_slice,3_place,41.5 (placed),0,not timed,0,not routed,1911 synthesized,".ci/run on a clean clone with an empty HOME: 10 of 10 steps passed in 405 s; placed slice equivalent to the RTL, 54.2% at the floorplan"
