@@ -97,7 +97,7 @@ Figure                                              release 1.2            relea
 ==================================================  =====================  =====================
 ``clk`` period in mode ``func``                     1.111 ns               1.000 ns
 Setup at SS: slice, top, flat (ps)                  51.6, 120.2, 44.0      46.9, 106.3, 40.7
-Hold: slice, top, flat at FF (ps)                   13.9, 7.2, 2.5         13.2, 6.8, 3.2
+Hold at FF: slice, top, flat (ps)                   13.9, 7.2, 2.5         13.7, 6.8, 3.2
 Insertion delay, flat, SS (ps)                      344.1                  358.8
 Skew over all ``clk`` registers, flat, SS and FF    36.6, 29.4             30.6, 29.6
 Slice taps apart, flat (ps)                         0.2                    0.7

@@ -61,7 +61,7 @@ What changed since release 1.2:
 |---|---|---|
 | `clk` period, mode `func` | 1.111 ns | 1.000 ns |
 | Setup at SS: slice, top, flat | +51.6, +120.2, +44.0 ps | +46.9, +106.3, +40.7 ps |
-| Hold at FF: slice, top, flat | +13.9, +7.2, +2.5 ps | +13.2, +6.8, +3.2 ps |
+| Hold at FF: slice, top, flat | +13.9, +7.2, +2.5 ps | +13.7, +6.8, +3.2 ps |
 | Top registers less slice registers, flat | -7.9 ps SS, +8.8 ps FF | -7.7 ps SS, +9.2 ps FF |
 | Hold buffers, slice and top | 2.89%, 5.94% | 4.36%, 6.90% |
 | SLVT share, both levels | 0% | 0% |
@@ -99,7 +99,7 @@ flat-timing`), and "own" figures come from the project's target checks
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock 1 GHz, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +46.9 ps, top +106.3 ps, flat +40.7 ps | sign-off, flat |
-| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +13.2 ps, top +6.8 ps, flat +3.2 ps | sign-off, flat |
+| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +13.7 ps (+13.2 ps at TT), top +6.8 ps, flat +3.2 ps | sign-off, flat |
 | Ring clock 200 MHz, asynchronous, with the node number straps | slack >= 0 | included in the top's figures above | sign-off |
 | Scan shift mode, 100 MHz | slack >= 0 | setup slice +3.70 ns, top +0.74 ns; all 32 chains shift | sign-off, scan shift simulation |
 | Throughput | 64 MACs per cycle | 64.0 | testbench `workload` |
