@@ -393,7 +393,7 @@ Release 2.0: the 1 GHz speed grade
 The plan for 1 GHz (*Vestibule-MXU specification*, section Budgets at
 1 GHz, and *Vestibule-MXU clocking*, section The tree at 1 GHz) was
 reviewed from the requirements, the plan and the run records of release
-1.2 alone, before any layout at the new period was read. The reviewer
+1.2 alone, and the reviewer read no layout at the new period. The reviewer
 worked the grant path with its tag match, bank select and fan-out to the
 accumulator bits, the A and B broadcasts to the far slice, the drain merge
 onto the north port, hold at FF with SLVT cells on paths into the slices,

@@ -489,8 +489,8 @@ and 35 ps of setup uncertainty. Hold, the ring clock, scan shift and every
 port delay stay as they were, because the external logic that drives the
 ports keeps its own delay. Each path therefore loses 111 ps against release
 1.2, and a port path loses it from the part inside the unit. The tables
-below derive the budgets from the release 1.2 tree and layouts (run records
-*release-1.2* and *top-r16*), before any layout at the new period.
+below derive the budgets from the release 1.2 tree and layouts alone (run
+records *release-1.2* and *top-r16*).
 
 The top's ports count from the mean clock arrival at the top's registers,
 and the part inside the unit is the period less the uncertainty and the

@@ -4,7 +4,9 @@ speed-r1: both levels at 1.000 ns as they stand
 The sources, scripts and settings of release 1.2 with ``clk`` at 1.000 ns
 in the constraints of both levels (commit fdfcf66), synthesized, placed and
 routed to GDS on eight threads, timed flat, and judged by both whole
-sign-off runs.
+sign-off runs. This run was made before the plan for 1 GHz was written
+into the specification, and its results were not given to the plan's
+reviewer.
 
 Before it, release 1.2's routed layouts were timed flat at the new period
 with the path groups of ``make path-groups`` (the release 1.2 build from its

@@ -51,9 +51,11 @@ What changed since release 1.2:
 - The slice's ECO setup margin is 12 ps and the top's ECO hold margin 9 ps,
   and the H-tree script's estimate allowance was measured again on the new
   slice (runs/speed-r2.rst, runs/speed-r3.rst).
-- The plan for 1 GHz, with its budgets, was reviewed before any layout was
-  read, and its ten findings stand in doc/design_review.rst with their
-  fixes.
+- The plan for 1 GHz, with its budgets from release 1.2's tree, was
+  reviewed from the requirements, the plan and release 1.2's run records
+  alone, and its ten findings stand in doc/design_review.rst with their
+  fixes. The first layout at 1.000 ns (speed-r1) had been run before the
+  plan was written.
 - `make path-groups` sorts the failing or near-failing ends of both levels
   by cause, and `make port-slack` reports the top's slack by interface.
 
@@ -202,8 +204,8 @@ because it grew the slice's synthesized area (runs/speed-r1.rst).
   of the specification met as before.
 - The slice keeps its fixed outline and 54% at the floorplan, and no pin of
   either abstract moved.
-- The plan's budgets at 1 GHz were written and reviewed before any layout
-  at the new period, and the review's ten findings are fixed.
+- The plan's budgets at 1 GHz were written from release 1.2's tree and
+  reviewed, and the review's ten findings are fixed.
 
 ## Closed in release 1.2
 
