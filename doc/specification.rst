@@ -421,6 +421,200 @@ inside a slice and 1.5% in the top, because the drops of the two levels add.
 The analysis assumes 2 mW for each memory, which is an estimate, since the
 memory has only a typical view.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells in their base layers, so that
+a functional fix found after the base layers are made can be made in the
+metal and via layers alone. Release 2.0 carries none. A metal-only change
+on the 2.1 base adds no cell and moves none: it frees spare inputs from
+their ties, joins the spares into the changed logic and routes the new
+nets. Sign-off judges it with ``[frozen]`` and ``keep = ["base_layers"]``
+against the 2.1 layout, so the spares, their ties, the fill and every other
+cell must already stand where such a change needs them.
+
+Mix
+~~~
+
+A cluster holds the whole mix. Each spare answers one kind of change that a
+metal-only fix most often needs.
+
+==============================  =======================  ======  =====  ===============================================
+Change                          Cell                     Slice   Top    Why this cell
+==============================  =======================  ======  =====  ===============================================
+Extra term on a valid or ready  NAND2x1, LVT             1       2      an AND or OR term with an inverter beside it
+                                NOR2x1, LVT              1       2
+                                AOI21x1, LVT             1       1      a term added to an existing AND-OR or OR-AND
+                                OAI21x1, LVT             1       1
+Polarity                        INVx2, LVT               2       2      one for the new term, one for its complement
+Two-way choice                  AO22x1, LVT              1       1      a select with one spare inverter for its
+                                                                        complement (the kit has no multiplexer)
+One state bit                   DFFHQNx1, RVT            1       1      the register of the design's flops (96% are
+                                                                        x1 RVT); its inverted output takes an INV
+New long net                    BUFx4f, LVT              1       1      a 100 um new net (17 fF) adds 58 ps at SS
+Ties                            TIELOx1 and TIEHIx1,     1 + 1   1 + 1  see the tie scheme
+                                RVT
+Cells a cluster                                          12      14
+Area a cluster                                           1.15    1.33   um2
+==============================  =======================  ======  =====  ===============================================
+
+The top has two NAND2 and two NOR2 a cluster, since its fixes are mostly
+handshakes (the command queues, the scheduler and the slots), where a new
+condition usually goes on a valid and on its ready together. The slice's
+likely fixes (a bank select term, a clock gate enable, a drain choice, one
+bit of the spill and fill engine) need one of each.
+
+Drive strengths are x1, the smallest that the flow allows (the xp sizes are
+barred since they crowd pin access), so that a spare loads the net it is cut
+into with no more than the gate that synthesis would have put there (0.96 fF
+for the NAND2x1 input). The inverters are x2 and the buffer x4f because
+each drives the new net's return leg. The logic spares are LVT because a fix
+lands on a path that will have lost slack to the detour through the
+cluster: at 10 um the LVT NAND2x1 gives 33.3 ps against 40.1 ps for RVT (the
+table below). Their leakage is a small part of the level's (the release
+record gives it). The flip-flop is RVT like the design's, so its clock pin
+and timing arcs match those of the registers around it. The Vt of a spare
+cannot change in a metal-only fix, since it is set by a base layer.
+
+Distance rule
+~~~~~~~~~~~~~
+
+A fix cuts a net, takes it through a spare and back, so it adds two wire
+legs of at most the distance ``d`` from the cells it touches to the spare,
+and the spare's delay. The added delay at SS was computed with the slow
+corner's Liberty and the kit's signal wire values (32.3 ohm and 0.173 fF a
+um): a NAND2x1 RVT driver, the spare, and a flip-flop's data pin, with the
+wire's capacitance on both legs and its resistance as an Elmore term.
+
+=====  ============================  ====================================
+d      LVT NAND2x1 spare             NAND2x1 and the cluster's BUFx4f on
+                                     the return leg
+=====  ============================  ====================================
+0 um   10.5 ps                       29.8 ps
+10 um  33.3 ps                       47.4 ps
+20 um  60.1 ps                       65.4 ps
+30 um  88.1 ps                       83.3 ps
+40 um  116.4 ps                      101.4 ps
+50 um  145.4 ps                      119.9 ps
+60 um  175.9 ps                      139.1 ps
+=====  ============================  ====================================
+
+The slack that a fix can expect is the worst setup slack at SS of the logic
+where fixes are likely, on release 2.0's routed layout, less the level's ECO
+setup margin, which the fix's own timing closure keeps.
+
+- Slice: the bank select and the clock gate enables end in the PEs, whose
+  accumulate loop from the bank select is the slice's worst path, 46.9 ps.
+  With the 12 ps margin a fix has 34.9 ps, so ``d`` is at most 10.5 um.
+- Top: the worst endpoints of the command ports and queues (102.2 ps), the
+  drain (102.6 ps) and the ring (103.7 ps), timed flat; the scheduler has
+  143.3 ps and the slots 325.2 ps. With the 10 ps margin a fix has 92 ps,
+  so ``d`` is at most 31 um.
+- Top, centre channel: spares stay out of it (below), so its cells are
+  served from the spine. The worst path through any cell in it has 172.1 ps,
+  so a fix there has 162 ps: 55 um through a spare gate alone, and 73 um
+  with the cluster's buffer on the return leg.
+
+A cluster spans about 1.5 um from its centre, so the rule measures from each
+placed standard cell to the centre of the nearest full cluster and keeps 1.5
+um for the spare's place in it:
+
+==============  ==============================================  ===========
+Level           Every placed standard cell within               Distance
+==============  ==============================================  ===========
+``mxu_slice``   all cells                                       9 um
+``mxu_top``     all cells outside the centre channel            29 um
+``mxu_top``     cells in the centre channel                     64 um, with
+                                                                the buffer
+==============  ==============================================  ===========
+
+A cell more than 55 um from the nearest cluster lies in the channel's outer
+end; a fix there takes the cluster's buffer on its way back.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+A cluster serves the cells within ``D`` of it in Manhattan distance, a
+square of 2 D^2 set on its corner. The slice's cells fill about 42 x 66 um
+beside the memories, so at least 2,780 / (2 x 81) = 17 clusters are needed,
+and the edges and the memories' halos make it about 20 to 24: 240 to 290
+cells, 2.5 to 3.0% of the slice's 9,761 synthesized cells. At the top the
+spine (28.5 x 148 um) and the two bands (140 x 11.9 um) need at least 7,530
+/ (2 x 29^2) = 4.5, but the bands are thin, so each band needs one cluster
+every 2 x (29 - 6) = 46 um, about 4 each, and the spine about 6: about 14 to
+16 clusters, 200 to 230 cells, 1.1 to 1.3% of the top's 17,824. The flow
+places as many as the rule needs, and the release record gives the counts.
+
+The spares are added after synthesis, so they count neither toward the
+slice's 54% at the floorplan nor toward the synthesized cell counts. The
+reports give them on lines of their own.
+
+Placement
+~~~~~~~~~
+
+A scripted step of the placement stage places the spares after global
+placement and the scan stitching, so that no spare flop joins a chain. It
+finds the units and the free space by query and holds no coordinates:
+
+1. One cluster goes to the centroid of each unit where fixes are likely,
+   found by instance name: at the top the four command ports and their
+   queues, the scheduler, the operand slots of each core, the drain and the
+   ring; in the slice the bank select flops at the port edge, the clock
+   gates of each PE row, the spill and fill engine and the drain selection.
+2. Clusters are then added until the rule holds: each goes to the middle of
+   the cells that are not yet served around the cell farthest out of reach.
+3. A cluster's centre moves to the nearest point where the whole cluster
+   stands inside the core and clear of the keep-outs (the memory and slice
+   halos), the centre channel between the south and north slice pairs, and
+   the H-tree's path: its trunk up the spine's centre, its two bars between
+   the slice taps and the spots of its root and taps, each with 2.16 um
+   beside it. The H-tree is built after placement, so its path is found
+   from the slice clock pins in the same way as the tree's script finds it.
+4. The cells of a cluster stand side by side in four rows around the
+   centre, and the detailed placement legalizes them with the rest. They
+   are then held in place (FIRM), so that later legalization moves other
+   cells around them.
+
+The step writes a report for each level: each cluster with its cells, its
+place, its flip-flop's clock and the units nearest it.
+
+Tie scheme
+~~~~~~~~~~
+
+Every input of a cluster's spares, the flip-flop's data input included, is
+tied to the cluster's own TIELOx1. Each input has its own branch of that net,
+so cutting the branch frees one input and leaves the others tied. The
+cluster's TIEHIx1 stands beside it with its output open, as a constant 1 for
+a fix (a NAND2 used as an inverter, an AO22 used as an AND). Tied low, every
+spare's output is at a fixed level and no spare switches. The outputs are
+left open. Spares, ties and tie nets are marked don't-touch, so that no
+repair step resizes, buffers or removes them. Their names begin with
+``spare_cNN_``, where NN is the cluster number, and name the cell's role,
+for example ``spare_c07_nand2_1`` and the net ``spare_c07_tie_lo``.
+
+Spare flip-flop clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flop hangs on the clock tree from the start: its clock pin is
+on the clock net of the cluster's domain (the ungated ``clk``, or
+``ring_clk`` where most registers within reach of the cluster run on it),
+its data is tied low and its output is open. The tree builder then counts
+its load and balances it with the rest, and a metal-only fix needs no clock
+route: it frees the data input and joins the output. The other choice, a
+tied clock pin that a fix routes to a leaf net, would put an unbalanced sink
+on a built tree at 1 GHz, whose skew the fix would have to close by hand,
+and would change the clock tree that ``[frozen]`` may keep. The cost is
+one clock pin a cluster, 0.45 fF, against thousands of sinks. The
+flip-flop is left free of the don't-touch mark until the tree stands, since
+the tree builder stops on a don't-touch sink, and is marked after it.
+
+The spare flip-flop is on no scan chain. The chain count, the chains and the
+scan shift simulation stay as they are. Test sees the spares as follows:
+their inputs are tied and their outputs are open, so none of their faults
+can be set or observed, and a fault list counts them as untestable; the
+spare flip-flops toggle their clock pins only, on tied data. The functional
+logic's test is unchanged.
+
 Clocks
 ------
 
@@ -665,8 +859,8 @@ holds only while credits return promptly, and it says so.
 Test
 ----
 
-Every flip-flop except the first stages of synchronizers and the flops of the
-reset synchronizers is on a scan chain. The flops are swapped for their scan
+Every flip-flop except the first stages of synchronizers, the flops of the
+reset synchronizers and the spare flip-flops is on a scan chain. The flops are swapped for their scan
 versions (SDFHx1) after the floorplan, and the chains are stitched by location
 after a first global placement. The ASAP7 scan flop has only an inverted
 output, so a chain's polarity changes along it.
