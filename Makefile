@@ -14,7 +14,7 @@ include tools/*.mk
 
 .PHONY: all model ci signoff picture clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan \
   $(level)-scan $(level)-pdn $(level)-place $(level)-equivalence $(level)-early $(level)-design \
-  $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-views)
+  $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-check-floorplan-final $(level)-views)
 
 .DEFAULT_GOAL := all
 all: mxu_slice-place mxu_top-place
@@ -50,6 +50,9 @@ define stamp
 	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
+
+# Spare cell faults for the floorplan check, each with the item it must fail
+spare_faults := count:spare_count distance:spare_distance tie:spare_ties place:spare_places
 
 define level_rules
 $(1)_RTL = $$(call design_list,$(1),files)
@@ -100,7 +103,7 @@ $(1)-pdn: $(BUILD)/$(1)/2_3_pdn.odb
 
 # Placement
 $(BUILD)/$(1)/stamps/place.sum: $(BUILD)/$(1)/stamps/pdn.sum FORCE
-	$$(call stamp,$$@,$$< flow/place.tcl flow/scan_stitch.tcl $$($(1)_COMMON) tools/stage.tcl,$$(call route,flow/place.tcl,LOG))
+	$$(call stamp,$$@,$$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_report.tcl $$($(1)_COMMON) tools/stage.tcl,$$(call route,flow/place.tcl,LOG))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place.sum $(BUILD)/$(1)/2_3_pdn.odb
 	@echo "$(1): placement"
@@ -150,7 +153,14 @@ $(1)-check-floorplan: $(BUILD)/$(1)/3_place.odb
 	@echo "$(1): floorplan and scan targets"
 	@$$(check_env_$(1)) DEF=$(BUILD)/$(1)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
 
-# The same check must fail on a layout with one pin moved off its edge
+# The same targets on the final layout, which shows that the spares
+# came through the tree, routing and repair as placed
+$(1)-check-floorplan-final: $(BUILD)/$(1)/6_final.odb
+	@echo "$(1): floorplan and scan targets on the final layout"
+	@$$(check_env_$(1)) DEF=$(BUILD)/$(1)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check must fail on a layout with one pin moved off its edge, and
+# on each of four faults in the spare cells
 $(1)-check-floorplan-bad: $(BUILD)/$(1)/3_place.odb
 	@echo "$(1): floorplan check on a layout with one pin moved"
 	@mkdir -p $(BUILD)/$(1)/checks
@@ -164,6 +174,20 @@ $(1)-check-floorplan-bad: $(BUILD)/$(1)/3_place.odb
 	else \
 	  tail -5 $(BUILD)/$(1)/checks/moved_pin.log; echo "FAIL  the check stopped without naming the pin"; exit 1; \
 	fi
+	@for case in $(spare_faults); do \
+	  fault=$$$${case%%:*}; item=$$$${case##*:}; \
+	  echo "$(1): floorplan check on a layout with the spare fault $$$$fault"; \
+	  $$(check_env_$(1)) DEF=$(BUILD)/$(1)/3_place.def BAD_DEF=$(BUILD)/$(1)/checks/spare_$$$$fault.def SPARE_FAULT=$$$$fault \
+	    $(OPENROAD) tests/cases/spare_fault.tcl | grep -vE "^\[INFO" || exit 1; \
+	  if $$(check_env_$(1)) DEF=$(BUILD)/$(1)/checks/spare_$$$$fault.def $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(BUILD)/$(1)/checks/spare_$$$$fault.log 2>&1; then \
+	    echo "FAIL  the check passed a layout with the spare fault $$$$fault"; exit 1; \
+	  elif grep -q "^FAIL  $$$$item:" $(BUILD)/$(1)/checks/spare_$$$$fault.log; then \
+	    grep "^FAIL" $(BUILD)/$(1)/checks/spare_$$$$fault.log; echo "PASS  the check caught the spare fault $$$$fault"; \
+	  else \
+	    tail -5 $(BUILD)/$(1)/checks/spare_$$$$fault.log; echo "FAIL  the check missed $$$$item on the spare fault $$$$fault"; exit 1; \
+	  fi; \
+	done
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -202,7 +226,8 @@ mxu_slice-columns:
 # Continuous integration
 # Every step runs, whatever came before, and the summary counts them.
 CI_STEPS := mxu_slice-design mxu_top-design ring-chain mxu_slice-columns mxu_slice-place \
-  mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad
+  mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad \
+  mxu_top-check-floorplan mxu_top-check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -226,6 +251,8 @@ ci:
 # came before, and the summary counts them. The testbench runs first, since
 # the top's target check reads its figures.
 SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff xcheck-netlist \
+  mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
+  mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final \
   flat-timing flat-timing-bad slice-budgets slice-budgets-bad \
   check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad check-targets-mxu_top-offset-bad \
   scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad

@@ -454,7 +454,7 @@ One state bit                   DFFHQNx1, RVT            1       1      the regi
 New long net                    BUFx4f, LVT              1       1      a 100 um new net (17 fF) adds 58 ps at SS
 Ties                            TIELOx1 and TIEHIx1,     1 + 1   1 + 1  see the tie scheme
                                 RVT
-Cells a cluster                                          12      14
+Cells a cluster                                          11      13
 Area a cluster                                           1.15    1.33   um2
 ==============================  =======================  ======  =====  ===============================================
 
@@ -492,58 +492,66 @@ d      LVT NAND2x1 spare             NAND2x1 and the cluster's BUFx4f on
 =====  ============================  ====================================
 0 um   10.5 ps                       29.8 ps
 10 um  33.3 ps                       47.4 ps
+15 um  46.7 ps                       56.5 ps
 20 um  60.1 ps                       65.4 ps
 30 um  88.1 ps                       83.3 ps
 40 um  116.4 ps                      101.4 ps
 50 um  145.4 ps                      119.9 ps
 60 um  175.9 ps                      139.1 ps
+70 um  207.4 ps                      159.8 ps
 =====  ============================  ====================================
 
-The slack that a fix can expect is the worst setup slack at SS of the logic
-where fixes are likely, on release 2.0's routed layout, less the level's ECO
-setup margin, which the fix's own timing closure keeps.
+The slack that a fix can expect is the worst setup slack at SS, on release
+2.0's routed layout, of the paths that pass the logic where fixes are
+likely, less the level's ECO setup margin, which the fix's own timing
+closure keeps. A term added in front of a register or a gate enable lands on
+the paths into it, and one added after the register on the paths out of it.
 
-- Slice: the bank select and the clock gate enables end in the PEs, whose
-  accumulate loop from the bank select is the slice's worst path, 46.9 ps.
-  With the 12 ps margin a fix has 34.9 ps, so ``d`` is at most 10.5 um.
+- Slice: the worst such path is the accumulate loop from the PE's bank
+  select flop, 57.4 ps at sign-off. The clock gate enables have 355 ps, the
+  drain choice 175 ps and the spill and fill engine 484 ps. The slice's
+  worst path, the multiply stage at 46.9 ps, holds no logic where fixes are
+  likely. With the 12 ps margin a fix has 45.4 ps, so ``d`` is at most
+  14.5 um.
 - Top: the worst endpoints of the command ports and queues (102.2 ps), the
-  drain (102.6 ps) and the ring (103.7 ps), timed flat; the scheduler has
+  drain (102.6 ps) and the ring (103.7 ps), timed flat. The scheduler has
   143.3 ps and the slots 325.2 ps. With the 10 ps margin a fix has 92 ps,
-  so ``d`` is at most 31 um.
+  so ``d`` is at most 31.5 um.
 - Top, centre channel: spares stay out of it (below), so its cells are
-  served from the spine. The worst path through any cell in it has 172.1 ps,
-  so a fix there has 162 ps: 55 um through a spare gate alone, and 73 um
-  with the cluster's buffer on the return leg.
+  served from the spine. The worst path through any cell in it has
+  172.1 ps, so a fix there has 162 ps, which covers 55 um through a spare
+  gate alone and 71 um with the cluster's buffer on the return leg.
 
-A cluster spans about 1.5 um from its centre, so the rule measures from each
-placed standard cell to the centre of the nearest full cluster and keeps 1.5
-um for the spare's place in it:
+A cluster spans up to 1.5 um from its centre once legalized, so the rule
+measures from each placed standard cell to the centre of the nearest full
+cluster and keeps 1.5 um for the spare's place in it:
 
 ==============  ==============================================  ===========
-Level           Every placed standard cell within               Distance
+Level           Cells                                           Distance
 ==============  ==============================================  ===========
-``mxu_slice``   all cells                                       9 um
-``mxu_top``     all cells outside the centre channel            29 um
-``mxu_top``     cells in the centre channel                     64 um, with
-                                                                the buffer
+``mxu_slice``   every placed standard cell                      13 um
+``mxu_top``     every placed standard cell outside the centre   30 um
+                channel
+``mxu_top``     cells in the centre channel                     69 um
 ==============  ==============================================  ===========
 
-A cell more than 55 um from the nearest cluster lies in the channel's outer
-end; a fix there takes the cluster's buffer on its way back.
+A fix on a cell more than 54 um from its cluster, which only the channel's
+outer ends have, takes the cluster's buffer on the return leg.
 
 Count and spread
 ~~~~~~~~~~~~~~~~
 
 A cluster serves the cells within ``D`` of it in Manhattan distance, a
-square of 2 D^2 set on its corner. The slice's cells fill about 42 x 66 um
-beside the memories, so at least 2,780 / (2 x 81) = 17 clusters are needed,
-and the edges and the memories' halos make it about 20 to 24: 240 to 290
-cells, 2.5 to 3.0% of the slice's 9,761 synthesized cells. At the top the
-spine (28.5 x 148 um) and the two bands (140 x 11.9 um) need at least 7,530
-/ (2 x 29^2) = 4.5, but the bands are thin, so each band needs one cluster
-every 2 x (29 - 6) = 46 um, about 4 each, and the spine about 6: about 14 to
-16 clusters, 200 to 230 cells, 1.1 to 1.3% of the top's 17,824. The flow
-places as many as the rule needs, and the release record gives the counts.
+square of area 2 D^2 set on its corner. The slice's cells fill about 41 x
+63 um beside the memories, so at least 2,580 / (2 x 13^2) = 8 clusters
+are needed, and the edges and the memories' halos make it about 10 to 14:
+110 to 150 cells, 1.1 to 1.6% of the slice's 9,761 synthesized cells. At
+the top the spine (28.5 x 148 um) and the two bands (140 x 11.9 um) need at
+least 7,530 / (2 x 30^2) = 4.2, but the bands are thin, so each band needs
+one cluster every 2 x (30 - 6) = 48 um, about 3 each, the spine about 5 and
+the seeds at the units a few more: about 12 to 16 clusters, 160 to 210
+cells, 0.9 to 1.2% of the top's 17,824. The flow places as many as the rule
+needs, and the release record gives the counts.
 
 The spares are added after synthesis, so they count neither toward the
 slice's 54% at the floorplan nor toward the synthesized cell counts. The

@@ -50,6 +50,9 @@ if {![info exists htree_script]} {
     -sink_clustering_size $cts_cluster_size
 }
 
+# Mark the spare flip-flops
+set_dont_touch [get_cells spare_c*_dff*]
+
 # Hang each memory on the register tree
 # Each memory gets a buffer of its own beside the leaf buffer nearest its
 # clock pins, on the same parent net. The two clock pins load 50 fF, which

@@ -16,7 +16,15 @@ global_connect
 
 # Legalize
 detailed_placement
+
+# Place the spare cells
+# They go in once the other cells stand legally, so that the distance rule
+# sees where every cell will stay, and the spares are legalized in turn.
+source flow/spares.tcl
+global_connect
+detailed_placement
 optimize_mirroring
+source flow/spare_report.tcl
 check_placement -verbose
 
 # Check constraints and supplies

@@ -285,6 +285,211 @@ set longest [tcl::mathfunc::max {*}$lengths]
 report chains [expr {![llength $broken] && !$loose && $longest < [dict get $target max_chain]}] \
   "[llength $lengths] chains of $lengths flops (limit [dict get $target max_chain]), $loose scan flops off every chain[expr {[llength $broken] ? ", $broken" : ""}]"
 
+# Spare cells
+# Clusters go by the number in their names. A full cluster holds the whole
+# mix within 1.5 um of its centre.
+set mix [dict create]
+foreach {role master count} $spare_mix {
+  dict set mix $role [list $master $count]
+}
+dict set mix tie_lo [list $spare_tie_low 1]
+dict set mix tie_hi [list $spare_tie_high 1]
+set mix_size [::tcl::mathop::+ {*}[lmap {role entry} $mix {lindex $entry 1}]]
+set clusters {}
+set stray {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  if {[regexp {^spare_c([0-9]+)_([a-z0-9_]+?)(_[0-9]+)?$} [$inst getName] -> number role]} {
+    dict lappend clusters $number $inst
+  } else {
+    lappend stray [$inst getName]
+  }
+}
+set full {}
+set partial {}
+set spare_area 0.0
+set spare_cells 0
+dict for {number insts} $clusters {
+  set counts {}
+  set x0 1e30
+  set y0 1e30
+  set x1 -1e30
+  set y1 -1e30
+  foreach inst $insts {
+    regexp {^spare_c[0-9]+_([a-z0-9_]+?)(_[0-9]+)?$} [$inst getName] -> role
+    if {[dict exists $mix $role] && [[$inst getMaster] getName] eq [lindex [dict get $mix $role] 0]} {
+      dict incr counts $role
+    } else {
+      lappend stray [$inst getName]
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr spare_cells
+  }
+  set whole 1
+  dict for {role entry} $mix {
+    if {![dict exists $counts $role] || [dict get $counts $role] < [lindex $entry 1]} {
+      set whole 0
+    }
+  }
+  if {$whole && $x1 - $x0 <= 3 * $dbu && $y1 - $y0 <= 3 * $dbu} {
+    dict set full $number [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  } else {
+    lappend partial $number
+  }
+}
+set synth_cells 0
+set file [open $::env(SYNTH_NETLIST)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> name] && [string match *_ASAP7_75t_* $name]} {
+    incr synth_cells
+  }
+}
+close $file
+set share [expr {$synth_cells ? 100.0 * $spare_cells / $synth_cells : 0}]
+report spare_count [expr {[dict size $full] > 0 && ![llength $partial] && ![llength $stray] && $share >= 1.0 && $share <= 3.0}] \
+  [format "%d full clusters of %d cells, %d spare cells of %.2f um2, %.2f%% of the %d synthesized cells (planned 1 to 3%%)%s%s" \
+  [dict size $full] $mix_size $spare_cells $spare_area $share $synth_cells \
+  [expr {[llength $partial] ? ", clusters not whole or spread: [lrange $partial 0 5]" : ""}] \
+  [expr {[llength $stray] ? ", cells outside the mix: [lrange $stray 0 5]" : ""}]]
+
+# Channels and the H-tree's path
+# The channels are the gaps between blocks that stand one above the other,
+# out to the halos at their ends.
+# The H-tree's root stands at the centre of the slice clock pins, its trunk
+# runs up from the clock port and its bars join the pins of each row.
+set channels {}
+set block_boxes [lmap inst $macros {$inst getBBox}]
+foreach a $block_boxes {
+  foreach b $block_boxes {
+    if {[$a yMax] <= [$b yMin] && min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])} {
+      lappend channels [list [expr {max([$a xMin], [$b xMin]) - $halo}] [$a yMax] \
+        [expr {min([$a xMax], [$b xMax]) + $halo}] [$b yMin]]
+    }
+  }
+}
+set htree {}
+if {[info exists htree_script]} {
+  set clock_net [[$block findBTerm clk] getNet]
+  set pin_points {}
+  foreach inst $macros {
+    set iterm [$inst findITerm clk]
+    if {$iterm ne "NULL"} {
+      lappend pin_points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set clearance [expr {round($spare_htree_clearance * $dbu)}]
+  set root_x [expr {[::tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 0}]] / [llength $pin_points]}]
+  set root_y [expr {[::tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 1}]] / [llength $pin_points]}]
+  set pin_ys [lsort -unique -integer [lmap point $pin_points {lindex $point 1}]]
+  set high_y [expr {max($root_y + $dbu, [tcl::mathfunc::max {*}$pin_ys])}]
+  lappend htree [list [expr {$root_x - $clearance}] [$die yMin] [expr {$root_x + $clearance}] [expr {$high_y + $clearance}]]
+  foreach y $pin_ys {
+    set row_xs {}
+    foreach point $pin_points {
+      if {[lindex $point 1] == $y} {
+        lappend row_xs [lindex $point 0]
+      }
+    }
+    lappend htree [list [expr {[tcl::mathfunc::min {*}$row_xs] - $clearance}] [expr {$y - $clearance}] \
+      [expr {[tcl::mathfunc::max {*}$row_xs] + $clearance}] [expr {$y + $clearance}]]
+  }
+}
+proc inside {box boxes} {
+  foreach other $boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Distance from every cell to the nearest full cluster
+set worst {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set region [expr {[inside $box $channels] ? "channel" : "core"}]
+  set nearest 1e30
+  dict for {number centre} $full {
+    lassign $centre cx cy
+    set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+  }
+  if {![dict exists $worst $region] || $nearest > [lindex [dict get $worst $region] 0]} {
+    dict set worst $region [list $nearest [$inst getName]]
+  }
+}
+set limits [dict create core $spare_distance channel $spare_channel_distance]
+set ok [expr {[dict size $worst] > 0}]
+set text {}
+dict for {region entry} $worst {
+  lassign $entry distance name
+  set limit [dict get $limits $region]
+  if {$limit eq "" || $distance / $dbu > $limit} {
+    set ok 0
+  }
+  lappend text [format "%s cells %.2f um at %s (limit %s um)" [expr {$region eq "core" ? "other" : "channel"}] \
+    [expr {$distance / $dbu}] $name [expr {$limit eq "" ? "none" : $limit}]]
+}
+report spare_distance $ok "largest distance to a full cluster: [join $text {, }]"
+
+# Ties and clocks of the spares
+# Every input but a clock pin hangs on its own cluster's tie cell, and the
+# flip-flop's clock pin on a driven net.
+set loose {}
+set inputs 0
+dict for {number insts} $clusters {
+  foreach inst $insts {
+    if {[string match *_tie_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+      incr inputs
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {[$mterm getName] eq "CLK"} {
+        if {$driver eq "NULL" && ($net eq "NULL" || ![llength [$net getBTerms]])} {
+          lappend loose "[$inst getName]/CLK"
+        }
+      } elseif {$driver eq "NULL" || ![string match spare_c${number}_tie_* [[$driver getInst] getName]]} {
+        lappend loose "[$inst getName]/[$mterm getName]"
+      }
+    }
+  }
+}
+report spare_ties [expr {$inputs > 0 && ![llength $loose]}] \
+  [expr {[llength $loose] ? "off their cluster's tie: [lrange $loose 0 5]" : "$inputs spare inputs on their cluster's ties, every spare flip-flop clocked"}]
+
+# Spares clear of keep-outs, channels and the H-tree's path
+set keepouts [lmap blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  list [$area xMin] [$area yMin] [$area xMax] [$area yMax]
+}]
+foreach box $block_boxes {
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set misplaced {}
+dict for {number insts} $clusters {
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach {what boxes} [list keep-out $keepouts channel $channels "H-tree path" $htree] {
+      if {[inside $box $boxes]} {
+        lappend misplaced "[$inst getName] in a $what"
+      }
+    }
+  }
+}
+report spare_places [expr {![llength $misplaced]}] \
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 5] {, }] : "no spare in a keep-out, a channel ([llength $channels]) or the H-tree's path ([llength $htree] boxes)"}]
+
 if {$misses} {
   puts "check: $misses of the floorplan and scan targets missed"
   exit 1

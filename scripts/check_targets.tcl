@@ -58,11 +58,17 @@ if {$def eq ""} {
   set hold_area 0.0
   set hold_count 0
   set hold_other {}
+  set spare_area 0.0
+  set spare_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
     set cell_area [expr {$cell_area + [area $master]}]
     incr cell_count
+    if {[string match spare_c* [$inst getName]]} {
+      set spare_area [expr {$spare_area + [area $master]}]
+      incr spare_count
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt_count
     }
@@ -99,9 +105,12 @@ if {$def eq ""} {
     report hold_buffer_area_pct 0 "no cell area found"
   } else {
     set share [expr {100.0 * $hold_area / $cell_area}]
-    report hold_buffer_area_pct [expr {$share < 8.0 && ![llength $hold_other]}] \
-      [format "%d hold buffers of %.1f um2, %.2f%% of cell area %.1f um2 (limit under 8%%)%s" $hold_count $hold_area \
-      $share $cell_area [expr {[llength $hold_other] ? ", not buffers: [lrange $hold_other 0 4]" : ""}]]
+    set share_without [expr {100.0 * $hold_area / ($cell_area - $spare_area)}]
+    puts [format "check: %d spare cells of %.1f um2 in the cell area" $spare_count $spare_area]
+    report hold_buffer_area_pct [expr {$share < 8.0 && $share_without < 8.0 && ![llength $hold_other]}] \
+      [format "%d hold buffers of %.1f um2, %.2f%% of cell area %.1f um2, %.2f%% without the spares (limit under 8%%)%s" \
+      $hold_count $hold_area $share $cell_area $share_without \
+      [expr {[llength $hold_other] ? ", not buffers: [lrange $hold_other 0 4]" : ""}]]
   }
 
   # Measure the slice utilization

@@ -78,6 +78,45 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Placement
 set place_density 0.62
 
+# Spare cells
+# The mix, the distance and the units where fixes are likely follow the
+# plan. The clock gate enables spread over the array, one seed for each PE
+# row's gates.
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  inv INVx2_ASAP7_75t_L 2
+  ao22 AO22x1_ASAP7_75t_L 1
+  dff DFFHQNx1_ASAP7_75t_R 1
+  buf BUFx4f_ASAP7_75t_L 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_rows 4
+set spare_distance 13.0
+set spare_channel_distance {}
+set spare_htree_clearance 2.16
+set spare_max_clusters 60
+set spare_units {
+  "bank select"         {^op_(bank|valid|mul)_q}
+  "clock gates, row 0"  {^g_row\[0\]\..*u_icg$}
+  "clock gates, row 1"  {^g_row\[1\]\..*u_icg$}
+  "spill and fill"      {^(u_swap\.|swap_[a-z_]+_q)}
+  "drain selection"     {^drain_(valid|row|bank)_q}
+}
+set spare_report_units {
+  "bank select"         {^(op_(bank|valid|mul)_q|g_row.*\.(update|copy)_(bank|valid|mul))}
+  "clock gates"         {u_icg$}
+  "spill and fill"      {^(u_swap\.|swap_[a-z_]+_q)}
+  "drain selection"     {^drain_(valid|row|bank)_q}
+  "drain data"          {^drain_data}
+  "operand inputs"      {^op_[ab]_q}
+  "PE row 0"            {^g_row\[0\]}
+  "PE row 1"            {^g_row\[1\]}
+}
+
 # Views
 # The top starts from views of the placed slice, before its clock tree.
 set view_source 3_place

@@ -110,6 +110,51 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Placement
 set place_density 0.60
 
+# Spare cells
+# The mix, the distances and the units where fixes are likely follow the
+# plan. Cells in the centre channel, which holds no spares, are served from
+# the spine with the longer distance.
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  inv INVx2_ASAP7_75t_L 2
+  ao22 AO22x1_ASAP7_75t_L 1
+  dff DFFHQNx1_ASAP7_75t_R 1
+  buf BUFx4f_ASAP7_75t_L 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_rows 4
+set spare_distance 30.0
+set spare_channel_distance 69.0
+set spare_htree_clearance 2.16
+set spare_max_clusters 60
+set spare_units {
+  "command port 0"      {^g_port\[0\]\.}
+  "command port 1"      {^g_port\[1\]\.}
+  "command port 2"      {^g_port\[2\]\.}
+  "command port 3"      {^g_port\[3\]\.}
+  "scheduler"           {^u_sched\.}
+  "slots of core 0"     {^u_slots\.g_core\[0\]\.}
+  "slots of core 1"     {^u_slots\.g_core\[1\]\.}
+  "slots of core 2"     {^u_slots\.g_core\[2\]\.}
+  "slots of core 3"     {^u_slots\.g_core\[3\]\.}
+  "drain"               {^u_drain\.}
+  "ring"                {^u_ring\.}
+}
+set spare_report_units {
+  "command ports"       {^g_port\[[0-3]\]\.u_port\.[^g]}
+  "command queues"      {^g_port\[[0-3]\]\.u_port\.g_storage}
+  "scheduler"           {^u_sched\.}
+  "operand slots"       {^u_slots\.}
+  "drain"               {^u_drain\.}
+  "ring"                {^u_ring\.}
+  "spine launch"        {^u_spine\.}
+  "L2 load landing"     {^u_landing\.}
+}
+
 # Clock tree
 # The core clock reaches the slices and the top's own tree through the
 # H-tree, built by its own script. The top's tree hangs on the root output,

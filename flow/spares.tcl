@@ -1,0 +1,475 @@
+# Spare cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc plain_name {name} {
+  string map {\\ {}} $name
+}
+
+proc box_list {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Collect the keep-outs
+# Macro halos are blockages. The channels are the gaps between blocks that
+# stand one above the other, out to the halos at their ends, where they meet
+# the core edge or the spine. The spine between the columns is no channel.
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  lappend keepouts [box_list [$blockage getBBox]]
+}
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [box_list [$inst getBBox]]
+    lappend keepouts [box_list [$inst getBBox]]
+  }
+}
+set channels {}
+foreach first $blocks {
+  foreach second $blocks {
+    lassign $first ax0 ay0 ax1 ay1
+    lassign $second bx0 by0 bx1 by1
+    if {$ay1 <= $by0 && min($ax1, $bx1) > max($ax0, $bx0)} {
+      set halo [expr {round($macro_halo * $dbu)}]
+      lappend channels [list [expr {max($ax0, $bx0) - $halo}] $ay1 [expr {min($ax1, $bx1) + $halo}] $by0]
+    }
+  }
+}
+
+# Find the H-tree's path
+# The tree is built after placement. Its root stands at the centre of the
+# slice clock pins, a tap beside each pin and the trunk runs up the middle
+# from the clock port, as the tree's own script places them.
+set htree {}
+if {[info exists htree_script]} {
+  set clock_port [$block findBTerm clk]
+  set pins {}
+  foreach iterm [[$clock_port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set clearance [expr {round($spare_htree_clearance * $dbu)}]
+  set root_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]]] / [llength $pins])}]
+  set root_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]]] / [llength $pins])}]
+  set port_y [[$clock_port getBBox] yMin]
+  set pin_ys [lmap pin $pins {lindex $pin 1}]
+  set high_y [expr {max($root_y + round(1.0 * $dbu), [tcl::mathfunc::max {*}$pin_ys])}]
+  lappend htree [list [expr {$root_x - $clearance}] $port_y [expr {$root_x + $clearance}] [expr {$high_y + $clearance}]]
+  foreach y [lsort -unique -integer $pin_ys] {
+    set row_xs {}
+    foreach pin $pins {
+      if {[lindex $pin 1] == $y} {
+        lappend row_xs [lindex $pin 0]
+      }
+    }
+    lappend htree [list [expr {[tcl::mathfunc::min {*}$row_xs] - $clearance}] [expr {$y - $clearance}] \
+      [expr {[tcl::mathfunc::max {*}$row_xs] + $clearance}] [expr {$y + $clearance}]]
+  }
+}
+
+# Read the mix
+set mix {}
+set cluster_width 0
+foreach {role master_name count} $spare_mix {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no master $master_name"
+  }
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend mix [list ${role}_$index $master]
+    set cluster_width [expr {$cluster_width + [$master getWidth]}]
+  }
+}
+foreach {role master_name} [list tie_lo $spare_tie_low tie_hi $spare_tie_high] {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no master $master_name"
+  }
+  lappend mix [list $role $master]
+  set cluster_width [expr {$cluster_width + [$master getWidth]}]
+}
+
+# Size a cluster
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+  set row_height [[$row getSite] getHeight]
+  set site_width [[$row getSite] getWidth]
+}
+set first_row_y [tcl::mathfunc::min {*}[dict keys $row_orients]]
+set half_x [expr {($cluster_width / $spare_rows + 4 * $site_width) / 2}]
+set half_y [expr {$spare_rows * $row_height / 2}]
+
+# List the free centres
+# A centre is free when its cluster stands inside the core, clear of every
+# keep-out, channel and the H-tree's path.
+proc overlaps {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+set step [expr {4 * $row_height}]
+set free {}
+for {set y [expr {[$core yMin] + $half_y + $row_height}]} {$y <= [$core yMax] - $half_y - $row_height} {incr y $step} {
+  for {set x [expr {[$core xMin] + $half_x + $site_width}]} {$x <= [$core xMax] - $half_x - $site_width} {incr x $step} {
+    set x0 [expr {$x - $half_x}]
+    set y0 [expr {$y - $half_y}]
+    set x1 [expr {$x + $half_x}]
+    set y1 [expr {$y + $half_y}]
+    if {![overlaps $x0 $y0 $x1 $y1 $keepouts] && ![overlaps $x0 $y0 $x1 $y1 $channels] && ![overlaps $x0 $y0 $x1 $y1 $htree]} {
+      lappend free $x $y
+    }
+  }
+}
+puts "spares: [expr {[llength $free] / 2}] free centres, [llength $channels] channels, [llength $htree] H-tree boxes"
+
+proc nearest_free {x y} {
+  global free
+  set best {}
+  set best_distance 1e30
+  foreach {fx fy} $free {
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $fx $fy]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Collect the cells to serve
+# Each cell's limit is the level's distance, or the channel's for a cell in
+# a channel. Half a micron is kept back for legalization.
+set xs {}
+set ys {}
+set limits {}
+set names {}
+set allowance [expr {round(0.5 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set limit $spare_distance
+  if {[overlaps $x $y [expr {$x + 1}] [expr {$y + 1}] $channels]} {
+    set limit $spare_channel_distance
+  }
+  lappend xs $x
+  lappend ys $y
+  lappend limits [expr {round($limit * $dbu) - $allowance}]
+  lappend names [plain_name [$inst getName]]
+}
+set cell_count [llength $xs]
+set distances [lrepeat $cell_count 1e30]
+
+proc add_cluster {x y} {
+  global clusters xs ys distances cell_count
+  lappend clusters [list $x $y]
+  for {set i 0} {$i < $cell_count} {incr i} {
+    set distance [expr {abs([lindex $xs $i] - $x) + abs([lindex $ys $i] - $y)}]
+    if {$distance < [lindex $distances $i]} {
+      lset distances $i $distance
+    }
+  }
+}
+
+# Seed a cluster at each unit where fixes are likely
+# A seed that falls within half the distance of an earlier one is left out.
+set clusters {}
+foreach {unit pattern} $spare_units {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  for {set i 0} {$i < $cell_count} {incr i} {
+    if {[regexp $pattern [lindex $names $i]]} {
+      set sum_x [expr {$sum_x + [lindex $xs $i]}]
+      set sum_y [expr {$sum_y + [lindex $ys $i]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "spares: no cell of unit $unit ($pattern)"
+  }
+  lassign [nearest_free [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] x y
+  set close 0
+  foreach cluster $clusters {
+    lassign $cluster other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) < $spare_distance * $dbu / 2} {
+      set close 1
+    }
+  }
+  if {!$close} {
+    add_cluster $x $y
+  }
+  puts [format "spares: %s, %d cells, seed at (%.2f, %.2f)%s" $unit $count [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {$close ? " served by an earlier seed" : ""}]]
+}
+
+# Lay clusters on a diamond lattice
+# Centres a pitch apart on alternate points of a square grid leave no point
+# farther than the pitch from one of them. The pitch keeps a micron back
+# for the move to a free centre.
+set seeds [llength $clusters]
+set pitch [expr {round(($spare_distance - 1.0) * $dbu) - $allowance}]
+set cells_x0 [tcl::mathfunc::min {*}$xs]
+set cells_y0 [tcl::mathfunc::min {*}$ys]
+set cells_x1 [tcl::mathfunc::max {*}$xs]
+set cells_y1 [tcl::mathfunc::max {*}$ys]
+for {set row 0} {$cells_y0 + ($row - 1) * $pitch <= $cells_y1} {incr row} {
+  for {set column [expr {$row % 2}]} {$cells_x0 + ($column - 1) * $pitch <= $cells_x1} {incr column 2} {
+    set x [expr {$cells_x0 + $column * $pitch}]
+    set y [expr {$cells_y0 + $row * $pitch}]
+    set wanted 0
+    for {set i 0} {$i < $cell_count} {incr i} {
+      if {[lindex $distances $i] > [lindex $limits $i]
+          && abs([lindex $xs $i] - $x) + abs([lindex $ys $i] - $y) <= [lindex $limits $i]} {
+        set wanted 1
+        break
+      }
+    }
+    if {$wanted} {
+      add_cluster {*}[nearest_free $x $y]
+    }
+  }
+}
+
+# Serve the cells still out of reach
+# Each new cluster goes to the middle of the unserved cells within reach of
+# the cell farthest out of reach, or next to that cell if the middle is not
+# free.
+while {1} {
+  set worst -1
+  set worst_excess 0
+  for {set i 0} {$i < $cell_count} {incr i} {
+    set excess [expr {[lindex $distances $i] - [lindex $limits $i]}]
+    if {$excess > $worst_excess} {
+      set worst $i
+      set worst_excess $excess
+    }
+  }
+  if {$worst < 0} break
+  if {[llength $clusters] >= $spare_max_clusters} {
+    error "spares: more than $spare_max_clusters clusters needed"
+  }
+  set far_x [lindex $xs $worst]
+  set far_y [lindex $ys $worst]
+  set reach [lindex $limits $worst]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  for {set i 0} {$i < $cell_count} {incr i} {
+    if {[lindex $distances $i] > [lindex $limits $i]
+        && abs([lindex $xs $i] - $far_x) + abs([lindex $ys $i] - $far_y) <= $reach} {
+      set sum_x [expr {$sum_x + [lindex $xs $i]}]
+      set sum_y [expr {$sum_y + [lindex $ys $i]}]
+      incr count
+    }
+  }
+  lassign [nearest_free [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] x y
+  if {abs($x - $far_x) + abs($y - $far_y) > $reach} {
+    lassign [nearest_free $far_x $far_y] x y
+    if {abs($x - $far_x) + abs($y - $far_y) > $reach} {
+      error [format "spares: no free place within reach of %s at (%.2f, %.2f)" [lindex $names $worst] \
+        [expr {double($far_x) / $dbu}] [expr {double($far_y) / $dbu}]]
+    }
+  }
+  add_cluster $x $y
+}
+
+# Drop the clusters that others cover
+# Seeds stay. Of the others, those within reach of the fewest cells are
+# tried first, and one goes if each of its cells has another cluster in
+# reach.
+proc reached {cluster} {
+  global xs ys limits cell_count
+  lassign $cluster cx cy
+  set cells {}
+  for {set i 0} {$i < $cell_count} {incr i} {
+    if {abs([lindex $xs $i] - $cx) + abs([lindex $ys $i] - $cy) <= [lindex $limits $i]} {
+      lappend cells $i
+    }
+  }
+  return $cells
+}
+set cover [lrepeat $cell_count 0]
+set candidates {}
+set index 0
+foreach cluster $clusters {
+  set cells [reached $cluster]
+  foreach i $cells {
+    lset cover $i [expr {[lindex $cover $i] + 1}]
+  }
+  if {$index >= $seeds} {
+    lappend candidates [list $index [llength $cells] $cells]
+  }
+  incr index
+}
+set dropped {}
+foreach candidate [lsort -integer -index 1 $candidates] {
+  lassign $candidate index count cells
+  set needed 0
+  foreach i $cells {
+    if {[lindex $cover $i] < 2} {
+      set needed 1
+      break
+    }
+  }
+  if {!$needed} {
+    foreach i $cells {
+      lset cover $i [expr {[lindex $cover $i] - 1}]
+    }
+    lappend dropped $index
+  }
+}
+foreach index [lsort -integer -decreasing $dropped] {
+  set clusters [lreplace $clusters $index $index]
+}
+puts "spares: [llength $clusters] clusters, $seeds seeded, [llength $dropped] dropped as covered by others"
+
+# Number the clusters from south-west to north-east
+# Clusters are read in bands 10 um high, west to east in each.
+set band [expr {10 * $dbu}]
+set clusters [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lmap cluster $clusters {
+  lassign $cluster x y
+  list [expr {$y / $band}] $x $y
+}]]] {lrange $entry 1 2}]
+
+# Find the clock nets of the domains
+# A register's domain is the port whose net reaches its clock pin, directly
+# or through one clock gate.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      dict set clock_ports [[$bterm getNet] getName] [$bterm getName]
+    }
+  }
+}
+proc register_port {inst} {
+  global clock_ports
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    set net [$iterm getNet]
+    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+      if {[dict exists $clock_ports [$net getName]]} {
+        return [$net getName]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set net NULL
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] eq "CLK"} {
+          set net [$input getNet]
+        }
+      }
+    }
+  }
+  return ""
+}
+set registers {}
+foreach cell [all_registers -edge_triggered] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    set port_net [register_port $inst]
+    if {$port_net ne ""} {
+      lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+      lappend registers [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $port_net
+    }
+  }
+}
+
+# Make and place the clusters
+# The cells of a cluster share its rows, widest first into the emptiest row.
+set number 0
+foreach cluster $clusters {
+  incr number
+  lassign $cluster centre_x centre_y
+  set prefix [format "spare_c%02d" $number]
+
+  set votes {}
+  foreach {x y port_net} $registers {
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $spare_distance * $dbu} {
+      dict incr votes $port_net
+    }
+  }
+  set clock_net [lindex [dict keys $clock_ports] 0]
+  set most 0
+  dict for {port_net count} $votes {
+    if {$count > $most} {
+      set clock_net $port_net
+      set most $count
+    }
+  }
+
+  set row_index [expr {int(round((double($centre_y) - $half_y - $first_row_y) / $row_height))}]
+  set first_y [expr {$first_row_y + $row_index * $row_height}]
+  set fill [lrepeat $spare_rows 0]
+  set placed [lrepeat $spare_rows {}]
+  foreach entry [lsort -decreasing -command {apply {{a b} {
+    expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}
+  }}} $mix] {
+    set least 0
+    for {set row 1} {$row < $spare_rows} {incr row} {
+      if {[lindex $fill $row] < [lindex $fill $least]} {
+        set least $row
+      }
+    }
+    lset placed $least [concat [lindex $placed $least] [list $entry]]
+    lset fill $least [expr {[lindex $fill $least] + [[lindex $entry 1] getWidth]}]
+  }
+
+  set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
+  set spares {}
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    set y [expr {$first_y + $row * $row_height}]
+    set orient [dict get $row_orients $y]
+    set x [expr {$centre_x - [lindex $fill $row] / 2}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    foreach entry [lindex $placed $row] {
+      lassign $entry role master
+      set inst [odb::dbInst_create $block $master ${prefix}_$role]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [$master getWidth]}]
+      lappend spares $inst
+    }
+  }
+  foreach inst $spares {
+    set role [string range [$inst getName] [string length ${prefix}_] end]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {$role eq "tie_lo" && [$mterm getIoType] eq "OUTPUT"} {
+        $iterm connect $tie_net
+      } elseif {[$mterm getName] eq "CLK"} {
+        $iterm connect [$block findNet $clock_net]
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect $tie_net
+      }
+    }
+  }
+
+  # Keep the spares from repair
+  # The flip-flop is marked once the clock tree stands, since the tree
+  # builder stops on a sink that is marked.
+  foreach inst $spares {
+    if {![string match ${prefix}_dff* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  set_dont_touch [get_nets [$tie_net getName]]
+  puts [format "spares: %s at (%.2f, %.2f), %d cells, flip-flop on %s" $prefix [expr {double($centre_x) / $dbu}] \
+    [expr {double($centre_y) / $dbu}] [llength $spares] $clock_net]
+}
+puts "spares: [llength $clusters] clusters of [llength $mix] cells"
