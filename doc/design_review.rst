@@ -518,3 +518,144 @@ faults that the review showed.
      - Both rows are in the table with their room.
      - ``make check-targets-mxu_slice``, ``make check-targets-mxu_top``
      - clocking: The tree at 1 GHz
+
+Release 2.1: spare cells
+------------------------
+
+The spare cell plan (*Vestibule-MXU specification*, section Spare cells, in
+the form of commit 49c45f1) was reviewed from the requirements, the plan and
+the run records of release 2.0 alone. The reviewer read no spare layout and
+ran no flow. It worked four fixes through the mix, the distance rule and
+the tie scheme: one more term on a ready in the scheduler (served, a NAND2
+and an INVx2 within the top's distance cost about 90 ps against the
+scheduler's 133 ps), one state bit in the drain (served, with S2, S4 and
+S6), one inverted polarity on the ring (served, the ring's own paths run at
+5 ns), and one more term on a bank's clock gate enable (S1). It recomputed
+the cell area, the hold buffer share, the drop and the clock offset with
+the spares in: the hold buffer shares fall by under 0.1 point when the
+spares are counted and stay at release 2.0's without them, the drop rises
+by at most about 0.02 point at the top, and the spare flip-flops move the
+register means by under 0.4 ps. The rows below are the faults that the
+review showed. The plan was rewritten before the first spare layout was
+judged, and its distance rule was derived again from the paths that pass
+through the logic where fixes are likely, read on release 2.0's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - S1
+     - The distance table gave one NAND2, but an AND term is a NAND2 and an
+       INVx2. With the slice's 34.9 ps budget at 10.5 um the term costs
+       about 41.6 ps and keeps 5.3 ps of the 12 ps margin. The budget was
+       also taken from the slice's worst path, the multiply stage, which
+       holds no logic where fixes are likely.
+     - high
+     - The table gives the AND term, the OR term and the term with the
+       buffer, computed from the slow Liberty. The budget comes from the
+       worst path through each unit's logic, timed flat: 63.1 ps from the
+       PE select flops in the slice, 102.2 ps at the top. The AND term
+       sets the distance, 12 um in the slice and 31 um at the top, and the
+       plan states what an OR term costs at that distance.
+     - floorplan check, spare_distance
+     - S: Spare cells
+   * - S2
+     - A fix under ``keep = ["base_layers"]`` cannot add or resize cells,
+       so the ECO stage's repair is barred, and the cluster held no cell
+       for hold delay. A fix that shortens a path has no way to meet hold.
+     - medium
+     - Each cluster has a BUFx2 RVT, the flow's delay buffer. The plan
+       states that a later fix runs the ECO with cell repair off and meets
+       hold at FF flat with the ECO hold margin.
+     - floorplan check, spare_count
+     - S: Spare cells
+   * - S3
+     - The FF offset keeps 0.8 ps, and the spares move the top's placement
+       and tree, so a drift of the H-tree estimate as on the last release
+       reaches +10.0 ps. The plan said nothing of the offset.
+     - medium
+     - The top's tree is trimmed again on the spare layout, the flops count
+       in the register means like any other, and the release record gives
+       the room left at each corner.
+     - ``make check-targets-mxu_top``, ``make slice-budgets``
+     - S: Spare cells, runs: release 2.1
+   * - S4
+     - The spare flip-flop was a DFFHQNx1, which is not the design's scan
+       flop, so a state bit that a fix adds could never join a chain.
+     - medium
+     - The spare flip-flop is the SDFHx1 RVT with its scan input and scan
+       enable tied low, which a fix can stitch into a chain in metal.
+     - floorplan check, spare_count and chains
+     - S: Spare cells
+   * - S5
+     - A flop's domain followed the registers within reach, and the ring's
+       ``ring_clk`` registers are few, so no ``ring_clk`` spare flop was
+       assured.
+     - medium
+     - A seeded cluster takes the domain of its unit's registers, and the
+       ring's node has a seed of its own.
+     - placement report, flip-flop clock of each cluster
+     - S: Spare cells
+   * - S6
+     - Two inverters a cluster were claimed by four uses, and a state bit
+       with its reset used every logic spare of a slice cluster.
+     - low
+     - The plan states how a fix maps onto a cluster: a NAND2 on the TIEHI
+       or a NOR2 on the TIELO as a third inverter, a state bit stored
+       inverted, its reset as one more AND term.
+     - none needed
+     - S: Spare cells
+   * - S7
+     - The mix's rows summed to 11 and 13 cells where the totals said 12
+       and 14, the count of clusters was rounded down, a figure pointed to
+       a missing column, and a reach was taken past the table.
+     - low
+     - The totals, areas and counts follow the mix, the table has every
+       column it is cited for, and the counts stand in the placement
+       reports.
+     - placement report
+     - S: Spare cells
+   * - S8
+     - A seed at the centroid of a unit split between the south and north
+       spine (the drain, the ring) falls on the H-tree or in the channel,
+       and moves away from both halves.
+     - low
+     - The drain's control and merge, and the ring's node and counters,
+       are seeded apart.
+     - placement report, units nearest each cluster
+     - S: Spare cells
+   * - S9
+     - A cell at the channel's outer ends needs a buffer on a fix's return
+       leg, and a valid-and-ready pair needs two, where the cluster had
+       one.
+     - low
+     - Top clusters hold two BUFx4f, and the channel's distance is set
+       with the buffer on the return leg.
+     - floorplan check, spare_distance
+     - S: Spare cells
+   * - S10
+     - The plan did not say how the checks that meet the spares treat
+       them: the hold buffer share, the utilization at the floorplan,
+       equivalence and the tie cells' fan-out.
+     - low
+     - The hold buffer share is given with and without the spares, the
+       utilization is taken from the synthesized netlist, equivalence
+       passed with the spares in, and the tie nets are marked don't-touch.
+     - ``make check-targets-mxu_slice``, ``make check-targets-mxu_top``,
+       ``make mxu_slice-equivalence``
+     - S: Spare cells
+   * - S11
+     - The requirements ask that every cell serve the function, and the
+       plan gave no reason for about a thousand cells that serve no
+       function until a fix uses them.
+     - low
+     - The plan states that the spares are layout cells kept for the
+       function's later fixes.
+     - none needed
+     - S: Spare cells

@@ -303,23 +303,32 @@ and the two gate enables of its PE and nothing else.
 Cells and area
 ~~~~~~~~~~~~~~
 
-==============  ==============  ==============  ==============  ======================================
-Level           Estimate        Planned size    Synthesized     Synthesized area
-==============  ==============  ==============  ==============  ======================================
-``mxu_slice``   22,000 cells    44,000          10,006 cells    1,461 um2 of cells, 468 um2 of memory
-``mxu_top``     17,000 cells    34,000          18,289 cells    3,377 um2 of its own cells
-Unit            105,000 cells   210,000         58,300 cells    die 144 x 175 um
-==============  ==============  ==============  ==============  ======================================
+==============  ==============  ==============  ==============  ==============  ===========
+Level           First estimate  Planned size    Sign-off bound  Release 2.1     Spare cells
+                                                                synthesized
+==============  ==============  ==============  ==============  ==============  ===========
+``mxu_slice``   22,000 cells    10,000 cells    20,000 cells    9,761 cells     220
+``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,625 cells    208
+Unit            105,000 cells   57,000 cells    114,000 cells   56,669 cells    1,088
+==============  ==============  ==============  ==============  ==============  ===========
 
-The planned sizes are those that sign-off holds the synthesized netlists to,
-twice the estimates because synthesis settings alone move a count by half.
-The first synthesis of each level was compared with the estimate. The slice
-came to less than half of it, because a PE maps to about 500 cells (a signed
-8 x 8 multiplier, a 32-bit adder, 64 accumulator bits and its copies of the
-operands). The function was kept, so the slice's sizing is now 10,000 cells,
-and the locked planned size stays as the bound that sign-off applies. The
-first counts stand in the run records. Synthesized for 1 GHz at high
-effort, release 2.0 has 9,761 cells in the slice and 17,824 at the top.
+The planned size of each level is the count that the plan now expects. The
+sign-off bound is the locked ``cells`` limit, twice the planned size,
+because synthesis settings alone move a count by half. The first synthesis
+of the slice came to 10,006 cells, less than half of its first estimate,
+because a PE maps to about 500 cells (a signed 8 x 8 multiplier, a 32-bit
+adder, 64 accumulator bits and its copies of the operands). The function
+was kept and the slice's planned size was corrected to 10,000 cells. The
+unit counts four slices and the top.
+
+The synthesized counts are those of release 2.1, at 1 GHz and high effort.
+The slice's synthesis is that of release 2.0. The top's came to 17,625
+cells against release 2.0's 17,824, since the top is synthesized against
+the slice's placed timing view, which the slice's spares changed. The spare
+cells are added after synthesis and counted apart (section Spare cells).
+Release 1.0's first synthesis (10,006 and 18,289 cells, 1,461 um2 of slice
+cells and 468 um2 of memory, 3,377 um2 of the top's own cells) stands in
+its run records.
 
 The slice's core follows from its cells and memories at 54% utilization:
 (1,461 + 468) / 0.54 is about 3,570 um2, which the floorplan makes 52 x 68 um
@@ -431,153 +440,187 @@ on the 2.1 base adds no cell and moves none: it frees spare inputs from
 their ties, joins the spares into the changed logic and routes the new
 nets. Sign-off judges it with ``[frozen]`` and ``keep = ["base_layers"]``
 against the 2.1 layout, so the spares, their ties, the fill and every other
-cell must already stand where such a change needs them.
+cell must already stand where such a change needs them. The spares are
+layout cells, not RTL: they serve the function by carrying its later fixes,
+and until then they hold a fixed level and draw only leakage and, for the
+flip-flop, its clock pin's power.
 
 Mix
 ~~~
 
-A cluster holds the whole mix. Each spare answers one kind of change that a
-metal-only fix most often needs.
+A cluster holds the whole mix of its level. Each spare answers one kind of
+change that a metal-only fix most often needs.
 
 ==============================  =======================  ======  =====  ===============================================
-Change                          Cell                     Slice   Top    Why this cell
+Change                          Cell                     Slice   Top    Use
 ==============================  =======================  ======  =====  ===============================================
-Extra term on a valid or ready  NAND2x1, LVT             1       2      an AND or OR term with an inverter beside it
-                                NOR2x1, LVT              1       2
+Extra term on a valid or ready  NAND2x1, LVT             1       2      the AND term, with an INVx2 after it
+                                NOR2x1, LVT              1       2      the OR term, with an INVx2 after it
                                 AOI21x1, LVT             1       1      a term added to an existing AND-OR or OR-AND
                                 OAI21x1, LVT             1       1
-Polarity                        INVx2, LVT               2       2      one for the new term, one for its complement
-Two-way choice                  AO22x1, LVT              1       1      a select with one spare inverter for its
-                                                                        complement (the kit has no multiplexer)
-One state bit                   DFFHQNx1, RVT            1       1      the register of the design's flops (96% are
-                                                                        x1 RVT); its inverted output takes an INV
-New long net                    BUFx4f, LVT              1       1      a 100 um new net (17 fF) adds 58 ps at SS
-Ties                            TIELOx1 and TIEHIx1,     1 + 1   1 + 1  see the tie scheme
-                                RVT
-Cells a cluster                                          11      13
-Area a cluster                                           1.15    1.33   um2
+Polarity                        INVx2, LVT               2       2      the term's output, a select's complement
+Two-way choice                  AO22x1, LVT              1       1      with one INVx2 for the select's complement
+                                                                        (the kit has no multiplexer)
+One state bit                   SDFHx1, RVT              1       1      the design's register
+New long net                    BUFx4f, LVT              1       2      a 100 um new net (17 fF) adds 58 ps at SS
+Hold delay on a fixed path      BUFx2, RVT               1       1      the flow's own delay buffer
+Ties                            TIELOx1, TIEHIx1, RVT    1 + 1   1 + 1  see the tie scheme
+Cells a cluster                                          12      15
+Area a cluster                                           1.30    1.59   um2
 ==============================  =======================  ======  =====  ===============================================
 
-The top has two NAND2 and two NOR2 a cluster, since its fixes are mostly
-handshakes (the command queues, the scheduler and the slots), where a new
-condition usually goes on a valid and on its ready together. The slice's
-likely fixes (a bank select term, a clock gate enable, a drain choice, one
-bit of the spill and fill engine) need one of each.
+The top has two NAND2, two NOR2 and two BUFx4f a cluster, since its fixes
+are mostly handshakes (the command queues, the scheduler and the slots),
+where a new condition goes on a valid and on its ready together, and its
+spine is 150 um long. A slice's likely fixes (a bank select term, a clock
+gate enable, a drain choice, one bit of the spill and fill engine) need one
+of each.
 
 Drive strengths are x1, the smallest that the flow allows (the xp sizes are
-barred since they crowd pin access), so that a spare loads the net it is cut
-into with no more than the gate that synthesis would have put there (0.96 fF
-for the NAND2x1 input). The inverters are x2 and the buffer x4f because
-each drives the new net's return leg. The logic spares are LVT because a fix
-lands on a path that will have lost slack to the detour through the
-cluster: at 10 um the LVT NAND2x1 gives 33.3 ps against 40.1 ps for RVT (the
-table below). Their leakage is a small part of the level's (the release
-record gives it). The flip-flop is RVT like the design's, so its clock pin
-and timing arcs match those of the registers around it. The Vt of a spare
-cannot change in a metal-only fix, since it is set by a base layer.
+barred since they crowd pin access), so that a spare loads the net it is
+cut into with no more than the gate that synthesis would have put there
+(0.96 fF for the NAND2x1 input). The inverters are x2 and the buffer x4f
+because each drives a new net's return leg. The logic spares are LVT
+because a fix lands on a path that will have lost slack to the detour
+through the cluster: at 10 um a NAND2x1 LVT adds 33.3 ps and an RVT one
+40.1 ps. The Vt of a spare cannot change in a metal-only fix, since a base
+layer sets it. The flip-flop is the design's own SDFHx1 RVT, so that a fix
+that uses it can join it to a scan chain in metal (cut the chain between
+two flops, route its scan input and output into the gap and its scan
+enable to ``scan_en``), and its clock pin and arcs match those of the
+registers around it. The BUFx2 RVT is the delay buffer that the flow uses
+for hold, and gives a fix the delay it may need on a path that it makes
+shorter.
+
+A fix maps onto a cluster as follows. An AND term is NAND2 and INVx2, an OR
+term NOR2 and INVx2. A NAND2 with one input on the TIEHIx1 or a NOR2 left on
+the TIELOx1 serves as a third inverter. A new state bit takes the SDFHx1,
+with its reset as one more AND term, and is stored inverted where that
+saves the INVx2 on its QN output.
 
 Distance rule
 ~~~~~~~~~~~~~
 
-A fix cuts a net, takes it through a spare and back, so it adds two wire
-legs of at most the distance ``d`` from the cells it touches to the spare,
-and the spare's delay. The added delay at SS was computed with the slow
-corner's Liberty and the kit's signal wire values (32.3 ohm and 0.173 fF a
-um): a NAND2x1 RVT driver, the spare, and a flip-flop's data pin, with the
-wire's capacitance on both legs and its resistance as an Elmore term.
+A fix cuts a net, takes it through the cluster and back, so it adds two
+wire legs of at most the distance ``d`` from the cells it touches to the
+spare, and the spares' delay. The added delay at SS was computed with the
+slow corner's Liberty and the kit's signal wire values (32.3 ohm and 0.173
+fF a um): a NAND2x1 RVT driver, the spares, and a flip-flop's data pin, with
+the wire's capacitance on both legs and its resistance as an Elmore term.
 
-=====  ============================  ====================================
-d      LVT NAND2x1 spare             NAND2x1 and the cluster's BUFx4f on
-                                     the return leg
-=====  ============================  ====================================
-0 um   10.5 ps                       29.8 ps
-10 um  33.3 ps                       47.4 ps
-15 um  46.7 ps                       56.5 ps
-20 um  60.1 ps                       65.4 ps
-30 um  88.1 ps                       83.3 ps
-40 um  116.4 ps                      101.4 ps
-50 um  145.4 ps                      119.9 ps
-60 um  175.9 ps                      139.1 ps
-70 um  207.4 ps                      159.8 ps
-=====  ============================  ====================================
+=====  ===============  ===================  ===================  ===================
+d      NAND2x1 alone    AND term, NAND2x1    OR term, NOR2x1      NAND2x1 and
+                        and INVx2            and INVx2            BUFx4f
+=====  ===============  ===================  ===================  ===================
+0 um   10.5 ps          21.1 ps              26.9 ps              29.8 ps
+10 um  33.3 ps          43.8 ps              53.4 ps              47.4 ps
+15 um  46.7 ps          54.2 ps              65.3 ps              56.5 ps
+20 um  60.1 ps          64.2 ps              77.2 ps              65.4 ps
+30 um  88.1 ps          84.7 ps              101.6 ps             83.3 ps
+40 um  116.4 ps         107.2 ps             127.1 ps             101.4 ps
+50 um  145.4 ps         131.0 ps             154.0 ps             119.9 ps
+60 um  175.9 ps         155.6 ps             181.7 ps             139.1 ps
+65 um  191.7 ps         168.1 ps             195.8 ps             149.2 ps
+=====  ===============  ===================  ===================  ===================
 
-The slack that a fix can expect is the worst setup slack at SS, on release
-2.0's routed layout, of the paths that pass the logic where fixes are
-likely, less the level's ECO setup margin, which the fix's own timing
-closure keeps. A term added in front of a register or a gate enable lands on
-the paths into it, and one added after the register on the paths out of it.
+The rule is set by the AND term, the qualifying term that a valid or ready
+most often gains. The slack that a fix can expect is the worst setup slack
+at SS, timed flat on release 2.0's routed layout, of the paths that pass
+through the logic where fixes are likely, less the level's ECO setup
+margin, which the fix's own timing closure keeps.
 
-- Slice: the worst such path is the accumulate loop from the PE's bank
-  select flop, 57.4 ps at sign-off. The clock gate enables have 355 ps, the
-  drain choice 175 ps and the spill and fill engine 484 ps. The slice's
-  worst path, the multiply stage at 46.9 ps, holds no logic where fixes are
-  likely. With the 12 ps margin a fix has 45.4 ps, so ``d`` is at most
-  14.5 um.
-- Top: the worst endpoints of the command ports and queues (102.2 ps), the
-  drain (102.6 ps) and the ring (103.7 ps), timed flat. The scheduler has
-  143.3 ps and the slots 325.2 ps. With the 10 ps margin a fix has 92 ps,
-  so ``d`` is at most 31.5 um.
-- Top, centre channel: spares stay out of it (below), so its cells are
-  served from the spine. The worst path through any cell in it has
-  172.1 ps, so a fix there has 162 ps, which covers 55 um through a spare
-  gate alone and 71 um with the cluster's buffer on the return leg.
+============================  ==================================  ========  ===============
+Level, logic                  Worst path through it               Slack     Fix budget
+============================  ==================================  ========  ===============
+Slice, PE select flops        bank and operation select into      63.1 ps   51.1 ps
+(bank select)                 the accumulate loop
+Slice, spill and fill         engine to the memory write data     108.5 ps
+Slice, drain selection        drain select to the drain data      175.3 ps
+Slice, clock gate enables     into the gate enables               355 ps
+Top, command ports, queues    worst endpoint                      102.2 ps  92.2 ps
+Top, drain                    worst endpoint                      102.6 ps
+Top, ring                     worst endpoint                      103.7 ps
+Top, scheduler                worst endpoint                      143.3 ps
+Top, operand slots            worst endpoint                      325.2 ps
+Top, centre channel           worst path through any cell in it   172.1 ps  162.1 ps
+============================  ==================================  ========  ===============
 
-A cluster spans up to 1.5 um from its centre once legalized, so the rule
-measures from each placed standard cell to the centre of the nearest full
-cluster and keeps 1.5 um for the spare's place in it:
+The slice's margin is 12 ps and the top's 10 ps. The AND term then reaches
+13.5 um in the slice, 33 um at the top, and 62 um in the centre channel,
+or 69 um there with the cluster's BUFx4f on the return leg in place of the
+INVx2. A cluster spans up to 1.5 um from its centre once legalized, so the
+rule measures from each placed standard cell to the centre of the nearest
+full cluster and keeps 1.5 um for the spare's place in it:
 
 ==============  ==============================================  ===========
 Level           Cells                                           Distance
 ==============  ==============================================  ===========
-``mxu_slice``   every placed standard cell                      13 um
-``mxu_top``     every placed standard cell outside the centre   30 um
+``mxu_slice``   every placed standard cell                      12 um
+``mxu_top``     every placed standard cell outside the centre   31 um
                 channel
-``mxu_top``     cells in the centre channel                     69 um
+``mxu_top``     cells in the centre channel                     67 um
 ==============  ==============================================  ===========
 
-A fix on a cell more than 54 um from its cluster, which only the channel's
-outer ends have, takes the cluster's buffer on the return leg.
+An OR term costs more than an AND term at the same distance (the table).
+At the rule's distance it exceeds the budget by 10 ps in the slice and by
+17 ps at the top, so an OR term on the worst path of the units takes the
+nearer of two clusters or is made as an AND term of the complements. A
+fix on a cell of the channel's outer ends, more than 60 um from its
+cluster, takes a BUFx4f on its return leg, and a valid-and-ready pair
+takes both of the cluster's BUFx4f.
 
 Count and spread
 ~~~~~~~~~~~~~~~~
 
 A cluster serves the cells within ``D`` of it in Manhattan distance, a
 square of area 2 D^2 set on its corner. The slice's cells fill about 41 x
-63 um beside the memories, so at least 2,580 / (2 x 13^2) = 8 clusters
-are needed, and the edges and the memories' halos make it about 10 to 14:
-110 to 150 cells, 1.1 to 1.6% of the slice's 9,761 synthesized cells. At
-the top the spine (28.5 x 148 um) and the two bands (140 x 11.9 um) need at
-least 7,530 / (2 x 30^2) = 4.2, but the bands are thin, so each band needs
-one cluster every 2 x (30 - 6) = 48 um, about 3 each, the spine about 5 and
-the seeds at the units a few more: about 12 to 16 clusters, 160 to 210
-cells, 0.9 to 1.2% of the top's 17,824. The flow places as many as the rule
-needs, and the release record gives the counts.
+63 um beside the memories, so at least 2,580 / (2 x 12^2) = 9 clusters are
+needed. The cells span only three to five such squares each way, so edges
+and the memories' halos make it about 20: 240 cells, 2.5% of the slice's
+9,761 synthesized cells. At the top the spine (28.5 x 148 um) and the two
+bands (140 x 11.9 um) need at least 7,530 / (2 x 31^2) = 4, but the bands
+are thin, so each band needs one cluster every 2 x (31 - 6) = 50 um, about
+3 each, the spine about 5 beside the trunk, and the seeds at the units a
+few more: about 14 to 18 clusters, 210 to 270 cells, 1.2 to 1.5% of the
+top's 17,625. The flow places as many as the rule needs, and the release
+record gives the counts.
 
 The spares are added after synthesis, so they count neither toward the
-slice's 54% at the floorplan nor toward the synthesized cell counts. The
-reports give them on lines of their own.
+slice's 54% at the floorplan nor toward the synthesized cell counts, which
+both checks take from the synthesized netlist. The hold buffer share is
+given with and without the spares in the cell area. Equivalence sees the
+spares as logic that drives nothing.
 
 Placement
 ~~~~~~~~~
 
 A scripted step of the placement stage places the spares after global
-placement and the scan stitching, so that no spare flop joins a chain. It
-finds the units and the free space by query and holds no coordinates:
+placement, the scan stitching, the repair of slew and fanout and a first
+legalization, so that no spare flop joins a chain and the rule sees where
+the other cells stay. It finds the units and the free space by query and
+holds no coordinates:
 
 1. One cluster goes to the centroid of each unit where fixes are likely,
    found by instance name: at the top the four command ports and their
-   queues, the scheduler, the operand slots of each core, the drain and the
-   ring; in the slice the bank select flops at the port edge, the clock
-   gates of each PE row, the spill and fill engine and the drain selection.
-2. Clusters are then added until the rule holds: each goes to the middle of
-   the cells that are not yet served around the cell farthest out of reach.
-3. A cluster's centre moves to the nearest point where the whole cluster
+   queues, the scheduler, the operand slots of each core, the drain's
+   control in the south spine and its merge in the north, and the ring's
+   node and its counters; in the slice the bank select flops at the port
+   edge, the clock gates of each PE row, the spill and fill engine and the
+   drain selection. A seed within half the distance of an earlier one is
+   left out.
+2. Clusters are laid on a diamond lattice a little under the distance
+   apart, on the points that serve a cell not yet served. Nine phases of
+   the lattice are tried and the one that needs the fewest clusters is
+   kept. A cell still out of reach gets a cluster in the middle of the
+   unserved cells around it, and a lattice cluster whose cells all have
+   another in reach is dropped.
+3. A cluster's centre goes to the nearest point where the whole cluster
    stands inside the core and clear of the keep-outs (the memory and slice
-   halos), the centre channel between the south and north slice pairs, and
-   the H-tree's path: its trunk up the spine's centre, its two bars between
-   the slice taps and the spots of its root and taps, each with 2.16 um
-   beside it. The H-tree is built after placement, so its path is found
-   from the slice clock pins in the same way as the tree's script finds it.
+   halos), the centre channel between the south and north slice pairs and
+   the H-tree's path: its trunk up the spine's centre and its two bars
+   between the slice clock pins, each with 2.16 um beside it. The H-tree
+   is built after placement, so its path is found from the slice clock
+   pins in the same way as the tree's script finds it.
 4. The cells of a cluster stand side by side in four rows around the
    centre, and the detailed placement legalizes them with the rest. They
    are then held in place (FIRM), so that later legalization moves other
@@ -589,39 +632,56 @@ place, its flip-flop's clock and the units nearest it.
 Tie scheme
 ~~~~~~~~~~
 
-Every input of a cluster's spares, the flip-flop's data input included, is
-tied to the cluster's own TIELOx1. Each input has its own branch of that net,
-so cutting the branch frees one input and leaves the others tied. The
-cluster's TIEHIx1 stands beside it with its output open, as a constant 1 for
-a fix (a NAND2 used as an inverter, an AO22 used as an AND). Tied low, every
-spare's output is at a fixed level and no spare switches. The outputs are
-left open. Spares, ties and tie nets are marked don't-touch, so that no
-repair step resizes, buffers or removes them. Their names begin with
-``spare_cNN_``, where NN is the cluster number, and name the cell's role,
-for example ``spare_c07_nand2_1`` and the net ``spare_c07_tie_lo``.
+Every input of a cluster's spares, the flip-flop's data, scan input and scan
+enable included, is tied to the cluster's own TIELOx1. Each input has its
+own branch of that net, so cutting the branch frees one input and leaves
+the others tied. The cluster's TIEHIx1 stands beside it with its output
+open, as a constant 1 for a fix. Tied low, every spare's output is at a
+fixed level and no spare switches. The outputs are left open. Spares, ties
+and tie nets are marked don't-touch, so that no repair step resizes,
+buffers or removes them, and the tie nets keep their 21 (slice) or 26 (top)
+loads on one tie cell. Their names begin with ``spare_cNN_``, where NN is
+the cluster number, and name the cell's role, for example
+``spare_c07_nand2_1``, ``spare_c07_flop_1`` and the net
+``spare_c07_tie_lo``.
 
 Spare flip-flop clock
 ~~~~~~~~~~~~~~~~~~~~~
 
 The spare flip-flop hangs on the clock tree from the start: its clock pin is
-on the clock net of the cluster's domain (the ungated ``clk``, or
-``ring_clk`` where most registers within reach of the cluster run on it),
-its data is tied low and its output is open. The tree builder then counts
-its load and balances it with the rest, and a metal-only fix needs no clock
-route: it frees the data input and joins the output. The other choice, a
-tied clock pin that a fix routes to a leaf net, would put an unbalanced sink
-on a built tree at 1 GHz, whose skew the fix would have to close by hand,
-and would change the clock tree that ``[frozen]`` may keep. The cost is
-one clock pin a cluster, 0.45 fF, against thousands of sinks. The
-flip-flop is left free of the don't-touch mark until the tree stands, since
-the tree builder stops on a don't-touch sink, and is marked after it.
+on the clock net of its domain, its data is tied low and its output is open.
+A cluster seeded at a unit takes the domain of most of that unit's
+registers, so the cluster at the ring's node has a ``ring_clk`` flop, and
+any other cluster the domain of most registers within reach. The tree
+builder then counts the flop's load and balances it with the rest, and a
+metal-only fix needs no clock route: it frees the data input and joins the
+output. The other choice, a tied clock pin that a fix routes to a leaf net,
+would put an unbalanced sink on a built tree at 1 GHz, whose skew the fix
+would have to close by hand, and would change the clock tree that
+``[frozen]`` may keep. The cost is one clock pin a cluster (0.45 fF on the
+SDFHx1) against thousands of sinks, and
+the flops count in the register means of the skew and offset figures like
+any other register. The flip-flop is left free of the don't-touch mark
+until the tree stands, since the tree builder stops on a don't-touch sink,
+and is marked after it.
 
 The spare flip-flop is on no scan chain. The chain count, the chains and the
 scan shift simulation stay as they are. Test sees the spares as follows:
 their inputs are tied and their outputs are open, so none of their faults
 can be set or observed, and a fault list counts them as untestable; the
-spare flip-flops toggle their clock pins only, on tied data. The functional
-logic's test is unchanged.
+spare flip-flops toggle their clock pins only, on tied data and scan enable.
+The functional logic's test is unchanged.
+
+A later fix
+~~~~~~~~~~~
+
+A metal-only fix on the 2.1 base runs the ECO stage on the routed database
+with repair that adds or resizes cells turned off: it rewires spares,
+reroutes the changed nets and reports timing against the level's ECO
+margins. Every new or shortened path must meet hold at FF, timed flat, with
+the level's ECO hold margin, using the cluster's BUFx2 and inverters where
+it needs delay. Sign-off then runs with ``[frozen]`` on the 2.1 final
+database and ``keep = ["base_layers", "pins", "outline"]``.
 
 Clocks
 ------

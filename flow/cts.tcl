@@ -51,7 +51,7 @@ if {![info exists htree_script]} {
 }
 
 # Mark the spare flip-flops
-set_dont_touch [get_cells spare_c*_dff*]
+set_dont_touch [get_cells spare_c*_flop*]
 
 # Hang each memory on the register tree
 # Each memory gets a buffer of its own beside the leaf buffer nearest its

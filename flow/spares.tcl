@@ -107,7 +107,8 @@ set half_y [expr {$spare_rows * $row_height / 2}]
 
 # List the free centres
 # A centre is free when its cluster stands inside the core, clear of every
-# keep-out, channel and the H-tree's path.
+# keep-out, channel and the H-tree's path. Channels and the path are not
+# blockages, so a micron is kept from them for the legalizer's moves.
 proc overlaps {x0 y0 x1 y1 boxes} {
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
@@ -117,7 +118,7 @@ proc overlaps {x0 y0 x1 y1 boxes} {
   }
   return 0
 }
-set step [expr {4 * $row_height}]
+set step [expr {2 * $row_height}]
 set free {}
 for {set y [expr {[$core yMin] + $half_y + $row_height}]} {$y <= [$core yMax] - $half_y - $row_height} {incr y $step} {
   for {set x [expr {[$core xMin] + $half_x + $site_width}]} {$x <= [$core xMax] - $half_x - $site_width} {incr x $step} {
@@ -125,7 +126,8 @@ for {set y [expr {[$core yMin] + $half_y + $row_height}]} {$y <= [$core yMax] - 
     set y0 [expr {$y - $half_y}]
     set x1 [expr {$x + $half_x}]
     set y1 [expr {$y + $half_y}]
-    if {![overlaps $x0 $y0 $x1 $y1 $keepouts] && ![overlaps $x0 $y0 $x1 $y1 $channels] && ![overlaps $x0 $y0 $x1 $y1 $htree]} {
+    if {![overlaps $x0 $y0 $x1 $y1 $keepouts]
+        && ![overlaps [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}] [concat $channels $htree]]} {
       lappend free $x $y
     }
   }
@@ -171,9 +173,9 @@ foreach inst [$block getInsts] {
 set cell_count [llength $xs]
 set distances [lrepeat $cell_count 1e30]
 
-proc add_cluster {x y} {
+proc add_cluster {x y {pattern ""}} {
   global clusters xs ys distances cell_count
-  lappend clusters [list $x $y]
+  lappend clusters [list $x $y $pattern]
   for {set i 0} {$i < $cell_count} {incr i} {
     set distance [expr {abs([lindex $xs $i] - $x) + abs([lindex $ys $i] - $y)}]
     if {$distance < [lindex $distances $i]} {
@@ -208,7 +210,7 @@ foreach {unit pattern} $spare_units {
     }
   }
   if {!$close} {
-    add_cluster $x $y
+    add_cluster $x $y $pattern
   }
   puts [format "spares: %s, %d cells, seed at (%.2f, %.2f)%s" $unit $count [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
     [expr {$close ? " served by an earlier seed" : ""}]]
@@ -216,28 +218,35 @@ foreach {unit pattern} $spare_units {
 
 # Lay clusters on a diamond lattice
 # Centres a pitch apart on alternate points of a square grid leave no point
-# farther than the pitch from one of them. The pitch keeps a micron back
-# for the move to a free centre.
+# farther than the pitch from one of them. The pitch keeps 0.6 um back for
+# the move to a free centre. Nine phases of the lattice are tried, and the
+# one that needs the fewest clusters is kept.
 set seeds [llength $clusters]
-set pitch [expr {round(($spare_distance - 1.0) * $dbu) - $allowance}]
+set seed_clusters $clusters
+set seed_distances $distances
+set pitch [expr {round(($spare_distance - 0.6) * $dbu) - $allowance}]
 set cells_x0 [tcl::mathfunc::min {*}$xs]
 set cells_y0 [tcl::mathfunc::min {*}$ys]
 set cells_x1 [tcl::mathfunc::max {*}$xs]
 set cells_y1 [tcl::mathfunc::max {*}$ys]
-for {set row 0} {$cells_y0 + ($row - 1) * $pitch <= $cells_y1} {incr row} {
-  for {set column [expr {$row % 2}]} {$cells_x0 + ($column - 1) * $pitch <= $cells_x1} {incr column 2} {
-    set x [expr {$cells_x0 + $column * $pitch}]
-    set y [expr {$cells_y0 + $row * $pitch}]
-    set wanted 0
-    for {set i 0} {$i < $cell_count} {incr i} {
-      if {[lindex $distances $i] > [lindex $limits $i]
-          && abs([lindex $xs $i] - $x) + abs([lindex $ys $i] - $y) <= [lindex $limits $i]} {
-        set wanted 1
-        break
+
+proc lay_lattice {phase_x phase_y} {
+  global pitch cells_x0 cells_y0 cells_x1 cells_y1 distances limits xs ys cell_count
+  for {set row -1} {$cells_y0 + $phase_y + ($row - 1) * $pitch <= $cells_y1} {incr row} {
+    for {set column [expr {($row + 2) % 2 - 2}]} {$cells_x0 + $phase_x + ($column - 1) * $pitch <= $cells_x1} {incr column 2} {
+      set x [expr {$cells_x0 + $phase_x + $column * $pitch}]
+      set y [expr {$cells_y0 + $phase_y + $row * $pitch}]
+      set wanted 0
+      for {set i 0} {$i < $cell_count} {incr i} {
+        if {[lindex $distances $i] > [lindex $limits $i]
+            && abs([lindex $xs $i] - $x) + abs([lindex $ys $i] - $y) <= [lindex $limits $i]} {
+          set wanted 1
+          break
+        }
       }
-    }
-    if {$wanted} {
-      add_cluster {*}[nearest_free $x $y]
+      if {$wanted} {
+        add_cluster {*}[nearest_free $x $y]
+      }
     }
   }
 }
@@ -246,43 +255,46 @@ for {set row 0} {$cells_y0 + ($row - 1) * $pitch <= $cells_y1} {incr row} {
 # Each new cluster goes to the middle of the unserved cells within reach of
 # the cell farthest out of reach, or next to that cell if the middle is not
 # free.
-while {1} {
-  set worst -1
-  set worst_excess 0
-  for {set i 0} {$i < $cell_count} {incr i} {
-    set excess [expr {[lindex $distances $i] - [lindex $limits $i]}]
-    if {$excess > $worst_excess} {
-      set worst $i
-      set worst_excess $excess
+proc serve_rest {} {
+  global clusters distances limits xs ys names cell_count spare_max_clusters dbu
+  while {1} {
+    set worst -1
+    set worst_excess 0
+    for {set i 0} {$i < $cell_count} {incr i} {
+      set excess [expr {[lindex $distances $i] - [lindex $limits $i]}]
+      if {$excess > $worst_excess} {
+        set worst $i
+        set worst_excess $excess
+      }
     }
-  }
-  if {$worst < 0} break
-  if {[llength $clusters] >= $spare_max_clusters} {
-    error "spares: more than $spare_max_clusters clusters needed"
-  }
-  set far_x [lindex $xs $worst]
-  set far_y [lindex $ys $worst]
-  set reach [lindex $limits $worst]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  for {set i 0} {$i < $cell_count} {incr i} {
-    if {[lindex $distances $i] > [lindex $limits $i]
-        && abs([lindex $xs $i] - $far_x) + abs([lindex $ys $i] - $far_y) <= $reach} {
-      set sum_x [expr {$sum_x + [lindex $xs $i]}]
-      set sum_y [expr {$sum_y + [lindex $ys $i]}]
-      incr count
+    if {$worst < 0} break
+    if {[llength $clusters] >= $spare_max_clusters} {
+      error "spares: more than $spare_max_clusters clusters needed"
     }
-  }
-  lassign [nearest_free [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] x y
-  if {abs($x - $far_x) + abs($y - $far_y) > $reach} {
-    lassign [nearest_free $far_x $far_y] x y
+    set far_x [lindex $xs $worst]
+    set far_y [lindex $ys $worst]
+    set reach [lindex $limits $worst]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    for {set i 0} {$i < $cell_count} {incr i} {
+      if {[lindex $distances $i] > [lindex $limits $i]
+          && abs([lindex $xs $i] - $far_x) + abs([lindex $ys $i] - $far_y) <= $reach} {
+        set sum_x [expr {$sum_x + [lindex $xs $i]}]
+        set sum_y [expr {$sum_y + [lindex $ys $i]}]
+        incr count
+      }
+    }
+    lassign [nearest_free [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] x y
     if {abs($x - $far_x) + abs($y - $far_y) > $reach} {
-      error [format "spares: no free place within reach of %s at (%.2f, %.2f)" [lindex $names $worst] \
-        [expr {double($far_x) / $dbu}] [expr {double($far_y) / $dbu}]]
+      lassign [nearest_free $far_x $far_y] x y
+      if {abs($x - $far_x) + abs($y - $far_y) > $reach} {
+        error [format "spares: no free place within reach of %s at (%.2f, %.2f)" [lindex $names $worst] \
+          [expr {double($far_x) / $dbu}] [expr {double($far_y) / $dbu}]]
+      }
     }
+    add_cluster $x $y
   }
-  add_cluster $x $y
 }
 
 # Drop the clusters that others cover
@@ -300,52 +312,74 @@ proc reached {cluster} {
   }
   return $cells
 }
-set cover [lrepeat $cell_count 0]
-set candidates {}
-set index 0
-foreach cluster $clusters {
-  set cells [reached $cluster]
-  foreach i $cells {
-    lset cover $i [expr {[lindex $cover $i] + 1}]
-  }
-  if {$index >= $seeds} {
-    lappend candidates [list $index [llength $cells] $cells]
-  }
-  incr index
-}
-set dropped {}
-foreach candidate [lsort -integer -index 1 $candidates] {
-  lassign $candidate index count cells
-  set needed 0
-  foreach i $cells {
-    if {[lindex $cover $i] < 2} {
-      set needed 1
-      break
-    }
-  }
-  if {!$needed} {
+proc drop_covered {} {
+  global clusters seeds cell_count
+  set cover [lrepeat $cell_count 0]
+  set candidates {}
+  set index 0
+  foreach cluster $clusters {
+    set cells [reached $cluster]
     foreach i $cells {
-      lset cover $i [expr {[lindex $cover $i] - 1}]
+      lset cover $i [expr {[lindex $cover $i] + 1}]
     }
-    lappend dropped $index
+    if {$index >= $seeds} {
+      lappend candidates [list $index [llength $cells] $cells]
+    }
+    incr index
+  }
+  set dropped {}
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate index count cells
+    set needed 0
+    foreach i $cells {
+      if {[lindex $cover $i] < 2} {
+        set needed 1
+        break
+      }
+    }
+    if {!$needed} {
+      foreach i $cells {
+        lset cover $i [expr {[lindex $cover $i] - 1}]
+      }
+      lappend dropped $index
+    }
+  }
+  foreach index [lsort -integer -decreasing $dropped] {
+    set clusters [lreplace $clusters $index $index]
+  }
+  return [llength $dropped]
+}
+
+set best {}
+foreach phase_y {0 1 2} {
+  foreach phase_x {0 1 2} {
+    set clusters $seed_clusters
+    set distances $seed_distances
+    lay_lattice [expr {$phase_x * $pitch / 3}] [expr {$phase_y * $pitch / 3}]
+    serve_rest
+    set dropped [drop_covered]
+    puts "spares: lattice phase $phase_x $phase_y, [llength $clusters] clusters, $dropped dropped as covered by others"
+    if {$best eq "" || [llength $clusters] < [llength $best]} {
+      set best $clusters
+    }
   }
 }
-foreach index [lsort -integer -decreasing $dropped] {
-  set clusters [lreplace $clusters $index $index]
-}
-puts "spares: [llength $clusters] clusters, $seeds seeded, [llength $dropped] dropped as covered by others"
+set clusters $best
+puts "spares: [llength $clusters] clusters, $seeds seeded"
 
 # Number the clusters from south-west to north-east
 # Clusters are read in bands 10 um high, west to east in each.
 set band [expr {10 * $dbu}]
 set clusters [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lmap cluster $clusters {
-  lassign $cluster x y
-  list [expr {$y / $band}] $x $y
-}]]] {lrange $entry 1 2}]
+  lassign $cluster x y pattern
+  list [expr {$y / $band}] $x $y $pattern
+}]]] {lrange $entry 1 3}]
 
 # Find the clock nets of the domains
 # A register's domain is the port whose net reaches its clock pin, directly
-# or through one clock gate.
+# or through one clock gate. A seeded cluster's flip-flop takes the domain
+# of most of its unit's registers, and any other cluster's that of most
+# registers within reach.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -383,7 +417,8 @@ foreach cell [all_registers -edge_triggered] {
     set port_net [register_port $inst]
     if {$port_net ne ""} {
       lassign [box_list [$inst getBBox]] x0 y0 x1 y1
-      lappend registers [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $port_net
+      lappend registers [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $port_net \
+        [plain_name [$inst getName]]
     }
   }
 }
@@ -393,12 +428,12 @@ foreach cell [all_registers -edge_triggered] {
 set number 0
 foreach cluster $clusters {
   incr number
-  lassign $cluster centre_x centre_y
+  lassign $cluster centre_x centre_y pattern
   set prefix [format "spare_c%02d" $number]
 
   set votes {}
-  foreach {x y port_net} $registers {
-    if {abs($x - $centre_x) + abs($y - $centre_y) <= $spare_distance * $dbu} {
+  foreach {x y port_net name} $registers {
+    if {$pattern ne "" ? [regexp $pattern $name] : abs($x - $centre_x) + abs($y - $centre_y) <= $spare_distance * $dbu} {
       dict incr votes $port_net
     }
   }
@@ -464,7 +499,7 @@ foreach cluster $clusters {
   # The flip-flop is marked once the clock tree stands, since the tree
   # builder stops on a sink that is marked.
   foreach inst $spares {
-    if {![string match ${prefix}_dff* [$inst getName]]} {
+    if {![string match ${prefix}_flop* [$inst getName]]} {
       set_dont_touch [get_cells [$inst getName]]
     }
   }

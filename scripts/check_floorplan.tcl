@@ -277,13 +277,14 @@ foreach chain [dict get $target chains] {
 }
 set loose 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]
+      && ![string match spare_c* [$inst getName]]} {
     incr loose
   }
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 report chains [expr {![llength $broken] && !$loose && $longest < [dict get $target max_chain]}] \
-  "[llength $lengths] chains of $lengths flops (limit [dict get $target max_chain]), $loose scan flops off every chain[expr {[llength $broken] ? ", $broken" : ""}]"
+  "[llength $lengths] chains of $lengths flops (limit [dict get $target max_chain]), $loose scan flops off every chain besides the spares[expr {[llength $broken] ? ", $broken" : ""}]"
 
 # Spare cells
 # Clusters go by the number in their names. A full cluster holds the whole

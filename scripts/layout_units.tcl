@@ -222,6 +222,40 @@ if {$level eq "mxu_slice"} {
   puts "picture: [llength $port_registers] port registers, $pin_count pins on the east edge"
 }
 
+# Mark the spare clusters
+# Each cluster gets a white square frame on the Pad layer around its cells,
+# and its number beside it.
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_c([0-9]+)_} [$inst getName] -> number]} continue
+  set box [$inst getBBox]
+  if {[dict exists $spare_boxes $number]} {
+    lassign [dict get $spare_boxes $number] x0 y0 x1 y1
+    dict set spare_boxes $number [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set spare_boxes $number [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set frame [expr {$level eq "mxu_top" ? 0.5 : 0.2}]
+set frame_gap [expr {$level eq "mxu_top" ? 2.0 : 0.8}]
+set spare_labels {}
+dict for {number box} $spare_boxes {
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {double($x0) / $dbu - $frame_gap}]
+  set y0 [expr {double($y0) / $dbu - $frame_gap}]
+  set x1 [expr {double($x1) / $dbu + $frame_gap}]
+  set y1 [expr {double($y1) / $dbu + $frame_gap}]
+  foreach copy {1 2} {
+    add_shape Pad $x0 $y0 $x1 [expr {$y0 + $frame}]
+    add_shape Pad $x0 [expr {$y1 - $frame}] $x1 $y1
+    add_shape Pad $x0 $y0 [expr {$x0 + $frame}] $y1
+    add_shape Pad [expr {$x1 - $frame}] $y0 $x1 $y1
+  }
+  lappend spare_labels [list [expr {$x1 + 0.5}] [expr {($y0 + $y1) / 2}] [scan $number %d]]
+}
+puts "picture: [dict size $spare_boxes] spare clusters framed"
+
 # Place the legend right of the die
 set legend_x [expr {$die_width + ($level eq "mxu_top" ? 6.0 : 5.0)}]
 set legend_step [expr {$level eq "mxu_top" ? 6.0 : 3.0}]
@@ -258,6 +292,8 @@ if {$level eq "mxu_top"} {
   set row_y [expr {$row_y - $legend_step}]
   legend_text $legend_x "ticks at the edge: $pin_count pins"
 }
+legend_text $legend_x "white frames: [dict size $spare_boxes] spare"
+legend_text $legend_x "cell clusters, numbered"
 legend_text $legend_x "grey outlines: cells"
 legend_text $legend_x "without a unit"
 
@@ -295,7 +331,7 @@ foreach inst [$block getInsts] {
 
 # Draw the picture
 proc draw_picture {} {
-  global unit level image die_width die_height legend labels legend_x legend_step
+  global unit level image die_width die_height legend labels legend_x legend_step spare_labels
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
@@ -323,6 +359,10 @@ proc draw_picture {} {
   foreach label $labels {
     lassign $label x y text size
     gui::add_label $x $y $text center white $size
+  }
+  foreach label $spare_labels {
+    lassign $label x y text
+    gui::add_label $x $y $text "left center" white [expr {$level eq "mxu_top" ? 9 : 8}]
   }
   set size [expr {$level eq "mxu_top" ? 14 : 13}]
   gui::add_label $legend_x [expr {$die_height - $legend_step}] $level "left center" white [expr {$size + 2}]

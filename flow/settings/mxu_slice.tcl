@@ -89,13 +89,14 @@ set spare_mix {
   oai21 OAI21x1_ASAP7_75t_L 1
   inv INVx2_ASAP7_75t_L 2
   ao22 AO22x1_ASAP7_75t_L 1
-  dff DFFHQNx1_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 1
   buf BUFx4f_ASAP7_75t_L 1
+  delay BUFx2_ASAP7_75t_R 1
 }
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_rows 4
-set spare_distance 13.0
+set spare_distance 12.0
 set spare_channel_distance {}
 set spare_htree_clearance 2.16
 set spare_max_clusters 60

@@ -121,14 +121,15 @@ set spare_mix {
   oai21 OAI21x1_ASAP7_75t_L 1
   inv INVx2_ASAP7_75t_L 2
   ao22 AO22x1_ASAP7_75t_L 1
-  dff DFFHQNx1_ASAP7_75t_R 1
-  buf BUFx4f_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_R 1
+  buf BUFx4f_ASAP7_75t_L 2
+  delay BUFx2_ASAP7_75t_R 1
 }
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_rows 4
-set spare_distance 30.0
-set spare_channel_distance 69.0
+set spare_distance 31.0
+set spare_channel_distance 67.0
 set spare_htree_clearance 2.16
 set spare_max_clusters 60
 set spare_units {
@@ -141,8 +142,10 @@ set spare_units {
   "slots of core 1"     {^u_slots\.g_core\[1\]\.}
   "slots of core 2"     {^u_slots\.g_core\[2\]\.}
   "slots of core 3"     {^u_slots\.g_core\[3\]\.}
-  "drain"               {^u_drain\.}
-  "ring"                {^u_ring\.}
+  "drain control"       {^u_drain\.(base|credit_(available|count)|done|drain|next|rsp)}
+  "drain merge"         {^u_drain\.(l|merge_data)\[}
+  "ring node"           {^u_ring\.(u_node|u_status_receive|u_config_send|u_ring_settle)}
+  "ring counters"       {^u_ring\.(u_counters|u_status_send|u_config_receive)}
 }
 set spare_report_units {
   "command ports"       {^g_port\[[0-3]\]\.u_port\.[^g]}
