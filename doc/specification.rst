@@ -643,7 +643,7 @@ buffers or removes them, and the tie nets keep their 21 (slice) or 26 (top)
 loads on one tie cell. Their names begin with ``spare_cNN_``, where NN is
 the cluster number, and name the cell's role, for example
 ``spare_c07_nand2_1``, ``spare_c07_flop_1`` and the net
-``spare_c07_tie_lo``.
+``spare_c07_low``.
 
 Spare flip-flop clock
 ~~~~~~~~~~~~~~~~~~~~~

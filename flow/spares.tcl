@@ -463,7 +463,7 @@ foreach cluster $clusters {
     lset fill $least [expr {[lindex $fill $least] + [[lindex $entry 1] getWidth]}]
   }
 
-  set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set spares {}
   for {set row 0} {$row < $spare_rows} {incr row} {
     set y [expr {$first_y + $row * $row_height}]
