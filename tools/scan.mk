@@ -16,7 +16,8 @@ SCAN_CUT_mxu_top   := 20
 scan_netlist = $$(if [ -f build/$(1)/6_final.v ]; then echo build/$(1)/6_final.v; else echo build/$(1)/3_place.v; fi)
 
 # Count the scan flops that a netlist instantiates
-scan_flops = grep -c -E '^ *SDF[HL]x[0-9]+_ASAP7_75t_[RL] ' $(1)
+# The spare flip-flops are scan flops on no chain, so they are left out.
+scan_flops = grep -E '^ *SDF[HL]x[0-9]+_ASAP7_75t_[RL] ' $(1) | grep -c -v -E '^ *[A-Za-z0-9_]+ spare_c[0-9]+_'
 
 # Take the chain lengths that the flow printed, as "chain N L"
 scan_lengths = sed -n -E 's/^scan chain ([0-9]+): ([0-9]+) flops.*/chain \1 \2/p' $(1)
@@ -88,7 +89,7 @@ scan-run:
 	  $(call scan_lengths,build/$(SCAN_LEVEL)/3_place.log) > $(SCAN_OUT)/expected.txt; \
 	  flops=$$($(call scan_flops,$(word 1,$(SCAN_NETLISTS)))); \
 	fi; \
-	echo "scan: $(SCAN_LEVEL): $$(wc -l < $(SCAN_OUT)/expected.txt) chains from the flow's log, $$flops scan flops in $(SCAN_NETLISTS)"; \
+	echo "scan: $(SCAN_LEVEL): $$(wc -l < $(SCAN_OUT)/expected.txt) chains from the flow's log, $$flops scan flops besides the spares in $(SCAN_NETLISTS)"; \
 	start=$$(date +%s); \
 	$(SCAN_POPPY) --top $(SCAN_TB) $(SCAN_BENCH) $(SCAN_TB_DIR)/$(SCAN_TB).sv $(SCAN_NETLISTS) $(SCAN_MEMORY) \
 	  $(SCAN_MODELS) $(SCAN_DIR)/cells_lvt.v +expected=$(SCAN_OUT)/expected.txt +flops=$$flops \
