@@ -222,13 +222,14 @@ set setting_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingL
 report layers [expr {![llength $above] && $setting_level <= $top_level}] \
   [expr {[llength $above] ? "above the limit: [lrange [lsort -unique $above] 0 5]" : "signals up to $max_routing_layer (limit [dict get $target top_layer]), supplies up to [dict get $target top_supply_layer]"}]
 
-# Scan chains, traced through buffers from scan_in to scan_out
+# Scan chains, traced through buffers and inverters from scan_in to scan_out
+# Timing repair on the routed layout puts inverter pairs into some chains.
 proc next_load {net} {
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         return [list port [$bterm getName]]
       }
     }
@@ -238,7 +239,7 @@ proc next_load {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst]
       }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]

@@ -106,7 +106,7 @@ if {$def eq ""} {
   } else {
     set share [expr {100.0 * $hold_area / $cell_area}]
     set share_without [expr {100.0 * $hold_area / ($cell_area - $spare_area)}]
-    puts [format "check: %d spare cells of %.1f um2 in the cell area" $spare_count $spare_area]
+    puts [format "check: %d spare cells of %.1f um2 in the cell area, their tie cells aside" $spare_count $spare_area]
     report hold_buffer_area_pct [expr {$share < 8.0 && $share_without < 8.0 && ![llength $hold_other]}] \
       [format "%d hold buffers of %.1f um2, %.2f%% of cell area %.1f um2, %.2f%% without the spares (limit under 8%%)%s" \
       $hold_count $hold_area $share $cell_area $share_without \

@@ -1,7 +1,7 @@
 # Layout with one pin off its edge
 
 # Moves the first signal pin of the placed layout to the middle of the die's
-# south edge, for the floorplan check to catch.
+# west edge, where neither level has pins, for the floorplan check to catch.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -20,8 +20,8 @@ set bterm [lindex [lsort -dictionary [lmap term [$block getBTerms] {
 set pin [lindex [[$block findBTerm $bterm] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
-set x [expr {([$die xMin] + [$die xMax]) / 2}]
+set y [expr {([$die yMin] + [$die yMax]) / 2}]
 odb::dbBox_destroy $box
-odb::dbBox_create $pin $layer [expr {$x - 12}] [$die yMin] [expr {$x + 12}] [expr {[$die yMin] + 96}]
-puts "moved $bterm to the south edge"
+odb::dbBox_create $pin $layer [$die xMin] [expr {$y - 12}] [expr {[$die xMin] + 96}] [expr {$y + 12}]
+puts "moved $bterm to the west edge"
 write_def $::env(BAD_DEF)
