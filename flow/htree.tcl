@@ -243,47 +243,14 @@ proc swap_cells {instances name} {
   }
 }
 
-# Trim with the slice taps' cell
+# Trim with the slice taps' cell, the tree root's cell and the flavour of
+# the first level, together
 # A weaker tap clocks the slices later, by about twice as much at SS as at
-# FF. The four taps always share one cell, so that they stay together.
-set best_tap [[[lindex $taps 0] getMaster] getName]
-set best $after
-foreach tap $taps {
-  unset_dont_touch [get_cells [$tap getName]]
-}
-foreach name $htree_tap_trim_cells {
-  swap_cells $taps $name
-  estimate_parasitics -placement
-  set trial [offsets]
-  puts "htree: slice taps $name, [offset_text $trial]"
-  if {[worst $trial] < [worst $best]} {
-    set best $trial
-    set best_tap $name
-  }
-}
-swap_cells $taps $best_tap
-foreach tap $taps {
-  set_dont_touch [get_cells [$tap getName]]
-}
-
-# Trim with the tree root's cell
-set best_root [[$tree_root getMaster] getName]
-foreach name $htree_trim_cells {
-  swap_cells [list $tree_root] $name
-  estimate_parasitics -placement
-  set trial [offsets]
-  puts "htree: tree root $name, [offset_text $trial]"
-  if {[worst $trial] < [worst $best]} {
-    set best $trial
-    set best_root $name
-  }
-}
-swap_cells [list $tree_root] $best_root
-
-# Trim with the flavour of the first level
-# The first k buffers that the tree root drives, by name, take the flavour
-# htree_trim_flavour, which delays their branches by a few picoseconds each.
-# A flavour swap keeps the cell's size and pins.
+# FF, and RVT buffers on the first level delay the top more at SS. The four
+# taps always share one cell, so that they stay together. Each knob is
+# first tried alone from the starting point, every combination is then
+# predicted as the sum of the three shifts, and the five best predictions
+# are timed. The best of those stays, unless the start is better.
 set first_level {}
 foreach iterm [[[$tree_root findITerm Y] getNet] getITerms] {
   set inst [$iterm getInst]
@@ -302,19 +269,72 @@ proc flavour_first {count} {
     swap_cells [list $inst] $name
   }
 }
-set best_count 0
-for {set count 1} {$count <= [llength $first_level]} {incr count} {
+proc trim {tap root count} {
+  global taps tree_root
+  swap_cells $taps $tap
+  swap_cells [list $tree_root] $root
   flavour_first $count
   estimate_parasitics -placement
-  set trial [offsets]
+  return [offsets]
+}
+proc shift {offsets base} {
+  dict create slow [expr {[dict get $offsets slow] - [dict get $base slow]}] \
+    fast [expr {[dict get $offsets fast] - [dict get $base fast]}]
+}
+foreach tap $taps {
+  unset_dont_touch [get_cells [$tap getName]]
+}
+set start_tap [[[lindex $taps 0] getMaster] getName]
+set start_root [[$tree_root getMaster] getName]
+set base $after
+set tap_shifts [dict create $start_tap {slow 0 fast 0}]
+foreach name $htree_tap_trim_cells {
+  set trial [trim $name $start_root 0]
+  puts "htree: slice taps $name, [offset_text $trial]"
+  dict set tap_shifts $name [shift $trial $base]
+}
+set root_shifts [dict create $start_root {slow 0 fast 0}]
+foreach name $htree_trim_cells {
+  set trial [trim $start_tap $name 0]
+  puts "htree: tree root $name, [offset_text $trial]"
+  dict set root_shifts $name [shift $trial $base]
+}
+set flavour_shifts [dict create 0 {slow 0 fast 0}]
+for {set count 1} {$count <= [llength $first_level]} {incr count} {
+  set trial [trim $start_tap $start_root $count]
   puts "htree: $count of [llength $first_level] first level buffers $htree_trim_flavour, [offset_text $trial]"
-  if {[worst $trial] < [worst $best]} {
-    set best $trial
-    set best_count $count
+  dict set flavour_shifts $count [shift $trial $base]
+}
+set predictions {}
+dict for {tap tap_shift} $tap_shifts {
+  dict for {root root_shift} $root_shifts {
+    dict for {count flavour_shift} $flavour_shifts {
+      set predicted {}
+      foreach corner {slow fast} {
+        dict set predicted $corner [expr {[dict get $base $corner] + [dict get $tap_shift $corner]
+          + [dict get $root_shift $corner] + [dict get $flavour_shift $corner]}]
+      }
+      lappend predictions [list [worst $predicted] $tap $root $count]
+    }
   }
 }
-flavour_first $best_count
-estimate_parasitics -placement
+set best $base
+set best_trim [list $start_tap $start_root 0]
+foreach prediction [lrange [lsort -real -index 0 $predictions] 0 4] {
+  lassign $prediction predicted tap root count
+  set trial [trim $tap $root $count]
+  puts [format "htree: predicted %.1f ps for taps %s, root %s, %d first level %s: %s" $predicted $tap $root $count \
+    $htree_trim_flavour [offset_text $trial]]
+  if {[worst $trial] < [worst $best]} {
+    set best $trial
+    set best_trim [list $tap $root $count]
+  }
+}
+lassign $best_trim best_tap best_root best_count
+trim $best_tap $best_root $best_count
+foreach tap $taps {
+  set_dont_touch [get_cells [$tap getName]]
+}
 puts "htree: slice taps $best_tap, tree root $best_root, $best_count of [llength $first_level] first level buffers $htree_trim_flavour, [offset_text [offsets]]"
 
 # Delay the top's tree where that brings it nearer

@@ -176,9 +176,10 @@ set htree_trim_flavour R
 set htree_tree_ndr full
 # The placement estimate misses part of the extracted wire and the slower
 # edge that a tap gives the slice's clock pin. The flat offset came out
-# this much below the script's raw estimate on speed-r2, the first top on
-# the 1 GHz slice, with the taps it kept (speed-r1 agreed within 0.1 ps).
-set htree_estimate_bias {slow -6.2 fast -2.7}
+# this much below the script's raw estimate on spare-r2, the first top with
+# spare cells, with the taps it kept (on speed-r2, before the spares, the
+# allowance was -6.2 ps at SS and -2.7 ps at FF).
+set htree_estimate_bias {slow -6.0 fast -2.2}
 set htree_trunk_layers M7
 set htree_layers M6-M7
 set htree_tap_gap 1.0
