@@ -683,6 +683,14 @@ the level's ECO hold margin, using the cluster's BUFx2 and inverters where
 it needs delay. Sign-off then runs with ``[frozen]`` on the 2.1 final
 database and ``keep = ["base_layers", "pins", "outline"]``.
 
+``make mxu_slice-metal-fix`` makes such a change on the routed slice as a
+trial, and is one of the steps of ``make signoff``. It puts cluster 10's
+BUFx2 into the data input of the register nearest it, which keeps the
+function: the buffer's input is cut from its tie and joined to the
+register's input net, a new net joins its output to the register, and the
+three nets are routed again with the fill in place. Sign-off's frozen check
+then compares the result with the routed slice.
+
 Clocks
 ------
 
@@ -993,4 +1001,10 @@ Hold buffers                                    under 8% of cell area           
 Static IR drop                                  2% per rail, 0.5% slice and 1.5% top,       sign-off IR drop
                                                 2 mW per memory (estimate)
 Flat timing                                     setup and hold on every top-to-slice path   flat timing script
+Spare cells                                     every placed cell within 12 um (slice),     floorplan check
+                                                31 um (top) or 67 um (top's centre
+                                                channel) of a full cluster, 1 to 3% of
+                                                the synthesized cells, inputs tied, none
+                                                in a keep-out, channel or the H-tree's
+                                                path
 ==============================================  ==========================================  =========================
