@@ -41,7 +41,7 @@ Setting                     Value                                      Use
 ``htree_trim_flavour``      R                                          flavour tried on the tree's first level
 ``htree_delay_buffer``      ``BUFx2_ASAP7_75t_R``                      delay buffers before the top's tree
 ``htree_tree_ndr``          full                                       non-default rule of the ``clk`` trees
-``htree_estimate_bias``     -6.2 ps at SS, -2.7 ps at FF               allowance from estimate to extraction
+``htree_estimate_bias``     -6.0 ps at SS, -2.2 ps at FF               allowance from estimate to extraction
 ``htree_trunk_layers``      M7                                         layers of the trunk
 ``htree_layers``            M6-M7                                      layers of the H
 ``htree_tap_gap``           1.0 um                                     from a slice clock pin to its tap
@@ -133,7 +133,8 @@ both corners. At each corner the script takes the slices' target as the
 mean arrival at the four slice taps plus the slices' mean register latency
 from their hand-off, and the offset as the top's mean arrival less that
 target. Each offset adds ``htree_estimate_bias``, by which the flat,
-extracted offset differed from the placement estimate on run top-r14. The
+extracted offset differed from the placement estimate on an earlier run
+(spare-r3 b since release 2.1). The
 estimate misses part of the extracted wire and the slower edge that a weak
 tap gives the slice's clock pin.
 
@@ -143,17 +144,22 @@ at FF. The script could only add delay buffers, which make the top later.
 The top's tree now starts at the root output, one buffer stage ahead of the
 slice taps, and the script can move it either way:
 
-#. The four slice taps try the cells of ``htree_tap_trim_cells``. A weaker
-   tap clocks the slices later, by up to about 10 ps at SS and 5 ps at FF.
-#. The root of the top's tree tries the cells of ``htree_trim_cells``.
-#. The first k of the buffers below that root, by name, take the flavour
-   ``htree_trim_flavour``, for k from 1 to all of them. Each RVT buffer
-   delays its branch by about 10 ps.
-#. Delay buffers go between the H and the tree's root, one at a time.
+* The four slice taps try the cells of ``htree_tap_trim_cells``. A weaker
+  tap clocks the slices later, by up to about 10 ps at SS and 5 ps at FF.
+* The root of the top's tree tries the cells of ``htree_trim_cells``.
+* The first k of the buffers below that root, by name, take the flavour
+  ``htree_trim_flavour``, for k from 1 to all of them. Each RVT buffer
+  delays its branch by about 10 ps.
 
-Each step keeps the choice with the smallest worst offset over SS and FF,
-and only a choice that lowers it. The ``htree:`` lines of
-build/mxu_top/4_cts.log give every trial.
+Each of the three is tried alone from the starting point, every
+combination is predicted as the sum of the three shifts, and the five best
+predictions are timed. The best timed combination stays, unless the start
+is better. Delay buffers then go between the H and the tree's root, one at
+a time, while each lowers the worst offset. Up to release 2.0 the three
+knobs were tried one after another, each from the last one's best, which
+on the spare layout of release 2.1 stopped at +9.6 ps at FF, since only a
+change of two knobs together centres the offsets (runs/spare-r3.rst). The
+``htree:`` lines of build/mxu_top/4_cts.log give every trial.
 
 The two corners cannot both be brought to zero. The top's path below the
 root spans the whole top, so it holds more wire delay than the slices'
@@ -180,7 +186,10 @@ The allowance ``htree_estimate_bias`` was measured again on run speed-r2,
 the first top on the 1 GHz slice, where the flat offsets came out 1.6 ps
 (SS) and 0.8 ps (FF) above the estimate made with the allowance of top-r14.
 On release-2.0 the estimate was still 0.7 ps low at SS and 0.8 ps low at
-FF, since the trim kept other cells.
+FF, since the trim kept other cells. On the spare layout of release 2.1 it
+was measured twice more (runs/spare-r3.rst), and it moves by one or two
+picoseconds with the taps that the trim keeps, since a weaker tap gives the
+slice clock pins slower edges than the placement estimate sees.
 
 The estimate allowance holds only for layouts close to the one it was
 measured on. The top's target check therefore judges the flat, extracted
