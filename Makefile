@@ -12,7 +12,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thread
 
 include tools/*.mk
 
-.PHONY: all model ci signoff picture clean FORCE mxu_slice-columns mxu_slice-metal-fix $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan \
+.PHONY: all model ci signoff picture clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
   $(level)-scan $(level)-pdn $(level)-place $(level)-equivalence $(level)-early $(level)-design \
   $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-check-floorplan-final $(level)-views)
 
@@ -252,7 +252,7 @@ ci:
 # the top's target check reads its figures.
 SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff xcheck-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
-  mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix \
+  mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
   flat-timing flat-timing-bad slice-budgets slice-budgets-bad \
   check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad check-targets-mxu_top-offset-bad \
   scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad
@@ -273,23 +273,31 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# A metal-only change through a spare cluster of the routed slice
-# The spare delay buffer of FIX_CLUSTER goes into the nearest register's
-# data input, and sign-off's frozen check judges that the base layers of
-# the routed slice stand unchanged.
-FIX_CLUSTER := spare_c10
+# A metal-only change through a spare cluster of each routed level
+# FIX_TARGET_level names a pin that gets one more qualifying term, from the
+# spare NAND2 and inverter of the nearest full cluster, with the cluster's
+# tie-high as the term (tests/cases/metal_fix.tcl). Sign-off's frozen check
+# then judges that the base layers, pins and outline stand unchanged.
+# The slice's case is a bank's clock gate enable, the top's a ready of the
+# scheduler (the register of a core's ready operation on a bank's tile), as
+# in the review of the spare plan.
+FIX_TARGET_mxu_slice := g_row[1].g_column[3].u_pe.g_bank[0].u_gate.u_icg ENA
+FIX_TARGET_mxu_top := u_sched.core_ready_on_bank_q[0]$$_DFF_P_ D
 
-mxu_slice-metal-fix: $(BUILD)/mxu_slice/6_final.odb
-	@echo "mxu_slice: metal-only change through $(FIX_CLUSTER)"
-	@rm -rf $(BUILD)/mxu_slice_fix && mkdir -p $(BUILD)/mxu_slice_fix $(BUILD)/signoff
-	@cp $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice_fix/
-	@$(call backend_env,mxu_slice) RESULTS_DIR=$(BUILD)/mxu_slice_fix FIX_CLUSTER=$(FIX_CLUSTER) \
-	  $(call route_corners,tests/cases/metal_fix.tcl,$(BUILD)/mxu_slice_fix/fix.log,placement power_grid routed route_violations clocked timed) \
-	  || { tail -20 $(BUILD)/mxu_slice_fix/fix.log; exit 1; }
-	@grep -E "^(metal_fix|fix):" $(BUILD)/mxu_slice_fix/fix.log
-	@signoff run tests/cases/metal_fix_slice.toml --only frozen --out $(BUILD)/signoff/mxu_slice-fix -j $(THREADS) \
-	  > $(BUILD)/signoff/mxu_slice-fix.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|SIGNOFF" $(BUILD)/signoff/mxu_slice-fix.log; exit $$status
+define metal_fix_rule
+$(1)-metal-fix: $$(BUILD)/$(1)/6_final.odb
+	@echo "$(1): metal-only change on $$(FIX_TARGET_$(1))"
+	@rm -rf $$(BUILD)/$(1)_fix && mkdir -p $$(BUILD)/$(1)_fix $$(BUILD)/signoff
+	@cp $$(BUILD)/$(1)/6_final.odb $$(BUILD)/$(1)_fix/
+	@$$(call backend_env,$(1)) RESULTS_DIR=$$(BUILD)/$(1)_fix FIX_TARGET='$$(FIX_TARGET_$(1))' \
+	  $$(call route_corners,tests/cases/metal_fix.tcl,$$(BUILD)/$(1)_fix/fix.log,placement power_grid routed route_violations clocked timed) \
+	  || { tail -20 $$(BUILD)/$(1)_fix/fix.log; exit 1; }
+	@grep -E "^(metal_fix|fix):" $$(BUILD)/$(1)_fix/fix.log
+	@signoff run tests/cases/metal_fix_$(1).toml --only frozen --out $$(BUILD)/signoff/$(1)-fix -j $$(THREADS) \
+	  > $$(BUILD)/signoff/$(1)-fix.log 2>&1; status=$$$$?; \
+	  grep -E "^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|SIGNOFF" $$(BUILD)/signoff/$(1)-fix.log; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call metal_fix_rule,$(level))))
 
 # Pictures of both final layouts, cells coloured by unit
 picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef

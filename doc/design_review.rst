@@ -563,7 +563,9 @@ through the logic where fixes are likely, read on release 2.0's layout.
        PE select flops in the slice, 102.2 ps at the top. The AND term
        sets the distance, 12 um in the slice and 31 um at the top, and the
        plan states what an OR term costs at that distance.
-     - floorplan check, spare_distance
+     - floorplan check, spare_distance; ``make mxu_slice-metal-fix`` and
+       ``make mxu_top-metal-fix`` (an AND term on a bank's clock gate
+       enable and on a scheduler ready, runs/spare-r4.rst)
      - S: Spare cells
    * - S2
      - A fix under ``keep = ["base_layers"]`` cannot add or resize cells,

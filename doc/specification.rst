@@ -683,13 +683,20 @@ the level's ECO hold margin, using the cluster's BUFx2 and inverters where
 it needs delay. Sign-off then runs with ``[frozen]`` on the 2.1 final
 database and ``keep = ["base_layers", "pins", "outline"]``.
 
-``make mxu_slice-metal-fix`` makes such a change on the routed slice as a
-trial, and is one of the steps of ``make signoff``. It puts cluster 10's
-BUFx2 into the data input of the register nearest it, which keeps the
-function: the buffer's input is cut from its tie and joined to the
-register's input net, a new net joins its output to the register, and the
-three nets are routed again with the fill in place. Sign-off's frozen check
-then compares the result with the routed slice.
+``make mxu_slice-metal-fix`` and ``make mxu_top-metal-fix`` make such a
+change on each routed level as a trial, and both are steps of ``make
+signoff``. Each adds one qualifying term to a named pin, from the spare
+NAND2 and one INVx2 of the full cluster nearest that pin: the pin's own net
+goes to one NAND2 input, the cluster's tie-high to the other, the inverter
+turns the NAND into an AND, and a new net joins its output to the pin. The
+term is constant 1, so the function stays as it was. The spares' inputs
+are cut from the tie-low net, the changed nets are routed again with the
+fill in place, and sign-off's frozen check compares the result with the
+routed level. In the slice the pin is the clock gate enable of bank 0 in
+the PE of row 1, column 3, and at the top it is the data input of
+``u_sched.core_ready_on_bank_q[0]``, the scheduler's register of a core's
+ready operation on bank 0's tile. These are two of the cases of the
+plan's review. A real fix puts its own term where this trial puts the tie.
 
 Clocks
 ------
