@@ -238,26 +238,34 @@ timed flat with the netlists of both levels by ``make flat-timing``, which
 measures the tree at SS and FF. Each arrival is the late arrival at the
 rising edge with the 5% derate, and the skew is the latest of these less
 the earliest, over the top's and the slices' registers. The release 1.2
-columns are from runs/release-1.2.rst.
+columns are from runs/release-1.2.rst, the release 2.0 columns from
+runs/release-2.0.rst and the release 2.1 columns from run record-2.1
+(runs/record-2.1.rst), whose final layouts the release run of 2.1 built
+again.
 
-==========================================  ==============  ==============  ==============  ==============
-Figure (ps)                                 1.2 SS          2.0 SS          1.2 FF          2.0 FF
-==========================================  ==============  ==============  ==============  ==============
-Root output                                 88.8            92.3            44.3            45.5
-Slice clock pins                            137.0 to 137.3  131.4 to 132.2  72.8 to 73.0    69.0 to 69.8
-Top registers of ``clk``, mean              323.4           339.5           185.0           193.4
-Slice registers, mean                       331.3           347.2           176.2           184.2
-Offset, top less slices                     -7.9            -7.7            +8.8            +9.2
-Earliest register                           307.5           328.2           166.3           176.0
-Latest register, insertion delay            344.1           358.8           195.7           205.6
-Skew over all ``clk`` registers             36.6            30.6            29.4            29.6
-==========================================  ==============  ==============  ==============  ==============
+========================================  ==============  ==============  ==============  ============  ============  ============
+Figure (ps)                               1.2 SS          2.0 SS          2.1 SS          1.2 FF        2.0 FF        2.1 FF
+========================================  ==============  ==============  ==============  ============  ============  ============
+Root output                               88.8            92.3            88.9            44.3          45.5          44.2
+Slice clock pins                          137.0 to 137.3  131.4 to 132.2  137.0 to 137.5  72.8 to 73.0  69.0 to 69.8  72.9 to 73.3
+Top registers of ``clk``, mean            323.4           339.5           343.4           185.0         193.4         194.3
+Slice registers, mean                     331.3           347.2           349.6           176.2         184.2         186.3
+Offset, top less slices                   -7.9            -7.7            -6.2            +8.8          +9.2          +8.0
+Earliest register                         307.5           328.2           319.7           166.3         176.0         179.0
+Latest register, insertion delay          344.1           358.8           363.9           195.7         205.6         212.1
+Skew over all ``clk`` registers           36.6            30.6            44.2            29.4          29.6          33.1
+========================================  ==============  ==============  ==============  ============  ============  ============
 
 Every figure is within its limit: 595 ps of insertion delay, 100 ps of skew
 and 15 ps between the slice taps. In release 2.0 the slice taps are
 stronger (BUFx12f against BUFx10) and reach the slice pins about 5 ps
 earlier at SS, and the slice's own tree is about 20 ps longer at SS, so
-every register is clocked later.
+every register is clocked later. In release 2.1 the joint trim keeps
+BUFx12 RVT taps, which reach the slice pins about 5 ps later than 2.0's
+BUFx12f at SS, and puts seven of the eight buffers of the top tree's first
+level in RVT. The branches of the top's tree then differ in flavour, and
+the skew at SS rose from 30.6 to 44.2 ps, from an operand slot register
+of the top at 319.7 ps to a slice register at 363.9 ps.
 
 The port budgets of the top count from the mean arrival that sign-off
 reports for the top's registers, which *Vestibule-MXU integration notes*,

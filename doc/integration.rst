@@ -8,15 +8,57 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-The figures on this page come from run release-2.0, which is one ``make
-signoff`` from a clean checkout with an empty build folder and sign-off in
-release mode at both levels, except where a table names another run. That
-run built both levels with the timing ECO, judged them with the whole
-sign-off, timed them flat, measured the slice port budgets, simulated the
-scan shift and wrote the hand-off views. Every figure names its run, in its
-table or in the text before it, and "flat" marks a figure of flat timing of
-both levels. Limits and settings name no run. runs/release-2.0.rst gives
-the figures of releases 1.2 and 2.0 side by side.
+The figures of release 2.1 on this page come from run record-2.1, which
+is one ``make signoff`` from a clean checkout with an empty build folder,
+except where a table names another run. That run built both levels with
+the timing ECO, judged them with the whole sign-off, timed them flat,
+measured the slice port budgets, simulated the scan shift and wrote the
+hand-off views. Every figure names its run, in its table or in the text
+before it, and "flat" marks a figure of flat timing of both levels. Limits
+and settings name no run. runs/release-2.1.rst gives the figures of
+releases 2.0 and 2.1 side by side, and runs/release-2.0.rst those of
+releases 1.2 and 2.0.
+
+What changed for you in release 2.1
+-----------------------------------
+
+Release 2.1 is release 2.0 with spare cells in the base layers of both
+levels, so that a later fix of the function can be made in the metal and
+via layers alone. The function, the outline, the supply pins and the
+assumed bump array are those of release 2.0, and all 778 pins of the top's
+abstract and all 367 of the slice's stand at the same place, on the same
+layer and with the same shape as in release 2.0 (scripts/lef_pins.py
+against release 2.0's abstracts, built from commit 1e3ce5f in a folder of
+their own, run record-2.1). What changed for you:
+
+* The abstracts' obstructions: the cells moved around the spares, so the
+  slice's abstract holds 7,582 obstruction rectangles against 7,044 and
+  the top's 18,138 against 16,451. The outline and the blocked layers are
+  unchanged.
+* The GDS of both levels, which now holds the spares: 20 clusters of 12
+  cells in each slice and 16 clusters of 15 at the top, 1,200 cells in the
+  unit, each input tied low in its own cluster and each output open. They
+  hold a fixed level and draw leakage and, for the 96 spare flip-flops,
+  their clock pins' power.
+* The timing views, built from the new layouts, and the clock arrivals,
+  which moved by a few picoseconds:
+
+=======================================================  ==============  ==============
+Mean arrival at the top's registers (ps)                 release-2.0     record-2.1
+=======================================================  ==============  ==============
+``clk`` at SS                                            323.2           323.4
+``clk`` at TT                                            234.3           233.1
+``clk`` at FF                                            185.5           183.9
+``ring_clk`` at SS                                       154.4           160.6
+``ring_clk`` at TT                                       118.1           123.8
+``ring_clk`` at FF                                       98.1            103.4
+=======================================================  ==============  ==============
+
+  The hand-off's mean register latencies from an ideal ``clk`` edge
+  (``mxu_top_SS.clock``, ``_TT.clock``, ``_FF.clock``) moved from 271.39,
+  203.39 and 165.19 ps to 275.65, 205.31 and 165.95 ps. The slack left at each
+  interface is in section Port budgets. A later metal-only fix on this base
+  changes no pin and no base layer, but its own timing views and GDS.
 
 What changed for you in release 2.0
 -----------------------------------
@@ -222,14 +264,14 @@ Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ==============================================  ==============  =====  ==============  =================
 Figure (ps)                                     SS              TT     FF              Run
 ==============================================  ==============  =====  ==============  =================
-``clk``, mean arrival at the registers          323.2           234.3  185.5           release-2.0
-``clk``, port register farthest from that mean  7.7                                    release-2.0
-``clk``, the four slice clock pins              131.4 to 132.2         69.0 to 69.8    release-2.0, flat
-``clk``, earliest of the 16,071 registers       328.2                  176.0           release-2.0, flat
-``clk``, latest register (insertion delay)      358.8                  205.6           release-2.0, flat
-``clk``, skew over all registers                30.6                   29.6            release-2.0, flat
-``clk``, the eight memory clock pins            364.8 to 366.5         193.0 to 195.2  release-2.0, flat
-``ring_clk``, mean arrival at its registers     154.4           118.1  98.1            release-2.0
+``clk``, mean arrival at the registers          323.4           233.1  183.9           record-2.1
+``clk``, port register farthest from that mean  15.2            12.5   11.8            record-2.1
+``clk``, the four slice clock pins              137.0 to 137.5         72.9 to 73.3    record-2.1, flat
+``clk``, earliest of the 16,166 registers       319.7                  179.0           record-2.1, flat
+``clk``, latest register (insertion delay)      363.9                  212.1           record-2.1, flat
+``clk``, skew over all registers                44.2                   33.1            record-2.1, flat
+``clk``, the eight memory clock pins            367.6 to 371.5         193.9 to 197.6  record-2.1, flat
+``ring_clk``, mean arrival at its registers     160.6           123.8  103.4           record-2.1
 ==============================================  ==============  =====  ==============  =================
 
 Flat timing measures the tree at SS and FF (*Vestibule-MXU clocking*,
@@ -305,22 +347,28 @@ The slack left inside the block with these budgets, in mode ``func``, is
 given below. It belongs to the block's layout and can be used outside only
 when you time the chip with the block's Liberty view rather than with the
 budgets. Sign-off reports no slack by port, so these figures were read with
-the router's timer on the final database of release-2.0 and the hand-off's
+the router's timer on the final database of record-2.1 and the hand-off's
 parasitics, in one session for each corner (``make port-slack``).
 
 ==================  ===========  ==========  ===========  ==========  ==============
 Interface           Input        Input       Output       Output      Run
                     setup, SS    hold, FF    setup, SS    hold, FF
 ==================  ===========  ==========  ===========  ==========  ==============
-Core ports          210.4        17.1        160.1        22.8        release-2.0
-L2 load return      153.4        9.5         181.6        41.9        release-2.0
-L2 store            294.2        19.2        273.5        29.2        release-2.0
-Ring and straps     1953.6       16.8        2514.4       42.1        release-2.0
+Core ports          204.4        18.7        184.0        6.3         record-2.1
+L2 load return      120.0        11.9        208.3        25.5        record-2.1
+L2 store            280.8        25.3        291.3        23.2        record-2.1
+Ring and straps     1831.5       14.7        2575.8       43.9        record-2.1
 ==================  ===========  ==========  ===========  ==========  ==============
 
-At 1 GHz the setup slack of the ``clk`` interfaces is about 100 ps smaller
-than in release 1.2 (311.1, 242.9 and 417.2 ps on the inputs), because
-the period lost 111 ps and the port delays stayed. Release 1.1 padded the
+Release 2.0 left 210.4, 153.4, 294.2 and 1953.6 ps of input setup slack
+and 17.1, 9.5, 19.2 and 16.8 ps of input hold slack on the four interfaces
+in the same order, and 160.1, 181.6, 273.5 and 2514.4 ps of output setup
+and 22.8, 41.9, 29.2 and 42.1 ps of output hold. The spare layout of
+release 2.1 moved the cells at the ports, and the L2 load return lost
+33 ps of input setup slack and the core ports' outputs 16.5 ps of hold
+slack, all still met. At 1 GHz the setup slack of the ``clk`` interfaces
+is about 100 ps smaller than in release 1.2 (311.1, 242.9 and 417.2 ps on
+the inputs), because the period lost 111 ps and the port delays stayed. Release 1.1 padded the
 ``clk`` data inputs in the flow by 15 ps, because its top was clocked late
 against the slices and flat timing counted the budgets from an earlier
 mean arrival. Releases 1.2 and 2.0 repair hold only where timing asks for
@@ -517,11 +565,11 @@ The two add along a path into a slice. The drop was analysed at TT in mode
 ============================================  ======  ======================================  ================
 Part of the path                              Limit   Measured                                Run
 ============================================  ======  ======================================  ================
-Top, feed points to slice pins and top cells  1.5%    1.33% of ``VSS`` (9.34 mV), 1.28% of    release-2.0
-                                                      ``VDD`` (8.97 mV)
-Slice, its pins to its cells                  0.5%    0.31%                                   release-2.0
-Both, along a path into a slice               2.0%    1.65% at most, the sum of the two       release-2.0
-Left to the parent, up to the feed points     0%      0.35%, with the assumed feed only       release-2.0
+Top, feed points to slice pins and top cells  1.5%    1.34% of ``VSS`` (9.35 mV), 1.28% of    record-2.1
+                                                      ``VDD`` (8.98 mV)
+Slice, its pins to its cells                  0.5%    0.31%                                   record-2.1
+Both, along a path into a slice               2.0%    1.65% at most, the sum of the two       record-2.1
+Left to the parent, up to the feed points     0%      0.35%, with the assumed feed only       record-2.1
 ============================================  ======  ======================================  ================
 
 Under the limits the block takes the whole 2% (2% less the 1.5% at the top
@@ -593,7 +641,8 @@ mode alone, on the extracted layout.
 
 Both levels' views are built from their own flows. In release 2.0 the
 slice was synthesized again at 1.000 ns, so its views and GDS are new, and
-the top's views time it by them. The hand-off also writes
+the top's views time it by them. In release 2.1 both levels' layouts hold
+spare cells, so every view is new again, while the pins stand as before. The hand-off also writes
 ``<level>_SS.clock``, ``_TT.clock`` and ``_FF.clock``, each with the mean
 clock latency of the level's registers at that corner (section What
 changed for you in release 2.0).
@@ -627,8 +676,8 @@ items). The gaps in the hand-off views are listed in the section above.
 * The protocol models run at a reduced size of two cores and three
   contexts. Starvation with four cores and the service bound of 200 cycles
   are checked by the testbench only.
-* Hold buffers take 6.90% of the top's cell area in release-2.0 (5.94% in
-  release 1.2), against a limit of 8%. Most of them sit on the paths into
+* Hold buffers take 6.59% of the top's cell area in record-2.1 (6.90% in
+  release 2.0, 5.94% in release 1.2), against a limit of 8%. Most of them sit on the paths into
   the landing register, the 32 operand slots and the command ports.
 * The top's flow does not see the slice port budgets, because the slices'
   timing views show only their short paths from the pins. ``make

@@ -307,9 +307,9 @@ Cells and area
 Level           First estimate  Planned size    Sign-off bound  Release 2.1     Spare cells
                                                                 synthesized
 ==============  ==============  ==============  ==============  ==============  ===========
-``mxu_slice``   22,000 cells    10,000 cells    20,000 cells    9,761 cells     220
-``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,625 cells    208
-Unit            105,000 cells   57,000 cells    114,000 cells   56,669 cells    1,088
+``mxu_slice``   22,000 cells    10,000 cells    20,000 cells    9,761 cells     240
+``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,648 cells    240
+Unit            105,000 cells   57,000 cells    114,000 cells   56,692 cells    1,200
 ==============  ==============  ==============  ==============  ==============  ===========
 
 The planned size of each level is the count that the plan now expects. The
@@ -321,11 +321,13 @@ adder, 64 accumulator bits and its copies of the operands). The function
 was kept and the slice's planned size was corrected to 10,000 cells. The
 unit counts four slices and the top.
 
-The synthesized counts are those of release 2.1, at 1 GHz and high effort.
-The slice's synthesis is that of release 2.0. The top's came to 17,625
-cells against release 2.0's 17,824, since the top is synthesized against
+The synthesized counts are those of release 2.1, at 1 GHz and high effort,
+read by sign-off on run record-2.1. The slice's synthesis is that of
+release 2.0. The top's came to 17,648 cells against release 2.0's 17,824, since the top is synthesized against
 the slice's placed timing view, which the slice's spares changed. The spare
-cells are added after synthesis and counted apart (section Spare cells).
+cells are added after synthesis and counted apart (section Spare cells):
+20 clusters of 12 cells in a slice and 16 clusters of 15 at the top, of
+which 200 and 208 are not tie cells.
 Release 1.0's first synthesis (10,006 and 18,289 cells, 1,461 um2 of slice
 cells and 468 um2 of memory, 3,377 um2 of the top's own cells) stands in
 its run records.
@@ -582,7 +584,7 @@ bands (140 x 11.9 um) need at least 7,530 / (2 x 31^2) = 4, but the bands
 are thin, so each band needs one cluster every 2 x (31 - 6) = 50 um, about
 3 each, the spine about 5 beside the trunk, and the seeds at the units a
 few more: about 14 to 18 clusters, 210 to 270 cells, 1.2 to 1.5% of the
-top's 17,625. The flow places as many as the rule needs, and the release
+top's 17,648. The flow places as many as the rule needs, and the release
 record gives the counts.
 
 The spares are added after synthesis, so they count neither toward the

@@ -36,3 +36,12 @@ speed-r3,10261ce,mxu_top,6_final (GDS),40.7 flat,0,3.2 flat,0,0,5320,"H-tree all
 record-2.0,10261ce,both,6_final (GDS),46.9 slice / 106.3 top / 40.7 flat,0,13.2 slice / 6.8 top / 3.2 flat,0,0,1759 / 5321,"make signoff --record from an empty build at 1.000 ns: SIGNOFF PASS at both levels, 20 of 20 steps in 1410 s; final DEF files equal to speed-r3's"
 release-2.0,1e3ce5f,both,6_final (GDS),46.9 slice / 106.3 top / 40.7 flat,0,13.2 slice / 6.8 top / 3.2 flat,0,0,1759 / 5321,"make signoff --release from an empty build at 1.000 ns: SIGNOFF PASS at both levels with the lock compared and the record checked, 20 of 20 steps passed in 1460 s; offset -7.7 ps SS, +9.2 ps FF; all pins of both abstracts equal to release 1.2's; final DEF files equal to the record run's"
 ci-2.0,0b5fcdc,mxu_slice,3_place,41.5 (placed),0,not timed,0,not routed,1911 synthesized,".ci/run on a clean clone with an empty HOME: 10 of 10 steps passed in 405 s; placed slice equivalent to the RTL, 54.2% at the floorplan"
+spare-r1,e121c0d and 24b55c2 + work trees,both,6_final (GDS),42.1 slice / 62.5 top (router),0,13.9 slice / 9.1 top (router),0,not judged,not recorded,"first spare placements (9 to 12 um, 46 to 20 slice clusters) and the first full flow with spares; the first sign-off at 24b55c2 stopped on tie nets named as their tie cells (renamed spare_cNN_low in e08d0ee)"
+spare-r2,e08d0ee,both,6_final (GDS),56.5 slice / 95.3 top / 50.0 flat,0,13.3 slice / 6.6 top / 9.1 flat,0,0,not recorded,"make signoff: SIGNOFF PASS at both levels; 4 own steps failed (scan flop counts with spare flops, chain tracer through inverters, top bad pin case), fixed in c5fd912 and ad7fefa; FF offset +9.9 ps"
+spare-r3a,ad7fefa + work tree,mxu_top,6_final (GDS),not recorded,0,not recorded,0,not judged,not recorded,"H-tree allowance -4.3/-1.5 ps, knobs trimmed one after another: flat offset -7.6 ps SS, +10.1 ps FF (fails)"
+spare-r3b,ad7fefa + work tree,mxu_top,6_final (GDS),not recorded,0,not recorded,0,not judged,not recorded,"joint trim of taps, root and first level: flat offset -9.2 ps SS, +6.9 ps FF; allowance measured again from it"
+spare-r3c,21486ab,mxu_top,6_final (GDS),50.0 flat,0,1.7 flat,0,not judged,5274,"joint trim, allowance -6.0/-2.2 ps: flat offset -6.2 ps SS, +8.0 ps FF; skew 44.2 ps; top hold buffers 6.59% (6.62% without spares)"
+spare-r4a,857b720,mxu_slice,6_final + metal fix,49.7 (router),0,20.2 (router),0,0 (router),not recorded,"metal-only trial: cluster 10's BUFx2 into a register's D; frozen check with base layers, pins and outline kept: PASS"
+spare-r4b,418ca87 (work tree before it),both,6_final + metal fix,50.0 slice / 75.4 top (router),0,13.1 slice / 9.1 top (router),0,0 (router),not recorded,"metal-only AND term from a spare NAND2 and INVx2: bank clock gate enable through spare_c16 (9.55 um), scheduler ready through spare_c06 (6.63 um); frozen check PASS at both levels"
+record-2.1,f8458c0,both,6_final (GDS),56.5 slice / 99.4 top / 50.0 flat,0,13.3 slice / 2.5 top / 1.7 flat,0,0,1770 / 5276,"make signoff --record from an empty build: SIGNOFF PASS at both levels, 27 of 27 steps in 3067 s (other runs beside it); offset -6.2 ps SS, +8.0 ps FF; 240 spare cells a level"
+ci-2.1,418ca87,both,3_place,41.5 slice / 77.2 top (placed),0,not timed,0,not routed,9761 / 17648 synthesized,".ci/run on a clean clone with an empty HOME: 12 of 12 steps passed in 514 s alone (877 s in an earlier run beside the record run); placed slice equivalent to the RTL with the spares; floorplan check of both levels with the spare items and their bad cases"

@@ -13,66 +13,83 @@ the spine, the tile drain and the configuration ring.
 
 ![Layout of mxu_top](doc/mxu_top_layout.png)
 
-The picture is the routed top of release 2.0 (commit 1e3ce5f), drawn by
-`make picture` (scripts/layout_units.tcl) from a build whose final DEF files
-equal those of the release run: the four slices as two mirrored pairs
+The picture is the routed top of release 2.1, drawn by `make picture`
+(scripts/layout_units.tcl) from a build whose final DEF files equal those
+of run record-2.1 (commit f8458c0): the four slices as two mirrored pairs
 around the spine, with their memories along the outer edges, the top's
-cells coloured by unit, and the H-tree in blue. The supply mesh is hidden.
-doc/mxu_slice_layout.png shows the slice of release 2.0 in the same way.
+cells coloured by unit, the H-tree in blue, and the 16 spare cell clusters
+in numbered white frames. The supply mesh is hidden.
+doc/mxu_slice_layout.png shows the slice of release 2.1 in the same way,
+with its 20 spare clusters.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit 1e3ce5f. It closes `clk` at 1.000 ns in mode `func`
-at SS, with 5% OCV and 35 ps of setup uncertainty, where release 1.2 closed
-at 1.111 ns (900 MHz). Every other target of the specification stands as it
-was, and the parent drops it in where release 1.2 stood: the outlines and
-every pin of both abstracts are unchanged, and only the timing views and
-the clock arrivals differ. Release 1.2 (commit f997fb6) stays the release
-built for 900 MHz and rebuilds from its own commit.
+Release 2.1 is release 2.0 with spare cells in the base layers of
+`mxu_slice` and `mxu_top`, so that a later functional fix can be made in
+the metal and via layers alone. It closes `clk` at 1.000 ns in mode
+`func` with every target of release 2.0, and the parent drops it in where
+release 2.0 stood: the outlines and every pin of both abstracts are
+unchanged. The abstracts' obstructions, the GDS and the timing views
+changed (doc/integration.rst, section What changed for you in release
+2.1). Release 2.0 (commit 1e3ce5f) stays the release without spares and
+rebuilds from its own commit.
 
-**Status: signed off at 1 GHz.** One `make signoff SIGNOFF_ARGS=--release`
-run from a clean checkout with an empty build folder at commit 1e3ce5f
-(runs/release-2.0.rst) gave SIGNOFF PASS at `mxu_slice` and at `mxu_top`
-in 1,460 s, and every check of the project's own passed, each with its bad
-input. signoff/pending is empty. CI (`.ci/run`) passed 10 of 10 steps on
-a clean clone of commit 0b5fcdc (release 2.0 with documents only) with an
-empty HOME in 405 s.
+**Status: release candidate.** Run record-2.1, one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder at
+commit f8458c0 (runs/record-2.1.rst), gave SIGNOFF PASS at `mxu_slice`
+and at `mxu_top`, and every check of the project's own passed, each with
+its bad input. signoff/pending is empty.
 
-What changed since release 1.2:
+What changed since release 2.0:
 
-- Both levels are timed at 1.000 ns. Release 1.2's layout timed at that
-  period failed on 688 ends, all inside the PEs (the accumulate loop from
-  the bank select and the multiply stage), all from logic depth with under
-  0.5% of wire delay (runs/speed-r1.rst). Synthesized at 1.000 ns, the same
-  RTL builds its adders and products for the shorter period and met at
-  placement, so no RTL, floorplan or Vt change was needed.
-- Synthesis runs at high effort, best of four draws, which keeps the slice
-  at 54.2% of its fixed core. The first synthesis at 1.000 ns filled 55.1%.
-- The slice's ECO setup margin is 12 ps and the top's ECO hold margin 9 ps,
-  and the H-tree script's estimate allowance was measured again on the new
-  slice (runs/speed-r2.rst, runs/speed-r3.rst).
-- The plan for 1 GHz, with its budgets from release 1.2's tree, was
-  reviewed from the requirements, the plan and release 1.2's run records
-  alone, and its ten findings stand in doc/design_review.rst with their
-  fixes. The first layout at 1.000 ns (speed-r1) had been run before the
-  plan was written.
-- `make path-groups` sorts the failing or near-failing ends of both levels
-  by cause, and `make port-slack` reports the top's slack by interface.
+- Spare cells, planned in *Vestibule-MXU specification*, section Spare
+  cells, and reviewed from the requirements, the plan and release 2.0's
+  run records alone (*Vestibule-MXU design review*, section Release 2.1:
+  spare cells, findings S1 to S11). A slice carries 20 clusters of 12 cells
+  (240, 2.46% of its synthesized cells) and the top 16 clusters of 15
+  (240, 1.36%). A cluster holds NAND2, NOR2, AOI21, OAI21, INVx2 and AO22
+  in LVT, the design's scan flip-flop SDFHx1, a BUFx4f for a new long net,
+  the flow's BUFx2 delay buffer and its own TIELO and TIEHI. Every placed
+  standard cell lies within 12 um of a full cluster in the slice, 31 um at
+  the top and 67 um in the top's centre channel, the distances at which an
+  AND term still fits the slack of the logic where fixes are likely.
+- A scripted step of the placement stage places them by query
+  (flow/spares.tcl) and writes a report per level (flow/spare_report.tcl).
+  The floorplan check holds their count, the largest distance, the ties and
+  their places, each with a bad case, in CI and on the final layouts.
+- `make mxu_slice-metal-fix` and `make mxu_top-metal-fix` make a
+  metal-only change on each routed level, an AND term through a cluster's
+  NAND2 and INVx2 on a bank's clock gate enable and on a scheduler ready,
+  and sign-off's frozen check finds the base layers, pins and outline
+  unchanged (runs/spare-r4.rst).
+- The H-tree script trims the slice taps, the top tree's root and its
+  first level together, since on the spare layout no single knob brought
+  the FF offset under +9.6 ps (runs/spare-r3.rst). The offsets are
+  -6.2 ps at SS and +8.0 ps at FF, with 3.8 and 2.0 ps to their limit.
+- The scan shift simulation counts the chain flops without the spare
+  flip-flops, which are on no chain, and the floorplan check's chain
+  tracer follows the inverters that timing repair puts into a chain.
 
-| Figure | Release 1.2 | Release 2.0 |
+| Figure | Release 2.0 | Release 2.1 |
 |---|---|---|
-| `clk` period, mode `func` | 1.111 ns | 1.000 ns |
-| Setup at SS: slice, top, flat | +51.6, +120.2, +44.0 ps | +46.9, +106.3, +40.7 ps |
-| Hold at FF: slice, top, flat | +13.9, +7.2, +2.5 ps | +13.7, +6.8, +3.2 ps |
-| Top registers less slice registers, flat | -7.9 ps SS, +8.8 ps FF | -7.7 ps SS, +9.2 ps FF |
-| Hold buffers, slice and top | 2.89%, 5.94% | 4.36%, 6.90% |
-| SLVT share, both levels | 0% | 0% |
-| Static drop, slice and top | 0.29%, 1.23% | 0.31%, 1.33% |
-| Power of the workload (TT), unit | 87.8 mW | 95.5 mW |
-| Cell area, slice and top | 1,728.8, 5,316.1 um2 | 1,759.2, 5,320.6 um2 |
+| Setup at SS: slice, top, flat | +46.9, +106.3, +40.7 ps | +56.5, +99.4, +50.0 ps |
+| Hold at FF: slice, top, flat | +13.7, +6.8, +3.2 ps | +13.3, +2.5, +1.7 ps |
+| Top registers less slice registers, flat | -7.7 ps SS, +9.2 ps FF | -6.2 ps SS, +8.0 ps FF |
+| Skew over all `clk` registers, flat, SS | 30.6 ps | 44.2 ps |
+| Hold buffers, slice and top (without spares) | 4.36%, 6.90% | 3.68% (3.73%), 6.59% (6.62%) |
+| Static drop, slice and top | 0.31%, 1.33% | 0.31%, 1.34% |
+| Power of the workload (TT), unit | 95.5 mW | 95.3 mW |
+| Cell area, slice and top | 1,759.2, 5,320.6 um2 | 1,769.7, 5,275.6 um2 |
+| Spare cells, slice and top | none | 240 of 25.95 um2, 240 of 25.43 um2 |
 
-The speed cost 8.7% of the workload's power and 1.0% of the unit's cell
-area, most of the latter in the slices' hold buffers. runs/release-2.0.rst
+The spares cost 25.95 um2 in a slice (1.5% of its cell area) and 25.43 um2
+at the top, 129 um2 in the unit. Leakage stayed at 0.261 mW a slice, and
+the top's own cells leak 0.014 mW against 0.013 mW. The
+hold buffers fell on the new placements, so the slice's cell area grew by
+10.5 um2 only; the top's fell by 45 um2, since its synthesis against the
+new slice views gave 176 fewer cells. The new trim spreads the top's tree
+(skew 44.2 ps against 30.6), and the top's hold at FF fell to +2.5 ps, on
+the landing register's inputs from `l2_ld_data`. runs/release-2.1.rst
 gives the full comparison.
 
 ## Releases
@@ -82,48 +99,54 @@ gives the full comparison.
 | 1.0 | 91f0430 | the first signed-off unit, ring node 0 only, 900 MHz | `make signoff` in a clean checkout of 91f0430 |
 | 1.1 | 9fafe42 | release 1.0 with the ring node straps, as an ECO on its routed top | `make signoff` in a clean checkout of 9fafe42; its top's views alone by `make mxu_slice-handoff mxu_top-finish` and then `make mxu_top_eco-handoff` |
 | 1.2 | f997fb6 | the folded sources and the balanced tree, the 900 MHz release | `make signoff` in a clean checkout of f997fb6 |
-| 2.0 | 1e3ce5f | the 1 GHz speed grade on the footprint of release 1.2, this page | `make signoff` in a clean checkout of 1e3ce5f |
+| 2.0 | 1e3ce5f | the 1 GHz speed grade on the footprint of release 1.2, without spare cells | `make signoff` in a clean checkout of 1e3ce5f |
+| 2.1 | see Release 2.1 | release 2.0 with spare cells in both levels' base layers, this page | `make signoff` in a clean checkout of the commit tagged v2.1 |
 
 Each commit builds with its own sources and scripts, so check one out in a
-folder of its own. Commit f997fb6 carries the local tag v1.2 and commit
-1e3ce5f the local tag v2.0. A clean checkout of f997fb6 rebuilt release
-1.2's final layouts byte for byte for the pin comparison of release 2.0
-(`make handoff`, runs/release-2.0.rst).
+folder of its own. Commit f997fb6 carries the local tag v1.2, commit
+1e3ce5f the local tag v2.0 and the release commit of 2.1 the local tag
+v2.1. A clean checkout of f997fb6 rebuilt release 1.2's final layouts byte
+for byte for the pin comparison of release 2.0, and a clean checkout of
+1e3ce5f built release 2.0's abstracts for that of release 2.1 (`make
+handoff`, runs/release-2.0.rst and runs/release-2.1.rst).
 
 ## Targets and results
 
-All figures are from the release 2.0 run at commit 1e3ce5f, one `make
-signoff` from a clean checkout with an empty build folder at 1.000 ns.
-"Flat" figures time both levels' netlists and parasitics together (`make
-flat-timing`), and "own" figures come from the project's target checks
-(`make check-targets-mxu_slice`, `make check-targets-mxu_top`).
+All figures are from run record-2.1 at commit f8458c0, one `make signoff`
+from a clean checkout with an empty build folder at 1.000 ns
+(runs/record-2.1.rst). "Flat" figures time both levels' netlists and
+parasitics together (`make flat-timing`), and "own" figures come from the
+project's target checks (`make check-targets-mxu_slice`, `make
+check-targets-mxu_top`) and floorplan checks (`make
+mxu_slice-check-floorplan`, `make mxu_top-check-floorplan`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 1 GHz, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +46.9 ps, top +106.3 ps, flat +40.7 ps | sign-off, flat |
-| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +13.7 ps (+13.2 ps at TT), top +6.8 ps, flat +3.2 ps | sign-off, flat |
+| Core clock 1 GHz, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +56.5 ps, top +99.4 ps, flat +50.0 ps | sign-off, flat |
+| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +13.3 ps, top +2.5 ps, flat +1.7 ps | sign-off, flat |
 | Ring clock 200 MHz, asynchronous, with the node number straps | slack >= 0 | included in the top's figures above | sign-off |
-| Scan shift mode, 100 MHz | slack >= 0 | setup slice +3.70 ns, top +0.74 ns; all 32 chains shift | sign-off, scan shift simulation |
+| Scan shift mode, 100 MHz | slack >= 0 | setup slice +3.70 ns, top +0.76 ns; all 32 chains shift | sign-off, scan shift simulation |
 | Throughput | 64 MACs per cycle | 64.0 | testbench `workload` |
 | Issue grant to accumulator update, equal in all slices | at most 6 cycles | 6 in every slice | testbench probes and RTL assertions |
 | Store grant to data at the north pins | at most 5 cycles | 5 | testbench probes |
-| Clock insertion delay, port to any register | at most 595 ps | 358.8 ps at SS | flat |
-| Clock skew, all `clk` registers | at most 100 ps | 30.6 ps at SS, 29.6 ps at FF | flat |
-| Four slice taps | within 15 ps | 0.7 ps apart | flat |
-| Top registers against slice registers | within 10 ps at SS and FF | -7.7 ps at SS, +9.2 ps at FF | flat, own |
-| Hold buffers | under 8% of cell area | slice 4.36%, top 6.90% | own |
-| SLVT cells | at most 25% at each level | 0% at both levels (LVT 17.2% slice, 7.0% top) | own |
-| Slice utilization | 54% | 54.2% at the floorplan, 62.6% with scan, tree and repair | own |
+| Clock insertion delay, port to any register | at most 595 ps | 363.9 ps at SS | flat |
+| Clock skew, all `clk` registers | at most 100 ps | 44.2 ps at SS, 33.1 ps at FF | flat |
+| Four slice taps | within 15 ps | 0.5 ps apart | flat |
+| Top registers against slice registers | within 10 ps at SS and FF | -6.2 ps at SS, +8.0 ps at FF | flat, own |
+| Hold buffers | under 8% of cell area | slice 3.68%, top 6.59% (3.73% and 6.62% without the spares) | own |
+| SLVT cells | at most 25% at each level | 0% at both levels (LVT 20.6% slice, 9.0% top) | own |
+| Slice utilization | 54% | 54.2% at the floorplan, 62.9% with scan, spares, tree and repair | own |
 | Slice outline (locked goal) | 3,760 to 3,915 um2 | 3,810.5 um2, 993 sites by 245 rows | sign-off |
 | Slice pins | spine-facing edge, M1 to M5 | all 365 on the east edge, signals on M2 to M5 | floorplan check, sign-off |
 | Top routing | signals M1 to M7, M8 and M9 for power | signals M2 to M7, M8 and M9 mesh | sign-off |
 | Plain channels between slices | at most 12 um | 1.19 um widest | own |
-| Static IR drop (2% per rail, shared as 0.5% slice and 1.5% top, 2 mW per memory) | 0.5% slice, 1.5% top | 0.31% slice, 1.33% top | sign-off |
+| Static IR drop (2% per rail, shared as 0.5% slice and 1.5% top, 2 mW per memory) | 0.5% slice, 1.5% top | 0.31% slice, 1.34% top | sign-off |
 | DRC, LVS, routing | clean | 0 violations at both levels | sign-off |
-| Slice port budgets (inputs 30 to 560 ps, outputs -20 to 700 ps) | within | inputs 35.3 to 444.0 ps, outputs 3.6 to 512.6 ps | `make slice-budgets` |
-| Pins of both abstracts against release 1.2 | unchanged | all 367 slice pins and 778 top pins equal | scripts/lef_pins.py |
-| Cells | planned 20,000 slice, 34,000 top | 9,761 slice, 17,824 top synthesized; 56,814 in all | sign-off |
-| Power of the workload (TT) | none | 21.1 mW a slice, 95.5 mW the unit | sign-off |
+| Slice port budgets (inputs 30 to 560 ps, outputs -20 to 700 ps) | within | inputs 34.7 to 304.7 ps, outputs -0.0 to 480.9 ps | `make slice-budgets` |
+| Pins of both abstracts against release 2.0 | unchanged | all 367 slice pins and 778 top pins equal | scripts/lef_pins.py |
+| Spare cells (the project's plan) | every placed cell within 12 um (slice), 31 um (top), 67 um (top channel) of a full cluster; 1 to 3% of the synthesized cells | 11.53, 29.02 and 63.67 um placed (11.53, 29.08 and 64.10 um routed); 240 cells a level, 2.46% and 1.36% | own |
+| Cells | sign-off bound 20,000 slice, 34,000 top (planned sizes 10,000 and 17,000) | 9,761 slice, 17,648 top synthesized, 56,692 in all; spare cells apart | sign-off |
+| Power of the workload (TT) | none | 21.1 mW a slice, 95.3 mW the unit | sign-off |
 
 The backing memory `fakeregfile_64x64` has a typical-corner timing view and
 no layout, so figures on paths through it and the memory power of 2 mW each
@@ -141,8 +164,9 @@ of your choice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check with its bad-input case (405 s for release 2.0) |
-| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, flat timing, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (1,460 s on eight threads for release 2.0) |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check of both placed levels with its spare items, each with its bad-input cases (514 s on a clean clone of commit 418ca87, run ci-2.1) |
+| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, the floorplan checks of both levels on the placed and the final layouts, the metal-only trial of each level, flat timing, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (3,067 s on eight threads for run record-2.1, with other runs beside it) |
+| `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only change through a spare cluster of the routed level, judged by sign-off's frozen check |
 | `make handoff` | the hand-off views of both levels |
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
 | `make flat-timing`, `make slice-budgets` | flat timing of both levels at SS and FF with the clock offset, and the slice budgets measured on the routed top |
@@ -198,6 +222,20 @@ constraints/ byte for byte (commit fbd5834). Release 2.0 changed no RTL. A
 registered one-hot bank select in the PEs was tried for it and dropped,
 because it grew the slice's synthesized area (runs/speed-r1.rst).
 
+## Closed in release 2.1
+
+- Both levels carry spare cells in their base layers, placed by a scripted
+  step to a distance rule derived from the wire delay at SS and the slack
+  of the logic where fixes are likely, with every input on its own
+  cluster's tie, and the floorplan check holds them.
+- A metal-only change was made through the spares of each routed level and
+  passed sign-off's frozen check with the base layers kept.
+- The spare plan was reviewed, and its eleven findings are fixed.
+- The specification's table of cells and area gives the planned sizes, the
+  sign-off bound and the synthesized counts of release 2.1.
+- The FF offset, which kept 0.8 ps to its limit on release 2.0, keeps
+  2.0 ps on release 2.1, with 3.8 ps at SS.
+
 ## Closed in release 2.0
 
 - `clk` closes at 1.000 ns at both levels and flat, with every other target
@@ -227,7 +265,7 @@ because it grew the slice's synthesized area (runs/speed-r1.rst).
 
 ## Open items
 
-- No package plan exists, so the top's drop of 1.33% rests on the bump array
+- No package plan exists, so the top's drop of 1.34% rests on the bump array
   assumed in signoff/mxu_top.toml (40 um per rail). The levels' limits add
   up to the whole 2%, which leaves none to the parent.
 - The scan ports' budgets in mode `func` are the project's own share of the
@@ -247,15 +285,27 @@ because it grew the slice's synthesized area (runs/speed-r1.rst).
   service bound are checked by the testbench only.
 - The two offsets cannot both be zero. The top's path below the root holds
   more wire than the slices', so a change of a cell moves SS about twice as
-  far as FF, and the offsets of one layout lie about 17 ps apart. The trim
-  centres them, and on release 2.0 the FF offset of +9.2 ps keeps only
-  0.8 ps to its limit of 10 ps.
-- The H-tree script's estimate allowance (`htree_estimate_bias`) was
-  measured again on run speed-r2, and the estimate of release 2.0 was still
-  0.7 to 0.8 ps low. A later change of either level that moves the
-  estimate's error is caught only after routing, by the target check.
-- The top's hold buffers rose from 5.94% to 6.90% of its cell area and the
-  slice's from 2.89% to 4.36%, against 8%. Most of the top's sit on the
+  far as FF, and the offsets of one layout lie 14 to 17 ps apart. The
+  joint trim centres them, and on release 2.1 the FF offset of +8.0 ps
+  keeps 2.0 ps to its limit of 10 ps, and SS keeps 3.8 ps.
+- The H-tree script's estimate allowance (`htree_estimate_bias`) moves by
+  one or two picoseconds with the taps that the trim keeps
+  (runs/spare-r3.rst), so the estimate can miss the flat offset by that
+  much. A later change of either level is caught only after routing, by
+  the target check.
+- The trim of release 2.1 puts seven of the eight first-level buffers of
+  the top's tree in RVT, and the skew over all `clk` registers rose from
+  30.6 to 44.2 ps at SS (limit 100 ps). The top's hold at FF at sign-off
+  fell from +6.8 to +2.5 ps, on the landing register's inputs from
+  `l2_ld_data`, and flat from +3.2 to +1.7 ps. Both are met, with less
+  room than release 2.0 had.
+- The metal-only trials rewire spares on pins that are not critical and
+  keep the function. A fix with a function of its own, a state bit through
+  the spare flip-flop, an OR term at the rule's distance on the units'
+  worst paths (which exceeds its budget, as the specification says) and
+  the whole sign-off of a changed level were not tried.
+- The top's hold buffers take 6.59% of its cell area and the slice's
+  3.68%, against 8% (release 1.2: 5.94% and 2.89%). Most of the top's sit on the
   paths into the landing register, the operand slots and the command
   ports.
 - The top's flow does not see the slice budgets, since the slices' timing
