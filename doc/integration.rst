@@ -10,7 +10,8 @@ design behind it in *Vestibule-MXU specification*.
 
 The figures of release 2.1 on this page come from run record-2.1, which
 is one ``make signoff`` from a clean checkout with an empty build folder,
-except where a table names another run. That run built both levels with
+except where a table names another run. The release run of 2.1 (commit
+c9eb28a) built the same final layouts byte for byte. That run built both levels with
 the timing ECO, judged them with the whole sign-off, timed them flat,
 measured the slice port budgets, simulated the scan shift and wrote the
 hand-off views. Every figure names its run, in its table or in the text

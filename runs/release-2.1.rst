@@ -6,15 +6,40 @@ Release 2.1 is release 2.0 with spare cells in the base layers of
 mode ``func`` at SS, with 5% OCV and 35 ps of setup uncertainty, on the
 outlines and pins of release 2.0.
 
-``make signoff SIGNOFF_ARGS=--release`` runs from a fresh clone of the
-release commit with an empty build folder, on eight threads, beside the
-locked limits. This record was written at the release commit from the
-record run, and its verdict lines follow in the commit after the release
-run.
+``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone of commit
+c9eb28a with an empty build folder, on eight threads, beside the locked
+limits, with no other run on the machine, in 2,162 s, and all 28 steps
+passed. The lock check compared the limits, and the record check compared
+the run with runs/signoff.csv::
+
+    SIGNOFF PASS mxu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    xcheck: ring_node on the routed top: BENCH PASS (build/tb/xcheck_netlist_ring_node.log)
+    metal_fix: g_row[1].g_column[3].u_pe.g_bank[0].u_gate.u_icg/ENA on net _02914_ gets a term through spare_c16, 9.55 um away
+    PASS  frozen       3 of 3 items passed, 40 s
+    metal_fix: u_sched.core_ready_on_bank_q[0]$_DFF_P_/D on net _18249_ gets a term through spare_c06, 6.63 um away
+    PASS  frozen       3 of 3 items passed, 80 s
+    flat: setup WNS 50.0 ps, TNS 0.0 ps
+    flat: worst hold 1.7 ps, total 0.0 ps
+    budget: func_slow: every port group within its budget
+    budget: func_fast: every port group within its budget
+    check: mxu_slice: all 3 targets met
+    check: mxu_top: all 10 targets met
+    PASS  the check caught the offset
+    scan: mxu_top: PASS in 2 s (build/scan/mxu_top/shift.log)
+    signoff: 2162 s in all
+    28 passed, 0 failed
 
 The rows of runs/signoff.csv came from the record run before it
 (runs/record-2.1.rst), at commit f8458c0, from an empty build folder too.
-Sign-off refuses ``--record`` together with ``--release``.
+Sign-off refuses ``--record`` together with ``--release``. The commits in
+between change the metal-only trial (which now runs at both levels),
+documents, run records and tools/README.rst, and the final DEF files of
+both levels have the SHA-256 sums of the record run's (8977c236... for the
+slice, 9348a1a1... for the top), so every figure of the record run is one
+of the release run too.
 
 The steps were the testbench with the two-unit ring chain, the four-state
 runs on the RTL, both whole sign-off runs, both hand-offs, the four-state
@@ -114,7 +139,8 @@ The hand-off
 
 Release 2.0's abstracts were built from commit 1e3ce5f in a folder of
 their own (``make handoff``, on eight threads). scripts/lef_pins.py
-compared them with the abstracts of run record-2.1::
+compared them with the abstracts of run record-2.1, and those of the
+release run are byte for byte the same::
 
     pins: 367 in release-2.0/mxu_slice.lef, 367 in build/mxu_slice/handoff/mxu_slice.lef
     pins: 0 missing, 0 added, 0 with another direction, layer or shape
@@ -135,7 +161,8 @@ Release 2.0 against release 2.1
 -------------------------------
 
 The release 2.0 column is that of runs/release-2.0.rst. The release 2.1
-column is from run record-2.1. "Without spares" leaves the spare cells out
+column is from run record-2.1, whose final layouts the release run built
+again byte for byte. "Without spares" leaves the spare cells out
 of the cell area that the hold buffers are measured against.
 
 ==================================================  =====================  ===========================

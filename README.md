@@ -24,7 +24,7 @@ with its 20 spare clusters.
 
 ## Release 2.1
 
-Release 2.1 is release 2.0 with spare cells in the base layers of
+Release 2.1 is commit c9eb28a. It is release 2.0 with spare cells in the base layers of
 `mxu_slice` and `mxu_top`, so that a later functional fix can be made in
 the metal and via layers alone. It closes `clk` at 1.000 ns in mode
 `func` with every target of release 2.0, and the parent drops it in where
@@ -34,11 +34,15 @@ changed (doc/integration.rst, section What changed for you in release
 2.1). Release 2.0 (commit 1e3ce5f) stays the release without spares and
 rebuilds from its own commit.
 
-**Status: release candidate.** Run record-2.1, one `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder at
-commit f8458c0 (runs/record-2.1.rst), gave SIGNOFF PASS at `mxu_slice`
-and at `mxu_top`, and every check of the project's own passed, each with
-its bad input. signoff/pending is empty.
+**Status: signed off at 1 GHz with spare cells.** One `make signoff
+SIGNOFF_ARGS=--release` run from a clean checkout with an empty build
+folder at commit c9eb28a (runs/release-2.1.rst) gave SIGNOFF PASS at
+`mxu_slice` and at `mxu_top` in 2,162 s, with the lock compared and the
+record of run record-2.1 checked, and every check of the project's own
+passed, each with its bad input, the metal-only trials of both levels
+among them. signoff/pending is empty. CI (`.ci/run`) passed 12 of 12 steps
+on a clean clone of commit 418ca87 (the flow and checks of release 2.1)
+with an empty HOME in 514 s.
 
 What changed since release 2.0:
 
@@ -100,12 +104,11 @@ gives the full comparison.
 | 1.1 | 9fafe42 | release 1.0 with the ring node straps, as an ECO on its routed top | `make signoff` in a clean checkout of 9fafe42; its top's views alone by `make mxu_slice-handoff mxu_top-finish` and then `make mxu_top_eco-handoff` |
 | 1.2 | f997fb6 | the folded sources and the balanced tree, the 900 MHz release | `make signoff` in a clean checkout of f997fb6 |
 | 2.0 | 1e3ce5f | the 1 GHz speed grade on the footprint of release 1.2, without spare cells | `make signoff` in a clean checkout of 1e3ce5f |
-| 2.1 | see Release 2.1 | release 2.0 with spare cells in both levels' base layers, this page | `make signoff` in a clean checkout of the commit tagged v2.1 |
+| 2.1 | c9eb28a | release 2.0 with spare cells in both levels' base layers, this page | `make signoff` in a clean checkout of c9eb28a |
 
 Each commit builds with its own sources and scripts, so check one out in a
 folder of its own. Commit f997fb6 carries the local tag v1.2, commit
-1e3ce5f the local tag v2.0 and the release commit of 2.1 the local tag
-v2.1. A clean checkout of f997fb6 rebuilt release 1.2's final layouts byte
+1e3ce5f the local tag v2.0 and commit c9eb28a the local tag v2.1. A clean checkout of f997fb6 rebuilt release 1.2's final layouts byte
 for byte for the pin comparison of release 2.0, and a clean checkout of
 1e3ce5f built release 2.0's abstracts for that of release 2.1 (`make
 handoff`, runs/release-2.0.rst and runs/release-2.1.rst).
@@ -114,7 +117,8 @@ handoff`, runs/release-2.0.rst and runs/release-2.1.rst).
 
 All figures are from run record-2.1 at commit f8458c0, one `make signoff`
 from a clean checkout with an empty build folder at 1.000 ns
-(runs/record-2.1.rst). "Flat" figures time both levels' netlists and
+(runs/record-2.1.rst). The release run at commit c9eb28a built the same
+final layouts byte for byte and passed the record check against them. "Flat" figures time both levels' netlists and
 parasitics together (`make flat-timing`), and "own" figures come from the
 project's target checks (`make check-targets-mxu_slice`, `make
 check-targets-mxu_top`) and floorplan checks (`make
@@ -165,7 +169,7 @@ of your choice.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check of both placed levels with its spare items, each with its bad-input cases (514 s on a clean clone of commit 418ca87, run ci-2.1) |
-| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, the floorplan checks of both levels on the placed and the final layouts, the metal-only trial of each level, flat timing, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (3,067 s on eight threads for run record-2.1, with other runs beside it) |
+| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, the floorplan checks of both levels on the placed and the final layouts, the metal-only trial of each level, flat timing, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (2,162 s on eight threads for release 2.1) |
 | `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only change through a spare cluster of the routed level, judged by sign-off's frozen check |
 | `make handoff` | the hand-off views of both levels |
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
