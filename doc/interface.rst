@@ -249,19 +249,61 @@ rises. Flits sampled at those two edges are dropped, and the flit sampled at
 the third edge is the first that the unit forwards or carries out, already
 under the new ``ring_node_id``.
 
-========  ====================  ====  =====  ==========================================================
-Register  Name                  Type  Reset  Content
-========  ====================  ====  =====  ==========================================================
-0         ``CTRL``              RW    0xF    bit N enables core N's command port
-1         ``ERROR``             RO    0      bits 3:0 beat for a core with no reservation, bit 4 credit above 16
-2         ``OUTER_PRODUCTS``    RO    0      MAC and MUL grants
-3         ``SWAPS``             RO    0      swaps started
-4         ``STALLS``            RO    0      cycles with a MAC or MUL at a queue head and none granted
-5 to 15   none                  RO    0      read as zero, writes ignored
-========  ====================  ====  =====  ==========================================================
+========  ====================  ====  ======  ==========================================================
+Register  Name                  Type  Reset   Content
+========  ====================  ====  ======  ==========================================================
+0         ``CTRL``              RW    0xF     bit N enables core N's command port
+1         ``ERROR``             RO    0       bits 3:0 beat for a core with no reservation, bit 4 credit above 16
+2         ``OUTER_PRODUCTS``    RO    0       MAC and MUL grants
+3         ``SWAPS``             RO    0       swaps started
+4         ``STALLS``            RO    0       cycles with a ready MAC or MUL at a queue head and none granted
+5         ``REVISION``          RO    0x2101  release of the base layers and metal revision, writes ignored
+6 to 15   none                  RO    0       read as zero, writes ignored
+========  ====================  ====  ======  ==========================================================
 
 Counters are 32 bits and wrap. ``ERROR`` bits are sticky until ``rst_n``.
 Unused bits of ``CTRL`` read as zero.
+
+``STALLS`` counts the cycles in which the grid could work but does not. A
+``clk`` cycle counts when at least one core's queue head is a MAC or MUL
+whose operand beat has landed, and no MAC or MUL is granted in that cycle.
+The count therefore measures contention for the grid: a tile that is not
+resident and the swap that brings it in, a bank held by a swap or by the
+drain, and the round robin among cores. A head that waits for its beat does
+not count, because the L2's latency already shows at the core as the time
+from its ``coreN_rsp_load`` pulse to the beat. These figures give the
+cycles exactly:
+
+* a MAC or MUL accepted in cycle a behind an empty queue and no LOAD is at
+  the head from cycle a + 3; after the head is granted in cycle g, the next
+  queued command is at the head from g + 1;
+* a beat accepted on ``l2_ld_*`` in cycle b has landed from cycle b + 2;
+* a MAC or MUL granted in cycle g raises ``op_valid`` at every slice in
+  cycle g + 2, and a STORE granted in cycle g puts its first row on the north
+  pins in g + 5;
+* a cycle that counts is added to the counter two cycles later.
+
+``REVISION`` names the layers that a unit is built from:
+
+=====  =====================================================================
+Bits   Field
+=====  =====================================================================
+31:16  zero
+15:12  major number of the release whose base layers the unit has (2)
+11:8   minor number of that release (1)
+7:0    metal revision on those base layers, 0 for the base release itself
+=====  =====================================================================
+
+Release 2.2 reads 0x0000_2101: the base layers of release 2.1 with the first
+metal-only change. A later change in the metal layers alone steps bits 7:0
+only. The value is a constant, so it reads correctly in the first ring cycle
+after ``ring_rst_n`` and while ``rst_n`` alone is asserted.
+
+Releases up to 2.1 have no ``REVISION`` register: register 5 reads as zero
+there, and ``STALLS`` counts every cycle with a MAC or MUL at a queue head and
+none granted, including the cycles in which every such head waits for its
+beat. Software that reads ``REVISION`` as zero must take ``STALLS`` in that
+older sense.
 
 Values cross between ``ring_clk`` and ``clk`` by a request/acknowledge
 handshake with the data held stable. A write of ``CTRL`` reaches the command

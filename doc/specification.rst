@@ -700,6 +700,124 @@ the PE of row 1, column 3, and at the top it is the data input of
 ready operation on bank 0's tile. These are two of the cases of the
 plan's review. A real fix puts its own term where this trial puts the tie.
 
+Release 2.2: metal-only change
+------------------------------
+
+Release 2.2 is the first metal-only change on the 2.1 base layers. It
+changes the rule of ``STALLS`` and adds the read-only register
+``REVISION`` at ring register 5 (the interface gives both). The slices are
+untouched, and the top keeps every cell of 2.1 in its place. The RTL,
+testbench and model changes are patches that make applies to a copy
+(``eco/``), and the ECO stage maps the changed logic onto spares of the
+routed 2.1 top. The 2.1 sources and scripts stand as released, so make
+still rebuilds 2.1 exactly.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+The stall event of the scheduler is registered, and a cycle counts one
+cycle later in the counter:
+
+=======  ================================================================
+Release  Data input of ``u_sched.event_stall``
+=======  ================================================================
+2.1      ``(|head_mac) && !mac_grant``
+2.2      ``(|mac_ready) && !mac_grant``
+=======  ================================================================
+
+``mac_ready`` of a core is its ``head_mac`` with the head's slot landed, so
+the 2.2 term equals the 2.1 term ANDed with the OR of the four ready
+terms. The 2.1 layout holds a net for the ready term of each core and a net
+for the 2.1 event, so the change is one OR4 and one AND2 in spare cells.
+
+``REVISION`` reads 0x0000_2101. Register 5 reads zero in 2.1, so each one
+bit of the value (bits 0, 8 and 13) becomes the OR of its old data input and
+the read select of register 5 at the node's output register
+``u_ring.u_node.ring_out_data``. The read select is the node's read hit
+(valid, not done, node equal to ``ring_node_id``, not a write), ANDed with
+the register field ``0101``. The 2.1 layout holds the read hit and every
+register field bit as nets. A write to register 5 passes with its data, as
+before, and registers 6 to 15 keep the zero of the default branch.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The map (``eco/stalls_revision.map``) names the spare kind of each gate,
+the 2.1 nets that feed it and the pins that move to the new nets. Each
+group takes the nearest cluster that holds its cells, measured from the
+centres of the nets that it joins (run metal-r1):
+
+===========  ==========  ========  ======================================  ===========================
+Group        Cluster     Distance  Cells                                   Joins
+===========  ==========  ========  ======================================  ===========================
+stall_south  spare_c04   14.8 um   NOR2x1                                  ready terms of cores 2, 3
+stall        spare_c06   3.3 um    NOR2x1, NAND2x1, AO22x1                 ready terms of cores 0, 1,
+                                                                           the 2.1 event
+revision     spare_c13   1.9 um    NOR2x1 x2, NAND2x1 x2, AOI21x1,         read hit, register field,
+                                   OAI21x1, INVx2 x2, AO22x1, TIEHIx1      bits 0, 8 and 13
+===========  ==========  ========  ======================================  ===========================
+
+The 2.1 event is made in the scheduler at the south end of the spine and
+reaches its register beside the counters at the north end through a chain
+of five buffers. The new term joins at the head of that chain (the input of
+``rebuffer6508``), so it stays beside the scheduler and the chain carries
+it north as before. The AO22 with its second pair on the cluster's tie-low
+is the AND2. The ready terms of cores 2 and 3 leave their drivers at the
+south end of the scheduler, so their NOR takes a cluster of its own there
+and no ready net gets a branch longer than about 20 um.
+
+The bits of ``REVISION`` use the three forms that one cluster allows: an
+AO22 with the tie-high as the OR's constant (bit 0), an AOI21 and an INVx2
+(bit 8), and an INVx2 with an OAI21 whose two OR inputs are tied together
+(bit 13). All nine logic spares of spare_c13 are used, so a later change at
+the ring node takes spare_c12 or spare_c15.
+
+A spare flip-flop that registers the event one cycle later was not used.
+It would load the same four ready nets, because no 2.1 register holds the
+OR of the ready terms, so it would save the grant path nothing, and it
+would add a cycle to the count's lag.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The ready terms are on the grant path. Their new branches cost it setup,
+which no cell can be resized to win back. The router's timing of the routed
+2.1 top and of the ECO'd top, each on its own extraction and one corner a
+session (run metal-r1):
+
+==========================  ===============  ===============  ==============
+Net                         Setup SS, 2.1    Setup SS, 2.2    Hold FF, 2.2
+==========================  ===============  ===============  ==============
+whole top                   +74.6 ps         +74.8 ps         +6.3 ps
+ready term, core 0          +126.4 ps        +117.1 ps        +70.6 ps
+ready term, core 1          +133.5 ps        +111.2 ps        +65.4 ps
+ready term, core 2          +129.7 ps        +125.8 ps        +75.8 ps
+ready term, core 3          +130.3 ps        +121.6 ps        +88.3 ps
+2.1 event                   +153.6 ps        +123.4 ps        +173.0 ps
+read hit (complement)       +1,831.5 ps      +1,829.2 ps      +179.0 ps
+bit 8 data input            +1,994.8 ps      +1,944.2 ps      +67.1 ps
+==========================  ===============  ===============  ==============
+
+The grant path keeps at least 111 ps, more than the top's worst path, and
+the loss of at most 22 ps is inside the top's fix budget of 92.2 ps (the
+distance rule). Every changed path is longer than before, so hold can only
+rise on it, and no spare delay buffer is needed. The ring paths run on the
+5 ns ``ring_clk`` and are far from both limits. Sign-off and flat timing
+judge the whole top again.
+
+What the frozen check counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds, removes, resizes and moves no cell. Sign-off's netlist of a
+layout leaves out cells with no connection, such as fill, taps and the
+TIEHIx1 of each cluster, whose output is open in 2.1. Spare_c13's
+tie-high drives bit 0's AO22 in 2.2, so sign-off counts it as one cell
+added. It counts 30 nets rerouted: 13 new nets, the tie-high's net, 13 nets
+of 2.1 that gain or lose a pin and the tie-low nets of the three clusters.
+The touched nets are routed again whole, so their old wires on M1 to M7
+change with them. The masks from V7 up (V7, M8, V8, M9 and the power mesh)
+do not change.
+
 Clocks
 ------
 
@@ -776,20 +894,20 @@ and the part inside the unit is the period less the uncertainty and the
 external delay. The last two columns are release 1.2's sign-off slack at
 SS and that slack less what the new period takes.
 
-=======================================  ========  ==========  ==========  ==========  ===========
-Port group                               External  Inside at   Inside at   Slack, 1.2  Expected at
-                                         delay     1.111 ns    1.000 ns                1.000 ns
-=======================================  ========  ==========  ==========  ==========  ===========
-Core commands in (``core*_cmd_*``)       500 ps    576 ps      465 ps      +313.8 ps   +203 ps
-Core responses out (``core*_rsp_*``)     500 ps    576 ps      465 ps      +357.9 ps   +247 ps
-L2 load return in (``l2_ld_*``)          560 ps    516 ps      405 ps      +245.0 ps   +134 ps
-L2 load ready out (``l2_ld_ready``)      560 ps    516 ps      405 ps      +345.0 ps   +234 ps
-L2 store out (``l2_st_*``)               450 ps    626 ps      515 ps      +423.4 ps   +312 ps
-L2 store credit in (``l2_st_credit``)    450 ps    626 ps      515 ps      +420.3 ps   +309 ps
-Ring in and out, on ``ring_clk``         2.0 ns    2.965 ns    2.965 ns    +2,491.7 ps unchanged
-Scan in and out, mode ``func``           half the  520 ps      465 ps      +120.2 ps   +65 ps
+=======================================  ========  ==========  ==========  ===========  ===========
+Port group                               External  Inside at   Inside at   Slack, 1.2   Expected at
+                                         delay     1.111 ns    1.000 ns                 1.000 ns
+=======================================  ========  ==========  ==========  ===========  ===========
+Core commands in (``core*_cmd_*``)       500 ps    576 ps      465 ps      +313.8 ps    +203 ps
+Core responses out (``core*_rsp_*``)     500 ps    576 ps      465 ps      +357.9 ps    +247 ps
+L2 load return in (``l2_ld_*``)          560 ps    516 ps      405 ps      +245.0 ps    +134 ps
+L2 load ready out (``l2_ld_ready``)      560 ps    516 ps      405 ps      +345.0 ps    +234 ps
+L2 store out (``l2_st_*``)               450 ps    626 ps      515 ps      +423.4 ps    +312 ps
+L2 store credit in (``l2_st_credit``)    450 ps    626 ps      515 ps      +420.3 ps    +309 ps
+Ring in and out, on ``ring_clk``         2.0 ns    2.965 ns    2.965 ns    +2,491.7 ps  unchanged
+Scan in and out, mode ``func``           half the  520 ps      465 ps      +120.2 ps    +65 ps
                                          period
-=======================================  ========  ==========  ==========  ==========  ===========
+=======================================  ========  ==========  ==========  ===========  ===========
 
 The scan ports are the only ones whose budget follows the period, because
 the SDC takes half of it (556 ps at 1.111 ns, 500 ps at 1.000 ns), so the
@@ -802,17 +920,17 @@ which do not depend on the period, so the budgets in picoseconds stand and
 the whole loss falls on the part inside the slice. Every slice port is
 registered at the pin, so that part is short.
 
-===============================  ==========  ======================  =======================  ===============
-Slice port                       Budget      Inside at 1.000 ns      Measured on release 1.2  Inside slack at
-                                 (outside)                           (outside, worst)         1.000 ns, est.
-===============================  ==========  ======================  =======================  ===============
-Inputs, latest at SS             560 ps      405 ps to the port flop 304.6 ps                 over 235 ps
-Inputs, earliest at FF           30 ps       hold of the port flop   32.1 ps                  unchanged
-Outputs, latest at SS            700 ps      265 ps from the flop    564.7 ps                 about 80 ps
-Outputs, earliest at FF          -20 ps      hold at the top         10.8 ps                  unchanged
-Scan ports, mode ``func``        60% of the  365 ps                  not measured             not timed apart
+===============================  ==========  ========================  =======================  ===============
+Slice port                       Budget      Inside at 1.000 ns        Measured on release 1.2  Inside slack at
+                                 (outside)                             (outside, worst)         1.000 ns, est.
+===============================  ==========  ========================  =======================  ===============
+Inputs, latest at SS             560 ps      405 ps to the port flop   304.6 ps                 over 235 ps
+Inputs, earliest at FF           30 ps       hold of the port flop     32.1 ps                  unchanged
+Outputs, latest at SS            700 ps      265 ps from the flop      564.7 ps                 about 80 ps
+Outputs, earliest at FF          -20 ps      hold at the top           10.8 ps                  unchanged
+Scan ports, mode ``func``        60% of the  365 ps                    not measured             not timed apart
                                  period
-===============================  ==========  ======================  =======================  ===============
+===============================  ==========  ========================  =======================  ===============
 
 The register-to-register paths carry the real risk. On release 1.2 the
 slice met setup by 51.6 ps on the accumulate loop of the PEs (bank select,

@@ -238,6 +238,19 @@ foreach inst [$block getInsts] {
   }
 }
 set frame [expr {$level eq "mxu_top" ? 0.5 : 0.2}]
+
+# Find the clusters in use
+# A spare drives a net only after a metal-only change. Such a cluster gets
+# a second frame.
+set used_clusters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_c([0-9]+)_(.*)$} [$inst getName] -> number role] || $role eq "tie_lo"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $number ni $used_clusters} {
+      lappend used_clusters $number
+    }
+  }
+}
 set frame_gap [expr {$level eq "mxu_top" ? 2.0 : 0.8}]
 set spare_labels {}
 dict for {number box} $spare_boxes {
@@ -252,9 +265,21 @@ dict for {number box} $spare_boxes {
     add_shape Pad $x0 $y0 [expr {$x0 + $frame}] $y1
     add_shape Pad [expr {$x1 - $frame}] $y0 $x1 $y1
   }
-  lappend spare_labels [list [expr {$x1 + 0.5}] [expr {($y0 + $y1) / 2}] [scan $number %d]]
+  set text [scan $number %d]
+  if {$number in $used_clusters} {
+    set gap [expr {2 * $frame_gap}]
+    foreach copy {1 2} {
+      add_shape Pad [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y0 - $gap + $frame}]
+      add_shape Pad [expr {$x0 - $gap}] [expr {$y1 + $gap - $frame}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]
+      add_shape Pad [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x0 - $gap + $frame}] [expr {$y1 + $gap}]
+      add_shape Pad [expr {$x1 + $gap - $frame}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]
+    }
+    set text "$text used"
+    set x1 [expr {$x1 + $gap}]
+  }
+  lappend spare_labels [list [expr {$x1 + 0.5}] [expr {($y0 + $y1) / 2}] $text]
 }
-puts "picture: [dict size $spare_boxes] spare clusters framed"
+puts "picture: [dict size $spare_boxes] spare clusters framed, [llength $used_clusters] in use"
 
 # Place the legend right of the die
 set legend_x [expr {$die_width + ($level eq "mxu_top" ? 6.0 : 5.0)}]
@@ -294,6 +319,10 @@ if {$level eq "mxu_top"} {
 }
 legend_text $legend_x "white frames: [dict size $spare_boxes] spare"
 legend_text $legend_x "cell clusters, numbered"
+if {[llength $used_clusters]} {
+  legend_text $legend_x "double frames: clusters"
+  legend_text $legend_x "used by the metal ECO"
+}
 legend_text $legend_x "grey outlines: cells"
 legend_text $legend_x "without a unit"
 

@@ -1,0 +1,277 @@
+# Metal-only ECO through the spare cells
+
+# The mapped patch (ECO_MAP) names spare roles, the nets of the routed layout
+# that feed them and the pins that move to their outputs. Each group of the
+# map takes the nearest cluster that holds its cells; the spares' inputs
+# leave the cluster's tie-low, the changed nets are routed again on the
+# routed layout and every other wire is kept. No cell is added, removed,
+# resized or moved, and the timing repair stays off.
+set corner_names slow
+set clock_tree_built 1
+source flow/corners.tcl
+open_stage 5_start.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc fail {message} {
+  error "metal_eco: $message"
+}
+
+# Read the mapped patch
+set gates {}
+set sinks {}
+set file [open $::env(ECO_MAP)]
+foreach line [split [read $file] "\n"] {
+  set fields [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
+  if {$fields eq ""} {
+    continue
+  }
+  switch -- [lindex $fields 0] {
+    gate {
+      set pins {}
+      foreach pair [lrange $fields 4 end] {
+        lassign [split $pair =] pin net
+        dict set pins $pin $net
+      }
+      lappend gates [list [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] $pins]
+    }
+    sink {
+      lappend sinks [lrange $fields 1 3]
+    }
+    default {
+      fail "can't read the map line: $line"
+    }
+  }
+}
+close $file
+
+# Collect the spare clusters
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_c[0-9]+)_(.*)$} [$inst getName] -> cluster role]} {
+    dict lappend clusters $cluster $role
+    dict set spare_inst $cluster $role $inst
+  }
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+dict for {cluster roles} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach role $roles {
+    lassign [center [dict get $spare_inst $cluster $role]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  dict set cluster_center $cluster [list [expr {$sum_x / [llength $roles]}] [expr {$sum_y / [llength $roles]}]]
+}
+puts "metal_eco: [dict size $clusters] spare clusters, [llength $gates] gates and [llength $sinks] moved pins in the map"
+
+# Find the nets and pins of the layout
+proc layout_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name in the layout"
+  }
+  return $net
+}
+proc net_center {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "net [$net getName] has no placed pin"
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set sink_pins {}
+foreach sink $sinks {
+  lassign $sink inst_name pin net_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    fail "no pin $pin on an instance $inst_name"
+  }
+  dict lappend sink_pins $net_name [$inst findITerm $pin]
+}
+
+# Choose a cluster for each group
+# A group's anchors are the centres of the layout nets that feed it and the
+# pins that its new nets take over. Each cluster serves one group.
+set groups {}
+foreach gate $gates {
+  lassign $gate group role name pins
+  dict lappend group_roles $group $role
+  if {$group ni $groups} {
+    lappend groups $group
+  }
+  dict for {pin net} $pins {
+    if {[string index $net 0] eq "@"} {
+      if {[dict exists $sink_pins $net]} {
+        foreach iterm [dict get $sink_pins $net] {
+          lassign [$iterm getAvgXY] found x y
+          dict lappend anchors $group [list $x $y]
+        }
+      }
+    } elseif {$net ne "tie_high" && ![string match {Y*} $pin]} {
+      dict lappend anchors $group [net_center [layout_net $net]]
+    }
+  }
+}
+set taken {}
+foreach group $groups {
+  set points [dict get $anchors $group]
+  set anchor_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set anchor_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set best ""
+  set best_distance 1e30
+  dict for {cluster roles} $clusters {
+    if {$cluster in $taken} {
+      continue
+    }
+    set enough 1
+    foreach role [lsort -unique [dict get $group_roles $group]] {
+      set need [llength [lsearch -all [dict get $group_roles $group] $role]]
+      set have [llength [lsearch -all -glob $roles ${role}_*]]
+      if {$have < $need} {
+        set enough 0
+      }
+    }
+    if {!$enough} {
+      continue
+    }
+    lassign [dict get $cluster_center $cluster] x y
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    if {$distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "no free cluster holds the cells of group $group"
+  }
+  lappend taken $best
+  dict set group_cluster $group $best
+  puts [format "metal_eco: group %s takes %s, %.2f um from its anchors at (%.2f, %.2f)" $group $best \
+    [expr {$best_distance / $dbu}] [expr {$anchor_x / $dbu}] [expr {$anchor_y / $dbu}]]
+}
+
+# Rewire in metal
+# Every net whose pins change loses its wires and is routed again. The new
+# nets have none yet.
+global_route -start_incremental
+set changed {}
+set new_nets {}
+proc eco_net {cluster net_name} {
+  global block new_nets changed spare_inst
+  if {$net_name eq "tie_high"} {
+    [dict get $spare_inst $cluster tie_hi] setDoNotTouch 0
+    set tie [[dict get $spare_inst $cluster tie_hi] findITerm H]
+    if {[$tie getNet] eq "NULL"} {
+      set high [odb::dbNet_create $block ${cluster}_high]
+      $tie connect $high
+      lappend new_nets $high
+    }
+    return [$tie getNet]
+  }
+  if {[string index $net_name 0] eq "@"} {
+    set name eco_[string range $net_name 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      lappend new_nets $net
+    }
+    return $net
+  }
+  set net [layout_net $net_name]
+  if {$net ni $changed} {
+    lappend changed $net
+  }
+  return $net
+}
+set used {}
+foreach gate $gates {
+  lassign $gate group role name pins
+  set cluster [dict get $group_cluster $group]
+  set inst ""
+  foreach candidate [lsort [lsearch -all -inline -glob [dict get $clusters $cluster] ${role}_*]] {
+    set spare [dict get $spare_inst $cluster $candidate]
+    if {$spare ni $used} {
+      set inst $spare
+      break
+    }
+  }
+  lappend used $inst
+  $inst setDoNotTouch 0
+  set tie_low [[[dict get $spare_inst $cluster tie_lo] findITerm L] getNet]
+  $tie_low setDoNotTouch 0
+  if {$tie_low ni $changed} {
+    lappend changed $tie_low
+  }
+  dict for {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "[$inst getName] has no pin $pin"
+    }
+    set net [eco_net $cluster $net_name]
+    $net setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  puts [format "metal_eco: %s is %s (%s)" $name [$inst getName] [[$inst getMaster] getName]]
+}
+foreach sink $sinks {
+  lassign $sink inst_name pin net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ni $changed} {
+    lappend changed $old
+  }
+  $iterm disconnect
+  $iterm connect [eco_net "" $net_name]
+  puts "metal_eco: $inst_name/$pin moves from [$old getName] to eco_[string range $net_name 1 end]"
+}
+foreach net $changed {
+  $net setDoNotTouch 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "metal_eco: [llength $used] spares used, [llength $new_nets] new nets, [llength $changed] nets of the layout cut"
+puts "metal_eco: nets of the layout cut: [lsort [lmap net $changed {$net getName}]]"
+global_route -end_incremental
+
+# Route the changed nets in detail
+detailed_route -output_drc $results/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -check_only -output_drc $results/5_eco_drc_check.rpt -verbose 0
+set file [open $results/5_eco_drc_check.rpt]
+set report [string trim [read $file]]
+close $file
+puts "metal_eco: [regexp -all -line {^violation type} $report] violations after detailed routing"
+if {$report ne ""} {
+  fail "violations remain, in $results/5_eco_drc_check.rpt"
+}
+
+# Fill the rows
+# Nothing moved, so the rows must still be full and the fill unchanged.
+set before [llength [$block getInsts]]
+filler_placement $fill_cells
+if {[llength [$block getInsts]] != $before} {
+  fail "filler placement added [expr {[llength [$block getInsts]] - $before}] cells"
+}
+check_placement -verbose
+puts "metal_eco: rows full, [check_wiring] wiring faults"
+
+write_stage 5_eco

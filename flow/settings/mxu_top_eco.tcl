@@ -1,0 +1,3 @@
+# Top level ECO settings
+
+source flow/settings/mxu_top.tcl
