@@ -278,9 +278,14 @@ cycles exactly:
   the head from cycle a + 3; after the head is granted in cycle g, the next
   queued command is at the head from g + 1;
 * a beat accepted on ``l2_ld_*`` in cycle b has landed from cycle b + 2;
-* a MAC or MUL granted in cycle g raises ``op_valid`` at every slice in
-  cycle g + 2, and a STORE granted in cycle g puts its first row on the north
-  pins in g + 5;
+* a head whose tile is resident is granted in the first cycle in which it
+  is ready, when no other core has a ready head and no swap or drain holds
+  its bank;
+* a STORE granted in cycle g puts its first row on the north pins in g + 5;
+* while a core's port holds 13 commands (8 in the queue, 4 in the command
+  buffer and 1 in the input flip-flops) and ``coreN_cmd_valid`` stays high,
+  ``coreN_cmd_ready`` rises for one cycle in g + 2 after each grant to that
+  core's head in cycle g, and stays low otherwise;
 * a cycle that counts is added to the counter two cycles later.
 
 ``REVISION`` names the layers that a unit is built from:
