@@ -661,3 +661,113 @@ through the logic where fixes are likely, read on release 2.0's layout.
        function's later fixes.
      - none needed
      - S: Spare cells
+
+Release 2.2: metal-only change
+------------------------------
+
+The plan of the change (*Vestibule-MXU specification*, section Release 2.2:
+metal-only change, with the new rule and register of *Vestibule-MXU
+interface*, in the form of commit d71377d and the map of commit 686cc75)
+was reviewed from the requirements, that plan and the run records of
+release 2.1. The reviewer read no ECO result. It evaluated the cones of the
+routed 2.1 netlist against the RTL, timed the 2.1 top at SS and FF with its
+extraction, and timed a copy of the netlist with the map applied and the
+new wires estimated from the distances. It found the change correct: the
+stall identity holds in every state, the read select of register 5 is right
+for writes, done flits, other nodes and registers 6 to 15, the grant path
+keeps more than 110 ps at SS, every new path keeps more than 100 ps of hold
+at FF, ``REVISION`` has no input from the core domain, the new rule changes
+nothing in the status transfer across ``rst_n``, and the frozen check's 1
+cell added and 30 nets rerouted follow from the map. The rows below are
+the faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - M1
+     - The map and the plan named the ready nets' cores wrongly. By their
+       cones ``net6230`` is core 0's ready term, ``_10143_`` core 1's,
+       ``_10181_`` core 2's and ``_10228_`` core 3's, so the south NOR
+       joins cores 0 and 3, and the largest loss (22.3 ps) is core 2's.
+       The function was right, since an OR takes its inputs in any order.
+     - medium
+     - The map's nets are named ``ready_03_low`` and ``ready_12_low``, and
+       the plan's tables give the cores by the cones.
+     - ``make mxu_top_eco-map``, ``make mxu_top_eco-equivalence``
+     - S: Release 2.2, Mapping onto the spares; ``eco/stalls_revision.map``
+   * - M2
+     - After the change spare_c13 holds no logic spare, so 422 cells
+       around the ring node lie farther than 31 um from a cluster that can
+       still make an AND term (36.0 um at most), and the plan did not say
+       how the distance rule is judged on 2.2.
+     - medium
+     - The plan states that the rule is a target of the base layers, met
+       on 2.1, gives the 2.2 figures as the start of a next change and
+       names spare_c15 and spare_c12 for the ring node.
+     - floorplan check on the ECO'd top, recorded in runs/release-2.2.rst
+     - S: Release 2.2, Timing of the change
+   * - M3
+     - "Whose operand beat has landed" differs from the design for a slot
+       that was never loaded: a MAC on such a slot to a tile that is not
+       resident counts in every cycle of its swap, while the text counts
+       none, since no beat landed.
+     - medium
+     - The rule reads "whose slot has no reserved LOAD still waiting for
+       its beat", and a slot never loaded counts as landed.
+     - testbench ``stalls``
+     - I: Configuration ring
+   * - M4
+     - The cycle figures said that they give the count exactly, but gave
+       no cycle for a MAC behind a LOAD in the command buffer.
+     - low
+     - Such a MAC is at the head from the cycle after the LOAD's
+       ``coreN_rsp_load`` pulse, with an empty queue.
+     - testbench ``stalls``
+     - I: Configuration ring
+   * - M5
+     - "Reads correctly in the first ring cycle after ``ring_rst_n``"
+       contradicts the reset text, under which the flits sampled at the
+       first two edges after the release are dropped.
+     - low
+     - A read sampled at the third edge, the first flit carried out,
+       returns 0x0000_2101.
+     - testbench reads of ``REVISION`` after ``ring_rst_n``
+     - I: Configuration ring
+   * - M6
+     - "Every changed path is longer than before" is false start point by
+       start point: the decode of register 5 makes shorter paths from the
+       ring inputs (``ring_in_data[35]`` to bit 8: about 107 ps of hold at
+       FF against 184 ps). The loss of the 2.1 event (30.2 ps) was left
+       out of the "at most 22 ps", and the fix budget, a command port
+       figure of 2.0, is the wrong yardstick for the scheduler.
+     - low
+     - The plan gives the timed slack of every changed net at SS and FF,
+       limits the 22.3 ps to the grant path and judges it against the
+       top's ECO margin.
+     - ``make mxu_top_eco-slack``, ``make eco-flat-timing``, sign-off
+     - S: Release 2.2, Timing of the change
+   * - M7
+     - The spares that the change uses are logic now, so the plan's note
+       that the spares' faults are untestable no longer holds for them.
+     - low
+     - Stated as a known limit: the project makes no fault list.
+     - not run
+     - runs/release-2.2.rst
+   * - M8
+     - The reset text said that status reads show the old values "until
+       the counters have been read again", which no test can check: the
+       ring's copies change when the core side sends its first values
+       after the release, about 17 ``clk`` and 3 ``ring_clk`` cycles later.
+       This predates the change.
+     - low
+     - The text gives the core side's 16-cycle wait and the transfer.
+     - testbench, ``STALLS`` across ``rst_n`` alone (a bound of 100
+       cycles)
+     - I: Resets

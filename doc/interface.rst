@@ -266,7 +266,9 @@ Unused bits of ``CTRL`` read as zero.
 
 ``STALLS`` counts the cycles in which the grid could work but does not. A
 ``clk`` cycle counts when at least one core's queue head is a MAC or MUL
-whose operand beat has landed, and no MAC or MUL is granted in that cycle.
+whose slot has no reserved LOAD still waiting for its beat, and no MAC or
+MUL is granted in that cycle. A slot that was never loaded counts as
+landed, since it reads zero.
 The count therefore measures contention for the grid: a tile that is not
 resident and the swap that brings it in, a bank held by a swap or by the
 drain, and the round robin among cores. A head that waits for its beat does
@@ -277,6 +279,8 @@ cycles exactly:
 * a MAC or MUL accepted in cycle a behind an empty queue and no LOAD is at
   the head from cycle a + 3; after the head is granted in cycle g, the next
   queued command is at the head from g + 1;
+* a MAC or MUL behind a LOAD in the command buffer, with an empty queue, is
+  at the head from the cycle after that LOAD's ``coreN_rsp_load`` pulse;
 * a beat accepted on ``l2_ld_*`` in cycle b has landed from cycle b + 2;
 * a head whose tile is resident is granted in the first cycle in which it
   is ready, when no other core has a ready head and no swap or drain holds
@@ -301,8 +305,9 @@ Bits   Field
 
 Release 2.2 reads 0x0000_2101: the base layers of release 2.1 with the first
 metal-only change. A later change in the metal layers alone steps bits 7:0
-only. The value is a constant, so it reads correctly in the first ring cycle
-after ``ring_rst_n`` and while ``rst_n`` alone is asserted.
+only. The value is a constant: a read sampled at the third ``ring_clk``
+edge after ``ring_rst_n`` rises, the first flit that the unit carries out,
+returns it, and so does a read while ``rst_n`` alone is asserted.
 
 Releases up to 2.1 have no ``REVISION`` register: register 5 reads as zero
 there, and ``STALLS`` counts every cycle with a MAC or MUL at a queue head and
@@ -336,8 +341,9 @@ ready of the core domain falls at the first ``clk`` edge after ``rst_n``
 falls and rises again only after the release. The core domain then takes the
 ring's ``CTRL`` value afresh, so each core's command port opens once that
 value has arrived, within 48 cycles of the release. The ring keeps running,
-and status reads show the old values until the counters have been read again,
-then the cleared ones.
+and status reads show the old values until the core side sends its first
+values after the release (it waits 16 ``clk`` cycles, then the transfer
+takes a few ring cycles), then the cleared ones.
 
 ``ring_rst_n`` alone resets the ring node: ``CTRL`` returns to 0xF, which is
 then sent to the core domain, and flits are dropped until the release. The

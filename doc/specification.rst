@@ -750,8 +750,8 @@ centres of the nets that it joins (run metal-r1):
 ===========  ==========  ========  ======================================  ===========================
 Group        Cluster     Distance  Cells                                   Joins
 ===========  ==========  ========  ======================================  ===========================
-stall_south  spare_c04   14.8 um   NOR2x1                                  ready terms of cores 2, 3
-stall        spare_c06   3.3 um    NOR2x1, NAND2x1, AO22x1                 ready terms of cores 0, 1,
+stall_south  spare_c04   14.8 um   NOR2x1                                  ready terms of cores 0, 3
+stall        spare_c06   3.3 um    NOR2x1, NAND2x1, AO22x1                 ready terms of cores 1, 2,
                                                                            the 2.1 event
 revision     spare_c13   1.9 um    NOR2x1 x2, NAND2x1 x2, AOI21x1,         read hit, register field,
                                    OAI21x1, INVx2 x2, AO22x1, TIEHIx1      bits 0, 8 and 13
@@ -762,9 +762,11 @@ reaches its register beside the counters at the north end through a chain
 of five buffers. The new term joins at the head of that chain (the input of
 ``rebuffer6508``), so it stays beside the scheduler and the chain carries
 it north as before. The AO22 with its second pair on the cluster's tie-low
-is the AND2. The ready terms of cores 2 and 3 leave their drivers at the
+is the AND2. The ready terms of cores 0 and 3 leave their drivers at the
 south end of the scheduler, so their NOR takes a cluster of its own there
-and no ready net gets a branch longer than about 20 um.
+and no ready net gets a branch longer than about 20 um. The ready nets are
+``net6230`` (core 0, a buffered copy), ``_10143_`` (core 1), ``_10181_``
+(core 2) and ``_10228_`` (core 3), found by their functions.
 
 The bits of ``REVISION`` use the three forms that one cluster allows: an
 AO22 with the tie-high as the OR's constant (bit 0), an AOI21 and an INVx2
@@ -785,25 +787,43 @@ which no cell can be resized to win back. The router's timing of the routed
 2.1 top and of the ECO'd top, each on its own extraction and one corner a
 session (run metal-r1):
 
-==========================  ===============  ===============  ==============
-Net                         Setup SS, 2.1    Setup SS, 2.2    Hold FF, 2.2
-==========================  ===============  ===============  ==============
-whole top                   +74.6 ps         +74.8 ps         +6.3 ps
-ready term, core 0          +126.4 ps        +117.1 ps        +70.6 ps
-ready term, core 1          +133.5 ps        +111.2 ps        +65.4 ps
-ready term, core 2          +129.7 ps        +125.8 ps        +75.8 ps
-ready term, core 3          +130.3 ps        +121.6 ps        +88.3 ps
-2.1 event                   +153.6 ps        +123.4 ps        +173.0 ps
-read hit (complement)       +1,831.5 ps      +1,829.2 ps      +179.0 ps
-bit 8 data input            +1,994.8 ps      +1,944.2 ps      +67.1 ps
-==========================  ===============  ===============  ==============
+==========================  ===============  ===============  ==============  ==============
+Net                         Setup SS, 2.1    Setup SS, 2.2    Hold FF, 2.1    Hold FF, 2.2
+==========================  ===============  ===============  ==============  ==============
+whole top                   +74.6 ps         +74.8 ps         +6.3 ps         +6.3 ps
+ready term, core 0          +129.7 ps        +125.8 ps        +73.7 ps        +75.8 ps
+ready term, core 1          +126.4 ps        +117.1 ps        +66.3 ps        +70.6 ps
+ready term, core 2          +133.5 ps        +111.2 ps        +58.2 ps        +65.4 ps
+ready term, core 3          +130.3 ps        +121.6 ps        +85.3 ps        +88.3 ps
+2.1 event                   +153.6 ps        +123.4 ps        +162.7 ps       +173.0 ps
+read hit (complement)       +1,831.5 ps      +1,829.2 ps      +177.7 ps       +179.0 ps
+register field bits 3, 1    none             +2,430.7 ps      none            +124.8 ps
+register field bits 2, 0    none             +2,445.8 ps      none            +145.4 ps
+bit 0 data input            +2,127.4 ps      +2,068.2 ps      +64.0 ps        +83.1 ps
+bit 8 data input            +1,994.8 ps      +1,944.2 ps      +49.8 ps        +67.1 ps
+bit 13 data input           +2,024.1 ps      +1,978.5 ps      +51.8 ps        +62.7 ps
+==========================  ===============  ===============  ==============  ==============
 
-The grant path keeps at least 111 ps, more than the top's worst path, and
-the loss of at most 22 ps is inside the top's fix budget of 92.2 ps (the
-distance rule). Every changed path is longer than before, so hold can only
-rise on it, and no spare delay buffer is needed. The ring paths run on the
-5 ns ``ring_clk`` and are far from both limits. Sign-off and flat timing
-judge the whole top again.
+The grant path loses at most 22.3 ps (core 2's ready term, which an INVx1
+drives) and keeps at least 111 ps, about 100 ps above the top's ECO setup
+margin of 10 ps and more than the top's worst path. The 2.1 event, now the
+AND's first input, loses 30.2 ps and keeps 123.4 ps. The decode of
+register 5 makes new paths from the ring input ports that are shorter than
+the old ones to the same flip-flops (``ring_in_data[35]`` to bit 8 keeps
+about 107 ps of hold at FF against 184 ps, by the review's estimate), but
+the worst hold at each of the three data inputs still comes from an older
+path and rises, since the new gates sit in front of it. No spare delay
+buffer is needed. The ring paths run on the 5 ns ``ring_clk`` and are far
+from both limits. Sign-off and flat timing judge the whole top again.
+
+After the change spare_c13 holds no logic spare, so the top's distance
+rule no longer holds for the cells around the ring node: 422 cells
+outside the centre channel lie farther than 31 um from a cluster that can
+still make an AND term, the farthest 36.0 um (by the review's count). The
+rule is a target of the base layers, met and checked on the 2.1 layout.
+A next change at the ring node takes spare_c15 (31.1 um from
+``ring_out_data[0]``) or spare_c12 (40.1 um), with the BUFx4f on the
+return leg where the path has less slack.
 
 What the frozen check counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,13 +8,13 @@
 # tie-low. Each group takes the nearest cluster with its cells free.
 
 # STALLS: count a head only once its beat has landed
-# The ready terms of cores 2 and 3 are driven from the south end of the
+# The ready terms of cores 0 and 3 are driven from the south end of the
 # scheduler, so their NOR takes a cluster of its own there, and the grant
 # path's nets get short branches only. The combined event joins the head of
 # the buffer chain that carries the old event north to its register.
-gate stall_south nor2 ready_23_low A=net6230 B=_10228_ Y=@ready_23_low
-gate stall nor2 ready_01_low A=_10143_ B=_10181_ Y=@ready_01_low
-gate stall nand2 ready_any A=@ready_01_low B=@ready_23_low Y=@ready_any
+gate stall_south nor2 ready_03_low A=net6230 B=_10228_ Y=@ready_03_low
+gate stall nor2 ready_12_low A=_10143_ B=_10181_ Y=@ready_12_low
+gate stall nand2 ready_any A=@ready_12_low B=@ready_03_low Y=@ready_any
 gate stall ao22 stall_event A1=_18227_ A2=@ready_any Y=@stall_event
 sink rebuffer6508 A @stall_event
 

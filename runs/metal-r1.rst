@@ -43,10 +43,10 @@ top's after, one corner a session (``build/mxu_top_eco/slack.txt``), in ps:
 Net                    Setup SS before  Setup SS after  Hold FF before  Hold FF after
 =====================  ===============  ==============  ==============  =============
 whole top              74.6             74.8            6.3             6.3
-ready term, core 2     129.7            125.8           73.7            75.8
+ready term, core 0     129.7            125.8           73.7            75.8
 ready term, core 3     130.3            121.6           85.3            88.3
-ready term, core 0     126.4            117.1           66.3            70.6
-ready term, core 1     133.5            111.2           58.2            65.4
+ready term, core 1     126.4            117.1           66.3            70.6
+ready term, core 2     133.5            111.2           58.2            65.4
 2.1 stall event        153.6            123.4           162.7           173.0
 new stall event        none             123.4           none            154.4
 read hit complement    1831.5           1829.2          177.7           179.0
@@ -55,8 +55,11 @@ bit 8 data, new        none             1944.2          none            67.1
 bit 13 data, new       none             1978.5          none            62.7
 =====================  ===============  ==============  ==============  =============
 
-The ready term of core 1 loses most, 22.3 ps: its INVx1 drives three
-loads and now a branch to spare_c06. The grant path keeps 111.2 ps. Every
+The ready term of core 2 loses most, 22.3 ps: its INVx1 drives three
+loads and now a branch to spare_c06. (The cores are named here by the
+cones of the nets, as the review of the change found them, finding M1 of
+*Vestibule-MXU design review*; this run's map called the south pair cores 2
+and 3.) The grant path keeps 111.2 ps. Every
 changed path got longer, so hold rose on each, and no spare delay buffer was
 needed.
 
@@ -92,7 +95,7 @@ V7, M8, V8 and M9 did not::
 
 M6 and M7 change because the router routes each cut net again whole, and
 six of the cut nets had wires on M6 or M7 in 2.1 (the ready terms of
-cores 2 and 3, the 2.1 event and three register field bits). A trial that
+cores 0 and 3, the 2.1 event and three register field bits). A trial that
 kept the wires of the nets that only gain a pin left the changes on M7 to
 one net (``_10228_``) but still changed M7, so the configuration keeps
 ``layers = ["V7", "M8", "V8", "M9"]``.
