@@ -2,11 +2,11 @@
 
 # Testbench on the patched sources
 ECO_BENCH_DIR    := $(BUILD)/eco/tb
-ECO_NEW_RUNS     := stalls revision status_resets
+ECO_NEW_RUNS     := stalls
 ECO_BENCH_RUNS   := $(BENCH_RUNS) $(ECO_NEW_RUNS)
 ECO_BENCH_FILES   = $(ECO_SRC)/model/mxu_model.sv $(call design_list,mxu_top_eco,files) \
   $(ECO_SRC)/rtl/macros/fakeregfile_64x64.sv $(ECO_SRC)/tb/tb_mxu.sv
-ECO_XCHECK_RUNS  := core_reset ring_node revision
+ECO_XCHECK_RUNS  := core_reset ring_node ring
 
 .PHONY: eco-bench eco-ring-chain eco-xcheck eco-xcheck-netlist eco-bench-netlist eco-bench-base eco-bench-base-netlist \
   $(addprefix eco-bench-,$(ECO_BENCH_RUNS))
@@ -69,11 +69,13 @@ eco-xcheck-netlist: $$(ECO_SRC)/applied $$(ECO_DIR)/6_final.odb $(SCAN_DIR)/cell
 	done; \
 	exit $$status
 
-# The new tests on the ECO'd netlist, which must pass
+# The runs with the new checks on the ECO'd netlist, which must pass
+ECO_NETLIST_RUNS := stalls ring core_reset ring_reset
+
 eco-bench-netlist: $$(ECO_SRC)/applied $$(ECO_DIR)/6_final.odb $(SCAN_DIR)/cells_lvt.v
 	@mkdir -p $(ECO_BENCH_DIR)
 	@status=0; \
-	for run in $(ECO_NEW_RUNS); do \
+	for run in $(ECO_NETLIST_RUNS); do \
 	  echo "eco bench: $$run on the ECO'd top"; \
 	  $(call eco_netlist_run,$(ECO_DIR)/6_final.v,$$run,$(ECO_BENCH_DIR)/netlist_$$run.log,); \
 	  result=$$(tail -n 1 $(ECO_BENCH_DIR)/netlist_$$run.log); \
@@ -86,7 +88,7 @@ eco-bench-netlist: $$(ECO_SRC)/applied $$(ECO_DIR)/6_final.odb $(SCAN_DIR)/cells
 # Each run passes here only when the bench ends in BENCH FAIL with a line of
 # the check that the change answers: a STALLS count above the model's or a
 # register 5 that reads zero.
-ECO_BASE_RUNS := ring stalls revision status_resets workload
+ECO_BASE_RUNS := stalls ring core_reset ring_reset
 eco_base_expect = grep -E "STALLS (grew by|read) [0-9]+.*the model counts|REVISION read 00000000|register 5 reads? 00000000" $(1)
 ECO_BASE_FILES = $(ECO_SRC)/model/mxu_model.sv $(call design_list,mxu_top,files) rtl/macros/fakeregfile_64x64.sv \
   $(ECO_SRC)/tb/tb_mxu.sv $(BENCH_CELL_MODELS)
@@ -108,7 +110,7 @@ eco-bench-base: $$(ECO_SRC)/applied
 eco-bench-base-netlist: $$(ECO_SRC)/applied $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
 	@mkdir -p $(ECO_BENCH_DIR)
 	@status=0; \
-	for run in stalls revision; do \
+	for run in stalls ring; do \
 	  $(call eco_netlist_run,$(BUILD)/mxu_top/6_final.v,$$run,$(ECO_BENCH_DIR)/base_netlist_$$run.log,); \
 	  result=$$(tail -n 1 $(ECO_BENCH_DIR)/base_netlist_$$run.log); \
 	  if [ "$$result" = "BENCH FAIL" ] && $(call eco_base_expect,$(ECO_BENCH_DIR)/base_netlist_$$run.log) > /dev/null; then \
