@@ -721,7 +721,8 @@ the faults that it showed.
      - medium
      - The rule reads "whose slot has no reserved LOAD still waiting for
        its beat", and a slot never loaded counts as landed.
-     - testbench ``stalls``
+     - equivalence of the ECO'd netlist with the patched RTL; no directed
+       test, since the testbench's exact cases load every slot first
      - I: Configuration ring
    * - M4
      - The cycle figures said that they give the count exactly, but gave
@@ -729,7 +730,8 @@ the faults that it showed.
      - low
      - Such a MAC is at the head from the cycle after the LOAD's
        ``coreN_rsp_load`` pulse, with an empty queue.
-     - testbench ``stalls``
+     - no directed test: in the exact cases the MACs behind a LOAD wait for
+       its beat, so their head cycle does not change the count
      - I: Configuration ring
    * - M5
      - "Reads correctly in the first ring cycle after ``ring_rst_n``"
@@ -738,7 +740,8 @@ the faults that it showed.
      - low
      - A read sampled at the third edge, the first flit carried out,
        returns 0x0000_2101.
-     - testbench reads of ``REVISION`` after ``ring_rst_n``
+     - testbench ``ring`` and ``ring_reset``, reads of ``REVISION`` in
+       the first ring cycle that the unit carries out
      - I: Configuration ring
    * - M6
      - "Every changed path is longer than before" is false start point by
@@ -768,6 +771,6 @@ the faults that it showed.
        This predates the change.
      - low
      - The text gives the core side's 16-cycle wait and the transfer.
-     - testbench, ``STALLS`` across ``rst_n`` alone (a bound of 100
-       cycles)
+     - testbench ``core_reset``, ``STALLS`` across ``rst_n`` alone (the
+       old count as a range, then the cleared count within 100 cycles)
      - I: Resets

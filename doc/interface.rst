@@ -286,10 +286,10 @@ cycles exactly:
   is ready, when no other core has a ready head and no swap or drain holds
   its bank;
 * a STORE granted in cycle g puts its first row on the north pins in g + 5;
-* while a core's port holds 13 commands (8 in the queue, 4 in the command
-  buffer and 1 in the input flip-flops) and ``coreN_cmd_valid`` stays high,
-  ``coreN_cmd_ready`` rises for one cycle in g + 2 after each grant to that
-  core's head in cycle g, and stays low otherwise;
+* while a core's port holds 12 commands that are not granted (8 in the
+  queue and 4 in the command buffer) and ``coreN_cmd_valid`` stays high with
+  the next one, ``coreN_cmd_ready`` rises for one cycle in g + 2 after each
+  grant to that core's head in cycle g, and stays low otherwise;
 * a cycle that counts is added to the counter two cycles later.
 
 ``REVISION`` names the layers that a unit is built from:

@@ -1,7 +1,7 @@
 diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 --- a/tb/tb_mxu.sv
 +++ b/tb/tb_mxu.sv
-@@ -12,8 +12,15 @@
+@@ -12,8 +12,16 @@
    localparam int REG_OUTER_PRODUCTS = 2;
    localparam int REG_SWAPS = 3;
    localparam int REG_STALLS = 4;
@@ -11,62 +11,79 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +  // Cycle figures of the stall count
 +  localparam int HEAD_DELAY = 3;
 +  localparam int LANDING_DELAY = 2;
-+  localparam int OP_VALID_DELAY = 2;
++  localparam int READY_DELAY = 2;
 +  localparam int STORE_ROW_DELAY = 5;
++  localparam int PORT_DEPTH = 13;
 +
    typedef struct {
      op_t          op;
      int           tile;
-@@ -63,6 +70,18 @@
+@@ -26,6 +34,7 @@
+     bit           wait_landed;
+     bit           probe;
+     bit           after_mac;
++    bit           held;
+   } command_t;
+ 
+   typedef struct {
+@@ -35,12 +44,14 @@
+     longint       beat_at;
+     longint       accepted;
+     bit           probe;
++    bit           held;
+   } load_t;
+ 
+   typedef struct {
+     logic [127:0] data;
+     longint       earliest;
+     longint       due;
++    bit           held;
+   } beat_t;
+ 
+   typedef struct {
+@@ -63,6 +74,12 @@
      realtime    held_until;
    } ctrl_history_t;
  
 +  typedef struct {
 +    op_t          op;
-+    logic [127:0] operand;
 +    int           load;
 +    longint       accepted;
 +  } queued_t;
 +
-+  typedef struct {
-+    bit           mul;
-+    logic [127:0] operand;
-+  } grant_t;
-+
    // Clocks, resets and pins
    real         clk_period_ns;
    real         ring_period_ns;
-@@ -370,6 +389,29 @@
+@@ -370,6 +387,28 @@
    longint          ring_flits_checked;
    longint          ring_flits_dropped;
  
-+  // Stall count
++  // Stall count, from the ports of saturated cores
 +  mxu_stall_counter stall_model;
++  bit              stall_tracking;
++  logic [3:0]      stall_cores;
++  logic [3:0]      saturated;
++  logic [3:0]      saturation_over;
++  bit              hold_beats;
++  bit              first_ready_grants;
 +  queued_t         stall_queue [4][$];
 +  longint          head_since [4];
 +  longint          last_grant [4];
++  longint          last_accept [4];
++  int              port_commands [4];
 +  int              loads_accepted [4];
 +  int              slot_load [4][8];
 +  longint          landing [4][$];
-+  grant_t          grant_log [longint];
-+  int              store_grant_log [longint];
-+  logic [31:0]     stall_history [longint];
-+  longint          stall_next;
-+  longint          waiting_cycles;
-+  int              stall_misses;
-+  int              ambiguous_grants;
-+  bit              stall_exact;
-+  longint          ring_result_cycle [int];
-+  logic [31:0]     stalls_read;
-+  logic [31:0]     case_stalls;
-+  logic [31:0]     case_model;
++  longint          store_row_due [4][$];
++  longint          case_grants;
 +  longint          case_waiting;
++  logic [31:0]     stalls_read;
 +  realtime         core_release_time;
 +
    // Ring chain through the second unit
    bit              ring_chained;
    bit              chain_sent_valid;
-@@ -454,11 +496,17 @@
+@@ -454,11 +493,19 @@
      error_expected = '0;
      epoch_start_cycle = cycle;
      model.reset();
@@ -77,16 +94,28 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
    function automatic void init_bench();
      model = new();
 +    stall_model = new();
-+    stall_history.delete();
-+    stall_misses = 0;
-+    ambiguous_grants = 0;
-+    stall_exact = 0;
++    stall_tracking = 0;
++    stall_cores = '0;
++    hold_beats = 0;
++    first_ready_grants = 0;
++    stalls_read = '0;
++    core_release_time = 0;
      random_state = 64'h9e37_79b9_7f4a_7c15;
      errors = 0;
      finished = 0;
-@@ -651,8 +699,11 @@
+@@ -555,6 +602,7 @@
+     command.wait_landed = 0;
+     command.probe = 0;
+     command.after_mac = 0;
++    command.held = 0;
+     return command;
+   endfunction
+ 
+@@ -650,9 +698,13 @@
+         load.beat_at = command.beat_at;
          load.accepted = cycle;
          load.probe = command.probe;
++        load.held = command.held;
          pending_loads[core].push_back(load);
 +        slot_load[core][command.slot] = loads_accepted[core];
 +        loads_accepted[core]++;
@@ -96,7 +125,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
          ops_epoch++;
          if (ops_epoch > ops_max) begin
            ops_max = ops_epoch;
-@@ -670,6 +721,7 @@
+@@ -670,6 +722,7 @@
          last_op_cycle[core] = cycle;
        end
        OP_STORE: begin
@@ -104,7 +133,32 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
          store.tile = command.tile;
          store.addr = command.addr;
          for (int i = 0; i < 8; i++) begin
-@@ -785,6 +837,7 @@
+@@ -688,6 +741,7 @@
+     if (ops_epoch + stores_epoch > commands_max) begin
+       commands_max = ops_epoch + stores_epoch;
+     end
++    last_accept[core] = cycle;
+   endfunction
+ 
+   // Drive the command ports for this cycle
+@@ -745,6 +799,7 @@
+           end
+           delay_floor = cycle + ((load.beat_delay > beat_early) ? load.beat_delay - beat_early : 1);
+           beat.data = load.beat;
++          beat.held = load.held;
+           beat.earliest = (load.beat_at > delay_floor) ? load.beat_at : delay_floor;
+           beat.due = (load.beat_at > cycle + load.beat_delay) ? load.beat_at : cycle + load.beat_delay;
+           beats[c].push_back(beat);
+@@ -773,7 +828,7 @@
+     end
+     chosen = -1;
+     for (int c = 0; c < 4; c++) begin
+-      if (beats[c].size() > 0 && beats[c][0].earliest <= cycle) begin
++      if (beats[c].size() > 0 && beats[c][0].earliest <= cycle && !(hold_beats && beats[c][0].held)) begin
+         if (chosen < 0 || beats[c][0].due < beats[chosen][0].due) begin
+           chosen = c;
+         end
+@@ -785,6 +840,7 @@
        l2_ld_core = 2'(chosen);
        l2_ld_data = beat.data;
        beat_log[chosen].push_back(cycle);
@@ -112,42 +166,50 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
        if (cycle > beat.due) begin
          late_beats++;
        end
-@@ -841,6 +894,7 @@
+@@ -841,6 +897,13 @@
        active_core = c;
        active_row = 0;
        first_row_log[c].push_back(cycle);
-+      store_grant_log[cycle - STORE_ROW_DELAY] = c;
++      if (store_row_due[c].size() > 0) begin
++        if (store_row_due[c][0] != cycle) begin
++          fail($sformatf("core %0d: STORE granted in %0d by its ready pulse sent its first row in %0d, not %0d", c,
++                         store_row_due[c][0] - STORE_ROW_DELAY, cycle, store_row_due[c][0]));
++        end
++        void'(store_row_due[c].pop_front());
++      end
        if (store.probe && cycle > store.accepted + 8) begin
          fail($sformatf("core %0d: idle STORE accepted in %0d sent its first row in %0d, bound a+8", c, store.accepted, cycle));
        end
-@@ -1005,6 +1059,190 @@
+@@ -1005,6 +1068,160 @@
      end
    endfunction
  
-+  // Follow each core's queue head for the stall count, from the ports, the
-+  // slice ports and the cycle figures of the interface
++  // Follow each core's queue head for the stall count. A core in a stall case
++  // keeps its port full, so every grant to its head shows as a ready pulse.
 +  function automatic void clear_stall_count();
 +    for (int c = 0; c < 4; c++) begin
 +      stall_queue[c].delete();
 +      landing[c].delete();
++      store_row_due[c].delete();
 +      head_since[c] = 0;
 +      last_grant[c] = -1;
++      last_accept[c] = -1;
++      port_commands[c] = 0;
 +      loads_accepted[c] = 0;
 +      for (int s = 0; s < 8; s++) begin
 +        slot_load[c][s] = -1;
 +      end
 +    end
-+    grant_log.delete();
-+    store_grant_log.delete();
-+    stall_model.reset();
-+    stall_next = cycle + 1;
-+    waiting_cycles = 0;
++    saturated = '0;
++    saturation_over = '0;
 +  endfunction
 +
 +  function automatic void queue_for_grant(int core, command_t command);
 +    queued_t entry;
++    if (!stall_tracking || !stall_cores[core]) begin
++      return;
++    end
 +    entry.op = command.op;
-+    entry.operand = model.slot_value[core][command.slot];
 +    entry.load = (command.op == OP_STORE) ? -1 : slot_load[core][command.slot];
 +    entry.accepted = cycle;
 +    if (stall_queue[core].size() == 0) begin
@@ -157,9 +219,10 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +      end
 +    end
 +    stall_queue[core].push_back(entry);
++    port_commands[core]++;
 +  endfunction
 +
-+  // Return the cycle from which a core's head can be granted, or -1
++  // Return the cycle from which a core's head is a MAC or MUL with its beat landed, or -1
 +  function automatic longint head_ready_from(int core);
 +    queued_t head;
 +    longint  ready_from;
@@ -179,17 +242,9 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +    return ready_from;
 +  endfunction
 +
-+  function automatic bit head_matches(int core, grant_t grant);
-+    queued_t head;
-+    if (stall_queue[core].size() == 0 || stall_queue[core][0].op == OP_STORE) begin
-+      return 0;
-+    end
-+    head = stall_queue[core][0];
-+    return grant.mul == (head.op == OP_MUL) && grant.operand === head.operand;
-+  endfunction
-+
 +  function automatic void advance_head(int core, longint t);
 +    void'(stall_queue[core].pop_front());
++    port_commands[core]--;
 +    last_grant[core] = t;
 +    if (stall_queue[core].size() > 0) begin
 +      head_since[core] = stall_queue[core][0].accepted + HEAD_DELAY;
@@ -199,127 +254,94 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +    end
 +  endfunction
 +
-+  // Fail only in tests whose grants can all be traced to one core
-+  function automatic void stall_miss(string message);
-+    stall_misses++;
-+    if (stall_exact) begin
-+      fail($sformatf("stall count: %s", message));
-+    end
-+  endfunction
-+
-+  // Count cycle t, whose grants are all known by cycle t + 5
-+  function automatic void count_stall_cycle(longint t);
++  // Count cycle t from the heads and the grants of that cycle
++  function automatic void count_stall_cycle(longint t, logic [3:0] grants);
 +    logic [3:0] ready;
-+    bit         waiting;
++    longint     ready_from [4];
 +    bit         granted;
-+    grant_t     grant;
-+    int         winner;
-+    int         core;
-+    longint     ready_from;
++    bit         waiting;
++    granted = 0;
 +    waiting = 0;
 +    for (int c = 0; c < 4; c++) begin
-+      ready_from = head_ready_from(c);
-+      ready[c] = ready_from >= 0 && ready_from <= t;
++      ready_from[c] = head_ready_from(c);
++      ready[c] = ready_from[c] >= 0 && ready_from[c] <= t;
 +      waiting |= stall_queue[c].size() > 0 && stall_queue[c][0].op != OP_STORE && head_since[c] <= t && !ready[c];
-+    end
-+    granted = grant_log.exists(t);
-+    stall_history[t] = stall_model.step(ready, granted);
-+    if (ready == 4'b0 && waiting && !granted) begin
-+      waiting_cycles++;
-+    end
-+
-+    // Match the operands at the slices to a ready head
-+    if (granted) begin
-+      grant = grant_log[t];
-+      grant_log.delete(t);
-+      winner = -1;
-+      for (int c = 0; c < 4; c++) begin
-+        if (ready[c] && head_matches(c, grant)) begin
-+          if (winner < 0) begin
-+            winner = c;
-+          end else begin
-+            ambiguous_grants++;
-+          end
-+        end
-+      end
-+      if (winner < 0) begin
-+        for (int c = 0; c < 4 && winner < 0; c++) begin
-+          if (head_matches(c, grant)) begin
-+            winner = c;
-+          end
-+        end
-+        if (winner < 0) begin
-+          stall_miss($sformatf("grant in cycle %0d matches no MAC or MUL at a queue head", t));
-+        end else begin
-+          stall_miss($sformatf("core %0d granted in cycle %0d, but its head is ready from %0d by the figures", winner,
-+                               t, head_ready_from(winner)));
-+        end
-+      end
-+      if (winner >= 0) begin
-+        advance_head(winner, t);
++      if (ready[c] && !saturated[c]) begin
++        fail($sformatf("stall count: core %0d has a ready head in cycle %0d while its port is not full", c, t));
 +      end
 +    end
-+
-+    // Take STORE grants from their first rows
-+    if (store_grant_log.exists(t)) begin
-+      core = store_grant_log[t];
-+      store_grant_log.delete(t);
-+      if (stall_queue[core].size() == 0 || stall_queue[core][0].op != OP_STORE) begin
-+        stall_miss($sformatf("core %0d: STORE granted in cycle %0d with no STORE at the queue head", core, t));
++    for (int c = 0; c < 4; c++) begin
++      if (!grants[c]) begin
++        continue;
++      end
++      if (stall_queue[c].size() == 0) begin
++        fail($sformatf("stall count: core %0d: ready pulse for a grant in cycle %0d with no command queued", c, t));
++        continue;
++      end
++      if (stall_queue[c][0].op == OP_STORE) begin
++        store_row_due[c].push_back(t + STORE_ROW_DELAY);
 +      end else begin
-+        if (head_since[core] > t) begin
-+          stall_miss($sformatf("core %0d: STORE granted in cycle %0d, at the queue head from %0d by the figures", core,
-+                               t, head_since[core]));
++        granted = 1;
++        case_grants++;
++        if (!ready[c]) begin
++          fail($sformatf("stall count: core %0d granted in cycle %0d, but its head is ready from %0d by the figures", c,
++                         t, ready_from[c]));
++        end else if (first_ready_grants && ready_from[c] != t) begin
++          fail($sformatf("core %0d: head on a resident tile ready from %0d, granted in %0d", c, ready_from[c], t));
 +        end
-+        advance_head(core, t);
 +      end
++      advance_head(c, t);
 +    end
++    if (ready == 4'b0 && waiting && !granted) begin
++      case_waiting++;
++    end
++    void'(stall_model.step(ready, granted));
 +  endfunction
 +
-+  // Take MAC and MUL grants from op_valid at the slices
-+  function automatic void monitor_stalls();
-+    logic [3:0] valid;
-+    grant_t     grant;
-+    if (rst_n && cycle > core_reset_cycle + 6) begin
-+      valid = {dut.u_slice3.op_valid === 1'b1, dut.u_slice2.op_valid === 1'b1, dut.u_slice1.op_valid === 1'b1,
-+               dut.u_slice0.op_valid === 1'b1};
-+      if (valid != 4'b0) begin
-+        if (valid != 4'hf) begin
-+          fail($sformatf("op_valid at slices %b, expected at every slice", valid));
-+        end
-+        grant.mul = dut.u_slice0.op_mul === 1'b1;
-+        grant.operand = {dut.u_slice0.op_b, dut.u_slice3.op_a, dut.u_slice2.op_a, dut.u_slice1.op_a, dut.u_slice0.op_a};
-+        grant_log[cycle - OP_VALID_DELAY] = grant;
++  // Take grants from the ready pulses of full ports, two cycles after the grant
++  function automatic void monitor_grants();
++    logic [3:0] grants;
++    if (!stall_tracking) begin
++      return;
++    end
++    grants = '0;
++    for (int c = 0; c < 4; c++) begin
++      if (saturated[c] && cmd_ready[c] === 1'b1) begin
++        grants[c] = 1'b1;
 +      end
 +    end
-+    while (stall_next <= cycle - STORE_ROW_DELAY) begin
-+      count_stall_cycle(stall_next);
-+      stall_next++;
-+    end
-+  endfunction
++    count_stall_cycle(cycle - READY_DELAY, grants);
 +
-+  // Return the model's count in cycle t, or the latest before it
-+  function automatic logic [31:0] stall_count_at(longint t);
-+    longint key;
-+    key = t;
-+    if (stall_history.exists(key) || stall_history.prev(key)) begin
-+      return stall_history[key];
++    for (int c = 0; c < 4; c++) begin
++      // A pulse that finds no command waiting leaves the port short of full
++      if (saturated[c] && cmd_ready[c] === 1'b1 && last_accept[c] != cycle) begin
++        saturated[c] = 1'b0;
++        saturation_over[c] = 1'b1;
++        foreach (stall_queue[c][i]) begin
++          if (stall_queue[c][i].op != OP_STORE) begin
++            fail($sformatf("stall count: core %0d ran out of commands with a MAC or MUL still queued", c));
++            break;
++          end
++        end
++      end else if (stall_cores[c] && !saturated[c] && !saturation_over[c] && presenting[c] && cmd_ready[c] !== 1'b1
++                   && pending_loads[c].size() == 0 && port_commands[c] > 0) begin
++        saturated[c] = 1'b1;
++        $display("%0t: core %0d: port full, cmd_ready low in cycle %0d after %0d commands, the last accepted in %0d",
++                 $realtime, c, cycle, port_commands[c], last_accept[c]);
++      end
 +    end
-+    return 32'd0;
++
++    // Land the held beats once every port is full
++    if (hold_beats && (saturated & stall_cores) == stall_cores) begin
++      hold_beats = 0;
++      $display("%0t: ports %b full, held beats released", $realtime, stall_cores);
++    end
 +  endfunction
 +
    // Core domain step
    always @(negedge clk) begin
      if (bench_ready) begin
-@@ -1022,6 +1260,7 @@
-     monitor_rows(quiet);
-     monitor_load_pulses(quiet);
-     monitor_progress();
-+    monitor_stalls();
- 
-     if (core_reset_request) begin
-       core_reset_request = 0;
-@@ -1035,6 +1274,7 @@
+@@ -1035,6 +1252,7 @@
        rst_n = 1;
        core_in_reset = 0;
        core_release_cycle = cycle;
@@ -327,7 +349,15 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
        for (int c = 0; c < 4; c++) begin
          ready_rise_cycle[c] = -1;
          first_accept_cycle[c] = -1;
-@@ -1055,6 +1295,15 @@
+@@ -1047,6 +1265,7 @@
+     end
+ 
+     drive_commands();
++    monitor_grants();
+     drive_beats();
+     drive_credits();
+     if (errors >= MAX_ERRORS) begin
+@@ -1055,6 +1274,15 @@
      -> step_done;
    endtask
  
@@ -343,7 +373,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
    // Ring flits
    function automatic logic [41:0] make_flit(bit done, bit write, int node, int register, logic [31:0] data);
      return {done, write, 4'(node), 4'(register), data};
-@@ -1087,6 +1336,11 @@
+@@ -1087,6 +1315,11 @@
            fail($sformatf("STALLS read %0d after %0d cycles", value, cycle));
          end
        end
@@ -355,15 +385,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
        default: begin
          if (value !== 32'b0) begin
            fail($sformatf("unused register %0d read %08h", register, value));
-@@ -1156,6 +1410,7 @@
-     end
-     if (ring_sent_id >= 0 && !ring_chained) begin
-       ring_result[ring_sent_id] = ring_out_data;
-+      ring_result_cycle[ring_sent_id] = cycle;
-     end
-   endfunction
- 
-@@ -1214,7 +1469,7 @@
+@@ -1214,7 +1447,7 @@
          end
        end else begin
          // Expect zero status, because the second unit takes no commands
@@ -372,7 +394,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
          if (peer_ring_out_data[31:0] !== expected) begin
            fail($sformatf("second unit: register %0d read %08h, expected %08h", register, peer_ring_out_data[31:0],
                           expected));
-@@ -1504,10 +1759,19 @@
+@@ -1504,10 +1737,17 @@
      expect_status(REG_OUTER_PRODUCTS, 32'(ops_epoch), "OUTER_PRODUCTS");
      read_status(REG_SWAPS, swaps);
      read_status(REG_STALLS, stalls);
@@ -380,57 +402,83 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
      if (swaps < 32'(contexts)) begin
        fail($sformatf("SWAPS read %0d, but %0d contexts were updated since reset", swaps, contexts));
      end
--    $display("%0t: %s: SWAPS %0d for %0d contexts, STALLS %0d", $realtime, phase, swaps, contexts, stalls);
-+    $display("%0t: %s: SWAPS %0d for %0d contexts, STALLS %0d, model %0d", $realtime, phase, swaps, contexts, stalls,
-+             stall_model.count);
-+    if (stall_misses > 0 || ambiguous_grants > 0) begin
-+      $display("%0t: %s: model not exact, %0d grants matched no ready head and %0d matched more than one", $realtime,
-+               phase, stall_misses, ambiguous_grants);
-+    end
-+    if (stall_exact && stalls !== stall_model.count) begin
-+      fail($sformatf("%s: STALLS read %0d, the model counts %0d", phase, stalls, stall_model.count));
+     $display("%0t: %s: SWAPS %0d for %0d contexts, STALLS %0d", $realtime, phase, swaps, contexts, stalls);
++
++    // Bound STALLS by the cycles without a grant, since a cycle that counts has none
++    if (longint'(stalls) + ops_epoch > cycle - core_release_cycle) begin
++      fail($sformatf("%s: STALLS read %0d, but only %0d of the %0d cycles since rst_n had no grant", phase, stalls,
++                     cycle - core_release_cycle - ops_epoch, cycle - core_release_cycle));
 +    end
    endtask
  
    // Start from reset in both domains
-@@ -1570,10 +1834,225 @@
+@@ -1570,6 +1810,243 @@
      end
    endfunction
  
-+  // Compare the growth of STALLS over one case with the model's count
-+  task automatic stall_case_begin();
++  // Start a stall case on an idle unit, with the beats of its first LOADs held until the ports are full
++  task automatic stall_case_begin(logic [3:0] cores, output logic [31:0] stalls_start);
 +    wait_idle(2000, "before a stall case");
-+    read_status(REG_STALLS, case_stalls);
-+    case_model = stall_model.count;
-+    case_waiting = waiting_cycles;
++    read_status(REG_STALLS, stalls_start);
++    clear_stall_count();
++    stall_model.reset();
++    case_grants = 0;
++    case_waiting = 0;
++    stall_cores = cores;
++    hold_beats = 1;
++    stall_tracking = 1;
 +  endtask
 +
-+  task automatic stall_case_end(string name);
++  task automatic stall_case_end(string name, logic [31:0] stalls_start);
 +    logic [31:0] value;
-+    wait_idle(2000, name);
++    int          waited;
++    for (waited = 0; hold_beats && waited < 400; waited++) begin
++      cycles(1);
++    end
++    if (hold_beats) begin
++      fail($sformatf("%s: ports %b never full", name, stall_cores & ~saturated));
++      hold_beats = 0;
++    end
++    wait_idle(4000, name);
++    stall_tracking = 0;
++    stall_cores = '0;
++    first_ready_grants = 0;
 +    read_status(REG_STALLS, value);
-+    $display("%0t: %s: STALLS grew by %0d, the model by %0d, after %0d cycles in which heads only waited for beats",
-+             $realtime, name, value - case_stalls, stall_model.count - case_model, waiting_cycles - case_waiting);
-+    if (value - case_stalls !== stall_model.count - case_model) begin
-+      fail($sformatf("%s: STALLS grew by %0d, the model counts %0d", name, value - case_stalls,
-+                     stall_model.count - case_model));
++    $display("%0t: %s: STALLS grew by %0d, the model counts %0d, over %0d grants and %0d cycles in which heads only waited for beats",
++             $realtime, name, value - stalls_start, stall_model.count, case_grants, case_waiting);
++    if (value - stalls_start !== stall_model.count) begin
++      fail($sformatf("%s: STALLS grew by %0d, the model counts %0d", name, value - stalls_start, stall_model.count));
 +    end
 +  endtask
 +
-+  // Check a STALLS read against the model's counts over a range of cycles
-+  function automatic void check_stalls_range(string name, logic [31:0] value, longint first, longint last);
-+    logic [31:0] low;
-+    logic [31:0] high;
-+    low = stall_count_at(first);
-+    high = stall_count_at(last);
-+    if (value < low || value > high) begin
-+      fail($sformatf("%s: STALLS read %0d, the model counts %0d to %0d in cycles %0d to %0d", name, value, low, high,
-+                     first, last));
-+    end else begin
-+      $display("%0t: %s: STALLS %0d, the model counts %0d to %0d in cycles %0d to %0d", $realtime, name, value, low,
-+               high, first, last);
++  // Open a core's part of a stall case with a LOAD whose beat is held
++  function automatic void push_case_load(int core, int slot);
++    command_t command;
++    command = make_command(OP_LOAD, 0, slot);
++    command.beat_delay = 1;
++    command.held = 1;
++    push(core, command);
++  endfunction
++
++  // Close it with enough STOREs to keep the port full past the last MAC
++  function automatic void push_case_stores(int core, logic [3:0] tiles);
++    int tile;
++    tile = 0;
++    for (int k = 0; k < PORT_DEPTH; k++) begin
++      while (!tiles[tile]) begin
++        tile = (tile + 1) % 4;
++      end
++      push_store(core, tile);
++      tile = (tile + 1) % 4;
 +    end
 +  endfunction
++
++  function automatic void push_macs(int core, int tile, int slot, int count);
++    for (int k = 0; k < count; k++) begin
++      push_op(core, OP_MAC, tile, slot);
++    end
++  endfunction
++
 +
 +  // Check a STALLS read that must still show the count from before rst_n
 +  function automatic void check_old_stalls(string name, logic [31:0] value, logic [31:0] low, logic [31:0] high);
@@ -483,8 +531,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +
 +  // Reset the ring node and read two registers with the first two flits that it carries out
 +  task automatic ring_reset_reads(int first_register, int second_register, output logic [31:0] first_value,
-+                                  output logic [31:0] second_value, output longint first_cycle,
-+                                  output longint second_cycle);
++                                  output logic [31:0] second_value);
 +    logic [41:0] flits [4];
 +    int          ids [4];
 +    logic [41:0] answer;
@@ -502,8 +549,6 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +    // Expect the flits of the first two edges dropped and the next two carried out
 +    first_value = 'x;
 +    second_value = 'x;
-+    first_cycle = cycle;
-+    second_cycle = cycle;
 +    for (int k = 0; k < 4; k++) begin
 +      ring_collect(ids[k], flits[k], answer, dropped);
 +      if (k < 2 && !dropped) begin
@@ -512,10 +557,8 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +        fail($sformatf("flit %011h sampled at edge %0d after ring_rst_n rose left as %011h", flits[k], k + 1, answer));
 +      end else if (k == 2) begin
 +        first_value = answer[31:0];
-+        first_cycle = ring_result_cycle[ids[k]];
 +      end else if (k == 3) begin
 +        second_value = answer[31:0];
-+        second_cycle = ring_result_cycle[ids[k]];
 +      end
 +    end
 +  endtask
@@ -532,18 +575,20 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +    int          ids [2];
 +    logic [41:0] answer;
 +    bit          dropped;
++    longint      read_cycle;
 +    longint      reset_cycle;
 +    realtime     sample_time;
 +
-+    // Bound the old value by the model's counts in the last 10 ring cycles
-+    // before rst_n falls. The model has not yet counted the last four cycles,
-+    // so allow one stall cycle for each.
++    // Bound the old count by a read before rst_n falls and the cycles since
++    // the core domain held that value
++    ring_read(REG_STALLS, low);
++    read_cycle = cycle - 10 * 5;
++    ring_cycles(12);
 +    reset_cycle = cycle + 1;
 +    core_reset_request = 1;
 +    @(step_done);
-+    low = stall_count_at(reset_cycle - 60);
-+    high = stall_count_at(reset_cycle - 5) + 4;
-+    $display("%0t: rst_n asserted with the model at %0d stall cycles", $realtime, stall_count_at(reset_cycle - 5));
++    high = low + 32'(reset_cycle - read_cycle);
++    $display("%0t: rst_n asserted, STALLS read %0d shortly before", $realtime, low);
 +    if (low == 32'd0) begin
 +      fail("no stall cycles before rst_n, so the old count cannot be told from the cleared one");
 +    end
@@ -551,9 +596,6 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +    check_revision("rst_n asserted", value);
 +    ring_read(REG_STALLS, value);
 +    check_old_stalls("rst_n asserted", value, low, high);
-+    if (value >= low && value <= high) begin
-+      low = value;
-+    end
 +    while (cycle < reset_cycle + 40) begin
 +      cycles(1);
 +    end
@@ -590,23 +632,23 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +      end
 +    end
 +
-+    // Expect the old value until the cleared count arrives, and never after it
++    // Expect the old count until the cleared one arrives, and never after it
 +    do begin
 +      ring_read(REG_STALLS, value);
-+      if (value !== stall_model.count) begin
++      if (value !== 32'd0) begin
 +        check_old_stalls("after rst_n", value, low, high);
 +      end
-+    end while (value !== stall_model.count && cycle < core_release_cycle + 100 && !finished);
-+    if (value !== stall_model.count) begin
-+      fail($sformatf("STALLS still read %0d 100 cycles after rst_n rose, expected %0d", value, stall_model.count));
++    end while (value !== 32'd0 && cycle < core_release_cycle + 100 && !finished);
++    if (value !== 32'd0) begin
++      fail($sformatf("STALLS still read %0d 100 cycles after rst_n rose, expected the cleared count", value));
 +    end else begin
-+      $display("%0t: STALLS read the cleared %0d by %0d cycles after rst_n rose", $realtime, value,
++      $display("%0t: STALLS read the cleared count by %0d cycles after rst_n rose", $realtime,
 +               cycle - core_release_cycle);
 +    end
 +    for (int k = 0; k < 4; k++) begin
 +      ring_read(REG_STALLS, value);
-+      if (value !== stall_model.count) begin
-+        fail($sformatf("STALLS read %0d after the cleared count, expected %0d", value, stall_model.count));
++      if (value !== 32'd0) begin
++        fail($sformatf("STALLS read %0d after the cleared count", value));
 +      end
 +    end
 +  endtask
@@ -614,12 +656,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
    // Tests
    task automatic test_workload();
      int   pairs;
-     real  macs_per_cycle;
-+    stall_exact = 1;
-     pairs = 1700;
-     beat_early = 1;
-     for (int c = 0; c < 2; c++) begin
-@@ -1599,6 +2078,7 @@
+@@ -1599,6 +2076,7 @@
        fail($sformatf("two streaming cores reached %0.2f MACs per cycle, expected 64", macs_per_cycle));
      end
      check_counters("workload");
@@ -627,53 +664,46 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
    endtask
  
    task automatic test_fast_l2();
-@@ -1615,6 +2095,7 @@
+@@ -1883,6 +2361,16 @@
+       check_counters($sformatf("reset %0d", round));
+     end
+     ring_background = 0;
++
++    // Reset the core domain alone in mid-traffic, reading REVISION and STALLS across it
++    for (int round = 0; round < 2; round++) begin
++      push_contention(16);
++      cycles(random_range(200, 300));
++      $display("%0t: rst_n alone with reads of REVISION and STALLS", $realtime);
++      core_reset_reads(round == 0 ? REG_REVISION : REG_STALLS, round == 0 ? REG_STALLS : REG_REVISION);
++      wait_ports_open(4'hf);
++      check_counters($sformatf("rst_n alone %0d", round));
++    end
+     check_reset_credits();
    endtask
  
-   task automatic test_four_cores();
-+    stall_exact = 1;
-     for (int cores = 3; cores <= 4; cores++) begin
-       // Allow 250 cycles for each MAC of a STORE and for the STORE itself: 200 for the grant bound, the rest for beats and rows
-       for (int c = 0; c < cores; c++) begin
-@@ -1677,6 +2158,7 @@
-     int       busy;
-     int       other;
- 
-+    stall_exact = 1;
-     check_victim_order();
-     for (int round = 0; round < 2; round++) begin
-       late = round;
-@@ -1716,6 +2198,7 @@
-   task automatic test_store_stream();
-     int  rows;
-     real rate;
-+    stall_exact = 1;
- 
-     // Make both tiles resident
-     for (int c = 0; c < 2; c++) begin
-@@ -1798,6 +2281,7 @@
-     int  pairs;
-     real rate;
-     command_t command;
-+    stall_exact = 1;
-     pairs = 900;
-     beat_early = 1;
-     for (int c = 0; c < 2; c++) begin
-@@ -1837,6 +2321,7 @@
+@@ -1971,18 +2459,30 @@
+     wait_ports_open(4'hf);
+     ring_background = 0;
+     check_counters("ring resets");
++
++    // Read REVISION and STALLS in the first ring cycles after ring_rst_n alone
++    ring_reset_status(1);
++    ring_reset_status(0);
    endtask
- 
-   task automatic test_core_reset();
-+    stall_exact = 1;
-     ring_background = 30;
-     for (int round = 0; round < 3; round++) begin
-       for (int c = 0; c < 4; c++) begin
-@@ -1975,14 +2460,14 @@
  
    task automatic test_ring();
      logic [31:0] value;
--    logic [31:0] stalls_start;
-     command_t    command;
-+    stall_exact = 1;
+     logic [31:0] stalls_start;
+-    command_t    command;
++    logic [31:0] held [16];
++    logic [31:0] written [4];
++    logic [31:0] second;
++    logic [41:0] flit;
++    logic [41:0] answer;
++    logic [41:0] flits [2];
++    int          ids [2];
++    int          offset;
++    bit          dropped;
  
      // Read every register after reset
      for (int r = 0; r < 16; r++) begin
@@ -685,7 +715,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
        end
      end
  
-@@ -1992,8 +2477,9 @@
+@@ -1992,8 +2492,9 @@
      end
      for (int r = 1; r < 16; r++) begin
        ring_read(r, value);
@@ -697,142 +727,34 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
        end
      end
      ring_write(REG_CTRL, 32'hffff_fff5);
-@@ -2021,17 +2507,13 @@
+@@ -2021,17 +2522,68 @@
        wait_idle(1000, "core enabled again");
      end
  
 -    // Count stall cycles of a MAC whose beat waits 60 cycles
 -    wait_idle(200, "before the stall count");
--    read_status(REG_STALLS, stalls_start);
-+    // Count stall cycles of a MAC whose beat waits 60 cycles, on a resident tile
++    // Let a MAC on a resident tile wait 60 cycles for its beat, which adds no stall cycle
 +    push_load(1, 4, 1);
 +    push_op(1, OP_MAC, 3, 4);
-+    stall_case_begin();
++    wait_idle(400, "before the stall count");
+     read_status(REG_STALLS, stalls_start);
      push_load(1, 4, 60);
      push_op(1, OP_MAC, 3, 4);
--    wait_idle(400, "stall count");
--    read_status(REG_STALLS, value);
--    $display("%0t: a MAC waiting 60 cycles for its beat added %0d stall cycles", $realtime, value - stalls_start);
+     wait_idle(400, "stall count");
+     read_status(REG_STALLS, value);
+     $display("%0t: a MAC waiting 60 cycles for its beat added %0d stall cycles", $realtime, value - stalls_start);
 -    if (value - stalls_start < 55 || value - stalls_start > 95) begin
 -      fail($sformatf("STALLS grew by %0d for a MAC that waited about 60 cycles", value - stalls_start));
--    end
-+    stall_case_end("a MAC waiting 60 cycles for its beat");
- 
-     // Send beats with no reservation and a credit above 16
-     for (int c = 0; c < 4; c++) begin
-@@ -2147,6 +2629,201 @@
-     check_counters("order");
-   endtask
- 
-+  task automatic test_stalls();
-+    command_t command;
-+    stall_exact = 1;
-+
-+    // Let a MAC on a resident tile wait 60 cycles for its beat
-+    push_load(1, 4, 1);
-+    push_op(1, OP_MAC, 3, 4);
-+    stall_case_begin();
-+    push_load(1, 4, 60);
-+    push_op(1, OP_MAC, 3, 4);
-+    stall_case_end("MAC waiting 60 cycles for its beat");
-+
-+    // Fill both banks with tiles 0 and 1 of core 0, then swap in tile 2 while core 3 waits for a beat
-+    push_load(0, 0, 1);
-+    push_op(0, OP_MUL, 0, 0);
-+    push_load(0, 1, 1);
-+    push_op(0, OP_MUL, 1, 1);
-+    stall_case_begin();
-+    push_load(0, 2, 1);
-+    push_landed(0, OP_MAC, 2, 2);
-+    push_op(0, OP_MAC, 2, 2);
-+    push_load(3, 0, 40);
-+    push_op(3, OP_MAC, 0, 0);
-+    stall_case_end("swap of a tile that is not resident");
-+
-+    // Queue a MAC right behind a STORE of its own tile, so the drain holds the bank
-+    push_load(2, 0, 1);
-+    push_op(2, OP_MUL, 1, 0);
-+    stall_case_begin();
-+    push_load(2, 1, 1);
-+    command = make_command(OP_STORE, 1, 0);
-+    command.wait_landed = 1;
-+    push(2, command);
-+    push_op(2, OP_MAC, 1, 1);
-+    push_load(3, 1, 30);
-+    push_op(3, OP_MAC, 0, 1);
-+    stall_case_end("MAC behind a STORE of its own tile");
-+
-+    // Leave four credits to make the drain hold the bank until the last row
-+    credit_hold = 1;
-+    push_store(2, 0);
-+    push_store(2, 0);
-+    cycles(60);
-+    credits_to_release = 4;
-+    cycles(20);
-+    stall_case_begin();
-+    push_load(2, 2, 1);
-+    command = make_command(OP_STORE, 1, 0);
-+    command.wait_landed = 1;
-+    push(2, command);
-+    push_op(2, OP_MAC, 1, 2);
-+    push_load(3, 2, 30);
-+    push_op(3, OP_MAC, 0, 2);
-+    cycles(80);
-+    credit_hold = 0;
-+    stall_case_end("MAC behind a STORE that runs out of credits");
-+
-+    // Let three cores ask for a tile 3 of their own, with two banks to share
-+    stall_case_begin();
-+    for (int c = 0; c < 3; c++) begin
-+      push_load(c, 3, 1 + c);
-+      push_landed(c, OP_MAC, 3, 3);
-+      for (int k = 0; k < 7; k++) begin
-+        push_op(c, OP_MAC, 3, 3);
-+      end
++    if (value !== stalls_start) begin
++      fail($sformatf("STALLS grew by %0d for a MAC on a resident tile that only waited for its beat",
++                     value - stalls_start));
 +    end
-+    push_load(3, 3, 40);
-+    push_op(3, OP_MAC, 3, 3);
-+    stall_case_end("three cores on two banks");
 +
-+    // Let all four cores contend for the banks
-+    stall_case_begin();
-+    push_contention(12);
-+    stall_case_end("four cores on all their tiles");
-+    check_counters("stall cases");
-+  endtask
-+
-+  task automatic test_revision();
-+    logic [31:0] held [16];
-+    logic [31:0] value;
-+    logic [41:0] flit;
-+    logic [41:0] answer;
-+    logic [31:0] second;
-+    longint      read_cycles [2];
-+    int          offset;
-+    logic [41:0] flits [2];
-+    int          ids [2];
-+    bit          dropped;
-+    logic [31:0] written [4];
-+
-+    // Read every register after reset
-+    for (int r = 0; r < 16; r++) begin
-+      ring_read(r, value);
-+      if (value !== idle_value(r, 4'hf)) begin
-+        fail($sformatf("register %0d reads %08h after reset, expected %08h", r, value, idle_value(r, 4'hf)));
-+      end
-+    end
-+    $display("%0t: every register reads its reset value", $realtime);
-+
-+    // Run some traffic to give the counters values, then read every register
-+    push_stream(0, 2, 24, 6, 3);
-+    push_stream(1, 3, 24, 4, 3);
-+    wait_idle(4000, "traffic before the writes");
++    // Write REVISION and registers 6 to 15, then expect every register unchanged
 +    ring_cycles(12);
 +    for (int r = 0; r < 16; r++) begin
 +      ring_read(r, held[r]);
 +    end
-+
-+    // Write REVISION and registers 6 to 15, then expect every register unchanged
 +    written = '{32'h0, 32'hffff_ffff, ~REVISION, random32()};
 +    foreach (written[i]) begin
 +      ring_write(REG_REVISION, written[i]);
@@ -841,7 +763,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +    end
 +    for (int r = 6; r < 16; r++) begin
 +      ring_write(r, random32() | 32'h1);
-+    end
+     end
 +    for (int r = 0; r < 16; r++) begin
 +      ring_read(r, value);
 +      if (value !== held[r]) begin
@@ -863,7 +785,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +    check_revision("a ring cycle after a write", answer[31:0]);
 +
 +    // Read REVISION in the first ring cycle after ring_rst_n, on the same straps and on new ones
-+    ring_reset_reads(REG_REVISION, REG_CTRL, value, second, read_cycles[0], read_cycles[1]);
++    ring_reset_reads(REG_REVISION, REG_CTRL, value, second);
 +    check_revision("first ring cycle after ring_rst_n", value);
 +    flit = make_flit(0, 0, ring_node_id ^ 4'ha, REG_REVISION, random32());
 +    ring_reset_to(ring_node_id ^ 4'ha, flit, answer, offset);
@@ -874,55 +796,119 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
 +      $display("%0t: node %0d: REVISION %08h in the first ring cycle after the release", $realtime, flit[39:36],
 +               answer[31:0]);
 +    end
-+
-+    // Read REVISION while rst_n alone is asserted, and in the first ring cycle after it
-+    push_load(0, 0, 1);
-+    push_landed(0, OP_MAC, 2, 0);
-+    push_load(1, 0, 40);
-+    push_op(1, OP_MAC, 2, 0);
-+    cycles(30);
-+    core_reset_reads(REG_REVISION, REG_STALLS);
 +    wait_ports_open(4'hf);
-+    check_counters("revision");
+ 
+     // Send beats with no reservation and a credit above 16
+     for (int c = 0; c < 4; c++) begin
+@@ -2147,6 +2699,107 @@
+     check_counters("order");
+   endtask
+ 
++  task automatic test_stalls();
++    logic [31:0] start;
++
++    // Stream MACs on a resident tile, each granted in its first ready cycle
++    push_load(1, 4, 1);
++    push_op(1, OP_MUL, 3, 4);
++    stall_case_begin(4'b0010, start);
++    first_ready_grants = 1;
++    push_case_load(1, 5);
++    push_macs(1, 3, 5, 24);
++    push_case_stores(1, 4'b1000);
++    stall_case_end("MACs on a resident tile", start);
++
++    // Swap in a tile that is not resident, then the one it evicted
++    push_load(0, 0, 1);
++    push_op(0, OP_MUL, 0, 0);
++    push_op(0, OP_MUL, 1, 0);
++    stall_case_begin(4'b0001, start);
++    push_case_load(0, 1);
++    push_macs(0, 0, 1, 6);
++    push_macs(0, 2, 1, 6);
++    push_macs(0, 1, 1, 6);
++    push_op(0, OP_MUL, 3, 1);
++    push_macs(0, 0, 1, 6);
++    push_case_stores(0, 4'b1111);
++    stall_case_end("swaps of tiles that are not resident", start);
++
++    // Queue MACs right behind STOREs of their own tile, so the drain holds the bank
++    for (int round = 0; round < 2; round++) begin
++      credit_delay = (round == 0) ? 6 : 24;
++      push_load(2, 0, 1);
++      push_op(2, OP_MUL, 1, 0);
++      stall_case_begin(4'b0100, start);
++      push_case_load(2, 1);
++      for (int k = 0; k < 4; k++) begin
++        push_macs(2, 1, 1, 3);
++        push_store(2, 1);
++      end
++      push_macs(2, 1, 1, 3);
++      push_case_stores(2, 4'b0010);
++      stall_case_end($sformatf("MACs behind STOREs of their own tile, credits back after %0d cycles", credit_delay),
++                     start);
++    end
++    credit_delay = 6;
++
++    // Let more cores than banks stream into tiles of their own
++    for (int cores = 3; cores <= 4; cores++) begin
++      stall_case_begin(4'((1 << cores) - 1), start);
++      for (int c = 0; c < cores; c++) begin
++        push_case_load(c, 2);
++        push_macs(c, c % 2, 2, 8);
++        push_op(c, OP_MUL, 2 + c % 2, 2);
++        push_macs(c, 2 + c % 2, 2, 8);
++        push_store(c, c % 2);
++        push_macs(c, c % 2, 2, 4);
++        push_case_stores(c, 4'b1111);
++      end
++      stall_case_end($sformatf("%0d cores on two banks", cores), start);
++    end
++    check_counters("stall cases");
 +  endtask
 +
-+  // Reset each domain alone in mid-traffic and read REVISION and STALLS from the first ring cycle on
-+  task automatic test_status_resets();
++  // Reset the ring node alone in mid-traffic and read REVISION and STALLS in the first ring cycles
++  task automatic ring_reset_status(bit revision_first);
++    logic [31:0] low;
++    logic [31:0] high;
 +    logic [31:0] first;
 +    logic [31:0] second;
-+    longint      read_cycles [2];
-+    stall_exact = 1;
-+    ring_background = 20;
-+    for (int round = 0; round < 4; round++) begin
-+      push_contention(16);
-+      cycles(random_range(200, 300));
-+      if (round < 2) begin
-+        $display("%0t: ring_rst_n alone", $realtime);
-+        ring_reset_reads(round == 0 ? REG_REVISION : REG_STALLS, round == 0 ? REG_STALLS : REG_REVISION, first, second,
-+                         read_cycles[0], read_cycles[1]);
-+        check_revision(round == 0 ? "first ring cycle after ring_rst_n" : "second ring cycle after ring_rst_n",
-+                       round == 0 ? first : second);
++    logic [31:0] stalls;
 +
-+        // Expect a value that the core domain held in the last 10 ring cycles before the read
-+        cycles(8);
-+        check_stalls_range(round == 0 ? "second ring cycle after ring_rst_n" : "first ring cycle after ring_rst_n",
-+                           round == 0 ? second : first, read_cycles[1 - round] - 60, read_cycles[1 - round]);
-+      end else begin
-+        $display("%0t: rst_n alone", $realtime);
-+        core_reset_reads(round == 2 ? REG_REVISION : REG_STALLS, round == 2 ? REG_STALLS : REG_REVISION);
-+        wait_ports_open(4'hf);
-+        push_contention(4);
-+      end
-+      wait_idle(8000, "traffic across a reset");
-+      check_counters($sformatf("reset %0d", round));
++    push_contention(16);
++    cycles(random_range(200, 300));
++    ring_read(REG_STALLS, low);
++    ring_cycles(12);
++    $display("%0t: ring_rst_n alone, STALLS read %0d shortly before", $realtime, low);
++    if (revision_first) begin
++      ring_reset_reads(REG_REVISION, REG_STALLS, first, second);
++      check_revision("first ring cycle after ring_rst_n", first);
++      stalls = second;
++    end else begin
++      ring_reset_reads(REG_STALLS, REG_REVISION, first, second);
++      check_revision("second ring cycle after ring_rst_n", second);
++      stalls = first;
 +    end
-+    ring_background = 0;
++
++    // Expect a count between the reads before and after, never the cleared one
++    ring_cycles(12);
++    ring_read(REG_STALLS, high);
++    if (low == 32'd0) begin
++      fail("no stall cycles before ring_rst_n, so a cleared count cannot be told apart");
++    end
++    if (stalls < low || stalls > high) begin
++      fail($sformatf("STALLS read %0d %s after ring_rst_n, outside %0d to %0d read around it", stalls,
++                     revision_first ? "in the second ring cycle" : "in the first ring cycle", low, high));
++    end else begin
++      $display("%0t: STALLS %0d after ring_rst_n, within %0d to %0d read around it", $realtime, stalls, low, high);
++    end
++    wait_idle(8000, "traffic across ring_rst_n");
++    check_counters("ring_rst_n alone");
 +  endtask
 +
    task automatic test_ring_node();
      logic [3:0]  node;
      logic [3:0]  previous;
-@@ -2186,7 +2863,7 @@
+@@ -2186,7 +2839,7 @@
        // Read every register
        for (int r = 0; r < 16; r++) begin
          ring_read(r, value);
@@ -931,7 +917,7 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
          if (value !== expected) begin
            fail($sformatf("node %0d: register %0d reads %08h, expected %08h", node, r, value, expected));
          end
-@@ -2296,7 +2973,7 @@
+@@ -2296,7 +2949,7 @@
        for (int unit = 0; unit < 2; unit++) begin
          for (int r = 0; r < 16; r++) begin
            node_read(unit == 0 ? first : second, r, value);
@@ -940,13 +926,11 @@ diff -ruN a/tb/tb_mxu.sv b/tb/tb_mxu.sv
            if (value !== expected) begin
              fail($sformatf("node %0d: register %0d reads %08h, expected %08h", unit == 0 ? first : second, r, value,
                             expected));
-@@ -2404,6 +3081,9 @@
+@@ -2404,6 +3057,7 @@
        "ring":         test_ring();
        "order":        test_order();
        "ring_node":    test_ring_node();
 +      "stalls":       test_stalls();
-+      "revision":     test_revision();
-+      "status_resets": test_status_resets();
  `ifdef RING_CHAIN
        "ring_chain":   test_ring_chain();
  `else
