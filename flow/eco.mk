@@ -89,7 +89,7 @@ $(ECO)-map-bad: $(ECO_DIR)/map.passed
 $(ECO_DIR)/stamps/route.sum: $(BUILD)/mxu_top/stamps/finish.sum FORCE
 	$(call stamp,$@,$< $(ECO_MAP) flow/metal_eco.tcl $(eco_inputs),$(call route_corners,flow/metal_eco.tcl,LOG))
 
-$(ECO_DIR)/5_eco.odb: $(ECO_DIR)/stamps/route.sum $(ECO_DIR)/map.passed $(BUILD)/mxu_top/6_final.odb
+$(ECO_DIR)/5_eco.odb: $(ECO_DIR)/stamps/route.sum $(BUILD)/mxu_top/6_final.odb | $(ECO_DIR)/map.passed
 	@echo "$(ECO): metal-only ECO on the routed 2.1 top"
 	@cp $(BUILD)/mxu_top/6_final.odb $(ECO_DIR)/5_start.odb
 	@$(eco_stage_env) ECO_MAP=$(ECO_MAP) \
