@@ -36,3 +36,23 @@ mxu_top,setup_slack_ns,0.099427
 mxu_top,synth_cells,17648
 mxu_top,timed_endpoints,34658
 mxu_top,wire_length_um,277081
+mxu_top_eco,bench_grant_to_update_cycles,6
+mxu_top_eco,bench_load_to_reservation_cycles,3
+mxu_top_eco,bench_macs_per_cycle,64
+mxu_top_eco,bench_store_rows_per_cycle,1
+mxu_top_eco,bench_store_to_first_row_cycles,8
+mxu_top_eco,bench_store_to_pins_cycles,5
+mxu_top_eco,bench_workload_stalls,10
+mxu_top_eco,cell_area_um2,5275.64
+mxu_top_eco,core_area_um2,24427.2
+mxu_top_eco,die_area_um2,25110.2
+mxu_top_eco,excepted_endpoints,456
+mxu_top_eco,exceptions,8
+mxu_top_eco,hold_slack_ns,0.002466
+mxu_top_eco,max_delays_ns,1
+mxu_top_eco,period_ns,1
+mxu_top_eco,power_mw,95.3289
+mxu_top_eco,setup_slack_ns,0.099263
+mxu_top_eco,synth_cells,17681
+mxu_top_eco,timed_endpoints,34658
+mxu_top_eco,wire_length_um,277218
