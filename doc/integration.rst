@@ -8,7 +8,10 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-The figures of release 2.1 on this page come from run record-2.1, which
+Release 2.2 changes the top in its metal and via layers alone, and the
+next section says what that changes for you. The other figures on this
+page are those of release 2.1, which 2.2 keeps unless that section says
+otherwise. They come from run record-2.1, which
 is one ``make signoff`` from a clean checkout with an empty build folder,
 except where a table names another run. The release run of 2.1 (commit
 c9eb28a) built the same final layouts byte for byte. That run built both levels with
@@ -19,6 +22,52 @@ before it, and "flat" marks a figure of flat timing of both levels. Limits
 and settings name no run. runs/release-2.1.rst gives the figures of
 releases 2.0 and 2.1 side by side, and runs/release-2.0.rst those of
 releases 1.2 and 2.0.
+
+What changed for you in release 2.2
+-----------------------------------
+
+Release 2.2 is release 2.1 with one metal-only change at the top: the
+``STALLS`` counter counts only the cycles in which a head that could run
+is held back, and the new read-only register ``REVISION`` (ring register
+5) reads 0x0000_2101. *Vestibule-MXU interface*, section Configuration
+ring, gives both, and says how software tells release 2.2 from releases
+up to 2.1, where register 5 reads zero and ``STALLS`` also counts the
+cycles in which every head waits for its beat. The slices are those of
+release 2.1, with their 2.1 views.
+
+The change joins 13 spare cells of three clusters into the logic, in the
+metal and via layers. Sign-off's frozen check against the routed top of
+release 2.1 found these layers unchanged and changed (runs/release-2.2.rst):
+
+======================================================  ==================================
+Layers                                                  Release 2.2 against 2.1
+======================================================  ==================================
+Base layers: every cell in its place, fill and taps     unchanged
+Pins (shapes, edges and order), outline                 unchanged
+Clock tree: its cells, places and sinks                 unchanged
+V7, M8, V8, M9 (the supply mesh and its vias)           unchanged
+M1 to M7 and V1 to V6                                   changed, on the 30 rerouted nets
+======================================================  ==================================
+
+All 778 pins of the abstract stand at the same place, on the same layer
+and with the same shape as in release 2.1, and the outline is the same
+(scripts/lef_pins.py against release 2.1's abstract). The views that
+changed:
+
+* the GDS, the netlist and the SPEF of each corner, which hold the new
+  wires and the joined spares;
+* the abstract's obstructions on M1 to M7, since the rerouted nets took
+  other tracks (18,918 obstruction rectangles against 18,942);
+* the Liberty views and the SDC of both modes, written again from the new
+  layout: the mean register latencies moved by at most 0.01 ps, so the SDC
+  names another reference register for the port budgets, and the arcs
+  moved by as little.
+
+The function at the ports is otherwise that of release 2.1, and so are the
+port timing, the resets, the scan chains and the supply. The top's setup at
+SS (+99.3 ps), hold at FF (+2.5 ps), clock arrivals, skew, drop and power
+moved by at most 0.1 ps or 0.01 mW against release 2.1 (run record-2.2,
+runs/release-2.2.rst).
 
 What changed for you in release 2.1
 -----------------------------------

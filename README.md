@@ -13,14 +13,92 @@ the spine, the tile drain and the configuration ring.
 
 ![Layout of mxu_top](doc/mxu_top_layout.png)
 
-The picture is the routed top of release 2.1, drawn by `make picture`
-(scripts/layout_units.tcl) from a build whose final DEF files equal those
-of run record-2.1 (commit f8458c0): the four slices as two mirrored pairs
-around the spine, with their memories along the outer edges, the top's
-cells coloured by unit, the H-tree in blue, and the 16 spare cell clusters
-in numbered white frames. The supply mesh is hidden.
+The picture is the routed top of release 2.2, drawn by `make picture`
+(scripts/layout_units.tcl) from the ECO'd top of run record-2.2: the four
+slices as two mirrored pairs around the spine, with their memories along
+the outer edges, the top's cells coloured by unit, the H-tree in blue, and
+the 16 spare cell clusters in numbered white frames, of which the three
+that the metal-only change of release 2.2 uses (4, 6 and 13) have a
+second frame and the word "used". The supply mesh is hidden.
 doc/mxu_slice_layout.png shows the slice of release 2.1 in the same way,
 with its 20 spare clusters.
+
+## Release 2.2
+
+Release 2.2 is this commit. It is release 2.1 with one metal-only
+change at the top, made through the spare cells that release 2.1 placed:
+`STALLS` (ring register 4) counts only the cycles in which a MAC or MUL at a
+queue head has its slot landed and none is granted, so it measures the
+grid's contention alone, and the new read-only register `REVISION` (ring
+register 5) reads 0x0000_2101, the base layers of release 2.1 with metal
+revision 1. Software that reads `REVISION` as zero is on release 2.1 or
+older, where `STALLS` also counts the cycles in which the heads only wait
+for their beats (*Vestibule-MXU interface*, section Configuration ring).
+The slices, every cell of the top, the pins, the outline, the clock tree
+and the masks from V7 up are those of release 2.1; M1 to M7 and V1 to V6
+changed on 30 nets (doc/integration.rst, section What changed for you in
+release 2.2).
+
+**Status: signed off at 1 GHz as a metal-only change on the 2.1 base.**
+The record run of the ECO configuration (runs/record-2.2.rst) gave
+SIGNOFF PASS at `mxu_top_eco` with 30 checks passed, the frozen goals met
+(1 cell added, none removed, resized or moved, 30 nets rerouted) and
+every own check of the ECO passed with its bad input. The release run,
+one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an
+empty build folder, is recorded in runs/release-2.2.rst. signoff/pending is
+empty.
+
+How the change is made:
+
+- The 2.1 RTL, testbench, model and scripts stand as they are, so `make`
+  still builds the 2.1 databases exactly, and a clean checkout of commit
+  c9eb28a also rebuilds release 2.1. The RTL, testbench and model changes
+  are patches in `eco/`, which make applies to a copy (`build/eco/src`).
+- `eco/stalls_revision.map` maps the changed logic onto 13 spares of three
+  clusters: an OR of the four cores' ready terms and an AND with the 2.1
+  stall event, joined at the head of the buffer chain that carries the
+  event to its register, and the read select of register 5 ORed into the
+  three one bits of the value at the ring node's output register
+  (*Vestibule-MXU specification*, section Release 2.2: metal-only change).
+  `scripts/eco_map.py` checks the map against the patched synthesis by
+  random simulation before the layout is touched.
+- `flow/metal_eco.tcl` takes the routed 2.1 top, gives each group of the
+  map the nearest cluster that holds its cells, frees the spares' inputs
+  from their ties, rewires the cut nets, routes only the changed nets with
+  every other wire kept, checks that the rows are still full, and the final
+  stage extracts and times it. No cell is added, removed, resized or moved,
+  and the timing repair is off. `make mxu_top_eco-slack` reports the slack
+  before and after through every changed net.
+- `signoff/mxu_top_eco.toml` includes the top's locked limits unchanged,
+  judges the ECO'd layout against the patched RTL and its synthesis, keeps
+  the base layers, pins, pin order, outline, clock tree and the layers V7,
+  M8, V8 and M9 of the 2.1 top with `[frozen]`, and sets goals of 1 cell
+  added (spare_c13's tie-high, which has no connection in 2.1, so sign-off's
+  netlist of the start lacks it), none removed, resized or moved, and 30
+  nets rerouted (runs/metal-r1.rst).
+- The change was reviewed from the requirements, the plan and release 2.1's
+  run records (*Vestibule-MXU design review*, section Release 2.2, findings
+  M1 to M8).
+
+| Figure | Release 2.1 | Release 2.2 |
+|---|---|---|
+| Setup at SS: slice, top, flat | +56.5, +99.4, +50.0 ps | +56.5, +99.3, +50.0 ps |
+| Hold at FF: slice, top, flat | +13.3, +2.5, +1.7 ps | +13.3, +2.5, +1.8 ps |
+| Grant path at SS, least slack through a ready term (router) | +126.4 ps | +111.2 ps |
+| Top registers less slice registers, flat | -6.2 ps SS, +8.0 ps FF | -6.2 ps SS, +8.0 ps FF |
+| Skew over all `clk` registers, flat, SS and FF | 44.2, 33.2 ps | 44.2, 33.2 ps |
+| Hold buffers, top (without spares) | 6.59% (6.62%) | 6.59% (6.62%) |
+| Static drop, top | 1.34% | 1.34% |
+| Power of the workload (TT), unit | 95.3 mW | 95.3 mW |
+| `STALLS` after the sustained workload (64 MACs per cycle in both) | 28 | 10 |
+| Spare cells in use, top | none | 13 of 240, in clusters 4, 6 and 13 |
+
+The slice is release 2.1's. The top's figures are from sign-off of each
+release (record-2.1, record-2.2), the flat ones from flat timing of each
+top with the 2.1 slices, and the grant path's from the router's timing of
+each layout on its own extraction (runs/metal-r1.rst). On the same
+workload `STALLS` reads 10 instead of 28, because the 18 cycles in which
+the heads only waited for their beats no longer count.
 
 ## Release 2.1
 
@@ -104,7 +182,8 @@ gives the full comparison.
 | 1.1 | 9fafe42 | release 1.0 with the ring node straps, as an ECO on its routed top | `make signoff` in a clean checkout of 9fafe42; its top's views alone by `make mxu_slice-handoff mxu_top-finish` and then `make mxu_top_eco-handoff` |
 | 1.2 | f997fb6 | the folded sources and the balanced tree, the 900 MHz release | `make signoff` in a clean checkout of f997fb6 |
 | 2.0 | 1e3ce5f | the 1 GHz speed grade on the footprint of release 1.2, without spare cells | `make signoff` in a clean checkout of 1e3ce5f |
-| 2.1 | c9eb28a | release 2.0 with spare cells in both levels' base layers, this page | `make signoff` in a clean checkout of c9eb28a |
+| 2.1 | c9eb28a | release 2.0 with spare cells in both levels' base layers | `make signoff` in a clean checkout of c9eb28a; the same `make` at any later commit also builds the 2.1 databases, which release 2.2 starts from (`make mxu_slice-finish mxu_top-finish`) |
+| 2.2 | this commit | release 2.1 with the stall rule and `REVISION` as a metal-only change on its routed top, this page | `make signoff` in a clean checkout of this commit, which builds 2.1 and applies the ECO; the ECO'd top alone by `make mxu_top_eco-finish`, its views by `make handoff` |
 
 Each commit builds with its own sources and scripts, so check one out in a
 folder of its own. Commit f997fb6 carries the local tag v1.2, commit
@@ -117,7 +196,8 @@ handoff`, runs/release-2.0.rst and runs/release-2.1.rst).
 
 All figures are from run record-2.1 at commit f8458c0, one `make signoff`
 from a clean checkout with an empty build folder at 1.000 ns
-(runs/record-2.1.rst). The release run at commit c9eb28a built the same
+(runs/record-2.1.rst). Release 2.2 keeps them at the top within 0.1 ps,
+with the exceptions in the table of section Release 2.2 (runs/record-2.2.rst). The release run at commit c9eb28a built the same
 final layouts byte for byte and passed the record check against them. "Flat" figures time both levels' netlists and
 parasitics together (`make flat-timing`), and "own" figures come from the
 project's target checks (`make check-targets-mxu_slice`, `make
@@ -168,9 +248,12 @@ of your choice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check of both placed levels with its spare items, each with its bad-input cases (514 s on a clean clone of commit 418ca87, run ci-2.1) |
-| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, the floorplan checks of both levels on the placed and the final layouts, the metal-only trial of each level, flat timing, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (2,162 s on eight threads for release 2.1) |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, sign-off of lock, design and bench of release 2.2's ECO configuration, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check of both placed levels with its spare items, each with its bad-input cases (514 s on a clean clone of commit 418ca87, run ci-2.1) |
+| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, the floorplan checks of both levels on the placed and the final layouts, the metal-only trial of each level, flat timing, the slice budgets, the target checks and the scan shift simulation, then release 2.2's ECO on the routed 2.1 top with its sign-off, equivalence, hand-off, pin comparison, testbench runs, flat timing, slice budgets, target checks and scan shift, each own check with its bad input (2,162 s on eight threads for release 2.1; release 2.2's time is in runs/release-2.2.rst) |
 | `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only change through a spare cluster of the routed level, judged by sign-off's frozen check |
+| `make mxu_top_eco-finish`, `make mxu_top_eco-signoff` | release 2.2: the patched copy of the sources, its synthesis, the mapped patch's check, the metal-only ECO on the routed 2.1 top and its final database, and its sign-off |
+| `make mxu_top_eco-slack`, `make mxu_top_eco-equivalence`, `make mxu_top_eco-pins` | the slack through every changed net before and after, the ECO'd netlist against the patched RTL, and the ECO'd abstract's pins against release 2.1's |
+| `make eco-bench`, `make eco-bench-base`, `make eco-bench-netlist`, `make eco-xcheck-netlist` | release 2.2's testbench on the patched RTL, on release 2.1 (where it must fail at the new checks), and on the ECO'd netlist |
 | `make handoff` | the hand-off views of both levels |
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
 | `make flat-timing`, `make slice-budgets` | flat timing of both levels at SS and FF with the clock offset, and the slice budgets measured on the routed top |
@@ -206,6 +289,7 @@ integration notes (doc/integration.rst) say what each view rests on.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/macros/ holds the memory's simulation model |
 | tb/, model/ | the top-level testbench and the transaction-level reference model |
+| eco/ | release 2.2's patches of the RTL, testbench and model, and its mapped patch onto the spares |
 | model/murphi/ | protocol models |
 | constraints/ | SDC of each level, modes `func` and `shift` and the flow's own mode |
 | flow/ | one Tcl script per stage, the timing ECO, per-level settings, the H-tree script |
@@ -225,6 +309,22 @@ patch on a copy, and release 1.2 folded it into rtl/, tb/, tests/scan/ and
 constraints/ byte for byte (commit fbd5834). Release 2.0 changed no RTL. A
 registered one-hot bank select in the PEs was tried for it and dropped,
 because it grew the slice's synthesized area (runs/speed-r1.rst).
+Release 2.2 changes the stall event of the scheduler and the ring node's
+read of register 5, as patches in eco/ on a copy, because the 2.1
+testbench showed that `STALLS` counts the L2's latency: a MAC whose beat
+waited 60 cycles added 61 stall cycles.
+
+## Closed in release 2.2
+
+- `STALLS` counts the grid's contention alone, and `REVISION` tells
+  software the base layers and the metal revision, as a metal-only change
+  on the 2.1 base through 13 of its spares, signed off under its own
+  configuration with the top's limits and the frozen goals.
+- The first metal-only change with a function of its own, which release
+  2.1's trials left open: equivalence with the patched RTL, the testbench
+  on the ECO'd netlist and the whole sign-off of the changed top.
+- The change had its own review, whose eight findings stand in
+  doc/design_review.rst with their fixes.
 
 ## Closed in release 2.1
 
@@ -303,11 +403,24 @@ because it grew the slice's synthesized area (runs/speed-r1.rst).
   fell from +6.8 to +2.5 ps, on the landing register's inputs from
   `l2_ld_data`, and flat from +3.2 to +1.7 ps. Both are met, with less
   room than release 2.0 had.
-- The metal-only trials rewire spares on pins that are not critical and
-  keep the function. A fix with a function of its own, a state bit through
-  the spare flip-flop, an OR term at the rule's distance on the units'
-  worst paths (which exceeds its budget, as the specification says) and
-  the whole sign-off of a changed level were not tried.
+- A state bit through the spare flip-flop and an OR term at the rule's
+  distance on the units' worst paths (which exceeds its budget, as the
+  specification says) were not tried. Release 2.2 used no spare
+  flip-flop, so its chains are those of release 2.1.
+- Release 2.2 uses every logic spare of cluster 13, so 422 cells around
+  the ring node lie farther than 31 um from a cluster that can still make
+  an AND term (at most 36.0 um). The distance rule is a target of the base
+  layers and holds on the 2.1 layout. A next change at the ring node takes
+  cluster 15 or 12 (*Vestibule-MXU specification*, section Release 2.2).
+- The metal-only change reroutes each cut net whole, so six nets that had
+  wires on M6 or M7 changed those masks too. M1 to M7 and V1 to V6 change
+  in release 2.2, V7 and above do not.
+- The testbench compares `STALLS` exactly only in its directed cases,
+  where full command ports show each grant at the pins. In the other runs
+  it bounds the count. A MAC on a slot that was never loaded and a MAC
+  behind a LOAD have no directed stall case (review findings M3 and M4).
+- The spares that release 2.2 joined into the logic are testable now, and
+  no fault list or pattern set was made for them or for the rest.
 - The top's hold buffers take 6.59% of its cell area and the slice's
   3.68%, against 8% (release 1.2: 5.94% and 2.89%). Most of the top's sit on the
   paths into the landing register, the operand slots and the command
