@@ -248,7 +248,7 @@ of your choice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, sign-off of lock, design and bench of release 2.2's ECO configuration, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check of both placed levels with its spare items, each with its bad-input cases (514 s on a clean clone of commit 418ca87, run ci-2.1) |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, sign-off of lock, design and bench of release 2.2's ECO configuration, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check of both placed levels with its spare items, each with its bad-input cases (851 s on a clean clone of commit 0fb5d45, run ci-2.2) |
 | `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, the floorplan checks of both levels on the placed and the final layouts, the metal-only trial of each level, flat timing, the slice budgets, the target checks and the scan shift simulation, then release 2.2's ECO on the routed 2.1 top with its sign-off, equivalence, hand-off, pin comparison, testbench runs, flat timing, slice budgets, target checks and scan shift, each own check with its bad input (2,162 s on eight threads for release 2.1; release 2.2's time is in runs/release-2.2.rst) |
 | `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only change through a spare cluster of the routed level, judged by sign-off's frozen check |
 | `make mxu_top_eco-finish`, `make mxu_top_eco-signoff` | release 2.2: the patched copy of the sources, its synthesis, the mapped patch's check, the metal-only ECO on the routed 2.1 top and its final database, and its sign-off |
