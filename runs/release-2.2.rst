@@ -104,7 +104,46 @@ the rerouted nets.
 The release run
 ---------------
 
-The release run is recorded here once it has run.
+``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone of commit
+eb8be27 beside the locked limits, with an empty build folder, on eight
+threads. It built both 2.1 levels, applied the ECO and ran 50 steps, all
+of which passed, in 4,608 s (CI ran beside it for its first four
+minutes). The final DEF files of the slice, the 2.1 top and the ECO'd top
+are byte for byte those of record-2.1 and record-2.2 (8977c236, 9348a1a1,
+fdedb196), and the record check compared 22 figures of the ECO
+configuration with runs/signoff.csv::
+
+    SIGNOFF PASS mxu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       3 of 3 items passed, 54 s      (metal-only trial, slice)
+    PASS  frozen       3 of 3 items passed, 120 s     (metal-only trial, top)
+    check: mxu_top: all 10 targets met                (2.1 top)
+    PASS  stalls fails on the 2.1 RTL: 555.0 ns: MACs on a resident tile: STALLS grew by 11, the model counts 0, over 24 grants and 11 cycles in which heads only waited for beats
+    PASS  ring fails on the routed 2.1 top: ERROR 125.0 ns cycle 124: REVISION read 00000000, expected 00002101
+    eco_map: every sink matches the patched netlist over 65536 random cycles after the map
+    PASS  frozen       9 of 9 items passed
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    Verdict: EQUIVALENT                               (ECO'd netlist and patched RTL)
+    Verdict: NOT                                      (one spare NOR2 made a NAND2)
+    PASS  all 778 pins stand at the same place, on the same layer, with the same shape
+    PASS  outline SIZE 143.964 BY 174.42
+    eco bench: stalls on the ECO'd top: BENCH PASS
+    eco xcheck: ring on the ECO'd top: BENCH PASS
+    flat: setup WNS 50.0 ps, TNS 0.0 ps               (ECO'd top, func, SS)
+    flat: worst hold 1.8 ps, total 0.0 ps             (ECO'd top, func, FF)
+    PASS  clock_offset_ps: top registers less slice registers -6.2 ps at SS, +8.0 ps at FF, flat (limit 10 ps either way)
+    check: mxu_top: all 10 targets met                (ECO'd top)
+    scan: mxu_top: PASS in 1 s (build/scan/mxu_top_eco/shift.log)
+    signoff: 4608 s in all
+    50 passed, 0 failed
+
+The ECO's own steps took 28 minutes, 23 of them the sign-off of the ECO
+configuration. Every own check of the ECO failed on its bad input as it
+must: the map with a wrong gate, the equivalence with a wrong gate, the
+target checks on a workload at 48 MACs per cycle and on an offset of
++28 ps, and the scan shift with a cut chain.
 
 What was not run
 ----------------

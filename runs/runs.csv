@@ -49,3 +49,4 @@ release-2.1,c9eb28a,both,6_final (GDS),56.5 slice / 99.4 top / 50.0 flat,0,13.3 
 metal-r1,686cc75,mxu_top,6_final (metal-only ECO),99.3 top (sign-off) / 74.8 (router),0,2.5 top (sign-off) / 6.3 (router),0,0,5276 (unchanged),"metal-only ECO of release 2.2 on the routed 2.1 top: 13 spares of clusters 4, 6 and 13, 30 nets rerouted, 1 cell added (a tie-high that joins the netlist); frozen, equiv, rtl, slack, drc and all other groups without the testbench passed; grant path keeps 111.2 ps (router)"
 record-2.2,6dae2b7,mxu_top_eco,6_final (metal-only ECO),99.3 top / 50.0 flat,0,2.5 top / 1.8 flat,0,0,5276,"make mxu_top_eco-signoff --record on the 2.1 release build: SIGNOFF PASS mxu_top_eco (30 passed) in 1472 s, frozen goals met (1 added, 30 rerouted), mutants 28 of 30 and 20 of 20; every own check of the ECO passed with its bad case; workload STALLS 10 (2.1: 28)"
 ci-2.2,0fb5d45,both,3_place,41.5 slice / 77.2 top (placed),0,not timed,0,not routed,9761 / 17648 synthesized,".ci/run on a clean clone with an empty HOME: 13 of 13 steps passed in 851 s, the release run starting beside it for its last 4 minutes; the new step is sign-off of lock, design and bench of the ECO configuration (104 s)"
+release-2.2,eb8be27,both + ECO,6_final (GDS) + metal-only ECO,56.5 slice / 99.3 top / 50.0 flat,0,13.3 slice / 2.5 top / 1.8 flat,0,0,1770 / 5276,"make signoff --release from an empty build: SIGNOFF PASS mxu_slice, mxu_top and mxu_top_eco (31 passed, lock compared, record checked), 50 of 50 steps in 4608 s; final DEF files equal to the record runs (2.1 levels and the ECO'd top); frozen goals 1 added, 30 rerouted"

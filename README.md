@@ -25,7 +25,7 @@ with its 20 spare clusters.
 
 ## Release 2.2
 
-Release 2.2 is this commit. It is release 2.1 with one metal-only
+Release 2.2 is commit eb8be27. It is release 2.1 with one metal-only
 change at the top, made through the spare cells that release 2.1 placed:
 `STALLS` (ring register 4) counts only the cycles in which a MAC or MUL at a
 queue head has its slot landed and none is granted, so it measures the
@@ -40,13 +40,16 @@ changed on 30 nets (doc/integration.rst, section What changed for you in
 release 2.2).
 
 **Status: signed off at 1 GHz as a metal-only change on the 2.1 base.**
-The record run of the ECO configuration (runs/record-2.2.rst) gave
-SIGNOFF PASS at `mxu_top_eco` with 30 checks passed, the frozen goals met
-(1 cell added, none removed, resized or moved, 30 nets rerouted) and
-every own check of the ECO passed with its bad input. The release run,
-one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an
-empty build folder, is recorded in runs/release-2.2.rst. signoff/pending is
-empty.
+One `make signoff SIGNOFF_ARGS=--release` run from a clean checkout with an
+empty build folder at commit eb8be27 (runs/release-2.2.rst) built both 2.1
+levels, applied the ECO and passed all 50 steps in 4,608 s: SIGNOFF PASS at
+`mxu_slice`, at `mxu_top` and at the ECO configuration `mxu_top_eco`, with
+the lock compared and the record of run record-2.2 checked, the frozen
+goals met (1 cell added, none removed, resized or moved, 30 nets rerouted)
+and every own check passed, each with its bad input. Its final layouts
+are byte for byte those of the record runs. signoff/pending is empty. CI
+(`.ci/run`) passed 13 of 13 steps on a clean clone of commit 0fb5d45 with
+an empty HOME in 851 s.
 
 How the change is made:
 
@@ -183,11 +186,12 @@ gives the full comparison.
 | 1.2 | f997fb6 | the folded sources and the balanced tree, the 900 MHz release | `make signoff` in a clean checkout of f997fb6 |
 | 2.0 | 1e3ce5f | the 1 GHz speed grade on the footprint of release 1.2, without spare cells | `make signoff` in a clean checkout of 1e3ce5f |
 | 2.1 | c9eb28a | release 2.0 with spare cells in both levels' base layers | `make signoff` in a clean checkout of c9eb28a; the same `make` at any later commit also builds the 2.1 databases, which release 2.2 starts from (`make mxu_slice-finish mxu_top-finish`) |
-| 2.2 | this commit | release 2.1 with the stall rule and `REVISION` as a metal-only change on its routed top, this page | `make signoff` in a clean checkout of this commit, which builds 2.1 and applies the ECO; the ECO'd top alone by `make mxu_top_eco-finish`, its views by `make handoff` |
+| 2.2 | eb8be27 | release 2.1 with the stall rule and `REVISION` as a metal-only change on its routed top, this page | `make signoff` in a clean checkout of eb8be27, which builds 2.1 and applies the ECO; the ECO'd top alone by `make mxu_top_eco-finish`, its views by `make handoff` |
 
 Each commit builds with its own sources and scripts, so check one out in a
 folder of its own. Commit f997fb6 carries the local tag v1.2, commit
-1e3ce5f the local tag v2.0 and commit c9eb28a the local tag v2.1. A clean checkout of f997fb6 rebuilt release 1.2's final layouts byte
+1e3ce5f the local tag v2.0, commit c9eb28a the local tag v2.1 and commit
+eb8be27 the local tag v2.2. A clean checkout of f997fb6 rebuilt release 1.2's final layouts byte
 for byte for the pin comparison of release 2.0, and a clean checkout of
 1e3ce5f built release 2.0's abstracts for that of release 2.1 (`make
 handoff`, runs/release-2.0.rst and runs/release-2.1.rst).
@@ -249,7 +253,7 @@ of your choice.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, sign-off of lock, design and bench of release 2.2's ECO configuration, the two-unit ring chain, the slice flow through placement with equivalence, early sign-off of both levels, and the floorplan check of both placed levels with its spare items, each with its bad-input cases (851 s on a clean clone of commit 0fb5d45, run ci-2.2) |
-| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, the floorplan checks of both levels on the placed and the final layouts, the metal-only trial of each level, flat timing, the slice budgets, the target checks and the scan shift simulation, then release 2.2's ECO on the routed 2.1 top with its sign-off, equivalence, hand-off, pin comparison, testbench runs, flat timing, slice budgets, target checks and scan shift, each own check with its bad input (2,162 s on eight threads for release 2.1; release 2.2's time is in runs/release-2.2.rst) |
+| `make signoff` | the testbench and the four-state run, both levels from their sources to GDS, both whole sign-off runs, both hand-offs, the four-state runs on the routed top, the floorplan checks of both levels on the placed and the final layouts, the metal-only trial of each level, flat timing, the slice budgets, the target checks and the scan shift simulation, then release 2.2's ECO on the routed 2.1 top with its sign-off, equivalence, hand-off, pin comparison, testbench runs, flat timing, slice budgets, target checks and scan shift, each own check with its bad input (4,608 s on eight threads for release 2.2, 50 steps) |
 | `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only change through a spare cluster of the routed level, judged by sign-off's frozen check |
 | `make mxu_top_eco-finish`, `make mxu_top_eco-signoff` | release 2.2: the patched copy of the sources, its synthesis, the mapped patch's check, the metal-only ECO on the routed 2.1 top and its final database, and its sign-off |
 | `make mxu_top_eco-slack`, `make mxu_top_eco-equivalence`, `make mxu_top_eco-pins` | the slack through every changed net before and after, the ECO'd netlist against the patched RTL, and the ECO'd abstract's pins against release 2.1's |
