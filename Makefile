@@ -227,7 +227,7 @@ mxu_slice-columns:
 # Every step runs, whatever came before, and the summary counts them.
 CI_STEPS := mxu_slice-design mxu_top-design ring-chain mxu_slice-columns mxu_slice-place \
   mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad \
-  mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top_eco-design
+  mxu_top-check-floorplan mxu_top-check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -246,23 +246,16 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full sign-off, outside CI
-# Both levels of release 2.1 from their sources to GDS, the metal-only ECO
-# of release 2.2 on the routed 2.1 top, the sign-off runs, and the
-# project's own checks with their bad-input cases. Every step runs,
-# whatever came before, and the summary counts them. Each testbench runs
-# before the target check that reads its figures.
-ECO_SIGNOFF_STEPS := eco-bench eco-bench-base eco-bench-base-netlist mxu_top_eco-map mxu_top_eco-map-bad \
-  mxu_top_eco-signoff mxu_top_eco-compare mxu_top_eco-equivalence mxu_top_eco-equivalence-bad mxu_top_eco-slack \
-  mxu_top_eco-handoff mxu_top_eco-pins eco-xcheck eco-bench-netlist eco-xcheck-netlist eco-flat-timing eco-slice-budgets \
-  check-targets-mxu_top_eco check-targets-mxu_top_eco-bad check-targets-mxu_top_eco-offset-bad \
-  scan-shift-mxu_top_eco scan-shift-mxu_top_eco-bad
+# Both levels from their sources to GDS, the metal-only trials, the
+# sign-off runs, and the project's own checks with their bad-input cases.
+# Every step runs, whatever came before, and the summary counts them. Each
+# testbench runs before the target check that reads its figures.
 SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff xcheck-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
   flat-timing flat-timing-bad slice-budgets slice-budgets-bad \
   check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad check-targets-mxu_top-offset-bad \
-  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad \
-  $(ECO_SIGNOFF_STEPS)
+  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad
 
 signoff:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -307,9 +300,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call metal_fix_rule,$(level))))
 
 # Pictures of both final layouts, cells coloured by unit
-# The top's picture is that of release 2.2, which marks the spares in use.
-picture: $(BUILD)/mxu_top_eco/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
-	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top_eco/6_final.def IMAGE=doc/mxu_top_layout.png \
+picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
+	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top/6_final.def IMAGE=doc/mxu_top_layout.png \
 	  LEFS="$(BUILD)/mxu_slice/handoff/mxu_slice.lef $(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
 	@LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def IMAGE=doc/mxu_slice_layout.png \

@@ -68,7 +68,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=order",
-      "+test=ring_node"
+      "+test=ring_node",
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,6 +17,9 @@ package mxu_model_pkg;
     OP_STORE = 2'd3
   } op_t;
 
+  // Register 5 reads the base layers of release 2.3 with metal revision 0
+  localparam logic [31:0] REVISION = 32'h0000_2300;
+
   class mxu_model;
 
     int          tile_value [CORES][TILES][ROWS][COLUMNS];
@@ -88,6 +91,30 @@ package mxu_model_pkg;
         OP_MUL:   outer_product(core, tile, slot, 1'b1);
         OP_STORE: stores++;
       endcase
+    endfunction
+
+  endclass
+
+  // Stall cycles of the grid
+  class mxu_stall_counter;
+
+    logic [31:0] count;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      count = '0;
+    endfunction
+
+    // Count a cycle in which some core's head is a MAC or MUL with its beat
+    // landed and no MAC or MUL is granted
+    function logic [31:0] step(logic [CORES-1:0] ready_heads, bit granted);
+      if (ready_heads != '0 && !granted) begin
+        count++;
+      end
+      return count;
     endfunction
 
   endclass

@@ -20,6 +20,11 @@ module mxu_ring_node (
   localparam logic [3:0] REG_OUTER_PRODUCTS = 4'd2;
   localparam logic [3:0] REG_SWAPS = 4'd3;
   localparam logic [3:0] REG_STALLS = 4'd4;
+  localparam logic [3:0] REG_REVISION = 4'd5;
+
+  // Base layers of release 2.3, metal revision 0
+  localparam logic [7:0] BASE_RELEASE = 8'h23;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
 
   logic        in_done;
   logic        in_write;
@@ -44,6 +49,7 @@ module mxu_ring_node (
       REG_OUTER_PRODUCTS: read_data = outer_products;
       REG_SWAPS:          read_data = swaps;
       REG_STALLS:         read_data = stalls;
+      REG_REVISION:       read_data = {16'd0, BASE_RELEASE, METAL_REVISION};
       default:            read_data = 32'd0;
     endcase
   end

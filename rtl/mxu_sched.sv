@@ -406,7 +406,7 @@ module mxu_sched (
     end else begin
       event_outer_product <= mac_grant;
       event_swap <= swap_start;
-      event_stall <= (|head_mac) && !mac_grant;
+      event_stall <= (|mac_ready) && !mac_grant;
     end
   end
 

@@ -1,3 +1,0 @@
-# Top level ECO settings
-
-source flow/settings/mxu_top.tcl
