@@ -184,8 +184,32 @@ proc add_cluster {x y {pattern ""}} {
   }
 }
 
+proc nearest_apart {x y} {
+  global free clusters half_x half_y dbu
+  set best {}
+  set best_distance 1e30
+  foreach {fx fy} $free {
+    set apart 1
+    foreach cluster $clusters {
+      lassign $cluster cx cy
+      if {abs($fx - $cx) < 2 * $half_x + $dbu && abs($fy - $cy) < 2 * $half_y + $dbu} {
+        set apart 0
+        break
+      }
+    }
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$apart && $distance < $best_distance} {
+      set best [list $fx $fy]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Seed a cluster at each unit where fixes are likely
 # A seed that falls within half the distance of an earlier one is left out.
+# A unit that takes more than one cluster gets the others at the nearest
+# free centres clear of every cluster placed so far.
 set clusters {}
 foreach {unit pattern} $spare_units {
   set sum_x 0.0
@@ -214,6 +238,15 @@ foreach {unit pattern} $spare_units {
   }
   puts [format "spares: %s, %d cells, seed at (%.2f, %.2f)%s" $unit $count [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
     [expr {$close ? " served by an earlier seed" : ""}]]
+  set wanted 1
+  if {[info exists spare_unit_clusters] && [dict exists $spare_unit_clusters $unit]} {
+    set wanted [dict get $spare_unit_clusters $unit]
+  }
+  for {set extra 1} {$extra < $wanted} {incr extra} {
+    lassign [nearest_apart $x $y] x y
+    add_cluster $x $y $pattern
+    puts [format "spares: %s, cluster %d at (%.2f, %.2f)" $unit [expr {$extra + 1}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
 }
 
 # Lay clusters on a diamond lattice

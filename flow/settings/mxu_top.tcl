@@ -147,6 +147,10 @@ set spare_units {
   "ring node"           {^u_ring\.(u_node|u_status_receive|u_config_send|u_ring_settle)}
   "ring counters"       {^u_ring\.(u_counters|u_status_send|u_config_receive)}
 }
+# The ring node takes two clusters. One register read in release 2.2 took
+# ten of the fifteen cells of its only cluster, and left the drain and slot
+# cells around it without an AND term in reach.
+set spare_unit_clusters {"ring node" 2}
 set spare_report_units {
   "command ports"       {^g_port\[[0-3]\]\.u_port\.[^g]}
   "command queues"      {^g_port\[[0-3]\]\.u_port\.g_storage}
