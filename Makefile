@@ -12,7 +12,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thread
 
 include tools/*.mk
 
-.PHONY: all model ci signoff picture clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
+.PHONY: all model ci signoff picture power-groups clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
   $(level)-scan $(level)-pdn $(level)-place $(level)-equivalence $(level)-early $(level)-design \
   $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-check-floorplan-final $(level)-views)
 
@@ -250,7 +250,7 @@ ci:
 # sign-off runs, and the project's own checks with their bad-input cases.
 # Every step runs, whatever came before, and the summary counts them. Each
 # testbench runs before the target check that reads its figures.
-SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff xcheck-netlist \
+SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff power-groups xcheck-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
   flat-timing flat-timing-bad slice-budgets slice-budgets-bad \
@@ -307,6 +307,13 @@ picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mx
 	@LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def IMAGE=doc/mxu_slice_layout.png \
 	  LEFS="$(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
+
+# Workload power by group and level, from both sign-off runs
+power-groups:
+	@mkdir -p $(BUILD)/signoff
+	@$(PYTHON) scripts/power_groups.py --slice $(BUILD)/signoff/mxu_slice/report.json \
+	  --top $(BUILD)/signoff/mxu_top/report.json > $(BUILD)/signoff/power_groups.txt
+	@cat $(BUILD)/signoff/power_groups.txt
 
 # Protocol models, outside CI
 model:
