@@ -151,6 +151,11 @@ What was not run
 - A directed stall case for a MAC on a slot that was never loaded, and
   for a MAC behind a LOAD in the command buffer (review findings M3 and
   M4). Equivalence with the patched RTL covers their logic.
+
+  Correction of 2026-12-21: the sentence above is wrong. Equivalence shows
+  that the ECO'd netlist matches the patched RTL; it does not show that the
+  RTL gives the specified count in these two cases. Release 2.3 adds both
+  as exact directed cases (see the record of release 2.3).
 - An exact ``STALLS`` comparison outside the directed cases: the other
   runs bound it, since the ports show a grant only while the core's port
   is full.
