@@ -456,6 +456,35 @@ foreach cell [all_registers -edge_triggered] {
   }
 }
 
+# Collect the fixed cells
+# Where the spares are held before legalization, each one steps past the
+# fixed cells of its row, such as the taps.
+set hold_spares [expr {[info exists spare_hold_before_legalizing] && $spare_hold_before_legalizing}]
+set fixed_cells {}
+if {$hold_spares} {
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      lappend fixed_cells [box_list [$inst getBBox]]
+    }
+  }
+}
+
+proc clear_of_fixed {x y width} {
+  global fixed_cells row_height site_width core
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box $fixed_cells {
+      lassign $box x0 y0 x1 y1
+      if {$y < $y1 && $y + $row_height > $y0 && $x < $x1 && $x + $width > $x0} {
+        set x [expr {[$core xMin] + (($x1 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
 # Make and place the clusters
 # The cells of a cluster share its rows, widest first into the emptiest row.
 set number 0
@@ -505,10 +534,13 @@ foreach cluster $clusters {
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     foreach entry [lindex $placed $row] {
       lassign $entry role master
+      if {$hold_spares} {
+        set x [clear_of_fixed $x $y [$master getWidth]]
+      }
       set inst [odb::dbInst_create $block $master ${prefix}_$role]
       $inst setOrient $orient
       $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus [expr {$hold_spares ? "FIRM" : "PLACED"}]
       set x [expr {$x + [$master getWidth]}]
       lappend spares $inst
     }

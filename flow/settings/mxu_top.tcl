@@ -151,6 +151,10 @@ set spare_units {
 # ten of the fifteen cells of its only cluster, and left the drain and slot
 # cells around it without an AND term in reach.
 set spare_unit_clusters {"ring node" 2}
+# The queues' flops pack the south band, where legalizing the spares with
+# the other cells spread a cluster to 3.5 um. The spares are held where
+# they are placed, and the other cells move around them.
+set spare_hold_before_legalizing 1
 set spare_report_units {
   "command ports"       {^g_port\[[0-3]\]\.u_port\.[^g]}
   "command queues"      {^g_port\[[0-3]\]\.u_port\.g_storage}
