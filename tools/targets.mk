@@ -7,7 +7,7 @@ FLAT_TIMING   := laypnr -threads 4 -no_init -no_splash -exit
 CHECK_TARGETS := laypnr -threads 4 -no_init -no_splash -exit
 FLAT_CUT      := op_a_q[9]$$_DFF_P_
 
-.PHONY: port-slack path-groups path-groups-placed flat-timing flat-timing-bad slice-budgets slice-budgets-bad check-targets-mxu_slice \
+.PHONY: grant-slack port-slack path-groups path-groups-placed flat-timing flat-timing-bad slice-budgets slice-budgets-bad check-targets-mxu_slice \
   check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad check-targets-mxu_top-offset-bad
 
 # Final netlists and parasitics of both levels
@@ -163,3 +163,10 @@ check-targets-mxu_top-offset-bad:
 	else \
 	  tail -5 $(TARGETS_DIR)/mxu_top-offset-bad.log; echo "FAIL  the check stopped without naming the offset"; exit 1; \
 	fi
+
+# Grant path slack through the ready terms, at SS on the routed top
+grant-slack: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(TARGETS_DIR)
+	@$(call backend_env,mxu_top) RESULTS_DIR=$(TOP_DIR) SLACK_DB=6_final.odb SLACK_SPEF=$(TOP_DIR)/6_final.spef SLACK_CORNER=slow \
+	  $(call route_corners,scripts/grant_slack.tcl,$(TARGETS_DIR)/grant_slack.log,) || { tail -5 $(TARGETS_DIR)/grant_slack.log; exit 1; }
+	@grep "^grant:" $(TARGETS_DIR)/grant_slack.log
