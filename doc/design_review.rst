@@ -6,7 +6,8 @@ the testbench run or check that covers it. High severity marks a wrong
 result, a hang or a missed target in normal operation, and medium a lost
 margin, a fault that needs a reset or a configuration write to appear, or a
 floorplan fault. The last column names the section of doc/specification.rst
-(S) or doc/interface.rst (I) into which the fix is written. A run named
+(S), doc/interface.rst (I) or doc/releases.rst (R) into which the fix is
+written. A run named
 ``test=NAME`` is a run of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -666,7 +667,8 @@ Release 2.2: metal-only change
 ------------------------------
 
 The plan of the change (*Vestibule-MXU specification*, section Release 2.2:
-metal-only change, with the new rule and register of *Vestibule-MXU
+metal-only change, which from release 2.3 stands in *Vestibule-MXU release
+history*, section Release 2.2, with the new rule and register of *Vestibule-MXU
 interface*, in the form of commit d71377d and the map of commit 686cc75)
 was reviewed from the requirements, that plan and the run records of
 release 2.1. The reviewer read no ECO result. It evaluated the cones of the
@@ -701,7 +703,7 @@ the faults that it showed.
      - The map's nets are named ``ready_03_low`` and ``ready_12_low``, and
        the plan's tables give the cores by the cones.
      - ``make mxu_top_eco-map``, ``make mxu_top_eco-equivalence``
-     - S: Release 2.2, Mapping onto the spares; ``eco/stalls_revision.map``
+     - R: Release 2.2, Mapping onto the spares; ``eco/stalls_revision.map``
    * - M2
      - After the change spare_c13 holds no logic spare, so 422 cells
        around the ring node lie farther than 31 um from a cluster that can
@@ -712,7 +714,7 @@ the faults that it showed.
        on 2.1, gives the 2.2 figures as the start of a next change and
        names spare_c15 and spare_c12 for the ring node.
      - floorplan check on the ECO'd top, recorded in runs/release-2.2.rst
-     - S: Release 2.2, Timing of the change
+     - R: Release 2.2, Timing of the change
    * - M3
      - "Whose operand beat has landed" differs from the design for a slot
        that was never loaded: a MAC on such a slot to a tile that is not
@@ -755,7 +757,7 @@ the faults that it showed.
        limits the 22.3 ps to the grant path and judges it against the
        top's ECO margin.
      - ``make mxu_top_eco-slack``, ``make eco-flat-timing``, sign-off
-     - S: Release 2.2, Timing of the change
+     - R: Release 2.2, Timing of the change
    * - M7
      - The spares that the change uses are logic now, so the plan's note
        that the spares' faults are untestable no longer holds for them.

@@ -435,14 +435,16 @@ memory has only a typical view.
 Spare cells
 -----------
 
-From release 2.1 both levels carry spare cells in their base layers, so that
-a functional fix found after the base layers are made can be made in the
-metal and via layers alone. Release 2.0 carries none. A metal-only change
-on the 2.1 base adds no cell and moves none: it frees spare inputs from
-their ties, joins the spares into the changed logic and routes the new
-nets. Sign-off judges it with ``[frozen]`` and ``keep = ["base_layers"]``
-against the 2.1 layout, so the spares, their ties, the fill and every other
-cell must already stand where such a change needs them. The spares are
+Both levels carry spare cells in their base layers, so that a functional
+fix found after the base layers are made can be made in the metal and via
+layers alone. Release 2.1 was the first to carry them, and each release
+that makes new base layers places them again by the same rules. A
+metal-only change on the current base layers adds no cell and moves none.
+It frees spare inputs from their ties, joins the spares into the changed
+logic and routes the new nets. Sign-off judges it with ``[frozen]`` and
+``keep = ["base_layers"]`` against the routed layout of the base release,
+so the spares, their ties, the fill and every other cell must already
+stand where such a change needs them. The spares are
 layout cells, not RTL: they serve the function by carrying its later fixes,
 and until then they hold a fixed level and draw only leakage and, for the
 flip-flop, its clock pin's power.
@@ -583,9 +585,9 @@ and the memories' halos make it about 20: 240 cells, 2.5% of the slice's
 bands (140 x 11.9 um) need at least 7,530 / (2 x 31^2) = 4, but the bands
 are thin, so each band needs one cluster every 2 x (31 - 6) = 50 um, about
 3 each, the spine about 5 beside the trunk, and the seeds at the units a
-few more: about 14 to 18 clusters, 210 to 270 cells, 1.2 to 1.5% of the
-top's 17,648. The flow places as many as the rule needs, and the release
-record gives the counts.
+few more (two at the ring's node): about 14 to 18 clusters, 210 to 270 cells,
+1.2 to 1.5% of the top's 17,648 synthesized cells of release 2.1. The flow
+places as many as the rule needs, and the release record gives the counts.
 
 The spares are added after synthesis, so they count neither toward the
 slice's 54% at the floorplan nor toward the synthesized cell counts, which
@@ -609,7 +611,13 @@ holds no coordinates:
    node and its counters; in the slice the bank select flops at the port
    edge, the clock gates of each PE row, the spill and fill engine and the
    drain selection. A seed within half the distance of an earlier one is
-   left out.
+   left out. The ring's node gets a second cluster, at the nearest free
+   centre clear of every cluster placed so far
+   (``spare_unit_clusters`` in the top's settings). In release 2.2 one
+   register read at the node took ten of the fifteen cells of its only
+   cluster (nine logic spares and the tie-high), and left 422 cells of
+   the drain and the slots around it beyond 31 um of a cluster that could
+   still make an AND term.
 2. Clusters are laid on a diamond lattice a little under the distance
    apart, on the points that serve a cell not yet served. Nine phases of
    the lattice are tried and the one that needs the fewest clusters is
@@ -624,9 +632,14 @@ holds no coordinates:
    is built after placement, so its path is found from the slice clock
    pins in the same way as the tree's script finds it.
 4. The cells of a cluster stand side by side in four rows around the
-   centre, and the detailed placement legalizes them with the rest. They
-   are then held in place (FIRM), so that later legalization moves other
-   cells around them.
+   centre. In the slice the detailed placement legalizes them with the
+   rest. At the top they are held in place (FIRM) as they are placed, each
+   stepping past the fixed cells of its row, and the detailed placement
+   moves the other cells around them (``spare_hold_before_legalizing``).
+   The command queues' flops pack the top's south band, and legalized with
+   them a cluster there spread to 3.5 um, beyond the 3 um that the
+   distance rule allows for a cluster. Every spare is then held in place
+   (FIRM), so that later legalization moves other cells around them.
 
 The step writes a report for each level: each cluster with its cells, its
 place, its flip-flop's clock and the units nearest it.
@@ -653,7 +666,7 @@ Spare flip-flop clock
 The spare flip-flop hangs on the clock tree from the start: its clock pin is
 on the clock net of its domain, its data is tied low and its output is open.
 A cluster seeded at a unit takes the domain of most of that unit's
-registers, so the cluster at the ring's node has a ``ring_clk`` flop, and
+registers, so the clusters at the ring's node have a ``ring_clk`` flop, and
 any other cluster the domain of most registers within reach. The tree
 builder then counts the flop's load and balances it with the rest, and a
 metal-only fix needs no clock route: it frees the data input and joins the
@@ -700,143 +713,25 @@ the PE of row 1, column 3, and at the top it is the data input of
 ready operation on bank 0's tile. These are two of the cases of the
 plan's review. A real fix puts its own term where this trial puts the tie.
 
-Release 2.2: metal-only change
-------------------------------
+Stall count and revision
+------------------------
 
-Release 2.2 is the first metal-only change on the 2.1 base layers. It
-changes the rule of ``STALLS`` and adds the read-only register
-``REVISION`` at ring register 5 (the interface gives both). The slices are
-untouched, and the top keeps every cell of 2.1 in its place. The RTL,
-testbench and model changes are patches that make applies to a copy
-(``eco/``), and the ECO stage maps the changed logic onto spares of the
-routed 2.1 top. The 2.1 sources and scripts stand as released, so make
-still rebuilds 2.1 exactly.
+``STALLS`` and ``REVISION`` are specified in *Vestibule-MXU interface*,
+section Configuration ring. The scheduler registers the stall event as
+``(|mac_ready) && !mac_grant``, where ``mac_ready`` of a core is its
+``head_mac`` with the head's slot landed, so a head that waits for its beat
+does not count. The status counters add the event one cycle after it is
+registered, in the core domain, and their values cross to the ring with
+the other status registers.
 
-Logic of the change
-~~~~~~~~~~~~~~~~~~~
-
-The stall event of the scheduler is registered, and a cycle counts one
-cycle later in the counter:
-
-=======  ================================================================
-Release  Data input of ``u_sched.event_stall``
-=======  ================================================================
-2.1      ``(|head_mac) && !mac_grant``
-2.2      ``(|mac_ready) && !mac_grant``
-=======  ================================================================
-
-``mac_ready`` of a core is its ``head_mac`` with the head's slot landed, so
-the 2.2 term equals the 2.1 term ANDed with the OR of the four ready
-terms. The 2.1 layout holds a net for the ready term of each core and a net
-for the 2.1 event, so the change is one OR4 and one AND2 in spare cells.
-
-``REVISION`` reads 0x0000_2101. Register 5 reads zero in 2.1, so each one
-bit of the value (bits 0, 8 and 13) becomes the OR of its old data input and
-the read select of register 5 at the node's output register
-``u_ring.u_node.ring_out_data``. The read select is the node's read hit
-(valid, not done, node equal to ``ring_node_id``, not a write), ANDed with
-the register field ``0101``. The 2.1 layout holds the read hit and every
-register field bit as nets. A write to register 5 passes with its data, as
-before, and registers 6 to 15 keep the zero of the default branch.
-
-Mapping onto the spares
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The map (``eco/stalls_revision.map``) names the spare kind of each gate,
-the 2.1 nets that feed it and the pins that move to the new nets. Each
-group takes the nearest cluster that holds its cells, measured from the
-centres of the nets that it joins (run metal-r1):
-
-===========  ==========  ========  ======================================  ===========================
-Group        Cluster     Distance  Cells                                   Joins
-===========  ==========  ========  ======================================  ===========================
-stall_south  spare_c04   14.8 um   NOR2x1                                  ready terms of cores 0, 3
-stall        spare_c06   3.3 um    NOR2x1, NAND2x1, AO22x1                 ready terms of cores 1, 2,
-                                                                           the 2.1 event
-revision     spare_c13   1.9 um    NOR2x1 x2, NAND2x1 x2, AOI21x1,         read hit, register field,
-                                   OAI21x1, INVx2 x2, AO22x1, TIEHIx1      bits 0, 8 and 13
-===========  ==========  ========  ======================================  ===========================
-
-The 2.1 event is made in the scheduler at the south end of the spine and
-reaches its register beside the counters at the north end through a chain
-of five buffers. The new term joins at the head of that chain (the input of
-``rebuffer6508``), so it stays beside the scheduler and the chain carries
-it north as before. The AO22 with its second pair on the cluster's tie-low
-is the AND2. The ready terms of cores 0 and 3 leave their drivers at the
-south end of the scheduler, so their NOR takes a cluster of its own there
-and no ready net gets a branch longer than about 20 um. The ready nets are
-``net6230`` (core 0, a buffered copy), ``_10143_`` (core 1), ``_10181_``
-(core 2) and ``_10228_`` (core 3), found by their functions.
-
-The bits of ``REVISION`` use the three forms that one cluster allows: an
-AO22 with the tie-high as the OR's constant (bit 0), an AOI21 and an INVx2
-(bit 8), and an INVx2 with an OAI21 whose two OR inputs are tied together
-(bit 13). All nine logic spares of spare_c13 are used, so a later change at
-the ring node takes spare_c12 or spare_c15.
-
-A spare flip-flop that registers the event one cycle later was not used.
-It would load the same four ready nets, because no 2.1 register holds the
-OR of the ready terms, so it would save the grant path nothing, and it
-would add a cycle to the count's lag.
-
-Timing of the change
-~~~~~~~~~~~~~~~~~~~~
-
-The ready terms are on the grant path. Their new branches cost it setup,
-which no cell can be resized to win back. The router's timing of the routed
-2.1 top and of the ECO'd top, each on its own extraction and one corner a
-session (run metal-r1):
-
-==========================  ===============  ===============  ==============  ==============
-Net                         Setup SS, 2.1    Setup SS, 2.2    Hold FF, 2.1    Hold FF, 2.2
-==========================  ===============  ===============  ==============  ==============
-whole top                   +74.6 ps         +74.8 ps         +6.3 ps         +6.3 ps
-ready term, core 0          +129.7 ps        +125.8 ps        +73.7 ps        +75.8 ps
-ready term, core 1          +126.4 ps        +117.1 ps        +66.3 ps        +70.6 ps
-ready term, core 2          +133.5 ps        +111.2 ps        +58.2 ps        +65.4 ps
-ready term, core 3          +130.3 ps        +121.6 ps        +85.3 ps        +88.3 ps
-2.1 event                   +153.6 ps        +123.4 ps        +162.7 ps       +173.0 ps
-read hit (complement)       +1,831.5 ps      +1,829.2 ps      +177.7 ps       +179.0 ps
-register field bits 3, 1    none             +2,430.7 ps      none            +124.8 ps
-register field bits 2, 0    none             +2,445.8 ps      none            +145.4 ps
-bit 0 data input            +2,127.4 ps      +2,068.2 ps      +64.0 ps        +83.1 ps
-bit 8 data input            +1,994.8 ps      +1,944.2 ps      +49.8 ps        +67.1 ps
-bit 13 data input           +2,024.1 ps      +1,978.5 ps      +51.8 ps        +62.7 ps
-==========================  ===============  ===============  ==============  ==============
-
-The grant path loses at most 22.3 ps (core 2's ready term, which an INVx1
-drives) and keeps at least 111 ps, about 100 ps above the top's ECO setup
-margin of 10 ps and more than the top's worst path. The 2.1 event, now the
-AND's first input, loses 30.2 ps and keeps 123.4 ps. The decode of
-register 5 makes new paths from the ring input ports that are shorter than
-the old ones to the same flip-flops (``ring_in_data[35]`` to bit 8 keeps
-about 107 ps of hold at FF against 184 ps, by the review's estimate), but
-the worst hold at each of the three data inputs still comes from an older
-path and rises, since the new gates sit in front of it. No spare delay
-buffer is needed. The ring paths run on the 5 ns ``ring_clk`` and are far
-from both limits. Sign-off and flat timing judge the whole top again.
-
-After the change spare_c13 holds no logic spare, so the top's distance
-rule no longer holds for the cells around the ring node: 422 cells
-outside the centre channel lie farther than 31 um from a cluster that can
-still make an AND term, the farthest 36.0 um (by the review's count). The
-rule is a target of the base layers, met and checked on the 2.1 layout.
-A next change at the ring node takes spare_c15 (31.1 um from
-``ring_out_data[0]``) or spare_c12 (40.1 um), with the BUFx4f on the
-return leg where the path has less slack.
-
-What the frozen check counts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO adds, removes, resizes and moves no cell. Sign-off's netlist of a
-layout leaves out cells with no connection, such as fill, taps and the
-TIEHIx1 of each cluster, whose output is open in 2.1. Spare_c13's
-tie-high drives bit 0's AO22 in 2.2, so sign-off counts it as one cell
-added. It counts 30 nets rerouted: 13 new nets, the tie-high's net, 13 nets
-of 2.1 that gain or lose a pin and the tie-low nets of the three clusters.
-The touched nets are routed again whole, so their old wires on M1 to M7
-change with them. The masks from V7 up (V7, M8, V8, M9 and the power mesh)
-do not change.
+The ring node reads ``REVISION`` from two constants of its own,
+``BASE_RELEASE`` (0x23, the release whose base layers the unit has) and
+``METAL_REVISION`` (0). A write to register 5 is ignored and leaves with its
+data, as a write to any register but ``CTRL`` does, and registers 6 to 15
+read zero. A later metal-only change on these base layers steps
+``METAL_REVISION`` in the RTL and changes the matching bits of the read
+data in the layout through spares, as release 2.2 did on the base layers
+of release 2.1 (*Release history*, section Release 2.2).
 
 Clocks
 ------
