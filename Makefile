@@ -12,7 +12,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thread
 
 include tools/*.mk
 
-.PHONY: all model ci signoff picture power-groups clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
+.PHONY: all model ci signoff picture pins pins-bad power-groups clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
   $(level)-scan $(level)-pdn $(level)-place $(level)-equivalence $(level)-early $(level)-design \
   $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-check-floorplan-final $(level)-views)
 
@@ -250,7 +250,7 @@ ci:
 # sign-off runs, and the project's own checks with their bad-input cases.
 # Every step runs, whatever came before, and the summary counts them. Each
 # testbench runs before the target check that reads its figures.
-SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff power-groups xcheck-netlist \
+SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad power-groups xcheck-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
   flat-timing flat-timing-bad grant-slack slice-budgets slice-budgets-bad \
@@ -307,6 +307,31 @@ picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mx
 	@LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def IMAGE=doc/mxu_slice_layout.png \
 	  LEFS="$(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
+
+# Pins and outline of both abstracts against release 2.2's
+# The tables in tests/cases were written from release 2.2's abstracts.
+pins: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/$(level).lef)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "$$level: pins and outline against release 2.2"; \
+	  $(PYTHON) scripts/lef_pins.py tests/cases/pins_$${level}_2.2.tsv $(BUILD)/$$level/handoff/$$level.lef || status=1; \
+	done; \
+	exit $$status
+
+# The same check must fail on a top abstract with scan_in[0] moved by one track
+pins-bad: $(BUILD)/mxu_top/handoff/mxu_top.lef
+	@mkdir -p $(BUILD)/mxu_top/checks
+	@echo "mxu_top: pins against an abstract with scan_in[0] moved"
+	@awk '/^ *PIN scan_in\[0\]/ { pin = 1 } pin && /^ *RECT / { $$2 += 0.144; $$4 += 0.144; pin = 0 } { print }' \
+	  $(BUILD)/mxu_top/handoff/mxu_top.lef > $(BUILD)/mxu_top/checks/moved_pin.lef
+	@if $(PYTHON) scripts/lef_pins.py tests/cases/pins_mxu_top_2.2.tsv $(BUILD)/mxu_top/checks/moved_pin.lef \
+	    > $(BUILD)/mxu_top/checks/moved_pin.log 2>&1; then \
+	  echo "FAIL  the check passed a moved pin"; exit 1; \
+	elif grep -q "^FAIL  scan_in\[0\]" $(BUILD)/mxu_top/checks/moved_pin.log; then \
+	  grep "^FAIL" $(BUILD)/mxu_top/checks/moved_pin.log; echo "PASS  the check caught the moved pin"; \
+	else \
+	  tail -3 $(BUILD)/mxu_top/checks/moved_pin.log; echo "FAIL  the check stopped without naming scan_in[0]"; exit 1; \
+	fi
 
 # Workload power by group and level, from both sign-off runs
 power-groups:
