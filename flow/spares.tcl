@@ -105,10 +105,42 @@ set first_row_y [tcl::mathfunc::min {*}[dict keys $row_orients]]
 set half_x [expr {($cluster_width / $spare_rows + 4 * $site_width) / 2}]
 set half_y [expr {$spare_rows * $row_height / 2}]
 
+# Collect the fixed cells by row
+# Where the spares are held before legalization, a cluster keeps a micron
+# clear of the fixed cells of its rows, such as the taps, so that it stands
+# whole at its centre.
+set hold_spares [expr {[info exists spare_hold_before_legalizing] && $spare_hold_before_legalizing}]
+set fixed_rows [dict create]
+if {$hold_spares} {
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+      for {set y $y0} {$y < $y1} {incr y $row_height} {
+        dict lappend fixed_rows $y [list $x0 $x1]
+      }
+    }
+  }
+}
+
+proc meets_fixed {x0 y0 x1 y1} {
+  global fixed_rows row_height
+  for {set y $y0} {$y < $y1} {incr y $row_height} {
+    if {![dict exists $fixed_rows $y]} continue
+    foreach span [dict get $fixed_rows $y] {
+      lassign $span fx0 fx1
+      if {$x0 < $fx1 && $x1 > $fx0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # List the free centres
 # A centre is free when its cluster stands inside the core, clear of every
 # keep-out, channel and the H-tree's path. Channels and the path are not
-# blockages, so a micron is kept from them for the legalizer's moves.
+# blockages, so a micron is kept from them for the legalizer's moves, and
+# from the fixed cells where the spares are held.
 proc overlaps {x0 y0 x1 y1 boxes} {
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
@@ -126,8 +158,10 @@ for {set y [expr {[$core yMin] + $half_y + $row_height}]} {$y <= [$core yMax] - 
     set y0 [expr {$y - $half_y}]
     set x1 [expr {$x + $half_x}]
     set y1 [expr {$y + $half_y}]
+    set rows_y0 [expr {$first_row_y + int(round((double($y) - $half_y - $first_row_y) / $row_height)) * $row_height}]
     if {![overlaps $x0 $y0 $x1 $y1 $keepouts]
-        && ![overlaps [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}] [concat $channels $htree]]} {
+        && ![overlaps [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}] [concat $channels $htree]]
+        && !($hold_spares && [meets_fixed [expr {$x0 - $dbu}] $rows_y0 [expr {$x1 + $dbu}] [expr {$rows_y0 + $spare_rows * $row_height}]])} {
       lappend free $x $y
     }
   }
@@ -244,7 +278,7 @@ foreach {unit pattern} $spare_units {
   }
   for {set extra 1} {$extra < $wanted} {incr extra} {
     lassign [nearest_apart $x $y] x y
-    add_cluster $x $y $pattern
+    add_cluster $x $y
     puts [format "spares: %s, cluster %d at (%.2f, %.2f)" $unit [expr {$extra + 1}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
@@ -456,27 +490,19 @@ foreach cell [all_registers -edge_triggered] {
   }
 }
 
-# Collect the fixed cells
-# Where the spares are held before legalization, each one steps past the
-# fixed cells of its row, such as the taps.
-set hold_spares [expr {[info exists spare_hold_before_legalizing] && $spare_hold_before_legalizing}]
-set fixed_cells {}
-if {$hold_spares} {
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed]} {
-      lappend fixed_cells [box_list [$inst getBBox]]
-    }
-  }
-}
-
+# Step past the fixed cells of a row
+# A guard only, since a held cluster's centre keeps clear of them.
 proc clear_of_fixed {x y width} {
-  global fixed_cells row_height site_width core
+  global fixed_rows site_width core
+  if {![dict exists $fixed_rows $y]} {
+    return $x
+  }
   set moved 1
   while {$moved} {
     set moved 0
-    foreach box $fixed_cells {
-      lassign $box x0 y0 x1 y1
-      if {$y < $y1 && $y + $row_height > $y0 && $x < $x1 && $x + $width > $x0} {
+    foreach span [dict get $fixed_rows $y] {
+      lassign $span x0 x1
+      if {$x < $x1 && $x + $width > $x0} {
         set x [expr {[$core xMin] + (($x1 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
         set moved 1
       }
