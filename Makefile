@@ -273,29 +273,23 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# A metal-only change through a spare cluster of each routed level
-# FIX_TARGET_level names a pin that gets one more qualifying term, from the
-# spare NAND2 and inverter of the nearest full cluster, with the cluster's
-# tie-high as the term (tests/cases/metal_fix.tcl). Sign-off's frozen check
-# then judges that the base layers, pins and outline stand unchanged.
-# The slice's case is a bank's clock gate enable, the top's a ready of the
-# scheduler (the register of a core's ready operation on a bank's tile), as
-# in the review of the spare plan.
-FIX_TARGET_mxu_slice := g_row[1].g_column[3].u_pe.g_bank[0].u_gate.u_icg ENA
-FIX_TARGET_mxu_top := u_sched.core_ready_on_bank_q[0]$$_DFF_P_ D
-
+# Metal-only trial of each routed level
+# The trial's map (tests/cases/metal_fix_LEVEL.map) gives a named pin one
+# more qualifying term, from the spare NAND2 and an inverter of the nearest
+# cluster, with the cluster's tie-high as the term. It runs through the
+# metal-only ECO stage (flow/eco.mk): map check and its bad case, the ECO,
+# the final database, the comparison with the level's synthesis and the
+# slack report. Sign-off's frozen check then judges that the base layers,
+# pins and outline stand unchanged. The slice's case is a bank's clock gate
+# enable, the top's a ready of the scheduler (the register of a core's
+# ready operation on a bank's tile), as in the review of the spare plan.
 define metal_fix_rule
-$(1)-metal-fix: $$(BUILD)/$(1)/6_final.odb
-	@echo "$(1): metal-only change on $$(FIX_TARGET_$(1))"
-	@rm -rf $$(BUILD)/$(1)_fix && mkdir -p $$(BUILD)/$(1)_fix $$(BUILD)/signoff
-	@cp $$(BUILD)/$(1)/6_final.odb $$(BUILD)/$(1)_fix/
-	@$$(call backend_env,$(1)) RESULTS_DIR=$$(BUILD)/$(1)_fix FIX_TARGET='$$(FIX_TARGET_$(1))' \
-	  $$(call route_corners,tests/cases/metal_fix.tcl,$$(BUILD)/$(1)_fix/fix.log,placement power_grid routed route_violations clocked timed) \
-	  || { tail -20 $$(BUILD)/$(1)_fix/fix.log; exit 1; }
-	@grep -E "^(metal_fix|fix):" $$(BUILD)/$(1)_fix/fix.log
-	@signoff run tests/cases/metal_fix_$(1).toml --only frozen --out $$(BUILD)/signoff/$(1)-fix -j $$(THREADS) \
+$(1)-metal-fix: $(1)_fix-map $(1)_fix-map-bad $(1)_fix-compare $(1)_fix-slack
+	@echo "$(1): frozen check of the metal-only trial"
+	@mkdir -p $$(BUILD)/signoff
+	@signoff run tests/cases/metal_fix_$(1).toml --only frozen --out $$(BUILD)/signoff/$(1)-fix -j $$(THREADS) -v \
 	  > $$(BUILD)/signoff/$(1)-fix.log 2>&1; status=$$$$?; \
-	  grep -E "^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|SIGNOFF" $$(BUILD)/signoff/$(1)-fix.log; exit $$$$status
+	  grep -E "^(PASS|FAIL|ERROR|N/A) |^ +(pass|fail|error|note)|figures:|SIGNOFF" $$(BUILD)/signoff/$(1)-fix.log; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call metal_fix_rule,$(level))))
 
@@ -345,7 +339,7 @@ model:
 	$(MAKE) -C model/murphi
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/mxu_top_eco $(BUILD)/eco
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_fix)
 
 # Clock tree, routing, finishing and hand-off views
 include flow/backend.mk

@@ -690,28 +690,47 @@ The functional logic's test is unchanged.
 A later fix
 ~~~~~~~~~~~
 
-A metal-only fix on the 2.1 base runs the ECO stage on the routed database
-with repair that adds or resizes cells turned off: it rewires spares,
-reroutes the changed nets and reports timing against the level's ECO
-margins. Every new or shortened path must meet hold at FF, timed flat, with
-the level's ECO hold margin, using the cluster's BUFx2 and inverters where
-it needs delay. Sign-off then runs with ``[frozen]`` on the 2.1 final
-database and ``keep = ["base_layers", "pins", "outline"]``.
+A metal-only fix on the current base layers is written as a map, which
+names for each new gate the spare kind, the nets of the routed layout that
+feed it and the pins that move to its output. A net is given by its name or
+as the net on a named pin (``pin:INSTANCE/PIN``), since net names differ
+from layout to layout. Make then runs the metal-only ECO stage
+(``flow/eco.mk``) on the routed level:
+
+1. The map check applies the map to the routed netlist and compares every
+   register, memory and output with a reference netlist over random
+   cycles. The reference is the synthesis of the changed RTL for a fix, and
+   the level's own synthesis for a change that keeps the function. The
+   same check must fail on the map with one gate of the wrong kind.
+2. The ECO stage gives each group of the map the nearest cluster whose
+   cells are still free, measured from the centre of the nets and pins that
+   the group joins. It cuts the spares' inputs from the tie-low net, rewires
+   them, and routes the changed nets again with every other wire and the
+   fill in place. Repair that adds, resizes or moves cells is off. The stage
+   prints the cells, the nets and the wire that it added.
+3. The final database and GDS are written, the ECO'd netlist is compared
+   with the reference again, and the router's timing gives the setup slack
+   at SS and the hold slack at FF through every changed net, before and
+   after, one corner a session.
+
+Every new or shortened path must meet hold at FF, timed flat, with the
+level's ECO hold margin, using the cluster's BUFx2 and inverters where it
+needs delay. Sign-off then runs with ``[frozen]`` on the base release's
+final database and ``keep = ["base_layers", "pins", "outline"]``.
 
 ``make mxu_slice-metal-fix`` and ``make mxu_top-metal-fix`` make such a
-change on each routed level as a trial, and both are steps of ``make
-signoff``. Each adds one qualifying term to a named pin, from the spare
-NAND2 and one INVx2 of the full cluster nearest that pin: the pin's own net
-goes to one NAND2 input, the cluster's tie-high to the other, the inverter
-turns the NAND into an AND, and a new net joins its output to the pin. The
-term is constant 1, so the function stays as it was. The spares' inputs
-are cut from the tie-low net, the changed nets are routed again with the
-fill in place, and sign-off's frozen check compares the result with the
-routed level. In the slice the pin is the clock gate enable of bank 0 in
-the PE of row 1, column 3, and at the top it is the data input of
-``u_sched.core_ready_on_bank_q[0]``, the scheduler's register of a core's
-ready operation on bank 0's tile. These are two of the cases of the
-plan's review. A real fix puts its own term where this trial puts the tie.
+change on each routed level as a trial through the same stage, and both
+are steps of ``make signoff``. Each map adds one qualifying term to a
+named pin from the spare NAND2 and one INVx2 of a cluster: the pin's own
+net goes to one NAND2 input, the cluster's tie-high to the other, the
+inverter turns the NAND into an AND, and a new net joins its output to the
+pin. The term is constant 1, so the function stays as it was and the
+level's own synthesis is the reference. In the slice the pin is the clock
+gate enable of bank 0 in the PE of row 1, column 3, and at the top it is
+the data input of ``u_sched.core_ready_on_bank_q[0]``, the scheduler's
+register of a core's ready operation on bank 0's tile. These are two of the
+cases of the plan's review. A real fix puts its own term where this trial
+puts the tie.
 
 Stall count and revision
 ------------------------

@@ -1,8 +1,8 @@
 # Metal-only ECO through the spare cells
 
-# The mapped patch (ECO_MAP) names spare roles, the nets of the routed layout
-# that feed them and the pins that move to their outputs. Each group of the
-# map takes the nearest cluster that holds its cells; the spares' inputs
+# The map (ECO_MAP) names spare roles, the nets of the routed layout that
+# feed them and the pins that move to their outputs. Each group of the map
+# takes the nearest cluster that holds its cells free; the spares' inputs
 # leave the cluster's tie-low, the changed nets are routed again on the
 # routed layout and every other wire is kept. No cell is added, removed,
 # resized or moved, and the timing repair stays off.
@@ -17,9 +17,41 @@ proc fail {message} {
   error "metal_eco: $message"
 }
 
-# Read the mapped patch
+proc layout_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name in the layout"
+  }
+  return $net
+}
+
+# Name a net of the layout, given by name or as pin:INSTANCE/PIN
+proc resolve_net {reference} {
+  if {![string match pin:* $reference]} {
+    return $reference
+  }
+  set slash [string last / $reference]
+  set inst_name [string range $reference 4 [expr {$slash - 1}]]
+  set pin [string range $reference [expr {$slash + 1}] end]
+  set inst [$::block findInst $inst_name]
+  if {$slash < 0 || $inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    fail "no pin $pin on an instance $inst_name, from $reference"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    fail "$inst_name/$pin has no net"
+  }
+  puts "metal_eco: $reference is net [$net getName]"
+  return [$net getName]
+}
+
+# Read the map
+# Pin references are resolved before anything moves, so that they name the
+# nets of the routed layout. The map is written back with net names for the
+# slack report.
 set gates {}
 set sinks {}
+set resolved {}
 set file [open $::env(ECO_MAP)]
 foreach line [split [read $file] "\n"] {
   set fields [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
@@ -31,12 +63,14 @@ foreach line [split [read $file] "\n"] {
       set pins {}
       foreach pair [lrange $fields 4 end] {
         lassign [split $pair =] pin net
-        dict set pins $pin $net
+        dict set pins $pin [resolve_net $net]
       }
       lappend gates [list [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] $pins]
+      lappend resolved [join [concat [lrange $fields 0 3] [lmap {pin net} $pins {string cat $pin = $net}]]]
     }
     sink {
       lappend sinks [lrange $fields 1 3]
+      lappend resolved [join $fields]
     }
     default {
       fail "can't read the map line: $line"
@@ -44,14 +78,35 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
+set file [open $results/5_eco.map w]
+puts $file "# $::env(ECO_MAP) with the nets of the routed layout"
+puts $file [join $resolved "\n"]
+close $file
 
-# Collect the spare clusters
+# Collect the free spares of each cluster
+# A spare whose output already drives a net serves an earlier change.
 set clusters {}
+set role_master {}
+set busy 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_c[0-9]+)_(.*)$} [$inst getName] -> cluster role]} {
-    dict lappend clusters $cluster $role
-    dict set spare_inst $cluster $role $inst
+  if {![regexp {^(spare_c[0-9]+)_(.*)$} [$inst getName] -> cluster role]} {
+    continue
   }
+  set free 1
+  if {![string match tie_* $role]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set free 0
+      }
+    }
+  }
+  if {!$free} {
+    incr busy
+    continue
+  }
+  dict lappend clusters $cluster $role
+  dict set spare_inst $cluster $role $inst
+  dict set role_master [regsub {_[0-9]+$} $role ""] [$inst getMaster]
 }
 proc center {inst} {
   set box [$inst getBBox]
@@ -67,16 +122,9 @@ dict for {cluster roles} $clusters {
   }
   dict set cluster_center $cluster [list [expr {$sum_x / [llength $roles]}] [expr {$sum_y / [llength $roles]}]]
 }
-puts "metal_eco: [dict size $clusters] spare clusters, [llength $gates] gates and [llength $sinks] moved pins in the map"
+puts "metal_eco: [dict size $clusters] spare clusters, $busy spares in use, [llength $gates] gates and [llength $sinks] moved pins in the map"
 
-# Find the nets and pins of the layout
-proc layout_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    fail "no net $name in the layout"
-  }
-  return $net
-}
+# Find the pins that move
 proc net_center {net} {
   set sum_x 0.0
   set sum_y 0.0
@@ -104,31 +152,57 @@ foreach sink $sinks {
   dict lappend sink_pins $net_name [$inst findITerm $pin]
 }
 
+# Check the new nets
+# A new net takes the name eco_NAME and must not exist yet, or the spare
+# would join a net of the layout.
+foreach gate $gates {
+  dict for {pin net_name} [lindex $gate 3] {
+    if {[string index $net_name 0] eq "@" && [$block findNet eco_[string range $net_name 1 end]] ne "NULL"} {
+      fail "the layout already has a net eco_[string range $net_name 1 end]"
+    }
+  }
+}
+
 # Choose a cluster for each group
 # A group's anchors are the centres of the layout nets that feed it and the
 # pins that its new nets take over. Each cluster serves one group.
 set groups {}
+set group_roles {}
+set group_high {}
+set anchors {}
 foreach gate $gates {
   lassign $gate group role name pins
+  if {![dict exists $role_master $role]} {
+    fail "no free spare of role $role"
+  }
   dict lappend group_roles $group $role
   if {$group ni $groups} {
     lappend groups $group
   }
   dict for {pin net} $pins {
-    if {[string index $net 0] eq "@"} {
+    set mterm [[dict get $role_master $role] findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      fail "[[dict get $role_master $role] getName] has no pin $pin"
+    }
+    if {$net eq "tie_high"} {
+      dict set group_high $group 1
+    } elseif {[string index $net 0] eq "@"} {
       if {[dict exists $sink_pins $net]} {
         foreach iterm [dict get $sink_pins $net] {
           lassign [$iterm getAvgXY] found x y
           dict lappend anchors $group [list $x $y]
         }
       }
-    } elseif {$net ne "tie_high" && ![string match {Y*} $pin]} {
+    } elseif {[$mterm getIoType] ne "OUTPUT"} {
       dict lappend anchors $group [net_center [layout_net $net]]
     }
   }
 }
 set taken {}
 foreach group $groups {
+  if {![dict exists $anchors $group]} {
+    fail "group $group joins no net or pin of the layout"
+  }
   set points [dict get $anchors $group]
   set anchor_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set anchor_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
@@ -138,7 +212,7 @@ foreach group $groups {
     if {$cluster in $taken} {
       continue
     }
-    set enough 1
+    set enough [expr {"tie_lo" in $roles && ("tie_hi" in $roles || ![dict exists $group_high $group])}]
     foreach role [lsort -unique [dict get $group_roles $group]] {
       set need [llength [lsearch -all [dict get $group_roles $group] $role]]
       set have [llength [lsearch -all -glob $roles ${role}_*]]
@@ -164,6 +238,19 @@ foreach group $groups {
   puts [format "metal_eco: group %s takes %s, %.2f um from its anchors at (%.2f, %.2f)" $group $best \
     [expr {$best_distance / $dbu}] [expr {$anchor_x / $dbu}] [expr {$anchor_y / $dbu}]]
 }
+
+# Measure the wire of a list of nets, in database units
+proc wire_length {nets} {
+  set length 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr length [$wire getLength]
+    }
+  }
+  return $length
+}
+set layout_before [wire_length [$block getNets]]
 
 # Rewire in metal
 # Every net whose pins change loses its wires and is routed again. The new
@@ -219,9 +306,6 @@ foreach gate $gates {
   }
   dict for {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      fail "[$inst getName] has no pin $pin"
-    }
     set net [eco_net $cluster $net_name]
     $net setDoNotTouch 0
     if {[$iterm getNet] ne "NULL"} {
@@ -242,6 +326,7 @@ foreach sink $sinks {
   $iterm connect [eco_net "" $net_name]
   puts "metal_eco: $inst_name/$pin moves from [$old getName] to eco_[string range $net_name 1 end]"
 }
+set cut_before [wire_length $changed]
 foreach net $changed {
   $net setDoNotTouch 0
   set wire [$net getWire]
@@ -251,6 +336,7 @@ foreach net $changed {
 }
 puts "metal_eco: [llength $used] spares used, [llength $new_nets] new nets, [llength $changed] nets of the layout cut"
 puts "metal_eco: nets of the layout cut: [lsort [lmap net $changed {$net getName}]]"
+puts "metal_eco: new nets: [lsort [lmap net $new_nets {$net getName}]]"
 global_route -end_incremental
 
 # Route the changed nets in detail
@@ -263,6 +349,18 @@ puts "metal_eco: [regexp -all -line {^violation type} $report] violations after 
 if {$report ne ""} {
   fail "violations remain, in $results/5_eco_drc_check.rpt"
 }
+
+# Report the wire added
+# The rerouted nets should account for the whole change of the layout's
+# wire, since every other wire is kept.
+set routed_after [wire_length [concat $changed $new_nets]]
+set layout_after [wire_length [$block getNets]]
+puts [format "metal_eco: wire of the %d rerouted nets %.2f um before, %.2f um after, %.2f um added" \
+  [expr {[llength $changed] + [llength $new_nets]}] [expr {double($cut_before) / $dbu}] \
+  [expr {double($routed_after) / $dbu}] [expr {double($routed_after - $cut_before) / $dbu}]]
+puts [format "metal_eco: wire of the layout %.2f um before, %.2f um after, %.2f um added" \
+  [expr {double($layout_before) / $dbu}] [expr {double($layout_after) / $dbu}] \
+  [expr {double($layout_after - $layout_before) / $dbu}]]
 
 # Fill the rows
 # Nothing moved, so the rows must still be full and the fill unchanged.

@@ -1,8 +1,10 @@
 # Slack through the nets of a metal-only ECO
 
 # One corner a session: setup at the slow corner, hold at the fast one. The
-# nets are those that the mapped patch names, new ones with their eco_
-# prefix. The tie nets carry constants and have no paths.
+# nets are those that the map names, read from the copy that the ECO stage
+# wrote with the nets of the routed layout in place of pin references, and
+# new ones with their eco_ prefix. The tie nets carry constants and have no
+# paths.
 set corner_names [list $::env(SLACK_CORNER)]
 set clock_tree_built 1
 source flow/corners.tcl
@@ -18,6 +20,9 @@ set file [open $::env(ECO_MAP)]
 foreach line [split [read $file] "\n"] {
   foreach field [lrange [regexp -all -inline {\S+} [lindex [split $line "#"] 0]] 1 end] {
     set net [lindex [split $field =] end]
+    if {[string match pin:* $net]} {
+      error "slack: $net is not resolved to a net of the layout"
+    }
     if {[string index $net 0] eq "@"} {
       set net eco_[string range $net 1 end]
     } elseif {![string match *=* $field] || $net eq "tie_high"} {

@@ -40,8 +40,16 @@ def read_liberty(paths):
     cells = {}
     cell_pattern = re.compile(r"\bcell\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{")
     pin_pattern = re.compile(r"\bpin\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{")
+    type_pattern = re.compile(r"\btype\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{")
+    bus_pattern = re.compile(r"\bbus\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{")
     for path in paths:
         text = read_text(path)
+        types = {}
+        for match in type_pattern.finditer(text):
+            body, _ = group_body(text, match.end() - 1)
+            bits = [re.search(rf"\b{key}\s*:\s*(\d+)", body) for key in ("bit_from", "bit_to")]
+            if all(bits):
+                types[match.group(1)] = tuple(int(bit.group(1)) for bit in bits)
         position = 0
         while True:
             match = cell_pattern.search(text, position)
@@ -67,6 +75,26 @@ def read_liberty(paths):
                     "function": function.group(1) if function else None,
                     "clock": bool(clock),
                 }
+
+            # Bits of a bus that declares no pin of its own
+            for bus_match in bus_pattern.finditer(body):
+                bus = bus_match.group(1)
+                if any(pin.startswith(bus + "[") for pin in pins):
+                    continue
+                bus_body, _ = group_body(body, bus_match.end() - 1)
+                bus_type = re.search(r"\bbus_type\s*:\s*\"?(\w+)", bus_body)
+                if not bus_type or bus_type.group(1) not in types:
+                    raise ValueError(f"{path}: no bus type for {match.group(1)}/{bus}")
+                first, last = types[bus_type.group(1)]
+                if first < last:
+                    raise ValueError(f"{path}: {match.group(1)}/{bus} counts up, which is not handled")
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", bus_body)
+                for bit in range(last, first + 1):
+                    pins[f"{bus}[{bit}]"] = {
+                        "direction": direction.group(1) if direction else "input",
+                        "function": None,
+                        "clock": False,
+                    }
             cells[match.group(1)] = {"sequential": sequential, "pins": pins}
     return cells
 
@@ -393,6 +421,12 @@ def read_spare_mix(path):
 
 
 # Mapped patch
+# Lines of a map:
+#   gate GROUP ROLE NAME PIN=NET...   a spare of ROLE in the cluster of GROUP
+#   sink INSTANCE PIN NET             a pin of the routed layout moved to NET
+# A net is one of the routed layout, by name or as pin:INSTANCE/PIN (the net
+# on that pin before the change), a new one (@name) or tie_high, the
+# cluster's tie-high. Inputs that are not named stay on the tie-low.
 def read_map(path, masters, cells):
     gates = []
     sinks = []
@@ -410,6 +444,8 @@ def read_map(path, masters, cells):
                 pin, _, net = pair.partition("=")
                 if pin not in cells[masters[role]]["pins"] or not net:
                     raise ValueError(f"{where}: {masters[role]} has no pin {pin}, or no net is given")
+                if net.startswith("pin:") and "/" not in net:
+                    raise ValueError(f"{where}: {net} names no INSTANCE/PIN")
                 pins[pin] = net
             gates.append({"group": group, "role": role, "name": name, "pins": pins})
         elif fields[0] == "sink" and len(fields) == 4:
@@ -438,6 +474,21 @@ def apply_map(netlist, gates, sinks, masters, cells):
     for _, connections in instances.values():
         known.update(net for net in connections.values() if isinstance(net, str))
     known.update(netlist["inputs"])
+
+    # Resolve pin references on the layout as it was
+    for gate in gates:
+        for pin, net in gate["pins"].items():
+            if not net.startswith("pin:"):
+                continue
+            instance, _, instance_pin = net[4:].rpartition("/")
+            if instance not in instances or instance_pin not in instances[instance][1]:
+                raise ValueError(f"gate {gate['name']}: no pin {instance_pin} on an instance {instance}")
+            found = instances[instance][1][instance_pin]
+            if not isinstance(found, str):
+                raise ValueError(f"gate {gate['name']}: {net} is a bus")
+            gate["pins"][pin] = found
+            log(f"{net} is net {found}")
+
     new_nets = set()
     for gate in gates:
         master = masters[gate["role"]]
@@ -450,6 +501,8 @@ def apply_map(netlist, gates, sinks, masters, cells):
                     raise ValueError(f"gate {gate['name']}: output {pin} must drive a new net")
                 if net in new_nets:
                     raise ValueError(f"gate {gate['name']}: {net} has two drivers")
+                if net_of(net) in known:
+                    raise ValueError(f"gate {gate['name']}: the layout already has a net {net_of(net)}")
                 new_nets.add(net)
                 connections[pin] = net_of(net)
             else:
@@ -477,20 +530,20 @@ def apply_map(netlist, gates, sinks, masters, cells):
     return sorted(new_nets), sorted(used), sorted(moved)
 
 
-def changed_sinks(patched, design, skip):
-    patched_sinks = sinks(patched)
+def changed_sinks(reference, design, skip):
+    reference_sinks = sinks(reference)
     design_sinks = sinks(design)
     changed = []
-    for key, net in patched_sinks.items():
+    for key, net in reference_sinks.items():
         if not key[0] and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in skip):
             continue
         if key not in design_sinks:
-            if key[0] in patched.sequential:
+            if key[0] in reference.sequential:
                 raise ValueError(f"register pin {key[0]}/{key[1]} is missing from {design.label}")
             continue
-        if patched.value(net) != design.value(design_sinks[key]):
+        if reference.value(net) != design.value(design_sinks[key]):
             changed.append(key)
-    log(f"{design.label}: {len(patched_sinks)} sinks compared with the patched netlist, {len(changed)} differ")
+    log(f"{design.label}: {len(reference_sinks)} sinks compared with the reference netlist, {len(changed)} differ")
     for key in changed:
         log(f"{design.label}: differs at {key[0] or 'port'}/{key[1]}")
     return changed
@@ -498,7 +551,7 @@ def changed_sinks(patched, design, skip):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--reference", required=True, help="synthesized netlist that the layout must match")
     parser.add_argument("--netlist", required=True, help="netlist of a routed layout")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", action="append", required=True)
@@ -513,16 +566,16 @@ def main():
     for role, master in masters.items():
         if master not in cells:
             raise ValueError(f"no Liberty view of the spare {role} ({master})")
-    patched = Design(read_netlist(arguments.patched, arguments.top), cells, arguments.seed, "patched")
-    patched.simulate()
+    reference = Design(read_netlist(arguments.reference, arguments.top), cells, arguments.seed, "reference")
+    reference.simulate()
     netlist = read_netlist(arguments.netlist, arguments.top)
     base = Design(read_netlist(arguments.netlist, arguments.top), cells, arguments.seed, "layout")
     base.simulate()
-    before = changed_sinks(patched, base, arguments.skip_output)
+    before = changed_sinks(reference, base, arguments.skip_output)
     if not arguments.map:
         if before:
-            raise ValueError(f"{len(before)} sinks differ from the patched netlist")
-        log(f"every sink matches the patched netlist over {WIDTH} random cycles")
+            raise ValueError(f"{len(before)} sinks differ from the reference netlist")
+        log(f"every sink matches the reference netlist over {WIDTH} random cycles")
         return
 
     # Apply the map and compare again
@@ -531,10 +584,10 @@ def main():
     new_nets, used_nets, moved_nets = apply_map(netlist, gates, sink_edits, masters, cells)
     mapped = Design(netlist, cells, arguments.seed, "mapped")
     mapped.simulate()
-    after = changed_sinks(patched, mapped, arguments.skip_output)
+    after = changed_sinks(reference, mapped, arguments.skip_output)
     if after:
         raise ValueError(f"{len(after)} sinks still differ after the map")
-    log(f"every sink matches the patched netlist over {WIDTH} random cycles after the map")
+    log(f"every sink matches the reference netlist over {WIDTH} random cycles after the map")
 
     # Summary for the frozen goals
     groups = defaultdict(lambda: defaultdict(int))

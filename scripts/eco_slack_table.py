@@ -26,7 +26,7 @@ def read(path):
 def main():
     before_slow, after_slow, before_fast, after_fast = (read(path) for path in sys.argv[1:5])
     rows = [("Net", "Setup SS before", "Setup SS after", "Hold FF before", "Hold FF after")]
-    rows.append(("(whole top)", f"{before_slow[0]:.1f}", f"{after_slow[0]:.1f}", f"{before_fast[0]:.1f}",
+    rows.append(("(whole level)", f"{before_slow[0]:.1f}", f"{after_slow[0]:.1f}", f"{before_fast[0]:.1f}",
                  f"{after_fast[0]:.1f}"))
     for net in after_slow[2]:
         rows.append((net, before_slow[1].get(net, "none"), after_slow[1][net], before_fast[1].get(net, "none"),
