@@ -227,7 +227,7 @@ mxu_slice-columns:
 # Every step runs, whatever came before, and the summary counts them.
 CI_STEPS := mxu_slice-design mxu_top-design ring-chain mxu_slice-columns mxu_slice-place \
   mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad \
-  mxu_top-check-floorplan mxu_top-check-floorplan-bad
+  mxu_top-check-floorplan mxu_top-check-floorplan-bad bench-stalls-mutant
 
 ci:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -250,7 +250,7 @@ ci:
 # sign-off runs, and the project's own checks with their bad-input cases.
 # Every step runs, whatever came before, and the summary counts them. Each
 # testbench runs before the target check that reads its figures.
-SIGNOFF_STEPS := bench xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad power-groups xcheck-netlist \
+SIGNOFF_STEPS := bench bench-stalls-mutant xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad power-groups xcheck-netlist bench-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
   flat-timing flat-timing-bad grant-slack slice-budgets slice-budgets-bad \

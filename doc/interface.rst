@@ -279,8 +279,9 @@ cycles exactly:
 * a MAC or MUL accepted in cycle a behind an empty queue and no LOAD is at
   the head from cycle a + 3; after the head is granted in cycle g, the next
   queued command is at the head from g + 1;
-* a MAC or MUL behind a LOAD in the command buffer, with an empty queue, is
-  at the head from the cycle after that LOAD's ``coreN_rsp_load`` pulse;
+* a MAC or MUL accepted in cycle a behind a LOAD in the command buffer,
+  with an empty queue, is at the head from the cycle after that LOAD's
+  ``coreN_rsp_load`` pulse, or from a + 3 if that is later;
 * a beat accepted on ``l2_ld_*`` in cycle b has landed from cycle b + 2;
 * a head whose tile is resident is granted in the first cycle in which it
   is ready, when no other core has a ready head and no swap or drain holds

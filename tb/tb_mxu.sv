@@ -21,6 +21,7 @@ module tb_mxu;
   localparam int READY_DELAY = 2;
   localparam int STORE_ROW_DELAY = 5;
   localparam int PORT_DEPTH = 13;
+  localparam int PORT_COMMANDS = 12;
 
   typedef struct {
     op_t          op;
@@ -78,6 +79,8 @@ module tb_mxu;
     op_t          op;
     int           load;
     longint       accepted;
+    int           behind;
+    bit           unloaded;
   } queued_t;
 
   // Clocks, resets and pins
@@ -406,6 +409,14 @@ module tb_mxu;
   longint          store_row_due [4][$];
   longint          case_grants;
   longint          case_waiting;
+  longint          case_unloaded;
+  longint          case_behind_load;
+  bit              slot_loaded [4][8];
+  longint          load_pulse [4][$];
+  bit              head_by_pulse [4];
+  bit              loads_hold_ports;
+  logic [3:0]      held_by_load;
+  logic [3:0]      refilling;
   logic [31:0]     stalls_read;
   realtime         core_release_time;
 
@@ -476,6 +487,9 @@ module tb_mxu;
       last_op_cycle[c] = cycle;
       max_op_gap[c] = 0;
       next_slot[c] = 0;
+      for (int s = 0; s < 8; s++) begin
+        slot_loaded[c][s] = 0;
+      end
     end
     credit_due.delete();
     row_cycles.delete();
@@ -504,6 +518,9 @@ module tb_mxu;
     stall_cores = '0;
     hold_beats = 0;
     first_ready_grants = 0;
+    loads_hold_ports = 0;
+    case_unloaded = 0;
+    case_behind_load = 0;
     stalls_read = '0;
     core_release_time = 0;
     random_state = 64'h9e37_79b9_7f4a_7c15;
@@ -701,6 +718,7 @@ module tb_mxu;
         load.held = command.held;
         pending_loads[core].push_back(load);
         slot_load[core][command.slot] = loads_accepted[core];
+        slot_loaded[core][command.slot] = 1;
         loads_accepted[core]++;
       end
       OP_MAC, OP_MUL: begin
@@ -782,6 +800,7 @@ module tb_mxu;
         end else begin
           load = pending_loads[c].pop_front();
           pulse_log[c].push_back(cycle);
+          load_pulse[c].push_back(cycle);
           if (rsp_slot[c] !== 3'(load.slot)) begin
             fail($sformatf("core %0d: rsp_slot %0d, expected %0d (LOAD pulses out of program order)", c, rsp_slot[c], load.slot));
           end
@@ -1075,6 +1094,8 @@ module tb_mxu;
       stall_queue[c].delete();
       landing[c].delete();
       store_row_due[c].delete();
+      load_pulse[c].delete();
+      head_by_pulse[c] = 0;
       head_since[c] = 0;
       last_grant[c] = -1;
       last_accept[c] = -1;
@@ -1086,6 +1107,8 @@ module tb_mxu;
     end
     saturated = '0;
     saturation_over = '0;
+    held_by_load = '0;
+    refilling = '0;
   endfunction
 
   function automatic void queue_for_grant(int core, command_t command);
@@ -1096,6 +1119,8 @@ module tb_mxu;
     entry.op = command.op;
     entry.load = (command.op == OP_STORE) ? -1 : slot_load[core][command.slot];
     entry.accepted = cycle;
+    entry.behind = loads_accepted[core] - 1;
+    entry.unloaded = command.op != OP_STORE && !slot_loaded[core][command.slot];
     if (stall_queue[core].size() == 0) begin
       head_since[core] = cycle + HEAD_DELAY;
       if (last_grant[core] + 1 > head_since[core]) begin
@@ -1106,6 +1131,26 @@ module tb_mxu;
     port_commands[core]++;
   endfunction
 
+  // Return the cycle from which a core's first queued command is at the head, or -1 while the LOAD
+  // ahead of it in the command buffer has given no pulse
+  function automatic longint head_from(int core);
+    queued_t head;
+    longint  from;
+    head = stall_queue[core][0];
+    from = head_since[core];
+    head_by_pulse[core] = 0;
+    if (head.behind >= 0) begin
+      if (head.behind >= load_pulse[core].size()) begin
+        return -1;
+      end
+      if (load_pulse[core][head.behind] + 1 > from) begin
+        from = load_pulse[core][head.behind] + 1;
+        head_by_pulse[core] = 1;
+      end
+    end
+    return from;
+  endfunction
+
   // Return the cycle from which a core's head is a MAC or MUL with its beat landed, or -1
   function automatic longint head_ready_from(int core);
     queued_t head;
@@ -1114,7 +1159,10 @@ module tb_mxu;
       return -1;
     end
     head = stall_queue[core][0];
-    ready_from = head_since[core];
+    ready_from = head_from(core);
+    if (ready_from < 0) begin
+      return -1;
+    end
     if (head.load >= 0) begin
       if (head.load >= landing[core].size()) begin
         return -1;
@@ -1142,15 +1190,26 @@ module tb_mxu;
   function automatic void count_stall_cycle(longint t, logic [3:0] grants);
     logic [3:0] ready;
     longint     ready_from [4];
+    longint     head_cycle;
     bit         granted;
     bit         waiting;
+    bit         unloaded;
+    bit         by_pulse;
     granted = 0;
     waiting = 0;
+    unloaded = 1;
+    by_pulse = 0;
     for (int c = 0; c < 4; c++) begin
       ready_from[c] = head_ready_from(c);
       ready[c] = ready_from[c] >= 0 && ready_from[c] <= t;
-      waiting |= stall_queue[c].size() > 0 && stall_queue[c][0].op != OP_STORE && head_since[c] <= t && !ready[c];
-      if (ready[c] && !saturated[c]) begin
+      head_cycle = (stall_queue[c].size() > 0) ? head_from(c) : -1;
+      waiting |= stall_queue[c].size() > 0 && stall_queue[c][0].op != OP_STORE && head_cycle >= 0 && head_cycle <= t
+                 && !ready[c];
+      if (ready[c]) begin
+        unloaded &= stall_queue[c][0].unloaded;
+        by_pulse |= head_by_pulse[c];
+      end
+      if (ready[c] && !saturated[c] && !refilling[c]) begin
         fail($sformatf("stall count: core %0d has a ready head in cycle %0d while its port is not full", c, t));
       end
     end
@@ -1178,6 +1237,10 @@ module tb_mxu;
     end
     if (ready == 4'b0 && waiting && !granted) begin
       case_waiting++;
+    end
+    if (ready != 4'b0 && !granted) begin
+      case_unloaded += unloaded;
+      case_behind_load += by_pulse;
     end
     void'(stall_model.step(ready, granted));
   endfunction
@@ -1215,8 +1278,39 @@ module tb_mxu;
       end
     end
 
+    // Follow a port held by a LOAD in its command buffer. Every queued command waits behind that LOAD, so
+    // no grant is hidden while it waits. After its pulse the queue refills, and the port must then hold
+    // exactly 12 commands when cmd_ready drops, or a grant passed without a pulse.
+    if (loads_hold_ports) begin
+      for (int c = 0; c < 4; c++) begin
+        if (held_by_load[c] && pending_loads[c].size() == 0) begin
+          held_by_load[c] = 1'b0;
+          refilling[c] = 1'b1;
+          $display("%0t: core %0d: LOAD reserved from the command buffer in cycle %0d, queue refilling", $realtime, c,
+                   load_pulse[c][load_pulse[c].size() - 1] - 1);
+        end else if (refilling[c] && saturated[c]) begin
+          refilling[c] = 1'b0;
+          if (port_commands[c] != PORT_COMMANDS) begin
+            fail($sformatf("stall count: core %0d: port full again with %0d commands, not %0d, so a grant went unseen",
+                           c, port_commands[c], PORT_COMMANDS));
+          end
+        end else if (stall_cores[c] && !saturated[c] && !held_by_load[c] && !refilling[c] && !saturation_over[c]
+                     && presenting[c] && cmd_ready[c] !== 1'b1 && pending_loads[c].size() > 0 && port_commands[c] > 0) begin
+          held_by_load[c] = 1'b1;
+          $display("%0t: core %0d: port held by a LOAD, cmd_ready low in cycle %0d after %0d commands behind it",
+                   $realtime, c, cycle, port_commands[c]);
+          for (int i = 0; i < stall_queue[c].size(); i++) begin
+            if (stall_queue[c][i].behind < load_pulse[c].size()) begin
+              fail($sformatf("stall count: core %0d: a command ahead of the waiting LOAD could be granted unseen", c));
+              break;
+            end
+          end
+        end
+      end
+    end
+
     // Land the held beats once every port is full
-    if (hold_beats && (saturated & stall_cores) == stall_cores) begin
+    if (hold_beats && ((saturated | held_by_load) & stall_cores) == stall_cores) begin
       hold_beats = 0;
       $display("%0t: ports %b full, held beats released", $realtime, stall_cores);
     end
@@ -1818,6 +1912,8 @@ module tb_mxu;
     stall_model.reset();
     case_grants = 0;
     case_waiting = 0;
+    case_unloaded = 0;
+    case_behind_load = 0;
     stall_cores = cores;
     hold_beats = 1;
     stall_tracking = 1;
@@ -1834,9 +1930,13 @@ module tb_mxu;
       hold_beats = 0;
     end
     wait_idle(4000, name);
+    if (((held_by_load | refilling) & stall_cores) != '0) begin
+      fail($sformatf("%s: ports %b never full again after their LOAD", name, (held_by_load | refilling) & stall_cores));
+    end
     stall_tracking = 0;
     stall_cores = '0;
     first_ready_grants = 0;
+    loads_hold_ports = 0;
     read_status(REG_STALLS, value);
     $display("%0t: %s: STALLS grew by %0d, the model counts %0d, over %0d grants and %0d cycles in which heads only waited for beats",
              $realtime, name, value - stalls_start, stall_model.count, case_grants, case_waiting);
@@ -1844,6 +1944,15 @@ module tb_mxu;
       fail($sformatf("%s: STALLS grew by %0d, the model counts %0d", name, value - stalls_start, stall_model.count));
     end
   endtask
+
+  // Fail a case that counted no cycle of the kind that it is written for
+  function automatic void expect_case_cycles(string name, string kind, longint value);
+    if (value == 0) begin
+      fail($sformatf("%s: no counted cycle %s", name, kind));
+    end else begin
+      $display("%0t: %s: %0d counted cycles %s", $realtime, name, value, kind);
+    end
+  endfunction
 
   // Open a core's part of a stall case with a LOAD whose beat is held
   function automatic void push_case_load(int core, int slot);
@@ -2701,6 +2810,7 @@ module tb_mxu;
 
   task automatic test_stalls();
     logic [31:0] start;
+    string       name;
 
     // Stream MACs on a resident tile, each granted in its first ready cycle
     push_load(1, 4, 1);
@@ -2758,6 +2868,33 @@ module tb_mxu;
       end
       stall_case_end($sformatf("%0d cores on two banks", cores), start);
     end
+
+    // Swap tiles in for MACs and a MUL on slots that were never loaded, which read zero and so count
+    name = "MACs on slots never loaded";
+    stall_case_begin(4'b1000, start);
+    push_case_load(3, 0);
+    push_op(3, OP_MAC, 0, 0);
+    push_macs(3, 2, 7, 4);
+    push_op(3, OP_MUL, 1, 6);
+    push_macs(3, 1, 6, 3);
+    push_macs(3, 2, 7, 2);
+    push_case_stores(3, 4'b0111);
+    stall_case_end(name, start);
+    expect_case_cycles(name, "with only slots never loaded at the ready heads", case_unloaded);
+
+    // Hold a second LOAD of a slot in the command buffer until the first beat lands. Behind it, a MUL on a
+    // landed slot swaps its tile in, and MACs then wait for the second beat.
+    name = "MACs behind a LOAD held in the command buffer";
+    stall_case_begin(4'b0010, start);
+    loads_hold_ports = 1;
+    push_case_load(1, 3);
+    push_load(1, 3, 40);
+    push_op(1, OP_MUL, 2, 5);
+    push_macs(1, 2, 5, 3);
+    push_macs(1, 2, 3, 3);
+    push_case_stores(1, 4'b0100);
+    stall_case_end(name, start);
+    expect_case_cycles(name, "with a head that left the command buffer after the LOAD's pulse", case_behind_load);
     check_counters("stall cases");
   endtask
 
