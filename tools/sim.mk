@@ -1,7 +1,7 @@
 # Simulation of the top-level testbench
 
 BENCH_DIR         := build/tb
-BENCH_RUNS        := workload fast_l2 four_cores swap_race store_stream slow_core core_reset ring_reset ring order ring_node
+BENCH_RUNS        := workload fast_l2 four_cores swap_race store_stream slow_core core_reset ring_reset ring order ring_node stalls
 BENCH_PERIOD_NS   := 1.0
 BENCH_FILES       := model/mxu_model.sv $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_64x64.sv tb/tb_mxu.sv
 BENCH_CELL_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -50,7 +50,7 @@ ring-chain:
 	test "$$result" = "BENCH PASS"
 
 # Run short tests in four states, where the bench fails on any unknown control output after reset
-XCHECK_RUNS := core_reset ring_node
+XCHECK_RUNS := core_reset ring_node ring
 
 xcheck:
 	@mkdir -p $(BENCH_DIR)
@@ -83,5 +83,58 @@ xcheck-netlist: $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
 	  result=$$(tail -n 1 $(BENCH_DIR)/xcheck_netlist_$$run.log); \
 	  echo "xcheck: $$run on the routed top: $${result:-no output} ($(BENCH_DIR)/xcheck_netlist_$$run.log)"; \
 	  test "$$result" = "BENCH PASS" && ! grep -q 'unknown' $(BENCH_DIR)/xcheck_netlist_$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# The stall run on a copy of the RTL with the stall rule of release 2.1
+# The run must end in BENCH FAIL with a failure line of every case named
+# here, one name a field.
+STALLS_MUTANT_DIR   = $(BENCH_DIR)/mutant
+STALLS_MUTANT_PATCH := tests/cases/stalls_head_mac.patch
+STALLS_MUTANT_FILES = $(patsubst rtl/%,$(STALLS_MUTANT_DIR)/rtl/%,$(BENCH_FILES))
+STALLS_NEW_CASES    := MACs on slots never loaded;MACs behind a LOAD held in the command buffer
+
+.PHONY: bench-stalls-mutant bench-netlist
+
+bench-stalls-mutant:
+	@rm -rf $(STALLS_MUTANT_DIR) && mkdir -p $(STALLS_MUTANT_DIR)
+	@cp -r rtl $(STALLS_MUTANT_DIR)/rtl
+	@patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(STALLS_MUTANT_DIR) \
+	  < $(STALLS_MUTANT_PATCH) > $(STALLS_MUTANT_DIR)/patch.log 2>&1 \
+	  || { cat $(STALLS_MUTANT_DIR)/patch.log; echo "FAIL  $(STALLS_MUTANT_PATCH) does not apply to rtl/"; exit 1; }
+	@echo "bench: run stalls on $(STALLS_MUTANT_DIR)/rtl, patched with $(STALLS_MUTANT_PATCH)"
+	@$(BENCH_POPPY) $(STALLS_MUTANT_FILES) $(BENCH_CELL_MODELS) +test=stalls +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(STALLS_MUTANT_DIR)/stalls.log 2>&1 || true; \
+	log=$(STALLS_MUTANT_DIR)/stalls.log; \
+	result=$$(tail -n 1 $$log); \
+	echo "bench: stalls on the mutant: $${result:-no output} ($$log)"; \
+	status=0; \
+	test "$$result" = "BENCH FAIL" || { echo "FAIL  the mutant must end in BENCH FAIL"; status=1; }; \
+	cases='$(STALLS_NEW_CASES)'; IFS=';'; \
+	for name in $$cases; do \
+	  line=$$(grep '^ERROR' $$log | grep -F -m 1 "$$name: STALLS grew by" || true); \
+	  if [ -n "$$line" ]; then \
+	    echo "PASS  $$line"; \
+	  else \
+	    echo "FAIL  no failure line of the case $$name"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The runs of the stall and register checks on the routed top's netlist
+# The slices stay RTL, as in the four-state runs above.
+NETLIST_RUNS := stalls ring core_reset ring_reset
+
+bench-netlist: $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
+	@mkdir -p $(BENCH_DIR)
+	@status=0; \
+	for run in $(NETLIST_RUNS); do \
+	  echo "bench: run $$run on the routed top"; \
+	  $(SCAN_POPPY) --top tb_mxu $(XCHECK_NETLIST_FILES) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_DIR)/netlist_$$run.log 2>&1 || true; \
+	  grep -m 10 '^ERROR' $(BENCH_DIR)/netlist_$$run.log || true; \
+	  result=$$(tail -n 1 $(BENCH_DIR)/netlist_$$run.log); \
+	  echo "bench: $$run on the routed top: $${result:-no output} ($(BENCH_DIR)/netlist_$$run.log)"; \
+	  test "$$result" = "BENCH PASS" || status=1; \
 	done; \
 	exit $$status
