@@ -776,3 +776,64 @@ the faults that it showed.
      - testbench ``core_reset``, ``STALLS`` across ``rst_n`` alone (the
        old count as a range, then the cleared count within 100 cycles)
      - I: Resets
+
+Release 2.3: the fold and the spare plan
+----------------------------------------
+
+The plan of release 2.3 (the change of release 2.2 folded into the sources,
+the ring node's second spare cluster and the top's spares held before
+legalization, as in *Vestibule-MXU specification*, section Spare cells,
+at commit ad1fd5c) was reviewed from the requirements, that plan, the 2.2
+map and the placed 2.3 top. The reviewer ran no flow stage. It applied the
+three 2.2 patches to the 2.1 sources and found them equal to the folded
+sources apart from the ``REVISION`` constant, measured the distances from
+the ring node's registers to both of its clusters, put every free centre
+of the top through the spare script's placement arithmetic, and ran the
+floorplan check on the routed top. A 2.2-like register read and the step
+of ``REVISION`` from 0x2300 to 0x2301 fit in the two clusters with one
+group each, and the held spares stayed legal in every case. The rows below
+are the faults that it showed. The stall cases of findings M3 and M4 of
+release 2.2 now have directed tests (testbench ``stalls``, cases "MACs on
+slots never loaded" and "MACs behind a LOAD held in the command buffer").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - N1
+     - ``make handoff`` stopped with "No rule to make target
+       eco/stalls_revision.map": the release 2.2 rules still made the
+       hand-off of the removed ECO configuration a part of it.
+     - low
+     - The metal-only ECO stage is made generic for both levels and
+       drives the metal-only trials; the hand-off no longer names the 2.2
+       configuration.
+     - ``make handoff``, a step of ``make signoff`` through both levels'
+       hand-off targets
+     - S: Spare cells, A later fix
+   * - N2
+     - Both ring node clusters had ``ring_clk`` flip-flops, since both
+       voted by the node's registers, while 638 of the 728 registers within
+       31 um of the second are on ``clk``. Seven counter registers lay
+       31.2 to 34.5 um from the nearest ``clk`` spare flip-flop.
+     - low
+     - The node's second cluster takes its flip-flop's clock from the
+       registers within reach, which gives ``clk``.
+     - the placement report of each cluster's flip-flop clock
+     - S: Spare cells, Spare flip-flop clock
+   * - N3
+     - A held cluster whose row met a tap stepped past it and moved its
+       measured centre by up to 0.615 um (36 free centres at x = 50.577 um),
+       beyond the 0.5 um that the distance rule keeps for legalization,
+       so a cell at 30.50 um from the planned centre would read 31.12 um.
+     - low
+     - A held cluster's centre keeps a micron clear of the fixed cells of
+       its rows, so no row steps.
+     - the floorplan check on the final layout (``spare_distance``)
+     - S: Spare cells, Placement

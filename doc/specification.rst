@@ -630,12 +630,14 @@ holds no coordinates:
    the H-tree's path: its trunk up the spine's centre and its two bars
    between the slice clock pins, each with 2.16 um beside it. The H-tree
    is built after placement, so its path is found from the slice clock
-   pins in the same way as the tree's script finds it.
+   pins in the same way as the tree's script finds it. At the top the
+   cluster also keeps a micron clear of the fixed cells in its rows (the
+   taps), so that none of its rows has to step past one.
 4. The cells of a cluster stand side by side in four rows around the
    centre. In the slice the detailed placement legalizes them with the
-   rest. At the top they are held in place (FIRM) as they are placed, each
-   stepping past the fixed cells of its row, and the detailed placement
-   moves the other cells around them (``spare_hold_before_legalizing``).
+   rest. At the top they are held in place (FIRM) as they are placed, and
+   the detailed placement moves the other cells around them
+   (``spare_hold_before_legalizing``).
    The command queues' flops pack the top's south band, and legalized with
    them a cluster there spread to 3.5 um, beyond the 3 um that the
    distance rule allows for a cluster. Every spare is then held in place
@@ -666,8 +668,10 @@ Spare flip-flop clock
 The spare flip-flop hangs on the clock tree from the start: its clock pin is
 on the clock net of its domain, its data is tied low and its output is open.
 A cluster seeded at a unit takes the domain of most of that unit's
-registers, so the clusters at the ring's node have a ``ring_clk`` flop, and
-any other cluster the domain of most registers within reach. The tree
+registers, so the first cluster at the ring's node has a ``ring_clk`` flop,
+and any other cluster the domain of most registers within reach. The ring
+node's second cluster is one of these, and its flop is on ``clk``, since
+most registers around it are the counters and the drain's. The tree
 builder then counts the flop's load and balances it with the rest, and a
 metal-only fix needs no clock route: it frees the data input and joins the
 output. The other choice, a tied clock pin that a fix routes to a leaf net,
