@@ -50,3 +50,7 @@ metal-r1,686cc75,mxu_top,6_final (metal-only ECO),99.3 top (sign-off) / 74.8 (ro
 record-2.2,6dae2b7,mxu_top_eco,6_final (metal-only ECO),99.3 top / 50.0 flat,0,2.5 top / 1.8 flat,0,0,5276,"make mxu_top_eco-signoff --record on the 2.1 release build: SIGNOFF PASS mxu_top_eco (30 passed) in 1472 s, frozen goals met (1 added, 30 rerouted), mutants 28 of 30 and 20 of 20; every own check of the ECO passed with its bad case; workload STALLS 10 (2.1: 28)"
 ci-2.2,0fb5d45,both,3_place,41.5 slice / 77.2 top (placed),0,not timed,0,not routed,9761 / 17648 synthesized,".ci/run on a clean clone with an empty HOME: 13 of 13 steps passed in 851 s, the release run starting beside it for its last 4 minutes; the new step is sign-off of lock, design and bench of the ECO configuration (104 s)"
 release-2.2,eb8be27,both + ECO,6_final (GDS) + metal-only ECO,56.5 slice / 99.3 top / 50.0 flat,0,13.3 slice / 2.5 top / 1.8 flat,0,0,1770 / 5276,"make signoff --release from an empty build: SIGNOFF PASS mxu_slice, mxu_top and mxu_top_eco (31 passed, lock compared, record checked), 50 of 50 steps in 4608 s; final DEF files equal to the record runs (2.1 levels and the ECO'd top); frozen goals 1 added, 30 rerouted"
+top-r17,585e21d,mxu_top,6_final (GDS),76.0 top (router) / 50.0 flat,0,9.1 top (router) / 7.1 flat,0,not judged,5275.7,first top of 2.3 from the folded RTL with two ring node clusters; floorplan check of the final layout failed spare_count (cluster 02 spread to 3.51 um by legalization in the packed south band) and spare_distance (31.62 um); hold buffers 7.01%
+top-r18,ad1fd5c,mxu_top,6_final (GDS),78.9 top (router) / 50.0 flat,0,9.1 top (router) / 5.9 flat,0,not judged,5323.4,"spares held before legalization: every cluster within 1.89 x 1.08 um, floorplan check passed (29.57 um); offset -8.6 ps SS, +6.5 ps FF; hold buffers 7.58%; the review found N1 to N3"
+record-2.3,b5ca14a,both,6_final (GDS),56.5 slice / 101.2 top / 50.0 flat,0,13.3 slice / 7.7 top / 7.4 flat,0,0,1770 / 5216,"make signoff --record on the build of top-r19 (review fixes in c37fa6d): SIGNOFF PASS at both levels, 34 of 34 steps in 2092 s (CI beside it for 13 minutes); offset -7.7 ps SS, +7.1 ps FF; hold buffers 6.82%; slice DEF equal to 2.1's"
+ci-2.3,b5ca14a,both,3_place,41.5 slice / 105.3 top (placed),0,not timed,0,not routed,9761 / 17781 synthesized,".ci/run on a clean clone with an empty HOME: 13 of 13 steps passed in 762 s, the record run beside it; new step: the stall run on the 2.1-rule mutant (1 s)"

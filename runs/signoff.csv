@@ -5,6 +5,7 @@ mxu_slice,bench_macs_per_cycle,64
 mxu_slice,bench_store_rows_per_cycle,1
 mxu_slice,bench_store_to_first_row_cycles,8
 mxu_slice,bench_store_to_pins_cycles,5
+mxu_slice,bench_workload_stalls,10
 mxu_slice,cell_area_um2,1769.68
 mxu_slice,core_area_um2,3547.1
 mxu_slice,die_area_um2,3810.47
@@ -23,36 +24,17 @@ mxu_top,bench_macs_per_cycle,64
 mxu_top,bench_store_rows_per_cycle,1
 mxu_top,bench_store_to_first_row_cycles,8
 mxu_top,bench_store_to_pins_cycles,5
-mxu_top,cell_area_um2,5275.64
+mxu_top,bench_workload_stalls,10
+mxu_top,cell_area_um2,5215.62
 mxu_top,core_area_um2,24427.2
 mxu_top,die_area_um2,25110.2
 mxu_top,excepted_endpoints,456
 mxu_top,exceptions,8
-mxu_top,hold_slack_ns,0.002454
+mxu_top,hold_slack_ns,0.007731
 mxu_top,max_delays_ns,1
 mxu_top,period_ns,1
-mxu_top,power_mw,95.3254
-mxu_top,setup_slack_ns,0.099427
-mxu_top,synth_cells,17648
+mxu_top,power_mw,95.1761
+mxu_top,setup_slack_ns,0.101159
+mxu_top,synth_cells,17781
 mxu_top,timed_endpoints,34658
-mxu_top,wire_length_um,277081
-mxu_top_eco,bench_grant_to_update_cycles,6
-mxu_top_eco,bench_load_to_reservation_cycles,3
-mxu_top_eco,bench_macs_per_cycle,64
-mxu_top_eco,bench_store_rows_per_cycle,1
-mxu_top_eco,bench_store_to_first_row_cycles,8
-mxu_top_eco,bench_store_to_pins_cycles,5
-mxu_top_eco,bench_workload_stalls,10
-mxu_top_eco,cell_area_um2,5275.64
-mxu_top_eco,core_area_um2,24427.2
-mxu_top_eco,die_area_um2,25110.2
-mxu_top_eco,excepted_endpoints,456
-mxu_top_eco,exceptions,8
-mxu_top_eco,hold_slack_ns,0.002466
-mxu_top_eco,max_delays_ns,1
-mxu_top_eco,period_ns,1
-mxu_top_eco,power_mw,95.3289
-mxu_top_eco,setup_slack_ns,0.099263
-mxu_top_eco,synth_cells,17681
-mxu_top_eco,timed_endpoints,34658
-mxu_top_eco,wire_length_um,277218
+mxu_top,wire_length_um,269332
