@@ -8,20 +8,77 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-Release 2.2 changes the top in its metal and via layers alone, and the
-next section says what that changes for you. The other figures on this
-page are those of release 2.1, which 2.2 keeps unless that section says
-otherwise. They come from run record-2.1, which
-is one ``make signoff`` from a clean checkout with an empty build folder,
-except where a table names another run. The release run of 2.1 (commit
-c9eb28a) built the same final layouts byte for byte. That run built both levels with
-the timing ECO, judged them with the whole sign-off, timed them flat,
-measured the slice port budgets, simulated the scan shift and wrote the
-hand-off views. Every figure names its run, in its table or in the text
-before it, and "flat" marks a figure of flat timing of both levels. Limits
-and settings name no run. runs/release-2.1.rst gives the figures of
-releases 2.0 and 2.1 side by side, and runs/release-2.0.rst those of
-releases 1.2 and 2.0.
+Release 2.3 is the current release. It has the function of release 2.2 in
+new base layers of the top, and the slices of release 2.1, and the next
+section says what that changes for you. The figures on this page come from
+run release-2.3, except where a table names another run. That run is one
+``make signoff`` from a clean checkout with an empty build folder, which
+built both levels with the timing ECO, judged them with the whole sign-off,
+timed them flat, measured the slice port budgets, simulated the scan shift
+and wrote the hand-off views. Every figure names its run, in its table or
+in the text before it, and "flat" marks a figure of flat timing of both
+levels. Limits and settings name no run. *Release history* compares the
+figures of each release with those of the release before.
+
+What changed for you in release 2.3
+-----------------------------------
+
+Release 2.3 is a new base release. Its function at the ports is that of
+release 2.2: ``STALLS`` counts by the rule of release 2.2 (*Vestibule-MXU
+interface*, section Configuration ring), and ``REVISION`` (ring register 5)
+reads 0x0000_2300, the base layers of release 2.3 with metal revision 0.
+Software tells the releases apart by register 5:
+
+=================  ===============  ==================================================
+Register 5 reads   Release          ``STALLS`` counts
+=================  ===============  ==================================================
+0                  2.1 and older    every cycle with a MAC or MUL at a queue head and
+                                    none granted, waits for beats included
+0x0000_2101        2.2              the cycles with a ready MAC or MUL at a queue head
+                                    and none granted
+0x0000_2300        2.3              as release 2.2
+=================  ===============  ==================================================
+
+The slices are those of release 2.1. The slice's layout rebuilds byte for
+byte (final DEF 8977c236...), so its GDS is unchanged. The top was
+synthesized, placed, routed and closed again at 1.000 ns from the sources
+that now hold the change, with the floorplan, the outline and the spare
+plan of release 2.1 and one more spare cluster at the ring node. Every
+mask of the top therefore changes. The 30 nets that release 2.2 rerouted
+through the spares are gone, and every spare is free again. The views of
+the top that changed:
+
+* the GDS, with the top's new cells and wires around the unchanged slices.
+* the netlist and the SPEF of each corner.
+* the Liberty views of each corner, the SDC of both modes and the mean
+  register latencies (``mxu_top_SS.clock``, ``_TT.clock``, ``_FF.clock``),
+  all written from the new layout.
+* the LEF abstract. Its pins equal those of release 2.2 by the pin
+  comparison (all 778, run release-2.3), and the outline is the same, but its obstructions
+  follow the new cells and wires and can differ in every shape
+  (17,022 rectangles against 18,114).
+
+The pins, the port budgets, the resets and the supply pins are those of
+release 2.2. Balance the ``clk`` pin in your tree to the new mean arrivals
+(section Clocks). The slack left at each interface is in section Port
+budgets.
+
+==================================================  ==============  ==============
+Figure                                              release 2.2     release 2.3
+==================================================  ==============  ==============
+Setup at SS, top and flat (ps)                      +99.3, +50.0    +101.2, +50.0
+Hold at FF, top and flat (ps)                       +2.5, +1.8      +7.7, +7.4
+``clk``, mean arrival at the top's registers, SS,   323.4, 233.1,   327.8, 236.1,
+TT and FF (ps)                                      183.9           185.9
+``ring_clk``, mean arrival at its registers, SS,    160.6, 123.8,   158.3, 122.2,
+TT and FF (ps)                                      103.4           102.2
+Static drop, top                                    1.34%           1.34%
+Workload power at TT, unit                          95.33 mW        95.18 mW
+==================================================  ==============  ==============
+
+The release 2.2 column is from run record-2.2, and its clock arrivals are
+those of record-2.1, which release 2.2 kept within 0.1 ps. The release 2.3
+column is from run release-2.3.
 
 What changed for you in release 2.2
 -----------------------------------
@@ -314,14 +371,14 @@ Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ==============================================  ==============  =====  ==============  =================
 Figure (ps)                                     SS              TT     FF              Run
 ==============================================  ==============  =====  ==============  =================
-``clk``, mean arrival at the registers          323.4           233.1  183.9           record-2.1
-``clk``, port register farthest from that mean  15.2            12.5   11.8            record-2.1
-``clk``, the four slice clock pins              137.0 to 137.5         72.9 to 73.3    record-2.1, flat
-``clk``, earliest of the 16,166 registers       319.7                  179.0           record-2.1, flat
-``clk``, latest register (insertion delay)      363.9                  212.1           record-2.1, flat
-``clk``, skew over all registers                44.2                   33.1            record-2.1, flat
-``clk``, the eight memory clock pins            367.6 to 371.5         193.9 to 197.6  record-2.1, flat
-``ring_clk``, mean arrival at its registers     160.6           123.8  103.4           record-2.1
+``clk``, mean arrival at the registers          327.8           236.1  185.9           record-2.3
+``clk``, port register farthest from that mean  9.6             7.5    6.9             record-2.3
+``clk``, the four slice clock pins              141.0 to 141.3         73.7 to 74.0    record-2.3, flat
+``clk``, earliest of the 16,166 registers       335.2                  179.7           record-2.3, flat
+``clk``, latest register (insertion delay)      367.4                  207.3           record-2.3, flat
+``clk``, skew over all registers                32.2                   27.6            record-2.3, flat
+``clk``, the eight memory clock pins            371.4 to 374.9         194.5 to 198.1  record-2.3, flat
+``ring_clk``, mean arrival at its registers     158.3           122.2  102.2           record-2.3
 ==============================================  ==============  =====  ==============  =================
 
 Flat timing measures the tree at SS and FF (*Vestibule-MXU clocking*,
@@ -397,18 +454,23 @@ The slack left inside the block with these budgets, in mode ``func``, is
 given below. It belongs to the block's layout and can be used outside only
 when you time the chip with the block's Liberty view rather than with the
 budgets. Sign-off reports no slack by port, so these figures were read with
-the router's timer on the final database of record-2.1 and the hand-off's
+the router's timer on the final database of record-2.3 and the hand-off's
 parasitics, in one session for each corner (``make port-slack``).
 
 ==================  ===========  ==========  ===========  ==========  ==============
 Interface           Input        Input       Output       Output      Run
                     setup, SS    hold, FF    setup, SS    hold, FF
 ==================  ===========  ==========  ===========  ==========  ==============
-Core ports          204.4        18.7        184.0        6.3         record-2.1
-L2 load return      120.0        11.9        208.3        25.5        record-2.1
-L2 store            280.8        25.3        291.3        23.2        record-2.1
-Ring and straps     1831.5       14.7        2575.8       43.9        record-2.1
+Core ports          222.3        7.0         209.2        29.1        record-2.3
+L2 load return      123.5        7.2         220.4        43.9        record-2.3
+L2 store            257.4        30.6        264.5        27.5        record-2.3
+Ring and straps     1895.2       11.1        2422.1       39.4        record-2.3
 ==================  ===========  ==========  ===========  ==========  ==============
+
+The new top of release 2.3 keeps less input hold slack on the core ports
+and the L2 load return (7.0 and 7.2 ps, against 18.7 and 11.9 ps in
+record-2.1), since its hold repair stops where timing is met, and all four
+interfaces are still met at every corner.
 
 Release 2.0 left 210.4, 153.4, 294.2 and 1953.6 ps of input setup slack
 and 17.1, 9.5, 19.2 and 16.8 ps of input hold slack on the four interfaces
@@ -615,11 +677,11 @@ The two add along a path into a slice. The drop was analysed at TT in mode
 ============================================  ======  ======================================  ================
 Part of the path                              Limit   Measured                                Run
 ============================================  ======  ======================================  ================
-Top, feed points to slice pins and top cells  1.5%    1.34% of ``VSS`` (9.35 mV), 1.28% of    record-2.1
+Top, feed points to slice pins and top cells  1.5%    1.34% of ``VSS`` (9.35 mV), 1.28% of    record-2.3
                                                       ``VDD`` (8.98 mV)
-Slice, its pins to its cells                  0.5%    0.31%                                   record-2.1
-Both, along a path into a slice               2.0%    1.65% at most, the sum of the two       record-2.1
-Left to the parent, up to the feed points     0%      0.35%, with the assumed feed only       record-2.1
+Slice, its pins to its cells                  0.5%    0.31%                                   record-2.3
+Both, along a path into a slice               2.0%    1.65% at most, the sum of the two       record-2.3
+Left to the parent, up to the feed points     0%      0.35%, with the assumed feed only       record-2.3
 ============================================  ======  ======================================  ================
 
 Under the limits the block takes the whole 2% (2% less the 1.5% at the top
@@ -726,8 +788,8 @@ items). The gaps in the hand-off views are listed in the section above.
 * The protocol models run at a reduced size of two cores and three
   contexts. Starvation with four cores and the service bound of 200 cycles
   are checked by the testbench only.
-* Hold buffers take 6.59% of the top's cell area in record-2.1 (6.90% in
-  release 2.0, 5.94% in release 1.2), against a limit of 8%. Most of them sit on the paths into
+* Hold buffers take 6.82% of the top's cell area in record-2.3 (6.59% in
+  release 2.1, 6.90% in release 2.0, 5.94% in release 1.2), against a limit of 8%. Most of them sit on the paths into
   the landing register, the 32 operand slots and the command ports.
 * The top's flow does not see the slice port budgets, because the slices'
   timing views show only their short paths from the pins. ``make
