@@ -237,23 +237,23 @@ The figures below come from the routed layouts with extracted parasitics,
 timed flat with the netlists of both levels by ``make flat-timing``, which
 measures the tree at SS and FF. Each arrival is the late arrival at the
 rising edge with the 5% derate, and the skew is the latest of these less
-the earliest, over the top's and the slices' registers. The release 1.2
-columns are from runs/release-1.2.rst, the release 2.0 columns from
-runs/release-2.0.rst and the release 2.1 columns from run record-2.1
-(runs/record-2.1.rst), whose final layouts the release run of 2.1 built
-again.
+the earliest, over the top's and the slices' registers. The release 2.0
+columns are from runs/release-2.0.rst, the release 2.1 columns from run
+record-2.1 (runs/record-2.1.rst) and the release 2.3 columns from run
+release-2.3, each of whose final layouts its release run built again.
+Release 1.2's figures stand in its run record.
 
 ========================================  ==============  ==============  ==============  ============  ============  ============
-Figure (ps)                               1.2 SS          2.0 SS          2.1 SS          1.2 FF        2.0 FF        2.1 FF
+Figure (ps)                               2.0 SS          2.1 SS          2.3 SS          2.0 FF        2.1 FF        2.3 FF
 ========================================  ==============  ==============  ==============  ============  ============  ============
-Root output                               88.8            92.3            88.9            44.3          45.5          44.2
-Slice clock pins                          137.0 to 137.3  131.4 to 132.2  137.0 to 137.5  72.8 to 73.0  69.0 to 69.8  72.9 to 73.3
-Top registers of ``clk``, mean            323.4           339.5           343.4           185.0         193.4         194.3
-Slice registers, mean                     331.3           347.2           349.6           176.2         184.2         186.3
-Offset, top less slices                   -7.9            -7.7            -6.2            +8.8          +9.2          +8.0
-Earliest register                         307.5           328.2           319.7           166.3         176.0         179.0
-Latest register, insertion delay          344.1           358.8           363.9           195.7         205.6         212.1
-Skew over all ``clk`` registers           36.6            30.6            44.2            29.4          29.6          33.1
+Root output                               92.3            88.9            96.2            45.5          44.2          47.4
+Slice clock pins                          131.4 to 132.2  137.0 to 137.5  141.0 to 141.3  69.0 to 69.8  72.9 to 73.3  73.7 to 74.0
+Top registers of ``clk``, mean            339.5           343.4           345.5           193.4         194.3         194.1
+Slice registers, mean                     347.2           349.6           353.1           184.2         186.3         187.0
+Offset, top less slices                   -7.7            -6.2            -7.7            +9.2          +8.0          +7.1
+Earliest register                         328.2           319.7           335.2           176.0         179.0         179.7
+Latest register, insertion delay          358.8           363.9           367.4           205.6         212.1         207.3
+Skew over all ``clk`` registers           30.6            44.2            32.2            29.6          33.1          27.6
 ========================================  ==============  ==============  ==============  ============  ============  ============
 
 Every figure is within its limit: 595 ps of insertion delay, 100 ps of skew
@@ -265,7 +265,11 @@ BUFx12 RVT taps, which reach the slice pins about 5 ps later than 2.0's
 BUFx12f at SS, and puts seven of the eight buffers of the top tree's first
 level in RVT. The branches of the top's tree then differ in flavour, and
 the skew at SS rose from 30.6 to 44.2 ps, from an operand slot register
-of the top at 319.7 ps to a slice register at 363.9 ps.
+of the top at 319.7 ps to a slice register at 363.9 ps. On release 2.3 the
+trim chose BUFx10 RVT taps, a BUFx16f RVT root and all seven first-level
+buffers on RVT, so the top's branches share one flavour again, and the skew
+at SS fell to 32.2 ps, from a command queue register at 335.2 ps to a slice
+register at 367.4 ps.
 
 The port budgets of the top count from the mean arrival that sign-off
 reports for the top's registers, which *Vestibule-MXU integration notes*,
@@ -292,14 +296,14 @@ and the late arrival at each slice's registers, which lay at 308.4 to 308.8
 ps at SS and 164.3 to 164.6 ps at FF on release-1.2, and at 321.5 to 322.2
 ps and 170.8 to 171.5 ps on release-2.0.
 
-=========  ======  ===============  ===============  ===============  ===============  ==============
-Ports      Corner  Set from top-r8  release-1.1      release-1.2      release-2.0      Budget
-=========  ======  ===============  ===============  ===============  ===============  ==============
-Inputs     SS      482.3            481.1            304.6            444.0            at most 560
-Inputs     FF      50.9             50.7             32.1             35.3             at least 30
-Outputs    SS      620.0            576.6            564.7            512.6            at most 700
-Outputs    FF      -7.5             -8.2             10.8             3.6              at least -20
-=========  ======  ===============  ===============  ===============  ===============  ==============
+=========  ======  ===============  ===============  ===============  ===============  ===============  ==============
+Ports      Corner  Set from top-r8  release-1.1      release-1.2      release-2.0      release-2.3      Budget
+=========  ======  ===============  ===============  ===============  ===============  ===============  ==============
+Inputs     SS      482.3            481.1            304.6            444.0            433.9            at most 560
+Inputs     FF      50.9             50.7             32.1             35.3             34.5             at least 30
+Outputs    SS      620.0            576.6            564.7            512.6            545.3            at most 700
+Outputs    FF      -7.5             -8.2             10.8             3.6              7.8              at least -20
+=========  ======  ===============  ===============  ===============  ===============  ===============  ==============
 
 On release-2.0 the latest input is ``op_b[41]`` of ``u_slice0`` and the
 earliest ``op_mul`` of ``u_slice1``. The outputs are the drain data of

@@ -43,7 +43,8 @@ The slices are those of release 2.1. The slice's layout rebuilds byte for
 byte (final DEF 8977c236...), so its GDS is unchanged. The top was
 synthesized, placed, routed and closed again at 1.000 ns from the sources
 that now hold the change, with the floorplan, the outline and the spare
-plan of release 2.1 and one more spare cluster at the ring node. Every
+plan of release 2.1, except that the ring node has a second spare cluster
+(16 clusters in all, as before). Every
 mask of the top therefore changes. The 30 nets that release 2.2 rerouted
 through the spares are gone, and every spare is free again. The views of
 the top that changed:

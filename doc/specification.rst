@@ -304,12 +304,12 @@ Cells and area
 ~~~~~~~~~~~~~~
 
 ==============  ==============  ==============  ==============  ==============  ===========
-Level           First estimate  Planned size    Sign-off bound  Release 2.1     Spare cells
+Level           First estimate  Planned size    Sign-off bound  Release 2.3     Spare cells
                                                                 synthesized
 ==============  ==============  ==============  ==============  ==============  ===========
 ``mxu_slice``   22,000 cells    10,000 cells    20,000 cells    9,761 cells     240
-``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,648 cells    240
-Unit            105,000 cells   57,000 cells    114,000 cells   56,692 cells    1,200
+``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,781 cells    240
+Unit            105,000 cells   57,000 cells    114,000 cells   56,788 cells    1,200
 ==============  ==============  ==============  ==============  ==============  ===========
 
 The planned size of each level is the count that the plan now expects. The
@@ -321,10 +321,10 @@ adder, 64 accumulator bits and its copies of the operands). The function
 was kept and the slice's planned size was corrected to 10,000 cells. The
 unit counts four slices and the top.
 
-The synthesized counts are those of release 2.1, at 1 GHz and high effort,
-read by sign-off on run record-2.1. The slice's synthesis is that of
-release 2.0. The top's came to 17,648 cells against release 2.0's 17,824, since the top is synthesized against
-the slice's placed timing view, which the slice's spares changed. The spare
+The synthesized counts are those of release 2.3, at 1 GHz and high effort,
+read by sign-off on run release-2.3. The slice's synthesis is that of
+release 2.0. The top's came to 17,781 cells, against 17,648 in release 2.1,
+since its RTL now holds the stall rule and register 5 of release 2.2. The spare
 cells are added after synthesis and counted apart (section Spare cells):
 20 clusters of 12 cells in a slice and 16 clusters of 15 at the top, of
 which 200 and 208 are not tie cells.

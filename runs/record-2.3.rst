@@ -51,8 +51,9 @@ With those fixes the top places 16 clusters, as on release 2.1, two of them
 at the ring node (spare_c12 on ``ring_clk`` and spare_c13 on ``clk``).
 Timing improved on top-r18 without a change aimed at it: the router's setup
 rose to +91.3 ps and the hold buffers fell to 6.82%, since the placement
-differs. The H-tree script predicted -7.7 ps and +7.4 ps for the flat
-offset with taps BUFx10, root BUFx16f and seven first-level buffers on RVT.
+differs. The H-tree script chose BUFx10 RVT taps, a BUFx16f RVT root and
+all seven first-level buffers on RVT, and predicted -7.3 ps and +7.4 ps
+for the flat offset.
 
 Record run
 ----------

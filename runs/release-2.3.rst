@@ -45,9 +45,9 @@ spare_c16 of the slice (9.50 um, 19.1 um of wire) and spare_c05 of the top
 (10.34 um, 16.9 um of wire), and the frozen check passed both with 1 cell
 added and 5 nets rerouted. signoff/pending is empty.
 
-The H-tree script predicted -7.7 ps and +7.4 ps for the flat offset, and
-flat timing measured -7.7 ps and +7.1 ps, so the estimate's bias of
-release 2.1 still holds on the new top.
+The H-tree script predicted -7.3 ps and +7.4 ps for the flat offset, and
+flat timing measured -7.7 ps and +7.1 ps. The estimate's bias, measured on
+release 2.1's layout, was 0.4 ps and 0.3 ps off on the new top.
 
 The fold
 --------
