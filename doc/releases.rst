@@ -38,8 +38,9 @@ one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty
 build folder passed all 34 steps in 2,387 s, with SIGNOFF PASS at
 ``mxu_slice`` and ``mxu_top``, the lock compared and the record of run
 record-2.3 (commit b5ca14a) checked. Its final layouts are byte for byte
-those of the record run. CI passed 13 of 13 steps on a clean clone of
-b5ca14a with an empty HOME in 762 s (run ci-2.3).
+those of the record run. CI passed 13 of 13 steps with an empty HOME on
+clean clones of b5ca14a in 762 s (run ci-2.3, beside the record run) and of
+f345632 in 649 s (run ci-2.3b).
 
 Release 2.3 folds the metal-only change of release 2.2 into the RTL, the
 testbench and the model, as new base layers with metal revision 0 (commit

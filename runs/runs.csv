@@ -55,3 +55,4 @@ top-r18,ad1fd5c,mxu_top,6_final (GDS),78.9 top (router) / 50.0 flat,0,9.1 top (r
 record-2.3,b5ca14a,both,6_final (GDS),56.5 slice / 101.2 top / 50.0 flat,0,13.3 slice / 7.7 top / 7.4 flat,0,0,1770 / 5216,"make signoff --record on the build of top-r19 (review fixes in c37fa6d): SIGNOFF PASS at both levels, 34 of 34 steps in 2092 s (CI beside it for 13 minutes); offset -7.7 ps SS, +7.1 ps FF; hold buffers 6.82%; slice DEF equal to 2.1's"
 ci-2.3,b5ca14a,both,3_place,41.5 slice / 105.3 top (placed),0,not timed,0,not routed,9761 / 17781 synthesized,".ci/run on a clean clone with an empty HOME: 13 of 13 steps passed in 762 s, the record run beside it; new step: the stall run on the 2.1-rule mutant (1 s)"
 release-2.3,a38465b,both,6_final (GDS),56.5 slice / 101.2 top / 50.0 flat,0,13.3 slice / 7.7 top / 7.4 flat,0,0,1770 / 5216,"make signoff --release from a fresh clone with an empty build at 1.000 ns: SIGNOFF PASS at both levels with the lock compared and the record checked, 34 of 34 steps in 2387 s; final DEF files equal to the record run's, the slice's to release 2.1's; pins of both abstracts equal to release 2.2's; metal-only trials passed the frozen check"
+ci-2.3b,f345632,both,3_place,41.5 slice / 105.3 top (placed),0,not timed,0,not routed,9761 / 17781 synthesized,".ci/run on a clean clone of the documented release with an empty HOME, alone on the machine: 13 of 13 steps passed in 649 s"

@@ -69,7 +69,7 @@ link) or to the folder that `BUILD=` names.
 | `make signoff` | both levels from their sources to GDS, both whole sign-off runs and hand-offs, the testbench (with the stall run on a 2.1-rule mutant, and on the routed top), the four-state runs, the pins against release 2.2, the power by group and level, the floorplan checks, the metal-only trials, flat timing, the grant path slack, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (34 steps in 2,387 s on eight threads, run release-2.3) |
 | `make signoff SIGNOFF_ARGS=--release` | the same under the release bars, with the locked limits compared and the record in runs/signoff.csv checked |
 | `make handoff` | the hand-off views of both levels in build/LEVEL/handoff/ |
-| `make ci`, `.ci/run` | the test command (sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the slice flow through placement with equivalence, early sign-off and the floorplan checks with their bad cases), and CI, which installs what it needs and runs it (762 s on a clean clone, run ci-2.3) |
+| `make ci`, `.ci/run` | the test command (sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the slice flow through placement with equivalence, early sign-off, the floorplan checks with their bad cases, and the stall run on a 2.1-rule mutant), and CI, which installs what it needs and runs it (649 s on a clean clone, run ci-2.3b) |
 | `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only trial through the map-driven ECO stage (`flow/eco.mk`, maps in tests/cases), judged by sign-off's frozen check |
 | `make flat-timing`, `make slice-budgets`, `make port-slack`, `make path-groups` | flat timing of both levels with the clock offset, the slice budgets on the routed top, the top's slack by interface, and the ends within 100 ps of failing |
 | `make bench`, `make ring-chain`, `make xcheck`, `make xcheck-netlist` | the testbench runs, two units chained on one ring, and the four-state runs on the RTL and the routed top |
