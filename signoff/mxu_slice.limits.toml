@@ -33,9 +33,11 @@ uncertainty_ns = [0.010, 0.035]
 top_layer = "M5"
 top_supply_layer = "M5"
 
-# Memory power estimate from the specification
+# Memory power estimate from the specification, and power from the whole
+# sustained workload run
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
+workload = "test=workload"
 
 # Outline at 54% utilization: the synthesized cells (1,461 um2) and the two
 # memories (468 um2) fill 54% of a 3,572 um2 core, which with its 1.08 um
@@ -44,3 +46,11 @@ macro_mw.fakeregfile_64x64 = 2.0
 figure = "die_area_um2"
 min = 3760
 max = 3915
+
+# Workload power at TT. Release 2.3 took 21.1 mW, of which the clock pins of
+# the two memories took 10.8 mW, although the workload's two tiles stay
+# resident. With the memory clocks stopped while idle, the slice needs about
+# 10.3 mW.
+[[goal]]
+figure = "power_mw"
+max = 11.0

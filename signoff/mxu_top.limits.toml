@@ -65,6 +65,10 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Power from the whole sustained workload run
+[power]
+workload = "test=workload"
+
 # Signals on M1 to M7, M8 and M9 for power
 [routing]
 top_layer = "M7"
@@ -74,3 +78,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 64.0
+
+# Workload power of the unit at TT, the four slices included. Release 2.3
+# took 95.2 mW, of which the clock pins of the idle memories took 43.0 mW.
+# With the memory clocks stopped while idle, the unit needs about 52 mW.
+[[goal]]
+figure = "power_mw"
+max = 56.0
