@@ -837,3 +837,100 @@ slots never loaded" and "MACs behind a LOAD held in the command buffer").
        its rows, so no row steps.
      - the floorplan check on the final layout (``spare_distance``)
      - S: Spare cells, Placement
+
+Release 3.0: memory clock gating
+--------------------------------
+
+The plan of release 3.0 (a clock gate on each memory clock pin, as in
+*Vestibule-MXU specification*, sections Memory clocks, Memory power by swap
+rate and Clocks, before the gate's cell was chosen) was reviewed from the
+requirements and that plan. The reviewer timed one branch of the slice's
+tree with the kit's Liberty views in the static timer, at SS and FF with
+the sign-off derates, and ran four small netlists of a gate, a flip-flop
+and the memory model in three simulators without delays. It found no fault
+in the gating check (setup slack 693.5 ps at SS, hold 85.6 ps at FF), in
+hold from the read data (244 ps at FF), in the clock power term, in scan
+shift or in a swap in the first cycle after ``rst_n`` rises. The rows below
+are the faults that it showed. The figures of the fixes come from the
+routed layouts of the development run of this release and are checked
+again by the release's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - G1
+     - With the wrapper's ICGx1 on the 25 fF pin, the memory clock comes
+       48.7 ps later at FF than through release 2.3's buffer on the same
+       parent net, so write-data hold at FF falls from +21.7 ps to about
+       -27 ps, in both modes. An ICGx2 leaves +6.4 ps, under the slice's
+       10 ps ECO hold margin.
+     - high
+     - The clock tree stage sizes each memory gate to ICGx5 LVT, which
+       drives the pin in about the delay of a leaf buffer (58 ps at SS,
+       32 ps at FF), and hangs it on the parent net of the nearest leaf
+       buffer. The memory pins then reach 355.3 to 356.7 ps at SS against
+       the slices' register mean of 354.0 ps, flat.
+     - sign-off hold at FF in both modes at the slice, flat timing
+     - S: Memory clocks
+   * - G2
+     - The same gate puts the memory clock pins about 122 ps later at SS
+       than in release 2.3, at 457 to 489 ps, against an earliest
+       register at 335.2 ps. Counted as registers, they raise the skew
+       over 100 ps.
+     - high
+     - The fix of G1. The gates stay hidden from the tree builder, which
+       clocks a gate early by the tree below it (the bank gates 81.8 ps
+       before the last register, in the slice's clock tree log) and would
+       clock a memory gate, which has no tree below it, as early. The
+       stage puts each where a leaf buffer stands instead.
+     - flat timing (``memory_clock_ps``, skew), ``make
+       check-targets-mxu_top``
+     - S: Clocks
+   * - G3
+     - ICGx1 into 26 fF gives a 371 ps edge at SS, beyond the kit's 320 ps
+       limit and the memory's 227 ps table.
+     - high
+     - ICGx5 LVT, a 66 ps edge at SS into the pin.
+     - sign-off slew, capacitance and fanout at the slice
+     - S: Memory clocks
+   * - G4
+     - The read-data margin of section Residency and swaps (about 780 ps)
+       shrinks by the gate's extra delay, 128 ps at SS with ICGx1.
+     - low
+     - The fix of G1 keeps the memory clock with its branch's registers,
+       so the margin stands as written.
+     - sign-off setup at SS from ``rdata_out``
+     - S: Residency and swaps
+   * - G5
+     - Without delays the gated edge comes one event after the gate's
+       clock input, and a flip-flop's output two events after its own.
+       Where a flip-flop that drives a memory input directly sits at the
+       same tree depth as the gate, one event-driven simulator wrote the
+       next cycle's data in 10 of 18 writes. The project's simulator and
+       sign-off's cycle-based simulator wrote none wrong in all four
+       structures.
+     - medium
+     - None in the design. No flip-flop drives a memory input directly:
+       in the routed slice of the development run, each of the 284
+       memory inputs is driven by a tie cell (the masks), a buffer or a
+       gate, so the data reaches the pin events after the gated edge. The
+       testbench runs on RTL in the simulator and on the synthesized and
+       final netlists in sign-off's runs. Other event-driven simulators
+       are not used.
+     - sign-off's netlist runs (``gatesim``) of every test, ``make bench``
+     - S: Memory clocks
+   * - G6
+     - The power derivation leaves out the memory's input pins, 0.013 pJ on
+       each edge of 142 pins a memory, about 0.8 mW a slice with
+       back-to-back swaps.
+     - low
+     - The term P_inputs is added.
+     - sign-off power on the workload (memory figures in its table)
+     - S: Memory power by swap rate

@@ -190,6 +190,90 @@ uncertainty and setup, for the wire back across the slice and the bank's
 input select. These margins are estimates, and sign-off derates the
 memory's typical-only view by 10% when it times the path.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+The memory's Liberty view charges 1.345 pJ on each edge of each clock pin,
+whatever ``ren_in`` and ``wen_in`` are, so a memory whose clocks run in every
+cycle draws 5.38 pJ a cycle with no access at all. Each memory port
+therefore has a clock gate (``clock_gate``) inside ``sram_64x64_1r1w``:
+``u_read_gate`` drives ``rclk`` and is enabled by ``read_enable``, and
+``u_write_gate`` drives ``wclk`` and is enabled by ``write_enable``. The
+macro keeps ``ren_in`` and ``wen_in`` on the same enables, so it sees every
+access as before, and a memory clock pulses only in a cycle that reads or
+writes that port.
+
+A slice has four memory clock gates, one for each clock pin of its two
+memories, and 36 clock gates in all with the 32 bank gates. The two memories
+share their enables, so two gates would give the same function. One gate a
+pin is used because each gate then stands beside its own pin and drives one
+25 fF pin over a few microns, and because the gate takes the place of a leaf
+buffer of the register tree (section Clocks).
+
+The clock tree stage sizes each memory gate to ICGx5 in LVT
+(``cts_memory_gate``). Into one 25 fF pin it takes 58 ps at SS and 32 ps at
+FF with a 66 ps edge at SS, about the delay of a leaf buffer, so each memory
+is clocked with the registers of its branch, as in release 2.3, and its
+inputs keep their hold and its read data its setup. The wrapper's ICGx1
+would take 188 ps at SS, with a 361 ps edge beyond the kit's 320 ps limit
+and the memory's 227 ps table.
+
+The swap engine drives both enables. In the first quarter, cycle p + 1 of
+doc/interface.rst, they come from the swap port flip-flops (``swap_valid``
+with ``swap_fill`` for the read and ``swap_spill`` for the write), and in
+quarters 1 to 3 from the held request and the engine's stage flip-flops.
+Both are decoded from flip-flops on ``clk`` in the cycle before the edge that
+they gate. The gate's latch is open while ``clk`` is low and holds the enable
+while it is high, so the gating check is a setup check at the gate's rising
+clock edge and a hold check at the same edge. The enable's path is a flop
+and two levels of logic in the swap engine, so setup has most of the period
+in hand, and hold is met because the enable's flops are clocked one buffer
+stage after the gate (section Clocks).
+
+``clock_gate``'s test pin follows the rule of the bank gates: it is
+``scan_en``. In mode ``shift`` every memory clock therefore runs at the
+shift clock, as both did in release 2.3. The enables come from scan
+flip-flops during shift, so without the test pin the memory clocks would
+start and stop with the shifted data, and the shift mode would have clocks
+that depend on the pattern. With it, every gated clock of the slice is a
+free-running clock in shift for timing and simulation alike. The memories
+are not on the chains, and their contents are not kept through a scan test,
+as before.
+
+Memory power by swap rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gated clock pin draws 2 x 1.345 = 2.69 pJ in each cycle that accesses its
+port, and nothing in other cycles. A swap with a fill reads each memory in
+four cycles, and a swap with a spill writes each memory in four cycles. For
+a swap rate of s swaps a cycle at 1 GHz, of which a share f fills and a
+share w spills, the clock pins of one slice's two memories draw
+
+    P_clock = 2 x 4 x 2.69 pJ x 1 GHz x s x (f + w) = 21.5 mW x s x (f + w)
+
+and the memories draw in all
+
+    P_memories = P_clock + P_inputs + 2 x 2.0 mW + 2 x 0.129 mW
+
+where 2.0 mW a memory is the specification's estimate, which sign-off adds
+to each instance, and 0.129 mW is each memory's leakage in its view. The
+view also charges 0.013 pJ on each edge of each of a memory's 142 input
+pins, whatever the clocks do, so P_inputs follows the toggling of the
+addresses, enables and write data and is not changed by the gates. Two
+swaps never overlap, so s is at most 1/4. Back-to-back swaps with a spill
+and a fill (s = 1/4, f = w = 1) give P_clock = 10.76 mW, which is what the
+ungated clocks of release 2.3 drew in every cycle, and their write data,
+changing in half its bits each cycle, adds P_inputs of about 0.8 mW a slice
+(2 x 64 x 0.5 x 0.013 pJ a cycle). The worst case is therefore release
+2.3's figure plus the four gates' own power, whose clock pins run in every
+cycle. Every memory figure here rests on the memory's typical-only view and
+the specification's 2 mW estimate, and is an estimate.
+
+The workload run keeps both of its tiles resident. Its two swaps bring each
+tile into an empty bank and fill it with zeros, since neither tile was
+written before, so they neither read nor write a memory, and P_clock is zero
+on the workload.
+
 Scheduler rules
 ~~~~~~~~~~~~~~~
 
@@ -256,6 +340,8 @@ Accumulator bits per slice    1,024                16 PEs x 2 banks x 32 bits
 Bank-select loads per slice   32 gate enables,     one clock gate per PE bank, and the
                               512 read selects     read of the bank that the add takes, 32
                                                    bits in each PE from its own flop
+Clock gates per slice         36                   32 bank gates, and one gate for each of the
+                                                   four memory clock pins
 Backing bits per slice        8,192                16 contexts x 512 bits, two 64 x 64 memories
 Slot flip-flops               4,096                4 cores x 8 slots x 128 bits
 ============================  ===================  ======================================================
@@ -772,6 +858,14 @@ mean at both corners.
 
 The memories' clock pins hang on the slice's register tree, not on a tree of
 their own, to keep them in step with the flops that they exchange data with.
+Each pin is driven by its own clock gate (section Memory clocks), and the
+clock tree stage puts both gates of a memory on the parent net of the leaf
+buffer nearest the memory's clock pins, so that each gate takes a leaf
+buffer's place. Up to release 2.3 a buffer of its own at that place drove
+both pins of a memory. The tree builder never sees the memory gates: the
+stage takes them off the clock net before it builds the tree, because the
+builder would otherwise clock them as early as the bank gates, and puts them
+back once the tree stands.
 ``ring_clk`` has its own small tree in the spine. In mode ``shift`` both clocks
 run at 10 ns.
 
