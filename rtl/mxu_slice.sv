@@ -138,6 +138,7 @@ module mxu_slice #(
   for (genvar m = 0; m < 2; m++) begin : g_memory
     sram_64x64_1r1w u_memory (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (memory_read_enable),
       .read_address  (memory_read_address),
       .read_data     (memory_read_data[m]),
