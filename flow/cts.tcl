@@ -20,8 +20,9 @@ if {[info exists htree_script]} {
   source $htree_script
 }
 
-# Take the memories off the clock nets
-# The tree builder would give them a tree of their own, clocked well before
+# Take the memory clock gates off the clock nets
+# Each memory clock pin is driven by a clock gate of its own. The tree
+# builder would clock these gates as early as its other gates, well before
 # the registers. They go back on the register tree once it stands.
 set clock_nets {}
 foreach clock [all_clocks] {
@@ -32,16 +33,29 @@ foreach clock [all_clocks] {
     }
   }
 }
-set memory_pins {}
-foreach net $clock_nets {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend memory_pins [list $iterm $net]
-      $iterm disconnect
+proc memory_pin {gate} {
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return $load
+      }
     }
   }
+  return NULL
 }
-puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
+set memory_gates {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [memory_pin $inst]
+    if {$pin eq "NULL"} continue
+    lappend memory_gates [list $iterm $net $pin]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $memory_gates] memory clock gates taken off the tree"
 
 # Build the tree
 set_cts_config -apply_ndr none
@@ -53,12 +67,13 @@ if {![info exists htree_script]} {
 # Mark the spare flip-flops
 set_dont_touch [get_cells spare_c*_flop*]
 
-# Hang each memory on the register tree
-# Each memory gets a buffer of its own beside the leaf buffer nearest its
-# clock pins, on the same parent net. The two clock pins load 50 fF, which
-# a shared leaf would drive with slow edges. A parent qualifies only if
-# buffers alone lie between it and the clock port, so that no clock gate
-# ends up in front of a memory.
+# Hang each memory's gates on the register tree
+# Both gates of a memory join the parent net of the leaf buffer nearest its
+# clock pins, so that each gate takes the place of a leaf buffer and the
+# memory is clocked with the registers. A parent qualifies only if buffers
+# alone lie between it and the clock port, so that no other clock gate ends
+# up in front of a memory. Each gate stands just east of its clock pin,
+# clear of the halo, and is sized for the pin's 25 fF.
 proc ungated {net root} {
   while {$net ne $root} {
     set driver [$net getFirstOutput]
@@ -87,17 +102,25 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   lappend leaves $iterm
 }
 set memories [dict create]
-foreach entry $memory_pins {
-  lassign $entry iterm root
-  dict lappend memories [[$iterm getInst] getName] $iterm
+foreach entry $memory_gates {
+  lassign $entry gate_pin root memory_pin
+  dict lappend memories [[$memory_pin getInst] getName] $entry
 }
-dict for {name iterms} $memories {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
+dict for {name entries} $memories {
+  set gate_master [[ord::get_db] findMaster $cts_memory_gate]
+  set pin_x 0
+  set pin_y 0
+  foreach entry $entries {
+    lassign [[lindex $entry 2] getAvgXY] found x y
+    set pin_x [expr {$pin_x + $x / double([llength $entries])}]
+    set pin_y [expr {$pin_y + $y / double([llength $entries])}]
+  }
+  set root [lindex $entries 0 1]
   set best NULL
   set best_distance 1e30
   foreach leaf $leaves {
     lassign [$leaf getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
     if {$distance >= $best_distance} continue
     set driver [[$leaf getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -110,15 +133,17 @@ dict for {name iterms} $memories {
   if {$best eq "NULL"} {
     error "cts: no ungated branch for $name"
   }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $best
-    lappend pins [get_pins "$name/[[$iterm getMTerm] getName]"]
+  foreach entry $entries {
+    lassign $entry gate_pin root memory_pin
+    set gate [$gate_pin getInst]
+    $gate swapMaster $gate_master
+    $gate_pin connect $best
+    lassign [$memory_pin getAvgXY] found x y
+    $gate setLocation [expr {round($x + $memory_clock_offset * $dbu)}] [expr {round($y)}]
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s clocked from %s through %s (%s)" [[$memory_pin getMTerm] getName] \
+      [$best getName] [$gate getName] $cts_memory_gate]
   }
-  set location [list [expr {double($x) / $dbu + $memory_clock_offset}] [expr {double($y) / $dbu}]]
-  set buffer [insert_buffer -buffer_cell $cts_memory_buffer -load_pins $pins -location $location \
-    -buffer_name memory_clock -net_name memory_clock]
-  puts [format "cts: %s clocked from %s through %s" $name [$best getName] [get_full_name $buffer]]
 }
 
 # Read the constraints again

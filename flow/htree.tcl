@@ -146,7 +146,8 @@ proc pin_arrival {pin corner} {
 # Read the slices' register latency at both corners
 # The slice's hand-off writes the mean clock latency of its registers beside
 # each timing view. The target at a corner is the mean arrival at the four
-# slice taps plus that latency.
+# slice clock pins' drivers, the taps or their delay buffers, plus that
+# latency.
 set slice_master [[[lindex $slice_pins 0] getInst] getMaster]
 set latency {}
 foreach {corner variable} {slow MACRO_LIBS fast FAST_MACRO_LIBS} {
@@ -176,13 +177,23 @@ set tap_pins {}
 foreach tap $taps {
   lappend tap_pins [$tap getName]/Y
 }
+proc slice_feeds {} {
+  global slice_pins
+  set pins {}
+  foreach iterm $slice_pins {
+    set driver [[$iterm getNet] getFirstOutput]
+    lappend pins [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  }
+  return $pins
+}
 proc slice_target {corner} {
-  global tap_pins latency
+  global latency
   set sum 0.0
-  foreach pin $tap_pins {
+  set pins [slice_feeds]
+  foreach pin $pins {
     set sum [expr {$sum + [pin_arrival $pin $corner]}]
   }
-  expr {$sum / [llength $tap_pins] + [dict get $latency $corner]}
+  expr {$sum / [llength $pins] + [dict get $latency $corner]}
 }
 
 # Give the offset of the top's registers at both corners
@@ -243,22 +254,37 @@ proc swap_cells {instances name} {
   }
 }
 
-# Trim with the slice taps' cell, the tree root's cell and the flavour of
-# the first level, together
+# Trim with the slice taps' cell, the tree root's cell, the flavour of the
+# tree's upper levels and a delay buffer after each tap, together
 # A weaker tap clocks the slices later, by about twice as much at SS as at
-# FF, and RVT buffers on the first level delay the top more at SS. The four
-# taps always share one cell, so that they stay together. Each knob is
-# first tried alone from the starting point, every combination is then
-# predicted as the sum of the three shifts, and the five best predictions
-# are timed. The best of those stays, unless the start is better.
+# FF, and RVT buffers on the upper levels delay the top nearly three times
+# as much at SS as at FF, which brings the two corners' offsets closer. The
+# flavour goes to the first level's buffers first, by name, then to the
+# second level's, as far as htree_trim_levels reaches. A delay
+# buffer between each tap and its slice takes up a change of a whole
+# buffer stage in the slice's own tree, which the taps alone cannot. The
+# four taps, and the four delay buffers, always share one cell, so that they
+# stay together. Each knob is first tried alone from the starting point,
+# every combination is then predicted as the sum of the four shifts, and the
+# five best predictions are timed. The best of those stays, unless the
+# start is better.
 set first_level {}
-foreach iterm [[[$tree_root findITerm Y] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {$inst ne $tree_root && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend first_level [list [$inst getName] $inst [[$inst getMaster] getName]]
+set level_nets [list [[$tree_root findITerm Y] getNet]]
+for {set level 1} {$level <= $htree_trim_levels} {incr level} {
+  set entries {}
+  set next_nets {}
+  foreach net $level_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $tree_root && [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend entries [list [$inst getName] $inst [[$inst getMaster] getName]]
+        lappend next_nets [[$inst findITerm Y] getNet]
+      }
+    }
   }
+  lappend first_level {*}[lsort -index 0 $entries]
+  set level_nets $next_nets
 }
-set first_level [lsort -index 0 $first_level]
 proc flavour_first {count} {
   global first_level htree_trim_flavour
   foreach entry $first_level {
@@ -269,13 +295,33 @@ proc flavour_first {count} {
     swap_cells [list $inst] $name
   }
 }
-proc trim {tap root count} {
+proc delay_slices {name} {
+  global slice_pins taps dbu
+  set buffers {}
+  foreach iterm $slice_pins tap $taps {
+    set slice [[$iterm getInst] getName]
+    lassign [$tap getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.08}]]
+    lappend buffers [insert_buffer -buffer_cell $name -load_pins [get_pins $slice/[[$iterm getMTerm] getName]] \
+      -location $location -buffer_name htree_slice_delay -net_name htree_slice_delay]
+  }
+  return $buffers
+}
+proc trim {tap root count delay} {
   global taps tree_root
   swap_cells $taps $tap
   swap_cells [list $tree_root] $root
   flavour_first $count
+  if {$delay eq "none"} {
+    estimate_parasitics -placement
+    return [offsets]
+  }
+  begin_trial
+  delay_slices $delay
   estimate_parasitics -placement
-  return [offsets]
+  set result [offsets]
+  end_trial -undo
+  return $result
 }
 proc shift {offsets base} {
   dict create slow [expr {[dict get $offsets slow] - [dict get $base slow]}] \
@@ -283,59 +329,73 @@ proc shift {offsets base} {
 }
 foreach tap $taps {
   unset_dont_touch [get_cells [$tap getName]]
+  unset_dont_touch [get_nets [[[$tap findITerm Y] getNet] getName]]
 }
 set start_tap [[[lindex $taps 0] getMaster] getName]
 set start_root [[$tree_root getMaster] getName]
 set base $after
 set tap_shifts [dict create $start_tap {slow 0 fast 0}]
 foreach name $htree_tap_trim_cells {
-  set trial [trim $name $start_root 0]
+  set trial [trim $name $start_root 0 none]
   puts "htree: slice taps $name, [offset_text $trial]"
   dict set tap_shifts $name [shift $trial $base]
 }
 set root_shifts [dict create $start_root {slow 0 fast 0}]
 foreach name $htree_trim_cells {
-  set trial [trim $start_tap $name 0]
+  set trial [trim $start_tap $name 0 none]
   puts "htree: tree root $name, [offset_text $trial]"
   dict set root_shifts $name [shift $trial $base]
 }
 set flavour_shifts [dict create 0 {slow 0 fast 0}]
 for {set count 1} {$count <= [llength $first_level]} {incr count} {
-  set trial [trim $start_tap $start_root $count]
-  puts "htree: $count of [llength $first_level] first level buffers $htree_trim_flavour, [offset_text $trial]"
+  set trial [trim $start_tap $start_root $count none]
+  puts "htree: $count of [llength $first_level] upper level buffers $htree_trim_flavour, [offset_text $trial]"
   dict set flavour_shifts $count [shift $trial $base]
+}
+set delay_shifts [dict create none {slow 0 fast 0}]
+foreach name $htree_slice_delay_cells {
+  set trial [trim $start_tap $start_root 0 $name]
+  puts "htree: slice delay buffers $name, [offset_text $trial]"
+  dict set delay_shifts $name [shift $trial $base]
 }
 set predictions {}
 dict for {tap tap_shift} $tap_shifts {
   dict for {root root_shift} $root_shifts {
     dict for {count flavour_shift} $flavour_shifts {
-      set predicted {}
-      foreach corner {slow fast} {
-        dict set predicted $corner [expr {[dict get $base $corner] + [dict get $tap_shift $corner]
-          + [dict get $root_shift $corner] + [dict get $flavour_shift $corner]}]
+      dict for {delay delay_shift} $delay_shifts {
+        set predicted {}
+        foreach corner {slow fast} {
+          dict set predicted $corner [expr {[dict get $base $corner] + [dict get $tap_shift $corner]
+            + [dict get $root_shift $corner] + [dict get $flavour_shift $corner] + [dict get $delay_shift $corner]}]
+        }
+        lappend predictions [list [worst $predicted] $tap $root $count $delay]
       }
-      lappend predictions [list [worst $predicted] $tap $root $count]
     }
   }
 }
 set best $base
-set best_trim [list $start_tap $start_root 0]
+set best_trim [list $start_tap $start_root 0 none]
 foreach prediction [lrange [lsort -real -index 0 $predictions] 0 4] {
-  lassign $prediction predicted tap root count
-  set trial [trim $tap $root $count]
-  puts [format "htree: predicted %.1f ps for taps %s, root %s, %d first level %s: %s" $predicted $tap $root $count \
-    $htree_trim_flavour [offset_text $trial]]
+  lassign $prediction predicted tap root count delay
+  set trial [trim $tap $root $count $delay]
+  puts [format "htree: predicted %.1f ps for taps %s, root %s, %d upper level %s, slice delay %s: %s" $predicted \
+    $tap $root $count $htree_trim_flavour $delay [offset_text $trial]]
   if {[worst $trial] < [worst $best]} {
     set best $trial
-    set best_trim [list $tap $root $count]
+    set best_trim [list $tap $root $count $delay]
   }
 }
-lassign $best_trim best_tap best_root best_count
-trim $best_tap $best_root $best_count
+lassign $best_trim best_tap best_root best_count best_delay
+trim $best_tap $best_root $best_count none
+set slice_delays {}
+if {$best_delay ne "none"} {
+  set slice_delays [delay_slices $best_delay]
+}
+estimate_parasitics -placement
 foreach tap $taps {
   set_dont_touch [get_cells [$tap getName]]
 }
-puts "htree: slice taps $best_tap, tree root $best_root, $best_count of [llength $first_level] first level buffers $htree_trim_flavour, [offset_text [offsets]]"
+puts "htree: slice taps $best_tap, tree root $best_root, $best_count of [llength $first_level] upper level buffers $htree_trim_flavour, slice delay $best_delay, [offset_text [offsets]]"
 
 # Delay the top's tree where that brings it nearer
 # Buffers go between the H and the tree's root, one at a time as a trial,
@@ -360,8 +420,12 @@ set_dont_touch [get_nets [$h_net getName]]
 set_dont_touch [get_cells [$tree_root getName]]
 puts "htree: [llength $chain] delay buffers, [offset_text $offsets_now]"
 detailed_placement
-foreach buffer $chain {
+foreach buffer [concat $chain $slice_delays] {
   set_dont_touch $buffer
+}
+foreach iterm $slice_pins tap $taps {
+  set_dont_touch [get_nets [[[$tap findITerm Y] getNet] getName]]
+  set_dont_touch [get_nets [[$iterm getNet] getName]]
 }
 
 # Report the taps at both corners

@@ -129,9 +129,8 @@ set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_max_skew 30
 set cts_cluster_size 20
 
-# Memory clock buffers
-# Each sits just east of its memory's clock pins, clear of the halo.
-set cts_memory_buffer BUFx12_ASAP7_75t_R
+# Memory clock gates
+set cts_memory_gate ICGx5_ASAP7_75t_L
 set memory_clock_offset 3.0
 
 # Timing repair

@@ -170,10 +170,11 @@ set spare_report_units {
 # The core clock reaches the slices and the top's own tree through the
 # H-tree, built by its own script. The top's tree hangs on the root output,
 # one buffer stage ahead of the slice taps, and the script trims the taps,
-# the tree's root and its first level to bring the top's registers to the
-# slices' at both corners. Below the root the tree builder works as in the
-# slice, with LVT buffers and a non-default rule on every level above the
-# registers, which cut the top's wire delay by about 5 ps at SS (top-r13).
+# a delay buffer after each tap, the tree's root and its two upper levels
+# to bring the top's registers to the slices' at both corners. Below the
+# root the tree builder works as in the slice, with LVT buffers and a
+# non-default rule on every level above the registers, which cut the top's
+# wire delay by about 5 ps at SS (top-r13).
 set htree_script flow/htree.tcl
 set htree_root_buffer BUFx16f_ASAP7_75t_R
 set htree_tap_buffer BUFx12f_ASAP7_75t_R
@@ -181,13 +182,15 @@ set htree_delay_buffer BUFx2_ASAP7_75t_R
 set htree_tap_trim_cells {BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set htree_trim_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
 set htree_trim_flavour R
+set htree_trim_levels 2
+set htree_slice_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set htree_tree_ndr full
 # The placement estimate misses part of the extracted wire and the slower
-# edge that a tap gives the slice's clock pin. The flat offset came out
-# this much below the script's raw estimate on spare-r2, the first top with
-# spare cells, with the taps it kept (on speed-r2, before the spares, the
-# allowance was -6.2 ps at SS and -2.7 ps at FF).
-set htree_estimate_bias {slow -6.0 fast -2.2}
+# edge that a tap or a slice delay buffer gives the slice's clock pin. The
+# flat offset came out this much below the script's raw estimate on gate-r2,
+# the first top with slice delay buffers (on spare-r2, with taps alone,
+# the allowance was -6.0 ps at SS and -2.2 ps at FF).
+set htree_estimate_bias {slow -11.7 fast -4.8}
 set htree_trunk_layers M7
 set htree_layers M6-M7
 set htree_tap_gap 1.0
