@@ -334,6 +334,34 @@ power-groups:
 	  --top $(BUILD)/signoff/mxu_top/report.json > $(BUILD)/signoff/power_groups.txt
 	@cat $(BUILD)/signoff/power_groups.txt
 
+# Largest workload power consumers of each level, by unit and group
+.PHONY: power-consumers power-consumers-bad
+power-consumers:
+	@mkdir -p $(BUILD)/signoff
+	@for level in $(LEVELS); do \
+	  $(PYTHON) scripts/power_consumers.py --level $$level --table $(BUILD)/signoff/$$level/power/instances.tsv \
+	    --netlist $(BUILD)/signoff/$$level/layout/final.v > $(BUILD)/signoff/power_consumers_$$level.txt; \
+	  cat $(BUILD)/signoff/power_consumers_$$level.txt; echo; \
+	done
+
+# The same report must stop on a slice table with the row of one memory cut short
+# The cut table stays in a temporary folder, so the build keeps only the reports.
+power-consumers-bad:
+	@echo "mxu_slice: power consumers from a table with a short row"
+	@work=$$(mktemp -d); trap 'rm -rf "$$work"' EXIT; \
+	table=$(BUILD)/signoff/mxu_slice/power/instances.tsv; \
+	line=$$(awk -F '\t' '$$1 == "g_memory[1].u_memory.u_macro" { print NR }' $$table); \
+	if [ -z "$$line" ]; then echo "FAIL  no row of g_memory[1].u_memory.u_macro in $$table"; exit 1; fi; \
+	awk -F '\t' -v OFS='\t' -v line=$$line 'NR == line { NF = 5 } { print }' $$table > $$work/instances.tsv; \
+	if $(PYTHON) scripts/power_consumers.py --level mxu_slice --table $$work/instances.tsv \
+	    --netlist $(BUILD)/signoff/mxu_slice/layout/final.v > $$work/report.txt 2> $$work/report.log; then \
+	  echo "FAIL  the report passed a short row"; exit 1; \
+	elif grep -q "line $$line: 5 columns" $$work/report.log; then \
+	  tail -1 $$work/report.log; echo "PASS  the report stopped on line $$line"; \
+	else \
+	  tail -3 $$work/report.log; echo "FAIL  the report stopped without naming line $$line"; exit 1; \
+	fi
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
