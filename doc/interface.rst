@@ -257,7 +257,7 @@ Register  Name                  Type  Reset   Content
 2         ``OUTER_PRODUCTS``    RO    0       MAC and MUL grants
 3         ``SWAPS``             RO    0       swaps started
 4         ``STALLS``            RO    0       cycles with a ready MAC or MUL at a queue head and none granted
-5         ``REVISION``          RO    0x2300  release of the base layers and metal revision, writes ignored
+5         ``REVISION``          RO    0x3000  release of the base layers and metal revision, writes ignored
 6 to 15   none                  RO    0       read as zero, writes ignored
 ========  ====================  ====  ======  ==========================================================
 
@@ -299,8 +299,8 @@ cycles exactly:
 Bits   Field
 =====  =====================================================================
 31:16  zero
-15:12  major number of the release whose base layers the unit has (2)
-11:8   minor number of that release (3)
+15:12  major number of the release whose base layers the unit has (3)
+11:8   minor number of that release (0)
 7:0    metal revision on those base layers, 0 for the base release itself
 =====  =====================================================================
 
@@ -312,6 +312,7 @@ Release                    ``REVISION``      Base layers and metal revision
 1.0 to 2.1                 0x0000_0000       no register, register 5 reads as zero
 2.2                        0x0000_2101       release 2.1, metal revision 1
 2.3                        0x0000_2300       release 2.3, metal revision 0
+3.0                        0x0000_3000       release 3.0, metal revision 0
 =========================  ================  ==========================================
 
 A later change in the metal layers alone steps bits 7:0 only. The value is
