@@ -26,32 +26,37 @@ The script takes its cells, layers and spacing from these settings of
 flow/settings/mxu_top.tcl. The ``cts_`` settings serve the tree builder
 below the taps.
 
-==========================  =========================================  ========================================
-Setting                     Value                                      Use
-==========================  =========================================  ========================================
-``htree_root_buffer``       ``BUFx16f_ASAP7_75t_R``                    the root
-``htree_tap_buffer``        ``BUFx12f_ASAP7_75t_R``                    the taps as first placed
-``htree_tap_trim_cells``    ``BUFx12_ASAP7_75t_R``,                    cells tried in the four slice taps
-                            ``BUFx10_ASAP7_75t_R``,
-                            ``BUFx8_ASAP7_75t_R``
-``htree_trim_cells``        ``BUFx12f_ASAP7_75t_L``,                   cells tried at the root of the top's
-                            ``BUFx12_ASAP7_75t_L``,                    tree
-                            ``BUFx10_ASAP7_75t_L``,
-                            ``BUFx16f_ASAP7_75t_R``
-``htree_trim_flavour``      R                                          flavour tried on the tree's first level
-``htree_delay_buffer``      ``BUFx2_ASAP7_75t_R``                      delay buffers before the top's tree
-``htree_tree_ndr``          full                                       non-default rule of the ``clk`` trees
-``htree_estimate_bias``     -6.0 ps at SS, -2.2 ps at FF               allowance from estimate to extraction
-``htree_trunk_layers``      M7                                         layers of the trunk
-``htree_layers``            M6-M7                                      layers of the H
-``htree_tap_gap``           1.0 um                                     from a slice clock pin to its tap
-``cts_buffers``             ``BUFx8_ASAP7_75t_L``,                     buffers of the trees below the taps
-                            ``BUFx12f_ASAP7_75t_L``,
-                            ``BUFx16f_ASAP7_75t_L``
-``cts_root_buffer``         ``BUFx16f_ASAP7_75t_L``                    root of each of those trees
-``cts_max_skew``            30 ps                                      skew target of those trees
-``cts_cluster_size``        20                                         sinks in a cluster of those trees
-==========================  =========================================  ========================================
+============================  =========================================  ========================================
+Setting                       Value                                      Use
+============================  =========================================  ========================================
+``htree_root_buffer``         ``BUFx16f_ASAP7_75t_R``                    the root
+``htree_tap_buffer``          ``BUFx12f_ASAP7_75t_R``                    the taps as first placed
+``htree_tap_trim_cells``      ``BUFx12_ASAP7_75t_R``,                    cells tried in the four slice taps
+                              ``BUFx10_ASAP7_75t_R``,
+                              ``BUFx8_ASAP7_75t_R``
+``htree_trim_cells``          ``BUFx12f_ASAP7_75t_L``,                   cells tried at the root of the top's
+                              ``BUFx12_ASAP7_75t_L``,                    tree
+                              ``BUFx10_ASAP7_75t_L``,
+                              ``BUFx16f_ASAP7_75t_R``
+``htree_trim_flavour``        R                                          flavour tried on the tree's upper levels
+``htree_trim_levels``         2                                          levels of the top's tree that the flavour
+                                                                         reaches
+``htree_slice_delay_cells``   ``BUFx2_ASAP7_75t_L``,                     cells tried as a delay buffer after each
+                              ``BUFx3_ASAP7_75t_L``,                     slice tap
+                              ``BUFx4_ASAP7_75t_L``
+``htree_delay_buffer``        ``BUFx2_ASAP7_75t_R``                      delay buffers before the top's tree
+``htree_tree_ndr``            full                                       non-default rule of the ``clk`` trees
+``htree_estimate_bias``       -11.7 ps at SS, -4.8 ps at FF              allowance from estimate to extraction
+``htree_trunk_layers``        M7                                         layers of the trunk
+``htree_layers``              M6-M7                                      layers of the H
+``htree_tap_gap``             1.0 um                                     from a slice clock pin to its tap
+``cts_buffers``               ``BUFx8_ASAP7_75t_L``,                     buffers of the trees below the taps
+                              ``BUFx12f_ASAP7_75t_L``,
+                              ``BUFx16f_ASAP7_75t_L``
+``cts_root_buffer``           ``BUFx16f_ASAP7_75t_L``                    root of each of those trees
+``cts_max_skew``              30 ps                                      skew target of those trees
+``cts_cluster_size``          20                                         sinks in a cluster of those trees
+============================  =========================================  ========================================
 
 Everything else it finds by query:
 
@@ -94,6 +99,9 @@ Instance                                  Cell                      Placed at
 ``htree_delay*``                          ``BUFx2_ASAP7_75t_R``     2 um north of the root, between the H and the top's
                                                                     tree, where the trim asks for them (none on
                                                                     release-2.0)
+``htree_slice_delay*``                    ``BUFx4_ASAP7_75t_L``     1.08 um north of each slice tap, between the tap and
+                                                                    the slice pin, where the trim asks for them (on
+                                                                    release 3.0)
 ========================================  ========================  ======================================================
 
 Routing
@@ -108,8 +116,9 @@ clock layers, M4 to M7.
 
 The trunk, the H, the four nets from the slice taps, the root and the four
 taps are then marked with ``set_dont_touch``, and so are the root of the
-top's tree and each delay buffer once the trim has kept them, so that no
-later repair resizes or moves them.
+top's tree, each delay buffer and the slice delay buffers with their nets
+once the trim has kept them, so that no later repair resizes or moves
+them.
 
 The top's tree
 --------------
@@ -134,9 +143,9 @@ mean arrival at the four slice taps plus the slices' mean register latency
 from their hand-off, and the offset as the top's mean arrival less that
 target. Each offset adds ``htree_estimate_bias``, by which the flat,
 extracted offset differed from the placement estimate on an earlier run
-(spare-r3 b since release 2.1). The
+(gate-r2 since release 3.0, spare-r3 b in releases 2.1 to 2.3). The
 estimate misses part of the extracted wire and the slower edge that a weak
-tap gives the slice's clock pin.
+tap or a delay buffer gives the slice's clock pin.
 
 In release 1.1 the top's tree hung on a fifth tap at the level of the slice
 taps, and its registers came out 26 ps after the slices' at SS and 28 ps
@@ -147,12 +156,19 @@ slice taps, and the script can move it either way:
 * The four slice taps try the cells of ``htree_tap_trim_cells``. A weaker
   tap clocks the slices later, by up to about 10 ps at SS and 5 ps at FF.
 * The root of the top's tree tries the cells of ``htree_trim_cells``.
-* The first k of the buffers below that root, by name, take the flavour
-  ``htree_trim_flavour``, for k from 1 to all of them. Each RVT buffer
-  delays its branch by about 10 ps.
+* The first k of the buffers on the top tree's upper levels take the
+  flavour ``htree_trim_flavour``, for k from 1 to all of them: the first
+  level's buffers by name, then the second level's, as far as
+  ``htree_trim_levels`` reaches. Each RVT buffer delays its branch by
+  about 10 ps at SS and a third of that at FF, so this knob also brings
+  the two corners' offsets closer together.
+* A delay buffer of a cell of ``htree_slice_delay_cells``, or none, goes
+  between each slice tap and its slice pin, the same cell at all four. It
+  clocks the slices later by about a whole buffer stage, 28 ps at SS and
+  16 ps at FF, which the taps alone cannot.
 
-Each of the three is tried alone from the starting point, every
-combination is predicted as the sum of the three shifts, and the five best
+Each of the four is tried alone from the starting point, every
+combination is predicted as the sum of the four shifts, and the five best
 predictions are timed. The best timed combination stays, unless the start
 is better. Delay buffers then go between the H and the tree's root, one at
 a time, while each lowers the worst offset. Up to release 2.0 the three
@@ -160,6 +176,15 @@ knobs were tried one after another, each from the last one's best, which
 on the spare layout of release 2.1 stopped at +9.6 ps at FF, since only a
 change of two knobs together centres the offsets (runs/spare-r3.rst). The
 ``htree:`` lines of build/mxu_top/4_cts.log give every trial.
+
+The last two knobs came with release 3.0. Its synthesis gave the slice's
+tree one buffer level fewer than before, so the slices' registers were
+clocked about 30 ps earlier at SS and 17 ps earlier at FF, beyond the
+taps' reach, and the top's tree of that synthesis has only three
+first-level buffers. With the knobs of release 2.3 the trim kept +5.1 ps and
++17.3 ps (runs/gate-r1.rst). The delay buffer after each tap takes up the
+lost stage, and the flavour over two levels, 16 buffers, brings the
+corners close enough to centre (runs/gate-r2.rst, runs/gate-r3.rst).
 
 The two corners cannot both be brought to zero. The top's path below the
 root spans the whole top, so it holds more wire delay than the slices'

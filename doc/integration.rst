@@ -8,10 +8,11 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-Release 2.3 is the current release. It has the function of release 2.2 in
-new base layers of the top, and the slices of release 2.1, and the next
-section says what that changes for you. The figures on this page come from
-run release-2.3, except where a table names another run. That run is one
+Release 3.0 is the current release. It has the function of release 2.3 in
+new base layers of both levels, with the backing memories' clocks stopped
+while they are idle, and the next section says what that changes for you.
+The figures on this page come from run release-3.0, except where a table
+names another run. That run is one
 ``make signoff`` from a clean checkout with an empty build folder, which
 built both levels with the timing ECO, judged them with the whole sign-off,
 timed them flat, measured the slice port budgets, simulated the scan shift
@@ -19,6 +20,75 @@ and wrote the hand-off views. Every figure names its run, in its table or
 in the text before it, and "flat" marks a figure of flat timing of both
 levels. Limits and settings name no run. *Release history* compares the
 figures of each release with those of the release before.
+
+What changed for you in release 3.0
+-----------------------------------
+
+Release 3.0 is a new base release of both levels. Each backing memory's
+read and write clocks now pass through a clock gate that opens only in a
+cycle that accesses the port (*Vestibule-MXU specification*, section
+Memory clocks), which cuts the workload power of the unit by almost half.
+The function at the ports is that of release 2.3, except that ``REVISION``
+(ring register 5) reads 0x0000_3000, the base layers of release 3.0 with
+metal revision 0:
+
+=================  ===============  ==================================================
+Register 5 reads   Release          ``STALLS`` counts
+=================  ===============  ==================================================
+0x0000_3000        3.0              as release 2.2
+=================  ===============  ==================================================
+
+Budget the unit's power with the new figures. They are those of the
+sustained workload at TT in mode ``func`` (run release-3.0), and the eight
+memories' part rests on their typical-only view and on 2 mW a memory, so
+it is an estimate. A unit that swaps tiles often draws more: back-to-back
+swaps would add about 11.6 mW a slice (*Vestibule-MXU specification*,
+section Memory power by swap rate), which brings a slice back to about its
+release 2.3 figure.
+
+==================================================  ==============  ==============
+Workload power at TT                                release 2.3     release 3.0
+==================================================  ==============  ==============
+One slice                                           21.09 mW        10.28 mW
+The top's own logic                                 10.81 mW        11.18 mW
+Unit, the four slices included                      95.18 mW        52.29 mW
+==================================================  ==============  ==============
+
+Both levels were synthesized, placed, routed and closed again at 1.000 ns
+with the floorplan, the outlines and the spare plan of release 2.3, so every
+mask of the slice and of the top changes. All 367 pins of the slice's
+abstract and all 778 of the top's stand at the same place, on the same layer
+and with the same shape as in release 2.3, and both outlines are the same
+(scripts/lef_pins.py against the tables of release 2.2, whose pins release
+2.3 kept). The supply pins and the assumed bump array are those of release
+2.3. The views that changed:
+
+* the GDS of both levels.
+* the netlists and the SPEF of each corner.
+* the Liberty views of each corner, whose power figures changed with the
+  gated memories and whose arcs and clock latencies changed with the new
+  trees, the SDC of both modes, and the mean register latencies
+  (``.clock`` files).
+* the LEF abstracts. Their pins and outlines are unchanged, but their
+  obstructions follow the new cells and wires.
+
+The H-tree now puts a delay buffer between each slice tap and its slice
+(*Vestibule-MXU clocking*, section Balancing the top against the slices),
+so the registers are clocked later than in release 2.3. Balance the
+``clk`` pin in your tree to the new mean arrival (section Clocks).
+
+==================================================  ==============  ==============
+Figure                                              release 2.3     release 3.0
+==================================================  ==============  ==============
+Setup at SS, top and flat (ps)                      +101.2, +50.0   +98.7, +42.8
+Hold at FF, top and flat (ps)                       +7.7, +7.4      +2.4, +5.6
+``clk``, mean arrival at the top's registers, SS,   327.8, 236.1,   332.1, 239.4,
+TT and FF (ps)                                      185.9           188.3
+Static drop, top                                    1.34%           1.17%
+==================================================  ==============  ==============
+
+The release 2.3 column is from run release-2.3, the release 3.0 column from
+run release-3.0.
 
 What changed for you in release 2.3
 -----------------------------------

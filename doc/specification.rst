@@ -272,7 +272,23 @@ the specification's 2 mW estimate, and is an estimate.
 The workload run keeps both of its tiles resident. Its two swaps bring each
 tile into an empty bank and fill it with zeros, since neither tile was
 written before, so they neither read nor write a memory, and P_clock is zero
-on the workload.
+on the workload. Sign-off read 4.258 mW for the two memories of a slice on
+the workload (run record-3.0): their 0.258 mW of leakage and the 4.0 mW
+estimate, with no clock or input pin power, as derived. Release 2.3 read
+15.018 mW, of which 10.76 mW was the ungated clock pins. The four memory
+gates drew 0.002 mW together.
+
+==================================  ===========  ============  ==========  ==========  ===========
+Slice, two memories (mW)            ``P_clock``  ``P_inputs``  Estimate    Leakage     Total
+==================================  ===========  ============  ==========  ==========  ===========
+Workload, release 2.3 (ungated)     10.76        0             4.0         0.26        15.02
+Workload, release 3.0               0            0             4.0         0.26        4.26
+Back-to-back swaps, release 3.0     10.76        about 0.8     4.0         0.26        about 15.8
+==================================  ===========  ============  ==========  ==========  ===========
+
+The first two rows are sign-off's figures, in which the input pins drew
+nothing in either release, and the third is derived. No run with
+back-to-back swaps was made, since the power check runs the workload only.
 
 Scheduler rules
 ~~~~~~~~~~~~~~~

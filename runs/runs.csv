@@ -56,3 +56,7 @@ record-2.3,b5ca14a,both,6_final (GDS),56.5 slice / 101.2 top / 50.0 flat,0,13.3 
 ci-2.3,b5ca14a,both,3_place,41.5 slice / 105.3 top (placed),0,not timed,0,not routed,9761 / 17781 synthesized,".ci/run on a clean clone with an empty HOME: 13 of 13 steps passed in 762 s, the record run beside it; new step: the stall run on the 2.1-rule mutant (1 s)"
 release-2.3,a38465b,both,6_final (GDS),56.5 slice / 101.2 top / 50.0 flat,0,13.3 slice / 7.7 top / 7.4 flat,0,0,1770 / 5216,"make signoff --release from a fresh clone with an empty build at 1.000 ns: SIGNOFF PASS at both levels with the lock compared and the record checked, 34 of 34 steps in 2387 s; final DEF files equal to the record run's, the slice's to release 2.1's; pins of both abstracts equal to release 2.2's; metal-only trials passed the frozen check"
 ci-2.3b,f345632,both,3_place,41.5 slice / 105.3 top (placed),0,not timed,0,not routed,9761 / 17781 synthesized,".ci/run on a clean clone of the documented release with an empty HOME, alone on the machine: 13 of 13 steps passed in 649 s"
+gate-r1,616c6e2 + work tree,both,6_final (GDS),36.5 flat,0,2.9 flat,0,0,1802 / 5287,"gated RTL, ICGx2 memory gates: the slice's tree lost a buffer level (latency 178.9 to 200.2 ps, was 201.2 to 221.7); offset +1.9 ps SS, +16.1 ps FF fails; memory pins 58 ps after the slice registers at SS; slice hold buffers 5.22%"
+gate-r2,616c6e2 + work tree,both,6_final (GDS),42.8 flat,0,7.2 flat,0,0,5325 top,"ICGx5 LVT memory gates, a BUFx4 LVT delay buffer after each slice tap: offset -12.9 ps SS, +5.3 ps FF fails (estimate -7.2, +7.9); top hold buffers 7.31%"
+gate-r3,616c6e2 + work tree,both,6_final (GDS),42.8 flat,0,5.6 flat,0,0,5306 top,"allowance from gate-r2 and RVT over the top tree's two upper levels: offset -6.6 ps SS, +7.4 ps FF; insertion 370.1 ps, skew 40.4 ps; top hold buffers 6.75%"
+record-3.0,2445ef2,both,6_final (GDS),47.6 slice / 98.7 top / 42.8 flat,0,14.0 slice / 2.4 top / 5.6 flat,0,0,1777 / 5308,"make signoff --record on the build of gate-r3: SIGNOFF PASS at both levels, 36 of 36 steps in 2425 s; power 10.28 mW slice, 52.29 mW unit (goals 11.0 and 56.0); offset -6.6 ps SS, +7.4 ps FF; hold buffers 3.84% / 6.75%; 264 and 270 spare cells; new top mutant survivor 105"
