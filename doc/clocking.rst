@@ -262,24 +262,33 @@ The figures below come from the routed layouts with extracted parasitics,
 timed flat with the netlists of both levels by ``make flat-timing``, which
 measures the tree at SS and FF. Each arrival is the late arrival at the
 rising edge with the 5% derate, and the skew is the latest of these less
-the earliest, over the top's and the slices' registers. The release 2.0
-columns are from runs/release-2.0.rst, the release 2.1 columns from run
-record-2.1 (runs/record-2.1.rst) and the release 2.3 columns from run
-release-2.3, each of whose final layouts its release run built again.
-Release 1.2's figures stand in its run record.
+the earliest, over the top's and the slices' registers. The release 2.1
+columns are from run record-2.1 (runs/record-2.1.rst), the release 2.3
+columns from run release-2.3 and the release 3.0 columns from run
+record-3.0, each of whose final layouts its release run built again.
+Release 1.2's and 2.0's figures stand in their run records.
 
 ========================================  ==============  ==============  ==============  ============  ============  ============
-Figure (ps)                               2.0 SS          2.1 SS          2.3 SS          2.0 FF        2.1 FF        2.3 FF
+Figure (ps)                               2.1 SS          2.3 SS          3.0 SS          2.1 FF        2.3 FF        3.0 FF
 ========================================  ==============  ==============  ==============  ============  ============  ============
-Root output                               92.3            88.9            96.2            45.5          44.2          47.4
-Slice clock pins                          131.4 to 132.2  137.0 to 137.5  141.0 to 141.3  69.0 to 69.8  72.9 to 73.3  73.7 to 74.0
-Top registers of ``clk``, mean            339.5           343.4           345.5           193.4         194.3         194.1
-Slice registers, mean                     347.2           349.6           353.1           184.2         186.3         187.0
-Offset, top less slices                   -7.7            -6.2            -7.7            +9.2          +8.0          +7.1
-Earliest register                         328.2           319.7           335.2           176.0         179.0         179.7
-Latest register, insertion delay          358.8           363.9           367.4           205.6         212.1         207.3
-Skew over all ``clk`` registers           30.6            44.2            32.2            29.6          33.1          27.6
+Root output                               88.9            96.2            88.2            44.2          47.4          44.0
+Slice clock pins                          137.0 to 137.5  141.0 to 141.3  169.3 to 170.5  72.9 to 73.3  73.7 to 74.0  90.9 to 92.1
+Top registers of ``clk``, mean            343.4           345.5           347.4           194.3         194.1         196.2
+Slice registers, mean                     349.6           353.1           354.0           186.3         187.0         188.8
+Offset, top less slices                   -6.2            -7.7            -6.6            +8.0          +7.1          +7.4
+Earliest register                         319.7           335.2           329.7           179.0         179.7         179.1
+Latest register, insertion delay          363.9           367.4           370.1           212.1         207.3         208.8
+Skew over all ``clk`` registers           44.2            32.2            40.4            33.1          27.6          29.7
+Memory clock pins                                         371.4 to 374.9  355.3 to 356.7                194.5 to 198  190.5 to 192
 ========================================  ==============  ==============  ==============  ============  ============  ============
+
+In release 3.0 the slice clock pins are driven by the delay buffers after
+the taps, so they come about 30 ps later at SS than in release 2.3, while
+the slice's own tree is about as much shorter, and the slice registers'
+mean stays within two picoseconds. The memory clock pins now come out of
+their gates with the slice's registers, where a buffer of their own put
+them about 20 ps after the registers in release 2.3. The release 3.0
+columns are from run record-3.0, which the release run rebuilt.
 
 Every figure is within its limit: 595 ps of insertion delay, 100 ps of skew
 and 15 ps between the slice taps. In release 2.0 the slice taps are
@@ -294,7 +303,11 @@ of the top at 319.7 ps to a slice register at 363.9 ps. On release 2.3 the
 trim chose BUFx10 RVT taps, a BUFx16f RVT root and all seven first-level
 buffers on RVT, so the top's branches share one flavour again, and the skew
 at SS fell to 32.2 ps, from a command queue register at 335.2 ps to a slice
-register at 367.4 ps.
+register at 367.4 ps. On release 3.0 the trim chose BUFx8 RVT taps with a
+BUFx4 LVT delay buffer after each, a BUFx16f RVT root and 8 of the 16
+buffers of the top tree's two upper levels on RVT, so the top's branches
+differ in flavour again and the skew at SS rose to 40.4 ps, from an operand
+slot register at 329.7 ps to a slice register at 370.1 ps.
 
 The port budgets of the top count from the mean arrival that sign-off
 reports for the top's registers, which *Vestibule-MXU integration notes*,

@@ -442,14 +442,14 @@ Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ==============================================  ==============  =====  ==============  =================
 Figure (ps)                                     SS              TT     FF              Run
 ==============================================  ==============  =====  ==============  =================
-``clk``, mean arrival at the registers          327.8           236.1  185.9           record-2.3
-``clk``, port register farthest from that mean  9.6             7.5    6.9             record-2.3
-``clk``, the four slice clock pins              141.0 to 141.3         73.7 to 74.0    record-2.3, flat
-``clk``, earliest of the 16,166 registers       335.2                  179.7           record-2.3, flat
-``clk``, latest register (insertion delay)      367.4                  207.3           record-2.3, flat
-``clk``, skew over all registers                32.2                   27.6            record-2.3, flat
-``clk``, the eight memory clock pins            371.4 to 374.9         194.5 to 198.1  record-2.3, flat
-``ring_clk``, mean arrival at its registers     158.3           122.2  102.2           record-2.3
+``clk``, mean arrival at the registers          332.1           239.4  188.3           record-3.0
+``clk``, port register farthest from that mean  11.8            9.2    7.8             record-3.0
+``clk``, the four slice clock pins              169.3 to 170.5         90.9 to 92.1    record-3.0, flat
+``clk``, earliest of the 16,176 registers       329.7                  179.1           record-3.0, flat
+``clk``, latest register (insertion delay)      370.1                  208.8           record-3.0, flat
+``clk``, skew over all registers                40.4                   29.7            record-3.0, flat
+``clk``, the eight memory clock pins            355.3 to 356.7         190.5 to 191.8  record-3.0, flat
+``ring_clk``, mean arrival at its registers     161.7           125.0  104.4           record-3.0
 ==============================================  ==============  =====  ==============  =================
 
 Flat timing measures the tree at SS and FF (*Vestibule-MXU clocking*,
@@ -748,19 +748,20 @@ The two add along a path into a slice. The drop was analysed at TT in mode
 ============================================  ======  ======================================  ================
 Part of the path                              Limit   Measured                                Run
 ============================================  ======  ======================================  ================
-Top, feed points to slice pins and top cells  1.5%    1.34% of ``VSS`` (9.35 mV), 1.28% of    record-2.3
-                                                      ``VDD`` (8.98 mV)
-Slice, its pins to its cells                  0.5%    0.31%                                   record-2.3
-Both, along a path into a slice               2.0%    1.65% at most, the sum of the two       record-2.3
-Left to the parent, up to the feed points     0%      0.35%, with the assumed feed only       record-2.3
+Top, feed points to slice pins and top cells  1.5%    1.17% of ``VDD`` (8.21 mV), 0.89% of    record-3.0
+                                                      ``VSS`` (6.26 mV)
+Slice, its pins to its cells                  0.5%    0.12%                                   record-3.0
+Both, along a path into a slice               2.0%    1.29% at most, the sum of the two       record-3.0
+Left to the parent, up to the feed points     0%      0.71%, with the assumed feed only       record-3.0
 ============================================  ======  ======================================  ================
 
 Under the limits the block takes the whole 2% (2% less the 1.5% at the top
 and the 0.5% in a slice), so nothing of it is left to the parent. The drop of
 your grid and package up to the M9 straps must therefore be budgeted apart
-from the 2%. The measured drops leave 0.35%, but only while the straps are
-fed as assumed. At 1 GHz the drops rose with the workload's power, from
-1.23% and 0.29% in release 1.2.
+from the 2%. The measured drops leave 0.71%, but only while the straps are
+fed as assumed. They follow the workload's power, which fell by almost
+half with the gated memory clocks of release 3.0 (1.34% and 0.31% in
+release 2.3).
 
 Hand-off views
 --------------

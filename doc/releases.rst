@@ -15,6 +15,8 @@ ring). Register 5 reads zero on releases up to 2.1.
 =======  ========  ========  ===========  ========  ==========================================================
 Release  Commit    Tag       Run          Period    What it is
 =======  ========  ========  ===========  ========  ==========================================================
+3.0      6330798   v3.0      release-3.0  1.000 ns  memory clocks gated while idle, in new base layers of both
+                                                    levels
 2.3      a38465b   v2.3      release-2.3  1.000 ns  the change of 2.2 folded into new base layers of the top
 2.2      eb8be27   v2.2      release-2.2  1.000 ns  release 2.1 with the stall rule and ``REVISION`` as a
                                                     metal-only change on its routed top
@@ -29,6 +31,47 @@ Release  Commit    Tag       Run          Period    What it is
 The tags are local to the repository. *Vestibule-MXU integration notes*
 says, for each release from 1.2, what changed for the level above, and
 the run record of each release gives its full figures.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 6330798 (tag v3.0), signed off by run release-3.0:
+@RELEASE_RUN@ The figures below are those of run record-3.0 (commit 2445ef2),
+whose final layouts the release run built again.
+
+Release 3.0 stops the clocks of the eight backing memories while they are
+idle: each memory's read and write clock pins pass through a clock gate
+enabled by that port's access (*Vestibule-MXU specification*, section
+Memory clocks). The memories' clock pins took 43.0 of the unit's 95.2 mW on
+the workload, which keeps its tiles resident, and the unit now takes 52.3
+mW against the goal of 56.0 mW, and a slice 10.3 mW against 11.0 mW.
+``REVISION`` reads 0x0000_3000, and the function is otherwise that of
+release 2.3. Both levels are built again from their sources, so every mask
+of both changes; the pins and outlines are those of release 2.3. The H-tree
+trim gained a delay buffer after each slice tap and a flavour knob over two
+levels of the top's tree, which took up a slice tree one buffer level
+shorter than before.
+
+==================================================  =====================  =====================
+Figure                                              release 2.3            release 3.0
+==================================================  =====================  =====================
+Workload power at TT: slice, unit (mW)              21.09, 95.18           10.28, 52.29
+Setup at SS: slice, top, flat (ps)                  56.5, 101.2, 50.0      47.6, 98.7, 42.8
+Hold at FF: slice, top, flat (ps)                   13.3, 7.7, 7.4         14.0, 2.4, 5.6
+Offset of the top's registers, SS and FF (ps)       -7.7, +7.1             -6.6, +7.4
+Skew over all ``clk`` registers, flat, SS and FF    32.2, 27.6             40.4, 29.7
+Hold buffers, slice and top                         3.68%, 6.82%           3.84%, 6.75%
+Static drop, slice and top                          0.31%, 1.34%           0.12%, 1.17%
+Cell area, slice and top (um2)                      1,762.3, 5,214.1       1,769.6, 5,305.9
+Spare cells, slice and top                          240, 240               264, 270
+Pins of both levels equal to the release before     367 and 778            367 and 778
+==================================================  =====================  =====================
+
+Open in release 3.0, in signoff/pending: the spare cells are 264 and 270,
+not 240 a level, since the spare script sizes the cluster count from the
+new placement; and a new mutant survivor of the top's draw changes only
+the memories' idle reads, which no test at the pins can see
+(runs/release-3.0.rst).
 
 Release 2.3
 -----------

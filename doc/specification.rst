@@ -406,12 +406,12 @@ Cells and area
 ~~~~~~~~~~~~~~
 
 ==============  ==============  ==============  ==============  ==============  ===========
-Level           First estimate  Planned size    Sign-off bound  Release 2.3     Spare cells
+Level           First estimate  Planned size    Sign-off bound  Release 3.0     Spare cells
                                                                 synthesized
 ==============  ==============  ==============  ==============  ==============  ===========
-``mxu_slice``   22,000 cells    10,000 cells    20,000 cells    9,761 cells     240
-``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,781 cells    240
-Unit            105,000 cells   57,000 cells    114,000 cells   56,788 cells    1,200
+``mxu_slice``   22,000 cells    10,000 cells    20,000 cells    9,785 cells     264
+``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,834 cells    270
+Unit            105,000 cells   57,000 cells    114,000 cells   56,974 cells    1,326
 ==============  ==============  ==============  ==============  ==============  ===========
 
 The planned size of each level is the count that the plan now expects. The
@@ -423,13 +423,14 @@ adder, 64 accumulator bits and its copies of the operands). The function
 was kept and the slice's planned size was corrected to 10,000 cells. The
 unit counts four slices and the top.
 
-The synthesized counts are those of release 2.3, at 1 GHz and high effort,
-read by sign-off on run release-2.3. The slice's synthesis is that of
-release 2.0. The top's came to 17,781 cells, against 17,648 in release 2.1,
-since its RTL now holds the stall rule and register 5 of release 2.2. The spare
-cells are added after synthesis and counted apart (section Spare cells):
-20 clusters of 12 cells in a slice and 16 clusters of 15 at the top, of
-which 200 and 208 are not tie cells.
+The synthesized counts are those of release 3.0, at 1 GHz and high effort,
+read by sign-off on run record-3.0. The slice came to 9,785 cells, against
+9,761 in releases 2.0 to 2.3, with its four memory clock gates, and the top
+to 17,834, against 17,781 in release 2.3. The spare cells are added after
+synthesis and counted apart (section Spare cells): on release 3.0, 22
+clusters of 12 cells in a slice and 18 clusters of 15 at the top, where
+releases 2.1 to 2.3 had 20 and 16, since the spare script sizes the count
+from the placement.
 Release 1.0's first synthesis (10,006 and 18,289 cells, 1,461 um2 of slice
 cells and 468 um2 of memory, 3,377 um2 of the top's own cells) stands in
 its run records.

@@ -9,47 +9,48 @@ a slice partition `mxu_slice`, hardened once and placed four times, and a top
 
 ![Layout of mxu_top](doc/mxu_top_layout.png)
 
-The routed top of release 2.3 by `make picture` (the final layout of run
-record-2.3, which run release-2.3 rebuilt byte for byte), with the top's cells
-coloured by unit, the H-tree in blue and the spare clusters framed.
+The routed top of release 3.0 by `make picture` (the final layout of run
+record-3.0, which run release-3.0 rebuilt), with the top's cells coloured by
+unit, the H-tree in blue and the spare clusters framed.
 
-## Release 2.3
+## Release 3.0
 
-Release 2.3 is commit a38465b (tag v2.3) and is signed off: run release-2.3
-gave SIGNOFF PASS at both levels with every own check passing, and the table
-gives its figures (runs/release-2.3.rst). It folds the stall rule and the
-`REVISION` register of release 2.2 into new base layers of the top, so
-register 5 reads 0x0000_2300, and keeps the slice of release 2.1 byte for byte. *Release history* gives every release, and
-*Vestibule-MXU integration notes*, section What changed for you in release 2.3,
-what the parent must do.
+Release 3.0 is commit 6330798 (tag v3.0). @SIGNED@ It stops the clocks of
+the eight backing memories while they are idle, which halves the workload
+power, in new base layers of both levels, so register 5 reads 0x0000_3000.
+Two items of its plan stay open in signoff/pending (see Open items).
+*Release history* gives every release, and *Vestibule-MXU integration
+notes*, section What changed for you in release 3.0, what the parent must
+do.
 
-| Target | Limit | Release 2.3 | Judged by |
+| Target | Limit | Release 3.0 | Judged by |
 |---|---|---|---|
-| Core clock 1 GHz, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +56.5 ps, top +101.2 ps, flat +50.0 ps | sign-off, flat |
-| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +13.3 ps, top +7.7 ps, flat +7.4 ps | sign-off, flat |
+| Core clock 1 GHz, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +47.6 ps, top +98.7 ps, flat +42.8 ps | sign-off, flat |
+| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +14.0 ps, top +2.4 ps, flat +5.6 ps | sign-off, flat |
 | Ring clock 200 MHz, asynchronous, with the node number straps | slack >= 0 | in the top's figures above | sign-off |
-| Scan shift mode, 100 MHz | slack >= 0, all 32 chains shift | setup slice +3.70 ns, top +0.58 ns; all 32 chains shift | sign-off, scan shift simulation |
+| Scan shift mode, 100 MHz | slack >= 0, all 32 chains shift | setup slice +3.70 ns, top +0.67 ns; all 32 chains shift | sign-off, scan shift simulation |
 | Throughput | 64 MACs per cycle | 64.0 (`STALLS` 10) | testbench `workload` |
 | Issue grant to accumulator update, equal in all slices | at most 6 cycles | 6 in every slice | testbench probes, RTL assertions |
 | Store grant to data at the north pins | at most 5 cycles | 5 | testbench probes |
-| Clock insertion delay, port to any register | at most 595 ps | 367.4 ps at SS | flat |
-| Clock skew, all `clk` registers | at most 100 ps | 32.2 ps at SS, 27.6 ps at FF | flat |
-| Four slice taps | within 15 ps | 0.3 ps apart | flat |
-| Top registers against slice registers | within 10 ps at SS and FF | -7.7 ps at SS, +7.1 ps at FF | flat, own |
-| Hold buffers | under 8% of cell area | slice 3.68%, top 6.82% (3.73% and 6.85% without the spares) | own |
-| SLVT cells | at most 25% at each level | 0% at both levels (LVT 20.6% slice, 8.4% top) | own |
-| Slice utilization | 54% | 54.2% at the floorplan, 62.9% with scan, spares, tree and repair | own |
+| Clock insertion delay, port to any register | at most 595 ps | 370.1 ps at SS | flat |
+| Clock skew, all `clk` registers | at most 100 ps | 40.4 ps at SS, 29.7 ps at FF | flat |
+| Four slice taps | within 15 ps | 1.2 ps apart | flat |
+| Top registers against slice registers | within 10 ps at SS and FF | -6.6 ps at SS, +7.4 ps at FF | flat, own |
+| Hold buffers | under 8% of cell area | slice 3.84%, top 6.75% (3.90% and 6.78% without the spares) | own |
+| SLVT cells | at most 25% at each level | 0% at both levels (LVT 20.9% slice, 7.4% top) | own |
+| Slice utilization | 54% | 54.1% at the floorplan, 63.1% with scan, spares, tree and repair | own |
 | Slice outline (locked goal) | 3,760 to 3,915 um2 | 3,810.5 um2 | sign-off |
 | Slice pins | spine-facing edge, M1 to M5 | all 365 signal pins on the east edge, M2 to M5 | floorplan check, sign-off |
 | Top routing | signals M1 to M7, M8 and M9 for power | no signal above M7, supply mesh on M8 and M9 | sign-off |
 | Plain channels between slices | at most 12 um | 1.19 um widest | own |
-| Static IR drop (2% per rail, 2 mW per memory) | 0.5% slice, 1.5% top | 0.31% slice, 1.34% top | sign-off |
+| Static IR drop (2% per rail, 2 mW per memory) | 0.5% slice, 1.5% top | 0.12% slice, 1.17% top | sign-off |
 | DRC, LVS, routing | clean | 0 violations at both levels | sign-off |
-| Slice port budgets | inputs 30 to 560 ps, outputs -20 to 700 ps | inputs 34.5 to 433.9 ps, outputs 7.8 to 545.3 ps | `make slice-budgets` |
-| Pins of both abstracts against release 2.2 | unchanged | all 367 slice pins and 778 top pins, and both outlines | pin comparison script |
-| Spare cells | every placed cell within 12 um (slice), 31 um (top), 67 um (top channel) of a full cluster, and 1 to 3% of the synthesized cells | 11.53, 30.05 and 65.47 um on the final layouts; 240 cells a level, 2.46% and 1.35% | own |
-| Cells | sign-off bound 20,000 slice, 34,000 top | 9,761 slice, 17,781 top synthesized, 56,788 in all | sign-off |
-| Power of the workload (TT) | none | 21.1 mW a slice, 95.2 mW the unit | sign-off |
+| Slice port budgets | inputs 30 to 560 ps, outputs -20 to 700 ps | inputs 31.5 to 412.9 ps, outputs 9.1 to 476.0 ps | `make slice-budgets` |
+| Pins of both abstracts against release 2.3 (equal to 2.2's) | unchanged | all 367 slice pins and 778 top pins, and both outlines | pin comparison script |
+| Spare cells | every placed cell within 12 um (slice), 31 um (top), 67 um (top channel) of a full cluster, and 1 to 3% of the synthesized cells | 11.34, 29.67 and 63.23 um on the final layouts; 264 and 270 cells, 2.70% and 1.51% (240 a level in 2.3, open) | own |
+| Cells | sign-off bound 20,000 slice, 34,000 top | 9,785 slice, 17,834 top synthesized, 56,974 in all | sign-off |
+| Workload power of a slice (TT, whole workload run) | at most 11.0 mW | 10.28 mW (21.09 in 2.3) | sign-off |
+| Workload power of the unit, the four slices included | at most 56.0 mW | 52.29 mW (95.18 in 2.3) | sign-off |
 
 "Flat" figures time both levels together, and "own" ones come from the project's
 target and floorplan checks. The backing memory `fakeregfile_64x64` has a
@@ -75,13 +76,15 @@ link) or to the folder that `BUILD=` names.
 | `make bench`, `make ring-chain`, `make xcheck`, `make xcheck-netlist` | the testbench runs, two units chained on one ring, and the four-state runs on the RTL and the routed top |
 | `make picture`, `make model` | the layout pictures in doc/, and the protocol models (outside CI, needs Rumur) |
 
-The limits in signoff/*.limits.toml are committed, and sign-off compares them
-with the locked copies where these exist. signoff/pending is empty, so no check
-is waived and no row reports a fault of the `signoff` command (`tool:`). The
+The limits in signoff/*.limits.toml and the testbench are committed, and
+sign-off compares them with the locked copies where these exist.
+signoff/pending holds two rows of the project's own (Open items); no check
+of sign-off is waived and no row reports a fault of the `signoff` command
+(`tool:`). The
 views are listed in *Vestibule-MXU integration notes*, section Hand-off views.
 
 To rebuild an older release, run `make signoff` in a checkout of its own:
-release 2.2 from commit eb8be27 (tag v2.2), which builds release 2.1 and applies
+release 2.3 from commit a38465b (tag v2.3), release 2.2 from commit eb8be27 (tag v2.2), which builds release 2.1 and applies
 the metal-only change, releases 1.1 to 2.1 from tags v1.1, v1.2, v2.0 and v2.1,
 and release 1.0 from commit 91f0430 (*Release history* gives partial builds).
 
@@ -89,9 +92,24 @@ and release 1.0 from commit 91f0430 (*Release history* gives partial builds).
 
 The RTL is frozen at commit f19d179. Two changes followed, each for a reason
 named in its commit: the ring node straps (release 1.1, folded in fbd5834) and
-the stall rule with register 5 (release 2.2, folded in cc054da).
+the stall rule with register 5 (release 2.2, folded in cc054da). Release 3.0
+changes the memory wrapper alone, to gate the memory clocks (bd985cb), after
+its review (*Vestibule-MXU design review*, section Release 3.0).
 
 ## Open items
+
+- The spare cells are 264 in 22 clusters at the slice and 270 in 18 at the
+  top, not 240 a level as in release 2.3: the spare script sizes the count
+  from the placement, and the 3.0 placement needs more clusters under the
+  same distance rules (signoff/pending, `spare-count`).
+- A mutant of the memory gates' read enable survives at the top: it reads
+  the memories in idle cycles, which changes only power, and sign-off's
+  analysis did not set it aside (signoff/pending, `mutant-105`).
+- Register groups clocked in every cycle without need on the workload (the
+  drains, the command ports' entries, the operand slots) draw about 4 to 5
+  mW of the unit; no clock gate for them was tried (run release-3.0).
+- The memory power of back-to-back swaps is derived, not measured, since
+  sign-off's power check runs the workload only.
 
 - No package plan exists, so the top's drop rests on an assumed bump array (40
   um per rail), and the levels' limits leave none of the 2% to the parent.
@@ -102,9 +120,9 @@ the stall rule with register 5 (release 2.2, folded in cc054da).
   release-1.0), two at each level, as in every release since 1.0.
 - The two clock offsets of one layout lie 14 to 17 ps apart, and only the
   target check after routing sees the H-tree estimate's error.
-- The top's hold at FF keeps little room: +7.7 ps on a scan path between
-  operand slot registers (+2.5 ps in releases 2.1 and 2.2, on the landing
-  register's inputs from `l2_ld_data`), and flat +7.4 ps.
+- The top's hold at FF keeps little room: +2.4 ps on a scan path from
+  `scan_in[31]` into the ring node's output flops (+7.7 ps in release 2.3),
+  and flat +5.6 ps.
 - No metal-only change has yet used a spare flip-flop, or an OR term at the
   rule's distance on the units' worst paths.
 - `STALLS` is compared exactly only in the eight directed cases of run
