@@ -36,7 +36,11 @@ Release 3.0
 -----------
 
 Release 3.0 is commit 6330798 (tag v3.0), signed off by run release-3.0:
-@RELEASE_RUN@ The figures below are those of run record-3.0 (commit 2445ef2),
+one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty
+build folder passed all 36 steps in 2,568 s, with SIGNOFF PASS at
+``mxu_slice`` and ``mxu_top``, the locked limits and testbench compared and
+the record of run record-3.0 checked, and both power goals met. CI passed
+13 of 13 steps in 792 s (run ci-3.0). The figures below are those of run record-3.0 (commit 2445ef2),
 whose final layouts the release run built again.
 
 Release 3.0 stops the clocks of the eight backing memories while they are

@@ -3,7 +3,35 @@ release-3.0: the release run of release 3.0
 
 ``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone of commit
 6330798 beside the locked limits and testbench, with an empty build folder,
-on eight threads. @RUNSUMMARY@
+on eight threads. It built both levels from their sources and passed all
+36 steps in 2,568 s, with the locked limits and testbench compared and the
+record of run record-3.0 checked::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mxu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  all 367 pins stand at the same place, on the same layer, with the same shape
+    PASS  all 778 pins stand at the same place, on the same layer, with the same shape
+    PASS  clock_offset_ps: top registers less slice registers -6.6 ps at SS, +7.4 ps at FF, flat (limit 10 ps either way)
+    grant: least setup slack through a ready term 133.5 ps (slow)
+    signoff: 2568 s in all
+    36 passed, 0 failed
+
+Both power goals are met: 10.28 mW for the slice (at most 11.0 mW) and
+52.29 mW for the unit (at most 56.0 mW). The final DEF files are byte for
+byte those of the record run::
+
+    52d8c5a8caa82919011958a349c1e67de697670703f3c59093d0b9259da82839  build/mxu_slice/6_final.def
+    6084f986eb7b59a8eed153e9c429683d3e0bba574d6145686975efec2aaa8865  build/mxu_top/6_final.def
+
+Every own check passed and failed on its bad input as it must, the new
+report of the largest power consumers among them (a table line cut
+short). signoff/pending holds two rows of the project's own, for the new
+mutant survivor and the spare count (section What was not run). CI passed
+13 of 13 steps on a clean clone of the same commit with an empty HOME in
+792 s, beside this run (run ci-3.0).
 
 The design
 ----------

@@ -60,3 +60,5 @@ gate-r1,616c6e2 + work tree,both,6_final (GDS),36.5 flat,0,2.9 flat,0,0,1802 / 5
 gate-r2,616c6e2 + work tree,both,6_final (GDS),42.8 flat,0,7.2 flat,0,0,5325 top,"ICGx5 LVT memory gates, a BUFx4 LVT delay buffer after each slice tap: offset -12.9 ps SS, +5.3 ps FF fails (estimate -7.2, +7.9); top hold buffers 7.31%"
 gate-r3,616c6e2 + work tree,both,6_final (GDS),42.8 flat,0,5.6 flat,0,0,5306 top,"allowance from gate-r2 and RVT over the top tree's two upper levels: offset -6.6 ps SS, +7.4 ps FF; insertion 370.1 ps, skew 40.4 ps; top hold buffers 6.75%"
 record-3.0,2445ef2,both,6_final (GDS),47.6 slice / 98.7 top / 42.8 flat,0,14.0 slice / 2.4 top / 5.6 flat,0,0,1777 / 5308,"make signoff --record on the build of gate-r3: SIGNOFF PASS at both levels, 36 of 36 steps in 2425 s; power 10.28 mW slice, 52.29 mW unit (goals 11.0 and 56.0); offset -6.6 ps SS, +7.4 ps FF; hold buffers 3.84% / 6.75%; 264 and 270 spare cells; new top mutant survivor 105"
+ci-3.0,6330798,both,3_place,placed,0,not timed,0,not routed,9785 / 17834 synthesized,".ci/run on a clean clone with an empty HOME: 13 of 13 steps passed in 792 s, beside the release run"
+release-3.0,6330798,both,6_final (GDS),47.6 slice / 98.7 top / 42.8 flat,0,14.0 slice / 2.4 top / 5.6 flat,0,0,1777 / 5308,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS at both levels with the lock and testbench compared and the record checked, 36 of 36 steps in 2568 s; power 10.28 mW slice and 52.29 mW unit met; final DEF files equal to the record run's; pins equal to release 2.3's"

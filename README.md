@@ -15,7 +15,9 @@ unit, the H-tree in blue and the spare clusters framed.
 
 ## Release 3.0
 
-Release 3.0 is commit 6330798 (tag v3.0). @SIGNED@ It stops the clocks of
+Release 3.0 is commit 6330798 (tag v3.0) and is signed off: run release-3.0
+gave SIGNOFF PASS at both levels with both power goals met and every own
+check passing, and the table gives its figures (runs/release-3.0.rst). It stops the clocks of
 the eight backing memories while they are idle, which halves the workload
 power, in new base layers of both levels, so register 5 reads 0x0000_3000.
 Two items of its plan stay open in signoff/pending (see Open items).
@@ -67,10 +69,10 @@ link) or to the folder that `BUILD=` names.
 | Command | What it does |
 |---|---|
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
-| `make signoff` | both levels from their sources to GDS, both whole sign-off runs and hand-offs, the testbench (with the stall run on a 2.1-rule mutant, and on the routed top), the four-state runs, the pins against release 2.2, the power by group and level, the floorplan checks, the metal-only trials, flat timing, the grant path slack, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (34 steps in 2,387 s on eight threads, run release-2.3) |
+| `make signoff` | both levels from their sources to GDS, both whole sign-off runs and hand-offs, the testbench (with the stall run on a 2.1-rule mutant, and on the routed top), the four-state runs, the pins against release 2.2, the power by group and level and its largest consumers, the floorplan checks, the metal-only trials, flat timing, the grant path slack, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (36 steps in 2,568 s on eight threads, run release-3.0) |
 | `make signoff SIGNOFF_ARGS=--release` | the same under the release bars, with the locked limits compared and the record in runs/signoff.csv checked |
 | `make handoff` | the hand-off views of both levels in build/LEVEL/handoff/ |
-| `make ci`, `.ci/run` | the test command (sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the slice flow through placement with equivalence, early sign-off, the floorplan checks with their bad cases, and the stall run on a 2.1-rule mutant), and CI, which installs what it needs and runs it (649 s on a clean clone, run ci-2.3b) |
+| `make ci`, `.ci/run` | the test command (sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the slice flow through placement with equivalence, early sign-off, the floorplan checks with their bad cases, and the stall run on a 2.1-rule mutant), and CI, which installs what it needs and runs it (792 s on a clean clone beside the release run, run ci-3.0) |
 | `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only trial through the map-driven ECO stage (`flow/eco.mk`, maps in tests/cases), judged by sign-off's frozen check |
 | `make flat-timing`, `make slice-budgets`, `make port-slack`, `make path-groups` | flat timing of both levels with the clock offset, the slice budgets on the routed top, the top's slack by interface, and the ends within 100 ps of failing |
 | `make bench`, `make ring-chain`, `make xcheck`, `make xcheck-netlist` | the testbench runs, two units chained on one ring, and the four-state runs on the RTL and the routed top |
