@@ -85,3 +85,10 @@ min = 64.0
 [[goal]]
 figure = "power_mw"
 max = 56.0
+
+# Outline of release 4.0: the parent's region is at most 190 um wide and
+# 140 um tall. The width and height are held by the project's floorplan
+# check, and the area here.
+[[goal]]
+figure = "die_area_um2"
+max = 26600
