@@ -299,7 +299,7 @@ cycles exactly:
 Bits   Field
 =====  =====================================================================
 31:16  zero
-15:12  major number of the release whose base layers the unit has (3)
+15:12  major number of the release whose base layers the unit has (4)
 11:8   minor number of that release (0)
 7:0    metal revision on those base layers, 0 for the base release itself
 =====  =====================================================================
@@ -313,6 +313,7 @@ Release                    ``REVISION``      Base layers and metal revision
 2.2                        0x0000_2101       release 2.1, metal revision 1
 2.3                        0x0000_2300       release 2.3, metal revision 0
 3.0                        0x0000_3000       release 3.0, metal revision 0
+4.0                        0x0000_4000       release 4.0, metal revision 0
 =========================  ================  ==========================================
 
 A later change in the metal layers alone steps bits 7:0 only. The value is

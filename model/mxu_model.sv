@@ -18,7 +18,7 @@ package mxu_model_pkg;
   } op_t;
 
   // Register 5 reads the base layers of release 2.3 with metal revision 0
-  localparam logic [31:0] REVISION = 32'h0000_3000;
+  localparam logic [31:0] REVISION = 32'h0000_4000;
 
   class mxu_model;
 
