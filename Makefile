@@ -53,6 +53,8 @@ endef
 
 # Spare cell faults for the floorplan check, each with the item it must fail
 spare_faults := count:spare_count distance:spare_distance tie:spare_ties place:spare_places
+# Outline faults of the levels with a limit on the die's width and height
+outline_faults_mxu_top := width:outline_width height:outline_height
 
 define level_rules
 $(1)_RTL = $$(call design_list,$(1),files)
@@ -186,6 +188,20 @@ $(1)-check-floorplan-bad: $(BUILD)/$(1)/3_place.odb
 	    grep "^FAIL" $(BUILD)/$(1)/checks/spare_$$$$fault.log; echo "PASS  the check caught the spare fault $$$$fault"; \
 	  else \
 	    tail -5 $(BUILD)/$(1)/checks/spare_$$$$fault.log; echo "FAIL  the check missed $$$$item on the spare fault $$$$fault"; exit 1; \
+	  fi; \
+	done
+	@for case in $(outline_faults_$(1)); do \
+	  fault=$$$${case%%:*}; item=$$$${case##*:}; \
+	  echo "$(1): floorplan check on a layout with the die's $$$$fault beyond its limit"; \
+	  $$(check_env_$(1)) DEF=$(BUILD)/$(1)/3_place.def BAD_DEF=$(BUILD)/$(1)/checks/outline_$$$$fault.def GROW=$$$$fault \
+	    $(OPENROAD) tests/cases/grow_die.tcl | grep -vE "^\[INFO" || exit 1; \
+	  if $$(check_env_$(1)) DEF=$(BUILD)/$(1)/checks/outline_$$$$fault.def $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(BUILD)/$(1)/checks/outline_$$$$fault.log 2>&1; then \
+	    echo "FAIL  the check passed a layout with the die's $$$$fault beyond its limit"; exit 1; \
+	  elif grep -q "^FAIL  $$$$item:" $(BUILD)/$(1)/checks/outline_$$$$fault.log; then \
+	    grep "^FAIL" $(BUILD)/$(1)/checks/outline_$$$$fault.log; echo "PASS  the check caught the die's $$$$fault"; \
+	  else \
+	    tail -5 $(BUILD)/$(1)/checks/outline_$$$$fault.log; echo "FAIL  the check missed $$$$item on the die's $$$$fault"; exit 1; \
 	  fi; \
 	done
 endef

@@ -25,16 +25,14 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # Size the core on whole sites and rows
-# A block is sized by its utilization and aspect, or takes a fixed number of
-# sites and rows. The top is sized around its
-# partitions: two columns either side of the spine, two rows with a channel
-# between them, and a routing band along the south and north edges.
-if {$floorplan_style eq "partitions"} {
-  set partition [[$block findInst [lindex $partition_places 0]] getMaster]
-  set partition_width [expr {double([$partition getWidth]) / $dbu}]
-  set partition_height [expr {double([$partition getHeight]) / $dbu}]
-  set core_width [expr {2 * $partition_width + $spine_width}]
-  set core_height [expr {2 * $partition_height + $channel_height + 2 * $band_height}]
+# A block takes a fixed number of sites and rows, or is sized by its
+# utilization and aspect. The top takes the largest core on whole sites and
+# rows that its outline (die_size) holds inside the core margin; its
+# partitions go to the core's corners (below).
+if {[info exists die_size]} {
+  lassign $die_size die_limit_width die_limit_height
+  set core_width [expr {floor(($die_limit_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+  set core_height [expr {floor(($die_limit_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]
 } elseif {[info exists core_sites]} {
   set core_width [expr {$core_sites * $site_width}]
   set core_height [expr {$core_rows * $row_height}]
@@ -55,33 +53,48 @@ puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $c
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Place the memories
-# Stack them at the middle of the west edge with a gap between them. Their
-# origin sits on a 2.16 um grid, which puts the M4 pins on M4 tracks.
+# They stand in a row along the far (west) edge, the first at the core's
+# edge and each next one macro_gap east of the one before, all in one
+# orientation, at the middle of the core's height. Their origin sits on a
+# 2.16 um grid in y, which puts the M4 pins on M4 tracks.
 set memories [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   $inst getName
 }]]
 if {[llength $memories]} {
-  set memory_height [expr {double([[[$block findInst [lindex $memories 0]] getMaster] getHeight]) / $dbu}]
-  set stack_height [expr {[llength $memories] * $memory_height + ([llength $memories] - 1) * $macro_gap}]
-  set memory_y [expr {round(($core_margin + ($core_height - $stack_height) / 2) / 2.16) * 2.16}]
+  set memory_master [[$block findInst [lindex $memories 0]] getMaster]
+  set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
+  set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
+  set memory_y [expr {round(($core_margin + ($core_height - $memory_height) / 2) / 2.16) * 2.16}]
+  set memory_x $core_margin
   foreach name $memories {
-    place_macro -macro_name $name -location [list $core_margin $memory_y] -orientation $macro_orientation
-    set memory_y [expr {round(($memory_y + $memory_height + $macro_gap) / 2.16) * 2.16}]
+    place_macro -macro_name $name -location [list $memory_x $memory_y] -orientation $macro_orientation
+    puts [format "floorplan: %s at (%.3f, %.3f) %s" $name $memory_x $memory_y $macro_orientation]
+    set memory_x [expr {$memory_x + $memory_width + $macro_gap}]
   }
 }
 
 # Place the partitions
-# Each copy goes to its corner of the core in its own orientation, so that
-# every copy's pins face the spine. Corners lie on the 2.16 um grid.
+# The copies stand at the core's corners, each in its own orientation, so
+# that every copy's pins face the spine. The spine takes the width that the
+# two columns leave, and the south band, the channel and the north band
+# share the height that the two rows leave equally. Corners lie on the
+# 2.16 um grid, inside the core.
+if {[llength $partition_places]} {
+  set partition [[$block findInst [lindex $partition_places 0]] getMaster]
+  set partition_width [expr {double([$partition getWidth]) / $dbu}]
+  set partition_height [expr {double([$partition getHeight]) / $dbu}]
+  set band_height [expr {($core_height - 2 * $partition_height) / 3}]
+}
 foreach {name corner orientation} $partition_places {
   lassign [split $corner _] row column
   set x [expr {$column eq "west" ? $core_margin : $core_margin + $core_width - $partition_width}]
   set y [expr {$row eq "south" ? $core_margin + $band_height
                                : $core_margin + $core_height - $band_height - $partition_height}]
-  set x [expr {($column eq "west" ? ceil($x / 2.16) : floor($x / 2.16)) * 2.16}]
-  set y [expr {($row eq "south" ? ceil($y / 2.16) : floor($y / 2.16)) * 2.16}]
+  set x [expr {($column eq "west" ? ceil($x / 2.16 - 1e-6) : floor($x / 2.16 + 1e-6)) * 2.16}]
+  set y [expr {($row eq "south" ? ceil($y / 2.16 - 1e-6) : floor($y / 2.16 + 1e-6)) * 2.16}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  puts [format "floorplan: %s at (%.3f, %.3f) %s" $name $x $y $orientation]
 }
 
 # Keep cells out of the macro halos
@@ -91,6 +104,20 @@ foreach inst [$block getInsts] {
   set halo [expr {round($macro_halo * $dbu)}]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Keep the channels between the memories free for routing
+# The first memories' pins face the next memory's back across the channel,
+# and their wires turn there to pass it, so the channel holds no cell.
+set memory_boxes [lmap name $memories {[$block findInst $name] getBBox}]
+set channels {}
+foreach box [lrange $memory_boxes 0 end-1] next [lrange $memory_boxes 1 end] {
+  set channel [list [$box xMax] [expr {min([$box yMin], [$next yMin])}] \
+    [$next xMin] [expr {max([$box yMax], [$next yMax])}]]
+  odb::dbBlockage_create $block {*}$channel
+  lappend channels $channel
+  puts [format "floorplan: routing channel of %.3f um between memories" \
+    [expr {double([$next xMin] - [$box xMax]) / $dbu}]]
 }
 
 # Place the pins
@@ -171,5 +198,25 @@ if {[info exists pin_slots]} {
 # Rows stop at the macro halos.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Take the rows out of the channels between memories, with their taps
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] == [$box yMin]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "floorplan: $removed rows taken out of a channel between memories"
+}
 
 write_stage 2_1_floorplan

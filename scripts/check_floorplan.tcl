@@ -24,6 +24,8 @@ set targets {
     macro_orientation {}
     partitions {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
     max_channel 12.0
+    max_width 190.0
+    max_height 140.0
     top_layer M7
     top_supply_layer M9
     chains {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}
@@ -87,6 +89,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "check: placed cells, taps and memories fill %.1f%% of the core" [expr {100 * $placed_area / $core_area}]]
 
+# Outline
+# The parent's region bounds the die's width and height where the level
+# has such a limit.
+if {[dict exists $target max_width]} {
+  set width [expr {double([$die dx]) / $dbu}]
+  set height [expr {double([$die dy]) / $dbu}]
+  report outline_width [expr {$width <= [dict get $target max_width]}] \
+    [format "die %.3f um wide (at most %.1f)" $width [dict get $target max_width]]
+  report outline_height [expr {$height <= [dict get $target max_height]}] \
+    [format "die %.3f um tall (at most %.1f)" $height [dict get $target max_height]]
+}
+
 # Pin edges
 set edges {}
 foreach bterm [$block getBTerms] {
@@ -127,14 +141,36 @@ set macros [lmap inst [$block getInsts] {
 }]
 if {[dict get $target macro_orientation] ne ""} {
   set wrong {}
-  foreach inst $macros {
+  # A row from the west core edge: the first at the edge, each next one
+  # macro_gap east of the one before, at the same height, with no cell in
+  # the channel between them.
+  set gap [expr {round($macro_gap * $dbu)}]
+  set expected_x [$core xMin]
+  set row_y ""
+  set channel_cells {}
+  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
     set box [$inst getBBox]
-    if {[$inst getOrient] ne [dict get $target macro_orientation] || [$box xMin] != [$core xMin]} {
-      lappend wrong "[$inst getName] ([$inst getOrient] at x [expr {[$box xMin] / double($dbu)}])"
+    if {$row_y eq ""} {
+      set row_y [$box yMin]
+    } else {
+      foreach cell [$block getInsts] {
+        if {[[$cell getMaster] getType] ne "CORE"} continue
+        set area [$cell getBBox]
+        if {[$area xMax] > $expected_x - $gap && [$area xMin] < $expected_x && [$area yMax] > [$box yMin] && [$area yMin] < [$box yMax]} {
+          lappend channel_cells [$cell getName]
+        }
+      }
     }
+    if {[$inst getOrient] ne [dict get $target macro_orientation] || [$box xMin] != $expected_x || [$box yMin] != $row_y} {
+      lappend wrong "[$inst getName] ([$inst getOrient] at [expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
+    }
+    set expected_x [expr {[$box xMax] + $gap}]
+  }
+  if {[llength $channel_cells]} {
+    lappend wrong "[llength $channel_cells] cells in a channel between memories: [lrange $channel_cells 0 3]"
   }
   report memories [expr {[llength $macros] > 0 && ![llength $wrong]}] \
-    [expr {[llength $wrong] ? "misplaced: $wrong" : "[llength $macros] at the west core edge, [dict get $target macro_orientation], pins facing the array"}]
+    [expr {[llength $wrong] ? "misplaced: $wrong" : "[llength $macros] in a row from the west core edge, $macro_gap um apart with no cell between, [dict get $target macro_orientation], pins facing east"}]
 }
 
 # Macro halos

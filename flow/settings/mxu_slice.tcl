@@ -12,25 +12,25 @@ set min_clock_layer M4
 set max_routing_layer M5
 
 # Floorplan
-# The core holds the synthesized cells and memories at 54%. Its long edge
-# faces the spine, so the slice is taller than it is wide, as in the planned
-# 68 x 84 um. The core is fixed at the outline of release 1.0, 993 sites by
-# 245 rows (53.622 x 66.150 um), which that synthesis filled to 54.1%, so
-# that the top's floorplan no longer moves with the slice's synthesized area.
-set floorplan_style memories
+# Release 4.0's slice is landscape, about 75 x 51 um, so that two columns
+# of slices and the spine fit the parent's 190 um and two rows with the
+# bands and the channel its 140 um. The core keeps the area of release 3.0
+# at 54% of the synthesized cells and memories: 181 rows (48.87 um) by
+# 1,347 sites (72.738 um).
 set core_utilization 0.54
-set core_sites 993
-set core_rows 245
+set core_sites 1347
+set core_rows 181
 set core_margin 1.08
 set partition_places {}
 
 # Pins
-# Every pin is on the spine-facing (east) edge. The operation and swap pins
-# sit at the north end, nearest the spine centre once the slices are
-# mirrored, and the drain pins fill the rest.
+# Every pin is on the spine-facing (east) edge, on M4 as in release 3.0.
+# The 365 pins take two M4 tracks each (0.096 um), 34.9 um of the 48.9 um
+# edge. The operation and swap pins sit at the north end, nearest the spine
+# centre once the slices are mirrored, and the drain pins fill the rest.
 set pin_layer_side M4
 set pin_layer_end M5
-set pin_pitch 1.0
+set pin_pitch 0.096
 set pin_groups {
   right {op_valid op_mul op_bank op_a* op_b*}
   right {swap_*}
@@ -39,12 +39,16 @@ set pin_groups {
 }
 
 # Memories
-# Both memories stand at the far (west) edge, mirrored so that their pins,
-# all on the macro's left edge, face the array. The gap between them is just
-# their two halos.
+# The two memories (28 um tall) no longer stack in the 48.9 um core, so they
+# stand side by side at the far (west) edge, both mirrored so that their
+# pins, all on the macro's left edge, face east. The outer memory's pins
+# face the inner one's back across a 6.48 um channel: its 144 signal wires
+# turn north or south there on M3 and M5 to pass the inner memory, and a
+# 2.16 um strip of rows between the halos takes its 64 tie cells and the
+# hold buffers on its inputs.
 set macro_master fakeregfile_64x64
 set macro_orientation MY
-set macro_gap 4.32
+set macro_gap 6.48
 set macro_halo 2.16
 
 # Power grid

@@ -12,16 +12,16 @@ set min_clock_layer M4
 set max_routing_layer M7
 
 # Floorplan
-# Four slices stand as two mirrored pairs either side of the spine, so that
+# The outline is the parent's region of release 4.0, at most 190 um wide and
+# 140 um tall; the core is the largest on whole sites and rows inside it.
+# Four slices stand as two mirrored pairs at the core's corners, so that
 # every slice's pins face the spine and its operation pins lie at the end
-# nearest the spine centre. A channel runs between the south and north
-# pairs, and routing bands run along the south and north edges.
-set floorplan_style partitions
+# nearest the spine centre. The spine takes the width between the columns,
+# and the south band, the channel between the pairs and the north band
+# share the height between the rows equally.
+set die_size {190.0 140.0}
 set core_utilization {}
 set core_margin 1.08
-set spine_width 30.24
-set channel_height 11.88
-set band_height 11.88
 set partition_places {
   u_slice0 south_west R0
   u_slice1 south_east MY
