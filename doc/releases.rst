@@ -598,3 +598,100 @@ inputs were padded by 15 ps in the flow, which release 1.2 removed.
 
 To rebuild release 1.0, run ``make signoff`` in a clean checkout of
 91f0430.
+
+Floorplan of releases 1.0 to 3.0
+--------------------------------
+
+Releases 1.0 to 3.0 share one outline, frozen at RTL freeze, which release
+4.0 replaced to fit the parent's region of 190 x 140 um. The plan of that
+outline follows as it stood in release 3.0's specification. Its layouts
+rebuild from the releases' own commits.
+
+Pins
+~~~~
+
+The top has 408 pins on the south edge (clocks and resets, four command and
+response ports of 48 pins, the L2 load return, the ring input with its four
+node number straps ``ring_node_id`` and the scan inputs) and 368 on the north edge (the L2 store port, the ring output and the
+scan outputs). The pins of each edge stand 0.096 um apart, two M5 tracks,
+in one group at its centre, 38.7 um long on the 144 um south edge.
+The straps came with release 1.1 as an ECO on the routed top, so they sit on
+free M5 tracks between the last ring input pins rather than in a group of
+their own. A slice has 365
+pins on its 68.6 um spine-facing edge, one every 0.19 um, which is about
+four M4 tracks per pin.
+
+Floorplan
+~~~~~~~~~
+
+The die is a north-south spine about 30 um wide between two columns of
+slices, with routing bands of about 12 um along the south and north edges. The
+slices are placed as two mirrored pairs, with a plain channel of at most 12 um
+between the south pair and the north pair.
+
+==============  ===========  ============  ==========================================
+Instance        Place        Orientation   Pins face
+==============  ===========  ============  ==========================================
+``u_slice0``    south-west   R0            east, ``op_`` and ``swap_`` at north end
+``u_slice1``    south-east   MY            west, ``op_`` and ``swap_`` at north end
+``u_slice2``    north-west   MX            east, ``op_`` and ``swap_`` at south end
+``u_slice3``    north-east   R180          west, ``op_`` and ``swap_`` at south end
+==============  ===========  ============  ==========================================
+
+Mirroring both ways puts every slice's ``op_`` and ``swap_`` pins at the end
+of its edge nearest the spine centre, so the cycle 2 wires from the launch
+flops at the centre have equal length. The outline was set from the first
+synthesis area. With slices of 55.9 x 68.6 um, a south band of 11.9 um, a
+channel of 11.4 um, a north band of 11.9 um and a spine of 28.3 um, the die
+is 144.3 x 175.0 um. It is frozen at RTL freeze.
+
+==============  ====================================================================
+Spine region    Content
+==============  ====================================================================
+South           command port flops, command buffers and queues, scheduler, swap
+                engine, store credit counter and row sequencer, L2 load return
+                flops, reset synchronizers, ring entry
+Centre          operand slots of cores 0 and 1, slot read, launch flops, H-tree root
+North           operand slots of cores 2 and 3, drain merge flops, output flops,
+                credit return flops, ring exit
+==============  ====================================================================
+
+The slot flip-flops are the largest group in the top, so they fill the centre
+and north regions while the south keeps the queues and the grant path. A beat
+from the south pins reaches its slot in the cycle after its input flops. The
+spine is sized from each region's synthesis area so that no part of it is a
+plain channel wider than 12 um, and the floorplan check in CI reports the
+utilization of each region and the widest empty channel.
+
+Inside a slice the port flops line the spine-facing edge. The PE array fills
+the middle, and the two memories sit at the far edge, mirrored so that their
+pins (all on one edge, on M4) face the array. Swap data thus runs across the
+slice and drain data runs back to the port edge. The memories keep a halo
+with room for hold buffers on their inputs.
+
+==============  =============  ============================================
+Level           Signal layers  Power
+==============  =============  ============================================
+``mxu_slice``   M1 to M5       straps ending on M5
+``mxu_top``     M1 to M7       M8 and M9 grid, M6 and M7 straps only where
+                               they join M8 to the slices' M5 straps
+==============  =============  ============================================
+
+Static IR drop is limited to 2% of the supply on each rail, shared out as 0.5%
+inside a slice and 1.5% in the top, because the drops of the two levels add.
+The analysis assumes 2 mW for each memory, which is an estimate, since the
+memory has only a typical view.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the centre of the south edge. An M7 trunk runs north up the
+spine to a root buffer at the spine centre. From there an H-tree on M6 and M7
+reaches one tap buffer beside each slice's clock pin and the root of the
+top's own tree. The mirrored placement puts the four slice clock pins
+symmetrically about the root, so the four arms have equal length and the taps
+match within 15 ps. The top's tree starts at the root's output, one buffer
+stage ahead of the slice taps, and is trimmed at SS and FF against the
+slices' register latency from their hand-off, so that the top's registers
+and the slices' registers are clocked together, within 10 ps of each other's
+mean at both corners.

@@ -436,9 +436,10 @@ cells and 468 um2 of memory, 3,377 um2 of the top's own cells) stands in
 its run records.
 
 The slice's core follows from its cells and memories at 54% utilization:
-(1,461 + 468) / 0.54 is about 3,570 um2, which the floorplan makes 52 x 68 um
-with the long edge facing the spine (the plan's first estimate was 68 x 84 um).
-The two memories are 8.36 x 28 um each.
+(1,452 + 468) / 0.54 is about 3,556 um2, which the floorplan of release 4.0
+makes 72.7 x 48.9 um with the short edge facing the spine (releases 1.0 to
+3.0 had 53.6 x 66.2 um with the long edge facing it, and the plan's first
+estimate was 68 x 84 um). The two memories are 8.36 x 28 um each.
 
 The top's flip-flops, estimated from its structure, come to about 7,900.
 
@@ -465,22 +466,45 @@ Pins
 
 The top has 408 pins on the south edge (clocks and resets, four command and
 response ports of 48 pins, the L2 load return, the ring input with its four
-node number straps ``ring_node_id`` and the scan inputs) and 368 on the north edge (the L2 store port, the ring output and the
-scan outputs). The pins of each edge stand 0.096 um apart, two M5 tracks,
-in one group at its centre, 38.7 um long on the 144 um south edge.
-The straps came with release 1.1 as an ECO on the routed top, so they sit on
-free M5 tracks between the last ring input pins rather than in a group of
-their own. A slice has 365
-pins on its 68.6 um spine-facing edge, one every 0.19 um, which is about
-four M4 tracks per pin.
+node number straps ``ring_node_id`` and the scan inputs) and 368 on the
+north edge (the L2 store port, the ring output and the scan outputs). The
+pins of each edge stand 0.096 um apart, two M5 tracks, in one group at the
+edge's centre, 38.7 um long on the 190 um south edge. The straps came with
+release 1.1 as an ECO on the routed top, so they sit on the free M5 track
+just east of ring input bits 36 to 39 rather than in a group of their own.
+
+A slice has 365 pins on its spine-facing edge, all on M4 as in release 3.0.
+From release 4.0 that edge is the slice's short one, 48.87 um of core, so
+the pins take two M4 tracks each (0.096 um) and span 34.9 um. A pitch of
+three tracks (0.144 um, release 3.0) would need 52.4 um. Moving some pins to
+M2 would relieve the edge, but M2 carries the rails and the cells' own pin
+access, and every pin keeps its release 3.0 layer.
+
+=====================================  =====  ==========  ==========  ======================
+Group, from the end nearest the spine  Pins   Layer       Length      Slice edge (y, um)
+centre
+=====================================  =====  ==========  ==========  ======================
+``op_``                                83     M4          7.9 um      42.99 to 35.12
+``swap_``                              12     M4          1.1 um      35.02 to 33.96
+``clk``, ``rst_n``, ``scan_``          11     M4          1.0 um      33.87 to 32.91
+``drain_``                             259    M4          24.8 um     32.81 to 8.04
+=====================================  =====  ==========  ==========  ======================
+
+The positions are those of the unmirrored slice (``u_slice0``), whose die
+is 51.03 um tall. The pin comparison of ``make signoff`` holds each pin's
+edge, layer and order to release 3.0's tables and its position to these
+rules.
 
 Floorplan
 ---------
 
-The die is a north-south spine about 30 um wide between two columns of
-slices, with routing bands of about 12 um along the south and north edges. The
-slices are placed as two mirrored pairs, with a plain channel of at most 12 um
-between the south pair and the north pair.
+The die is a north-south spine between two columns of slices, with routing
+bands along the south and north edges. The slices are placed as two
+mirrored pairs, with a plain channel of at most 12 um between the south pair
+and the north pair. From release 4.0 the unit fits a parent region of at
+most 190 um by 140 um (26,600 um2), beside the cluster's L2 banks. Release
+3.0's die of 144.0 x 174.4 um was 34.4 um too tall, and its floorplan stands
+in *Release history*, section Floorplan of releases 1.0 to 3.0.
 
 ==============  ===========  ============  ==========================================
 Instance        Place        Orientation   Pins face
@@ -493,34 +517,134 @@ Instance        Place        Orientation   Pins face
 
 Mirroring both ways puts every slice's ``op_`` and ``swap_`` pins at the end
 of its edge nearest the spine centre, so the cycle 2 wires from the launch
-flops at the centre have equal length. The outline was set from the first
-synthesis area. With slices of 55.9 x 68.6 um, a south band of 11.9 um, a
-channel of 11.4 um, a north band of 11.9 um and a spine of 28.3 um, the die
-is 144.3 x 175.0 um. It is frozen at RTL freeze.
+flops at the centre have equal length.
 
-==============  ====================================================================
-Spine region    Content
-==============  ====================================================================
-South           command port flops, command buffers and queues, scheduler, swap
-                engine, store credit counter and row sequencer, L2 load return
-                flops, reset synchronizers, ring entry
-Centre          operand slots of cores 0 and 1, slot read, launch flops, H-tree root
-North           operand slots of cores 2 and 3, drain merge flops, output flops,
-                credit return flops, ring exit
-==============  ====================================================================
+Outline
+~~~~~~~
 
-The slot flip-flops are the largest group in the top, so they fill the centre
-and north regions while the south keeps the queues and the grant path. A beat
-from the south pins reaches its slot in the cycle after its input flops. The
-spine is sized from each region's synthesis area so that no part of it is a
-plain channel wider than 12 um, and the floorplan check in CI reports the
-utilization of each region and the widest empty channel.
+Two slices side by side and the spine must fit 190 um, and two slices with
+the bands and the channel 140 um. The slice keeps its area and its 54%, so
+it turns landscape. Its core is 181 rows by 1,347 sites (48.87 x 72.74 um,
+3,554.7 um2), which release 3.0's synthesized cells and memories (1,452.1
+and 468.2 um2) fill to 54.0%. With the 1.08 um margin the slice's die is
+74.90 x 51.03 um, 3,822 um2, inside the locked 3,760 to 3,915 um2.
 
-Inside a slice the port flops line the spine-facing edge. The PE array fills
-the middle, and the two memories sit at the far edge, mirrored so that their
-pins (all on one edge, on M4) face the array. Swap data thus runs across the
-slice and drain data runs back to the port edge. The memories keep a halo
-with room for hold buffers on their inputs.
+The top's core is the largest on whole sites and rows inside the region,
+3,478 sites by 510 rows (187.81 x 137.70 um), so its die is 189.97 x 139.86
+um, 26,570 um2. The floorplan script takes only the region from the top's
+settings. It puts the slices at the core's corners on the 2.16 um grid that
+keeps their tracks on the top's, gives the spine the width between the
+columns, and shares the height between the rows equally between the south
+band, the channel and the north band.
+
+==================  ================  ===========  ===========  ============================
+Region              Release 3.0       Release 4.0  Height or    Limit or use
+                                                   width
+==================  ================  ===========  ===========  ============================
+Die                 143.96 x 174.42   189.97 x     26,570 um2   at most 190 x 140 um,
+                                      139.86                    26,600 um2
+Slice die           55.78 x 68.31     74.90 x      3,822 um2    3,760 to 3,915 um2
+                                      51.03
+Spine               28.3 um wide      35.26 um     full height  queues, slots, launch, merge
+South band          11.88 um          11.88 um     full width   ports, L2 load, ring entry
+Channel             11.63 um          11.61 um     between      plain, at most 12 um
+                                                   pairs
+North band          11.88 um          12.15 um     full width   store port, ring exit
+==================  ================  ===========  ===========  ============================
+
+Slices stand at (2.16, 12.96), (112.32, 12.96), (2.16, 75.60) and (112.32,
+75.60) um. The free area around them, less their 1.08 um halos, is about
+9,470 um2, which the top's 3,361 um2 of synthesized cells fill to 36%
+(release 3.0 about 41%).
+
+The spine's width follows from the outline, and two loads bound it from
+below. Its wires run north and south on M3, M5 and M7, about 2,200 tracks
+across 35.3 um once the M5 straps are taken out. The busiest crossing is at
+the channel, where the two south slices' drain rows (2 x 256 wires to the
+north merge), the slot read of cores 2 and 3 (128 wires to the launch flops
+at the centre), the swap and request wires of the north slices and the ring
+pass, about 770 wires or 35% of the tracks. Its area, with the bands, holds
+the top's cells at the density above. A spine of 28.3 um, as in release 3.0,
+would take 45% at that crossing.
+
+Memories in the slice
+~~~~~~~~~~~~~~~~~~~~~
+
+Inside a slice the port flops line the spine-facing (east) edge, the PE array
+fills the middle, and the two memories sit at the far (west) edge, so swap
+data runs across the slice and drain data runs back to the port edge. The
+memories (8.36 x 28 um, every pin on the macro's left edge on M4, 0.096 um
+apart) no longer stack in the 48.87 um core (56 um and two halos). They stand
+side by side in one row at the middle of the core's height, both mirrored
+(MY) so that their pins face east, as in release 3.0: the first at (1.08,
+10.80) um against the core's west edge and the second at (15.92, 10.80) um.
+A memory turned by 90 degrees would fit the height too, but its M4 pins would
+then stand in a row along a horizontal edge, reachable only through vias
+from M5 at every other track and under the M5 straps. The memories keep a
+2.16 um halo.
+
+The first memory's pins face the second one's back across a routing
+channel. Its wires leave their pins east on M4 and turn north or south on M3
+(0.036 um pitch) or M5 (0.048 um) to pass the second memory, which is 28 um
+tall. The channel holds no cell: a blockage covers it and its rows are taken
+out, so that the 64 tie cells of the first memory's write mask stand outside
+it, as do the hold buffers on its inputs.
+
+==============================================  ====================  ====================
+Channel between the memories                    4.32 um (halos only)  6.48 um (chosen)
+==============================================  ====================  ====================
+Wires of the first memory (144 signal pins      208                   208
+and 64 tied mask pins)
+M3 tracks                                       120                   180
+M5 tracks, less the straps (2.7 um pitch)       77                    116
+Use at a balanced split, 104 wires each way     53%                   35%
+Use with every wire one way                     106%                  70%
+==============================================  ====================  ====================
+
+The read and write data pins (128) lie on the lowest 13.4 um of the pin
+column, so the router may send most of them south. The 6.48 um channel, the
+two halos and one 2.16 um grid step between them, carries even that, and is
+the narrowest on the grid that does.
+
+Pin access was checked in this orientation before the first layout run: the
+router's pin access analysis on the slice's floorplan found an access point
+on M4 for each of the 208 signal pins of both memories. That analysis does
+not see the neighbouring memory, so the channel itself is judged by the
+congestion of the first global route.
+
+The array then has 47.4 um of the core's width over its full height, and
+25.4 um wide strips of 7.6 um below and 9.0 um above the memory row. The
+slice's own tree, port flops, scan, spares and repair took it to 63% in
+release 3.0, and its cells now sit in a shorter, wider array.
+
+Longest wires
+~~~~~~~~~~~~~
+
+The new outline changes the two long wire groups as follows. The delays are
+estimates at SS for a buffered wire on M4 to M7 (about 25 ps a stage every
+40 um, with the kit's signal wire values), against release 3.0's measured
+figures.
+
+=================================  ==========  ==========  ===============================
+Wire                               Length 3.0  Length 4.0  Estimate at SS, 1,000 ps cycle
+=================================  ==========  ==========  ===============================
+Drain row, south slice pins to     about 154   about 124   slice output figure 476 ps of
+north merge flops (cycle 3)        um          um          its 700 ps budget in 3.0, about
+                                                           20 ps less
+Broadcast, slice op flops to the   about 55    about 70    about 100 ps of wire and
+copies of the far PE column        um          um          buffering, under 250 ps with
+(cycle 3)                                                  clock-to-output and setup
+Launch flops to slice op pins      about 40    about 35    latest slice input 413 ps of
+(cycle 2)                          um          um          560 ps in 3.0
+=================================  ==========  ==========  ===============================
+
+The drain rows start 21 to 46 um up a south slice's edge and end in the
+north spine above 127 um. The broadcast runs from the port flops at the
+east edge (x 73) to the far column's copy flops (x about 27), up to 30 um
+north or south of them. Both stay well inside the cycle.
+
+Power grid
+~~~~~~~~~~
 
 ==============  =============  ============================================
 Level           Signal layers  Power
@@ -534,6 +658,32 @@ Static IR drop is limited to 2% of the supply on each rail, shared out as 0.5%
 inside a slice and 1.5% in the top, because the drops of the two levels add.
 The analysis assumes 2 mW for each memory, which is an estimate, since the
 memory has only a typical view.
+
+The pitches stay those of release 3.0. In the slice, M5 straps of both nets
+stand every 2.7 um and are the slice's supply pins; each memory's M4 rails
+meet three pairs of them. The straps are now 48.9 um long (66.2 um before)
+and the slice took 0.12% in release 3.0, so the drop stays near that, well
+under 0.5%. At the top, M8 and M9 straps every 10 um carry the unit's 52 mW
+from the bumps, with M6 straps every 2.7 um and M7 every 5.4 um over each
+slice. The top's drop assumes a bump array of 40 um for each rail, the rails
+alternating 20 um apart along each row, set at the die's centre: four rows
+and nine columns on the new die (36 bumps), against five rows and seven
+columns on release 3.0's (35 bumps), where the drop was 1.17%. The sources
+follow from the outline and the M9 straps (scripts/supply_bumps.py writes
+them into the top's sign-off configuration).
+
+Spares in the new outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distance rules stay (section Spare cells). A slice's cells now fill the
+array (47.4 x 48.9 um) and the strips above and below the memory row, about
+2,700 um2, so at least 2,700 / (2 x 12^2) = 10 clusters are needed, and the
+shape (four squares each way over the array, two along each strip) makes it
+about 20 to 24: 240 to 288 cells, 2.5 to 2.9% of the slice's 9,785
+synthesized cells. Twenty-five clusters would pass 3%. At the top the bands
+are 188 um long, so each needs one cluster every 50 um (four each), the
+spine about four beside the trunk, and the unit seeds some more: about 18 to
+22 clusters, 270 to 330 cells, 1.5 to 1.9% of 17,834.
 
 Spare cells
 -----------
@@ -862,16 +1012,41 @@ of release 2.1 (*Release history*, section Release 2.2).
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge. An M7 trunk runs north up the
-spine to a root buffer at the spine centre. From there an H-tree on M6 and M7
-reaches one tap buffer beside each slice's clock pin and the root of the
-top's own tree. The mirrored placement puts the four slice clock pins
-symmetrically about the root, so the four arms have equal length and the taps
-match within 15 ps. The top's tree starts at the root's output, one buffer
-stage ahead of the slice taps, and is trimmed at SS and FF against the
-slices' register latency from their hand-off, so that the top's registers
-and the slices' registers are clocked together, within 10 ps of each other's
-mean at both corners.
+``clk`` enters at the south edge, 92.44 um from the west. An M7 trunk runs
+north up the spine to a root buffer at the centre of the four slice clock
+pins (94.69, 69.80 um). From there an H-tree on M6 and M7 reaches one tap
+buffer beside each slice's clock pin and the root of the top's own tree. The
+mirrored placement puts the four slice clock pins symmetrically about the
+root, so the four arms have equal length and the taps match within 15 ps.
+The top's tree starts at the root's output, one buffer stage ahead of the
+slice taps, and is trimmed at SS and FF against the slices' register latency
+from their hand-off, so that the top's registers and the slices' registers
+are clocked together, within 10 ps of each other's mean at both corners.
+
+==============================  ==============  ==============  =================================
+Part                            Release 3.0     Release 4.0     Estimate at SS
+==============================  ==============  ==============  =================================
+Trunk, clock pin to root (M7)   about 87 um     about 72 um     about 5 ps less than in 3.0
+Arm, root to a tap (M6, M7)     about 46 um     about 40 um     23.0 um north or south and 17.6
+                                                                um east or west
+Slice clock pin, slice frame    (55.78, 39.4)   (74.90, 33.87)  the 96th pin from the north end
+Top's registers from the root   up to 157 um    up to 163 um    the bands are 188 um long
+==============================  ==============  ==============  =================================
+
+The H-tree script finds the slice clock pins and the top's clock port by
+query, so the root, taps and bars follow the floorplan. The insertion delay
+should fall by the trunk's few picoseconds from release 3.0's 370 ps, far
+inside 595 ps. The top's own tree now spans the longer bands, so its
+registers may come some picoseconds later than in release 3.0 against the
+slices'. The joint trim absorbs that as before: it sizes the taps and the
+delay buffer after each slice tap, and the root and two upper levels of the
+top's tree, to bring the top's mean to the slices' at both corners. Its
+allowance for what the placement estimate misses (``htree_estimate_bias``)
+was measured on release 3.0's routed top and is measured again on the first
+routed 4.0 top, since it follows the wire that the estimate leaves out. Hold
+between top and slice neighbours is judged by flat timing at FF with OCV,
+where the ports' budgets and the hold margin of 5 ps hold the top's
+registers up to 10 ps after the slices'.
 
 The memories' clock pins hang on the slice's register tree, not on a tree of
 their own, to keep them in step with the flops that they exchange data with.
