@@ -112,8 +112,9 @@ foreach inst [$block getInsts] {
 set memory_boxes [lmap name $memories {[$block findInst $name] getBBox}]
 set channels {}
 foreach box [lrange $memory_boxes 0 end-1] next [lrange $memory_boxes 1 end] {
-  set channel [list [$box xMax] [expr {min([$box yMin], [$next yMin])}] \
-    [$next xMin] [expr {max([$box yMax], [$next yMax])}]]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set channel [list [$box xMax] [expr {min([$box yMin], [$next yMin]) - $halo}] \
+    [$next xMin] [expr {max([$box yMax], [$next yMax]) + $halo}]]
   odb::dbBlockage_create $block {*}$channel
   lappend channels $channel
   puts [format "floorplan: routing channel of %.3f um between memories" \
@@ -200,12 +201,14 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Take the rows out of the channels between memories, with their taps
+# The taps cut the rows at the halos, so every row piece that lies between
+# two memories stands in a channel.
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   set removed 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
       foreach inst [$block getInsts] {
         set cell [$inst getBBox]
         if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] == [$box yMin]} {
