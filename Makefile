@@ -12,7 +12,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thread
 
 include tools/*.mk
 
-.PHONY: all model ci signoff picture pins pins-bad power-groups clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
+.PHONY: all model ci signoff picture pins pins-bad power-groups supply-bumps clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
   $(level)-scan $(level)-pdn $(level)-place $(level)-equivalence $(level)-early $(level)-design \
   $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-check-floorplan-final $(level)-views)
 
@@ -319,30 +319,62 @@ picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mx
 	  LEFS="$(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
 
-# Pins and outline of both abstracts against release 2.2's
-# The tables in tests/cases were written from release 2.2's abstracts.
+# Pins of both abstracts against release 3.0's and the plan of release 4.0
+# Every pin keeps the edge, layer and order along its edge of release 3.0,
+# whose pins are release 2.2's tables in tests/cases, and stands where the
+# plan in tests/cases puts it. The outline must be the plan's.
 pins: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/$(level).lef)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  echo "$$level: pins and outline against release 2.2"; \
-	  $(PYTHON) scripts/lef_pins.py tests/cases/pins_$${level}_2.2.tsv $(BUILD)/$$level/handoff/$$level.lef || status=1; \
+	  echo "$$level: pins against release 3.0 and the plan"; \
+	  $(PYTHON) scripts/lef_pins.py tests/cases/pins_$${level}_2.2.tsv tests/cases/pin_plan_$$level.tsv \
+	    $(BUILD)/$$level/handoff/$$level.lef || status=1; \
 	done; \
 	exit $$status
 
-# The same check must fail on a top abstract with scan_in[0] moved by one track
+# The same check must fail on a top abstract with scan_in[0] and scan_in[1]
+# swapped, in the order, and on one with scan_in[0] moved off the south edge,
+# in the edges
 pins-bad: $(BUILD)/mxu_top/handoff/mxu_top.lef
 	@mkdir -p $(BUILD)/mxu_top/checks
-	@echo "mxu_top: pins against an abstract with scan_in[0] moved"
-	@awk '/^ *PIN scan_in\[0\]/ { pin = 1 } pin && /^ *RECT / { $$2 += 0.144; $$4 += 0.144; pin = 0 } { print }' \
-	  $(BUILD)/mxu_top/handoff/mxu_top.lef > $(BUILD)/mxu_top/checks/moved_pin.lef
-	@if $(PYTHON) scripts/lef_pins.py tests/cases/pins_mxu_top_2.2.tsv $(BUILD)/mxu_top/checks/moved_pin.lef \
-	    > $(BUILD)/mxu_top/checks/moved_pin.log 2>&1; then \
-	  echo "FAIL  the check passed a moved pin"; exit 1; \
-	elif grep -q "^FAIL  scan_in\[0\]" $(BUILD)/mxu_top/checks/moved_pin.log; then \
-	  grep "^FAIL" $(BUILD)/mxu_top/checks/moved_pin.log; echo "PASS  the check caught the moved pin"; \
+	@echo "mxu_top: pins against an abstract with scan_in[0] and scan_in[1] swapped"
+	@awk -v first='scan_in[0]' -v second='scan_in[1]' 'FNR == 1 { pass++ } \
+	  $$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	  $$1 == "RECT" && (pin == first || pin == second) { \
+	    if (pass == 1) { shape[pin] = $$0; count[pin]++; next } \
+	    $$0 = shape[pin == first ? second : first] } \
+	  pass == 2 { print } \
+	  END { if (count[first] != 1 || count[second] != 1) { print "pins-bad: " first " or " second " has not one shape" > "/dev/stderr"; exit 1 } }' \
+	  $(BUILD)/mxu_top/handoff/mxu_top.lef $(BUILD)/mxu_top/handoff/mxu_top.lef > $(BUILD)/mxu_top/checks/swapped_pins.lef
+	@if $(PYTHON) scripts/lef_pins.py tests/cases/pins_mxu_top_2.2.tsv tests/cases/pin_plan_mxu_top.tsv \
+	    $(BUILD)/mxu_top/checks/swapped_pins.lef > $(BUILD)/mxu_top/checks/swapped_pins.log 2>&1; then \
+	  echo "FAIL  the check passed a swapped pair"; exit 1; \
+	elif grep -q "^FAIL  mxu_top: order" $(BUILD)/mxu_top/checks/swapped_pins.log \
+	    && grep -qF "scan_in[0] and scan_in[1] swapped" $(BUILD)/mxu_top/checks/swapped_pins.log; then \
+	  grep -F -e "FAIL  mxu_top: order" -e "swapped," $(BUILD)/mxu_top/checks/swapped_pins.log; \
+	  echo "PASS  the check caught the swapped pair"; \
 	else \
-	  tail -3 $(BUILD)/mxu_top/checks/moved_pin.log; echo "FAIL  the check stopped without naming scan_in[0]"; exit 1; \
+	  tail -3 $(BUILD)/mxu_top/checks/swapped_pins.log; echo "FAIL  the order check did not name scan_in[0] and scan_in[1]"; exit 1; \
 	fi
+	@echo "mxu_top: pins against an abstract with scan_in[0] moved off the south edge"
+	@awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	  pin == "scan_in[0]" && $$1 == "RECT" { $$3 += 0.144; $$5 += 0.144; moved++ } { print } \
+	  END { if (moved != 1) { print "pins-bad: scan_in[0] has not one shape" > "/dev/stderr"; exit 1 } }' \
+	  $(BUILD)/mxu_top/handoff/mxu_top.lef > $(BUILD)/mxu_top/checks/moved_pin.lef
+	@if $(PYTHON) scripts/lef_pins.py tests/cases/pins_mxu_top_2.2.tsv tests/cases/pin_plan_mxu_top.tsv \
+	    $(BUILD)/mxu_top/checks/moved_pin.lef > $(BUILD)/mxu_top/checks/moved_pin.log 2>&1; then \
+	  echo "FAIL  the check passed a moved pin"; exit 1; \
+	elif grep -q "^FAIL  mxu_top: edges" $(BUILD)/mxu_top/checks/moved_pin.log \
+	    && grep -qF "scan_in[0]: bottom edge became inside" $(BUILD)/mxu_top/checks/moved_pin.log; then \
+	  grep -F -e "FAIL  mxu_top: edges" -e "scan_in[0]: bottom" $(BUILD)/mxu_top/checks/moved_pin.log; \
+	  echo "PASS  the check caught the moved pin"; \
+	else \
+	  tail -3 $(BUILD)/mxu_top/checks/moved_pin.log; echo "FAIL  the edge check did not name scan_in[0]"; exit 1; \
+	fi
+
+# Supply bumps of the top's sign-off, from its power grid
+supply-bumps: $(BUILD)/mxu_top/2_3_pdn.odb
+	@$(PYTHON) scripts/supply_bumps.py --def $(BUILD)/mxu_top/2_3_pdn.def --toml signoff/mxu_top.toml
 
 # Workload power by group and level, from both sign-off runs
 power-groups:
