@@ -934,3 +934,120 @@ again by the release's sign-off.
      - The term P_inputs is added.
      - sign-off power on the workload (memory figures in its table)
      - S: Memory power by swap rate
+
+Release 4.0: landscape outline
+------------------------------
+
+The floorplan of release 4.0 (*Vestibule-MXU specification*, sections Pins,
+Floorplan and Clocks, as first written for the 190 x 140 um region) was
+reviewed from the requirements and that plan before the first layout run.
+The reviewer recomputed the outline, the slice's core, the memory row, the
+pin positions and the spine, replayed the spare script's steps over an even
+fill of the new slice, counted release 3.0's routed wires across the spine,
+timed release 3.0's broadcast path in the static timer at SS, and rebuilt
+release 3.0's slice grid with the memories at the new strap phase in the
+grid analysis. It found no fault in the outline's arithmetic, the memory
+fit, the slice pin pitch, the drain's setup (about 122 um, against 476 ps
+of the 700 ps budget in release 3.0), the taps' symmetry or the top's drop
+(about 0.9% at the east edge's longest one-sided gap). It could not show a
+fault in the 10 ps offset or in hold between top and slice neighbours,
+which only the first 4.0 tree measures. The rows below are the faults that
+it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - L1
+     - With the memory row at the middle of the core, the first memory's
+       wires pass under the second one through 9.7 um below the row. After
+       the M2 to M5 strap stacks that passage has about 208 horizontal
+       tracks, and the 128 read and write data wires, whose pins lie on
+       the lowest 13.4 um of the column, fill 62% of it before the cells
+       there are wired (100% with every wire south).
+     - medium
+     - The row stands against the core's north edge, so one passage of
+       20.5 um (358 tracks) takes every wire (40% for the 144 signal
+       wires). The channel widens from 6.48 to 8.64 um, since all 208 of
+       its wires now run south (53% at its south end, 70% at 6.48 um).
+     - first slice global route, congestion under the second memory
+     - S: Memories in the slice
+   * - L2
+     - The slice may need 25 spare clusters (300 cells, 3.07% of 9,785),
+       which passes the 3% limit: replaying the spare script over an even
+       fill of the new shape gave 23 to 25 (the script's result on release
+       3.0's placement, 22, was reproduced exactly).
+     - medium
+     - The slice's placement stops at a 25th cluster
+       (``spare_max_clusters`` 24). The north-edge row of L1 saves about
+       one cluster (23 to 24).
+     - slice placement, floorplan check
+     - S: Spares in the new outline
+   * - L3
+     - The plan counted about 770 wires across the spine north of the
+       channel (35% of its tracks). Release 3.0's routed top has 1,089
+       segments of 1,056 nets there, including the slots' landing and
+       array wiring, which took 60% of its tracks and was the first global
+       route's most crowded place (117%). In 4.0 that is about 50%.
+     - medium
+     - The plan gives the measured count by layer and names that crossing
+       (76 to 90 um up the spine) as the place to judge each top floorplan
+       at global route.
+     - first top global route
+     - S: Outline
+   * - L4
+     - The settings said that the 2.7 um straps put a pair within 0.2 um of
+       each memory's centre. The second memory's centre now lies 0.83 um
+       from a pair, which raises the memories' share of the drop from
+       0.09% to about 0.15%.
+     - low
+     - None in the design, since 0.15% is far under 0.5%. The comment and
+       the plan were corrected.
+     - sign-off drop at the slice
+     - S: Power grid
+   * - L5
+     - The first channel blockage covered only the memories' height, so
+       the halos' row pieces at the channel's ends (2.16 x 2.16 um each)
+       stayed open to cells, and a settings comment still placed the tie
+       cells inside the channel.
+     - low
+     - The blockage and the row removal cover the channel from halo to
+       halo, and the floorplan check fails a cell between the memories.
+       The comment was corrected.
+     - floorplan check on every placed slice
+     - S: Memories in the slice
+   * - L6
+     - The plan gave the broadcast to the far PE column as about 55 um and
+       under 250 ps. Release 3.0 measured about 67 um and 325 ps with
+       setup (slack +619 ps).
+     - low
+     - None in the design. The plan quotes the measured path.
+     - sign-off setup at SS at the slice
+     - S: Longest wires
+   * - L7
+     - Release 3.0's reference figures in the new tables were wrong: the
+       slice clock pin stood at y 46.67 um (not 39.4), the arm was 40.5 um
+       (not 46), the north band 12.13 um and the spine 28.46 um, and the
+       top's sign-off configuration still said the bump rows run 7 um in
+       from the edges.
+     - low
+     - The tables were corrected, and the bump section is written by
+       ``make supply-bumps`` with its own description.
+     - review of the corrected text
+     - S: Outline, Clocks
+   * - L8
+     - The plan gave unsnapped coordinates. The router puts each pin on the
+       nearest track and the mirrored slices on the top's M4 tracks (75.618
+       um, not 75.60), so a position check against the plan's figures
+       would fail by 0.015 to 0.018 um.
+     - low
+     - The plan gives the snapped positions and the rule, and the pin
+       comparison allows half a track (0.024 um).
+     - ``make pins`` on each hand-off
+     - S: Pins, Outline

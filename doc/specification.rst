@@ -484,16 +484,17 @@ access, and every pin keeps its release 3.0 layer.
 Group, from the end nearest the spine  Pins   Layer       Length      Slice edge (y, um)
 centre
 =====================================  =====  ==========  ==========  ======================
-``op_``                                83     M4          7.9 um      42.99 to 35.12
-``swap_``                              12     M4          1.1 um      35.02 to 33.96
-``clk``, ``rst_n``, ``scan_``          11     M4          1.0 um      33.87 to 32.91
-``drain_``                             259    M4          24.8 um     32.81 to 8.04
+``op_``                                83     M4          7.9 um      42.97 to 35.10
+``swap_``                              12     M4          1.1 um      35.00 to 33.95
+``clk``, ``rst_n``, ``scan_``          11     M4          1.0 um      33.85 to 32.89
+``drain_``                             259    M4          24.8 um     32.80 to 8.03
 =====================================  =====  ==========  ==========  ======================
 
 The positions are those of the unmirrored slice (``u_slice0``), whose die
-is 51.03 um tall. The pin comparison of ``make signoff`` holds each pin's
-edge, layer and order to release 3.0's tables and its position to these
-rules.
+is 51.03 um tall. The group is centred on the edge, and each pin then goes
+to the nearest M4 track, up to 0.024 um away. The pin comparison of ``make
+signoff`` holds each pin's edge, layer and order to release 3.0's tables and
+its position to these rules within half a track.
 
 Floorplan
 ---------
@@ -535,7 +536,9 @@ um, 26,570 um2. The floorplan script takes only the region from the top's
 settings. It puts the slices at the core's corners on the 2.16 um grid that
 keeps their tracks on the top's, gives the spine the width between the
 columns, and shares the height between the rows equally between the south
-band, the channel and the north band.
+band, the channel and the north band. The mirrored copies (MX and R180)
+then move up to the next M4 track of the top, 0.018 um, since the slice's
+die height is not a whole number of M4 pitches.
 
 ==================  ================  ===========  ===========  ============================
 Region              Release 3.0       Release 4.0  Height or    Limit or use
@@ -545,27 +548,32 @@ Die                 143.96 x 174.42   189.97 x     26,570 um2   at most 190 x 14
                                       139.86                    26,600 um2
 Slice die           55.78 x 68.31     74.90 x      3,822 um2    3,760 to 3,915 um2
                                       51.03
-Spine               28.3 um wide      35.26 um     full height  queues, slots, launch, merge
+Spine               28.46 um wide     35.26 um     full height  queues, slots, launch, merge
 South band          11.88 um          11.88 um     full width   ports, L2 load, ring entry
-Channel             11.63 um          11.61 um     between      plain, at most 12 um
+Channel             11.63 um          11.63 um     between      plain, at most 12 um
                                                    pairs
-North band          11.88 um          12.15 um     full width   store port, ring exit
+North band          12.13 um          12.13 um     full width   store port, ring exit
 ==================  ================  ===========  ===========  ============================
 
-Slices stand at (2.16, 12.96), (112.32, 12.96), (2.16, 75.60) and (112.32,
-75.60) um. The free area around them, less their 1.08 um halos, is about
+Slices stand at (2.16, 12.96), (112.32, 12.96), (2.16, 75.62) and (112.32,
+75.62) um. The free area around them, less their 1.08 um halos, is about
 9,470 um2, which the top's 3,361 um2 of synthesized cells fill to 36%
 (release 3.0 about 41%).
 
-The spine's width follows from the outline, and two loads bound it from
-below. Its wires run north and south on M3, M5 and M7, about 2,200 tracks
-across 35.3 um once the M5 straps are taken out. The busiest crossing is at
-the channel, where the two south slices' drain rows (2 x 256 wires to the
-north merge), the slot read of cores 2 and 3 (128 wires to the launch flops
-at the centre), the swap and request wires of the north slices and the ring
-pass, about 770 wires or 35% of the tracks. Its area, with the bands, holds
-the top's cells at the density above. A spine of 28.3 um, as in release 3.0,
-would take 45% at that crossing.
+The spine's width follows from the outline, and the wires that run north
+and south in it bound it from below. Release 3.0's routed top has 1,089
+wire segments of 1,056 nets (493 on M3, 366 on M5, 230 on M7) crossing its
+spine just north of the channel: the two south slices' drain rows to the
+north merge (505) and the merge's own wiring (193), the L2 landing to the
+slots (102), the slot array's wiring (174), and the drain control, launch,
+ring and scan wires. There they took 60% of the tracks of a 28.5 um spine,
+and its first global route was most crowded at that crossing (117% of what
+detailed routing fills, before repair). The 35.3 um spine has about 2,200
+tracks on M3, M5 and M7 once the M5 straps and the M5 to M8 stacks are
+taken out, so the same wires take about 50% (M5 54%). This crossing, 76 to
+90 um up the spine, is where each floorplan is judged at global route.
+The spine's area, with the bands, holds the top's cells at the density
+above.
 
 Memories in the slice
 ~~~~~~~~~~~~~~~~~~~~~
@@ -575,47 +583,52 @@ fills the middle, and the two memories sit at the far (west) edge, so swap
 data runs across the slice and drain data runs back to the port edge. The
 memories (8.36 x 28 um, every pin on the macro's left edge on M4, 0.096 um
 apart) no longer stack in the 48.87 um core (56 um and two halos). They stand
-side by side in one row at the middle of the core's height, both mirrored
-(MY) so that their pins face east, as in release 3.0: the first at (1.08,
-10.80) um against the core's west edge and the second at (15.92, 10.80) um.
-A memory turned by 90 degrees would fit the height too, but its M4 pins would
-then stand in a row along a horizontal edge, reachable only through vias
-from M5 at every other track and under the M5 straps. The memories keep a
-2.16 um halo.
+side by side in one row against the core's north edge, both mirrored (MY) so
+that their pins face east, as in release 3.0: the first at (1.08, 21.60) um
+against the core's west edge and the second at (18.08, 21.60) um. A memory
+turned by 90 degrees would fit the height too, but its M4 pins would then
+stand in a row along a horizontal edge, reachable only through vias from M5
+at every other track and under the M5 straps. The memories keep a 2.16 um
+halo.
 
 The first memory's pins face the second one's back across a routing
-channel. Its wires leave their pins east on M4 and turn north or south on M3
-(0.036 um pitch) or M5 (0.048 um) to pass the second memory, which is 28 um
-tall. The channel holds no cell: a blockage covers it and its rows are taken
-out, so that the 64 tie cells of the first memory's write mask stand outside
-it, as do the hold buffers on its inputs.
+channel. The memory obstructs M1 to M4 and the slice has no horizontal layer
+above M4, so the first memory's wires leave their pins east on M4, turn
+south on M3 (0.036 um pitch) or M5 (0.048 um) down the channel, and pass
+under the second memory on M2 and M4. The channel holds no cell: a blockage
+covers it from halo to halo and its rows are taken out, so the 64 tie cells
+of the first memory's write mask stand below it, as do the hold buffers on
+its inputs. With the row against the north edge, every wire takes the one
+passage under the second memory, which is 20.5 um tall with the halo. In
+the middle of the core, the row would split them between passages of 9.7
+and 11.2 um, and the read and write data (128 pins on the lowest 13.4 um of
+the pin column) would fill the lower one.
 
-==============================================  ====================  ====================
-Channel between the memories                    4.32 um (halos only)  6.48 um (chosen)
-==============================================  ====================  ====================
-Wires of the first memory (144 signal pins      208                   208
-and 64 tied mask pins)
-M3 tracks                                       120                   180
-M5 tracks, less the straps (2.7 um pitch)       77                    116
-Use at a balanced split, 104 wires each way     53%                   35%
-Use with every wire one way                     106%                  70%
-==============================================  ====================  ====================
+================================================  ====================  ====================
+Routing past the second memory                    Channel 6.48 um       Channel 8.64 um
+                                                                        (chosen)
+================================================  ====================  ====================
+Wires of the first memory (144 signal pins and    208                   208
+64 tied mask pins), all south
+Channel tracks, M3 and M5 less the straps         296                   394
+Channel use at its south end                      70%                   53%
+Passage tracks under the second memory, M4 less   358                   358
+the strap stacks, and M2 in the halo
+Passage use, 144 signal wires                     40%                   40%
+================================================  ====================  ====================
 
-The read and write data pins (128) lie on the lowest 13.4 um of the pin
-column, so the router may send most of them south. The 6.48 um channel, the
-two halos and one 2.16 um grid step between them, carries even that, and is
-the narrowest on the grid that does.
+The 8.64 um channel, the two halos and two 2.16 um grid steps between them,
+keeps the channel near half full with every wire running one way.
 
 Pin access was checked in this orientation before the first layout run: the
 router's pin access analysis on the slice's floorplan found an access point
 on M4 for each of the 208 signal pins of both memories. That analysis does
-not see the neighbouring memory, so the channel itself is judged by the
-congestion of the first global route.
+not see the neighbouring memory, so the channel and the passage are judged
+by the congestion of the first global route.
 
-The array then has 47.4 um of the core's width over its full height, and
-25.4 um wide strips of 7.6 um below and 9.0 um above the memory row. The
-slice's own tree, port flops, scan, spares and repair took it to 63% in
-release 3.0, and its cells now sit in a shorter, wider array.
+The array then has 45.2 um of the core's width over its full height, and a
+27.5 x 18.4 um region below the memory row. The slice's own tree, port
+flops, scan, spares and repair took the core to 63% in release 3.0.
 
 Longest wires
 ~~~~~~~~~~~~~
@@ -631,17 +644,20 @@ Wire                               Length 3.0  Length 4.0  Estimate at SS, 1,000
 Drain row, south slice pins to     about 154   about 124   slice output figure 476 ps of
 north merge flops (cycle 3)        um          um          its 700 ps budget in 3.0, about
                                                            20 ps less
-Broadcast, slice op flops to the   about 55    about 70    about 100 ps of wire and
-copies of the far PE column        um          um          buffering, under 250 ps with
-(cycle 3)                                                  clock-to-output and setup
+Broadcast, slice op flops to the   about 67    about 65    325 ps in 3.0 with clock-to-
+copies of the far PE column        um          um          output and setup (slack +619
+(cycle 3)                                                  ps), about the same
+
 Launch flops to slice op pins      about 40    about 35    latest slice input 413 ps of
 (cycle 2)                          um          um          560 ps in 3.0
 =================================  ==========  ==========  ===============================
 
 The drain rows start 21 to 46 um up a south slice's edge and end in the
 north spine above 127 um. The broadcast runs from the port flops at the
-east edge (x 73) to the far column's copy flops (x about 27), up to 30 um
-north or south of them. Both stay well inside the cycle.
+east edge (x 73) to the far column's copy flops (x about 30), up to 30 um
+north or south of them. In release 3.0 it measured 100.9 ps of clock to
+output, 172 ps of inverter, buffers and wire into seven loads and 52.6 ps
+of setup at SS. Both stay well inside the cycle.
 
 Power grid
 ~~~~~~~~~~
@@ -660,10 +676,12 @@ The analysis assumes 2 mW for each memory, which is an estimate, since the
 memory has only a typical view.
 
 The pitches stay those of release 3.0. In the slice, M5 straps of both nets
-stand every 2.7 um and are the slice's supply pins; each memory's M4 rails
-meet three pairs of them. The straps are now 48.9 um long (66.2 um before)
-and the slice took 0.12% in release 3.0, so the drop stays near that, well
-under 0.5%. At the top, M8 and M9 straps every 10 um carry the unit's 52 mW
+stand every 2.7 um and are the slice's supply pins, and each memory's M4
+rails meet three pairs of them. The first memory's centre lies within 0.13
+um of a pair, as in release 3.0, but the second one's lies 0.83 um from the
+nearest pair. Rebuilding release 3.0's grid with its memories at that phase
+raised their share of the drop from 0.09% to about 0.15%, so the slice
+should take about 0.15% (0.12% in release 3.0), well under 0.5%. At the top, M8 and M9 straps every 10 um carry the unit's 52 mW
 from the bumps, with M6 straps every 2.7 um and M7 every 5.4 um over each
 slice. The top's drop assumes a bump array of 40 um for each rail, the rails
 alternating 20 um apart along each row, set at the die's centre: four rows
@@ -680,7 +698,11 @@ array (47.4 x 48.9 um) and the strips above and below the memory row, about
 2,700 um2, so at least 2,700 / (2 x 12^2) = 10 clusters are needed, and the
 shape (four squares each way over the array, two along each strip) makes it
 about 20 to 24: 240 to 288 cells, 2.5 to 2.9% of the slice's 9,785
-synthesized cells. Twenty-five clusters would pass 3%. At the top the bands
+synthesized cells. Twenty-five clusters would pass 3%, and a replay of the
+spare script's steps over an even fill of the new shape gave 23 to 25 with
+the row at the middle and 23 to 24 with it against the north edge. The
+slice's placement therefore stops at a 25th cluster
+(``spare_max_clusters``). At the top the bands
 are 188 um long, so each needs one cluster every 50 um (four each), the
 spine about four beside the trunk, and the unit seeds some more: about 18 to
 22 clusters, 270 to 330 cells, 1.5 to 1.9% of 17,834.
@@ -1027,9 +1049,9 @@ are clocked together, within 10 ps of each other's mean at both corners.
 Part                            Release 3.0     Release 4.0     Estimate at SS
 ==============================  ==============  ==============  =================================
 Trunk, clock pin to root (M7)   about 87 um     about 72 um     about 5 ps less than in 3.0
-Arm, root to a tap (M6, M7)     about 46 um     about 40 um     23.0 um north or south and 17.6
+Arm, root to a tap (M6, M7)     about 40.5 um   about 39 um     23.0 um north or south and 16
                                                                 um east or west
-Slice clock pin, slice frame    (55.78, 39.4)   (74.90, 33.87)  the 96th pin from the north end
+Slice clock pin, slice frame    (55.78, 46.67)  (74.90, 33.85)  the 96th pin from the north end
 Top's registers from the root   up to 157 um    up to 163 um    the bands are 188 um long
 ==============================  ==============  ==============  =================================
 

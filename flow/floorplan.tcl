@@ -55,8 +55,9 @@ puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $c
 # Place the memories
 # They stand in a row along the far (west) edge, the first at the core's
 # edge and each next one macro_gap east of the one before, all in one
-# orientation, at the middle of the core's height. Their origin sits on a
-# 2.16 um grid in y, which puts the M4 pins on M4 tracks.
+# orientation, against the core's north edge (macro_row_edge north) or at
+# the middle of its height. Their origin sits on a 2.16 um grid in y, which
+# puts the M4 pins on M4 tracks.
 set memories [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   $inst getName
@@ -65,7 +66,11 @@ if {[llength $memories]} {
   set memory_master [[$block findInst [lindex $memories 0]] getMaster]
   set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
   set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
-  set memory_y [expr {round(($core_margin + ($core_height - $memory_height) / 2) / 2.16) * 2.16}]
+  if {[info exists macro_row_edge] && $macro_row_edge eq "north"} {
+    set memory_y [expr {floor(($core_margin + $core_height - $memory_height) / 2.16 + 1e-6) * 2.16}]
+  } else {
+    set memory_y [expr {round(($core_margin + ($core_height - $memory_height) / 2) / 2.16) * 2.16}]
+  }
   set memory_x $core_margin
   foreach name $memories {
     place_macro -macro_name $name -location [list $memory_x $memory_y] -orientation $macro_orientation

@@ -42,20 +42,21 @@ set pin_groups {
 # The two memories (28 um tall) no longer stack in the 48.9 um core, so they
 # stand side by side at the far (west) edge, both mirrored so that their
 # pins, all on the macro's left edge, face east. The outer memory's pins
-# face the inner one's back across a 6.48 um channel: its 144 signal wires
-# turn north or south there on M3 and M5 to pass the inner memory, and a
-# 2.16 um strip of rows between the halos takes its 64 tie cells and the
-# hold buffers on its inputs.
+# face the inner one's back across an 8.64 um channel that holds no cell:
+# its 208 wires (64 of them to the mask's tie cells) turn south there on M3
+# and M5. The row stands against the core's north edge, so that they all
+# pass under the inner memory through one 18 um passage.
 set macro_master fakeregfile_64x64
 set macro_orientation MY
-set macro_gap 6.48
+set macro_gap 8.64
 set macro_halo 2.16
+set macro_row_edge north
 
 # Power grid
 # Rails join M5 straps, which carry both nets and are the block's supply
 # pins. The memories' M4 supply pins join the same straps. At a 5.4 um
 # pitch the memories dropped 0.98% of VDD, so the straps are 2.7 um apart,
-# which puts a pair within 0.2 um of each memory's centre.
+# which crosses each memory with three pairs.
 set pdn_pin_layer M5
 set pdn_core_stripes {
   M5 0.12 0.072 2.7
@@ -103,7 +104,9 @@ set spare_rows 4
 set spare_distance 12.0
 set spare_channel_distance {}
 set spare_htree_clearance 2.16
-set spare_max_clusters 60
+# More than 24 clusters of 12 would pass 3% of the synthesized cells, so the
+# placement stops there rather than at the floorplan check.
+set spare_max_clusters 24
 set spare_units {
   "bank select"         {^op_(bank|valid|mul)_q}
   "clock gates, row 0"  {^g_row\[0\]\..*u_icg$}
