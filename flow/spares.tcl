@@ -335,8 +335,8 @@ proc serve_rest {} {
       }
     }
     if {$worst < 0} break
-    if {[llength $clusters] >= $spare_max_clusters} {
-      error "spares: more than $spare_max_clusters clusters needed"
+    if {[llength $clusters] >= 3 * $spare_max_clusters} {
+      error "spares: a lattice phase needs more than [expr {3 * $spare_max_clusters}] clusters"
     }
     set far_x [lindex $xs $worst]
     set far_y [lindex $ys $worst]
@@ -433,6 +433,9 @@ foreach phase_y {0 1 2} {
 }
 set clusters $best
 puts "spares: [llength $clusters] clusters, $seeds seeded"
+if {[llength $clusters] > $spare_max_clusters} {
+  error "spares: [llength $clusters] clusters needed, more than $spare_max_clusters"
+}
 
 # Number the clusters from south-west to north-east
 # Clusters are read in bands 10 um high, west to east in each.
