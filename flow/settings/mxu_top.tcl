@@ -170,19 +170,23 @@ set spare_report_units {
 # The core clock reaches the slices and the top's own tree through the
 # H-tree, built by its own script. The top's tree hangs on the root output,
 # one buffer stage ahead of the slice taps, and the script trims the taps,
-# a delay buffer after each tap, the tree's root and its two upper levels
-# to bring the top's registers to the slices' at both corners. Below the
-# root the tree builder works as in the slice, with LVT buffers and a
+# a delay buffer after each tap, the tree's root and its upper levels to
+# bring the top's registers to the slices' at both corners. Below the root
+# the tree builder works as in the slice, with LVT buffers and a
 # non-default rule on every level above the registers, which cut the top's
-# wire delay by about 5 ps at SS (top-r13).
+# wire delay by about 5 ps at SS (top-r13). In the landscape slice of
+# release 4.0 the slices' registers come about 23 ps later at SS, so the
+# top was 15.6 ps early at SS with every buffer of two upper levels in RVT
+# (land-r1). The trim now reaches three levels and may give the taps LVT,
+# which both move the SS offset about three times as far as the FF one.
 set htree_script flow/htree.tcl
 set htree_root_buffer BUFx16f_ASAP7_75t_R
 set htree_tap_buffer BUFx12f_ASAP7_75t_R
 set htree_delay_buffer BUFx2_ASAP7_75t_R
-set htree_tap_trim_cells {BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set htree_tap_trim_cells {BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set htree_trim_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
 set htree_trim_flavour R
-set htree_trim_levels 2
+set htree_trim_levels 3
 set htree_slice_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set htree_tree_ndr full
 # The placement estimate misses part of the extracted wire and the slower
