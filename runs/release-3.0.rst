@@ -160,6 +160,53 @@ each group's gate changes the clock structure of a level, which needs its
 own review, a new trim of the H-tree and a full rebuild. They stand as
 open items for a later release.
 
+Correction of 2026-12-21: the last item of the list and the estimate of 4 to
+5 mW are wrong. Only the command ports' buffer entries, head registers and
+input registers hold their values through a multiplexer and take a clock edge
+in every cycle. Each of the 32 operand slots and each of a port's seven queue
+storage entries has its own clock gate, enabled by its write. On the workload
+each slot of cores 0 and 1 is written in 5.2% of the cycles and each storage
+entry of ports 0 and 1 in 5.9%, and those of cores 2 and 3 are never
+written. The workload also ends each core's stream with one STORE, and the
+two send 16 rows through the drain. The table below splits sign-off's power
+table of each level by pin. Each pin's share was taken with OpenROAD on the
+run's final netlist, TT parasitics and workload activity, as the drop in
+internal power when that pin's toggle rate is set to zero. The clock pin
+column excludes the internal power of the output's own transitions, which
+the output column holds. Leakage, 0.002 mW in all, is left out.
+
+=================================  =======  =========  ======  ======  =========  ======
+Registers (mW)                     Flops    Clock pin  D pin   Output  Switching  Total
+=================================  =======  =========  ======  ======  =========  ======
+Slot bits, cores 0 and 1           2,048    0.118      0.499   0.060   0.022      0.698
+Slot bits, cores 2 and 3           2,048    0.000      0.514   0.000   0.000      0.515
+Slot written bits                  32       0.043      0.000   0.000   0.000      0.043
+Storage entries, ports 0 and 1     546      0.036      0.106   0.017   0.006      0.166
+Storage entries, ports 2 and 3     546      0.000      0.000   0.000   0.000      0.000
+Buffer entries, four ports         624      0.727      0.032   0.141   0.062      0.962
+Head and input registers           312      0.359      0.023   0.103   0.044      0.529
+Other command port registers       108      0.127      0.003   0.013   0.007      0.149
+Drain, top                         791      0.962      0.000   0.001   0.000      0.964
+``drain_data``, one slice          256      0.310      0.000   0.000   0.000      0.310
+=================================  =======  =========  ======  ======  =========  ======
+
+The slot bits draw 1.013 mW at their D pins. The beat data, which all slots
+share, changes in about half the cycles on all 4,096 D pins, and a
+flip-flop whose gate holds its clock low keeps its master latch open to D.
+The 2,048 bits of cores 2 and 3 are never clocked and still draw 0.514 mW in
+this way. The 670 buffers and inverters that fan the beat data out to the
+slots add 0.787 mW, which the list above counts as the slots' combinational
+power. The storage entries draw 0.106 mW at their D pins from the buffer
+head in the same way. The 60 gates draw 0.053 mW, and the 639 buffers of the
+gated clocks 0.203 mW under the clock tree. Registers without a gate draw
+clock pin power of 0.962 mW in the top's drain, 0.310 mW in each slice's
+``drain_data`` and 1.213 mW in the command ports, about half of it in the
+idle ports 2 and 3. A clock gate enabled by the load can save the clock pin
+power of the drains and of the ports' buffer, head and input registers,
+about 3.3 mW of the unit before the gates' own power. It saves nothing in the
+slots, whose power falls only if the beat data is held steady at the slots
+that are not written.
+
 Tried and not kept
 ------------------
 
