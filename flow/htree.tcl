@@ -419,7 +419,17 @@ while {1} {
 set_dont_touch [get_nets [$h_net getName]]
 set_dont_touch [get_cells [$tree_root getName]]
 puts "htree: [llength $chain] delay buffers, [offset_text $offsets_now]"
+
+# Legalize the trimmed taps with the rest
+# A wider tap cell grows from its origin, so a tap east of the spine can
+# overlap the end cap at the slice's halo.
+foreach tap $taps {
+  $tap setPlacementStatus PLACED
+}
 detailed_placement
+foreach tap $taps {
+  $tap setPlacementStatus FIRM
+}
 foreach buffer [concat $chain $slice_delays] {
   set_dont_touch $buffer
 }

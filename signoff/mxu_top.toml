@@ -156,209 +156,230 @@ to = ["u_ring.u_status_send.u_acknowledge_sync.stage1*"]
 reason = "the synchronized request returns as the acknowledge of the status transfer"
 
 # Supply bumps
-# The die is assumed to be fed from a bump array of 40 um pitch for each
-# rail. Rows run 7 um in from the south and north edges, so that both routing
-# bands have bumps of both rails, and the rails alternate along each row.
-# Each bump's 12 um pad covers two M9 straps of its rail, 5 um either side of
-# its centre, and feeds each at the pad's rows.
+# Written by scripts/supply_bumps.py from the top's power grid; run make
+# supply-bumps after a change of the outline or the M9 straps. The die is
+# assumed to be fed from a bump array of 40 um pitch for each rail, set at
+# the die's centre, with the rails alternating 20 um apart along each row.
+# Each bump's 12 um pad covers the two M9 straps of its rail nearest its
+# centre and feeds each at the pad's rows.
 [power]
 sources.VDD = [
-  ["M9", 8.68, 7.0],
-  ["M9", 18.68, 7.0],
-  ["M9", 8.68, 13.0],
-  ["M9", 18.68, 13.0],
-  ["M9", 48.68, 7.0],
-  ["M9", 58.68, 7.0],
-  ["M9", 48.68, 13.0],
-  ["M9", 58.68, 13.0],
-  ["M9", 88.68, 7.0],
-  ["M9", 98.68, 7.0],
-  ["M9", 88.68, 13.0],
-  ["M9", 98.68, 13.0],
-  ["M9", 128.68, 7.0],
-  ["M9", 138.68, 7.0],
-  ["M9", 128.68, 13.0],
-  ["M9", 138.68, 13.0],
-  ["M9", 8.68, 41.0],
-  ["M9", 18.68, 41.0],
-  ["M9", 8.68, 47.0],
-  ["M9", 18.68, 47.0],
-  ["M9", 8.68, 53.0],
-  ["M9", 18.68, 53.0],
-  ["M9", 48.68, 41.0],
-  ["M9", 58.68, 41.0],
-  ["M9", 48.68, 47.0],
-  ["M9", 58.68, 47.0],
-  ["M9", 48.68, 53.0],
-  ["M9", 58.68, 53.0],
-  ["M9", 88.68, 41.0],
-  ["M9", 98.68, 41.0],
-  ["M9", 88.68, 47.0],
-  ["M9", 98.68, 47.0],
-  ["M9", 88.68, 53.0],
-  ["M9", 98.68, 53.0],
-  ["M9", 128.68, 41.0],
-  ["M9", 138.68, 41.0],
-  ["M9", 128.68, 47.0],
-  ["M9", 138.68, 47.0],
-  ["M9", 128.68, 53.0],
-  ["M9", 138.68, 53.0],
-  ["M9", 8.68, 81.0],
-  ["M9", 18.68, 81.0],
-  ["M9", 8.68, 87.0],
-  ["M9", 18.68, 87.0],
-  ["M9", 8.68, 93.0],
-  ["M9", 18.68, 93.0],
-  ["M9", 48.68, 81.0],
-  ["M9", 58.68, 81.0],
-  ["M9", 48.68, 87.0],
-  ["M9", 58.68, 87.0],
-  ["M9", 48.68, 93.0],
-  ["M9", 58.68, 93.0],
-  ["M9", 88.68, 81.0],
-  ["M9", 98.68, 81.0],
-  ["M9", 88.68, 87.0],
-  ["M9", 98.68, 87.0],
-  ["M9", 88.68, 93.0],
-  ["M9", 98.68, 93.0],
-  ["M9", 128.68, 81.0],
-  ["M9", 138.68, 81.0],
-  ["M9", 128.68, 87.0],
-  ["M9", 138.68, 87.0],
-  ["M9", 128.68, 93.0],
-  ["M9", 138.68, 93.0],
-  ["M9", 8.68, 121.0],
-  ["M9", 18.68, 121.0],
-  ["M9", 8.68, 127.0],
-  ["M9", 18.68, 127.0],
-  ["M9", 8.68, 133.0],
-  ["M9", 18.68, 133.0],
-  ["M9", 48.68, 121.0],
-  ["M9", 58.68, 121.0],
-  ["M9", 48.68, 127.0],
-  ["M9", 58.68, 127.0],
-  ["M9", 48.68, 133.0],
-  ["M9", 58.68, 133.0],
-  ["M9", 88.68, 121.0],
-  ["M9", 98.68, 121.0],
-  ["M9", 88.68, 127.0],
-  ["M9", 98.68, 127.0],
-  ["M9", 88.68, 133.0],
-  ["M9", 98.68, 133.0],
-  ["M9", 128.68, 121.0],
-  ["M9", 138.68, 121.0],
-  ["M9", 128.68, 127.0],
-  ["M9", 138.68, 127.0],
-  ["M9", 128.68, 133.0],
-  ["M9", 138.68, 133.0],
-  ["M9", 8.68, 161.0],
-  ["M9", 18.68, 161.0],
-  ["M9", 8.68, 167.0],
-  ["M9", 18.68, 167.0],
-  ["M9", 8.68, 173.0],
-  ["M9", 18.68, 173.0],
-  ["M9", 48.68, 161.0],
-  ["M9", 58.68, 161.0],
-  ["M9", 48.68, 167.0],
-  ["M9", 58.68, 167.0],
-  ["M9", 48.68, 173.0],
-  ["M9", 58.68, 173.0],
-  ["M9", 88.68, 161.0],
-  ["M9", 98.68, 161.0],
-  ["M9", 88.68, 167.0],
-  ["M9", 98.68, 167.0],
-  ["M9", 88.68, 173.0],
-  ["M9", 98.68, 173.0],
-  ["M9", 128.68, 161.0],
-  ["M9", 138.68, 161.0],
-  ["M9", 128.68, 167.0],
-  ["M9", 138.68, 167.0],
-  ["M9", 128.68, 173.0],
-  ["M9", 138.68, 173.0],
+  ["M9", 8.68, 3.93],
+  ["M9", 8.68, 9.93],
+  ["M9", 8.68, 15.93],
+  ["M9", 18.68, 3.93],
+  ["M9", 18.68, 9.93],
+  ["M9", 18.68, 15.93],
+  ["M9", 8.68, 43.93],
+  ["M9", 8.68, 49.93],
+  ["M9", 8.68, 55.93],
+  ["M9", 18.68, 43.93],
+  ["M9", 18.68, 49.93],
+  ["M9", 18.68, 55.93],
+  ["M9", 8.68, 83.93],
+  ["M9", 8.68, 89.93],
+  ["M9", 8.68, 95.93],
+  ["M9", 18.68, 83.93],
+  ["M9", 18.68, 89.93],
+  ["M9", 18.68, 95.93],
+  ["M9", 8.68, 123.93],
+  ["M9", 8.68, 129.93],
+  ["M9", 8.68, 135.93],
+  ["M9", 18.68, 123.93],
+  ["M9", 18.68, 129.93],
+  ["M9", 18.68, 135.93],
+  ["M9", 48.68, 3.93],
+  ["M9", 48.68, 9.93],
+  ["M9", 48.68, 15.93],
+  ["M9", 58.68, 3.93],
+  ["M9", 58.68, 9.93],
+  ["M9", 58.68, 15.93],
+  ["M9", 48.68, 43.93],
+  ["M9", 48.68, 49.93],
+  ["M9", 48.68, 55.93],
+  ["M9", 58.68, 43.93],
+  ["M9", 58.68, 49.93],
+  ["M9", 58.68, 55.93],
+  ["M9", 48.68, 83.93],
+  ["M9", 48.68, 89.93],
+  ["M9", 48.68, 95.93],
+  ["M9", 58.68, 83.93],
+  ["M9", 58.68, 89.93],
+  ["M9", 58.68, 95.93],
+  ["M9", 48.68, 123.93],
+  ["M9", 48.68, 129.93],
+  ["M9", 48.68, 135.93],
+  ["M9", 58.68, 123.93],
+  ["M9", 58.68, 129.93],
+  ["M9", 58.68, 135.93],
+  ["M9", 88.68, 3.93],
+  ["M9", 88.68, 9.93],
+  ["M9", 88.68, 15.93],
+  ["M9", 98.68, 3.93],
+  ["M9", 98.68, 9.93],
+  ["M9", 98.68, 15.93],
+  ["M9", 88.68, 43.93],
+  ["M9", 88.68, 49.93],
+  ["M9", 88.68, 55.93],
+  ["M9", 98.68, 43.93],
+  ["M9", 98.68, 49.93],
+  ["M9", 98.68, 55.93],
+  ["M9", 88.68, 83.93],
+  ["M9", 88.68, 89.93],
+  ["M9", 88.68, 95.93],
+  ["M9", 98.68, 83.93],
+  ["M9", 98.68, 89.93],
+  ["M9", 98.68, 95.93],
+  ["M9", 88.68, 123.93],
+  ["M9", 88.68, 129.93],
+  ["M9", 88.68, 135.93],
+  ["M9", 98.68, 123.93],
+  ["M9", 98.68, 129.93],
+  ["M9", 98.68, 135.93],
+  ["M9", 128.68, 3.93],
+  ["M9", 128.68, 9.93],
+  ["M9", 128.68, 15.93],
+  ["M9", 138.68, 3.93],
+  ["M9", 138.68, 9.93],
+  ["M9", 138.68, 15.93],
+  ["M9", 128.68, 43.93],
+  ["M9", 128.68, 49.93],
+  ["M9", 128.68, 55.93],
+  ["M9", 138.68, 43.93],
+  ["M9", 138.68, 49.93],
+  ["M9", 138.68, 55.93],
+  ["M9", 128.68, 83.93],
+  ["M9", 128.68, 89.93],
+  ["M9", 128.68, 95.93],
+  ["M9", 138.68, 83.93],
+  ["M9", 138.68, 89.93],
+  ["M9", 138.68, 95.93],
+  ["M9", 128.68, 123.93],
+  ["M9", 128.68, 129.93],
+  ["M9", 128.68, 135.93],
+  ["M9", 138.68, 123.93],
+  ["M9", 138.68, 129.93],
+  ["M9", 138.68, 135.93],
+  ["M9", 168.68, 3.93],
+  ["M9", 168.68, 9.93],
+  ["M9", 168.68, 15.93],
+  ["M9", 178.68, 3.93],
+  ["M9", 178.68, 9.93],
+  ["M9", 178.68, 15.93],
+  ["M9", 168.68, 43.93],
+  ["M9", 168.68, 49.93],
+  ["M9", 168.68, 55.93],
+  ["M9", 178.68, 43.93],
+  ["M9", 178.68, 49.93],
+  ["M9", 178.68, 55.93],
+  ["M9", 168.68, 83.93],
+  ["M9", 168.68, 89.93],
+  ["M9", 168.68, 95.93],
+  ["M9", 178.68, 83.93],
+  ["M9", 178.68, 89.93],
+  ["M9", 178.68, 95.93],
+  ["M9", 168.68, 123.93],
+  ["M9", 168.68, 129.93],
+  ["M9", 168.68, 135.93],
+  ["M9", 178.68, 123.93],
+  ["M9", 178.68, 129.93],
+  ["M9", 178.68, 135.93],
 ]
 sources.VSS = [
-  ["M9", 26.08, 7.0],
-  ["M9", 36.08, 7.0],
-  ["M9", 26.08, 13.0],
-  ["M9", 36.08, 13.0],
-  ["M9", 66.08, 7.0],
-  ["M9", 76.08, 7.0],
-  ["M9", 66.08, 13.0],
-  ["M9", 76.08, 13.0],
-  ["M9", 106.08, 7.0],
-  ["M9", 116.08, 7.0],
-  ["M9", 106.08, 13.0],
-  ["M9", 116.08, 13.0],
-  ["M9", 26.08, 41.0],
-  ["M9", 36.08, 41.0],
-  ["M9", 26.08, 47.0],
-  ["M9", 36.08, 47.0],
-  ["M9", 26.08, 53.0],
-  ["M9", 36.08, 53.0],
-  ["M9", 66.08, 41.0],
-  ["M9", 76.08, 41.0],
-  ["M9", 66.08, 47.0],
-  ["M9", 76.08, 47.0],
-  ["M9", 66.08, 53.0],
-  ["M9", 76.08, 53.0],
-  ["M9", 106.08, 41.0],
-  ["M9", 116.08, 41.0],
-  ["M9", 106.08, 47.0],
-  ["M9", 116.08, 47.0],
-  ["M9", 106.08, 53.0],
-  ["M9", 116.08, 53.0],
-  ["M9", 26.08, 81.0],
-  ["M9", 36.08, 81.0],
-  ["M9", 26.08, 87.0],
-  ["M9", 36.08, 87.0],
-  ["M9", 26.08, 93.0],
-  ["M9", 36.08, 93.0],
-  ["M9", 66.08, 81.0],
-  ["M9", 76.08, 81.0],
-  ["M9", 66.08, 87.0],
-  ["M9", 76.08, 87.0],
-  ["M9", 66.08, 93.0],
-  ["M9", 76.08, 93.0],
-  ["M9", 106.08, 81.0],
-  ["M9", 116.08, 81.0],
-  ["M9", 106.08, 87.0],
-  ["M9", 116.08, 87.0],
-  ["M9", 106.08, 93.0],
-  ["M9", 116.08, 93.0],
-  ["M9", 26.08, 121.0],
-  ["M9", 36.08, 121.0],
-  ["M9", 26.08, 127.0],
-  ["M9", 36.08, 127.0],
-  ["M9", 26.08, 133.0],
-  ["M9", 36.08, 133.0],
-  ["M9", 66.08, 121.0],
-  ["M9", 76.08, 121.0],
-  ["M9", 66.08, 127.0],
-  ["M9", 76.08, 127.0],
-  ["M9", 66.08, 133.0],
-  ["M9", 76.08, 133.0],
-  ["M9", 106.08, 121.0],
-  ["M9", 116.08, 121.0],
-  ["M9", 106.08, 127.0],
-  ["M9", 116.08, 127.0],
-  ["M9", 106.08, 133.0],
-  ["M9", 116.08, 133.0],
-  ["M9", 26.08, 161.0],
-  ["M9", 36.08, 161.0],
-  ["M9", 26.08, 167.0],
-  ["M9", 36.08, 167.0],
-  ["M9", 26.08, 173.0],
-  ["M9", 36.08, 173.0],
-  ["M9", 66.08, 161.0],
-  ["M9", 76.08, 161.0],
-  ["M9", 66.08, 167.0],
-  ["M9", 76.08, 167.0],
-  ["M9", 66.08, 173.0],
-  ["M9", 76.08, 173.0],
-  ["M9", 106.08, 161.0],
-  ["M9", 116.08, 161.0],
-  ["M9", 106.08, 167.0],
-  ["M9", 116.08, 167.0],
-  ["M9", 106.08, 173.0],
-  ["M9", 116.08, 173.0],
+  ["M9", 26.08, 3.93],
+  ["M9", 26.08, 9.93],
+  ["M9", 26.08, 15.93],
+  ["M9", 36.08, 3.93],
+  ["M9", 36.08, 9.93],
+  ["M9", 36.08, 15.93],
+  ["M9", 26.08, 43.93],
+  ["M9", 26.08, 49.93],
+  ["M9", 26.08, 55.93],
+  ["M9", 36.08, 43.93],
+  ["M9", 36.08, 49.93],
+  ["M9", 36.08, 55.93],
+  ["M9", 26.08, 83.93],
+  ["M9", 26.08, 89.93],
+  ["M9", 26.08, 95.93],
+  ["M9", 36.08, 83.93],
+  ["M9", 36.08, 89.93],
+  ["M9", 36.08, 95.93],
+  ["M9", 26.08, 123.93],
+  ["M9", 26.08, 129.93],
+  ["M9", 26.08, 135.93],
+  ["M9", 36.08, 123.93],
+  ["M9", 36.08, 129.93],
+  ["M9", 36.08, 135.93],
+  ["M9", 66.08, 3.93],
+  ["M9", 66.08, 9.93],
+  ["M9", 66.08, 15.93],
+  ["M9", 76.08, 3.93],
+  ["M9", 76.08, 9.93],
+  ["M9", 76.08, 15.93],
+  ["M9", 66.08, 43.93],
+  ["M9", 66.08, 49.93],
+  ["M9", 66.08, 55.93],
+  ["M9", 76.08, 43.93],
+  ["M9", 76.08, 49.93],
+  ["M9", 76.08, 55.93],
+  ["M9", 66.08, 83.93],
+  ["M9", 66.08, 89.93],
+  ["M9", 66.08, 95.93],
+  ["M9", 76.08, 83.93],
+  ["M9", 76.08, 89.93],
+  ["M9", 76.08, 95.93],
+  ["M9", 66.08, 123.93],
+  ["M9", 66.08, 129.93],
+  ["M9", 66.08, 135.93],
+  ["M9", 76.08, 123.93],
+  ["M9", 76.08, 129.93],
+  ["M9", 76.08, 135.93],
+  ["M9", 106.08, 3.93],
+  ["M9", 106.08, 9.93],
+  ["M9", 106.08, 15.93],
+  ["M9", 116.08, 3.93],
+  ["M9", 116.08, 9.93],
+  ["M9", 116.08, 15.93],
+  ["M9", 106.08, 43.93],
+  ["M9", 106.08, 49.93],
+  ["M9", 106.08, 55.93],
+  ["M9", 116.08, 43.93],
+  ["M9", 116.08, 49.93],
+  ["M9", 116.08, 55.93],
+  ["M9", 106.08, 83.93],
+  ["M9", 106.08, 89.93],
+  ["M9", 106.08, 95.93],
+  ["M9", 116.08, 83.93],
+  ["M9", 116.08, 89.93],
+  ["M9", 116.08, 95.93],
+  ["M9", 106.08, 123.93],
+  ["M9", 106.08, 129.93],
+  ["M9", 106.08, 135.93],
+  ["M9", 116.08, 123.93],
+  ["M9", 116.08, 129.93],
+  ["M9", 116.08, 135.93],
+  ["M9", 146.08, 3.93],
+  ["M9", 146.08, 9.93],
+  ["M9", 146.08, 15.93],
+  ["M9", 156.08, 3.93],
+  ["M9", 156.08, 9.93],
+  ["M9", 156.08, 15.93],
+  ["M9", 146.08, 43.93],
+  ["M9", 146.08, 49.93],
+  ["M9", 146.08, 55.93],
+  ["M9", 156.08, 43.93],
+  ["M9", 156.08, 49.93],
+  ["M9", 156.08, 55.93],
+  ["M9", 146.08, 83.93],
+  ["M9", 146.08, 89.93],
+  ["M9", 146.08, 95.93],
+  ["M9", 156.08, 83.93],
+  ["M9", 156.08, 89.93],
+  ["M9", 156.08, 95.93],
+  ["M9", 146.08, 123.93],
+  ["M9", 146.08, 129.93],
+  ["M9", 146.08, 135.93],
+  ["M9", 156.08, 123.93],
+  ["M9", 156.08, 129.93],
+  ["M9", 156.08, 135.93],
 ]

@@ -191,10 +191,10 @@ set htree_slice_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t
 set htree_tree_ndr full
 # The placement estimate misses part of the extracted wire and the slower
 # edge that a tap or a slice delay buffer gives the slice's clock pin. The
-# flat offset came out this much below the script's raw estimate on gate-r2,
-# the first top with slice delay buffers (on spare-r2, with taps alone,
-# the allowance was -6.0 ps at SS and -2.2 ps at FF).
-set htree_estimate_bias {slow -11.7 fast -4.8}
+# flat offset came out this much below the script's raw estimate on
+# land-r1, the first routed top of the landscape outline (release 3.0's
+# gate-r2 gave -11.7 ps at SS and -4.8 ps at FF).
+set htree_estimate_bias {slow -5.2 fast -3.0}
 set htree_trunk_layers M7
 set htree_layers M6-M7
 set htree_tap_gap 1.0
