@@ -12,30 +12,32 @@ From release 2.2 the read-only ring register ``REVISION`` tells software
 which release a unit is (*Vestibule-MXU interface*, section Configuration
 ring). Register 5 reads zero on releases up to 2.1.
 
-=======  ========  ========  ===========  ========  ==========================================================
-Release  Commit    Tag       Run          Period    What it is
-=======  ========  ========  ===========  ========  ==========================================================
-3.0      6330798   v3.0      release-3.0  1.000 ns  memory clocks gated while idle, in new base layers of both
-                                                    levels
-2.3      a38465b   v2.3      release-2.3  1.000 ns  the change of 2.2 folded into new base layers of the top
-2.2      eb8be27   v2.2      release-2.2  1.000 ns  release 2.1 with the stall rule and ``REVISION`` as a
-                                                    metal-only change on its routed top
-2.1      c9eb28a   v2.1      release-2.1  1.000 ns  release 2.0 with spare cells in both levels' base layers
-2.0      1e3ce5f   v2.0      release-2.0  1.000 ns  the 1 GHz speed grade on the footprint of release 1.2
-1.2      f997fb6   v1.2      release-1.2  1.111 ns  the folded sources and the balanced tree, for 900 MHz
-1.1      9fafe42   v1.1      release-1.1  1.111 ns  release 1.0 with the ring node straps, as an ECO on its
-                                                    routed top
-1.0      91f0430   none      release-1.0  1.111 ns  the first signed-off unit, answering to ring node 0 only
-=======  ========  ========  ===========  ========  ==========================================================
+=======  ========  ===========  ========  ==========================================================
+Release  Commit    Run          Period    What it is
+=======  ========  ===========  ========  ==========================================================
+3.0      6330798   release-3.0  1.000 ns  memory clocks gated while idle, in new base layers of both
+                                          levels
+2.3      a38465b   release-2.3  1.000 ns  the change of 2.2 folded into new base layers of the top
+2.2      eb8be27   release-2.2  1.000 ns  release 2.1 with the stall rule and ``REVISION`` as a
+                                          metal-only change on its routed top
+2.1      c9eb28a   release-2.1  1.000 ns  release 2.0 with spare cells in both levels' base layers
+2.0      1e3ce5f   release-2.0  1.000 ns  the 1 GHz speed grade on the footprint of release 1.2
+1.2      f997fb6   release-1.2  1.111 ns  the folded sources and the balanced tree, for 900 MHz
+1.1      9fafe42   release-1.1  1.111 ns  release 1.0 with the ring node straps, as an ECO on its
+                                          routed top
+1.0      91f0430   release-1.0  1.111 ns  the first signed-off unit, answering to ring node 0 only
+=======  ========  ===========  ========  ==========================================================
 
-The tags are local to the repository. *Vestibule-MXU integration notes*
+A clone of the repository holds no tags, so the table names each release
+by its commit. To name releases in your own clone, tag those commits (for
+example ``git tag v3.0 6330798``). *Vestibule-MXU integration notes*
 says, for each release from 1.2, what changed for the level above, and
 the run record of each release gives its full figures.
 
 Release 3.0
 -----------
 
-Release 3.0 is commit 6330798 (tag v3.0), signed off by run release-3.0:
+Release 3.0 is commit 6330798, signed off by run release-3.0:
 one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty
 build folder passed all 36 steps in 2,568 s, with SIGNOFF PASS at
 ``mxu_slice`` and ``mxu_top``, the locked limits and testbench compared and
@@ -80,7 +82,7 @@ the memories' idle reads, which no test at the pins can see
 Release 2.3
 -----------
 
-Release 2.3 is commit a38465b (tag v2.3), signed off by run release-2.3:
+Release 2.3 is commit a38465b, signed off by run release-2.3:
 one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty
 build folder passed all 34 steps in 2,387 s, with SIGNOFF PASS at
 ``mxu_slice`` and ``mxu_top``, the lock compared and the record of run
@@ -145,7 +147,7 @@ Closed in release 2.3:
 Release 2.2
 -----------
 
-Release 2.2 is commit eb8be27 (tag v2.2). It is release 2.1 with one
+Release 2.2 is commit eb8be27. It is release 2.1 with one
 change at the top in the metal and via layers alone, made through the
 spare cells that release 2.1 placed. ``STALLS`` (ring register 4) counts
 only the cycles in which a MAC or MUL at a queue head has its slot landed
@@ -318,7 +320,7 @@ views.
 Release 2.1
 -----------
 
-Release 2.1 is commit c9eb28a (tag v2.1). It is release 2.0 with spare
+Release 2.1 is commit c9eb28a. It is release 2.0 with spare
 cells in the base layers of ``mxu_slice`` and ``mxu_top``, so that a later
 functional fix can be made in the metal and via layers alone. It closes
 ``clk`` at 1.000 ns in mode ``func`` with every target of release 2.0.
@@ -439,7 +441,7 @@ c9eb28a.
 Release 2.0
 -----------
 
-Release 2.0 is commit 1e3ce5f (tag v2.0). It closes ``clk`` at 1.000 ns
+Release 2.0 is commit 1e3ce5f. It closes ``clk`` at 1.000 ns
 (1 GHz) in mode ``func`` at SS, with 5% OCV and 35 ps of setup
 uncertainty, on the footprint and pins of release 1.2, without spare
 cells. The release run (release-2.0) gave SIGNOFF PASS at both levels and
@@ -494,7 +496,7 @@ To rebuild release 2.0, run ``make signoff`` in a clean checkout of
 Release 1.2
 -----------
 
-Release 1.2 is commit f997fb6 (tag v1.2), the release built for 900 MHz
+Release 1.2 is commit f997fb6, the release built for 900 MHz
 (``clk`` at 1.111 ns). It is a new layout of the top with the function of
 release 1.1, the ring node straps included, and the slices of release
 1.0. The release run (release-1.2) gave SIGNOFF PASS at both levels and
@@ -545,7 +547,7 @@ for the pin comparison of release 2.0.
 Release 1.1
 -----------
 
-Release 1.1 is commit 9fafe42 (tag v1.1). It gives each unit its ring node
+Release 1.1 is commit 9fafe42. It gives each unit its ring node
 number from four strap inputs, ``ring_node_id[0]`` to ``[3]``, as a
 functional ECO on the routed top of release 1.0, because on a ring that
 chains the clusters only the first unit could be reached. The release run

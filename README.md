@@ -15,7 +15,7 @@ unit, the H-tree in blue and the spare clusters framed.
 
 ## Release 3.0
 
-Release 3.0 is commit 6330798 (tag v3.0) and is signed off: run release-3.0
+Release 3.0 is commit 6330798 and is signed off: run release-3.0
 gave SIGNOFF PASS at both levels with both power goals met and every own
 check passing, and the table gives its figures (runs/release-3.0.rst). It stops the clocks of
 the eight backing memories while they are idle, which halves the workload
@@ -86,8 +86,8 @@ of sign-off is waived and no row reports a fault of the `signoff` command
 views are listed in *Vestibule-MXU integration notes*, section Hand-off views.
 
 To rebuild an older release, run `make signoff` in a checkout of its own:
-release 2.3 from commit a38465b (tag v2.3), release 2.2 from commit eb8be27 (tag v2.2), which builds release 2.1 and applies
-the metal-only change, releases 1.1 to 2.1 from tags v1.1, v1.2, v2.0 and v2.1,
+release 2.3 from commit a38465b, release 2.2 from commit eb8be27, which builds release 2.1 and applies
+the metal-only change, releases 1.1 to 2.1 from commits 9fafe42, f997fb6, 1e3ce5f and c9eb28a,
 and release 1.0 from commit 91f0430 (*Release history* gives partial builds).
 
 ## RTL freeze
