@@ -26,7 +26,7 @@ Figure (router's timer)                Release 3.0   land-r1
 Setup at SS after the tree (ps)        43.7          38.3
 Hold at FF after the tree (ps)         14.6          14.8
 Hold buffers after routing             3.84%         4.58%
-First global route overflow            not kept      1,942 tracks
+First global route overflow (tracks)   53            1,942
 Detailed route violations              0             0
 =====================================  ============  ============
 
@@ -35,9 +35,9 @@ end, where wires pass between the memory row and the die's north edge::
 
     [INFO GRT-9011] Tightest area (19.4, 47.9) (21.7, 50.2) um: 122% of what detailed routing can fill; 0.8% of the die is above 100%.
 
-The channel and the passage under the second memory were not crowded. The
-repair rounds left 4 tracks of overflow, and detailed routing finished
-with no violation.
+Release 3.0's slice was most crowded at 94%. The channel and the passage
+under the second memory were not crowded. The repair rounds left 4 tracks
+of overflow, and detailed routing finished with no violation.
 
 Top
 ---
