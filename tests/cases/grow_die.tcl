@@ -22,6 +22,6 @@ switch $::env(GROW) {
   height {set y1 [expr {round(140.5 * $dbu)}]}
   default {error "grow_die: GROW is width or height"}
 }
-$block setDieArea [odb::Rect_create [$die xMin] [$die yMin] $x1 $y1]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] $x1 $y1]
 puts [format "die grown to %.3f x %.3f um" [expr {double($x1 - [$die xMin]) / $dbu}] [expr {double($y1 - [$die yMin]) / $dbu}]]
 write_def $::env(BAD_DEF)
