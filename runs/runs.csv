@@ -62,3 +62,7 @@ gate-r3,616c6e2 + work tree,both,6_final (GDS),42.8 flat,0,5.6 flat,0,0,5306 top
 record-3.0,2445ef2,both,6_final (GDS),47.6 slice / 98.7 top / 42.8 flat,0,14.0 slice / 2.4 top / 5.6 flat,0,0,1777 / 5308,"make signoff --record on the build of gate-r3: SIGNOFF PASS at both levels, 36 of 36 steps in 2425 s; power 10.28 mW slice, 52.29 mW unit (goals 11.0 and 56.0); offset -6.6 ps SS, +7.4 ps FF; hold buffers 3.84% / 6.75%; 264 and 270 spare cells; new top mutant survivor 105"
 ci-3.0,6330798,both,3_place,placed,0,not timed,0,not routed,9785 / 17834 synthesized,".ci/run on a clean clone with an empty HOME: 13 of 13 steps passed in 792 s, beside the release run"
 release-3.0,6330798,both,6_final (GDS),47.6 slice / 98.7 top / 42.8 flat,0,14.0 slice / 2.4 top / 5.6 flat,0,0,1777 / 5308,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS at both levels with the lock and testbench compared and the record checked, 36 of 36 steps in 2568 s; power 10.28 mW slice and 52.29 mW unit met; final DEF files equal to the record run's; pins equal to release 2.3's"
+land-r1,59b96ed + work tree,both,6_final (GDS),45.4 flat,0,3.3 flat,slice 1942 first / 4 after repair; top 142 first,0,1783 / 5281,"first layouts of the 190 x 140 um outline: the spare step stopped on a lattice phase of 25 (limit now on the kept phase, 22 clusters); two-level trim left the top 15.6 ps early at SS (not routed); three levels and LVT taps: offset +1.4 ps SS, +7.0 ps FF; estimate allowance -5.2 and -3.0 ps"
+land-r2,95fa0a4 + work tree,top,6_final (GDS),45.4 flat,0,6.2 flat,top 122 first,0,5280 top,"allowance of land-r1; the first try stopped in placement (wide LVT taps over east end caps), taps now legalized after the trim; offset -3.4 ps SS, +4.6 ps FF (estimate -3.7, +4.1)"
+ci-4.0a,6035476,both,3_place,placed,0,not timed,0,not routed,9785 / 17652 synthesized,".ci/run on a clean clone with an empty HOME beside the record run: 12 of 13 steps in 833 s; the top's floorplan bad cases stopped at the outline case (odb::Rect_create unknown), fixed in cb6d824"
+record-4.0,6035476,both,6_final (GDS),50.3 slice / 84.8 top / 45.4 flat,0,11.4 slice / 7.3 top / 6.2 flat,slice 1942 first; top 122 first,0,1790 / 5282,"make signoff --record on the build of land-r2: SIGNOFF PASS at both levels, 36 of 36 steps in 2389 s; die 189.97 x 139.86 um (26,569.5 um2); power 10.32 mW slice, 52.42 mW unit; offset -3.4 ps SS, +4.6 ps FF; hold buffers 4.58% / 6.86%; 264 and 240 spare cells"
