@@ -13,7 +13,8 @@ The H-tree
 ----------
 
 ``clk`` enters near the centre of the south edge. Its port drives an M7 trunk
-that runs 87 um north up the spine to the root buffer, which stands at the
+that runs 72 um north up the spine (87 um before release 4.0's outline) to
+the root buffer, which stands at the
 centre of the four slice clock pins. The root drives one net on M6 and M7,
 the H, that reaches a tap beside each slice clock pin, about 2 um of M4 from
 it, and the root buffer of the top's own tree. The slices are mirrored about
@@ -33,20 +34,22 @@ Setting                       Value                                      Use
 ``htree_tap_buffer``          ``BUFx12f_ASAP7_75t_R``                    the taps as first placed
 ``htree_tap_trim_cells``      ``BUFx12_ASAP7_75t_R``,                    cells tried in the four slice taps
                               ``BUFx10_ASAP7_75t_R``,
-                              ``BUFx8_ASAP7_75t_R``
+                              ``BUFx8_ASAP7_75t_R``,
+                              ``BUFx12f_ASAP7_75t_L``,
+                              ``BUFx16f_ASAP7_75t_L``
 ``htree_trim_cells``          ``BUFx12f_ASAP7_75t_L``,                   cells tried at the root of the top's
                               ``BUFx12_ASAP7_75t_L``,                    tree
                               ``BUFx10_ASAP7_75t_L``,
                               ``BUFx16f_ASAP7_75t_R``
 ``htree_trim_flavour``        R                                          flavour tried on the tree's upper levels
-``htree_trim_levels``         2                                          levels of the top's tree that the flavour
+``htree_trim_levels``         3                                          levels of the top's tree that the flavour
                                                                          reaches
 ``htree_slice_delay_cells``   ``BUFx2_ASAP7_75t_L``,                     cells tried as a delay buffer after each
                               ``BUFx3_ASAP7_75t_L``,                     slice tap
                               ``BUFx4_ASAP7_75t_L``
 ``htree_delay_buffer``        ``BUFx2_ASAP7_75t_R``                      delay buffers before the top's tree
 ``htree_tree_ndr``            full                                       non-default rule of the ``clk`` trees
-``htree_estimate_bias``       -11.7 ps at SS, -4.8 ps at FF              allowance from estimate to extraction
+``htree_estimate_bias``       -5.2 ps at SS, -3.0 ps at FF               allowance from estimate to extraction
 ``htree_trunk_layers``        M7                                         layers of the trunk
 ``htree_layers``              M6-M7                                      layers of the H
 ``htree_tap_gap``             1.0 um                                     from a slice clock pin to its tap
@@ -143,7 +146,8 @@ mean arrival at the four slice taps plus the slices' mean register latency
 from their hand-off, and the offset as the top's mean arrival less that
 target. Each offset adds ``htree_estimate_bias``, by which the flat,
 extracted offset differed from the placement estimate on an earlier run
-(gate-r2 since release 3.0, spare-r3 b in releases 2.1 to 2.3). The
+(land-r1 since release 4.0, gate-r2 in release 3.0, spare-r3 b in releases
+2.1 to 2.3). The
 estimate misses part of the extracted wire and the slower edge that a weak
 tap or a delay buffer gives the slice's clock pin.
 
@@ -154,7 +158,10 @@ The top's tree now starts at the root output, one buffer stage ahead of the
 slice taps, and the script can move it either way:
 
 * The four slice taps try the cells of ``htree_tap_trim_cells``. A weaker
-  tap clocks the slices later, by up to about 10 ps at SS and 5 ps at FF.
+  tap clocks the slices later, by up to about 10 ps at SS and 5 ps at FF,
+  and an LVT tap earlier. The taps are legalized with the other cells after
+  the trim, since a wider tap west of an east slice would reach the end cap
+  at that slice's halo.
 * The root of the top's tree tries the cells of ``htree_trim_cells``.
 * The first k of the buffers on the top tree's upper levels take the
   flavour ``htree_trim_flavour``, for k from 1 to all of them: the first
@@ -185,6 +192,19 @@ first-level buffers. With the knobs of release 2.3 the trim kept +5.1 ps and
 +17.3 ps (runs/gate-r1.rst). The delay buffer after each tap takes up the
 lost stage, and the flavour over two levels, 16 buffers, brings the
 corners close enough to centre (runs/gate-r2.rst, runs/gate-r3.rst).
+
+Release 4.0's landscape slice turned the balance round. Its own tree spans
+a wider array, so its registers came about 23 ps later at SS than release
+3.0's, and the top's tree started 43.0 ps early at SS from the root output,
+where release 3.0's started 11.0 ps late. With every buffer of two levels in
+RVT the top stayed 15.6 ps early at SS (runs/land-r1.rst). The flavour now
+reaches the third level (33 buffers) and the taps may take LVT, which both
+move the SS offset about three times as far as the FF one. The allowance
+of release 3.0 then proved 6.5 ps low at SS and 1.8 ps high at FF on the
+new outline, and was measured again there. On the record layout the trim
+kept BUFx16f LVT taps, a BUFx16f RVT root and 25 of the 33 buffers on RVT,
+and the estimate of -3.7 ps at SS and +4.1 ps at FF came out at -3.4 and
++4.6 ps flat (runs/land-r2.rst).
 
 The two corners cannot both be brought to zero. The top's path below the
 root spans the whole top, so it holds more wire delay than the slices'
@@ -262,33 +282,36 @@ The figures below come from the routed layouts with extracted parasitics,
 timed flat with the netlists of both levels by ``make flat-timing``, which
 measures the tree at SS and FF. Each arrival is the late arrival at the
 rising edge with the 5% derate, and the skew is the latest of these less
-the earliest, over the top's and the slices' registers. The release 2.1
-columns are from run record-2.1 (runs/record-2.1.rst), the release 2.3
-columns from run release-2.3 and the release 3.0 columns from run
-record-3.0, each of whose final layouts its release run built again.
-Release 1.2's and 2.0's figures stand in their run records.
+the earliest, over the top's and the slices' registers. The release 2.3
+columns are from run release-2.3, the release 3.0 columns from run
+record-3.0 and the release 4.0 columns from run record-4.0, each of whose
+final layouts its release run built again. The figures of releases 1.2 to
+2.1 stand in their run records.
 
-========================================  ==============  ==============  ==============  ============  ============  ============
-Figure (ps)                               2.1 SS          2.3 SS          3.0 SS          2.1 FF        2.3 FF        3.0 FF
-========================================  ==============  ==============  ==============  ============  ============  ============
-Root output                               88.9            96.2            88.2            44.2          47.4          44.0
-Slice clock pins                          137.0 to 137.5  141.0 to 141.3  169.3 to 170.5  72.9 to 73.3  73.7 to 74.0  90.9 to 92.1
-Top registers of ``clk``, mean            343.4           345.5           347.4           194.3         194.1         196.2
-Slice registers, mean                     349.6           353.1           354.0           186.3         187.0         188.8
-Offset, top less slices                   -6.2            -7.7            -6.6            +8.0          +7.1          +7.4
-Earliest register                         319.7           335.2           329.7           179.0         179.7         179.1
-Latest register, insertion delay          363.9           367.4           370.1           212.1         207.3         208.8
-Skew over all ``clk`` registers           44.2            32.2            40.4            33.1          27.6          29.7
-Memory clock pins                                         371.4 to 374.9  355.3 to 356.7                194.5 to 198  190.5 to 192
-========================================  ==============  ==============  ==============  ============  ============  ============
+========================================  ================  ================  ================  ==============  ==============  ==============
+Figure (ps)                               2.3 SS            3.0 SS            4.0 SS            2.3 FF          3.0 FF          4.0 FF
+========================================  ================  ================  ================  ==============  ==============  ==============
+Root output                               96.2              88.2              82.4              47.4            44.0            40.2
+Slice clock pins                          141.0 to 141.3    169.3 to 170.5    118.5 to 119.2    73.7 to 74.0    90.9 to 92.1    63.8 to 64.6
+Top registers of ``clk``, mean            345.5             347.4             338.5             194.1           196.2           188.2
+Slice registers, mean                     353.1             354.0             341.9             187.0           188.8           183.7
+Offset, top less slices                   -7.7              -6.6              -3.4              +7.1            +7.4            +4.6
+Earliest register                         335.2             329.7             320.1             179.7           179.1           173.5
+Latest register, insertion delay          367.4             370.1             356.6             207.3           208.8           199.2
+Skew over all ``clk`` registers           32.2              40.4              36.5              27.6            29.7            25.7
+Memory clock pins                         371.4 to 374.9    355.3 to 356.7    348.0 to 357.7    194.5 to 198    190.5 to 192    190.5 to 198.3
+========================================  ================  ================  ================  ==============  ==============  ==============
 
 In release 3.0 the slice clock pins are driven by the delay buffers after
 the taps, so they come about 30 ps later at SS than in release 2.3, while
 the slice's own tree is about as much shorter, and the slice registers'
 mean stays within two picoseconds. The memory clock pins now come out of
 their gates with the slice's registers, where a buffer of their own put
-them about 20 ps after the registers in release 2.3. The release 3.0
-columns are from run record-3.0, which the release run rebuilt.
+them about 20 ps after the registers in release 2.3. In release 4.0 the
+slice taps are LVT with no delay buffer after them, so the slice clock pins
+come about 50 ps earlier at SS than in release 3.0, while the landscape
+slice's own tree is about as much longer. The shorter trunk brings the root
+output 5.8 ps earlier at SS, and the insertion delay falls by 13.5 ps.
 
 Every figure is within its limit: 595 ps of insertion delay, 100 ps of skew
 and 15 ps between the slice taps. In release 2.0 the slice taps are
@@ -307,7 +330,11 @@ register at 367.4 ps. On release 3.0 the trim chose BUFx8 RVT taps with a
 BUFx4 LVT delay buffer after each, a BUFx16f RVT root and 8 of the 16
 buffers of the top tree's two upper levels on RVT, so the top's branches
 differ in flavour again and the skew at SS rose to 40.4 ps, from an operand
-slot register at 329.7 ps to a slice register at 370.1 ps.
+slot register at 329.7 ps to a slice register at 370.1 ps. On release 4.0
+it chose BUFx16f LVT taps, no delay buffer, a BUFx16f RVT root and 25 of
+the 33 buffers of three upper levels on RVT, and the skew at SS is 36.5 ps,
+from an operand slot register at 320.1 ps to a command queue register at
+356.6 ps.
 
 The port budgets of the top count from the mean arrival that sign-off
 reports for the top's registers, which *Vestibule-MXU integration notes*,

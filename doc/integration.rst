@@ -8,11 +8,11 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-Release 3.0 is the current release. It has the function of release 2.3 in
-new base layers of both levels, with the backing memories' clocks stopped
-while they are idle, and the next section says what that changes for you.
-The figures on this page come from run release-3.0, except where a table
-names another run. That run is one
+Release 4.0 is the current release. It has the function of release 3.0 in a
+landscape outline of 189.97 x 139.86 um, which fits a parent region of 190 x
+140 um, and the next section says what that changes for you. The figures on
+this page come from run release-4.0, except where a table names another
+run. That run is one
 ``make signoff`` from a clean checkout with an empty build folder, which
 built both levels with the timing ECO, judged them with the whole sign-off,
 timed them flat, measured the slice port budgets, simulated the scan shift
@@ -20,6 +20,64 @@ and wrote the hand-off views. Every figure names its run, in its table or
 in the text before it, and "flat" marks a figure of flat timing of both
 levels. Limits and settings name no run. *Release history* compares the
 figures of each release with those of the release before.
+
+What changed for you in release 4.0
+-----------------------------------
+
+Release 4.0 gives both levels a new outline, so that the unit fits a region
+of at most 190 um by 140 um beside the cluster's L2 banks. The function, the
+cycle latencies, the ports and their edges, the clocks and the power goals
+are those of release 3.0. ``REVISION`` (ring register 5) reads 0x0000_4000,
+the base layers of release 4.0 with metal revision 0:
+
+=================  ===============  ==================================================
+Register 5 reads   Release          ``STALLS`` counts
+=================  ===============  ==================================================
+0x0000_4000        4.0              as release 2.2
+=================  ===============  ==================================================
+
+Both levels were floorplanned, placed and routed again, so every mask of
+the slice and of the top changes. Take the new LEF abstracts of both levels
+and reserve the new outline:
+
+==========================  =========================  =========================
+Outline                     Release 3.0                Release 4.0
+==========================  =========================  =========================
+``mxu_top`` die             143.964 x 174.420 um       189.972 x 139.860 um
+``mxu_slice`` die           55.782 x 68.310 um         74.898 x 51.030 um
+==========================  =========================  =========================
+
+Every pin keeps its edge, its layer and its order along the edge, and only
+the positions change (section Outline and pins). The top's pins stay in
+one group at the centre of their edge, so they moved by the change of the
+edge's length. The slice's 365 pins now stand two M4 tracks apart on its
+short east edge. The top's supply mesh and its assumed bump array follow
+the new outline.
+
+The Liberty views of each corner changed with the new trees and wires
+(their arcs, clock latencies and power), and so did the netlists, the SPEF
+of each corner, the SDC of both modes and the ``.clock`` files. Budget the
+unit's power with the new figures, which are those of the sustained
+workload at TT in mode ``func``. The memories' part rests on their
+typical-only view and on 2 mW a memory, so it is an estimate.
+
+==================================================  ==============  ==============
+Figure                                              release 3.0     release 4.0
+==================================================  ==============  ==============
+Workload power, one slice                           10.28 mW        10.32 mW
+Workload power, unit, the four slices included      52.29 mW        52.42 mW
+Setup at SS, top and flat (ps)                      +98.7, +42.8    +84.8, +45.4
+Hold at FF, top and flat (ps)                       +2.4, +5.6      +7.3, +6.2
+``clk``, mean arrival at the top's registers, SS,   332.1, 239.4,   316.1, 226.6,
+TT and FF (ps)                                      188.3           177.0
+Static drop, top                                    1.17%           1.15%
+==================================================  ==============  ==============
+
+The release 3.0 column is from run release-3.0, the release 4.0 column from
+run release-4.0. The registers are clocked earlier than in release 3.0,
+since the trunk from the ``clk`` pin to the H-tree's root is 15 um shorter.
+Balance the ``clk`` pin in your tree to the new mean arrival (section
+Clocks).
 
 What changed for you in release 3.0
 -----------------------------------
@@ -307,15 +365,16 @@ pin at an ideal edge, without the port's driving cell.
 Outline and pins
 ----------------
 
-The outline follows from the floorplan settings and the size of the slice.
-The values below are read from the routed top of release-1.0, and releases
-1.1, 1.2 and 2.0 keep them.
+The outline follows from the parent's region and the floorplan settings. The
+values below are read from the routed top of release-4.0. Releases 1.0 to
+3.0 had a die of 143.964 x 174.420 um (*Release history*, section Floorplan
+of releases 1.0 to 3.0).
 
 ==========================  ===================================================
 Item                        Value
 ==========================  ===================================================
-Die                         143.964 x 174.420 um, origin at the south-west corner
-Core                        141.804 x 172.260 um, 1.08 um inside each die edge
+Die                         189.972 x 139.860 um, origin at the south-west corner
+Core                        187.812 x 137.700 um, 1.08 um inside each die edge
 Signal pins                 776, on M5, each 0.024 x 0.192 um, at 0.096 um pitch,
                             with the four straps of release 1.1 at half that
                             pitch between ring inputs
@@ -331,45 +390,45 @@ order and the bits in index order, so a core port runs from
 ``coreN_cmd_addr[0]`` to ``[31]``, then ``cmd_op``, ``cmd_ready``,
 ``cmd_slot``, ``cmd_tile``, ``cmd_valid``, ``rsp_load``, ``rsp_slot``,
 ``rsp_tile`` and ``rsp_valid``. Each pin touches the die edge, so a south pin
-spans y = 0 to 0.192 um and a north pin y = 174.228 to 174.420 um. The
+spans y = 0 to 0.192 um and a north pin y = 139.668 to 139.860 um. The
 positions are the x coordinates of the pin centres.
 
 =====  ==================================================  =====  ===================
 Edge   Group, west to east                                 Pins   x (um)
 =====  ==================================================  =====  ===================
-south  ``core0_*``                                         48     52.620 to 57.132
-south  ``core1_*``                                         48     57.228 to 61.740
-south  ``ring_in_data[0:41]``, ``ring_in_valid``           43     61.836 to 65.868
-south  ``ring_node_id[0:3]``, each 0.048 um east of         4      65.340 to 65.628
+south  ``core0_*``                                         48     75.660 to 80.172
+south  ``core1_*``                                         48     80.268 to 84.780
+south  ``ring_in_data[0:41]``, ``ring_in_valid``           43     84.876 to 88.908
+south  ``ring_node_id[0:3]``, each 0.048 um east of         4      88.380 to 88.668
        ``ring_in_data[36:39]``
-south  ``scan_in[0:31]``                                   32     65.964 to 68.940
-south  ``ring_clk``, ``ring_rst_n``, ``rst_n``,            4      69.036 to 69.324
+south  ``scan_in[0:31]``                                   32     89.004 to 91.980
+south  ``ring_clk``, ``ring_rst_n``, ``rst_n``,            4      92.076 to 92.364
        ``scan_en``
-south  ``clk``                                             1      69.420
-south  ``l2_ld_core``, ``l2_ld_data[0:127]``,              132    69.516 to 82.092
+south  ``clk``                                             1      92.460
+south  ``l2_ld_core``, ``l2_ld_data[0:127]``,              132    92.556 to 105.132
        ``l2_ld_ready``, ``l2_ld_valid``
-south  ``core2_*``                                         48     82.188 to 86.700
-south  ``core3_*``                                         48     86.796 to 91.308
-north  ``l2_st_addr``, ``l2_st_core``, ``l2_st_credit``,   293    54.348 to 82.380
+south  ``core2_*``                                         48     105.228 to 109.740
+south  ``core3_*``                                         48     109.836 to 114.348
+north  ``l2_st_addr``, ``l2_st_core``, ``l2_st_credit``,   293    77.388 to 105.420
        ``l2_st_data[0:255]``, ``l2_st_last``,
        ``l2_st_valid``
-north  ``ring_out_data[0:41]``, ``ring_out_valid``         43     82.476 to 86.508
-north  ``scan_out[0:31]``                                  32     86.604 to 89.580
+north  ``ring_out_data[0:41]``, ``ring_out_valid``         43     105.516 to 109.548
+north  ``scan_out[0:31]``                                  32     109.644 to 112.620
 =====  ==================================================  =====  ===================
 
 Place the block with its south edge towards the cores and the L2 load
 return, and its north edge towards the L2 store port. Inside the block the
-slices sit as two mirrored pairs either side of a spine about 28 um wide.
+slices sit as two mirrored pairs either side of a spine 35.3 um wide.
 The corners below are the lower-left corners of the slices' outlines of
-55.782 x 68.310 um.
+74.898 x 51.030 um.
 
 ==============  ===========  ===========  ===================
 Instance        Place        Orientation  Lower-left corner
 ==============  ===========  ===========  ===================
 ``u_slice0``    south-west   R0           (2.160, 12.960)
-``u_slice1``    south-east   MY           (86.400, 12.960)
-``u_slice2``    north-west   MX           (2.160, 92.898)
-``u_slice3``    north-east   R180         (86.400, 92.898)
+``u_slice1``    south-east   MY           (112.320, 12.960)
+``u_slice2``    north-west   MX           (2.160, 75.618)
+``u_slice3``    north-east   R180         (112.320, 75.618)
 ==============  ===========  ===========  ===================
 
 The abstract obstructs M1 to M9 where the block has shapes, and the M8 and M9
@@ -426,7 +485,8 @@ Clock           Mode ``func``           Mode ``shift``          Pin
 ``ring_clk`` is asynchronous to ``clk``. Both clocks are constrained with
 35 ps of setup and 10 ps of hold uncertainty.
 
-``clk`` enters 2.5 um west of the centre of the south edge. An M7 trunk takes
+``clk`` enters 2.5 um west of the centre of the south edge (92.46 um from
+the west edge). An M7 trunk takes
 it up the spine to the root of an H-tree, which drives one tap beside each
 slice's clock pin and the root of the top's own tree (*Vestibule-MXU
 clocking*, section The H-tree). Every register is therefore clocked well
@@ -442,14 +502,14 @@ Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ==============================================  ==============  =====  ==============  =================
 Figure (ps)                                     SS              TT     FF              Run
 ==============================================  ==============  =====  ==============  =================
-``clk``, mean arrival at the registers          332.1           239.4  188.3           record-3.0
-``clk``, port register farthest from that mean  11.8            9.2    7.8             record-3.0
-``clk``, the four slice clock pins              169.3 to 170.5         90.9 to 92.1    record-3.0, flat
-``clk``, earliest of the 16,176 registers       329.7                  179.1           record-3.0, flat
-``clk``, latest register (insertion delay)      370.1                  208.8           record-3.0, flat
-``clk``, skew over all registers                40.4                   29.7            record-3.0, flat
-``clk``, the eight memory clock pins            355.3 to 356.7         190.5 to 191.8  record-3.0, flat
-``ring_clk``, mean arrival at its registers     161.7           125.0  104.4           record-3.0
+``clk``, mean arrival at the registers          316.1           226.6  177.0           record-4.0
+``clk``, port register farthest from that mean  10.2            6.6    9.1             record-4.0
+``clk``, the four slice clock pins              118.5 to 119.2         63.8 to 64.6    record-4.0, flat
+``clk``, earliest of the 16,174 registers       320.1                  173.5           record-4.0, flat
+``clk``, latest register (insertion delay)      356.6                  199.2           record-4.0, flat
+``clk``, skew over all registers                36.5                   25.7            record-4.0, flat
+``clk``, the eight memory clock pins            348.0 to 357.7         190.5 to 198.3  record-4.0, flat
+``ring_clk``, mean arrival at its registers     127.7           97.6   80.9            record-4.0
 ==============================================  ==============  =====  ==============  =================
 
 Flat timing measures the tree at SS and FF (*Vestibule-MXU clocking*,
@@ -748,20 +808,21 @@ The two add along a path into a slice. The drop was analysed at TT in mode
 ============================================  ======  ======================================  ================
 Part of the path                              Limit   Measured                                Run
 ============================================  ======  ======================================  ================
-Top, feed points to slice pins and top cells  1.5%    1.17% of ``VDD`` (8.21 mV), 0.89% of    record-3.0
-                                                      ``VSS`` (6.26 mV)
-Slice, its pins to its cells                  0.5%    0.12%                                   record-3.0
-Both, along a path into a slice               2.0%    1.29% at most, the sum of the two       record-3.0
-Left to the parent, up to the feed points     0%      0.71%, with the assumed feed only       record-3.0
+Top, feed points to slice pins and top cells  1.5%    1.15% of ``VDD`` (8.08 mV), 0.88% of    record-4.0
+                                                      ``VSS`` (6.19 mV)
+Slice, its pins to its cells                  0.5%    0.16%                                   record-4.0
+Both, along a path into a slice               2.0%    1.31% at most, the sum of the two       record-4.0
+Left to the parent, up to the feed points     0%      0.69%, with the assumed feed only       record-4.0
 ============================================  ======  ======================================  ================
 
 Under the limits the block takes the whole 2% (2% less the 1.5% at the top
 and the 0.5% in a slice), so nothing of it is left to the parent. The drop of
 your grid and package up to the M9 straps must therefore be budgeted apart
-from the 2%. The measured drops leave 0.71%, but only while the straps are
+from the 2%. The measured drops leave 0.69%, but only while the straps are
 fed as assumed. They follow the workload's power, which fell by almost
 half with the gated memory clocks of release 3.0 (1.34% and 0.31% in
-release 2.3).
+release 2.3), and the assumed bump array, which release 4.0 laid out again
+for its outline (40 um for each rail, set at the die's centre).
 
 Hand-off views
 --------------

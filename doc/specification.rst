@@ -406,12 +406,12 @@ Cells and area
 ~~~~~~~~~~~~~~
 
 ==============  ==============  ==============  ==============  ==============  ===========
-Level           First estimate  Planned size    Sign-off bound  Release 3.0     Spare cells
+Level           First estimate  Planned size    Sign-off bound  Release 4.0     Spare cells
                                                                 synthesized
 ==============  ==============  ==============  ==============  ==============  ===========
 ``mxu_slice``   22,000 cells    10,000 cells    20,000 cells    9,785 cells     264
-``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,834 cells    270
-Unit            105,000 cells   57,000 cells    114,000 cells   56,974 cells    1,326
+``mxu_top``     17,000 cells    17,000 cells    34,000 cells    17,652 cells    240
+Unit            105,000 cells   57,000 cells    114,000 cells   56,792 cells    1,296
 ==============  ==============  ==============  ==============  ==============  ===========
 
 The planned size of each level is the count that the plan now expects. The
@@ -423,14 +423,15 @@ adder, 64 accumulator bits and its copies of the operands). The function
 was kept and the slice's planned size was corrected to 10,000 cells. The
 unit counts four slices and the top.
 
-The synthesized counts are those of release 3.0, at 1 GHz and high effort,
-read by sign-off on run record-3.0. The slice came to 9,785 cells, against
-9,761 in releases 2.0 to 2.3, with its four memory clock gates, and the top
-to 17,834, against 17,781 in release 2.3. The spare cells are added after
-synthesis and counted apart (section Spare cells): on release 3.0, 22
-clusters of 12 cells in a slice and 18 clusters of 15 at the top, where
-releases 2.1 to 2.3 had 20 and 16, since the spare script sizes the count
-from the placement.
+The synthesized counts are those of release 4.0, at 1 GHz and high effort,
+read by sign-off on run record-4.0. The slice came to 9,785 cells, as in
+release 3.0 (9,761 in releases 2.0 to 2.3, before its four memory clock
+gates), and the top to 17,652, against 17,834 in release 3.0, from the same
+sources but for the value of ``REVISION``. The spare cells are added after
+synthesis and counted apart (section Spare cells): on release 4.0, 22
+clusters of 12 cells in a slice and 16 clusters of 15 at the top (22 and 18
+in release 3.0, 20 and 16 in releases 2.1 to 2.3), since the spare script
+sizes the count from the placement.
 Release 1.0's first synthesis (10,006 and 18,289 cells, 1,461 um2 of slice
 cells and 468 um2 of memory, 3,377 um2 of the top's own cells) stands in
 its run records.
@@ -1361,6 +1362,8 @@ Ring                                            in south, out north, 2.0 ns each
 Grant to accumulator update                     at most 6 cycles, equal in all slices       RTL assertions, testbench
 Store grant to data at the north pins           at most 5 cycles                            RTL assertions, testbench
 Throughput                                      64 MACs per cycle                           workload run
+Outline of the unit                             at most 190 x 140 um (release 4.0), and     floorplan check, sign-off
+                                                26,600 um2                                  goal
 Slice utilization                               54%                                         floorplan check
 Slice pins                                      all on the spine-facing edge                floorplan check
 Slice routing                                   M1 to M5                                    sign-off routing
