@@ -15,6 +15,8 @@ ring). Register 5 reads zero on releases up to 2.1.
 =======  ========  ===========  ========  ==========================================================
 Release  Commit    Run          Period    What it is
 =======  ========  ===========  ========  ==========================================================
+4.0      ec27086   release-4.0  1.000 ns  release 3.0 in a landscape outline of 190 x 140 um, new
+                                          base layers and outlines of both levels
 3.0      6330798   release-3.0  1.000 ns  memory clocks gated while idle, in new base layers of both
                                           levels
 2.3      a38465b   release-2.3  1.000 ns  the change of 2.2 folded into new base layers of the top
@@ -30,9 +32,54 @@ Release  Commit    Run          Period    What it is
 
 A clone of the repository holds no tags, so the table names each release
 by its commit. To name releases in your own clone, tag those commits (for
-example ``git tag v3.0 6330798``). *Vestibule-MXU integration notes*
+example ``git tag v4.0 ec27086``). *Vestibule-MXU integration notes*
 says, for each release from 1.2, what changed for the level above, and
 the run record of each release gives its full figures.
+
+Release 4.0
+-----------
+
+Release 4.0 is commit ec27086, signed off by run release-4.0: one ``make
+signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty build
+folder passed all 36 steps in 2,660 s, with SIGNOFF PASS at
+``mxu_slice`` and ``mxu_top``, the locked limits and testbench compared and
+the record of run record-4.0 checked, and the area and power goals met. CI
+passed 13 of 13 steps in 713 s (run ci-4.0). The figures below are
+those of run record-4.0 (commit 6035476), whose final layouts the release
+run built again.
+
+Release 4.0 is release 3.0 in a landscape outline, so that the unit fits a
+parent region of at most 190 x 140 um beside the cluster's L2 banks. The
+slice is 74.90 x 51.03 um with its memories side by side, and the top is
+189.97 x 139.86 um with a spine of 35.26 um (*Vestibule-MXU specification*,
+section Floorplan). The function, latencies, port edges and pin order,
+clocks and targets are those of release 3.0, and ``REVISION`` reads
+0x0000_4000. Both levels have new outlines, abstracts and masks. The joint
+clock trim gained a third level of the top's tree and LVT slice taps, since
+the landscape slice clocks its registers about 23 ps later at SS.
+
+==================================================  =====================  =====================
+Figure                                              release 3.0            release 4.0
+==================================================  =====================  =====================
+Top die (um), area (um2)                            143.96 x 174.42,       189.97 x 139.86,
+                                                    25,110                 26,569
+Slice die (um), area (um2)                          55.78 x 68.31, 3,810   74.90 x 51.03, 3,822
+Workload power at TT: slice, unit (mW)              10.28, 52.29           10.32, 52.42
+Setup at SS: slice, top, flat (ps)                  47.6, 98.7, 42.8       50.3, 84.8, 45.4
+Hold at FF: slice, top, flat (ps)                   14.0, 2.4, 5.6         11.4, 7.3, 6.2
+Offset of the top's registers, SS and FF (ps)       -6.6, +7.4             -3.4, +4.6
+Skew over all ``clk`` registers, flat, SS and FF    40.4, 29.7             36.5, 25.7
+Hold buffers, slice and top                         3.84%, 6.75%           4.58%, 6.86%
+Static drop, slice and top                          0.12%, 1.17%           0.16%, 1.15%
+Cell area, slice and top (um2)                      1,777.1, 5,307.6       1,790.2, 5,281.9
+Spare cells, slice and top                          264, 270               264, 240
+Pins of both levels against release 3.0             equal                  same edge, layer and
+                                                                           order, new positions
+==================================================  =====================  =====================
+
+Open in release 4.0, in signoff/pending: the mutant survivor of release
+3.0's gating logic, which changes only the memories' idle reads
+(runs/release-4.0.rst).
 
 Release 3.0
 -----------

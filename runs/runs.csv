@@ -66,3 +66,5 @@ land-r1,59b96ed + work tree,both,6_final (GDS),45.4 flat,0,3.3 flat,slice 1942 f
 land-r2,95fa0a4 + work tree,top,6_final (GDS),45.4 flat,0,6.2 flat,top 122 first,0,5280 top,"allowance of land-r1; the first try stopped in placement (wide LVT taps over east end caps), taps now legalized after the trim; offset -3.4 ps SS, +4.6 ps FF (estimate -3.7, +4.1)"
 ci-4.0a,6035476,both,3_place,placed,0,not timed,0,not routed,9785 / 17652 synthesized,".ci/run on a clean clone with an empty HOME beside the record run: 12 of 13 steps in 833 s; the top's floorplan bad cases stopped at the outline case (odb::Rect_create unknown), fixed in cb6d824"
 record-4.0,6035476,both,6_final (GDS),50.3 slice / 84.8 top / 45.4 flat,0,11.4 slice / 7.3 top / 6.2 flat,slice 1942 first; top 122 first,0,1790 / 5282,"make signoff --record on the build of land-r2: SIGNOFF PASS at both levels, 36 of 36 steps in 2389 s; die 189.97 x 139.86 um (26,569.5 um2); power 10.32 mW slice, 52.42 mW unit; offset -3.4 ps SS, +4.6 ps FF; hold buffers 4.58% / 6.86%; 264 and 240 spare cells"
+ci-4.0,ec27086,both,3_place,placed,0,not timed,0,not routed,9785 / 17652 synthesized,".ci/run on a clean clone with an empty HOME beside the release run: 13 of 13 steps passed in 713 s, the outline cases of the top's floorplan check among them"
+release-4.0,ec27086,both,6_final (GDS),50.3 slice / 84.8 top / 45.4 flat,0,11.4 slice / 7.3 top / 6.2 flat,slice 1942 first; top 122 first,0,1790 / 5282,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS at both levels with the lock and testbench compared and the record checked, 36 of 36 steps in 2660 s; die 189.97 x 139.86 um (26,569.5 um2), power 10.32 mW slice and 52.42 mW unit; final DEF files equal to the record run's; pins on their 3.0 edges, layers and order"

@@ -9,50 +9,52 @@ a slice partition `mxu_slice`, hardened once and placed four times, and a top
 
 ![Layout of mxu_top](doc/mxu_top_layout.png)
 
-The routed top of release 3.0 by `make picture` (the final layout of run
-record-3.0, which run release-3.0 rebuilt), with the top's cells coloured by
+The routed top of release 4.0 by `make picture` (the final layout of run
+record-4.0, which run release-4.0 rebuilt), with the top's cells coloured by
 unit, the H-tree in blue and the spare clusters framed.
 
-## Release 3.0
+## Release 4.0
 
-Release 3.0 is commit 6330798 and is signed off: run release-3.0
-gave SIGNOFF PASS at both levels with both power goals met and every own
-check passing, and the table gives its figures (runs/release-3.0.rst). It stops the clocks of
-the eight backing memories while they are idle, which halves the workload
-power, in new base layers of both levels, so register 5 reads 0x0000_3000.
-Two items of its plan stay open in signoff/pending (see Open items).
-*Release history* gives every release, and *Vestibule-MXU integration
-notes*, section What changed for you in release 3.0, what the parent must
-do.
+Release 4.0 is commit ec27086 and is signed off: run release-4.0 gave
+SIGNOFF PASS at both levels with the area and power goals met and every own
+check passing, and the table gives its figures (runs/release-4.0.rst). It is
+release 3.0 in a landscape outline of 189.97 x 139.86 um, for a parent region
+of at most 190 x 140 um, with the same function, latencies, port edges and
+pin order, clocks and targets. Both levels have new outlines, abstracts and
+masks, and register 5 reads 0x0000_4000. One item stays open in
+signoff/pending (see Open items). *Release history* gives every release, and
+*Vestibule-MXU integration notes*, section What changed for you in release
+4.0, what the parent must do.
 
-| Target | Limit | Release 3.0 | Judged by |
+| Target | Limit | Release 4.0 | Judged by |
 |---|---|---|---|
-| Core clock 1 GHz, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +47.6 ps, top +98.7 ps, flat +42.8 ps | sign-off, flat |
-| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +14.0 ps, top +2.4 ps, flat +5.6 ps | sign-off, flat |
+| Outline of the unit (parent region) | at most 190 x 140 um, 26,600 um2 | 189.97 x 139.86 um, 26,569.5 um2 | sign-off (area), floorplan check (width, height) |
+| Core clock 1 GHz, setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack >= 0 | slice +50.3 ps, top +84.8 ps, flat +45.4 ps | sign-off, flat |
+| Hold at FF (and SS), 10 ps uncertainty, both modes | slack >= 0 | slice +11.4 ps, top +7.3 ps, flat +6.2 ps | sign-off, flat |
 | Ring clock 200 MHz, asynchronous, with the node number straps | slack >= 0 | in the top's figures above | sign-off |
-| Scan shift mode, 100 MHz | slack >= 0, all 32 chains shift | setup slice +3.70 ns, top +0.67 ns; all 32 chains shift | sign-off, scan shift simulation |
+| Scan shift mode, 100 MHz | slack >= 0, all 32 chains shift | setup slice +3.70 ns, top +0.79 ns; all 32 chains shift | sign-off, scan shift simulation |
 | Throughput | 64 MACs per cycle | 64.0 (`STALLS` 10) | testbench `workload` |
 | Issue grant to accumulator update, equal in all slices | at most 6 cycles | 6 in every slice | testbench probes, RTL assertions |
 | Store grant to data at the north pins | at most 5 cycles | 5 | testbench probes |
-| Clock insertion delay, port to any register | at most 595 ps | 370.1 ps at SS | flat |
-| Clock skew, all `clk` registers | at most 100 ps | 40.4 ps at SS, 29.7 ps at FF | flat |
-| Four slice taps | within 15 ps | 1.2 ps apart | flat |
-| Top registers against slice registers | within 10 ps at SS and FF | -6.6 ps at SS, +7.4 ps at FF | flat, own |
-| Hold buffers | under 8% of cell area | slice 3.84%, top 6.75% (3.90% and 6.78% without the spares) | own |
-| SLVT cells | at most 25% at each level | 0% at both levels (LVT 20.9% slice, 7.4% top) | own |
-| Slice utilization | 54% | 54.1% at the floorplan, 63.1% with scan, spares, tree and repair | own |
-| Slice outline (locked goal) | 3,760 to 3,915 um2 | 3,810.5 um2 | sign-off |
-| Slice pins | spine-facing edge, M1 to M5 | all 365 signal pins on the east edge, M2 to M5 | floorplan check, sign-off |
+| Clock insertion delay, port to any register | at most 595 ps | 356.6 ps at SS | flat |
+| Clock skew, all `clk` registers | at most 100 ps | 36.5 ps at SS, 25.7 ps at FF | flat |
+| Four slice taps | within 15 ps | 0.7 ps apart | flat |
+| Top registers against slice registers | within 10 ps at SS and FF | -3.4 ps at SS, +4.6 ps at FF | flat, own |
+| Hold buffers | under 8% of cell area | slice 4.58%, top 6.86% (4.65% and 6.89% without the spares) | own |
+| SLVT cells | at most 25% at each level | 0% at both levels | own |
+| Slice utilization | 54% | 54.0% at the floorplan, 63.3% with scan, spares, tree and repair | own |
+| Slice outline (locked goal) | 3,760 to 3,915 um2 | 74.90 x 51.03 um, 3,822.0 um2 | sign-off |
+| Slice pins | spine-facing edge, M1 to M5 | all 365 signal pins on the east edge, M4, 0.096 um apart | floorplan check, sign-off |
 | Top routing | signals M1 to M7, M8 and M9 for power | no signal above M7, supply mesh on M8 and M9 | sign-off |
-| Plain channels between slices | at most 12 um | 1.19 um widest | own |
-| Static IR drop (2% per rail, 2 mW per memory) | 0.5% slice, 1.5% top | 0.12% slice, 1.17% top | sign-off |
+| Plain channels between slices | at most 12 um | 1.19 um widest (the 11.63 um channel between the pairs holds cells) | own |
+| Static IR drop (2% per rail, 2 mW per memory) | 0.5% slice, 1.5% top | 0.16% slice, 1.15% top | sign-off |
 | DRC, LVS, routing | clean | 0 violations at both levels | sign-off |
-| Slice port budgets | inputs 30 to 560 ps, outputs -20 to 700 ps | inputs 31.5 to 412.9 ps, outputs 9.1 to 476.0 ps | `make slice-budgets` |
-| Pins of both abstracts against release 2.3 (equal to 2.2's) | unchanged | all 367 slice pins and 778 top pins, and both outlines | pin comparison script |
-| Spare cells | every placed cell within 12 um (slice), 31 um (top), 67 um (top channel) of a full cluster, and 1 to 3% of the synthesized cells | 11.34, 29.67 and 63.23 um on the final layouts; 264 and 270 cells, 2.70% and 1.51% (240 a level in 2.3, open) | own |
-| Cells | sign-off bound 20,000 slice, 34,000 top | 9,785 slice, 17,834 top synthesized, 56,974 in all | sign-off |
-| Workload power of a slice (TT, whole workload run) | at most 11.0 mW | 10.28 mW (21.09 in 2.3) | sign-off |
-| Workload power of the unit, the four slices included | at most 56.0 mW | 52.29 mW (95.18 in 2.3) | sign-off |
+| Slice port budgets | inputs 30 to 560 ps, outputs -20 to 700 ps | inputs 30.2 to 352.4 ps, outputs up to 401.4 ps | `make slice-budgets` |
+| Pins of both abstracts against release 3.0 | same edge, layer and order | all 367 slice pins and 778 top pins, within 0.018 um of the plan's positions | pin comparison script |
+| Spare cells | every placed cell within 12 um (slice), 31 um (top), 67 um (top channel) of a full cluster, and 1 to 3% of the synthesized cells | 264 cells (2.70%) and 240 (1.36%) | own |
+| Cells | sign-off bound 20,000 slice, 34,000 top | 9,785 slice, 17,652 top synthesized, 56,792 in all | sign-off |
+| Workload power of a slice (TT, whole workload run) | at most 11.0 mW | 10.32 mW | sign-off |
+| Workload power of the unit, the four slices included | at most 56.0 mW | 52.42 mW | sign-off |
 
 "Flat" figures time both levels together, and "own" ones come from the project's
 target and floorplan checks. The backing memory `fakeregfile_64x64` has a
@@ -69,24 +71,25 @@ link) or to the folder that `BUILD=` names.
 | Command | What it does |
 |---|---|
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
-| `make signoff` | both levels from their sources to GDS, both whole sign-off runs and hand-offs, the testbench (with the stall run on a 2.1-rule mutant, and on the routed top), the four-state runs, the pins against release 2.2, the power by group and level and its largest consumers, the floorplan checks, the metal-only trials, flat timing, the grant path slack, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (36 steps in 2,568 s on eight threads, run release-3.0) |
+| `make signoff` | both levels from their sources to GDS, both whole sign-off runs and hand-offs, the testbench (with the stall run on a 2.1-rule mutant, and on the routed top), the four-state runs, the pins against release 3.0 and the plan, the power by group and level and its largest consumers, the floorplan checks, the metal-only trials, flat timing, the grant path slack, the slice budgets, the target checks and the scan shift simulation, each own check with its bad input (36 steps in 2,660 s on eight threads, run release-4.0) |
 | `make signoff SIGNOFF_ARGS=--release` | the same under the release bars, with the locked limits compared and the record in runs/signoff.csv checked |
 | `make handoff` | the hand-off views of both levels in build/LEVEL/handoff/ |
-| `make ci`, `.ci/run` | the test command (sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the slice flow through placement with equivalence, early sign-off, the floorplan checks with their bad cases, and the stall run on a 2.1-rule mutant), and CI, which installs what it needs and runs it (792 s on a clean clone beside the release run, run ci-3.0) |
+| `make ci`, `.ci/run` | the test command (sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the slice flow through placement with equivalence, early sign-off, the floorplan checks with their bad cases, the outline among them, and the stall run on a 2.1-rule mutant), and CI, which installs what it needs and runs it (713 s on a clean clone beside the release run, run ci-4.0) |
 | `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only trial through the map-driven ECO stage (`flow/eco.mk`, maps in tests/cases), judged by sign-off's frozen check |
 | `make flat-timing`, `make slice-budgets`, `make port-slack`, `make path-groups` | flat timing of both levels with the clock offset, the slice budgets on the routed top, the top's slack by interface, and the ends within 100 ps of failing |
 | `make bench`, `make ring-chain`, `make xcheck`, `make xcheck-netlist` | the testbench runs, two units chained on one ring, and the four-state runs on the RTL and the routed top |
 | `make picture`, `make model` | the layout pictures in doc/, and the protocol models (outside CI, needs Rumur) |
+| `make supply-bumps` | the top's supply bumps in its sign-off configuration, from its power grid, after a change of outline |
 
 The limits in signoff/*.limits.toml and the testbench are committed, and
 sign-off compares them with the locked copies where these exist.
-signoff/pending holds two rows of the project's own (Open items); no check
+signoff/pending holds one row of the project's own (Open items); no check
 of sign-off is waived and no row reports a fault of the `signoff` command
 (`tool:`). The
 views are listed in *Vestibule-MXU integration notes*, section Hand-off views.
 
 To rebuild an older release, run `make signoff` in a checkout of its own:
-release 2.3 from commit a38465b, release 2.2 from commit eb8be27, which builds release 2.1 and applies
+release 3.0 from commit 6330798, release 2.3 from commit a38465b, release 2.2 from commit eb8be27, which builds release 2.1 and applies
 the metal-only change, releases 1.1 to 2.1 from commits 9fafe42, f997fb6, 1e3ce5f and c9eb28a,
 and release 1.0 from commit 91f0430 (*Release history* gives partial builds).
 
@@ -96,20 +99,22 @@ The RTL is frozen at commit f19d179. Two changes followed, each for a reason
 named in its commit: the ring node straps (release 1.1, folded in fbd5834) and
 the stall rule with register 5 (release 2.2, folded in cc054da). Release 3.0
 changes the memory wrapper alone, to gate the memory clocks (bd985cb), after
-its review (*Vestibule-MXU design review*, section Release 3.0).
+its review (*Vestibule-MXU design review*, section Release 3.0). Release 4.0
+changes only the `REVISION` constant (1b5ad6e).
 
 ## Open items
 
-- The spare cells are 264 in 22 clusters at the slice and 270 in 18 at the
-  top, not 240 a level as in release 2.3: the spare script sizes the count
-  from the placement, and the 3.0 placement needs more clusters under the
-  same distance rules (signoff/pending, `spare-count`).
 - A mutant of the memory gates' read enable survives at the top: it reads
   the memories in idle cycles, which changes only power, and sign-off's
   analysis did not set it aside (signoff/pending, `mutant-105`).
-- Register groups clocked in every cycle without need on the workload (the
-  drains, the command ports' entries, the operand slots) draw about 4 to 5
-  mW of the unit; no clock gate for them was tried (run release-3.0).
+- On the workload, register groups without a clock gate draw about 3.3 mW
+  of the unit in clock pin power: the drains (1.24 mW in the four slices and
+  0.96 mW at the top) and the command ports' buffer, head and input
+  registers (1.09 mW). No clock gate for them was tried. The operand slots
+  and the queue storage entries are already gated, and their 1.12 mW is
+  internal power of D-pin toggles from the shared beat data and the buffer
+  head, which a further gate cannot save (correction in
+  runs/release-3.0.rst).
 - The memory power of back-to-back swaps is derived, not measured, since
   sign-off's power check runs the workload only.
 
@@ -120,11 +125,16 @@ its review (*Vestibule-MXU design review*, section Release 3.0).
   (`make slice-budgets`), and the slack by port comes from the router's timer.
 - Four mutants survive that no test at the pins can tell apart (run
   release-1.0), two at each level, as in every release since 1.0.
-- The two clock offsets of one layout lie 14 to 17 ps apart, and only the
-  target check after routing sees the H-tree estimate's error.
-- The top's hold at FF keeps little room: +2.4 ps on a scan path from
-  `scan_in[31]` into the ring node's output flops (+7.7 ps in release 2.3),
-  and flat +5.6 ps.
+- Only the target check after routing sees the H-tree estimate's error. Its
+  allowance was measured again on the first routed 4.0 top, where release
+  3.0's was 6.5 ps off at SS.
+- The top's hold at FF is +7.3 ps (scan inputs of operand slots and the L2
+  landing registers) and flat +6.2 ps, and the earliest slice input at FF
+  is 30.2 ps against its 30 ps budget (runs/release-4.0.rst).
+- The slice's first global route overflows more than release 3.0's (1,942
+  tracks, 122% over the second memory's north end), and the repair clears
+  it to 4 tracks. The memories' pin access was checked only by the router's
+  analysis, which does not see the neighbouring memory.
 - No metal-only change has yet used a spare flip-flop, or an OR term at the
   rule's distance on the units' worst paths.
 - `STALLS` is compared exactly only in the eight directed cases of run
