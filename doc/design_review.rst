@@ -941,7 +941,7 @@ Release 4.0: landscape outline
 The floorplan of release 4.0 (*Vestibule-MXU specification*, sections Pins,
 Floorplan and Clocks, as first written for the 190 x 140 um region) was
 reviewed from the requirements and that plan before the first layout run.
-The reviewer recomputed the outline, the slice's core, the memory row, the
+The review recomputed the outline, the slice's core, the memory row, the
 pin positions and the spine, replayed the spare script's steps over an even
 fill of the new slice, counted release 3.0's routed wires across the spine,
 timed release 3.0's broadcast path in the static timer at SS, and rebuilt
