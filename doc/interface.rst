@@ -174,6 +174,14 @@ take the count above 16 is ignored and sets bit 4 of ``ERROR``. A credit pulse w
 core domain is in reset is ignored, because the L2 store buffer is reset with
 it.
 
+The L2 store buffer writes each row at a 32-byte boundary and ignores bits 4:0
+of ``l2_st_addr``. A STORE whose ``addr`` has any of bits 4:0 set is carried
+out like any other, with the addresses above, so its rows land at addresses
+other than those that software asked for. Such a STORE sets bit 5 of
+``ERROR``. If its first row is on the north pins in cycle r, the bit is set at
+the ``clk`` edge that ends cycle r - 4 and reads as set in the core domain
+from cycle r - 3. A STORE with bits 4:0 of ``addr`` all zero never sets it.
+
 One cycle after the cycle in which the last row is on the north pins,
 ``coreN_rsp_valid`` is high for one cycle with the tile in
 ``coreN_rsp_tile``.
@@ -253,16 +261,20 @@ under the new ``ring_node_id``.
 Register  Name                  Type  Reset   Content
 ========  ====================  ====  ======  ==========================================================
 0         ``CTRL``              RW    0xF     bit N enables core N's command port
-1         ``ERROR``             RO    0       bits 3:0 beat for a core with no reservation, bit 4 credit above 16
+1         ``ERROR``             RO    0       bits 3:0 beat for a core with no reservation, bit 4 credit above 16,
+                                                bit 5 STORE address not a multiple of 32 bytes
 2         ``OUTER_PRODUCTS``    RO    0       MAC and MUL grants
 3         ``SWAPS``             RO    0       swaps started
 4         ``STALLS``            RO    0       cycles with a ready MAC or MUL at a queue head and none granted
-5         ``REVISION``          RO    0x3000  release of the base layers and metal revision, writes ignored
+5         ``REVISION``          RO    below   release of the base layers and metal revision, writes ignored
 6 to 15   none                  RO    0       read as zero, writes ignored
 ========  ====================  ====  ======  ==========================================================
 
-Counters are 32 bits and wrap. ``ERROR`` bits are sticky until ``rst_n``.
-Unused bits of ``CTRL`` read as zero.
+Counters are 32 bits and wrap. ``ERROR`` bits are sticky until ``rst_n``,
+and a reset of ``ring_rst_n`` alone leaves them set. Unused bits of ``CTRL``
+and ``ERROR`` read as zero. Releases before 4.1 have no bit 5 of ``ERROR`` and
+read it as zero whatever the address, so software that needs the flag must
+first read a ``REVISION`` of 0x0000_4001 or later.
 
 ``STALLS`` counts the cycles in which the grid could work but does not. A
 ``clk`` cycle counts when at least one core's queue head is a MAC or MUL
@@ -314,6 +326,7 @@ Release                    ``REVISION``      Base layers and metal revision
 2.3                        0x0000_2300       release 2.3, metal revision 0
 3.0                        0x0000_3000       release 3.0, metal revision 0
 4.0                        0x0000_4000       release 4.0, metal revision 0
+4.1                        0x0000_4001       release 4.0, metal revision 1
 =========================  ================  ==========================================
 
 A later change in the metal layers alone steps bits 7:0 only. The value is

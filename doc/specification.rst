@@ -1024,13 +1024,83 @@ registered, in the core domain, and their values cross to the ring with
 the other status registers.
 
 The ring node reads ``REVISION`` from two constants of its own,
-``BASE_RELEASE`` (0x23, the release whose base layers the unit has) and
-``METAL_REVISION`` (0). A write to register 5 is ignored and leaves with its
+``BASE_RELEASE`` (the release whose base layers the unit has) and
+``METAL_REVISION``, whose values for each release are given in *Vestibule-MXU
+interface*, section Configuration ring. A write to register 5 is ignored and leaves with its
 data, as a write to any register but ``CTRL`` does, and registers 6 to 15
 read zero. A later metal-only change on these base layers steps
 ``METAL_REVISION`` in the RTL and changes the matching bits of the read
 data in the layout through spares, as release 2.2 did on the base layers
 of release 2.1 (*Release history*, section Release 2.2).
+
+Store address flag
+------------------
+
+Release 4.1 adds bit 5 of ``ERROR``, which flags a STORE whose base address
+is not a multiple of 32 bytes (*Vestibule-MXU interface*, section Tile
+store). It is a metal-only change on the routed top of release 4.0, made
+through the spares that release 4.0 placed (section Spare cells). The slices
+and the 4.0 sources are untouched. The changed RTL, testbench and model are
+patches in ``eco/``, and the map ``eco/store_address.map`` puts the changed
+logic on the spares.
+
+In the patched RTL the drain's row sequencer drives one more term,
+``error_store_address``, high while it runs a STORE (``drain_active``) whose
+held base address ``base_addr`` has any of bits 4:0 set. ``base_addr`` is
+loaded at the STORE's grant, so the term rises in the cycle after the grant,
+g + 1, and the flag is set at the end of that cycle. The first row is on
+the north pins in g + 5. The term is taken there because both of its inputs
+are register outputs of the sequencer in the south spine, so it loads no
+net of the grant, of the credit count or of the merge of the four slices
+onto the north port, which are the drain's critical paths. The counters'
+sticky flags grow to six bits (``error_flags[5]``, reset by the core reset
+like bits 4:0), the status transfer to 102 bits (``status_holding[101]`` in
+the core domain, ``status[101]`` in the ring domain) and the ring node's
+read of register 1 to six bits. ``METAL_REVISION`` steps to 1.
+
+The new bit takes one spare flip-flop in each of its three registers, each
+already clocked from its own domain's tree. On the routed 4.0 top the ring
+node's first cluster (``spare_c09``) has the only ``ring_clk`` flop, and
+every other cluster, the node's second (``spare_c10``) among them, a
+``clk`` flop (section Spare flip-flop clock). So no clock pin moves.
+
+=======  ===========  ======  =====================================  ===========================================
+Group    Cluster      Flop    Cells                                  Joins
+=======  ===========  ======  =====================================  ===========================================
+flag     ``c05``,     clk     2 NAND2, NOR2, AO22 and the tie-high   ``base_addr[4:0]`` (2 to 7 um),
+         drain                (the term), AOI21 (flag with reset),   ``drain_active`` (7 um), the counters'
+         control              SDFHx1, BUFx4f (the 51 um leg north)   core reset (4 um), chain 21
+holding  ``c10``,     clk     AO22 and INVx2 (the load choice),      the select pair of ``status_holding[100]``
+         ring node            SDFHx1                                 (34 and 36 um), chain 19
+ring     ``c09``,     ring    2 INVx2, NOR2 and AO22 (take, clear    the take, clear and keep terms of
+         ring node    clk     and keep), SDFHx1, BUFx4f (the leg     ``status[100]`` (36 um), chain 31
+                              to the read)
+read     ``c07``      none    2 NOR2 and NAND2 (register 1 or 5      the register field and read-hit term of
+                              read), AO22 and the tie-high (bit 0),  the read (14 to 18 um), the heads of the
+                              NAND2, INVx2 and OAI21 (bit 5)         bit 0 and bit 5 read chains (28 and 30 um)
+=======  ===========  ======  =====================================  ===========================================
+
+The flag flop stores the flag, and its QN output feeds its own AOI21, the
+holding bit and the scan chain. The holding flop stands 2 um from the ring
+copy, so the crossing wire is short. The crossing keeps its structure: the
+holding bit is written only when the transfer samples, with bits 4:0, and
+the ring copy takes it only behind the synchronized request, with no new
+synchronizer. The read gates OR the two new read terms into bits 0 and 5 at
+the head of the buffer chains that already carry those bits north from the
+read multiplexer to ``ring_out_data``, since the old value of those bits is
+zero for registers 1 and 5.
+
+Each used flop joins a chain of its own clock where the chain passes
+closest: chain 21 ahead of ``u_drain.base_addr[4]``, chain 19 ahead of
+``u_spine.op_b[2]`` and chain 31 ahead of ``u_ring.u_node.ring_out_valid``.
+Those chains grow to 539, 539 and 161 flops, and there are still 32. The
+scan input and the scan enable come from the flop that it joins ahead of, or
+from the nearest branch of the ``scan_en`` tree.
+
+The map uses 23 spare cells of four clusters and both tie-highs of the
+clusters it uses for a constant. The ECO adds, removes, resizes and moves no
+cell. The frozen check's figures follow from the map (*Release history*,
+section Release 4.1).
 
 Clocks
 ------

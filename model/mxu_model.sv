@@ -17,7 +17,7 @@ package mxu_model_pkg;
     OP_STORE = 2'd3
   } op_t;
 
-  // Register 5 reads the base layers of release 2.3 with metal revision 0
+  // Register 5 reads the base layers of release 4.0 with metal revision 0
   localparam logic [31:0] REVISION = 32'h0000_4000;
 
   class mxu_model;
