@@ -2,7 +2,8 @@
 
 # The map (ECO_MAP) names spare roles, the nets of the routed layout that
 # feed them and the pins that move to their outputs. Each group of the map
-# takes the nearest cluster that holds its cells free; the spares' inputs
+# takes the cluster that its place line names, or else the nearest cluster
+# that holds its cells free; the spares' inputs
 # leave the cluster's tie-low, the changed nets are routed again on the
 # routed layout and every other wire is kept. No cell is added, removed,
 # resized or moved, and the timing repair stays off.
@@ -51,6 +52,8 @@ proc resolve_net {reference} {
 # slack report.
 set gates {}
 set sinks {}
+set places {}
+set states {}
 set resolved {}
 set file [open $::env(ECO_MAP)]
 foreach line [split [read $file] "\n"] {
@@ -72,15 +75,18 @@ foreach line [split [read $file] "\n"] {
       lappend sinks [lrange $fields 1 3]
       lappend resolved [join $fields]
     }
+    place {
+      dict set places [lindex $fields 1] [lindex $fields 2]
+      lappend resolved [join $fields]
+    }
+    state {
+      dict set states [lindex $fields 1] [lindex $fields 2]
+    }
     default {
       fail "can't read the map line: $line"
     }
   }
 }
-close $file
-set file [open $results/5_eco.map w]
-puts $file "# $::env(ECO_MAP) with the nets of the routed layout"
-puts $file [join $resolved "\n"]
 close $file
 
 # Collect the free spares of each cluster
@@ -198,6 +204,19 @@ foreach gate $gates {
     }
   }
 }
+proc cluster_holds {cluster group} {
+  global clusters group_roles group_high
+  set roles [dict get $clusters $cluster]
+  set enough [expr {"tie_lo" in $roles && ("tie_hi" in $roles || ![dict exists $group_high $group])}]
+  foreach role [lsort -unique [dict get $group_roles $group]] {
+    set need [llength [lsearch -all [dict get $group_roles $group] $role]]
+    set have [llength [lsearch -all -glob $roles ${role}_*]]
+    if {$have < $need} {
+      set enough 0
+    }
+  }
+  return $enough
+}
 set taken {}
 foreach group $groups {
   if {![dict exists $anchors $group]} {
@@ -208,19 +227,19 @@ foreach group $groups {
   set anchor_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
   set best ""
   set best_distance 1e30
+  if {[dict exists $places $group]} {
+    set best [dict get $places $group]
+    if {![dict exists $clusters $best] || $best in $taken || ![cluster_holds $best $group]} {
+      fail "cluster $best does not hold the cells of group $group free"
+    }
+    lassign [dict get $cluster_center $best] x y
+    set best_distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+  }
   dict for {cluster roles} $clusters {
-    if {$cluster in $taken} {
-      continue
+    if {$best ne "" && [dict exists $places $group]} {
+      break
     }
-    set enough [expr {"tie_lo" in $roles && ("tie_hi" in $roles || ![dict exists $group_high $group])}]
-    foreach role [lsort -unique [dict get $group_roles $group]] {
-      set need [llength [lsearch -all [dict get $group_roles $group] $role]]
-      set have [llength [lsearch -all -glob $roles ${role}_*]]
-      if {$have < $need} {
-        set enough 0
-      }
-    }
-    if {!$enough} {
+    if {$cluster in $taken || ![cluster_holds $cluster $group]} {
       continue
     }
     lassign [dict get $cluster_center $cluster] x y
@@ -285,6 +304,32 @@ proc eco_net {cluster net_name} {
   }
   return $net
 }
+# Trace a clock net back through the tree to its port
+proc clock_source {net} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return "[$bterm getName] ([$net getName])"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  fail "no clock port behind a spare flip-flop"
+}
+
 set used {}
 foreach gate $gates {
   lassign $gate group role name pins
@@ -314,6 +359,12 @@ foreach gate $gates {
     $iterm connect $net
   }
   puts [format "metal_eco: %s is %s (%s)" $name [$inst getName] [[$inst getMaster] getName]]
+  if {[dict exists $states $name]} {
+    lappend resolved "state $name [dict get $states $name] [$inst getName]"
+  }
+  if {[$inst findITerm CLK] ne "NULL"} {
+    puts "metal_eco: $name is clocked by [clock_source [[$inst findITerm CLK] getNet]]"
+  }
 }
 foreach sink $sinks {
   lassign $sink inst_name pin net_name
@@ -326,6 +377,13 @@ foreach sink $sinks {
   $iterm connect [eco_net "" $net_name]
   puts "metal_eco: $inst_name/$pin moves from [$old getName] to eco_[string range $net_name 1 end]"
 }
+# Write the map with the nets of the routed layout, for the slack report,
+# and with the spare that holds each register, for the comparison
+set file [open $results/5_eco.map w]
+puts $file "# $::env(ECO_MAP) with the nets of the routed layout"
+puts $file [join $resolved "\n"]
+close $file
+
 set cut_before [wire_length $changed]
 foreach net $changed {
   $net setDoNotTouch 0
@@ -361,6 +419,49 @@ puts [format "metal_eco: wire of the %d rerouted nets %.2f um before, %.2f um af
 puts [format "metal_eco: wire of the layout %.2f um before, %.2f um after, %.2f um added" \
   [expr {double($layout_before) / $dbu}] [expr {double($layout_after) / $dbu}] \
   [expr {double($layout_after - $layout_before) / $dbu}]]
+
+# Walk the scan chains of the level
+# Each chain runs from its scan_in port through scan inputs, with buffers
+# between flops, and the stage prints its length as the placement did.
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" && [string match SDF* $master]} {
+        lappend found $inst
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master] && ![string match scan_out_buffer* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    fail "the scan chain branches at [$net getName]"
+  }
+  return [lindex $found 0]
+}
+foreach bterm [lsort -dictionary -index 0 [lmap bterm [$block getBTerms] {list [$bterm getName] $bterm}]] {
+  lassign $bterm name bterm
+  if {![regexp {^scan_in\[([0-9]+)\]$} $name -> chain]} {
+    continue
+  }
+  set length 0
+  set net [$bterm getNet]
+  while {$net ne "NULL" && [set flop [chain_next $net]] ne ""} {
+    incr length
+    if {$length > 100000} {
+      fail "scan chain $chain does not end"
+    }
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$length > 0} {
+    puts "scan chain $chain: $length flops"
+  }
+}
 
 # Fill the rows
 # Nothing moved, so the rows must still be full and the fill unchanged.

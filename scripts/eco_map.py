@@ -422,14 +422,19 @@ def read_spare_mix(path):
 
 # Mapped patch
 # Lines of a map:
+#   place GROUP CLUSTER               the group takes the spares of CLUSTER
 #   gate GROUP ROLE NAME PIN=NET...   a spare of ROLE in the cluster of GROUP
+#   state NAME REGISTER               the spare flip-flop NAME holds REGISTER
 #   sink INSTANCE PIN NET             a pin of the routed layout moved to NET
 # A net is one of the routed layout, by name or as pin:INSTANCE/PIN (the net
 # on that pin before the change), a new one (@name) or tie_high, the
-# cluster's tie-high. Inputs that are not named stay on the tie-low.
+# cluster's tie-high. Inputs that are not named stay on the tie-low, and a
+# placed flip-flop's clock stays on its tree.
 def read_map(path, masters, cells):
     gates = []
     sinks = []
+    places = {}
+    states = {}
     for number, line in enumerate(open(path), 1):
         fields = line.split("#", 1)[0].split()
         if not fields:
@@ -450,11 +455,27 @@ def read_map(path, masters, cells):
             gates.append({"group": group, "role": role, "name": name, "pins": pins})
         elif fields[0] == "sink" and len(fields) == 4:
             sinks.append({"instance": fields[1], "pin": fields[2], "net": fields[3]})
+        elif fields[0] == "place" and len(fields) == 3:
+            if fields[1] in places:
+                raise ValueError(f"{where}: group {fields[1]} is placed twice")
+            places[fields[1]] = fields[2]
+        elif fields[0] == "state" and len(fields) == 3:
+            states[fields[1]] = fields[2]
         else:
             raise ValueError(f"{where}: can't read {line.strip()}")
     if not gates or not sinks:
         raise ValueError(f"{path}: no gates or no sinks")
-    return gates, sinks
+    names = {gate["name"] for gate in gates}
+    for name in states:
+        if name not in names:
+            raise ValueError(f"{path}: state {name} names no gate")
+    for gate in gates:
+        sequential = cells[masters[gate["role"]]]["sequential"]
+        if sequential and (gate["group"] not in places or gate["name"] not in states):
+            raise ValueError(f"{path}: flip-flop {gate['name']} needs a place line for its group and a state line")
+        if gate["name"] in states and not sequential:
+            raise ValueError(f"{path}: state {gate['name']} names a gate that holds no state")
+    return gates, sinks, places, states
 
 
 def net_of(net):
@@ -466,9 +487,25 @@ def net_of(net):
 
 
 # Apply the mapped patch to the parsed netlist
-# Each gate is a fresh instance of its role's master. The spare that it
-# lands on has the same master, and the inputs not named stay tied low.
-def apply_map(netlist, gates, sinks, masters, cells):
+# A gate of a placed group takes the next free spare of its role in that
+# cluster, whose other inputs keep their nets: the tie-low, or the clock
+# tree for a flip-flop. A flip-flop then takes the name of the register it
+# holds, so that it is compared with that register. A gate of a group
+# without a place is a fresh instance of its role's master, with the inputs
+# not named tied low, as on the spare that the ECO stage will choose.
+def spare_instance(instances, cells, cluster, role, taken):
+    for name in sorted(name for name in instances if name.startswith(f"{cluster}_{role}_")):
+        if name in taken:
+            continue
+        master, connections = instances[name]
+        outputs = [pin for pin, info in cells[master]["pins"].items() if info["direction"] == "output"]
+        if any(connections.get(pin) for pin in outputs):
+            continue
+        return name
+    raise ValueError(f"no free {role} spare in {cluster}")
+
+
+def apply_map(netlist, gates, sinks, masters, cells, places, states):
     instances = netlist["instances"]
     known = set()
     for _, connections in instances.values():
@@ -490,9 +527,18 @@ def apply_map(netlist, gates, sinks, masters, cells):
             log(f"{net} is net {found}")
 
     new_nets = set()
+    taken = set()
     for gate in gates:
         master = masters[gate["role"]]
         pins = cells[master]["pins"]
+        spare = None
+        if gate["group"] in places:
+            spare = spare_instance(instances, cells, places[gate["group"]], gate["role"], taken)
+            taken.add(spare)
+            if instances[spare][0] != master:
+                raise ValueError(f"gate {gate['name']}: {spare} is a {instances[spare][0]}, not a {master}")
+            gate["instance"] = spare
+            log(f"{gate['name']} is {spare}")
         connections = {}
         for pin, info in pins.items():
             if info["direction"] == "output":
@@ -505,9 +551,24 @@ def apply_map(netlist, gates, sinks, masters, cells):
                     raise ValueError(f"gate {gate['name']}: the layout already has a net {net_of(net)}")
                 new_nets.add(net)
                 connections[pin] = net_of(net)
+            elif pin in gate["pins"]:
+                connections[pin] = net_of(gate["pins"][pin])
+            elif spare is not None:
+                if pin not in instances[spare][1]:
+                    raise ValueError(f"gate {gate['name']}: {spare}/{pin} has no net")
+                connections[pin] = instances[spare][1][pin]
             else:
-                connections[pin] = net_of(gate["pins"].get(pin, "1'b0"))
-        instances["eco_" + gate["name"]] = (master, connections)
+                connections[pin] = "1'b0"
+        if spare is None:
+            instances["eco_" + gate["name"]] = (master, connections)
+            continue
+        del instances[spare]
+        name = states.get(gate["name"], spare)
+        if name != spare:
+            if name in instances:
+                raise ValueError(f"gate {gate['name']}: the layout already has an instance {name}")
+            log(f"{spare} holds {name}")
+        instances[name] = (master, connections)
     used = set()
     for gate in gates:
         for pin, net in gate["pins"].items():
@@ -530,7 +591,26 @@ def apply_map(netlist, gates, sinks, masters, cells):
     return sorted(new_nets), sorted(used), sorted(moved)
 
 
-def changed_sinks(reference, design, skip):
+# Give each spare flip-flop of an ECO'd layout the name of the register it holds
+def rename_registers(netlist, path):
+    count = 0
+    for number, line in enumerate(open(path), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields or fields[0] != "state":
+            continue
+        if len(fields) != 4:
+            raise ValueError(f"{path}:{number}: a state line names no spare")
+        _, _, register, spare = fields
+        instances = netlist["instances"]
+        if spare not in instances or register in instances:
+            raise ValueError(f"{path}:{number}: no spare {spare}, or {register} is already in the layout")
+        instances[register] = instances.pop(spare)
+        log(f"{spare} holds {register}")
+        count += 1
+    log(f"{count} spare flip-flops hold new registers")
+
+
+def changed_sinks(reference, design, skip, new_registers=()):
     reference_sinks = sinks(reference)
     design_sinks = sinks(design)
     changed = []
@@ -538,6 +618,9 @@ def changed_sinks(reference, design, skip):
         if not key[0] and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in skip):
             continue
         if key not in design_sinks:
+            if key[0] in new_registers:
+                changed.append(key)
+                continue
             if key[0] in reference.sequential:
                 raise ValueError(f"register pin {key[0]}/{key[1]} is missing from {design.label}")
             continue
@@ -557,6 +640,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--settings", required=True, help="level settings with the spare mix")
     parser.add_argument("--map", help="mapped patch to apply to the netlist first")
+    parser.add_argument("--registers", help="map written by the ECO stage, whose state lines name the spare "
+                        "flip-flop that holds each new register")
     parser.add_argument("--skip-output", action="append", default=[])
     parser.add_argument("--seed", default="map")
     arguments = parser.parse_args()
@@ -569,19 +654,25 @@ def main():
     reference = Design(read_netlist(arguments.reference, arguments.top), cells, arguments.seed, "reference")
     reference.simulate()
     netlist = read_netlist(arguments.netlist, arguments.top)
-    base = Design(read_netlist(arguments.netlist, arguments.top), cells, arguments.seed, "layout")
+    layout = read_netlist(arguments.netlist, arguments.top)
+    if arguments.registers:
+        rename_registers(layout, arguments.registers)
+    base = Design(layout, cells, arguments.seed, "layout")
     base.simulate()
-    before = changed_sinks(reference, base, arguments.skip_output)
     if not arguments.map:
+        before = changed_sinks(reference, base, arguments.skip_output)
         if before:
             raise ValueError(f"{len(before)} sinks differ from the reference netlist")
         log(f"every sink matches the reference netlist over {WIDTH} random cycles")
         return
 
     # Apply the map and compare again
-    gates, sink_edits = read_map(arguments.map, masters, cells)
+    # Registers that the map's flip-flops hold are missing from the layout
+    # before the map, and count as differing there.
+    gates, sink_edits, places, states = read_map(arguments.map, masters, cells)
+    changed_sinks(reference, base, arguments.skip_output, set(states.values()))
     expand_buses(netlist, cells, "mapped")
-    new_nets, used_nets, moved_nets = apply_map(netlist, gates, sink_edits, masters, cells)
+    new_nets, used_nets, moved_nets = apply_map(netlist, gates, sink_edits, masters, cells, places, states)
     mapped = Design(netlist, cells, arguments.seed, "mapped")
     mapped.simulate()
     after = changed_sinks(reference, mapped, arguments.skip_output)
