@@ -19,6 +19,12 @@ scan_netlist = $$(if [ -f build/$(1)/6_final.v ]; then echo build/$(1)/6_final.v
 # The spare flip-flops are scan flops on no chain, so they are left out.
 scan_flops = grep -E '^ *SDF[HL]x[0-9]+_ASAP7_75t_[RL] ' $(1) | grep -c -v -E '^ *[A-Za-z0-9_]+ spare_c[0-9]+_'
 
+# Count the spare flip-flops that a metal-only change joined to a chain,
+# whose scan input is no longer on their cluster's tie
+scan_spares_chained = awk '/^ *SDF[HL]x[0-9]+_ASAP7_75t_[RL] spare_c[0-9]+_/ { spare = 1; text = "" } \
+  spare { text = text $$0 } spare && /;/ { if (text !~ /\.SI\(spare_c[0-9]+_low\)/) count++; spare = 0 } \
+  END { print count + 0 }' $(1)
+
 # Take the chain lengths that the flow printed, as "chain N L"
 scan_lengths = sed -n -E 's/^scan chain ([0-9]+): ([0-9]+) flops.*/chain \1 \2/p' $(1)
 
@@ -72,10 +78,14 @@ scan-cut:
 	test "$$changed" = 1
 
 # Build the expected lengths, run the shift and judge its last line
+# The top's own chains come from its placement log, or from the log of a
+# metal-only change that joined spare flops to them (SCAN_LOG).
+SCAN_LOG = build/$(SCAN_LEVEL)/3_place.log
+
 .PHONY: scan-run
 scan-run:
 	@mkdir -p $(SCAN_OUT)
-	@for file in $(SCAN_NETLISTS) build/$(SCAN_LEVEL)/3_place.log; do \
+	@for file in $(SCAN_NETLISTS) $(SCAN_LOG); do \
 	  test -f $$file || { echo "scan: $(SCAN_LEVEL): missing $$file"; exit 1; }; \
 	done
 	@if [ $(SCAN_LEVEL) = mxu_top ]; then \
@@ -83,11 +93,12 @@ scan-run:
 	  for slice in 0 1 2 3; do \
 	    $(call scan_lengths,build/mxu_slice/3_place.log) | awk -v slice=$$slice '{ print "chain", 4 * slice + $$2, $$3 }'; \
 	  done > $(SCAN_OUT)/expected.txt; \
-	  $(call scan_lengths,build/mxu_top/3_place.log) >> $(SCAN_OUT)/expected.txt; \
-	  flops=$$(( $$($(call scan_flops,$(word 1,$(SCAN_NETLISTS)))) + 4 * $$($(call scan_flops,build/mxu_slice/6_final.v)) )); \
+	  $(call scan_lengths,$(SCAN_LOG)) >> $(SCAN_OUT)/expected.txt; \
+	  flops=$$(( $$($(call scan_flops,$(word 1,$(SCAN_NETLISTS)))) + $$($(call scan_spares_chained,$(word 1,$(SCAN_NETLISTS)))) \
+	    + 4 * $$($(call scan_flops,build/mxu_slice/6_final.v)) )); \
 	else \
-	  $(call scan_lengths,build/$(SCAN_LEVEL)/3_place.log) > $(SCAN_OUT)/expected.txt; \
-	  flops=$$($(call scan_flops,$(word 1,$(SCAN_NETLISTS)))); \
+	  $(call scan_lengths,$(SCAN_LOG)) > $(SCAN_OUT)/expected.txt; \
+	  flops=$$(( $$($(call scan_flops,$(word 1,$(SCAN_NETLISTS)))) + $$($(call scan_spares_chained,$(word 1,$(SCAN_NETLISTS)))) )); \
 	fi; \
 	echo "scan: $(SCAN_LEVEL): $$(wc -l < $(SCAN_OUT)/expected.txt) chains from the flow's log, $$flops scan flops besides the spares in $(SCAN_NETLISTS)"; \
 	start=$$(date +%s); \
