@@ -85,11 +85,11 @@ eco-bench-netlist: $$(ECO_SRC)/applied $$(ECO_DIR)/6_final.odb $(SCAN_DIR)/cells
 	exit $$status
 
 # The patched bench on release 4.0, which must fail at the new checks
-# Each run passes here only when the bench ends in BENCH FAIL with a line of
-# the check that the change answers: ERROR bit 5 that stays clear after a
-# STORE with bits 4:0 of its address set, or the 4.0 REVISION.
-ECO_BASE_RUNS := store_address ring
-eco_base_expect = grep -E "ERROR bit 5|REVISION read 00004000" $(1)
+# The run passes here only when the bench ends in BENCH FAIL with a line of
+# the alignment check: ERROR bit 5 that stays clear after a STORE with bits
+# 4:0 of its address set. The 4.0 REVISION fails it too.
+ECO_BASE_RUNS := store_address
+eco_base_expect = grep -E "ERROR bit 5 read 0 after an unaligned STORE" $(1)
 ECO_BASE_FILES = $(ECO_SRC)/model/mxu_model.sv $(call design_list,mxu_top,files) rtl/macros/fakeregfile_64x64.sv \
   $(ECO_SRC)/tb/tb_mxu.sv $(BENCH_CELL_MODELS)
 
@@ -100,6 +100,7 @@ eco-bench-base: $$(ECO_SRC)/applied
 	  $(BENCH_POPPY) $(ECO_BASE_FILES) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(ECO_BENCH_DIR)/base_$$run.log 2>&1; \
 	  result=$$(tail -n 1 $(ECO_BENCH_DIR)/base_$$run.log); \
 	  if [ "$$result" = "BENCH FAIL" ] && $(call eco_base_expect,$(ECO_BENCH_DIR)/base_$$run.log) > /dev/null; then \
+	    grep -m 2 -E "^ERROR" $(ECO_BENCH_DIR)/base_$$run.log; \
 	    echo "PASS  $$run fails on the 4.0 RTL: $$($(call eco_base_expect,$(ECO_BENCH_DIR)/base_$$run.log) | head -1)"; \
 	  else \
 	    echo "FAIL  $$run on the 4.0 RTL ended in $${result:-no output} without a line of the new checks"; status=1; \
@@ -114,6 +115,7 @@ eco-bench-base-netlist: $$(ECO_SRC)/applied $(BUILD)/mxu_top/6_final.odb $(SCAN_
 	  $(call eco_netlist_run,$(BUILD)/mxu_top/6_final.v,$$run,$(ECO_BENCH_DIR)/base_netlist_$$run.log,); \
 	  result=$$(tail -n 1 $(ECO_BENCH_DIR)/base_netlist_$$run.log); \
 	  if [ "$$result" = "BENCH FAIL" ] && $(call eco_base_expect,$(ECO_BENCH_DIR)/base_netlist_$$run.log) > /dev/null; then \
+	    grep -m 2 -E "^ERROR" $(ECO_BENCH_DIR)/base_netlist_$$run.log; \
 	    echo "PASS  $$run fails on the routed 4.0 top: $$($(call eco_base_expect,$(ECO_BENCH_DIR)/base_netlist_$$run.log) | head -1)"; \
 	  else \
 	    echo "FAIL  $$run on the routed 4.0 top ended in $${result:-no output} without a line of the new checks"; status=1; \
