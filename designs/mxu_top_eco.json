@@ -69,8 +69,7 @@
       "+test=ring",
       "+test=order",
       "+test=ring_node",
-      "+test=stalls",
-      "+test=store_address"
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -960,8 +960,9 @@ any other register. The flip-flop is left free of the don't-touch mark
 until the tree stands, since the tree builder stops on a don't-touch sink,
 and is marked after it.
 
-The spare flip-flop is on no scan chain. The chain count, the chains and the
-scan shift simulation stay as they are. Test sees the spares as follows:
+The spare flip-flop is on no scan chain until a fix uses it, and a fix
+that does joins it to a chain of its own clock in metal (release 4.1 did so
+with three). The chain count stays 32. Test sees the spares as follows:
 their inputs are tied and their outputs are open, so none of their faults
 can be set or observed, and a fault list counts them as untestable; the
 spare flip-flops toggle their clock pins only, on tied data and scan enable.
@@ -982,9 +983,13 @@ from layout to layout. Make then runs the metal-only ECO stage
    cycles. The reference is the synthesis of the changed RTL for a fix, and
    the level's own synthesis for a change that keeps the function. The
    same check must fail on the map with one gate of the wrong kind.
-2. The ECO stage gives each group of the map the nearest cluster whose
-   cells are still free, measured from the centre of the nets and pins that
-   the group joins. It cuts the spares' inputs from the tie-low net, rewires
+2. The ECO stage gives each group of the map the cluster that the map
+   names for it (a ``place`` line), which a group with a flip-flop needs
+   for the flop's clock, or else the nearest cluster whose cells are still
+   free, measured from the centre of the nets and pins that the group
+   joins. A spare flip-flop keeps its clock pin on its tree, and the map
+   names the register that it holds (a ``state`` line), so that the checks
+   compare it with that register. It cuts the spares' inputs from the tie-low net, rewires
    them, and routes the changed nets again with every other wire and the
    fill in place. Repair that adds, resizes or moves cells is off. The stage
    prints the cells, the nets and the wire that it added.

@@ -522,7 +522,18 @@
    // Run the test named on the command line
    initial begin
      int seed;
-@@ -3195,6 +3640,7 @@
+@@ -3191,10 +3636,17 @@
+       "slow_core":    test_slow_core();
+       "core_reset":   test_core_reset();
+       "ring_reset":   test_ring_reset();
+-      "ring":         test_ring();
++      // The store address cases follow the ring run, since sign-off takes
++      // at most 12 runs.
++      "ring": begin
++        test_ring();
++        fresh_core_reset("before the store address cases");
++        test_store_address();
++      end
        "order":        test_order();
        "ring_node":    test_ring_node();
        "stalls":       test_stalls();
