@@ -100,7 +100,7 @@ scan-run:
 	  $(call scan_lengths,$(SCAN_LOG)) > $(SCAN_OUT)/expected.txt; \
 	  flops=$$(( $$($(call scan_flops,$(word 1,$(SCAN_NETLISTS)))) + $$($(call scan_spares_chained,$(word 1,$(SCAN_NETLISTS)))) )); \
 	fi; \
-	echo "scan: $(SCAN_LEVEL): $$(wc -l < $(SCAN_OUT)/expected.txt) chains from the flow's log, $$flops scan flops besides the spares in $(SCAN_NETLISTS)"; \
+	echo "scan: $(SCAN_LEVEL): $$(wc -l < $(SCAN_OUT)/expected.txt) chains from the flow's log, $$flops scan flops in $(SCAN_NETLISTS), spares on no chain left out"; \
 	start=$$(date +%s); \
 	$(SCAN_POPPY) --top $(SCAN_TB) $(SCAN_BENCH) $(SCAN_TB_DIR)/$(SCAN_TB).sv $(SCAN_NETLISTS) $(SCAN_MEMORY) \
 	  $(SCAN_MODELS) $(SCAN_DIR)/cells_lvt.v +expected=$(SCAN_OUT)/expected.txt +flops=$$flops \
