@@ -1051,3 +1051,101 @@ it showed.
        comparison allows half a track (0.024 um).
      - ``make pins`` on each hand-off
      - S: Pins, Outline
+
+Release 4.1: store address flag in metal
+----------------------------------------
+
+The plan of release 4.1 (*Vestibule-MXU specification*, section Store
+address flag, as first written, with the interface's bit 5 and the map
+``eco/store_address.map``) was reviewed from the requirements, that plan
+and release 4.0's run records, before the first whole sign-off of the
+change. The review traced the routed 4.0 top's netlist and layout,
+applied the map to a copy of the 4.0 netlist with a script of its own,
+timed the top in the static timer at SS and FF in both modes with the
+changed nets' wire estimated, ran five equivalence checks, and worked the
+crossing, both resets, the scan chains and the flag's cycle by hand. It
+found sound: the cells and flop clocks of the four clusters (``spare_c09``
+holds the only ``ring_clk`` flop), the select pair of the holding bit, the
+crossing (a flag that rises just after a transfer samples reaches a read
+about 9.2 ring cycles later, inside the 10 the interface allows), both
+resets alone, the scan polarity, lengths and chain ends, the flag's cycle
+(set at the end of g + 1, first row on the pins in g + 5), and the read
+decode. On its estimates no new or changed path came near zero: the least
+hold at FF was +21.8 ps, on chain 21's hop into the flag flop. The rows
+below are the faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - F1
+     - The reviewer's own application of the map to the 4.0 netlist, with
+       the spare flops under their layout names, was not proved equal to
+       the patched RTL: the equivalence checker ended undecided after 694
+       s (three runs, also with the 4.0 hints and with the resets named),
+       and proved it in 8 s once the three flops carried their registers'
+       names.
+     - high
+     - None in the layout. The project's check on the ECO stage's own
+       netlist, with the spare names, proved it EQUIVALENT, and the
+       netlist with the flag's AOI21 made an OAI21 NOT EQUIVALENT (runs
+       store-r1 and record-4.1), and sign-off's equiv check passed. The
+       difference from the reviewer's copy was not found.
+     - ``make mxu_top_eco-equivalence`` and its bad case, sign-off equiv
+     - runs/release-4.1.rst
+   * - F2
+     - The plan said that the ECO adds no cell, but sign-off's frozen
+       check counts the two tie-highs whose outputs were open on 4.0
+       (``spare_c05_tie_hi``, ``spare_c07_tie_hi``) as added, as on 2.2.
+       The section of the release history that the plan cited did not
+       exist.
+     - low
+     - The plan says so, and the goals are 2 added, 0 removed, resized
+       and moved, and 54 nets rerouted, derived in the release record.
+     - sign-off frozen and goals
+     - S: Store address flag; H: Release 4.1
+   * - F3
+     - The plan said that the term loads no net of the credit count, but
+       its ``drain_active`` input (``net582``, a buffered copy) feeds
+       ``credit_count[4]`` and a command port's ready, at 169.5 ps of
+       setup at SS (3.7 ps less with the new branch, estimated).
+     - low
+     - The term takes ``tag_valid[0]``, the tag of the row issued in the
+       cycle before, in place of ``drain_active``. It is high in the same
+       cycle g + 1 after the grant, and its net feeds only the next tag
+       stage and the scan chain.
+     - ECO slack report, map check, equivalence
+     - S: Store address flag; RTL patch; map
+   * - F4
+     - After 4.1 the top has no free ``ring_clk`` spare flop, and the
+       ring node's three clusters (7, 9 and 10) have no AO22 left, so no
+       later metal-only change on these base layers can add ring-domain
+       state.
+     - low
+     - Written down. A further ring-domain register needs new base
+       layers.
+     - none
+     - S: Store address flag; H: Release 4.1
+   * - F5
+     - The sections Test and Spare flip-flop clock still said that no
+       spare flop is on a chain and that the chains stay as they are.
+     - low
+     - Both say that release 4.1 joined three spares to chains 19, 21 and
+       31 (539, 539 and 161 flops).
+     - ``make scan-shift-mxu_top_eco``
+     - S: Test, Spare flip-flop clock
+   * - F6
+     - The plan and the map said that bits 0 and 5 read zero for
+       registers 1 and 5 on 4.0, but bit 0 of register 1 is ``ERROR`` bit
+       0. The logic is right, since the bit 0 term serves register 5 only
+       and is ORed with the old value.
+     - low
+     - The wording names bit 0 of register 5 and bit 5 of register 1.
+     - run ``ring`` (register reads on the ECO'd netlist)
+     - S: Store address flag; map

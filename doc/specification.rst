@@ -1050,14 +1050,17 @@ patches in ``eco/``, and the map ``eco/store_address.map`` puts the changed
 logic on the spares.
 
 In the patched RTL the drain's row sequencer drives one more term,
-``error_store_address``, high while it runs a STORE (``drain_active``) whose
-held base address ``base_addr`` has any of bits 4:0 set. ``base_addr`` is
-loaded at the STORE's grant, so the term rises in the cycle after the grant,
-g + 1, and the flag is set at the end of that cycle. The first row is on
-the north pins in g + 5. The term is taken there because both of its inputs
-are register outputs of the sequencer in the south spine, so it loads no
-net of the grant, of the credit count or of the merge of the four slices
-onto the north port, which are the drain's critical paths. The counters'
+``error_store_address``, high in each cycle after a row of a STORE is
+issued (``tag_valid[0]``) while the STORE's held base address
+``base_addr`` has any of bits 4:0 set. ``base_addr`` is loaded at the
+STORE's grant in cycle g, together with the issue of row 0, so the term
+rises in g + 1 and the flag is set at the end of that cycle. The first row
+is on the north pins in g + 5. The term is taken there because its inputs
+are registers of the sequencer in the south spine whose outputs feed no
+path of the grant, of the credit count or of the merge of the four slices
+onto the north port, which are the drain's critical paths. The sequencer's
+busy flag ``drain_active`` would have served as well, but its net feeds
+the credit count and the command ports' ready. The counters'
 sticky flags grow to six bits (``error_flags[5]``, reset by the core reset
 like bits 4:0), the status transfer to 102 bits (``status_holding[101]`` in
 the core domain, ``status[101]`` in the ring domain) and the ring node's
@@ -1073,7 +1076,7 @@ every other cluster, the node's second (``spare_c10``) among them, a
 Group    Cluster      Flop    Cells                                  Joins
 =======  ===========  ======  =====================================  ===========================================
 flag     ``c05``,     clk     2 NAND2, NOR2, AO22 and the tie-high   ``base_addr[4:0]`` (2 to 7 um),
-         drain                (the term), AOI21 (flag with reset),   ``drain_active`` (7 um), the counters'
+         drain                (the term), AOI21 (flag with reset),   ``tag_valid[0]`` (22 um), the counters'
          control              SDFHx1, BUFx4f (the 51 um leg north)   core reset (4 um), chain 21
 holding  ``c10``,     clk     AO22 and INVx2 (the load choice),      the select pair of ``status_holding[100]``
          ring node            SDFHx1                                 (34 and 36 um), chain 19
@@ -1093,7 +1096,7 @@ the ring copy takes it only behind the synchronized request, with no new
 synchronizer. The read gates OR the two new read terms into bits 0 and 5 at
 the head of the buffer chains that already carry those bits north from the
 read multiplexer to ``ring_out_data``, since the old value of those bits is
-zero for registers 1 and 5.
+zero for a read of register 5 and for bit 5 of a read of register 1.
 
 Each used flop joins a chain of its own clock where the chain passes
 closest: chain 21 ahead of ``u_drain.base_addr[4]``, chain 19 ahead of
@@ -1102,10 +1105,17 @@ Those chains grow to 539, 539 and 161 flops, and there are still 32. The
 scan input and the scan enable come from the flop that it joins ahead of, or
 from the nearest branch of the ``scan_en`` tree.
 
-The map uses 23 spare cells of four clusters and both tie-highs of the
-clusters it uses for a constant. The ECO adds, removes, resizes and moves no
-cell. The frozen check's figures follow from the map (*Release history*,
-section Release 4.1).
+The map uses 23 spare cells of four clusters and the tie-highs of two of
+them for a constant. The ECO places, removes, resizes and moves no cell.
+Sign-off's netlist of the 4.0 layout leaves out a cell with no connection,
+so it counts the two tie-highs, whose outputs were open, as added. The
+frozen check's figures follow from the map (*Release history*, section
+Release 4.1).
+
+After release 4.1 the top has no free ``ring_clk`` spare flip-flop, since
+``spare_c09`` held the only one, and clusters 7, 9 and 10 have no AO22
+left. A later metal-only change that needs state in the ring domain needs
+new base layers.
 
 Clocks
 ------
@@ -1385,7 +1395,9 @@ Test
 ----
 
 Every flip-flop except the first stages of synchronizers, the flops of the
-reset synchronizers and the spare flip-flops is on a scan chain. The flops are swapped for their scan
+reset synchronizers and the unused spare flip-flops is on a scan chain
+(release 4.1 joined three spares to chains 19, 21 and 31, section Store
+address flag). The flops are swapped for their scan
 versions (SDFHx1) after the floorplan, and the chains are stitched by location
 after a first global placement. The ASAP7 scan flop has only an inverted
 output, so a chain's polarity changes along it.

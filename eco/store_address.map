@@ -11,15 +11,16 @@
 
 # Sticky flag in the core domain, at the drain's sequencer
 # The term comes from the held base address (QN of base_addr[4:0]) and the
-# sequencer's busy flag, both registers, so no path from the grant, the
-# merge or the credit count passes through it. The reset is the counters'
-# own, the inverted core reset of error_flags[4:0]. The flag joins chain 21
-# ahead of base_addr[4], and its buffer carries it north to the holding bit.
+# tag of the row issued in the cycle before (QN of tag_valid[0]), all
+# registers whose nets feed no path of the grant, the merge or the credit
+# count. The reset is the counters' own, the inverted core reset of
+# error_flags[4:0]. The flag joins chain 21 ahead of base_addr[4], and its
+# buffer carries it north to the holding bit.
 place flag spare_c05
 gate flag nand2 address_10 A=pin:u_drain.base_addr[0]$_DFFE_PP_/QN B=pin:u_drain.base_addr[1]$_DFFE_PP_/QN Y=@address_10
 gate flag nand2 address_32 A=pin:u_drain.base_addr[2]$_DFFE_PP_/QN B=pin:u_drain.base_addr[3]$_DFFE_PP_/QN Y=@address_32
 gate flag nor2 address_30_low A=@address_10 B=@address_32 Y=@address_30_low
-gate flag ao22 store_address_low A1=@address_30_low A2=pin:u_drain.base_addr[4]$_DFFE_PP_/QN B1=pin:rebuffer582/Y B2=tie_high Y=@store_address_low
+gate flag ao22 store_address_low A1=@address_30_low A2=pin:u_drain.base_addr[4]$_DFFE_PP_/QN B1=pin:u_drain.tag_valid[0]$_DFF_P_/QN B2=tie_high Y=@store_address_low
 gate flag aoi21 flag_next A1=@flag_low A2=@store_address_low B=pin:_26286_/B Y=@flag_next
 gate flag flop flag D=@flag_next SE=pin:u_drain.base_addr[4]$_DFFE_PP_/SE SI=pin:u_drain.base_addr[4]$_DFFE_PP_/SI QN=@flag_low
 gate flag buf flag_north A=@flag_low Y=@flag_north_low
@@ -55,8 +56,8 @@ sink u_ring.u_node.ring_out_valid$_SDFF_PP0_ SI @status_low
 # A read of register 1 or 5 decodes the register field of the flit (bits
 # 35:32) with the read-hit term of the node. ERROR bit 5 and REVISION bit 0
 # are ORed into the read data at the head of the buffer chains that carry
-# bits 5 and 0 north to ring_out_data, whose value for those registers was
-# zero on 4.0.
+# bits 5 and 0 north to ring_out_data. On 4.0 bit 0 read zero for register
+# 5 and bit 5 zero for register 1, so an OR with the old value is exact.
 place read spare_c07
 gate read nor2 register_31_low A=pin:_21355_/A B=pin:_21360_/B Y=@register_31_low
 gate read nand2 register_1x_low A=@register_31_low B=pin:_21360_/D Y=@register_1x_low

@@ -10,14 +10,15 @@
  );
  
    localparam int COUNT_BITS = $clog2(L2_STORE_CREDITS + 1);
-@@ -158,6 +159,11 @@
+@@ -158,6 +159,12 @@
      end
    end
  
 +  // A STORE whose base address is not a multiple of 32 bytes. The term is
-+  // taken from the held base address while the sequencer runs, off the grant,
-+  // merge and credit paths.
-+  assign error_store_address = drain_active && base_addr[4:0] != 5'd0;
++  // taken from the held base address and the tag of the row issued in the
++  // cycle before, both registers, so that it loads no net of the grant, the
++  // credit count or the merge.
++  assign error_store_address = tag_valid[0] && base_addr[4:0] != 5'd0;
 +
    // Row request launch, to the owning slice only
    for (genvar i = 0; i < 4; i++) begin : g_launch

@@ -68,3 +68,6 @@ ci-4.0a,6035476,both,3_place,placed,0,not timed,0,not routed,9785 / 17652 synthe
 record-4.0,6035476,both,6_final (GDS),50.3 slice / 84.8 top / 45.4 flat,0,11.4 slice / 7.3 top / 6.2 flat,slice 1942 first; top 122 first,0,1790 / 5282,"make signoff --record on the build of land-r2: SIGNOFF PASS at both levels, 36 of 36 steps in 2389 s; die 189.97 x 139.86 um (26,569.5 um2); power 10.32 mW slice, 52.42 mW unit; offset -3.4 ps SS, +4.6 ps FF; hold buffers 4.58% / 6.86%; 264 and 240 spare cells"
 ci-4.0,ec27086,both,3_place,placed,0,not timed,0,not routed,9785 / 17652 synthesized,".ci/run on a clean clone with an empty HOME beside the release run: 13 of 13 steps passed in 713 s, the outline cases of the top's floorplan check among them"
 release-4.0,ec27086,both,6_final (GDS),50.3 slice / 84.8 top / 45.4 flat,0,11.4 slice / 7.3 top / 6.2 flat,slice 1942 first; top 122 first,0,1790 / 5282,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS at both levels with the lock and testbench compared and the record checked, 36 of 36 steps in 2660 s; die 189.97 x 139.86 um (26,569.5 um2), power 10.32 mW slice and 52.42 mW unit; final DEF files equal to the record run's; pins on their 3.0 edges, layers and order"
+store-r1,4afcc20 + work tree,top,6_final (GDS),77.1 (router),0,9.1 (router),0,0,5282 top,"release 4.1's ECO on the routed 4.0 top: map check 0 of 17478 pins differ; 23 spares of clusters 5, 10, 9 and 7, 54 nets rerouted, 465.9 um of wire, chains 19, 21 and 31 at 539, 539 and 161; the comparison of the ECO'd netlist stopped, since the spare flops kept their names (fixed: the ECO's map names the spare of each register)"
+store-r2,4afcc20 + work tree,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"signoff --only logic,layout,timing,decks on store-r1's layout: 19 passed, frozen pass (2 added, 54 rerouted), equiv and rtl pass; crossings fail on the spare flops' crossing (entry added), power and ir fail on the 4.0 testbench's workload, which allows no bit 5"
+store-r3,b7cdadf,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"make mxu_top_eco-signoff --record: 29 passed, design failed (bench/runs: 13 runs, at most 12); frozen, equiv, rtl, crossings, slack, bench, gatesim, power, ir, drc, lvs and mutants pass (survivors 7, 9 and 105 of 4.0); the store address cases moved into run ring, the record dropped and run again"
