@@ -63,7 +63,7 @@ $(1)-map-bad: $(BUILD)/$(1)/map.passed
 
 # Metal-only ECO on the routed level
 $(BUILD)/$(1)/stamps/route.sum: $(BUILD)/$(2)/stamps/finish.sum FORCE
-	$$(call stamp,$$@,$$< $(3) flow/metal_eco.tcl $$($(1)_INPUTS),$$(call route_corners,flow/metal_eco.tcl,LOG))
+	$$(call stamp,$$@,$$< $(3) flow/metal_eco.tcl scripts/def_net_changes.py $$($(1)_INPUTS),$$(call route_corners,flow/metal_eco.tcl,LOG))
 
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/route.sum $(BUILD)/$(2)/6_final.odb | $(BUILD)/$(1)/map.passed
 	@echo "$(1): metal-only ECO on the routed $(2)"
@@ -72,6 +72,8 @@ $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/route.sum $(BUILD)/$(2)/6_final.od
 	  $$(call route_corners,flow/metal_eco.tcl,$(BUILD)/$(1)/5_eco.log,placement power_grid routed route_violations clocked timed) \
 	  || { tail -20 $(BUILD)/$(1)/5_eco.log; exit 1; }
 	@grep -E "^metal_eco:" $(BUILD)/$(1)/5_eco.log
+	@$(PYTHON) scripts/def_net_changes.py --before $(BUILD)/$(2)/6_final.def --after $(BUILD)/$(1)/5_eco.def \
+	  --changed $(BUILD)/$(1)/5_eco_nets.txt | tee $(BUILD)/$(1)/5_eco_nets.log
 
 $(1)-route: $(BUILD)/$(1)/5_eco.odb
 

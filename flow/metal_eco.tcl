@@ -395,6 +395,9 @@ foreach net $changed {
 puts "metal_eco: [llength $used] spares used, [llength $new_nets] new nets, [llength $changed] nets of the layout cut"
 puts "metal_eco: nets of the layout cut: [lsort [lmap net $changed {$net getName}]]"
 puts "metal_eco: new nets: [lsort [lmap net $new_nets {$net getName}]]"
+set file [open $results/5_eco_nets.txt w]
+puts $file [join [lsort [concat [lmap net $changed {$net getName}] [lmap net $new_nets {$net getName}]]] "\n"]
+close $file
 global_route -end_incremental
 
 # Route the changed nets in detail

@@ -178,7 +178,9 @@ layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 # Derived in runs/release-4.1.rst from the mapped patch: 23 spare cells of
 # four clusters, five moved pins, 23 new nets, two tie-highs joined, 25 nets
 # of the layout that gain or lose a pin, and the tie-low nets of the four
-# clusters. The two cells added are those tie-highs, whose outputs are open
+# clusters, 54 nets in all. The router moved one more, net881, by one track
+# to make room for the flag's north leg, as the ECO stage's net report
+# shows. The two cells added are those tie-highs, whose outputs are open
 # in the 4.0 layout, so sign-off's netlist lacks them there.
 [[goal]]
 figure = "cells_added"
@@ -202,8 +204,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 54
-max = 54
+min = 55
+max = 55
 
 # Supply bumps
 # Written by scripts/supply_bumps.py from the top's power grid; run make
