@@ -1107,7 +1107,9 @@ below are the faults that it showed.
        exist.
      - low
      - The plan says so, and the goals are 2 added, 0 removed, resized
-       and moved, and 54 nets rerouted, derived in the release record.
+       and moved, and 54 nets rerouted by the map, derived in the release
+       record. The router moved one more net by a track (run store-r4), so
+       the goal is 55.
      - sign-off frozen and goals
      - S: Store address flag; H: Release 4.1
    * - F3

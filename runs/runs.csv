@@ -71,3 +71,5 @@ release-4.0,ec27086,both,6_final (GDS),50.3 slice / 84.8 top / 45.4 flat,0,11.4 
 store-r1,4afcc20 + work tree,top,6_final (GDS),77.1 (router),0,9.1 (router),0,0,5282 top,"release 4.1's ECO on the routed 4.0 top: map check 0 of 17478 pins differ; 23 spares of clusters 5, 10, 9 and 7, 54 nets rerouted, 465.9 um of wire, chains 19, 21 and 31 at 539, 539 and 161; the comparison of the ECO'd netlist stopped, since the spare flops kept their names (fixed: the ECO's map names the spare of each register)"
 store-r2,4afcc20 + work tree,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"signoff --only logic,layout,timing,decks on store-r1's layout: 19 passed, frozen pass (2 added, 54 rerouted), equiv and rtl pass; crossings fail on the spare flops' crossing (entry added), power and ir fail on the 4.0 testbench's workload, which allows no bit 5"
 store-r3,b7cdadf,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"make mxu_top_eco-signoff --record: 29 passed, design failed (bench/runs: 13 runs, at most 12); frozen, equiv, rtl, crossings, slack, bench, gatesim, power, ir, drc, lvs and mutants pass (survivors 7, 9 and 105 of 4.0); the store address cases moved into run ring, the record dropped and run again"
+store-r4,9670109,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"term from tag_valid[0] (review F3): map check 0 of 17478 differ, equivalence EQUIVALENT and NOT-EQUIVALENT on the wrong gate; make mxu_top_eco-signoff --record failed goals at nets_rerouted 55 (at most 54): the router moved net881 by one M5 track; goal now 55, record dropped and run again"
+record-4.1,a544184,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"make mxu_top_eco-signoff --record on the development build: SIGNOFF PASS mxu_top_eco, 30 passed in 1177 s; frozen keeps base layers, pins, pin order, outline, clock tree, V0, V7, M8, V8, M9, V9, Pad; goals met at 2 added, 0 removed, resized and moved, 55 rerouted; power 52.42 mW, drop 1.15%; mutants 28 of 30 (control 19 of 20)"

@@ -38,3 +38,23 @@ mxu_top,setup_slack_ns,0.084764
 mxu_top,synth_cells,17652
 mxu_top,timed_endpoints,34658
 mxu_top,wire_length_um,258210
+mxu_top_eco,bench_grant_to_update_cycles,6
+mxu_top_eco,bench_load_to_reservation_cycles,3
+mxu_top_eco,bench_macs_per_cycle,64
+mxu_top_eco,bench_store_rows_per_cycle,1
+mxu_top_eco,bench_store_to_first_row_cycles,8
+mxu_top_eco,bench_store_to_pins_cycles,5
+mxu_top_eco,bench_workload_stalls,10
+mxu_top_eco,cell_area_um2,5281.88
+mxu_top_eco,core_area_um2,25861.7
+mxu_top_eco,die_area_um2,26569.5
+mxu_top_eco,excepted_endpoints,460
+mxu_top_eco,exceptions,8
+mxu_top_eco,hold_slack_ns,0.007344
+mxu_top_eco,max_delays_ns,1
+mxu_top_eco,period_ns,1
+mxu_top_eco,power_mw,52.4212
+mxu_top_eco,setup_slack_ns,0.084775
+mxu_top_eco,synth_cells,17788
+mxu_top_eco,timed_endpoints,34670
+mxu_top_eco,wire_length_um,258687
