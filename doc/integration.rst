@@ -8,11 +8,12 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-Release 4.0 is the current release. It has the function of release 3.0 in a
-landscape outline of 189.97 x 139.86 um, which fits a parent region of 190 x
-140 um, and the next section says what that changes for you. The figures on
-this page come from run release-4.0, except where a table names another
-run. That run is one
+Release 4.1 is the current release. It is release 4.0, the function of
+release 3.0 in a landscape outline of 189.97 x 139.86 um for a parent
+region of 190 x 140 um, with ``ERROR`` bit 5 added in the metal layers, and
+the next two sections say what each changes for you. The figures on this
+page come from run release-4.0, except where a table names another run,
+since release 4.1 keeps release 4.0's figures at the pins. That run is one
 ``make signoff`` from a clean checkout with an empty build folder, which
 built both levels with the timing ECO, judged them with the whole sign-off,
 timed them flat, measured the slice port budgets, simulated the scan shift
@@ -20,6 +21,66 @@ and wrote the hand-off views. Every figure names its run, in its table or
 in the text before it, and "flat" marks a figure of flat timing of both
 levels. Limits and settings name no run. *Release history* compares the
 figures of each release with those of the release before.
+
+What changed for you in release 4.1
+-----------------------------------
+
+Release 4.1 adds bit 5 of ``ERROR`` (ring register 1). It is set by a STORE
+whose address has any of bits 4:0 set, whose rows the L2 store buffer
+writes at 32-byte boundaries other than those asked for, and it is sticky
+until ``rst_n`` like bits 4:0 (*Vestibule-MXU interface*, section Tile
+store). The STORE itself, every other port and register, the latencies and
+the clocks are those of release 4.0. ``REVISION`` reads 0x0000_4001, the
+base layers of release 4.0 with metal revision 1, and software that needs
+bit 5 must check for that value, since earlier releases read the bit as
+zero:
+
+=================  ===============  ==================================================
+Register 5 reads   Release          ``ERROR`` bit 5
+=================  ===============  ==================================================
+0x0000_4001        4.1              set by a STORE with bits 4:0 of its address set
+0x0000_4000        4.0              always zero
+=================  ===============  ==================================================
+
+Release 4.1 is a metal-only change of the 4.0 top through the spare cells
+that release 4.0 placed. No cell was added, removed, resized or moved, and
+the slices are those of release 4.0. Sign-off's frozen check, against the
+routed 4.0 top, found the masks as follows:
+
+==============================================  ==========================================
+Mask layers                                     Release 4.1 against 4.0
+==============================================  ==========================================
+Base layers (wells, implants, diffusion, poly,  unchanged, with every cell and the fill
+the cells' own layers)                          in place
+V0                                              unchanged
+M1 to M7, V1 to V6                              changed, on the 54 nets of the change
+V7, M8, V8, M9 (the supply mesh), V9, Pad       unchanged
+==============================================  ==========================================
+
+Take the new GDS of ``mxu_top``. Its pins and outline are unchanged, shape
+for shape, and so is the ``mxu_slice`` hand-off. The top's abstract
+changed only in its obstructions on M2 to M7, which follow the new wires.
+Since no chip signal crosses the block (section Hand-off views), the new
+abstract changes nothing for your routing, but take it with the GDS. The
+netlist, the SPEF of each corner and the Liberty views changed with the
+joined spares and the new wires. The mean register latency at SS moved by
+0.01 ps, so the SDC of both modes refers the port delays to another
+register (``u_slots.g_core[3].g_slot[0].slot_value[5]``, in place of the
+spare flip-flop ``spare_c01_flop_1``), and the SS ``.clock`` file changed in
+its last digit. Timing and power at the pins are those of release 4.0
+within the figures below.
+
+==================================================  ==============  ==============
+Figure                                              release 4.0     release 4.1
+==================================================  ==============  ==============
+Setup at SS, top and flat (ps)                      +84.8, +45.4    +84.8, +45.4
+Hold at FF, top and flat (ps)                       +7.3, +6.2      +7.3, +6.2
+Workload power, unit, the four slices included      52.42 mW        52.42 mW
+Static drop, top                                    1.15%           1.15%
+==================================================  ==============  ==============
+
+The release 4.0 column is from run release-4.0, the release 4.1 column
+from run release-4.1.
 
 What changed for you in release 4.0
 -----------------------------------
@@ -828,8 +889,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels from the checkout and writes every view
-below into build/<level>/handoff/, after emptying that folder. ``make
-signoff`` builds them too. The top's flow waits for the slice's views, so
+below into build/<level>/handoff/, after emptying that folder, and the
+views of release 4.1's ECO'd top into build/mxu_top_eco/handoff/, under
+the same names. Take the top's views of release 4.1 from there and the
+slice's from build/mxu_slice/handoff/. ``make signoff`` builds them too. The top's flow waits for the slice's views, so
 ``make mxu_top-handoff`` alone also builds the slice first. Each timing view
 is written in a session for its corner alone, from the level's SDC without
 its ``set_driving_cell`` lines, because a driver on the clock pin would count

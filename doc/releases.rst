@@ -15,6 +15,8 @@ ring). Register 5 reads zero on releases up to 2.1.
 =======  ========  ===========  ========  ==========================================================
 Release  Commit    Run          Period    What it is
 =======  ========  ===========  ========  ==========================================================
+4.1      f1be9ab   release-4.1  1.000 ns  release 4.0 with ``ERROR`` bit 5 for unaligned STOREs, as a
+                                          metal-only change on its routed top
 4.0      ec27086   release-4.0  1.000 ns  release 3.0 in a landscape outline of 190 x 140 um, new
                                           base layers and outlines of both levels
 3.0      6330798   release-3.0  1.000 ns  memory clocks gated while idle, in new base layers of both
@@ -35,6 +37,73 @@ by its commit. To name releases in your own clone, tag those commits (for
 example ``git tag v4.0 ec27086``). *Vestibule-MXU integration notes*
 says, for each release from 1.2, what changed for the level above, and
 the run record of each release gives its full figures.
+
+Release 4.1
+-----------
+
+Release 4.1 is commit f1be9ab, signed off by run release-4.1: one ``make
+signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty build
+folder built both levels of release 4.0, applied the ECO and passed all
+59 steps in 3,847 s, with SIGNOFF PASS at ``mxu_slice``, ``mxu_top``
+and ``mxu_top_eco``, the locked limits and testbench compared and the
+records of runs record-4.0 and record-4.1 checked. CI passed 14 of 14 steps in
+702 s (run ci-4.1).
+
+Release 4.1 adds bit 5 of ``ERROR``, set by a STORE whose base address has
+any of bits 4:0 set, since the L2 store buffer writes such a STORE's rows
+at 32-byte boundaries other than those asked for (*Vestibule-MXU
+interface*, section Tile store). ``REVISION`` reads 0x0000_4001. It is a
+metal-only change on the routed 4.0 top: the changed RTL, testbench and
+model are patches in ``eco/``, and the map ``eco/store_address.map`` puts
+the change on 23 spare cells of clusters 5, 7, 9 and 10, three spare
+flip-flops among them, one for each new register: the sticky flag and the
+status holding bit on ``clk``, and the ring's copy on ``ring_clk``
+(*Vestibule-MXU specification*, section Store address flag). Each flop was
+already on its own clock's tree and joined a scan chain of that clock in
+metal (chains 21, 19 and 31, now 539, 539 and 161 flops). The slices are
+those of release 4.0.
+
+The frozen check of the variant's sign-off counts what changed against the
+routed 4.0 top. Its goals follow from the map: the ECO adds, removes,
+resizes and moves no cell, but sign-off's netlist of the 4.0 layout leaves
+out cells with no connection, as on release 2.2, so the two tie-highs that
+the map joins count as added. The nets rerouted are the map's 23 new nets,
+the two tie-high nets, the 25 nets of the layout that gain or lose a pin
+and the four clusters' tie-low nets, 54 in all, and one more net
+(``net881``) that the router moved by one track beside the flag's north
+leg (run store-r4):
+
+==================  =====  ==========================================================
+Figure              Goal   Derivation
+==================  =====  ==========================================================
+``cells_added``     2      the tie-highs of clusters 5 and 7, open on 4.0
+``cells_removed``   0      none
+``cells_resized``   0      none
+``cells_moved``     0      none
+``nets_rerouted``   55     23 new, 2 tie-high, 25 of the layout, 4 tie-low, 1 moved
+==================  =====  ==========================================================
+
+The frozen check also holds the base layers, pins, pin order, outline and
+clock tree, and the layers V0, V7, M8, V8, M9, V9 and Pad, unchanged. The
+changed nets use M1 to M7 and the vias between them.
+
+==================================================  =====================  =====================
+Figure                                              release 4.0            release 4.1
+==================================================  =====================  =====================
+Setup at SS: top, flat (ps)                         84.8, 45.4             84.8, 45.4
+Hold at FF: top, flat (ps)                          7.3, 6.2               7.3, 6.2
+Offset of the top's registers, SS and FF (ps)       -3.4, +4.6             -3.4, +4.6
+Skew over all ``clk`` registers, flat, SS and FF    36.5, 25.7             36.5, 25.7
+Hold buffers, top                                   6.86%                  6.86%
+Static drop, top                                    1.15%                  1.15%
+Workload power at TT, unit (mW)                     52.42                  52.42
+``STALLS`` on the workload, MACs per cycle          10, 64.0               10, 64.0
+Wire of the top (um)                                258,210                258,687
+Spare cells of the top in use                       0 of 240               23 of 240
+==================================================  =====================  =====================
+
+Open in release 4.1, in signoff/pending: the mutant survivor of release
+3.0's gating logic, as in release 4.0.
 
 Release 4.0
 -----------

@@ -73,3 +73,5 @@ store-r2,4afcc20 + work tree,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"signoff 
 store-r3,b7cdadf,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"make mxu_top_eco-signoff --record: 29 passed, design failed (bench/runs: 13 runs, at most 12); frozen, equiv, rtl, crossings, slack, bench, gatesim, power, ir, drc, lvs and mutants pass (survivors 7, 9 and 105 of 4.0); the store address cases moved into run ring, the record dropped and run again"
 store-r4,9670109,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"term from tag_valid[0] (review F3): map check 0 of 17478 differ, equivalence EQUIVALENT and NOT-EQUIVALENT on the wrong gate; make mxu_top_eco-signoff --record failed goals at nets_rerouted 55 (at most 54): the router moved net881 by one M5 track; goal now 55, record dropped and run again"
 record-4.1,a544184,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"make mxu_top_eco-signoff --record on the development build: SIGNOFF PASS mxu_top_eco, 30 passed in 1177 s; frozen keeps base layers, pins, pin order, outline, clock tree, V0, V7, M8, V8, M9, V9, Pad; goals met at 2 added, 0 removed, resized and moved, 55 rerouted; power 52.42 mW, drop 1.15%; mutants 28 of 30 (control 19 of 20)"
+ci-4.1,f1be9ab,both,3_place,placed,0,not timed,0,not routed,9785 / 17652 synthesized,".ci/run on a clean clone with an empty HOME beside the release run: 14 of 14 steps passed in 702 s, among them the ECO variant's lock, design and bench (the patched testbench on the patched RTL, 110 s)"
+release-4.1,f1be9ab,both,6_final (GDS),50.3 slice / 84.8 top / 45.4 flat,0,11.4 slice / 7.3 top / 6.2 flat,0 (ECO),0,1790 / 5282,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS mxu_slice, mxu_top and mxu_top_eco with the lock and testbench compared and the records of record-4.0 and record-4.1 checked, 59 of 59 steps in 3847 s; 4.0 final DEFs equal to release-4.0's, the ECO'd top's to record-4.1's; frozen: 2 added, 55 rerouted, base layers, pins, outline, clock tree and V0, V7 to Pad kept; power 52.42 mW unit"
