@@ -1095,8 +1095,9 @@ below are the faults that it showed.
      - None in the layout. The project's check on the ECO stage's own
        netlist, with the spare names, proved it EQUIVALENT, and the
        netlist with the flag's AOI21 made an OAI21 NOT EQUIVALENT (runs
-       store-r1 and record-4.1), and sign-off's equiv check passed. The
-       difference from the reviewer's copy was not found.
+       store-r4 and release-4.1), and sign-off's equiv check passed (runs
+       record-4.1 and release-4.1). The difference from the reviewer's copy
+       was not found.
      - ``make mxu_top_eco-equivalence`` and its bad case, sign-off equiv
      - runs/release-4.1.rst
    * - F2
