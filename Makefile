@@ -241,7 +241,7 @@ mxu_slice-columns:
 
 # Continuous integration
 # Every step runs, whatever came before, and the summary counts them.
-CI_STEPS := mxu_slice-design mxu_top-design mxu_top_eco-design ring-chain mxu_slice-columns mxu_slice-place \
+CI_STEPS := mxu_slice-design mxu_top-design ring-chain mxu_slice-columns mxu_slice-place \
   mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad bench-stalls-mutant
 
@@ -262,24 +262,17 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full sign-off, outside CI
-# Both levels of release 4.0 from their sources to GDS, the metal-only
-# trials, the metal-only ECO of release 4.1 on the routed 4.0 top, the
+# Both levels from their sources to GDS, the metal-only trials, the
 # sign-off runs, and the project's own checks with their bad-input cases.
 # Every step runs, whatever came before, and the summary counts them. Each
 # testbench runs before the target check that reads its figures.
-ECO_SIGNOFF_STEPS := eco-bench eco-bench-base eco-bench-base-netlist mxu_top_eco-map mxu_top_eco-map-bad \
-  mxu_top_eco-signoff mxu_top_eco-compare mxu_top_eco-equivalence mxu_top_eco-equivalence-bad mxu_top_eco-slack \
-  mxu_top_eco-handoff mxu_top_eco-pins mxu_top_eco-pins-bad eco-xcheck eco-bench-netlist eco-xcheck-netlist eco-flat-timing eco-slice-budgets \
-  check-targets-mxu_top_eco check-targets-mxu_top_eco-bad check-targets-mxu_top_eco-offset-bad \
-  scan-shift-mxu_top_eco scan-shift-mxu_top_eco-bad
 SIGNOFF_STEPS := bench bench-stalls-mutant xcheck mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad power-groups \
   power-consumers power-consumers-bad xcheck-netlist bench-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
   flat-timing flat-timing-bad grant-slack slice-budgets slice-budgets-bad \
   check-targets-mxu_slice check-targets-mxu_slice-bad check-targets-mxu_top check-targets-mxu_top-bad check-targets-mxu_top-offset-bad \
-  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad \
-  $(ECO_SIGNOFF_STEPS)
+  scan-shift-mxu_slice scan-shift-mxu_slice-bad scan-shift-mxu_top scan-shift-mxu_top-bad
 
 signoff:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -318,10 +311,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call metal_fix_rule,$(level))))
 
 # Pictures of both final layouts, cells coloured by unit
-# The top is the ECO'd one of release 4.1, whose used spare clusters are
-# framed twice.
-picture: $(BUILD)/mxu_top_eco/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
-	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top_eco/6_final.def IMAGE=doc/mxu_top_layout.png \
+# A spare cluster in use by a metal-only change is framed twice.
+picture: $(BUILD)/mxu_top/6_final.odb $(BUILD)/mxu_slice/6_final.odb $(BUILD)/mxu_slice/handoff/mxu_slice.lef
+	@LEVEL=mxu_top DEF=$(BUILD)/mxu_top/6_final.def IMAGE=doc/mxu_top_layout.png \
 	  LEFS="$(BUILD)/mxu_slice/handoff/mxu_slice.lef $(MEMORY_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/layout_units.tcl | grep -E "^(picture:|Error|\[ERROR)"
 	@LEVEL=mxu_slice DEF=$(BUILD)/mxu_slice/6_final.def IMAGE=doc/mxu_slice_layout.png \
@@ -425,7 +417,7 @@ model:
 	$(MAKE) -C model/murphi
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_fix) $(BUILD)/mxu_top_eco $(BUILD)/eco
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_fix)
 
 # Clock tree, routing, finishing and hand-off views
 include flow/backend.mk

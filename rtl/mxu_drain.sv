@@ -29,7 +29,8 @@ module mxu_drain #(
   input  logic                        l2_st_credit,
   output logic [3:0]                  rsp_valid,
   output logic [3:0][1:0]             rsp_tile,
-  output logic                        error_credit
+  output logic                        error_credit,
+  output logic                        error_store_address
 );
 
   localparam int COUNT_BITS = $clog2(L2_STORE_CREDITS + 1);
@@ -157,6 +158,12 @@ module mxu_drain #(
       error_credit <= credit_overflow && !row_issue;
     end
   end
+
+  // A STORE whose base address is not a multiple of 32 bytes. The term is
+  // taken from the held base address and the tag of the row issued in the
+  // cycle before, both registers, so that it loads no net of the grant, the
+  // credit count or the merge.
+  assign error_store_address = tag_valid[0] && base_addr[4:0] != 5'd0;
 
   // Row request launch, to the owning slice only
   for (genvar i = 0; i < 4; i++) begin : g_launch

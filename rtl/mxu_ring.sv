@@ -16,10 +16,11 @@ module mxu_ring (
   input  logic        event_stall,
   input  logic [3:0]  error_beat,
   input  logic        error_credit,
+  input  logic        error_store_address,
   input  logic        scan_en
 );
 
-  localparam int STATUS_WIDTH = 5 + 3 * 32;
+  localparam int STATUS_WIDTH = 6 + 3 * 32;
 
   logic                    ring_reset_n;
   logic                    ring_settled;
@@ -29,7 +30,7 @@ module mxu_ring (
   logic                    config_request;
   logic [3:0]              config_holding;
   logic                    config_acknowledge;
-  logic [4:0]              error_flags;
+  logic [5:0]              error_flags;
   logic [31:0]             outer_products;
   logic [31:0]             swaps;
   logic [31:0]             stalls;
@@ -82,7 +83,7 @@ module mxu_ring (
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .ctrl           (ctrl),
-    .error_flags    (ring_status[100:96]),
+    .error_flags    (ring_status[101:96]),
     .outer_products (ring_status[95:64]),
     .swaps          (ring_status[63:32]),
     .stalls         (ring_status[31:0])
@@ -119,6 +120,7 @@ module mxu_ring (
     .event_stall         (event_stall),
     .error_beat          (error_beat),
     .error_credit        (error_credit),
+    .error_store_address (error_store_address),
     .error_flags         (error_flags),
     .outer_products      (outer_products),
     .swaps               (swaps),

@@ -8,7 +8,8 @@ module mxu_ring_counters (
   input  logic        event_stall,
   input  logic [3:0]  error_beat,
   input  logic        error_credit,
-  output logic [4:0]  error_flags,
+  input  logic        error_store_address,
+  output logic [5:0]  error_flags,
   output logic [31:0] outer_products,
   output logic [31:0] swaps,
   output logic [31:0] stalls
@@ -30,9 +31,9 @@ module mxu_ring_counters (
   // Sticky error flags
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      error_flags <= 5'd0;
+      error_flags <= 6'd0;
     end else begin
-      error_flags <= error_flags | {error_credit, error_beat};
+      error_flags <= error_flags | {error_store_address, error_credit, error_beat};
     end
   end
 

@@ -9,7 +9,7 @@ module mxu_ring_node (
   output logic        ring_out_valid,
   output logic [41:0] ring_out_data,
   output logic [3:0]  ctrl,
-  input  logic [4:0]  error_flags,
+  input  logic [5:0]  error_flags,
   input  logic [31:0] outer_products,
   input  logic [31:0] swaps,
   input  logic [31:0] stalls
@@ -22,8 +22,8 @@ module mxu_ring_node (
   localparam logic [3:0] REG_STALLS = 4'd4;
   localparam logic [3:0] REG_REVISION = 4'd5;
 
-  // Base layers of release 4.0, metal revision 0
-  localparam logic [7:0] BASE_RELEASE = 8'h40;
+  // Base layers of release 4.2, metal revision 0
+  localparam logic [7:0] BASE_RELEASE = 8'h42;
   localparam logic [7:0] METAL_REVISION = 8'd0;
 
   logic        in_done;
@@ -45,7 +45,7 @@ module mxu_ring_node (
   always_comb begin
     case (in_register)
       REG_CTRL:           read_data = {28'd0, ctrl};
-      REG_ERROR:          read_data = {27'd0, error_flags};
+      REG_ERROR:          read_data = {26'd0, error_flags};
       REG_OUTER_PRODUCTS: read_data = outer_products;
       REG_SWAPS:          read_data = swaps;
       REG_STALLS:         read_data = stalls;

@@ -137,6 +137,7 @@ module mxu_top #(
   logic              event_stall;
   logic [3:0]        error_beat;
   logic              error_credit;
+  logic              error_store_address;
 
   // Slice ports
   logic [3:0]                  slice_op_valid;
@@ -343,7 +344,8 @@ module mxu_top #(
     .l2_st_credit      (l2_st_credit),
     .rsp_valid         (rsp_valid),
     .rsp_tile          (rsp_tile),
-    .error_credit      (error_credit)
+    .error_credit      (error_credit),
+    .error_store_address (error_store_address)
   );
 
   // Slices
@@ -464,6 +466,7 @@ module mxu_top #(
     .event_stall         (event_stall),
     .error_beat          (error_beat),
     .error_credit        (error_credit),
+    .error_store_address (error_store_address),
     .scan_en             (scan_en)
   );
 
