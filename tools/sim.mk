@@ -1,7 +1,7 @@
 # Simulation of the top-level testbench
 
 BENCH_DIR         := build/tb
-BENCH_RUNS        := workload fast_l2 four_cores swap_race store_stream slow_core core_reset ring_reset ring order ring_node stalls
+BENCH_RUNS        := workload fast_l2 four_cores swap_race store_stream slow_core core_reset ring_reset ring order ring_node stalls store_address
 BENCH_PERIOD_NS   := 1.0
 BENCH_FILES       := model/mxu_model.sv $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_64x64.sv tb/tb_mxu.sv
 BENCH_CELL_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -50,7 +50,7 @@ ring-chain:
 	test "$$result" = "BENCH PASS"
 
 # Run short tests in four states, where the bench fails on any unknown control output after reset
-XCHECK_RUNS := core_reset ring_node ring
+XCHECK_RUNS := core_reset ring_node ring store_address
 
 xcheck:
 	@mkdir -p $(BENCH_DIR)
@@ -123,7 +123,7 @@ bench-stalls-mutant:
 
 # The runs of the stall and register checks on the routed top's netlist
 # The slices stay RTL, as in the four-state runs above.
-NETLIST_RUNS := stalls ring core_reset ring_reset
+NETLIST_RUNS := stalls ring core_reset ring_reset store_address
 
 bench-netlist: $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
 	@mkdir -p $(BENCH_DIR)
