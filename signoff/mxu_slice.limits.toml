@@ -49,8 +49,10 @@ max = 3915
 
 # Workload power at TT. Release 2.3 took 21.1 mW, of which the clock pins of
 # the two memories took 10.8 mW, although the workload's two tiles stay
-# resident. With the memory clocks stopped while idle, the slice needs about
-# 10.3 mW.
+# resident. With the memory clocks stopped while idle, release 4.0 took
+# 10.32 mW, of which 0.31 mW was the clock pins of the drain data registers,
+# which load zeros in every idle cycle. With that clock gated on the load, the
+# slice needs about 10.0 mW.
 [[goal]]
 figure = "power_mw"
-max = 11.0
+max = 10.1

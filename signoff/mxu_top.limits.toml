@@ -81,10 +81,14 @@ min = 64.0
 
 # Workload power of the unit at TT, the four slices included. Release 2.3
 # took 95.2 mW, of which the clock pins of the idle memories took 43.0 mW.
-# With the memory clocks stopped while idle, the unit needs about 52 mW.
+# Release 4.0 took 52.42 mW. Of that, about 3.3 mW was the clock pins of
+# registers that hold their value through a multiplexer in most cycles: the
+# top's drain (0.96 mW), the drain data of the four slices (1.24 mW) and the
+# command ports' buffer, head and input registers (1.09 mW). With those
+# clocks gated on the load, the unit needs about 49.2 mW.
 [[goal]]
 figure = "power_mw"
-max = 56.0
+max = 50.0
 
 # Outline of release 4.0: the parent's region is at most 190 um wide and
 # 140 um tall. The width and height are held by the project's floorplan
