@@ -1152,3 +1152,113 @@ below are the faults that it showed.
      - The wording names bit 0 of register 5 and bit 5 of register 1.
      - run ``ring`` (register reads on the ECO'd netlist)
      - S: Store address flag; map
+
+Release 4.2: register clock gates
+---------------------------------
+
+The register clock gates of release 4.2 (*Vestibule-MXU specification*,
+section Register clock gates, as first written) were reviewed from the
+requirements, that section, the Clocks and Spare cells sections and the RTL
+change, before the RTL was committed. The review traced each enable cycle
+by cycle against release 4.1's registers: an idle slice's drain data after a
+STORE's last row, the merge and output data, the address tags across a row
+issue, a one-cycle ``rst_n`` pulse (the synchronizer and the reset tree give
+every region at least two reset edges) and a reset in the middle of a STORE,
+a command in the first cycle after ``rst_n`` rises (``coreN_cmd_ready`` is
+still low, so the input gate stays shut), and every reader of the head
+fields, each of which qualifies them with ``head_valid``. These hold, and no
+cycle count changes. It timed the gating checks with the flow's corner
+script on the first routed build with the gates (run power-r1): the least
+enable slack at SS is 176.6 ps for the input gates (from ``core0_cmd_valid``
+with its 500 ps input delay, the gate's clock 63 to 68 ps ahead of its
+flops), 132.6 ps for the head gates, 151.1 ps for the buffer gates, 180.0 ps
+for the first tag gate, 616.1 ps for the merge and output gates and
+586.9 ps for the slice's drain gates, and at FF at least 316.0 ps. Hold into
+the gated flops at FF is at least 15.9 ps at the top and 38.0 ps in the
+slice in both modes, and flat timing gave insertion 363.5 ps, skew 39.1 ps
+and the four slice clock pins within 0.7 ps. Every gate's test pin is on
+``scan_en``, and the gated flops shift on their chains. The routed top's
+netlist passed five testbench runs and three four-state runs. The review did
+not run the workload power, equivalence or sign-off. The rows below are the
+faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 11 11
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Written into
+   * - R1
+     - Enable terms that only keep values that no check of the testbench
+       reads survive it. Four were run and passed the runs store_address
+       and core_reset in two and four states: the first tag stage enabled by
+       ``row_issue`` alone, the merge enabled by ``merge_loads[1]`` alone,
+       ``merge_loads`` reset to zero, and the input gate enabled by
+       ``cmd_valid`` alone. The same holds by reasoning for any enable stuck
+       at 1. The testbench reads ``l2_st_data`` and ``l2_st_addr`` only with
+       ``l2_st_valid``.
+     - medium
+     - None in the design. Mutants that change an output in an idle cycle
+       are caught by the lockstep run at the pins (R2). Mutants that change
+       no output (an enable stuck at 1 gives release 4.1's function, the
+       input gate on ``cmd_valid`` alone loads a value that is not read) are
+       left to sign-off's set-aside proof, or stand in signoff/pending with
+       that reason where sign-off's mutant run finds one.
+     - ``make lockstep-bad``, sign-off mutants at both levels
+     - Register clock gates
+   * - R2
+     - The draft cited a lockstep run that the repository did not have, so
+       nothing compared ``l2_st_data`` and ``l2_st_addr`` in idle cycles.
+     - medium
+     - ``make lockstep`` runs the fold's RTL beside the gated RTL through
+       their ports on random commands, beats, credits, core resets and a
+       scan window, compares every output of ``mxu_top`` in every cycle, and
+       fails on three enable mutants (``make lockstep-bad``). It is a step
+       of CI and of ``make signoff``.
+     - ``make lockstep``, ``make lockstep-bad``
+     - Register clock gates
+   * - R3
+     - The top's hold buffers took 7.61% of cell area after the ECO of run
+       power-r1, against 6.86% in release 4.1 and the limit of 8%. The
+       increase is on scan inputs (3,948 to 4,296 buffers), which points to
+       shift hold between chain neighbours on gated and free clock
+       branches.
+     - medium
+     - Measured again on each rebuild and recorded with the other clock
+       figures in the release record.
+     - check-targets-mxu_top
+     - runs/release-4.2.rst
+   * - R4
+     - The top's registers stood 3.5 ps before the slices' at SS and 7.2 ps
+       after them at FF, 2.8 ps inside the 10 ps limit. The joint trim had
+       predicted -4.8 and +5.8 ps, so its allowance for the placement
+       estimate (``htree_estimate_bias``) was 1.3 and 1.4 ps off.
+     - low
+     - The allowance is measured again on power-r1 (-3.9 ps at SS, -1.6 ps
+       at FF), and the trim runs again on the rebuild.
+     - flat timing, check-targets-mxu_top
+     - Clocks, runs/release-4.2.rst
+   * - R5
+     - The first layout run was built without the ring node's extra spare
+       cells, and the spare section gave no count of spare flip-flops by
+       clock and unit.
+     - low
+     - The rebuild has them. The spare section gives the count (19 at the
+       top, 3 of them on ``ring_clk``) and why cluster 09's own flop stays
+       on ``clk``.
+     - mxu_top-check-floorplan (``spare_units``) and its bad cases
+     - Spare flip-flop clock
+   * - R6
+     - The draft put 3.5 mW of release 4.1 in the gated groups' clock pins,
+       which is their whole internal power with the data included. The
+       clock pins took about 3.3 mW.
+     - low
+     - The section quotes release 3.0's register table by pin (0.96, 4 x
+       0.31 and 1.09 mW), and the release record gives the table for 4.1
+       and 4.2.
+     - ``make power-pins``
+     - Register clock gates, runs/release-4.2.rst

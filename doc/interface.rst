@@ -272,9 +272,10 @@ Register  Name                  Type  Reset   Content
 
 Counters are 32 bits and wrap. ``ERROR`` bits are sticky until ``rst_n``,
 and a reset of ``ring_rst_n`` alone leaves them set. Unused bits of ``CTRL``
-and ``ERROR`` read as zero. Releases before 4.1 have no bit 5 of ``ERROR`` and
-read it as zero whatever the address, so software that needs the flag must
-first read a ``REVISION`` of 0x0000_4001 or later.
+and ``ERROR`` read as zero. Bit 5 of ``ERROR`` is set from release 4.1 on
+and behaves the same in every later release. Releases before 4.1 have no
+bit 5 and read it as zero whatever the address, so software that needs the
+flag must first read a ``REVISION`` of 0x0000_4001 or later.
 
 ``STALLS`` counts the cycles in which the grid could work but does not. A
 ``clk`` cycle counts when at least one core's queue head is a MAC or MUL
@@ -312,7 +313,7 @@ Bits   Field
 =====  =====================================================================
 31:16  zero
 15:12  major number of the release whose base layers the unit has (4)
-11:8   minor number of that release (0)
+11:8   minor number of that release (2)
 7:0    metal revision on those base layers, 0 for the base release itself
 =====  =====================================================================
 
@@ -327,6 +328,7 @@ Release                    ``REVISION``      Base layers and metal revision
 3.0                        0x0000_3000       release 3.0, metal revision 0
 4.0                        0x0000_4000       release 4.0, metal revision 0
 4.1                        0x0000_4001       release 4.0, metal revision 1
+4.2                        0x0000_4200       release 4.2, metal revision 0
 =========================  ================  ==========================================
 
 A later change in the metal layers alone steps bits 7:0 only. The value is

@@ -63,6 +63,50 @@ already on its own clock's tree and joined a scan chain of that clock in
 metal (chains 21, 19 and 31, now 539, 539 and 161 flops). The slices are
 those of release 4.0.
 
+The new bit takes one spare flip-flop in each of its three registers, each
+already clocked from its own domain's tree. On the routed 4.0 top the ring
+node's first cluster (``spare_c09``) has the only ``ring_clk`` flop, and
+every other cluster, the node's second (``spare_c10``) among them, a
+``clk`` flop (*Vestibule-MXU specification*, section Spare flip-flop clock). So no clock pin moves.
+
+=======  ===========  ======  =====================================  ===========================================
+Group    Cluster      Flop    Cells                                  Joins
+=======  ===========  ======  =====================================  ===========================================
+flag     ``c05``,     clk     2 NAND2, NOR2, AO22 and the tie-high   ``base_addr[4:0]`` (2 to 7 um),
+         drain                (the term), AOI21 (flag with reset),   ``tag_valid[0]`` (22 um), the counters'
+         control              SDFHx1, BUFx4f (the 51 um leg north)   core reset (4 um), chain 21
+holding  ``c10``,     clk     AO22 and INVx2 (the load choice),      the select pair of ``status_holding[100]``
+         ring node            SDFHx1                                 (34 and 36 um), chain 19
+ring     ``c09``,     ring    2 INVx2, NOR2 and AO22 (take, clear    the take, clear and keep terms of
+         ring node    clk     and keep), SDFHx1, BUFx4f (the leg     ``status[100]`` (36 um), chain 31
+                              to the read)
+read     ``c07``      none    2 NOR2 and NAND2 (register 1 or 5      the register field and read-hit term of
+                              read), AO22 and the tie-high (bit 0),  the read (14 to 18 um), the heads of the
+                              NAND2, INVx2 and OAI21 (bit 5)         bit 0 and bit 5 read chains (28 and 30 um)
+=======  ===========  ======  =====================================  ===========================================
+
+The flag flop stores the flag, and its QN output feeds its own AOI21, the
+holding bit and the scan chain. The holding flop stands 2 um from the ring
+copy, so the crossing wire is short. The crossing keeps its structure: the
+holding bit is written only when the transfer samples, with bits 4:0, and
+the ring copy takes it only behind the synchronized request, with no new
+synchronizer. The read gates OR the two new read terms into bits 0 and 5 at
+the head of the buffer chains that already carry those bits north from the
+read multiplexer to ``ring_out_data``, since the old value of those bits is
+zero for a read of register 5 and for bit 5 of a read of register 1.
+
+Each used flop joins a chain of its own clock where the chain passes
+closest: chain 21 ahead of ``u_drain.base_addr[4]``, chain 19 ahead of
+``u_spine.op_b[2]`` and chain 31 ahead of ``u_ring.u_node.ring_out_valid``.
+Those chains grow to 539, 539 and 161 flops, and there are still 32. The
+scan input and the scan enable come from the flop that it joins ahead of, or
+from the nearest branch of the ``scan_en`` tree.
+
+The map uses 23 spare cells of four clusters and the tie-highs of two of
+them for a constant. The ECO places, removes, resizes and moves no cell.
+Sign-off's netlist of the 4.0 layout leaves out a cell with no connection,
+so it counts the two tie-highs, whose outputs were open, as added.
+
 The frozen check of the variant's sign-off counts what changed against the
 routed 4.0 top. Its goals follow from the map: the ECO adds, removes,
 resizes and moves no cell, but sign-off's netlist of the 4.0 layout leaves

@@ -597,9 +597,9 @@ channel. The memory obstructs M1 to M4 and the slice has no horizontal layer
 above M4, so the first memory's wires leave their pins east on M4, turn
 south on M3 (0.036 um pitch) or M5 (0.048 um) down the channel, and pass
 under the second memory on M2 and M4. The channel holds no cell: a blockage
-covers it from halo to halo and its rows are taken out, so the 64 tie cells
-of the first memory's write mask stand below it, as do the hold buffers on
-its inputs. With the row against the north edge, every wire takes the one
+covers it from halo to halo and its rows are taken out. The hold buffers on
+the first memory's inputs stand below it, and so do the 64 tie cells of its
+write mask from release 4.2 on (see below). With the row against the north edge, every wire takes the one
 passage under the second memory, which is 20.5 um tall with the halo. In
 the middle of the core, the row would split them between passages of 9.7
 and 11.2 um, and the read and write data (128 pins on the lowest 13.4 um of
@@ -626,6 +626,27 @@ router's pin access analysis on the slice's floorplan found an access point
 on M4 for each of the 208 signal pins of both memories. That analysis does
 not see the neighbouring memory, so the channel and the passage are judged
 by the congestion of the first global route.
+
+The first global route of release 4.0 was most crowded over the second
+memory's north end, at 122% of what detailed routing fills, with 1,942
+tracks over capacity at the first routes. Placement repair gives each of the
+first memory's 64 tied write mask pins a tie cell of its own, and the
+legalizer put each tie on the free site nearest its pin, which for these
+pins lies east of the second memory at their own height, not below the
+channel as intended. Their wires could pass the second memory only through
+the 1.43 um strip between the memory row and the die's north edge, where M2
+and M4 are the only horizontal layers, and 55 of the 57 nets in that strip
+were mask ties. From release 4.2 the placement moves each tie that alone
+drives a pin facing the channel to just outside the channel's nearer end
+with rows, below its south end, legalizes it within 3 um and marks it
+don't-touch, so that later legalization and repair cannot take it back
+beside its pin. The mask wires then run south down the channel with the
+memory's other wires, and the strip carries only the first memory's
+address, enable and clock wires (14 nets). On the release 4.2 netlist the
+first routes overflow by 857 tracks against 1,808 with the old placement,
+the route is clear after one round instead of five, and the most crowded
+place is in the array at 106% instead of the strip at 122% (figures of the
+development runs recorded in the release 4.2 record).
 
 The array then has 45.2 um of the core's width over its full height, and a
 27.5 x 18.4 um region below the memory row. The slice's own tree, port
@@ -946,8 +967,46 @@ on the clock net of its domain, its data is tied low and its output is open.
 A cluster seeded at a unit takes the domain of most of that unit's
 registers, so the first cluster at the ring's node has a ``ring_clk`` flop,
 and any other cluster the domain of most registers within reach. The ring
-node's second cluster is one of these, and its flop is on ``clk``, since
-most registers around it are the counters and the drain's. The tree
+node's second cluster is one of these, and its own flop is on ``clk``, since
+most registers around it are the counters and the drain's.
+
+The ring's node takes more than the mix. Each of its two clusters also holds
+a spare SDFHx1 whose clock pin is on ``ring_clk`` and a second AO22x1
+(``spare_unit_mix`` and ``spare_role_clocks`` in the top's settings), named
+``spare_cNN_ring_flop_1`` and ``spare_cNN_ring_ao22_1``. Release 4.1's
+metal-only fix used the top's only ``ring_clk`` spare flip-flop and the
+AO22s of clusters 07, 09 and 10, so release 4.2 places three ``ring_clk``
+spare flip-flops and two extra AO22s at the node, and a later fix in the
+ring domain can again be made in metal. The extra flip-flop's clock is set
+by its role, not by the vote of the registers around it. Every other
+cluster and the slice keep the plain mix. The two clusters are about 2.0 um
+wide in place of 1.6 um, and they stand only where the wider cluster clears
+the keep-outs, the channels, the H-tree's path and the fixed cells. The
+floorplan check takes the two clusters nearest the centre of the node's
+cells as the node's clusters. It fails if either lacks the extra cells, if
+an extra flip-flop is not clocked from ``ring_clk``, or if another cluster
+holds extra cells. A map names the extra cells by their roles,
+``ring_flop`` and ``ring_ao22``, so a ``flop`` in a map never takes a
+``ring_clk`` flip-flop.
+
+The top's spare flip-flops by unit and clock, as placed in release 4.2 (the
+slice's 22 are all on ``clk``):
+
+==============================================  =======  ============  =======
+Unit that seeded the cluster                    ``clk``  ``ring_clk``  Total
+==============================================  =======  ============  =======
+Command ports 0 to 3, one cluster each          4        0             4
+Drain control and drain merge                   2        0             2
+Ring node, clusters 09 and 10                   1        3             4
+Scheduler                                       1        0             1
+Operand slots (one cluster serves all cores)    1        0             1
+No unit (lattice clusters)                      7        0             7
+Total                                           16       3             19
+==============================================  =======  ============  =======
+
+Cluster 10, the node's seed, has its own flop and its extra flop on
+``ring_clk``. Cluster 09 has its extra flop on ``ring_clk`` and its own flop
+on ``clk`` by the vote of the registers in reach. The tree
 builder then counts the flop's load and balances it with the rest, and a
 metal-only fix needs no clock route: it frees the data input and joins the
 output. The other choice, a tied clock pin that a fix routes to a leaf net,
@@ -1041,81 +1100,157 @@ of release 2.1 (*Release history*, section Release 2.2).
 Store address flag
 ------------------
 
-Release 4.1 adds bit 5 of ``ERROR``, which flags a STORE whose base address
-is not a multiple of 32 bytes (*Vestibule-MXU interface*, section Tile
-store). It is a metal-only change on the routed top of release 4.0, made
-through the spares that release 4.0 placed (section Spare cells). The slices
-and the 4.0 sources are untouched. The changed RTL, testbench and model are
-patches in ``eco/``, and the map ``eco/store_address.map`` puts the changed
-logic on the spares.
+Bit 5 of ``ERROR`` flags a STORE whose base address is not a multiple of
+32 bytes (*Vestibule-MXU interface*, section Tile store). Release 4.1 added
+it in the metal layers of the 4.0 top (*Release history*, section Release
+4.1), and release 4.2 has it in its base layers with the same logic and
+timing.
 
-In the patched RTL the drain's row sequencer drives one more term,
-``error_store_address``, high in each cycle after a row of a STORE is
-issued (``tag_valid[0]``) while the STORE's held base address
-``base_addr`` has any of bits 4:0 set. ``base_addr`` is loaded at the
-STORE's grant in cycle g, together with the issue of row 0, so the term
-rises in g + 1 and the flag is set at the end of that cycle. The first row
-is on the north pins in g + 5. The term is taken there because its inputs
-are registers of the sequencer in the south spine whose outputs feed no
-path of the grant, of the credit count or of the merge of the four slices
-onto the north port, which are the drain's critical paths. The sequencer's
-busy flag ``drain_active`` would have served as well, but its net feeds
-the credit count and the command ports' ready. The counters'
-sticky flags grow to six bits (``error_flags[5]``, reset by the core reset
-like bits 4:0), the status transfer to 102 bits (``status_holding[101]`` in
-the core domain, ``status[101]`` in the ring domain) and the ring node's
-read of register 1 to six bits. ``METAL_REVISION`` steps to 1.
+The drain's row sequencer drives ``error_store_address`` high in each cycle
+after a row of a STORE is issued (``tag_valid[0]``) while the STORE's held
+base address ``base_addr`` has any of bits 4:0 set. ``base_addr`` is loaded
+at the STORE's grant in cycle g, together with the issue of row 0, so the
+term rises in g + 1 and the flag is set at the end of that cycle. The first
+row is on the north pins in g + 5. The term is taken from these two
+registers because their outputs feed no path of the grant, of the credit
+count or of the merge of the four slices onto the north port, which are the
+drain's critical paths. The sequencer's busy flag ``drain_active`` would
+have served as well, but its net feeds the credit count and the command
+ports' ready. The counters' sticky flags are six bits (``error_flags[5]``,
+reset by the core reset like bits 4:0), the status transfer 102 bits
+(``status_holding[101]`` in the core domain, ``status[101]`` in the ring
+domain) and the ring node's read of register 1 six bits.
 
-The new bit takes one spare flip-flop in each of its three registers, each
-already clocked from its own domain's tree. On the routed 4.0 top the ring
-node's first cluster (``spare_c09``) has the only ``ring_clk`` flop, and
-every other cluster, the node's second (``spare_c10``) among them, a
-``clk`` flop (section Spare flip-flop clock). So no clock pin moves.
+Register clock gates
+--------------------
 
-=======  ===========  ======  =====================================  ===========================================
-Group    Cluster      Flop    Cells                                  Joins
-=======  ===========  ======  =====================================  ===========================================
-flag     ``c05``,     clk     2 NAND2, NOR2, AO22 and the tie-high   ``base_addr[4:0]`` (2 to 7 um),
-         drain                (the term), AOI21 (flag with reset),   ``tag_valid[0]`` (22 um), the counters'
-         control              SDFHx1, BUFx4f (the 51 um leg north)   core reset (4 um), chain 21
-holding  ``c10``,     clk     AO22 and INVx2 (the load choice),      the select pair of ``status_holding[100]``
-         ring node            SDFHx1                                 (34 and 36 um), chain 19
-ring     ``c09``,     ring    2 INVx2, NOR2 and AO22 (take, clear    the take, clear and keep terms of
-         ring node    clk     and keep), SDFHx1, BUFx4f (the leg     ``status[100]`` (36 um), chain 31
-                              to the read)
-read     ``c07``      none    2 NOR2 and NAND2 (register 1 or 5      the register field and read-hit term of
-                              read), AO22 and the tie-high (bit 0),  the read (14 to 18 um), the heads of the
-                              NAND2, INVx2 and OAI21 (bit 5)         bit 0 and bit 5 read chains (28 and 30 um)
-=======  ===========  ======  =====================================  ===========================================
+Release 4.2 gates the clocks of the register groups that held their value
+through a multiplexer, or loaded a value equal to the one they held, in most
+cycles. Release 3.0's register table by pin put about 3.3 mW of the unit's
+workload power in the clock pins of these groups (0.96 mW in the top's
+drain, 0.31 mW in each slice's drain data and 1.09 mW in the command ports'
+buffer, head and input registers), and release 4.1 drew the same. Each group
+now takes a clock edge only in a cycle whose edge can change it. Every gate is a
+``clock_gate`` with its test pin on ``scan_en``, as for the PE bank gates
+and the memory gates (section Memory clocks), so in mode ``shift`` every
+gated clock runs free, and each gate drives 32 to 39 flops, as a bank gate
+drives 32.
 
-The flag flop stores the flag, and its QN output feeds its own AOI21, the
-holding bit and the scan chain. The holding flop stands 2 um from the ring
-copy, so the crossing wire is short. The crossing keeps its structure: the
-holding bit is written only when the transfer samples, with bits 4:0, and
-the ring copy takes it only behind the synchronized request, with no new
-synchronizer. The read gates OR the two new read terms into bits 0 and 5 at
-the head of the buffer chains that already carry those bits north from the
-read multiplexer to ``ring_out_data``, since the old value of those bits is
-zero for a read of register 5 and for bit 5 of a read of register 1.
+=======================  =====================  =====  =====  ==========================================================
+Group                    Registers              Flops  Gates  Enable
+=======================  =====================  =====  =====  ==========================================================
+Slice drain data         ``drain_data``         256    8      ``drain_valid_q || drain_loaded``
+                                                              (one gate a 32-bit column)
+Top drain merge          ``merge_data``         256    8      ``merge_loads[1] || merge_loads[2]``
+Top drain output data    ``l2_st_data``         256    8      ``merge_loads[2] || merge_loads[3]``
+Top drain address tags   ``tag_addr[0]`` to     160    5      stage 0: ``row_issue || row_issued``, stage k:
+                         ``tag_addr[4]``                      ``addr_enable[k-1]`` one cycle later
+Command port input       ``in_entry``           39     1      ``cmd_valid && cmd_ready`` (a port input and a flop)
+Command buffer entry k   ``buffer_entry[k]``    39     1      ``(in_valid && push_index == k) || buffer_pop``
+Command queue head       ``head_entry``         39     1      ``head_load && head_fill``
+=======================  =====================  =====  =====  ==========================================================
 
-Each used flop joins a chain of its own clock where the chain passes
-closest: chain 21 ahead of ``u_drain.base_addr[4]``, chain 19 ahead of
-``u_spine.op_b[2]`` and chain 31 ahead of ``u_ring.u_node.ring_out_valid``.
-Those chains grow to 539, 539 and 161 flops, and there are still 32. The
-scan input and the scan enable come from the flop that it joins ahead of, or
-from the nearest branch of the ``scan_en`` tree.
+A slice has 256 gated drain flops in 8 gates. The top has 672 gated drain
+flops in 21 gates and, in each of its four command ports, 234 gated flops in
+6 gates, so 1,608 flops in 45 gates. The enables add one flop to the slice
+(``drain_loaded``) and nine to the top's drain (``merge_loads[3:0]``,
+``row_issued`` and ``addr_enable[4:1]``).
 
-The map uses 23 spare cells of four clusters and the tie-highs of two of
-them for a constant. The ECO places, removes, resizes and moves no cell.
-Sign-off's netlist of the 4.0 layout leaves out a cell with no connection,
-so it counts the two tie-highs, whose outputs were open, as added. The
-frozen check's figures follow from the map (*Release history*, section
-Release 4.1).
+Why the values are unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After release 4.1 the top has no free ``ring_clk`` spare flip-flop, since
-``spare_c09`` held the only one, and clusters 7, 9 and 10 have no AO22
-left. A later metal-only change that needs state in the ring domain needs
-new base layers.
+Each group falls in one of two kinds. The drain groups, the buffer entries
+and the slice's drain data take a clock in every cycle in which their input
+can differ from what they hold, so they hold exactly the values that they
+held in release 4.1, in every cycle after reset. The input and head
+registers keep a different value in cycles in which no reader looks at them.
+
+* Slice drain data load the row in a cycle with ``drain_valid_q`` and zero
+  otherwise. Zero is needed by the top, whose merge takes the OR of the four
+  slices, so the data must clear in the cycle after a row: ``drain_loaded``
+  is ``drain_valid_q`` one cycle later. In any other cycle the data already
+  hold zero, which is what they would load. ``drain_loaded`` is set in
+  reset, so the data load zeros from the second reset cycle on. An idle
+  slice's data after a STORE's row therefore read zero from the cycle after
+  the row, as before.
+* The merge takes the OR of the slices' drain data. A slice's data change
+  only at the two edges after a cycle in which its input flop
+  ``drain_valid_q`` is set, which is one cycle after the top's request flop
+  ``slice_drain_valid``. ``merge_loads`` shifts the OR of the four request
+  flops, so ``merge_loads[k]`` is high k + 1 cycles after a request, and the
+  merge loads with ``merge_loads[1]`` or ``[2]``, the output data one cycle
+  later. A slice reset only clears ``drain_valid_q``, so it can only remove a
+  change. ``merge_loads`` is set by the north reset, so the merge and the
+  output data load in reset and for three cycles after it, when the slices
+  already drive zero.
+* The first address tag takes ``row_addr``, which is the grant's address in
+  a cycle with ``store_grant`` and otherwise a function of ``base_addr`` and
+  ``next_row``. Those two change only at an edge with a row issue or, for
+  ``next_row``, a reset. ``row_issued`` is ``row_issue || !rst_n`` one cycle
+  later, so stage 0 loads in a cycle with a row issue and in the cycle after
+  one or after a reset cycle, and each later stage loads one cycle after the
+  stage before it (``addr_enable``). ``l2_st_addr`` therefore shows the same
+  value as before in every cycle, with or without ``l2_st_valid``.
+* A buffer entry's load condition is unchanged: a push into it or a pop. The
+  gate's enable is that condition, and the multiplexer's hold leg is gone.
+* The input register is read only as the entry that ``in_valid`` pushes,
+  one cycle after a handshake (``cmd_valid_q && cmd_ready_q``). It now loads
+  only in handshake cycles, so in those it loads exactly as before, and in
+  other cycles it keeps the last command instead of the pins. The enable
+  comes from the ``cmd_valid`` pin, which arrives 500 ps into the cycle.
+* The head register loads only when a command enters it: on a load of the
+  head (``head_pop || !head_valid``) with a command to take
+  (``head_fill``, a queue entry or a moving buffer head). While
+  ``head_valid`` is low it keeps the last command, where release 4.1
+  loaded the buffer's first entry in every cycle. Every reader of
+  ``head_op``, ``head_tile``, ``head_slot`` and ``head_addr`` qualifies it
+  with ``head_valid``: the scheduler's ready terms and its swap request
+  (held one cycle, while a head that is not resident cannot leave), the
+  drain at ``store_grant`` and the port's own LOAD order checks.
+
+No cycle count changes. A command that arrives in the first cycle after
+``rst_n`` rises is not taken, since ``coreN_cmd_ready`` is low until the
+core domain has its ``CTRL`` value (*Vestibule-MXU interface*, section
+Resets). The first command that the port takes is captured under the same
+enable as any other.
+
+The locked testbench reads ``l2_st_data`` and ``l2_st_addr`` with
+``l2_st_valid``. A lockstep simulation (``make lockstep``) runs the RTL of
+the fold and the gated RTL side by side on random commands, beats, credits
+and core resets, and compares every output of ``mxu_top`` in every cycle,
+idle ones included.
+
+Gating check and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The gate's latch is open while ``clk`` is low, so each enable must meet a
+setup check at the gate's rising edge, one gated subtree earlier than the
+flops it drives. Most enables come from flops and one or two gates. Three
+are late:
+
+* the input register's enable from the ``cmd_valid`` pin, with 500 ps of
+  input delay and a path from the south edge to the port's gate;
+* the head register's enable through ``head_pop``, which is the scheduler's
+  grant;
+* the first address tag's enable through ``row_issue``, which holds
+  ``store_grant``.
+
+The last two drove the same registers' multiplexer selects before, so the
+gate's check replaces a flop's setup on the same net, less the gated
+subtree's delay. Hold from a gated clock follows the flow's hold repair at
+FF as for the other gates, and the gated flops capture from ungated ones
+(the pins and the port's flops) and from each other (the buffer entries in
+a shift, the merge into the output data, the tag stages).
+
+Zero-delay simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+In RTL simulation each gated clock is the wrapper's cell model output,
+evaluated in the same time step as ``clk``, before any flop's new value is
+seen, so gated flops sample the old value of an ungated flop as the ungated
+ones do. The netlist runs (``make bench-netlist``, ``make xcheck-netlist``)
+and sign-off's gate-level simulation run the routed netlists with zero-delay
+cell models.
 
 Clocks
 ------
