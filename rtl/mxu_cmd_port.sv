@@ -65,6 +65,7 @@ module mxu_cmd_port (
 
   logic                  move;
   logic                  head_load;
+  logic                  head_fill;
   logic                  storage_read;
   logic                  storage_write;
 
@@ -82,7 +83,19 @@ module mxu_cmd_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input register is read only in the cycle after a handshake, as the
+  // entry that in_valid pushes, so its clock runs only in handshake cycles.
+  // Its enable comes from the cmd_valid pin and the cmd_ready flop.
+  logic in_clk;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (cmd_valid && cmd_ready),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_entry <= {cmd_op, cmd_tile, cmd_slot, cmd_addr};
   end
 
@@ -121,11 +134,23 @@ module mxu_cmd_port (
   assign push_index = buffer_count - {2'b00, buffer_pop};
   assign buffer_count_next = buffer_count + {2'b00, in_valid} - {2'b00, buffer_pop};
 
+  // Each entry takes a clock only when it loads: a push into it or a pop
+  // that shifts the buffer. It holds its value in every other cycle, as the
+  // multiplexer did before.
   for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : g_buffer
-    always_ff @(posedge clk) begin
+    logic buffer_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((in_valid && push_index == 3'(k)) || buffer_pop),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
       if (in_valid && push_index == 3'(k)) begin
         buffer_entry[k] <= in_entry;
-      end else if (buffer_pop) begin
+      end else begin
         buffer_entry[k] <= buffer_entry[(k + 1) % BUFFER_DEPTH];
       end
     end
@@ -177,18 +202,30 @@ module mxu_cmd_port (
     end
   end
 
+  assign head_fill = !storage_empty || move;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
-      head_valid <= !storage_empty || move;
+      head_valid <= head_fill;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_entry <= storage_head;
-    end
+  // The head register takes a clock only when a command enters it. Every
+  // reader of head_op, head_tile, head_slot and head_addr qualifies them
+  // with head_valid, so the value that an emptied head keeps is not read.
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load && head_fill),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= storage_head;
   end
 
   assign head_op = head_entry[38:37];

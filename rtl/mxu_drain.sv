@@ -8,6 +8,7 @@ module mxu_drain #(
   input  logic                        rst_n,
   input  logic                        north_rst_n,
   input  logic                        pin_rst_n,
+  input  logic                        scan_en,
   input  logic                        store_grant,
   input  logic [1:0]                  store_core,
   input  logic                        store_bank,
@@ -227,10 +228,40 @@ module mxu_drain #(
     end
   end
 
+  // The address tags take a clock only when their input can change. The
+  // row address changes only after an edge with a row issue or a reset, and
+  // with the grant's multiplexer in a cycle with a row issue, so the first
+  // stage loads in a cycle with a row issue and in the cycle after a row
+  // issue or a reset cycle. Each later stage loads one cycle after the stage
+  // before it. In every other cycle a stage would load the value it holds.
+  logic                  row_issued;
+  logic [STAGES-1:0]     addr_enable;
+
   always_ff @(posedge clk) begin
-    tag_addr[0] <= row_addr;
-    for (int k = 1; k < STAGES; k++) begin
-      tag_addr[k] <= tag_addr[k-1];
+    row_issued <= row_issue || !rst_n;
+    addr_enable[STAGES-1:1] <= addr_enable[STAGES-2:0];
+  end
+
+  assign addr_enable[0] = row_issue || row_issued;
+
+  for (genvar k = 0; k < STAGES; k++) begin : g_addr
+    logic addr_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (addr_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (addr_clk)
+    );
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge addr_clk) begin
+        tag_addr[0] <= row_addr;
+      end
+    end else begin : g_next
+      always_ff @(posedge addr_clk) begin
+        tag_addr[k] <= tag_addr[k-1];
+      end
     end
   end
 
@@ -259,9 +290,55 @@ module mxu_drain #(
     end
   end
 
+  // The merge and the output data take a clock only when their input can
+  // change. A slice's drain data change only in the two cycles after its
+  // request flop was set: they load the row, then the zeros of an idle
+  // cycle. merge_loads[k] is high k + 1 cycles after a cycle with a request
+  // flop set, so the merge loads in the cycles with merge_loads[1] or [2]
+  // and the output data one cycle later. In every other cycle each would
+  // load the value it holds. The flags are set in reset, so both load in
+  // reset and in the first cycles after it.
+  logic [3:0]            merge_loads;
+  logic                  merge_enable;
+  logic                  data_enable;
+
   always_ff @(posedge clk) begin
-    merge_data <= merge_next;
-    l2_st_data <= merge_data;
+    if (!north_rst_n) begin
+      merge_loads <= '1;
+    end else begin
+      merge_loads <= {merge_loads[2:0], |slice_drain_valid};
+    end
+  end
+
+  assign merge_enable = merge_loads[1] || merge_loads[2];
+  assign data_enable = merge_loads[2] || merge_loads[3];
+
+  // One gate a column of each
+  for (genvar j = 0; j < 8; j++) begin : g_merge
+    logic merge_clk;
+    logic data_clk;
+
+    clock_gate u_merge_gate (
+      .clk         (clk),
+      .enable      (merge_enable),
+      .test_enable (scan_en),
+      .gated_clk   (merge_clk)
+    );
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge merge_clk) begin
+      merge_data[32*j +: 32] <= merge_next[32*j +: 32];
+    end
+
+    always_ff @(posedge data_clk) begin
+      l2_st_data[32*j +: 32] <= merge_data[32*j +: 32];
+    end
   end
 
   // Output flops at the north pins

@@ -149,12 +149,45 @@ module mxu_slice #(
   end
 
   // Drain one row, zero when idle
+  // The drain data take a clock in a cycle with a request, to load the row,
+  // and in the cycle after one, to load the zeros that the top's merge ORs
+  // with the other slices. In the cycles between they hold zeros, which is
+  // what they would load. drain_loaded is set in reset, so that the data
+  // load zeros in reset and in the first cycle after it.
+  logic drain_loaded;
+  logic drain_enable;
+
   always_ff @(posedge clk) begin
-    if (drain_valid_q) begin
-      drain_data <= bank_rows[drain_bank_q][drain_row_q];
+    if (!rst_n) begin
+      drain_loaded <= 1'b1;
     end else begin
-      drain_data <= '0;
+      drain_loaded <= drain_valid_q;
     end
+  end
+
+  assign drain_enable = drain_valid_q || drain_loaded;
+
+  // One gate a column, as for the PE banks
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_drain
+    logic        drain_clk;
+    logic [31:0] drain_value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (drain_enable),
+      .test_enable (scan_en),
+      .gated_clk   (drain_clk)
+    );
+
+    always_ff @(posedge drain_clk) begin
+      if (drain_valid_q) begin
+        drain_value <= bank_rows[drain_bank_q][drain_row_q][32*j +: 32];
+      end else begin
+        drain_value <= '0;
+      end
+    end
+
+    assign drain_data[32*j +: 32] = drain_value;
   end
 
   // Tie off the scan chains, which are stitched after placement

@@ -323,6 +323,7 @@ module mxu_top #(
     .rst_n             (south_rst_n),
     .north_rst_n       (north_rst_n),
     .pin_rst_n         (core_rst_n),
+    .scan_en           (scan_en),
     .store_grant       (store_grant),
     .store_core        (store_core),
     .store_bank        (store_bank),
