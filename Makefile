@@ -53,6 +53,8 @@ endef
 
 # Spare cell faults for the floorplan check, each with the item it must fail
 spare_faults := count:spare_count distance:spare_distance tie:spare_ties place:spare_places
+# Faults in the cells that the ring node's clusters take beyond the mix
+spare_faults_mxu_top := extras:spare_units extra_clock:spare_units
 # Outline faults of the levels with a limit on the die's width and height
 outline_faults_mxu_top := width:outline_width height:outline_height
 
@@ -162,7 +164,7 @@ $(1)-check-floorplan-final: $(BUILD)/$(1)/6_final.odb
 	@$$(check_env_$(1)) DEF=$(BUILD)/$(1)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
 
 # The same check must fail on a layout with one pin moved off its edge, and
-# on each of four faults in the spare cells
+# on each fault in the spare cells
 $(1)-check-floorplan-bad: $(BUILD)/$(1)/3_place.odb
 	@echo "$(1): floorplan check on a layout with one pin moved"
 	@mkdir -p $(BUILD)/$(1)/checks
@@ -176,7 +178,7 @@ $(1)-check-floorplan-bad: $(BUILD)/$(1)/3_place.odb
 	else \
 	  tail -5 $(BUILD)/$(1)/checks/moved_pin.log; echo "FAIL  the check stopped without naming the pin"; exit 1; \
 	fi
-	@for case in $(spare_faults); do \
+	@for case in $(spare_faults) $(spare_faults_$(1)); do \
 	  fault=$$$${case%%:*}; item=$$$${case##*:}; \
 	  echo "$(1): floorplan check on a layout with the spare fault $$$$fault"; \
 	  $$(check_env_$(1)) DEF=$(BUILD)/$(1)/3_place.def BAD_DEF=$(BUILD)/$(1)/checks/spare_$$$$fault.def SPARE_FAULT=$$$$fault \

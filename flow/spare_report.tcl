@@ -13,15 +13,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find each cluster's centre and clock
+# Find each cluster's centre and clocks
+# A cluster's unit is the one that spares.tcl seeded it for, if any.
 set centres {}
+set flop_counts {}
+set flop_clocks {}
 set spare_area 0.0
 foreach number [lsort -integer [dict keys $clusters]] {
   set x0 1e30
   set y0 1e30
   set x1 -1e30
   set y1 -1e30
-  set clock ""
+  set clocks {}
+  set unit "no unit"
+  if {[info exists spare_cluster_units] && [dict exists $spare_cluster_units $number]
+      && [dict get $spare_cluster_units $number] ne ""} {
+    set unit [dict get $spare_cluster_units $number]
+  }
   foreach inst [dict get $clusters $number] {
     set box [$inst getBBox]
     set x0 [expr {min($x0, [$box xMin])}]
@@ -31,12 +39,17 @@ foreach number [lsort -integer [dict keys $clusters]] {
     set master [$inst getMaster]
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-      set clock [[$clock_pin getNet] getName]
+    if {$clock_pin ne "NULL"} {
+      set clock [expr {[$clock_pin getNet] eq "NULL" ? "no clock" : [[$clock_pin getNet] getName]}]
+      lappend clocks $clock
+      dict incr flop_counts [list $unit $clock]
+      if {$clock ni $flop_clocks} {
+        lappend flop_clocks $clock
+      }
     }
   }
   dict set centres $number [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] \
-    [expr {($x1 - $x0) / 2.0}] [expr {($y1 - $y0) / 2.0}] $clock]
+    [expr {($x1 - $x0) / 2.0}] [expr {($y1 - $y0) / 2.0}] [lsort $clocks]]
 }
 
 # Find the cells each cluster serves
@@ -84,11 +97,12 @@ puts $file [format "clusters %d, spare cells %d, area %.2f um2" [dict size $clus
 puts $file [format "distance rule %.1f um%s" $spare_distance \
   [expr {$spare_channel_distance ne "" ? [format ", %.1f um in a channel" $spare_channel_distance] : ""}]]
 foreach number [lsort -integer [dict keys $centres]] {
-  lassign [dict get $centres $number] x y half_x half_y clock
+  lassign [dict get $centres $number] x y half_x half_y clocks
   puts $file ""
-  puts $file [format "cluster %02d at (%.2f, %.2f) um, %.2f x %.2f um, serves %d cells, farthest %.2f um, flip-flop on %s" \
+  puts $file [format "cluster %02d at (%.2f, %.2f) um, %.2f x %.2f um, serves %d cells, farthest %.2f um, %s on %s" \
     $number [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {2 * $half_x / $dbu}] [expr {2 * $half_y / $dbu}] \
-    [dict get $served $number] [expr {double([dict get $farthest $number]) / $dbu}] $clock]
+    [dict get $served $number] [expr {double([dict get $farthest $number]) / $dbu}] \
+    [expr {[llength $clocks] > 1 ? "flip-flops" : "flip-flop"}] [expr {[llength $clocks] ? [join $clocks {, }] : "none"}]]
   set units {}
   foreach {unit pattern} $spare_report_units {
     if {[dict exists $unit_counts "$number $unit"]} {
@@ -105,6 +119,27 @@ foreach number [lsort -integer [dict keys $centres]] {
     puts $file [format "  %-22s %-22s (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
       [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   }
+}
+
+# Count the spare flip-flops by unit and clock
+set flop_clocks [lsort $flop_clocks]
+set flop_units [lsort -unique [lmap key [dict keys $flop_counts] {lindex $key 0}]]
+set lines [list [format "%-20s %s %8s" unit [join [lmap clock $flop_clocks {format %8s $clock}] " "] total]]
+foreach unit $flop_units {
+  set counts [lmap clock $flop_clocks {
+    expr {[dict exists $flop_counts [list $unit $clock]] ? [dict get $flop_counts [list $unit $clock]] : 0}
+  }]
+  lappend lines [format "%-20s %s %8d" $unit [join [lmap count $counts {format %8d $count}] " "] [::tcl::mathop::+ 0 {*}$counts]]
+}
+set totals [lmap clock $flop_clocks {
+  ::tcl::mathop::+ 0 {*}[lmap {key count} $flop_counts {expr {[lindex $key 1] eq $clock ? $count : 0}}]
+}]
+lappend lines [format "%-20s %s %8d" total [join [lmap count $totals {format %8d $count}] " "] [::tcl::mathop::+ 0 {*}$totals]]
+puts $file ""
+puts $file "spare flip-flops by unit and clock"
+foreach line $lines {
+  puts $file "  $line"
+  puts "spares: $line"
 }
 close $file
 puts [format "spares: %d clusters, %.2f um2, report in %s" [dict size $clusters] $spare_area $results/3_place_spares.rpt]

@@ -150,29 +150,87 @@ proc overlaps {x0 y0 x1 y1 boxes} {
   }
   return 0
 }
+proc clear_at {x y half_x} {
+  global half_y first_row_y row_height spare_rows keepouts channels htree hold_spares dbu
+  set x0 [expr {$x - $half_x}]
+  set y0 [expr {$y - $half_y}]
+  set x1 [expr {$x + $half_x}]
+  set y1 [expr {$y + $half_y}]
+  set rows_y0 [expr {$first_row_y + int(round((double($y) - $half_y - $first_row_y) / $row_height)) * $row_height}]
+  expr {![overlaps $x0 $y0 $x1 $y1 $keepouts]
+    && ![overlaps [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}] [concat $channels $htree]]
+    && !($hold_spares && [meets_fixed [expr {$x0 - $dbu}] $rows_y0 [expr {$x1 + $dbu}] [expr {$rows_y0 + $spare_rows * $row_height}]])}
+}
 set step [expr {2 * $row_height}]
 set free {}
 for {set y [expr {[$core yMin] + $half_y + $row_height}]} {$y <= [$core yMax] - $half_y - $row_height} {incr y $step} {
   for {set x [expr {[$core xMin] + $half_x + $site_width}]} {$x <= [$core xMax] - $half_x - $site_width} {incr x $step} {
-    set x0 [expr {$x - $half_x}]
-    set y0 [expr {$y - $half_y}]
-    set x1 [expr {$x + $half_x}]
-    set y1 [expr {$y + $half_y}]
-    set rows_y0 [expr {$first_row_y + int(round((double($y) - $half_y - $first_row_y) / $row_height)) * $row_height}]
-    if {![overlaps $x0 $y0 $x1 $y1 $keepouts]
-        && ![overlaps [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}] [concat $channels $htree]]
-        && !($hold_spares && [meets_fixed [expr {$x0 - $dbu}] $rows_y0 [expr {$x1 + $dbu}] [expr {$rows_y0 + $spare_rows * $row_height}]])} {
+    if {[clear_at $x $y $half_x]} {
       lappend free $x $y
     }
   }
 }
 puts "spares: [expr {[llength $free] / 2}] free centres, [llength $channels] channels, [llength $htree] H-tree boxes"
 
-proc nearest_free {x y} {
+# Read the extra cells of the units
+# The clusters of a unit in spare_unit_mix take its cells beyond the mix,
+# and are wider, so they stand only at the free centres that clear their
+# own width. A spare flip-flop whose role spare_role_clocks names is tied to
+# that clock port, whatever the vote of the registers around it.
+set unit_mix {}
+set unit_half_x {}
+set unit_free {}
+set role_clocks {}
+if {[info exists spare_role_clocks]} {
+  foreach {role port} $spare_role_clocks {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "spares: no clock port $port for the role $role"
+    }
+    dict set role_clocks $role [[$bterm getNet] getName]
+  }
+}
+if {[info exists spare_unit_mix]} {
+  set mix_roles [lmap {role master_name count} $spare_mix {set role}]
+  foreach {unit entries} $spare_unit_mix {
+    if {![dict exists $spare_units $unit]} {
+      error "spares: extra cells for $unit, which is not in spare_units"
+    }
+    set width $cluster_width
+    set extras {}
+    foreach {role master_name count} $entries {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+      }
+      if {$role in $mix_roles || [string match tie_* $role]} {
+        error "spares: the extra role $role of $unit is a role of the mix"
+      }
+      for {set index 1} {$index <= $count} {incr index} {
+        lappend extras [list ${role}_$index $master]
+        set width [expr {$width + [$master getWidth]}]
+      }
+    }
+    set unit_width [expr {($width / $spare_rows + 4 * $site_width) / 2}]
+    dict set unit_mix $unit $extras
+    dict set unit_half_x $unit $unit_width
+    dict set unit_free $unit [concat {*}[lmap {x y} $free {
+      if {![clear_at $x $y $unit_width]} continue
+      list $x $y
+    }]]
+    puts [format "spares: %s takes %d cells beyond the mix, %d free centres for its clusters" $unit [llength $extras] \
+      [expr {[llength [dict get $unit_free $unit]] / 2}]]
+  }
+}
+
+proc nearest_free {x y {centres ""}} {
   global free
+  if {$centres eq ""} {
+    set centres $free
+  }
   set best {}
   set best_distance 1e30
-  foreach {fx fy} $free {
+  foreach {fx fy} $centres {
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$distance < $best_distance} {
       set best [list $fx $fy]
@@ -207,9 +265,9 @@ foreach inst [$block getInsts] {
 set cell_count [llength $xs]
 set distances [lrepeat $cell_count 1e30]
 
-proc add_cluster {x y {pattern ""}} {
+proc add_cluster {x y {pattern ""} {unit ""}} {
   global clusters xs ys distances cell_count
-  lappend clusters [list $x $y $pattern]
+  lappend clusters [list $x $y $pattern $unit]
   for {set i 0} {$i < $cell_count} {incr i} {
     set distance [expr {abs([lindex $xs $i] - $x) + abs([lindex $ys $i] - $y)}]
     if {$distance < [lindex $distances $i]} {
@@ -218,15 +276,22 @@ proc add_cluster {x y {pattern ""}} {
   }
 }
 
-proc nearest_apart {x y} {
-  global free clusters half_x half_y dbu
+proc nearest_apart {x y {unit ""}} {
+  global free clusters half_x half_y dbu unit_free unit_half_x
+  set centres $free
+  set own_half_x $half_x
+  if {[dict exists $unit_free $unit]} {
+    set centres [dict get $unit_free $unit]
+    set own_half_x [dict get $unit_half_x $unit]
+  }
   set best {}
   set best_distance 1e30
-  foreach {fx fy} $free {
+  foreach {fx fy} $centres {
     set apart 1
     foreach cluster $clusters {
-      lassign $cluster cx cy
-      if {abs($fx - $cx) < 2 * $half_x + $dbu && abs($fy - $cy) < 2 * $half_y + $dbu} {
+      lassign $cluster cx cy pattern other
+      set other_half_x [expr {[dict exists $unit_half_x $other] ? [dict get $unit_half_x $other] : $half_x}]
+      if {abs($fx - $cx) < $own_half_x + $other_half_x + $dbu && abs($fy - $cy) < 2 * $half_y + $dbu} {
         set apart 0
         break
       }
@@ -241,11 +306,14 @@ proc nearest_apart {x y} {
 }
 
 # Seed a cluster at each unit where fixes are likely
-# A seed that falls within half the distance of an earlier one is left out.
-# A unit that takes more than one cluster gets the others at the nearest
-# free centres clear of every cluster placed so far.
+# A seed that falls within half the distance of an earlier one is left out,
+# unless its unit takes extra cells, in which case it moves to the nearest
+# free centre clear of the earlier clusters. A unit that takes more than one
+# cluster gets the others at the nearest free centres clear of every
+# cluster placed so far.
 set clusters {}
 foreach {unit pattern} $spare_units {
+  set widened [dict exists $unit_mix $unit]
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -259,7 +327,8 @@ foreach {unit pattern} $spare_units {
   if {!$count} {
     error "spares: no cell of unit $unit ($pattern)"
   }
-  lassign [nearest_free [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] x y
+  lassign [nearest_free [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] \
+    [expr {$widened ? [dict get $unit_free $unit] : ""}]] x y
   set close 0
   foreach cluster $clusters {
     lassign $cluster other_x other_y
@@ -267,8 +336,12 @@ foreach {unit pattern} $spare_units {
       set close 1
     }
   }
+  if {$close && $widened} {
+    lassign [nearest_apart $x $y $unit] x y
+    set close 0
+  }
   if {!$close} {
-    add_cluster $x $y $pattern
+    add_cluster $x $y $pattern $unit
   }
   puts [format "spares: %s, %d cells, seed at (%.2f, %.2f)%s" $unit $count [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
     [expr {$close ? " served by an earlier seed" : ""}]]
@@ -277,8 +350,8 @@ foreach {unit pattern} $spare_units {
     set wanted [dict get $spare_unit_clusters $unit]
   }
   for {set extra 1} {$extra < $wanted} {incr extra} {
-    lassign [nearest_apart $x $y] x y
-    add_cluster $x $y
+    lassign [nearest_apart $x $y $unit] x y
+    add_cluster $x $y "" $unit
     puts [format "spares: %s, cluster %d at (%.2f, %.2f)" $unit [expr {$extra + 1}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
@@ -441,9 +514,9 @@ if {[llength $clusters] > $spare_max_clusters} {
 # Clusters are read in bands 10 um high, west to east in each.
 set band [expr {10 * $dbu}]
 set clusters [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lmap cluster $clusters {
-  lassign $cluster x y pattern
-  list [expr {$y / $band}] $x $y $pattern
-}]]] {lrange $entry 1 3}]
+  lassign $cluster x y pattern unit
+  list [expr {$y / $band}] $x $y $pattern $unit
+}]]] {lrange $entry 1 4}]
 
 # Find the clock nets of the domains
 # A register's domain is the port whose net reaches its clock pin, directly
@@ -517,10 +590,18 @@ proc clear_of_fixed {x y width} {
 # Make and place the clusters
 # The cells of a cluster share its rows, widest first into the emptiest row.
 set number 0
+set spare_cluster_units {}
+set extra_cells 0
 foreach cluster $clusters {
   incr number
-  lassign $cluster centre_x centre_y pattern
+  lassign $cluster centre_x centre_y pattern unit
   set prefix [format "spare_c%02d" $number]
+  dict set spare_cluster_units $number $unit
+  set cluster_mix $mix
+  if {[dict exists $unit_mix $unit]} {
+    set cluster_mix [concat $mix [dict get $unit_mix $unit]]
+    incr extra_cells [llength [dict get $unit_mix $unit]]
+  }
 
   set votes {}
   foreach {x y port_net name} $registers {
@@ -543,7 +624,7 @@ foreach cluster $clusters {
   set placed [lrepeat $spare_rows {}]
   foreach entry [lsort -decreasing -command {apply {{a b} {
     expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}
-  }}} $mix] {
+  }}} $cluster_mix] {
     set least 0
     for {set row 1} {$row < $spare_rows} {incr row} {
       if {[lindex $fill $row] < [lindex $fill $least]} {
@@ -574,15 +655,24 @@ foreach cluster $clusters {
       lappend spares $inst
     }
   }
+  set forced {}
   foreach inst $spares {
     set role [string range [$inst getName] [string length ${prefix}_] end]
+    set role_clock $clock_net
+    set role_forced [dict exists $role_clocks [regsub {_[0-9]+$} $role ""]]
+    if {$role_forced} {
+      set role_clock [dict get $role_clocks [regsub {_[0-9]+$} $role ""]]
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
       if {$role eq "tie_lo" && [$mterm getIoType] eq "OUTPUT"} {
         $iterm connect $tie_net
       } elseif {[$mterm getName] eq "CLK"} {
-        $iterm connect [$block findNet $clock_net]
+        $iterm connect [$block findNet $role_clock]
+        if {$role_forced} {
+          lappend forced "$role on $role_clock"
+        }
       } elseif {[$mterm getIoType] eq "INPUT"} {
         $iterm connect $tie_net
       }
@@ -593,12 +683,17 @@ foreach cluster $clusters {
   # The flip-flop is marked once the clock tree stands, since the tree
   # builder stops on a sink that is marked.
   foreach inst $spares {
-    if {![string match ${prefix}_flop* [$inst getName]]} {
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
       set_dont_touch [get_cells [$inst getName]]
     }
   }
   set_dont_touch [get_nets [$tie_net getName]]
-  puts [format "spares: %s at (%.2f, %.2f), %d cells, flip-flop on %s" $prefix [expr {double($centre_x) / $dbu}] \
-    [expr {double($centre_y) / $dbu}] [llength $spares] $clock_net]
+  set extras ""
+  if {[dict exists $unit_mix $unit]} {
+    set extras [format ", %d cells of the %s beyond the mix%s" [llength [dict get $unit_mix $unit]] $unit \
+      [expr {[llength $forced] ? ", [join $forced {, }]" : ""}]]
+  }
+  puts [format "spares: %s at (%.2f, %.2f), %d cells, flip-flop on %s%s" $prefix [expr {double($centre_x) / $dbu}] \
+    [expr {double($centre_y) / $dbu}] [llength $spares] $clock_net $extras]
 }
-puts "spares: [llength $clusters] clusters of [llength $mix] cells"
+puts "spares: [llength $clusters] clusters of [llength $mix] cells[expr {$extra_cells ? ", $extra_cells cells beyond the mix" : ""}]"

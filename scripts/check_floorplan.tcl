@@ -325,7 +325,8 @@ report chains [expr {![llength $broken] && !$loose && $longest < [dict get $targ
 
 # Spare cells
 # Clusters go by the number in their names. A full cluster holds the whole
-# mix within 1.5 um of its centre.
+# mix within 1.5 um of its centre. The cells that a unit's clusters take
+# beyond the mix are checked with the units below.
 set mix [dict create]
 foreach {role master count} $spare_mix {
   dict set mix $role [list $master $count]
@@ -333,6 +334,13 @@ foreach {role master count} $spare_mix {
 dict set mix tie_lo [list $spare_tie_low 1]
 dict set mix tie_hi [list $spare_tie_high 1]
 set mix_size [::tcl::mathop::+ {*}[lmap {role entry} $mix {lindex $entry 1}]]
+set unit_mix [expr {[info exists spare_unit_mix] ? $spare_unit_mix : {}}]
+set extra_masters [dict create]
+foreach {unit entries} $unit_mix {
+  foreach {role master count} $entries {
+    dict set extra_masters $role $master
+  }
+}
 set clusters {}
 set stray {}
 foreach inst [$block getInsts] {
@@ -347,6 +355,9 @@ set full {}
 set partial {}
 set spare_area 0.0
 set spare_cells 0
+set cluster_centres {}
+set extra_counts {}
+set extra_cells 0
 dict for {number insts} $clusters {
   set counts {}
   set x0 1e30
@@ -357,6 +368,9 @@ dict for {number insts} $clusters {
     regexp {^spare_c[0-9]+_([a-z0-9_]+?)(_[0-9]+)?$} [$inst getName] -> role
     if {[dict exists $mix $role] && [[$inst getMaster] getName] eq [lindex [dict get $mix $role] 0]} {
       dict incr counts $role
+    } elseif {[dict exists $extra_masters $role] && [[$inst getMaster] getName] eq [dict get $extra_masters $role]} {
+      dict incr extra_counts "$number $role"
+      incr extra_cells
     } else {
       lappend stray [$inst getName]
     }
@@ -369,6 +383,7 @@ dict for {number insts} $clusters {
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr spare_cells
   }
+  dict set cluster_centres $number [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   set whole 1
   dict for {role entry} $mix {
     if {![dict exists $counts $role] || [dict get $counts $role] < [lindex $entry 1]} {
@@ -391,10 +406,102 @@ while {[gets $file line] >= 0} {
 close $file
 set share [expr {$synth_cells ? 100.0 * $spare_cells / $synth_cells : 0}]
 report spare_count [expr {[dict size $full] > 0 && ![llength $partial] && ![llength $stray] && $share >= 1.0 && $share <= 3.0}] \
-  [format "%d full clusters of %d cells, %d spare cells of %.2f um2, %.2f%% of the %d synthesized cells (planned 1 to 3%%)%s%s" \
-  [dict size $full] $mix_size $spare_cells $spare_area $share $synth_cells \
+  [format "%d full clusters of %d cells%s, %d spare cells of %.2f um2, %.2f%% of the %d synthesized cells (planned 1 to 3%%)%s%s" \
+  [dict size $full] $mix_size [expr {$extra_cells ? ", $extra_cells cells beyond the mix" : ""}] $spare_cells $spare_area $share $synth_cells \
   [expr {[llength $partial] ? ", clusters not whole or spread: [lrange $partial 0 5]" : ""}] \
   [expr {[llength $stray] ? ", cells outside the mix: [lrange $stray 0 5]" : ""}]]
+
+# Extra cells of the units
+# A unit's clusters are the ones nearest the centre of its cells, as many as
+# spare_unit_clusters gives it. Each must hold the unit's extra cells, each
+# extra flip-flop must be clocked from the port that spare_role_clocks
+# names for its role, through buffers at most, and no other cluster may
+# hold them.
+proc clock_port {net} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set net NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+if {[dict size $unit_mix]} {
+  set role_clocks [expr {[info exists spare_role_clocks] ? $spare_role_clocks : {}}]
+  set lacking {}
+  set text {}
+  set owned {}
+  foreach {unit entries} $unit_mix {
+    set cells_x 0.0
+    set cells_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE" || ![regexp [dict get $spare_units $unit] [string map {\\ {}} [$inst getName]]]} continue
+      set box [$inst getBBox]
+      set cells_x [expr {$cells_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set cells_y [expr {$cells_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {!$count} {
+      lappend lacking "$unit has no cells"
+      continue
+    }
+    set wanted [expr {[info exists spare_unit_clusters] && [dict exists $spare_unit_clusters $unit] ? [dict get $spare_unit_clusters $unit] : 1}]
+    set ranked [lsort -real -index 1 [lmap {number centre} $cluster_centres {
+      lassign $centre x y
+      list $number [expr {abs($x - $cells_x / $count) + abs($y - $cells_y / $count)}]
+    }]]
+    set numbers [lsort [lmap entry [lrange $ranked 0 [expr {$wanted - 1}]] {lindex $entry 0}]]
+    foreach number $numbers {
+      dict lappend owned $number $unit
+      foreach {role master role_count} $entries {
+        set found [expr {[dict exists $extra_counts "$number $role"] ? [dict get $extra_counts "$number $role"] : 0}]
+        if {$found < $role_count} {
+          lappend lacking "cluster $number of the $unit holds $found of $role_count $role"
+        }
+        if {[dict exists $role_clocks $role]} {
+          for {set index 1} {$index <= $role_count} {incr index} {
+            set inst [$block findInst spare_c${number}_${role}_$index]
+            if {$inst eq "NULL"} continue
+            set pin [$inst findITerm CLK]
+            set port [expr {$pin eq "NULL" || [$pin getNet] eq "NULL" ? "" : [clock_port [$pin getNet]]}]
+            if {$port ne [dict get $role_clocks $role]} {
+              lappend lacking "[$inst getName] clocked from [expr {$port eq "" ? "no port" : $port}], not [dict get $role_clocks $role]"
+            }
+          }
+        }
+      }
+    }
+    lappend text "$unit in clusters [join $numbers { and }] with [join [lmap {role master role_count} $entries {
+      format "%d %s%s" $role_count $role [expr {[dict exists $role_clocks $role] ? " on [dict get $role_clocks $role]" : ""}]
+    }] {, }] each"
+  }
+  dict for {key found} $extra_counts {
+    lassign $key number role
+    set allowed 0
+    if {[dict exists $owned $number]} {
+      foreach unit [dict get $owned $number] {
+        foreach {entry_role master role_count} [dict get $unit_mix $unit] {
+          if {$entry_role eq $role && $found <= $role_count} {
+            set allowed 1
+          }
+        }
+      }
+    }
+    if {!$allowed} {
+      lappend lacking "cluster $number holds $found $role outside its units' share"
+    }
+  }
+  report spare_units [expr {![llength $lacking]}] \
+    [expr {[llength $lacking] ? [join [lrange $lacking 0 5] {, }] : [join $text {, }]}]
+}
 
 # Channels and the H-tree's path
 # The channels are the gaps between blocks that stand one above the other,

@@ -402,7 +402,23 @@ def sinks(design):
     return result
 
 
+# Body of a braced setting, or None where the settings have none
+def braced_setting(text, name):
+    start = re.search(rf"^set {name} \{{", text, re.M)
+    if not start:
+        return None
+    depth = 1
+    index = start.end()
+    while depth:
+        if index >= len(text):
+            raise ValueError(f"{name} has no closing brace")
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    return text[start.end():index - 1]
+
+
 # Spare mix of the level, from its settings
+# The roles that units take beyond the mix count as roles of their own.
 def read_spare_mix(path):
     text = open(path).read()
     match = re.search(r"set spare_mix \{(.*?)\}", text, re.S)
@@ -412,6 +428,16 @@ def read_spare_mix(path):
     for line in match.group(1).strip().splitlines():
         role, master, _ = line.split()
         masters[role] = master
+    unit_mix = braced_setting(text, "spare_unit_mix")
+    if unit_mix is not None:
+        for unit, entries in re.findall(r'("[^"]*"|\S+)\s*\{([^{}]*)\}', unit_mix):
+            fields = entries.split()
+            if not fields or len(fields) % 3:
+                raise ValueError(f"{path}: can't read the extra cells of {unit}")
+            for role, master in zip(fields[0::3], fields[1::3]):
+                if masters.get(role, master) != master:
+                    raise ValueError(f"{path}: role {role} of {unit} names {master}, not {masters[role]}")
+                masters[role] = master
     for role, name in (("tie_hi", "spare_tie_high"), ("tie_lo", "spare_tie_low")):
         found = re.search(rf"set {name} (\S+)", text)
         if not found:

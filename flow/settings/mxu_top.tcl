@@ -151,6 +151,17 @@ set spare_units {
 # ten of the fifteen cells of its only cluster, and left the drain and slot
 # cells around it without an AND term in reach.
 set spare_unit_clusters {"ring node" 2}
+# Each ring node cluster also takes a ring_clk flip-flop and an AO22 beyond
+# the mix. The metal-only fix of release 4.1 used the top's only ring_clk
+# spare flip-flop and the AO22s around the node, so a further fix in the
+# ring domain would have needed new base layers.
+set spare_unit_mix {
+  "ring node" {
+    ring_flop SDFHx1_ASAP7_75t_R 1
+    ring_ao22 AO22x1_ASAP7_75t_L 1
+  }
+}
+set spare_role_clocks {ring_flop ring_clk}
 # The queues' flops pack the south band, where legalizing the spares with
 # the other cells spread a cluster to 3.5 um. The spares are held where
 # they are placed, and the other cells move around them.

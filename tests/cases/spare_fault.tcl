@@ -3,7 +3,10 @@
 # SPARE_FAULT names the fault: count removes one spare of the first
 # cluster, distance moves every cluster onto the first, tie frees one spare
 # input from its tie, and place moves the first cluster into a channel, or
-# into a keep-out where the level has no channel.
+# into a keep-out where the level has no channel. On a level whose units
+# take cells beyond the mix, extras removes them from the last cluster that
+# holds them, and extra_clock moves the clock pin of its first extra
+# flip-flop to the net of another clock port.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -80,6 +83,57 @@ switch $::env(SPARE_FAULT) {
     lassign [[$block findInst $first] getLocation] x y
     move_cluster $cluster [expr {[lindex $target 0] - $x}] [expr {[lindex $target 1] - $y}]
     puts "moved $cluster into a [lindex $target 2]"
+  }
+  extras -
+  extra_clock {
+    source flow/settings/$::env(LEVEL).tcl
+    if {![info exists spare_unit_mix]} {
+      error "spare_fault: $::env(LEVEL) takes no cells beyond the mix"
+    }
+    set roles {}
+    foreach {unit entries} $spare_unit_mix {
+      foreach {role master count} $entries {
+        lappend roles $role
+      }
+    }
+    set extras [lsearch -all -inline -regexp $spares "^spare_c\[0-9\]+_([join $roles |])_\[0-9\]+\$"]
+    if {![llength $extras]} {
+      error "spare_fault: no cells beyond the mix in $::env(DEF)"
+    }
+    regexp {^(spare_c[0-9]+)_} [lindex $extras end] -> last
+    if {$::env(SPARE_FAULT) eq "extras"} {
+      set removed [lsearch -all -inline $extras ${last}_*]
+      foreach name $removed {
+        odb::dbInst_destroy [$block findInst $name]
+      }
+      puts "removed $removed"
+    } else {
+      set flop ""
+      foreach name [lsearch -all -inline $extras ${last}_*] {
+        set pin [[$block findInst $name] findITerm CLK]
+        if {$flop eq "" && $pin ne "NULL"} {
+          set flop $name
+        }
+      }
+      if {$flop eq ""} {
+        error "spare_fault: no extra flip-flop in $last"
+      }
+      set pin [[$block findInst $flop] findITerm CLK]
+      set other ""
+      foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$other eq "" && $net ne "NULL" && $net ne [$pin getNet] && [$bterm getIoType] eq "INPUT"
+            && [string match *clk* [$bterm getName]]} {
+          set other $net
+        }
+      }
+      if {$other eq ""} {
+        error "spare_fault: no other clock port for $flop"
+      }
+      $pin disconnect
+      $pin connect $other
+      puts "moved $flop/CLK to [$other getName]"
+    }
   }
   default {
     error "spare_fault: unknown fault $::env(SPARE_FAULT)"
