@@ -203,9 +203,9 @@ set htree_tree_ndr full
 # The placement estimate misses part of the extracted wire and the slower
 # edge that a tap or a slice delay buffer gives the slice's clock pin. The
 # flat offset came out this much below the script's raw estimate on
-# land-r1, the first routed top of the landscape outline (release 3.0's
-# gate-r2 gave -11.7 ps at SS and -4.8 ps at FF).
-set htree_estimate_bias {slow -5.2 fast -3.0}
+# power-r1, the first routed top with the register gates of release 4.2
+# (land-r1 gave -5.2 ps at SS and -3.0 ps at FF).
+set htree_estimate_bias {slow -3.9 fast -1.6}
 set htree_trunk_layers M7
 set htree_layers M6-M7
 set htree_tap_gap 1.0
