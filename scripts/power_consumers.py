@@ -24,7 +24,7 @@ UNITS = {
         ("memory clock gates", r"^g_memory\[\d+\]\.u_memory\.u_(read|write)_gate\."),
         ("memories", r"^g_memory\[\d+\]\.u_memory\.u_macro"),
         ("spill and fill", r"^(u_swap\.|swap_\w+_q\b)"),
-        ("drain", r"^drain_"),
+        ("drain", r"^(drain_|g_drain\[)"),
         ("operand inputs", r"^op_\w+_q\b"),
         ("clock tree", r"^(clkbuf|clkload|memory_clock)"),
         ("scan", r"^scan_"),
