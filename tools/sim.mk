@@ -138,3 +138,56 @@ bench-netlist: $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
 	  test "$$result" = "BENCH PASS" || status=1; \
 	done; \
 	exit $$status
+
+# Lockstep run of the reference RTL and the working RTL at the top's pins
+# The reference is read from its commit and renamed at run time, so that
+# both releases elaborate in one simulation with the same inputs.
+LOCKSTEP_DIR      = $(BUILD)/lockstep
+LOCKSTEP_COMMIT   := 4801c55a1d40e3b6950ad30164e34a1f24af5ef1
+LOCKSTEP_SEED     ?= 1
+LOCKSTEP_CYCLES   ?= 300000
+LOCKSTEP_BENCH    := tests/lockstep/tb_lockstep.sv
+LOCKSTEP_WORKING  := $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_64x64.sv
+LOCKSTEP_POPPY    := poppy sim --top tb_lockstep --timescale 1ns/1ps --threads 4 --build-threads 4
+# Mutants, each with the port that must differ where one is named
+LOCKSTEP_MUTANTS  := merge_enable:l2_st_data drain_enable buffer_enable
+
+# Simulate both releases: $(1) name, $(2) working files, $(3) log
+# Progress lines of the bench are shown as they come, and the exit status
+# is kept for the verdict.
+define lockstep_simulate
+	echo "lockstep: $(1): seed $(LOCKSTEP_SEED), $(LOCKSTEP_CYCLES) cycles, against $(LOCKSTEP_COMMIT)"; \
+	start=$$(date +%s); \
+	{ $(LOCKSTEP_POPPY) -f $(LOCKSTEP_DIR)/reference/files.f $(2) $(BENCH_CELL_MODELS) $(LOCKSTEP_BENCH) \
+	    +seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_CYCLES) +period_ns=$(BENCH_PERIOD_NS) \
+	    && echo 0 > $(3).status || echo $$? > $(3).status; } \
+	  2>&1 | tee $(3) | { grep --line-buffered -E '^(cycle [0-9]+: |first mismatch|MISMATCH)' || true; } \
+	  | sed -u "s/^/lockstep: $(1): /"; \
+	echo "lockstep: $(1): simulated in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: lockstep lockstep-bad lockstep-reference
+
+lockstep-reference:
+	@mkdir -p $(LOCKSTEP_DIR)
+	@$(PYTHON) scripts/lockstep.py reference --commit $(LOCKSTEP_COMMIT) --bench $(LOCKSTEP_BENCH) \
+	  --out $(LOCKSTEP_DIR)/reference
+
+# Pass only on LOCKSTEP PASS with no mismatch, and show assertion failures as notes
+lockstep: lockstep-reference
+	@$(call lockstep_simulate,rtl,$(LOCKSTEP_WORKING),$(LOCKSTEP_DIR)/lockstep.log)
+	@$(PYTHON) scripts/lockstep.py verdict --name "lockstep rtl" --expect pass \
+	  --log $(LOCKSTEP_DIR)/lockstep.log --status $$(cat $(LOCKSTEP_DIR)/lockstep.log.status)
+
+# The same run on each mutant of the working RTL, which must end in LOCKSTEP FAIL
+lockstep-bad: lockstep-reference
+	@status=0; \
+	for entry in $(LOCKSTEP_MUTANTS); do \
+	  mutant=$${entry%%:*}; port=$${entry#$$mutant}; port=$${port#:}; \
+	  out=$(LOCKSTEP_DIR)/mutant_$$mutant; \
+	  $(PYTHON) scripts/lockstep.py mutant --name $$mutant --out $$out || { status=1; continue; }; \
+	  $(call lockstep_simulate,$$mutant,-f $$out/files.f,$$out/lockstep.log); \
+	  $(PYTHON) scripts/lockstep.py verdict --name "lockstep-bad $$mutant" --expect fail $${port:+--port $$port} \
+	    --log $$out/lockstep.log --status $$(cat $$out/lockstep.log.status) || status=1; \
+	done; \
+	exit $$status
