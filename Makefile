@@ -269,7 +269,7 @@ ci:
 # Every step runs, whatever came before, and the summary counts them. Each
 # testbench runs before the target check that reads its figures.
 SIGNOFF_STEPS := bench bench-stalls-mutant xcheck lockstep lockstep-bad mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad power-groups \
-  power-consumers power-consumers-bad xcheck-netlist bench-netlist \
+  power-consumers power-consumers-bad power-pins power-pins-bad xcheck-netlist bench-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
   flat-timing flat-timing-bad grant-slack slice-budgets slice-budgets-bad \
@@ -413,6 +413,46 @@ power-consumers-bad:
 	else \
 	  tail -3 $$work/report.log; echo "FAIL  the report stopped without naming line $$line"; exit 1; \
 	fi
+
+# Register power by pin of each level, from its sign-off run
+.PHONY: power-pins power-pins-bad
+POWER_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+power_pins = LEVEL=$(1) SIGNOFF_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(3) $(POWER_OPENROAD) scripts/register_pins.tcl
+
+power-pins:
+	@mkdir -p $(BUILD)/signoff
+	@for level in $(LEVELS); do \
+	  $(call power_pins,$$level,$(BUILD)/signoff/$$level,$(BUILD)/signoff/power_pins_$$level.txt) \
+	    2>&1 | tee $(BUILD)/signoff/power_pins_$$level.log | grep -E "^(pins:|FAIL|Error)" | grep -v "table written" \
+	    || { echo "FAIL  $$level: register power by pin stopped"; exit 1; }; \
+	  echo; cat $(BUILD)/signoff/power_pins_$$level.txt; echo; \
+	done
+
+# The same table must stop on a slice folder without activity, on a slice
+# activity without the clock pins of its drain registers, and on the top's
+# groups read from a slice folder
+power-pins-bad:
+	@work=$$(mktemp -d); trap 'rm -rf "$$work"' EXIT; \
+	source=$$(realpath $(BUILD)/signoff/mxu_slice); \
+	mkdir -p $$work/no_activity $$work/no_clock/activity; \
+	for folder in layout parasitics power; do \
+	  ln -s $$source/$$folder $$work/no_activity/$$folder; ln -s $$source/$$folder $$work/no_clock/$$folder; \
+	done; \
+	awk '!(index($$0, "drain_") && index($$0, ".CLK)"))' $$source/activity/activity.tcl > $$work/no_clock/activity/activity.tcl; \
+	status=0; \
+	for case in "mxu_slice:no_activity:inputs: no file" "mxu_slice:no_clock:activity: 256 pins of Drain data" \
+	    "mxu_top:no_clock:groups: Drain merge data matches no flop"; do \
+	  level=$${case%%:*}; rest=$${case#*:}; folder=$${rest%%:*}; expected=$${rest#*:}; \
+	  echo "$$level: register power by pin from the slice folder $$folder"; \
+	  if $(call power_pins,$$level,$$work/$$folder,$$work/table.txt) > $$work/$$folder.log 2>&1; then \
+	    echo "FAIL  the table passed the folder $$folder as $$level"; status=1; \
+	  elif grep -qF "FAIL  $$expected" $$work/$$folder.log; then \
+	    grep "^FAIL" $$work/$$folder.log; echo "PASS  the table stopped on the folder $$folder"; \
+	  else \
+	    tail -3 $$work/$$folder.log; echo "FAIL  the table stopped without the line FAIL  $$expected"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Protocol models, outside CI
 model:
