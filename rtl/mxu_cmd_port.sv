@@ -137,8 +137,11 @@ module mxu_cmd_port (
   // Each entry takes a clock only when it loads: a push into it or a pop
   // that shifts the buffer. It holds its value in every other cycle, as the
   // multiplexer did before.
+  // Each entry is a register of its own, since entries on separate gated
+  // clocks in one array would be read as a memory.
   for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : g_buffer
-    logic buffer_clk;
+    logic                  buffer_clk;
+    logic [ENTRY_BITS-1:0] entry_value;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -149,11 +152,13 @@ module mxu_cmd_port (
 
     always_ff @(posedge buffer_clk) begin
       if (in_valid && push_index == 3'(k)) begin
-        buffer_entry[k] <= in_entry;
+        entry_value <= in_entry;
       end else begin
-        buffer_entry[k] <= buffer_entry[(k + 1) % BUFFER_DEPTH];
+        entry_value <= buffer_entry[(k + 1) % BUFFER_DEPTH];
       end
     end
+
+    assign buffer_entry[k] = entry_value;
   end
 
   always_ff @(posedge clk) begin

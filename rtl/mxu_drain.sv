@@ -244,8 +244,11 @@ module mxu_drain #(
 
   assign addr_enable[0] = row_issue || row_issued;
 
+  // Each stage is a register of its own, since stages on separate gated
+  // clocks in one array would be read as a memory.
   for (genvar k = 0; k < STAGES; k++) begin : g_addr
-    logic addr_clk;
+    logic        addr_clk;
+    logic [31:0] addr_value;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -254,15 +257,11 @@ module mxu_drain #(
       .gated_clk   (addr_clk)
     );
 
-    if (k == 0) begin : g_first
-      always_ff @(posedge addr_clk) begin
-        tag_addr[0] <= row_addr;
-      end
-    end else begin : g_next
-      always_ff @(posedge addr_clk) begin
-        tag_addr[k] <= tag_addr[k-1];
-      end
+    always_ff @(posedge addr_clk) begin
+      addr_value <= k == 0 ? row_addr : tag_addr[k == 0 ? 0 : k-1];
     end
+
+    assign tag_addr[k] = addr_value;
   end
 
   always_ff @(posedge clk) begin

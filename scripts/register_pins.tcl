@@ -23,9 +23,9 @@ set levels {
   mxu_top {
     merge_data registers {Drain merge data} {^u_drain\.merge_data\[}
     store_data registers {Drain L2 store data} {^u_drain\.l2_st_data\[}
-    tag_address registers {Drain tag addresses} {^u_drain\.tag_addr\[}
+    tag_address registers {Drain tag addresses} {^u_drain\.(tag_addr\[|g_addr\[\d+\]\.addr_value\[)}
     in_entry registers {Port input entries} {^g_port\[\d+\]\.u_port\.in_entry\[}
-    buffer_entry registers {Port buffer entries} {^g_port\[\d+\]\.u_port\.buffer_entry\[}
+    buffer_entry registers {Port buffer entries} {^g_port\[\d+\]\.u_port\.(buffer_entry\[|g_buffer\[\d+\]\.entry_value\[)}
     head_entry registers {Port head entries} {^g_port\[\d+\]\.u_port\.head_entry\[}
     merge_gate gates {Drain merge gates} {^u_drain\.(g_merge\[\d+\]\.)?u_merge_gate\.}
     data_gate gates {Drain data gates} {^u_drain\.(g_merge\[\d+\]\.)?u_data_gate\.}
