@@ -209,7 +209,10 @@ proc offsets {} {
   return $result
 }
 proc worst {offsets} {
-  tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]
+  global htree_offset_aim
+  tcl::mathfunc::max {*}[lmap corner {slow fast} {
+    expr {abs([dict get $offsets $corner] - [dict get $htree_offset_aim $corner])}
+  }]
 }
 proc offset_text {offsets} {
   format "%+.1f ps slow, %+.1f ps fast" [dict get $offsets slow] [dict get $offsets fast]

@@ -195,7 +195,8 @@ set htree_root_buffer BUFx16f_ASAP7_75t_R
 set htree_tap_buffer BUFx12f_ASAP7_75t_R
 set htree_delay_buffer BUFx2_ASAP7_75t_R
 set htree_tap_trim_cells {BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set htree_trim_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
+set htree_trim_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+  BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set htree_trim_flavour R
 set htree_trim_levels 3
 set htree_slice_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -206,6 +207,13 @@ set htree_tree_ndr full
 # power-r1, the first routed top with the register gates of release 4.2
 # (land-r1 gave -5.2 ps at SS and -3.0 ps at FF).
 set htree_estimate_bias {slow -3.9 fast -1.6}
+# The trim aims the offset a little late at FF rather than at zero. The
+# slices' input hold budget (30 ps after their registers' clock at FF) holds
+# only while the spine's launch registers are clocked a few picoseconds after
+# the slices' registers at FF: power-r2 came out at -8.0 ps at SS and +1.8 ps
+# at FF, and its earliest slice input arrived at 27.5 ps. With the corners
+# about 10 ps apart, -4 and +6 ps keep both inside the 10 ps limit.
+set htree_offset_aim {slow -4.0 fast 6.0}
 set htree_trunk_layers M7
 set htree_layers M6-M7
 set htree_tap_gap 1.0
