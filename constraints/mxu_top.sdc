@@ -102,6 +102,21 @@ if {$mode eq "flow"} {
   set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
+# Slice input hold budget in the flow
+# The slices were closed for inputs that arrive at least 30 ps after their
+# registers' clock at FF. Their timing views check only a port flop's own
+# hold, and at the top's 10 ps hold uncertainty that check passed 6 ps
+# below the budget on the operand inputs and up to 20 ps above it on the
+# swap inputs (power-r3). The flow's hold repair therefore takes a larger
+# hold uncertainty at the slices' clock pins, so that it delays any input
+# that would come earlier than the budget. At 65 ps the earliest input came
+# 47.9 ps after the slices' registers (power-r5), so 53 ps keeps about 6 ps
+# in hand with fewer hold buffers. Sign-off times the views with the
+# clock's own uncertainty, and make slice-budgets measures the budget.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 53 [get_pins u_slice*/clk]
+}
+
 # Configuration ring
 # The node number straps are tied by the parent and may change only while the
 # ring domain is in reset. They are timed as ring inputs all the same, so
