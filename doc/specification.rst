@@ -1291,6 +1291,17 @@ between top and slice neighbours is judged by flat timing at FF with OCV,
 where the ports' budgets and the hold margin of 5 ps hold the top's
 registers up to 10 ps after the slices'.
 
+In release 4.2 the register gates put 45 gates into the top's tree and 8
+into each slice's, and the slice's tree came out one leaf level deeper on
+some builds (power-r2, 10.7 ps later at SS). With LVT taps and every upper
+level of the top's tree in RVT the trim then reached only -9.2 ps at SS and
++1.5 ps at FF. The trim now also offers weaker RVT roots for the top's tree
+(BUFx12, BUFx10 and BUFx8), which delay the top at both corners, and aims at
+-4 ps at SS and +6 ps at FF (``htree_offset_aim``) rather than at zero, to
+keep the top's launch flops a little after the slices' registers at FF.
+Its allowance for the placement estimate was measured again on the first
+routed top with the gates (power-r1: -3.9 ps at SS, -1.6 ps at FF).
+
 The memories' clock pins hang on the slice's register tree, not on a tree of
 their own, to keep them in step with the flops that they exchange data with.
 Each pin is driven by its own clock gate (section Memory clocks), and the
@@ -1344,6 +1355,24 @@ wires are short, because their pins sit at the spine centre. Flat timing with
 the parasitics of both levels then checks every top-to-slice path for setup
 and hold, since hold between neighbours on different tree branches, with 5%
 derates, is the main clock risk.
+
+The slice's timing views check only each port flop's own hold at an input,
+so the top's hold repair does not see the input budget at FF. Up to release
+4.1 the budget held without any step aiming at it, by 0.2 ps at the worst
+input in release 4.0. With the register gates of release 4.2 the tree changed, and
+on the first builds the earliest input came 27.5 ps and then 23.2 ps after
+the slices' registers, whatever the trim's offset of the means (runs
+record-4.2a and power-r3). On the operand inputs the views' hold slack at
+the top's 10 ps uncertainty stood within about 6 ps of the budget figure,
+and on the swap and drain inputs 12 to 27 ps above it. From release 4.2 the
+top's constraints therefore give the slices' clock pins a hold uncertainty
+of 53 ps in the flow, so that its hold repair delays every input that would
+come earlier than the budget, and ``make slice-budgets`` measures the budget
+itself on the routed levels. Sign-off times the views with the clock's 10 ps,
+so the uncertainty steers only the repair. 100 ps took the top's hold
+buffers to 9.09% of its cell area (power-r4), 65 ps left the earliest input
+at 47.9 ps with 7.82% (power-r5), and 53 ps gives 35.3 ps with 7.32%
+(power-r6).
 
 Budgets at 1 GHz
 ~~~~~~~~~~~~~~~~

@@ -75,3 +75,10 @@ store-r4,9670109,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"term from tag_valid[
 record-4.1,a544184,top,6_final (GDS),84.8,0,7.3,0,0,5282 top,"make mxu_top_eco-signoff --record on the development build: SIGNOFF PASS mxu_top_eco, 30 passed in 1177 s; frozen keeps base layers, pins, pin order, outline, clock tree, V0, V7, M8, V8, M9, V9, Pad; goals met at 2 added, 0 removed, resized and moved, 55 rerouted; power 52.42 mW, drop 1.15%; mutants 28 of 30 (control 19 of 20)"
 ci-4.1,f1be9ab,both,3_place,placed,0,not timed,0,not routed,9785 / 17652 synthesized,".ci/run on a clean clone with an empty HOME beside the release run: 14 of 14 steps passed in 702 s, among them the ECO variant's lock, design and bench (the patched testbench on the patched RTL, 110 s)"
 release-4.1,f1be9ab,both,6_final (GDS),50.3 slice / 84.8 top / 45.4 flat,0,11.4 slice / 7.3 top / 6.2 flat,0 (ECO),0,1790 / 5282,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS mxu_slice, mxu_top and mxu_top_eco with the lock and testbench compared and the records of record-4.0 and record-4.1 checked, 59 of 59 steps in 3847 s; 4.0 final DEFs equal to release-4.0's, the ECO'd top's to record-4.1's; frozen: 2 added, 55 rerouted, base layers, pins, outline, clock tree and V0, V7 to Pad kept; power 52.42 mW unit"
+power-r1,145afb8 + work tree (95d733a),both,6_final (GDS),31.3 slice / 95.2 top / 31.3 flat,0,13.1 slice / 9.1 top / 5.0 flat,0,0,1801 / 5228,"first layouts with the register clock gates: power slice 10.07 mW, top's own 9.07 mW, unit 49.34 mW (signoff --only power); offset -3.5/+7.2 ps against -4.8/+5.8 predicted, trim allowance measured again; hold buffers top 7.61%; slice's first global route 1,808 tracks, 122% in the north strip"
+power-r2,85d64b9,both,6_final (GDS),43.6 slice / 40.4 top / 51.3 flat,0,13.7 slice / 8.8 top / 9.1 flat,0,0,1795 / 5187,"ring node extra spares, slice ties moved, new trim allowance: slice first global route 857 tracks, 106% in the array; offset -8.0/+1.8 ps (trim could reach only -9.2/+1.5); power slice 10.08 mW, unit 49.34 mW; hold buffers 4.33% / 7.26%"
+record-4.2a,459b136,both,6_final (GDS),43.6 slice / 40.4 top / 51.3 flat,0,13.7 slice / 8.8 top / 9.1 flat,0,0,1795 / 5187,"make signoff --record on power-r2's layouts: 36 of 38 steps in 2344 s, record dropped; SIGNOFF PASS mxu_slice (28); mxu_top failed rtl on a memory cell read from the gated arrays; slice-budgets failed (earliest slice input 27.5 ps at FF, budget 30 ps)"
+power-r3,384e24b,top,6_final (GDS),87.8 top / 51.3 flat,0,9.0 top / 9.1 flat,0,0,5250 top,"one register a buffer entry and tag stage; trim aimed at -4/+6 ps with weaker RVT roots: offset -0.9/+4.6 ps; slice-budgets failed worse, earliest input 23.2 ps, 71 of 396 inputs under 30 ps; hold buffers 6.64%"
+power-r4,384e24b + work tree,top,4_cts (stopped),not timed,0,not timed,not routed,not routed,5220 top,"hold uncertainty 100 ps at the slices' clock pins in the flow: the tree stage's hold repair inserted 6,012 buffers, 9.09% of cell area, and the stage stopped at the 8% check"
+power-r5,384e24b + work tree,top,6_final (GDS),77.7 top / 51.3 flat,0,9.1 top / 9.1 flat,0,0,5266 top,"hold uncertainty 65 ps at the slices' clock pins: slice-budgets passed, earliest input 47.9 ps; hold buffers 7.82% after the ECO; offset -1.4/+4.4 ps"
+power-r6,3742950,top,6_final (GDS),88.2 top / 51.3 flat,0,9.0 top / 9.1 flat,0,0,5255 top,"hold uncertainty 53 ps at the slices' clock pins: slice-budgets passed, earliest input 35.3 ps; hold buffers 7.32% after the ECO; offset -2.0/+4.2 ps; the layouts of record-4.2"
