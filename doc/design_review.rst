@@ -1247,7 +1247,7 @@ faults that it showed.
        cells, and the spare section gave no count of spare flip-flops by
        clock and unit.
      - low
-     - The rebuild has them. The spare section gives the count (19 at the
+     - The rebuild has them. The spare section gives the count (18 at the
        top, 3 of them on ``ring_clk``) and why cluster 09's own flop stays
        on ``clk``.
      - mxu_top-check-floorplan (``spare_units``) and its bad cases

@@ -8,19 +8,67 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-Release 4.1 is the current release. It is release 4.0, the function of
-release 3.0 in a landscape outline of 189.97 x 139.86 um for a parent
-region of 190 x 140 um, with ``ERROR`` bit 5 added in the metal layers, and
-the next two sections say what each changes for you. The figures on this
+Release 4.2 is the current release. It is the function of release 4.1 in
+new base layers of both levels on the landscape outline of release 4.0
+(189.97 x 139.86 um, for a parent region of 190 x 140 um), with clock
+gates on the drains and the command ports' registers, and the next
+sections say what each release changes for you. The figures of the section
+on release 4.2 come from run release-4.2. The figures further down this
 page come from run release-4.0, except where a table names another run,
-since release 4.1 keeps release 4.0's figures at the pins. That run is one
-``make signoff`` from a clean checkout with an empty build folder, which
-built both levels with the timing ECO, judged them with the whole sign-off,
-timed them flat, measured the slice port budgets, simulated the scan shift
-and wrote the hand-off views. Every figure names its run, in its table or
-in the text before it, and "flat" marks a figure of flat timing of both
-levels. Limits and settings name no run. *Release history* compares the
-figures of each release with those of the release before.
+and they stand for release 4.2 where its section gives no new figure. A
+release run is one ``make signoff`` from a clean checkout with an empty
+build folder, which builds both levels with the timing ECO, judges them
+with the whole sign-off, times them flat, measures the slice port budgets,
+simulates the scan shift and writes the hand-off views. Every figure names
+its run, in its table or in the text before it, and "flat" marks a figure
+of flat timing of both levels. Limits and settings name no run. *Release
+history* compares the figures of each release with those of the release before.
+
+What changed for you in release 4.2
+-----------------------------------
+
+Release 4.2 is new base layers of both levels. The function, every cycle
+count, the ports and the ring registers are those of release 4.1, with bit
+5 of ``ERROR`` (a STORE whose address has any of bits 4:0 set) now in the
+base layers, where release 4.1 made it in the metal. ``REVISION`` reads
+0x0000_4200, the base layers of release 4.2 with metal revision 0:
+
+=================  ===============  ==================================================
+Register 5 reads   Release          ``ERROR`` bit 5
+=================  ===============  ==================================================
+0x0000_4200        4.2              set by a STORE with bits 4:0 of its address set
+0x0000_4001        4.1              set by a STORE with bits 4:0 of its address set
+0x0000_4000        4.0              always zero
+=================  ===============  ==================================================
+
+The drains and the command ports' buffer, head and input registers now
+take their clock through clock gates, which cuts the workload power at TT:
+
+==================================================  ==============  ==============
+Workload power at TT                                release 4.1     release 4.2
+==================================================  ==============  ==============
+One slice                                           10.32 mW        {10.08} mW
+The unit, the four slices included                  52.42 mW        {49.61} mW
+==================================================  ==============  ==============
+
+The pins and outlines of both abstracts are those of release 4.0 and 4.1,
+pin for pin and shape for shape, so the unit drops into the same region of
+your floorplan. Every mask changed: the cells, the fill and all metal and
+via layers of both levels are new, so take the new GDS, LEF abstracts,
+netlists and SPEF of both levels together. The Liberty views' timing and
+power changed with the new layouts, and the hand-off SDC of both modes is
+written from the new layouts. The figures at the pins:
+
+==================================================  ==============  ==============
+Figure                                              release 4.1     release 4.2
+==================================================  ==============  ==============
+Setup at SS, top and flat (ps)                      +84.8, +45.4    +99.4, +51.3
+Hold at FF, top and flat (ps)                       +7.3, +6.2      +7.2, +9.1
+Static drop, top                                    1.15%           1.25%
+==================================================  ==============  ==============
+
+The release 4.1 column is from run release-4.1, the release 4.2 column
+from run release-4.2.
 
 What changed for you in release 4.1
 -----------------------------------
@@ -889,10 +937,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels from the checkout and writes every view
-below into build/<level>/handoff/, after emptying that folder, and the
-views of release 4.1's ECO'd top into build/mxu_top_eco/handoff/, under
-the same names. Take the top's views of release 4.1 from there and the
-slice's from build/mxu_slice/handoff/. ``make signoff`` builds them too. The top's flow waits for the slice's views, so
+below into build/<level>/handoff/, after emptying that folder. ``make
+signoff`` builds them too. The views of release 4.1 come from a checkout of
+its own commit, where the ECO'd top's went to build/mxu_top_eco/handoff/. The top's flow waits for the slice's views, so
 ``make mxu_top-handoff`` alone also builds the slice first. Each timing view
 is written in a session for its corner alone, from the level's SDC without
 its ``set_driving_cell`` lines, because a driver on the clock pin would count

@@ -15,6 +15,8 @@ ring). Register 5 reads zero on releases up to 2.1.
 =======  ========  ===========  ========  ==========================================================
 Release  Commit    Run          Period    What it is
 =======  ========  ===========  ========  ==========================================================
+4.2      bc8660d   release-4.2  1.000 ns  release 4.1 in new base layers with the drains' and command
+                                          ports' registers clock gated, ``ring_clk`` spares restored
 4.1      f1be9ab   release-4.1  1.000 ns  release 4.0 with ``ERROR`` bit 5 for unaligned STOREs, as a
                                           metal-only change on its routed top
 4.0      ec27086   release-4.0  1.000 ns  release 3.0 in a landscape outline of 190 x 140 um, new
@@ -37,6 +39,51 @@ by its commit. To name releases in your own clone, tag those commits (for
 example ``git tag v4.0 ec27086``). *Vestibule-MXU integration notes*
 says, for each release from 1.2, what changed for the level above, and
 the run record of each release gives its full figures.
+
+Release 4.2
+-----------
+
+Release 4.2 is commit bc8660d, signed off by run release-4.2: one ``make
+signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty build
+folder built both levels and passed all 40 steps in 4,107 s, with
+SIGNOFF PASS at ``mxu_slice`` and ``mxu_top``, the locked limits and
+testbench compared and the record of run record-4.2 checked. CI passed
+15 of 15 steps in 1,228 s (run ci-4.2).
+
+Release 4.2 is new base layers of both levels on the 4.0 floorplan. It
+folds release 4.1's bit 5 of ``ERROR`` into the sources and gates the
+clocks of the register groups that held their value in most cycles: each
+slice's drain data, the top's drain merge, output data and address tags,
+and the command ports' buffer entries, head and input registers, 77 gates
+over 2,632 flops of the unit (*Vestibule-MXU specification*, section
+Register clock gates). The workload power falls to 10.08 mW a slice and
+49.61 mW for the unit, under the new goals of 10.1 and 50.0 mW.
+``REVISION`` reads 0x0000_4200. The ring node's two spare clusters hold a
+``ring_clk`` spare flip-flop and an AO22 each beyond the mix, so the top has
+three ``ring_clk`` spare flip-flops again. The slice's write-mask ties now
+stand below the channel between the memories, which takes the first global
+route's peak from 122% in the strip north of the memories to 106% in the
+array. The top's hold repair holds the slices' 30 ps input budget at FF,
+which the new tree had broken, and the H-tree trim aims a little late at FF.
+The function, the cycle counts, the pins and the outlines are those of
+release 4.1. A clean checkout of commit f1be9ab rebuilds release 4.1.
+
+==================================================  =====================  =====================
+Figure                                              release-4.1            release-4.2
+==================================================  =====================  =====================
+Workload power at TT: slice, unit (mW)              10.32, 52.42           10.08, 49.61
+Setup at SS: slice, top, flat (ps)                  50.3, 84.8, 45.4       58.2, 99.4, 51.3
+Hold at FF: slice, top, flat (ps)                   11.4, 7.3, 6.2         13.8, 7.2, 9.1
+Offset of the top's registers, SS and FF (ps)       -3.4, +4.6             -2.0, +4.2
+Earliest slice input at FF (ps, budget 30)          30.2                   35.3
+Hold buffers, slice and top                         4.58%, 6.86%           4.33%, 7.32%
+Static drop, slice and top                          0.16%, 1.15%           0.13%, 1.25%
+Slice's first global route: overflow, peak          1,942 tracks, 122%     857 tracks, 106%
+Spare flip-flops of the top, on ``ring_clk``        16, 1 (0 free in 4.1)  18, 3
+==================================================  =====================  =====================
+
+Open in release 4.2, in signoff/pending: the mutant survivor of release
+3.0's gating logic, as in release 4.1.
 
 Release 4.1
 -----------

@@ -989,8 +989,9 @@ holds extra cells. A map names the extra cells by their roles,
 ``ring_flop`` and ``ring_ao22``, so a ``flop`` in a map never takes a
 ``ring_clk`` flip-flop.
 
-The top's spare flip-flops by unit and clock, as placed in release 4.2 (the
-slice's 22 are all on ``clk``):
+The top's spare flip-flops by unit and clock, as placed in release 4.2 (16
+clusters, 244 spare cells, 1.44% of the synthesized cells; the slice's 22
+are all on ``clk``):
 
 ==============================================  =======  ============  =======
 Unit that seeded the cluster                    ``clk``  ``ring_clk``  Total
@@ -1000,8 +1001,8 @@ Drain control and drain merge                   2        0             2
 Ring node, clusters 09 and 10                   1        3             4
 Scheduler                                       1        0             1
 Operand slots (one cluster serves all cores)    1        0             1
-No unit (lattice clusters)                      7        0             7
-Total                                           16       3             19
+No unit (lattice clusters)                      6        0             6
+Total                                           15       3             18
 ==============================================  =======  ============  =======
 
 Cluster 10, the node's seed, has its own flop and its extra flop on

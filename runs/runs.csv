@@ -82,3 +82,6 @@ power-r3,384e24b,top,6_final (GDS),87.8 top / 51.3 flat,0,9.0 top / 9.1 flat,0,0
 power-r4,384e24b + work tree,top,4_cts (stopped),not timed,0,not timed,not routed,not routed,5220 top,"hold uncertainty 100 ps at the slices' clock pins in the flow: the tree stage's hold repair inserted 6,012 buffers, 9.09% of cell area, and the stage stopped at the 8% check"
 power-r5,384e24b + work tree,top,6_final (GDS),77.7 top / 51.3 flat,0,9.1 top / 9.1 flat,0,0,5266 top,"hold uncertainty 65 ps at the slices' clock pins: slice-budgets passed, earliest input 47.9 ps; hold buffers 7.82% after the ECO; offset -1.4/+4.4 ps"
 power-r6,3742950,top,6_final (GDS),88.2 top / 51.3 flat,0,9.0 top / 9.1 flat,0,0,5255 top,"hold uncertainty 53 ps at the slices' clock pins: slice-budgets passed, earliest input 35.3 ps; hold buffers 7.32% after the ECO; offset -2.0/+4.2 ps; the layouts of record-4.2"
+record-4.2,40442ad,both,6_final (GDS),58.2 slice / 99.4 top / 51.3 flat,0,13.8 slice / 7.2 top / 9.1 flat,0,0,1802 / 5256,"make signoff --record on the development build (slice of power-r2, top of power-r6): 40 of 40 steps in 3379 s, SIGNOFF PASS mxu_slice (28) and mxu_top (29); power 10.08 mW a slice, 49.61 mW unit; earliest slice input 35.3 ps; hold buffers 4.33% / 7.32%; offset -2.0/+4.2 ps"
+ci-4.2,bc8660d,both,3_place,placed,0,not timed,0,not routed,9852 / 16915 synthesized,".ci/run on a clean clone with an empty HOME beside the release run: 15 of 15 steps passed in 1228 s, the lockstep run and its mutants among them"
+release-4.2,bc8660d,both,6_final (GDS),58.2 slice / 99.4 top / 51.3 flat,0,13.8 slice / 7.2 top / 9.1 flat,0,0,1802 / 5256,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS mxu_slice (29) and mxu_top (30) with the lock and testbench compared and the record of record-4.2 checked, 40 of 40 steps in 4107 s; final DEFs equal to record-4.2's; power 10.08 mW a slice, 49.61 mW unit; every own check passed and failed on its bad input"
