@@ -12,7 +12,7 @@ Setup at SS, top (ps, router's timer)                 87.8            77.7
 Hold at FF, top (ps)                                  9.0             9.1
 Flat setup at SS, hold at FF (ps)                     51.3, 9.1       51.3, 9.1
 Offset of the top's registers, SS and FF (ps)         -0.9, +4.6      -1.4, +4.4
-Hold buffers after the tree, after the ECO            not kept, 6.64% 7.55%, 7.82%
+Hold buffers after the tree, after the ECO            -, 6.64%         7.55%, 7.82%
 Earliest slice input after the slices' clock (ps)     23.2            47.9
 Slice inputs under the 30 ps budget                   71 of 396       0 of 396
 Top's first global route overflow (tracks), peak      457, 110%       456, 109%

@@ -121,13 +121,13 @@ the flag's north leg climbs beside it (run store-r4).
 The three spare flops joined scan chains of their own clocks in metal, so
 the chain count stays 32:
 
-=======  ==========  =================================================  ============
-Chain    Clock       Spare joined ahead of                              Flops
-=======  ==========  =================================================  ============
-19       ``clk``     ``u_spine.op_b[2]`` (holding bit, c10)              538 to 539
-21       ``clk``     ``u_drain.base_addr[4]`` (flag, c05)                538 to 539
-31       ``ring_clk`` ``u_ring.u_node.ring_out_valid`` (ring copy, c09)  160 to 161
-=======  ==========  =================================================  ============
+=====  ============  =================================================  ==========
+Chain  Clock         Spare joined ahead of                              Flops
+=====  ============  =================================================  ==========
+19     ``clk``       ``u_spine.op_b[2]`` (holding bit, c10)             538 to 539
+21     ``clk``       ``u_drain.base_addr[4]`` (flag, c05)               538 to 539
+31     ``ring_clk``  ``u_ring.u_node.ring_out_valid`` (ring copy, c09)  160 to 161
+=====  ============  =================================================  ==========
 
 The frozen check and the goals
 ------------------------------

@@ -122,7 +122,7 @@ Command port input registers      156    0.173 / 0.072          0.312 / 0.150
 Command buffer entries            624    0.727 / 0.291          0.966 / 0.552
 Command queue heads               156    0.187 / 0.037          0.218 / 0.069
 Top's gates (45)                         - / 0.042              - / 0.093
-Buffers of the top's gated clocks        - / -                  - / 0.385
+Buffers of the gated clocks, top         - / -                  - / 0.385
 All registers, slice                     1.616 / 1.315          2.693 / 2.404
 All registers, top                       3.662 / 2.144          5.765 / 4.231
 ================================  =====  =====================  =====================
