@@ -14,6 +14,13 @@ of both levels are byte for byte those of run record-4.2 (7f1d5992 and
 3bca26f2, SHA-256, first eight digits). CI passed 15 of 15 steps in 1,228 s on
 a clean clone of the same commit with an empty HOME (run ci-4.2).
 
+The release run was repeated on a second host of the same kind (run
+release-4.2b): the same command from a fresh clone of bc8660d with an empty
+build and 8 threads passed 40 of 40 steps in 2,827 s, with SIGNOFF PASS at
+both levels, the same power figures and final DEFs byte for byte those of
+release-4.2. CI passed 15 of 15 steps there in 979 s, run alone on a clean
+clone of eeb5346 (run ci-4.2b).
+
 The fold
 --------
 

@@ -85,3 +85,5 @@ power-r6,3742950,top,6_final (GDS),88.2 top / 51.3 flat,0,9.0 top / 9.1 flat,0,0
 record-4.2,40442ad,both,6_final (GDS),58.2 slice / 99.4 top / 51.3 flat,0,13.8 slice / 7.2 top / 9.1 flat,0,0,1802 / 5256,"make signoff --record on the development build (slice of power-r2, top of power-r6): 40 of 40 steps in 3379 s, SIGNOFF PASS mxu_slice (28) and mxu_top (29); power 10.08 mW a slice, 49.61 mW unit; earliest slice input 35.3 ps; hold buffers 4.33% / 7.32%; offset -2.0/+4.2 ps"
 ci-4.2,bc8660d,both,3_place,placed,0,not timed,0,not routed,9852 / 16915 synthesized,".ci/run on a clean clone with an empty HOME beside the release run: 15 of 15 steps passed in 1228 s, the lockstep run and its mutants among them"
 release-4.2,bc8660d,both,6_final (GDS),58.2 slice / 99.4 top / 51.3 flat,0,13.8 slice / 7.2 top / 9.1 flat,0,0,1802 / 5256,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS mxu_slice (29) and mxu_top (30) with the lock and testbench compared and the record of record-4.2 checked, 40 of 40 steps in 4107 s; final DEFs equal to record-4.2's; power 10.08 mW a slice, 49.61 mW unit; every own check passed and failed on its bad input"
+ci-4.2b,eeb5346,both,3_place,placed,0,not timed,0,not routed,9852 / 16915 synthesized,".ci/run on a clean clone with an empty HOME on a second host, alone: 15 of 15 steps passed in 979 s"
+release-4.2b,bc8660d,both,6_final (GDS),58.2 slice / 99.4 top / 51.3 flat,0,13.8 slice / 7.2 top / 9.1 flat,0,0,1802 / 5256,"make signoff --release repeated from a fresh clone of bc8660d with an empty build on a second host, 8 threads: 40 of 40 steps in 2827 s, SIGNOFF PASS mxu_slice (29) and mxu_top (30), lock and testbench compared; final DEFs byte-equal to release-4.2's (7f1d5992, 3bca26f2); power 10.08 mW a slice, 49.61 mW unit"
