@@ -193,10 +193,17 @@ module mxu_slice #(
   // Tie off the scan chains, which are stitched after placement
   assign scan_out = '0;
 
+  // The two checks below look back one and two cycles, so each also needs
+  // rst_n high over its window. A reset inside the window clears the
+  // registers between the cycles that it compares.
+
   // Check that idle cycles drain zeros
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !drain_valid_q |=> drain_data == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    {rst_n, $past(rst_n, 1)} === '1 && !$past(drain_valid_q, 1) |-> drain_data == '0);
 
   // Check that no update lands in a bank while its first quarter is read
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) swap_valid_q && $past(op_valid_q, 2) |-> $past(op_bank_q, 2) != swap_bank_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    {rst_n, $past(rst_n, 1), $past(rst_n, 2)} === '1
+    && swap_valid_q && $past(op_valid_q, 2) |-> $past(op_bank_q, 2) != swap_bank_q);
 
 endmodule

@@ -472,8 +472,20 @@ module mxu_top #(
   );
 
   // Fixed latencies from grant to the slice pins and to the store pins
-  assert property (@(posedge clk) disable iff (south_rst_n !== 1'b1) $past(mac_grant, 2) |-> slice_op_valid == 4'b1111);
-  assert property (@(posedge clk) disable iff (south_rst_n !== 1'b1) !$past(mac_grant, 2) |-> slice_op_valid == 4'b0000);
-  assert property (@(posedge clk) disable iff (south_rst_n !== 1'b1) $past(store_grant, 5) |-> l2_st_valid);
+  // Each check also needs core_rst_n high from the cycle before its grant to
+  // the cycle before the check, because a short rst_n pulse clears the
+  // pipeline behind a grant taken just before it. Every register copy of the
+  // reset follows core_rst_n one cycle later, and the pin flops take it
+  // directly.
+  assert property (@(posedge clk) disable iff (south_rst_n !== 1'b1)
+    {$past(core_rst_n, 1), $past(core_rst_n, 2), $past(core_rst_n, 3)} === '1
+    && $past(mac_grant, 2) |-> slice_op_valid == 4'b1111);
+  assert property (@(posedge clk) disable iff (south_rst_n !== 1'b1)
+    {$past(core_rst_n, 1), $past(core_rst_n, 2), $past(core_rst_n, 3)} === '1
+    && !$past(mac_grant, 2) |-> slice_op_valid == 4'b0000);
+  assert property (@(posedge clk) disable iff (south_rst_n !== 1'b1)
+    {$past(core_rst_n, 1), $past(core_rst_n, 2), $past(core_rst_n, 3), $past(core_rst_n, 4), $past(core_rst_n, 5),
+     $past(core_rst_n, 6)} === '1
+    && $past(store_grant, 5) |-> l2_st_valid);
 
 endmodule
