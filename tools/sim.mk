@@ -12,15 +12,30 @@ BENCH_VERILATOR   := verilator --binary --timing -Wno-fatal -j 4 --top-module tb
 
 bench: $(addprefix bench-,$(BENCH_RUNS)) ring-chain
 
-# Run one test in the simulator and pass only on a last line of BENCH PASS
+# Failed assertions as the simulators report them
+# Poppy prints "ERROR: FILE:LINE: [ProcAssertFail] concurrent assertion
+# failed" (or "immediate assertion failed") with the time and scope on the
+# next line, goes on to the testbench's own last line and exits 1. Verilator
+# prints "%Error: FILE:LINE: Assertion failed in SCOPE" and stops.
+SIM_ASSERT_FAILED := assertion failed
+
+# Judge a run: $(call sim_verdict,LABEL,LOG,STATUS,LAST)
+# The run passes only on its last line LAST with exit status 0 and no failed
+# assertion in its log, since a testbench can still end in its own pass line
+# after an assertion failed.
+sim_verdict = sim_last=$$(tail -n 1 $(2)); \
+  sim_asserts=$$(grep -c -i '$(SIM_ASSERT_FAILED)' $(2) || true); \
+  grep -i -A 1 -m 5 '$(SIM_ASSERT_FAILED)' $(2) | grep -v '^--$$' || true; \
+  echo "$(1): $${sim_last:-no output}, exit status $(3), $$sim_asserts failed assertions ($(2))"; \
+  test "$$sim_last" = "$(4)" && test "$(3)" = 0 && test "$$sim_asserts" = 0
+
+# Run one test in the simulator and judge it
 $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: run $*"
 	@$(BENCH_POPPY) $(BENCH_FILES) $(BENCH_CELL_MODELS) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(BENCH_DIR)/$*.log 2>&1; \
-	result=$$(tail -n 1 $(BENCH_DIR)/$*.log); \
-	echo "bench: $*: $${result:-no output} ($(BENCH_DIR)/$*.log)"; \
-	test "$$result" = "BENCH PASS"
+	  > $(BENCH_DIR)/$*.log 2>&1 && status=0 || status=$$?; \
+	$(call sim_verdict,bench: $*,$(BENCH_DIR)/$*.log,$$status,BENCH PASS)
 
 # Build the bench in Verilator as sign-off does, and time every run
 bench-verilator:
@@ -29,10 +44,13 @@ bench-verilator:
 	@status=0; start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  begin=$$(date +%s.%N); \
-	  $(BENCH_DIR)/verilator/Vtb_mxu +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator_$$run.log 2>&1; \
+	  $(BENCH_DIR)/verilator/Vtb_mxu +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator_$$run.log 2>&1 \
+	    && run_status=0 || run_status=$$?; \
 	  result=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_DIR)/verilator_$$run.log | tail -n 1); \
-	  echo "bench-verilator: $$run: $${result:-no result} in $$(echo "$$(date +%s.%N) - $$begin" | bc) s"; \
-	  test "$$result" = "BENCH PASS" || status=1; \
+	  asserts=$$(grep -c -i '$(SIM_ASSERT_FAILED)' $(BENCH_DIR)/verilator_$$run.log || true); \
+	  grep -i -m 5 '$(SIM_ASSERT_FAILED)' $(BENCH_DIR)/verilator_$$run.log || true; \
+	  echo "bench-verilator: $$run: $${result:-no result}, exit status $$run_status, $$asserts failed assertions, in $$(echo "$$(date +%s.%N) - $$begin" | bc) s"; \
+	  test "$$result" = "BENCH PASS" && test "$$run_status" = 0 && test "$$asserts" = 0 || status=1; \
 	done; \
 	echo "bench-verilator: all runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	exit $$status
@@ -44,10 +62,8 @@ ring-chain:
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: run ring_chain with two units"
 	@$(BENCH_POPPY) +define+RING_CHAIN $(BENCH_FILES) $(BENCH_CELL_MODELS) +test=ring_chain \
-	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/ring_chain.log 2>&1; \
-	result=$$(tail -n 1 $(BENCH_DIR)/ring_chain.log); \
-	echo "bench: ring_chain: $${result:-no output} ($(BENCH_DIR)/ring_chain.log)"; \
-	test "$$result" = "BENCH PASS"
+	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/ring_chain.log 2>&1 && status=0 || status=$$?; \
+	$(call sim_verdict,bench: ring_chain,$(BENCH_DIR)/ring_chain.log,$$status,BENCH PASS)
 
 # Run short tests in four states, where the bench fails on any unknown control output after reset
 XCHECK_RUNS := core_reset ring_node ring store_address
@@ -58,11 +74,10 @@ xcheck:
 	for run in $(XCHECK_RUNS); do \
 	  echo "xcheck: four-state run of $$run"; \
 	  $(BENCH_POPPY) $(BENCH_FILES) $(BENCH_CELL_MODELS) +test=$$run +xcheck +period_ns=$(BENCH_PERIOD_NS) \
-	    > $(BENCH_DIR)/xcheck_$$run.log 2>&1; \
+	    > $(BENCH_DIR)/xcheck_$$run.log 2>&1 && run_status=0 || run_status=$$?; \
 	  grep -m 5 'unknown' $(BENCH_DIR)/xcheck_$$run.log || true; \
-	  result=$$(tail -n 1 $(BENCH_DIR)/xcheck_$$run.log); \
-	  echo "xcheck: $$run: $${result:-no output} ($(BENCH_DIR)/xcheck_$$run.log)"; \
-	  test "$$result" = "BENCH PASS" && ! grep -q 'unknown' $(BENCH_DIR)/xcheck_$$run.log || status=1; \
+	  if { $(call sim_verdict,xcheck: $$run,$(BENCH_DIR)/xcheck_$$run.log,$$run_status,BENCH PASS); } \
+	    && ! grep -q 'unknown' $(BENCH_DIR)/xcheck_$$run.log; then :; else status=1; fi; \
 	done; \
 	exit $$status
 
@@ -78,17 +93,18 @@ xcheck-netlist: $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
 	for run in $(XCHECK_RUNS); do \
 	  echo "xcheck: four-state run of $$run on the routed top"; \
 	  $(SCAN_POPPY) --top tb_mxu $(XCHECK_NETLIST_FILES) +test=$$run +xcheck +period_ns=$(BENCH_PERIOD_NS) \
-	    > $(BENCH_DIR)/xcheck_netlist_$$run.log 2>&1; \
+	    > $(BENCH_DIR)/xcheck_netlist_$$run.log 2>&1 && run_status=0 || run_status=$$?; \
 	  grep -m 5 'unknown' $(BENCH_DIR)/xcheck_netlist_$$run.log || true; \
-	  result=$$(tail -n 1 $(BENCH_DIR)/xcheck_netlist_$$run.log); \
-	  echo "xcheck: $$run on the routed top: $${result:-no output} ($(BENCH_DIR)/xcheck_netlist_$$run.log)"; \
-	  test "$$result" = "BENCH PASS" && ! grep -q 'unknown' $(BENCH_DIR)/xcheck_netlist_$$run.log || status=1; \
+	  if { $(call sim_verdict,xcheck: $$run on the routed top,$(BENCH_DIR)/xcheck_netlist_$$run.log,$$run_status,BENCH PASS); } \
+	    && ! grep -q 'unknown' $(BENCH_DIR)/xcheck_netlist_$$run.log; then :; else status=1; fi; \
 	done; \
 	exit $$status
 
 # The stall run on a copy of the RTL with the stall rule of release 2.1
 # The run must end in BENCH FAIL with a failure line of every case named
-# here, one name a field.
+# here, one name a field. The mutant changes only what the stall counter
+# counts, which no assertion checks, so it must also exit with status 0 and
+# fail no assertion.
 STALLS_MUTANT_DIR   = $(BENCH_DIR)/mutant
 STALLS_MUTANT_PATCH := tests/cases/stalls_head_mac.patch
 STALLS_MUTANT_FILES = $(patsubst rtl/%,$(STALLS_MUTANT_DIR)/rtl/%,$(BENCH_FILES))
@@ -104,12 +120,11 @@ bench-stalls-mutant:
 	  || { cat $(STALLS_MUTANT_DIR)/patch.log; echo "FAIL  $(STALLS_MUTANT_PATCH) does not apply to rtl/"; exit 1; }
 	@echo "bench: run stalls on $(STALLS_MUTANT_DIR)/rtl, patched with $(STALLS_MUTANT_PATCH)"
 	@$(BENCH_POPPY) $(STALLS_MUTANT_FILES) $(BENCH_CELL_MODELS) +test=stalls +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(STALLS_MUTANT_DIR)/stalls.log 2>&1 || true; \
+	  > $(STALLS_MUTANT_DIR)/stalls.log 2>&1 && run_status=0 || run_status=$$?; \
 	log=$(STALLS_MUTANT_DIR)/stalls.log; \
-	result=$$(tail -n 1 $$log); \
-	echo "bench: stalls on the mutant: $${result:-no output} ($$log)"; \
 	status=0; \
-	test "$$result" = "BENCH FAIL" || { echo "FAIL  the mutant must end in BENCH FAIL"; status=1; }; \
+	$(call sim_verdict,bench: stalls on the mutant,$$log,$$run_status,BENCH FAIL) \
+	  || { echo "FAIL  the mutant must end in BENCH FAIL, with exit status 0 and no failed assertion"; status=1; }; \
 	cases='$(STALLS_NEW_CASES)'; IFS=';'; \
 	for name in $$cases; do \
 	  line=$$(grep '^ERROR' $$log | grep -F -m 1 "$$name: STALLS grew by" || true); \
@@ -119,6 +134,43 @@ bench-stalls-mutant:
 	    echo "FAIL  no failure line of the case $$name"; status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# A short run on a copy of the RTL with one assertion made false
+# The testbench still ends in BENCH PASS, so the run must fail on the
+# assertion alone, with a failure line that names the patched assertion by
+# the file and line of its assert statement.
+ASSERT_BAD_DIR    = $(BENCH_DIR)/assert-bad
+ASSERT_BAD_PATCH  := tests/cases/assert_grant_latency.patch
+ASSERT_BAD_SOURCE := rtl/mxu_top.sv
+ASSERT_BAD_TEXT   := b0111
+ASSERT_BAD_RUN    := core_reset
+ASSERT_BAD_FILES  = $(patsubst rtl/%,$(ASSERT_BAD_DIR)/rtl/%,$(BENCH_FILES))
+
+.PHONY: assert-bad
+
+assert-bad:
+	@rm -rf $(ASSERT_BAD_DIR) && mkdir -p $(ASSERT_BAD_DIR)
+	@cp -r rtl $(ASSERT_BAD_DIR)/rtl
+	@patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ASSERT_BAD_DIR) \
+	  < $(ASSERT_BAD_PATCH) > $(ASSERT_BAD_DIR)/patch.log 2>&1 \
+	  || { cat $(ASSERT_BAD_DIR)/patch.log; echo "FAIL  $(ASSERT_BAD_PATCH) does not apply to rtl/"; exit 1; }
+	@line=$$(awk '/assert property/ { start = NR } index($$0, "$(ASSERT_BAD_TEXT)") { print start; exit }' \
+	  $(ASSERT_BAD_DIR)/$(ASSERT_BAD_SOURCE)); \
+	test -n "$$line" || { echo "FAIL  no assertion with $(ASSERT_BAD_TEXT) in $(ASSERT_BAD_DIR)/$(ASSERT_BAD_SOURCE)"; exit 1; }; \
+	name=$(ASSERT_BAD_DIR)/$(ASSERT_BAD_SOURCE):$$line; \
+	log=$(ASSERT_BAD_DIR)/$(ASSERT_BAD_RUN).log; \
+	echo "bench: run $(ASSERT_BAD_RUN) on $(ASSERT_BAD_DIR)/rtl, where the assertion at $$name is false"; \
+	$(BENCH_POPPY) $(ASSERT_BAD_FILES) $(BENCH_CELL_MODELS) +test=$(ASSERT_BAD_RUN) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $$log 2>&1 && run_status=0 || run_status=$$?; \
+	if $(call sim_verdict,bench: $(ASSERT_BAD_RUN) with a false assertion,$$log,$$run_status,BENCH PASS); then \
+	  echo "FAIL  the run passed with a false assertion"; exit 1; \
+	fi; \
+	status=0; \
+	test "$$(tail -n 1 $$log)" = "BENCH PASS" \
+	  || { echo "FAIL  the testbench must end in BENCH PASS, so that the assertion alone fails the run"; status=1; }; \
+	found=$$(grep -m 1 "^ERROR: $$name: .*$(SIM_ASSERT_FAILED)" $$log || true); \
+	if [ -n "$$found" ]; then echo "PASS  $$found"; else echo "FAIL  no failure line names $$name"; status=1; fi; \
 	exit $$status
 
 # The runs of the stall and register checks on the routed top's netlist
@@ -131,11 +183,10 @@ bench-netlist: $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
 	for run in $(NETLIST_RUNS); do \
 	  echo "bench: run $$run on the routed top"; \
 	  $(SCAN_POPPY) --top tb_mxu $(XCHECK_NETLIST_FILES) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
-	    > $(BENCH_DIR)/netlist_$$run.log 2>&1 || true; \
-	  grep -m 10 '^ERROR' $(BENCH_DIR)/netlist_$$run.log || true; \
-	  result=$$(tail -n 1 $(BENCH_DIR)/netlist_$$run.log); \
-	  echo "bench: $$run on the routed top: $${result:-no output} ($(BENCH_DIR)/netlist_$$run.log)"; \
-	  test "$$result" = "BENCH PASS" || status=1; \
+	    > $(BENCH_DIR)/netlist_$$run.log 2>&1 && run_status=0 || run_status=$$?; \
+	  grep -m 10 '^ERROR ' $(BENCH_DIR)/netlist_$$run.log || true; \
+	  $(call sim_verdict,bench: $$run on the routed top,$(BENCH_DIR)/netlist_$$run.log,$$run_status,BENCH PASS) \
+	    || status=1; \
 	done; \
 	exit $$status
 
