@@ -190,6 +190,52 @@ bench-netlist: $(BUILD)/mxu_top/6_final.odb $(SCAN_DIR)/cells_lvt.v
 	done; \
 	exit $$status
 
+# Short reset run
+# rst_n and ring_rst_n are pulsed alone for one to three cycles of their own
+# clocks in mid-traffic. The run on the working RTL must pass. The same run
+# on release 4.2's RTL, read from its commit into the build folder, must
+# fail with a failure line of each assertion named here, the grant latency
+# checks whose windows reached back across a pulse in that release.
+RESET_DIR        = $(BUILD)/reset
+RESET_BENCH      := tests/reset/tb_short_reset.sv
+RESET_POPPY      := poppy sim --top tb_short_reset --threads 4 --build-threads 4
+RESET_FILES      := model/mxu_model.sv $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_64x64.sv
+RESET_OLD_COMMIT := bc8660d4e9129c411b777a13ac028a46c11624c6
+RESET_OLD_DIR    = $(RESET_DIR)/release-4.2
+RESET_OLD_FAILS  := rtl/mxu_top.sv:475 rtl/mxu_top.sv:477
+
+.PHONY: short-reset short-reset-bad
+
+short-reset:
+	@mkdir -p $(RESET_DIR)
+	@echo "short-reset: run $(RESET_BENCH) on rtl/"
+	@start=$$(date +%s); \
+	$(RESET_POPPY) $(RESET_FILES) $(BENCH_CELL_MODELS) $(RESET_BENCH) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(RESET_DIR)/short_reset.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(short reset|ERROR )' $(RESET_DIR)/short_reset.log || true; \
+	echo "short-reset: simulated in $$(( $$(date +%s) - start )) s"; \
+	$(call sim_verdict,short-reset,$(RESET_DIR)/short_reset.log,$$status,SHORT RESET PASS)
+
+short-reset-bad:
+	@rm -rf $(RESET_OLD_DIR) && mkdir -p $(RESET_OLD_DIR)
+	@git archive --format=tar $(RESET_OLD_COMMIT) rtl | tar -x -C $(RESET_OLD_DIR) \
+	  || { echo "FAIL  rtl/ of $(RESET_OLD_COMMIT) cannot be read"; exit 1; }
+	@echo "short-reset-bad: run $(RESET_BENCH) on release 4.2's RTL ($(RESET_OLD_DIR)/rtl, commit $(RESET_OLD_COMMIT))"
+	@log=$(RESET_OLD_DIR)/short_reset.log; \
+	files=$$(ls $(RESET_OLD_DIR)/rtl/*.sv | sort); \
+	$(RESET_POPPY) model/mxu_model.sv $$files $(RESET_OLD_DIR)/rtl/macros/fakeregfile_64x64.sv $(BENCH_CELL_MODELS) \
+	  $(RESET_BENCH) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && run_status=0 || run_status=$$?; \
+	grep -E '^short reset: rst_n low' $$log || true; \
+	if $(call sim_verdict,short-reset-bad,$$log,$$run_status,SHORT RESET PASS); then \
+	  echo "FAIL  release 4.2's RTL passed the short reset run"; exit 1; \
+	fi; \
+	status=0; \
+	for name in $(RESET_OLD_FAILS); do \
+	  found=$$(grep -m 1 "^ERROR: $(RESET_OLD_DIR)/$$name: .*$(SIM_ASSERT_FAILED)" $$log || true); \
+	  if [ -n "$$found" ]; then echo "PASS  $$found"; else echo "FAIL  no failure line of the assertion at $$name"; status=1; fi; \
+	done; \
+	exit $$status
+
 # Lockstep run of the reference RTL and the working RTL at the top's pins
 # The reference is read from its commit and renamed at run time, so that
 # both releases elaborate in one simulation with the same inputs.
