@@ -69,7 +69,7 @@
 
 // Compare one output of the two designs
 `define LOCKSTEP_CHECK(PORT) \
-    if (working_pins.PORT !== reference_pins.PORT) begin \
+    if (working_pins.PORT !== reference_pins.PORT && !known_difference(`"PORT`")) begin \
       report_mismatch(`"PORT`", $sformatf("%h", reference_pins.PORT), $sformatf("%h", working_pins.PORT)); \
     end
 
@@ -81,6 +81,17 @@ module tb_lockstep;
   localparam logic [1:0] OP_MUL = 2'd2;
   localparam logic [1:0] OP_STORE = 2'd3;
   localparam int DRAIN_LIMIT = 4000;
+  localparam logic [3:0] REG_CTRL = 4'd0;
+  localparam logic [3:0] REG_ERROR = 4'd1;
+  localparam logic [3:0] REG_REVISION = 4'd5;
+  localparam int REGISTERS = 16;
+  localparam int AIM_NONE = 0;
+  localparam int AIM_ROWS = 1;
+  localparam int AIM_GRANT = 2;
+
+  // Write CTRL back to 0xF and wait this long for it to reach the ports,
+  // which takes at most 12 ring cycles
+  localparam int CTRL_SETTLE_CYCLES = 100;
 
   // A MAC or MUL gives no response at the pins, so the bench waits this
   // long for the last of them once every LOAD and STORE has answered. A port
@@ -123,6 +134,7 @@ module tb_lockstep;
 
   // Clocks, resets and inputs of both designs
   real          clk_period_ns;
+  real          ring_period_ns;
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -194,6 +206,21 @@ module tb_lockstep;
   int              stray_beats = 0;
   int              credit_stall_cycles = 0;
 
+  // Credits held back until every one is spent, then returned back to back
+  bit              credit_hold = 0;
+  int              hold_length = 0;
+  int              hold_full_cycles = 0;
+  longint          hold_start = 0;
+  int              burst_left = 0;
+  int              burst_length = 0;
+  int              full_count_episodes = 0;
+  int              longest_full_stretch = 0;
+  int              full_stretch = 0;
+  int              holds_at_full = 0;
+  int              full_bursts = 0;
+  int              extra_credits_due = 0;
+  int              extra_credits = 0;
+
   // Store rows at the pins
   bit              rows_arriving = 0;
   bit              last_row_before = 0;
@@ -207,11 +234,58 @@ module tb_lockstep;
   int              row_gaps [5] = '{0, 0, 0, 0, 0};
   int              resets = 0;
   int              single_cycle_resets = 0;
+  int              two_cycle_resets = 0;
+  int              aimed_at_grants = 0;
+  int              grant_commands = 0;
   int              reset_cycles = 0;
   int              resets_with_store = 0;
   int              resets_with_rows = 0;
   int              scan_cycles = 0;
   int              scan_rows = 0;
+
+  // Ring agent
+  longint unsigned ring_random_state;
+  logic [31:0]     revision_reference;
+  logic [31:0]     revision_working;
+  bit              ring_traffic = 0;
+  bit              ctrl_writes = 0;
+  bit              ring_reset_armed = 0;
+  bit              ring_first_pending = 0;
+  logic [41:0]     ring_forced [$];
+
+  // The flit on ring_in_* and what the ring domain was at the edge that took it
+  bit              ring_sent_known = 0;
+  logic            ring_sent_valid = 1'b0;
+  logic [41:0]     ring_sent_data = '0;
+  int              ring_high_edges = 0;
+  bit              ring_edge_active = 0;
+  bit              ring_edge_first = 0;
+  logic [3:0]      ring_edge_node = '0;
+  bit              ring_edge_core_reset = 0;
+  logic [3:0]      ctrl_model = 4'hF;
+  int              ring_errors = 0;
+
+  // Ring events
+  int              ring_reads [REGISTERS];
+  int              ring_writes [REGISTERS];
+  int              ring_status_nonzero [REGISTERS];
+  int              ring_flits = 0;
+  int              ring_dropped = 0;
+  int              ring_other_node = 0;
+  int              ring_done_flits = 0;
+  int              ring_core_reset_reads = 0;
+  int              ring_first_reads = 0;
+  int              ctrl_values_carried = 0;
+  int              ctrl_disabled_reads = 0;
+  logic [5:0]      error_bits_seen = '0;
+  int              revision_reads = 0;
+  int              revision_core_reset_reads = 0;
+  int              known_reads = 0;
+  longint          known_cycles = 0;
+  int              ring_resets = 0;
+  int              single_ring_resets = 0;
+  int              node_changes = 0;
+  int              both_resets = 0;
 
   // Random numbers from the seed
   function automatic logic [31:0] random32();
@@ -229,6 +303,18 @@ module tb_lockstep;
     return random_range(0, 99) < percent;
   endfunction
 
+  // Random numbers of the ring agent, a sequence of its own
+  function automatic logic [31:0] ring_random32();
+    ring_random_state ^= ring_random_state << 13;
+    ring_random_state ^= ring_random_state >> 7;
+    ring_random_state ^= ring_random_state << 17;
+    return ring_random_state[63:32];
+  endfunction
+
+  function automatic int ring_range(int low, int high);
+    return low + int'(ring_random32() % 32'(high - low + 1));
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -242,6 +328,23 @@ module tb_lockstep;
     end
     mismatch_ports++;
     $display("MISMATCH cycle %0d port %s reference %s working %s", cycle, port, reference_value, working_value);
+  endfunction
+
+  // The one difference allowed: a valid response to a read of REVISION at
+  // this node, equal in both designs but for the two release values
+  function automatic bit known_difference(string port);
+    logic [9:0] header;
+    if (port != "ring_out_data" || revision_reference === revision_working) begin
+      return 0;
+    end
+    header = {1'b1, 1'b0, ring_node_id, REG_REVISION};
+    if (reference_pins.ring_out_valid === 1'b1 && working_pins.ring_out_valid === 1'b1 &&
+        reference_pins.ring_out_data === {header, revision_reference} &&
+        working_pins.ring_out_data === {header, revision_working}) begin
+      known_cycles++;
+      return 1;
+    end
+    return 0;
   endfunction
 
   // Compare every output of the top
@@ -348,6 +451,9 @@ module tb_lockstep;
     end
     credit_due.delete();
     unacknowledged = 0;
+    credit_hold = 0;
+    burst_left = 0;
+    full_stretch = 0;
     rows_arriving = 0;
     last_row_before = 0;
     previous_row = -1;
@@ -424,6 +530,15 @@ module tb_lockstep;
     end
     if (unacknowledged == CREDITS) begin
       credit_stall_cycles++;
+      if (full_stretch == 0) begin
+        full_count_episodes++;
+      end
+      full_stretch++;
+      if (full_stretch > longest_full_stretch) begin
+        longest_full_stretch = full_stretch;
+      end
+    end else begin
+      full_stretch = 0;
     end
   endfunction
 
@@ -445,6 +560,7 @@ module tb_lockstep;
         cmd_addr[c] = random32();
       end else if (cmd_ready_of(c) === 1'b1) begin
         accepted[c][cmd_op[c]]++;
+        grant_commands += cmd_op[c] != OP_LOAD;
         loads_open[c] += cmd_op[c] == OP_LOAD;
         stores_open[c] += cmd_op[c] == OP_STORE;
         if (last_accept[c] == cycle - 1) begin
@@ -493,18 +609,229 @@ module tb_lockstep;
   endfunction
 
   // Return store credits, one a cycle, each for a row already seen
+  // Now and then the L2 holds every credit back until all 16 are spent,
+  // keeps the unit at none for a drawn number of cycles, and then returns
+  // them back to back, so that the unit's count climbs from zero to full.
   function automatic void drive_credits();
     l2_st_credit = 0;
     if (rst_n !== 1'b1) begin
       return;
     end
-    if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+
+    // Start or end a hold
+    if (!credit_hold && burst_left == 0 && !hold_commands && random_range(0, 1999) == 0) begin
+      credit_hold = 1;
+      hold_length = random_range(20, 200);
+      hold_full_cycles = 0;
+      hold_start = cycle;
+    end
+    if (credit_hold) begin
+      hold_full_cycles += unacknowledged == CREDITS;
+      if (hold_full_cycles < hold_length && cycle - hold_start < 3000 && !hold_commands) begin
+        return;
+      end
+      credit_hold = 0;
+      holds_at_full += hold_full_cycles >= hold_length;
+      burst_left = credit_due.size();
+      burst_length = burst_left;
+    end
+
+    // Return the credits held back first
+    if (burst_left > 0) begin
+      void'(credit_due.pop_front());
+      burst_left--;
+      l2_st_credit = 1;
+      unacknowledged--;
+      credits_returned++;
+      full_bursts += burst_left == 0 && burst_length == CREDITS;
+    end else if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
       void'(credit_due.pop_front());
       l2_st_credit = 1;
       unacknowledged--;
       credits_returned++;
+    end else if (extra_credits_due > 0 && unacknowledged == 0 && credits_idle() && !store_outstanding() &&
+                 !commands_presented()) begin
+      // A credit above the full count, which the unit must ignore and flag
+      // in bit 4 of ERROR
+      extra_credits_due--;
+      extra_credits++;
+      l2_st_credit = 1;
     end
   endfunction
+
+  // Report a fault of the ring output, the first ten in full
+  function automatic void ring_fail(string message);
+    ring_errors++;
+    if (ring_errors <= 10) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  function automatic bit own_revision_read(logic [41:0] data);
+    return !data[41] && !data[40] && data[39:36] == ring_node_id && data[35:32] == REG_REVISION;
+  endfunction
+
+  // Check the working design's ring output against the flit that it took
+  // at the last ring edge. Status values are not predicted, only counted,
+  // since the comparison with the reference covers them.
+  function automatic void check_ring();
+    logic        hit;
+    logic [3:0]  register;
+    logic [31:0] value;
+    logic [41:0] expected;
+    if (!ring_sent_known) begin
+      return;
+    end
+
+    // Flits taken while the ring domain is in reset are dropped
+    if (!ring_edge_active) begin
+      ctrl_model = 4'hF;
+      ring_dropped += ring_sent_valid === 1'b1;
+      if (working_pins.ring_out_valid !== 1'b0) begin
+        ring_fail("ring_out_valid high for a flit taken in the ring domain's reset");
+      end
+      return;
+    end
+    if (working_pins.ring_out_valid !== ring_sent_valid) begin
+      ring_fail($sformatf("ring_out_valid %b for a flit with ring_in_valid %b", working_pins.ring_out_valid,
+                          ring_sent_valid));
+      return;
+    end
+    if (ring_sent_valid !== 1'b1) begin
+      return;
+    end
+    ring_flits++;
+
+    // Carry out an access to this node, and pass every other flit on
+    register = ring_sent_data[35:32];
+    hit = !ring_sent_data[41] && ring_sent_data[39:36] == ring_edge_node;
+    value = working_pins.ring_out_data[31:0];
+    expected = ring_sent_data;
+    expected[41] = ring_sent_data[41] || hit;
+    if (!hit) begin
+      ring_done_flits += ring_sent_data[41];
+      ring_other_node += !ring_sent_data[41];
+    end else if (ring_sent_data[40]) begin
+      ring_writes[register]++;
+      if (register == REG_CTRL) begin
+        ctrl_model = ring_sent_data[3:0];
+        ctrl_values_carried++;
+      end
+    end else begin
+      ring_reads[register]++;
+      ring_core_reset_reads += ring_edge_core_reset;
+      ring_first_reads += ring_edge_first;
+      if ($isunknown(value)) begin
+        ring_fail($sformatf("read of register %0d returned %h", register, value));
+      end
+      case (register)
+        REG_CTRL: begin
+          expected[31:0] = {28'd0, ctrl_model};
+          ctrl_disabled_reads += ctrl_model != 4'hF;
+        end
+        REG_ERROR: begin
+          expected[31:0] = {26'd0, value[5:0]};
+          error_bits_seen |= value[5:0];
+          ring_status_nonzero[register] += value != 32'd0;
+        end
+        4'd2, 4'd3, 4'd4: begin
+          expected[31:0] = value;
+          ring_status_nonzero[register] += value != 32'd0;
+        end
+        REG_REVISION: begin
+          expected[31:0] = revision_working;
+          revision_reads++;
+          revision_core_reset_reads += ring_edge_core_reset;
+          if (reference_pins.ring_out_valid !== 1'b1 ||
+              reference_pins.ring_out_data !== {expected[41:32], revision_reference}) begin
+            ring_fail($sformatf("reference read of REVISION gave %h, not %h", reference_pins.ring_out_data,
+                                {expected[41:32], revision_reference}));
+          end else if (revision_reference !== revision_working) begin
+            if (known_reads == 0) begin
+              $display("cycle %0d: known difference on ring_out_data, REVISION read as %h and %h", cycle,
+                       revision_reference, revision_working);
+            end
+            known_reads++;
+          end
+        end
+        default: begin
+          expected[31:0] = 32'd0;
+        end
+      endcase
+    end
+    if (working_pins.ring_out_data !== expected) begin
+      ring_fail($sformatf("ring_out_data %h for the flit %h taken at node %0d, expected %h",
+                          working_pins.ring_out_data, ring_sent_data, ring_edge_node, expected));
+    end
+  endfunction
+
+  // Drive the next flit: a forced one, the first read after a ring reset,
+  // or now and then a random one. A read of REVISION at this node goes out
+  // only when the next edge is sure to carry it out, because a dropped
+  // read still shows its data on ring_out_data, with ring_out_valid low.
+  function automatic void drive_ring();
+    bit          revision_safe;
+    int          pick;
+    logic        done;
+    logic        write;
+    logic [3:0]  node;
+    logic [3:0]  register;
+    logic [31:0] data;
+    revision_safe = !ring_reset_armed && ring_rst_n === 1'b1 && ring_high_edges >= 2;
+    ring_in_valid = 1'b0;
+    ring_in_data = {10'(ring_random32()), ring_random32()};
+
+    if (ring_forced.size() > 0 && (revision_safe || !own_revision_read(ring_forced[0]))) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_forced.pop_front();
+    end else if (ring_first_pending && revision_safe && ring_high_edges == 2) begin
+      ring_first_pending = 0;
+      ring_in_valid = 1'b1;
+      ring_in_data = {1'b0, 1'b0, ring_node_id, 4'(ring_range(0, 5)), ring_random32()};
+    end else if (ring_traffic && ring_range(0, 99) < 50) begin
+      pick = ring_range(0, 99);
+      done = pick >= 90;
+      node = pick >= 75 && pick < 90 ? ring_node_id + 4'(ring_range(1, 15)) : ring_node_id;
+      write = ring_range(0, 99) < 30;
+      register = 4'(ring_random32());
+      data = ring_random32();
+      if (write && register == REG_CTRL) begin
+        data[3:0] = ctrl_writes && ring_range(0, 1) == 0 ? 4'(ring_random32()) : 4'hF;
+      end
+      if (!done && !write && node == ring_node_id && register == REG_REVISION && !revision_safe) begin
+        register = REG_ERROR;
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data = {done, write, node, register, data};
+    end
+    ring_sent_valid = ring_in_valid;
+    ring_sent_data = ring_in_data;
+    ring_sent_known = 1;
+  endfunction
+
+  // Ring domain at each ring edge, as the node sees it: out of reset once
+  // ring_rst_n has been high at this edge and the two before
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_high_edges = 0;
+    end else if (ring_high_edges < 3) begin
+      ring_high_edges++;
+    end
+    ring_edge_first = ring_high_edges == 3 && !ring_edge_active;
+    ring_edge_active = ring_high_edges == 3;
+    ring_edge_node = ring_node_id;
+    ring_edge_core_reset = rst_n !== 1'b1;
+  end
+
+  // Ring step: check the flit taken at the last edge, then drive the next
+  always @(negedge ring_clk) begin
+    if (running) begin
+      check_ring();
+      drive_ring();
+    end
+  end
 
   // Core clock step: compare, observe, then drive the next cycle
   always @(negedge clk) begin
@@ -532,14 +859,24 @@ module tb_lockstep;
     end
   end
 
-  // Clocks, the ring clock at five times the period
+  // Clocks
+  // The ring clock runs at five times the period plus 8 ps for each step
+  // of the seed modulo 8, so that its edges drift across the core clock's
+  // and the crossings see every phase. Seeds 0 and 8 keep the edges aligned.
   initial begin
+    int clock_seed;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
       clk_period_ns = 1.0;
     end
+    if (!$value$plusargs("seed=%d", clock_seed)) begin
+      clock_seed = 1;
+    end
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
+      ring_period_ns = clk_period_ns * 5.0 + 0.008 * real'(clock_seed % 8);
+    end
     fork
       forever #(clk_period_ns / 2.0) clk = ~clk;
-      forever #(clk_period_ns * 2.5) ring_clk = ~ring_clk;
+      forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
     join_none
   end
 
@@ -549,19 +886,33 @@ module tb_lockstep;
     #(clk_period_ns / 10.0);
   endtask
 
-  // Pulse rst_n low for a number of periods, starting away from both edges,
-  // and with aim set, in a cycle after a STORE's first row and before its last
-  task automatic core_reset(int periods, bit aim);
+  // Pulse rst_n low for a number of periods, starting away from both edges.
+  // AIM_ROWS starts it in a cycle after a STORE's first row and before its
+  // last, AIM_GRANT one to six cycles after a MAC, MUL or STORE is taken,
+  // while its grant may still be on its way to the slices or the north pins.
+  // With ring_reads set, the ring reads REVISION and the status registers
+  // while rst_n is low.
+  task automatic core_reset(int periods, int aim, bit ring_reads = 0);
     real phase;
     bit  store_seen;
     int  waited;
+    int  taken;
     phase = (random_range(0, 1) == 0 ? 0.1 : 0.6) + 0.3 * real'(random_range(0, 100)) / 100.0;
-    if (aim) begin
+    if (aim == AIM_ROWS) begin
       waited = 0;
       while (!rows_arriving && waited < DRAIN_LIMIT) begin
         cycles(1);
         waited++;
       end
+      #(clk_period_ns * (phase - 0.1));
+    end else if (aim == AIM_GRANT) begin
+      waited = 0;
+      taken = grant_commands;
+      while (grant_commands == taken && waited < DRAIN_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(random_range(1, 6) - 1);
       #(clk_period_ns * (phase - 0.1));
     end else begin
       @(negedge clk);
@@ -569,9 +920,9 @@ module tb_lockstep;
     end
     rst_n = 0;
     resets++;
-    if (periods == 1) begin
-      single_cycle_resets++;
-    end
+    single_cycle_resets += periods == 1;
+    two_cycle_resets += periods == 2;
+    aimed_at_grants += aim == AIM_GRANT;
 
     // Note what the pins showed of the drain
     store_seen = store_outstanding();
@@ -579,9 +930,76 @@ module tb_lockstep;
     resets_with_rows += rows_arriving;
     $display("cycle %0d: rst_n low at %0.3f ns for %0d period(s)%0s", cycle, $realtime, periods,
              rows_arriving ? ", with rows of a STORE arriving" : store_seen ? ", with a STORE outstanding" : "");
+    if (ring_reads) begin
+      for (int register = 5; register >= 1; register--) begin
+        ring_forced.push_back({1'b0, 1'b0, ring_node_id, 4'(register), ring_random32()});
+      end
+    end
     #(clk_period_ns * periods);
     rst_n = 1;
     $display("cycle %0d: rst_n high at %0.3f ns", cycle, $realtime);
+  endtask
+
+  // Pulse ring_rst_n low for a number of ring periods, at a random phase,
+  // and with new_node set, give the unit another node number in the middle
+  // of the pulse. REVISION reads stop one ring cycle ahead of the pulse.
+  task automatic ring_reset(int periods, bit new_node);
+    real phase;
+    ring_reset_armed = 1;
+    @(negedge ring_clk);
+    phase = (ring_range(0, 1) == 0 ? 0.05 : 0.55) + 0.4 * real'(ring_range(0, 100)) / 100.0;
+    #(ring_period_ns * phase);
+    ring_rst_n = 0;
+    ring_resets++;
+    single_ring_resets += periods == 1;
+    $display("cycle %0d: ring_rst_n low at %0.3f ns for %0d ring period(s)%0s", cycle, $realtime, periods,
+             rst_n !== 1'b1 ? ", with rst_n low" : "");
+
+    // The node number may change from two ring cycles after the pulse
+    // starts until one before it ends
+    if (new_node && periods >= 4) begin
+      #(ring_period_ns * 2.5);
+      ring_node_id = ring_node_id + 4'(ring_range(1, 15));
+      node_changes++;
+      $display("cycle %0d: ring_node_id set to %0d", cycle, ring_node_id);
+      #(ring_period_ns * (real'(periods) - 2.5));
+    end else begin
+      #(ring_period_ns * periods);
+    end
+    ring_rst_n = 1;
+    ring_reset_armed = 0;
+    ring_first_pending = 1;
+    $display("cycle %0d: ring_rst_n high at %0.3f ns", cycle, $realtime);
+  endtask
+
+  // Reset both domains at once, the ring's pulse inside the core's
+  task automatic reset_both();
+    both_resets++;
+    fork
+      core_reset(random_range(25, 35), AIM_NONE);
+      begin
+        cycles(2);
+        ring_reset(2, 0);
+      end
+    join
+  endtask
+
+  // Write CTRL back to 0xF and stop random CTRL values, so that every
+  // command port takes commands again
+  task automatic enable_all_cores(string what);
+    int waited;
+    ctrl_writes = 0;
+    ring_forced.push_back({1'b0, 1'b1, ring_node_id, REG_CTRL, ring_random32() | 32'hF});
+    waited = 0;
+    while (ring_forced.size() > 0 || ctrl_model != 4'hF) begin
+      cycles(1);
+      waited++;
+      if (waited > DRAIN_LIMIT) begin
+        fail($sformatf("%s: CTRL not written back to 0xF after %0d cycles", what, DRAIN_LIMIT));
+        return;
+      end
+    end
+    cycles(CTRL_SETTLE_CYCLES);
   endtask
 
   // Stop commands and stray beats, answer every LOAD and wait for every
@@ -589,6 +1007,7 @@ module tb_lockstep;
   // credits set, also wait until every credit is returned.
   task automatic wait_idle(string what, bit credits, int limit);
     int waited;
+    enable_all_cores(what);
     hold_commands = 1;
     waited = 0;
     while (!(commands_answered() && (!credits || credits_idle()))) begin
@@ -637,8 +1056,41 @@ module tb_lockstep;
     hold_commands = 0;
   endtask
 
+  // Short core resets in running traffic, each soon after a grant, of one
+  // and two cycles in turn
+  task automatic short_resets(int count, int spacing);
+    for (int k = 0; k < count; k++) begin
+      traffic(spacing);
+      core_reset(1 + k % 2, AIM_GRANT);
+    end
+  endtask
+
+  // Return credits above the full count on an idle unit, then read ERROR
+  task automatic extra_credit_pulses();
+    int waited;
+    int count;
+    wait_idle("extra credits", 1, DRAIN_LIMIT);
+    count = random_range(1, 3);
+    extra_credits_due = count;
+    waited = 0;
+    while (extra_credits_due > 0 && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    $display("cycle %0d: %0d credit(s) returned above the full count", cycle, count - extra_credits_due);
+    if (extra_credits_due > 0) begin
+      fail($sformatf("extra credits: %0d not returned after 100 cycles", extra_credits_due));
+      extra_credits_due = 0;
+    end
+    cycles(100);
+    ring_forced.push_back({1'b0, 1'b0, ring_node_id, REG_ERROR, ring_random32()});
+    cycles(50);
+  endtask
+
   // Run one section of traffic, its length drawn within a tenth
   task automatic traffic(int count);
+    ring_traffic = 1;
+    ctrl_writes = 1;
     hold_commands = 0;
     cycles(count + random_range(-count / 10, count / 10));
   endtask
@@ -677,9 +1129,36 @@ module tb_lockstep;
              row_gaps[1], row_gaps[2], row_gaps[3], row_gaps[4]);
     $display("STOREs whose first row follows the last row of the one before %0d", back_to_back_stores);
     $display("beats %0d, stray beats %0d", beats_sent, stray_beats);
-    $display("core resets %0d (%0d of a single cycle, %0d with a STORE outstanding, %0d with rows arriving), %0d cycles with rst_n low",
-             resets, single_cycle_resets, resets_with_store, resets_with_rows, reset_cycles);
+    $display("core resets %0d (%0d of a single cycle, %0d of two, %0d soon after a grant, %0d with a STORE outstanding, %0d with rows arriving), %0d cycles with rst_n low",
+             resets, single_cycle_resets, two_cycle_resets, aimed_at_grants, resets_with_store, resets_with_rows,
+             reset_cycles);
+    $display("credits: all 16 spent %0d times, longest %0d cycles, held there as drawn %0d times, all 16 returned back to back %0d times, %0d above the full count",
+             full_count_episodes, longest_full_stretch, holds_at_full, full_bursts, extra_credits);
     $display("cycles with scan_en high %0d, rows in them %0d", scan_cycles, scan_rows);
+    $display("ring flits carried out or passed %0d: %0d for other nodes, %0d already done, %0d dropped in ring reset",
+             ring_flits, ring_other_node, ring_done_flits, ring_dropped);
+    $display("ring accesses at this node by register:");
+    $display("  register  reads  writes  nonzero");
+    for (int register = 0; register < REGISTERS; register++) begin
+      $display("  %8d %6d %7d %8d", register, ring_reads[register], ring_writes[register],
+               ring_status_nonzero[register]);
+    end
+    $display("ring reads with rst_n low %0d, at the first edge after a ring reset %0d, of CTRL with a core disabled %0d",
+             ring_core_reset_reads, ring_first_reads, ctrl_disabled_reads);
+    $display("CTRL writes carried out %0d, ERROR bits seen set %b", ctrl_values_carried, error_bits_seen);
+    $display("ring resets %0d (%0d of one ring period, %0d node number changes), resets of both domains %0d",
+             ring_resets, single_ring_resets, node_changes, both_resets);
+    $display("REVISION reads %0d, %0d of them with rst_n low", revision_reads, revision_core_reset_reads);
+    if (revision_reference !== revision_working) begin
+      $display("known difference: REVISION 0x%h against 0x%h, %0d reads", revision_reference, revision_working,
+               known_reads);
+      $display("known difference shown in %0d compared cycles", known_cycles);
+      if (known_reads != revision_reads && !mismatch_seen) begin
+        fail($sformatf("%0d REVISION reads, but the known difference in %0d", revision_reads, known_reads));
+      end
+    end else begin
+      $display("no known difference: REVISION 0x%h in both designs, %0d reads", revision_working, revision_reads);
+    end
     $display("compared %0d cycles from cycle 1 to %0d", compared_cycles, cycle);
     require(back_to_back_commands, "command accepted in the cycle after one on the same port");
     require(held_commands, "command held off by cmd_ready");
@@ -697,6 +1176,31 @@ module tb_lockstep;
       require(scan_cycles, "cycle with scan_en high");
       require(scan_rows, "row with scan_en high");
     end
+    require(two_cycle_resets, "core reset of two cycles");
+    require(aimed_at_grants, "core reset soon after a grant");
+    require(holds_at_full, "credit hold at the full count");
+    require(full_bursts, "return of all 16 credits back to back");
+    require(extra_credits, "credit above the full count");
+    for (int register = 0; register < REGISTERS; register++) begin
+      require(ring_reads[register], $sformatf("read of register %0d", register));
+      require(ring_writes[register], $sformatf("write of register %0d", register));
+    end
+    for (int register = 2; register <= 4; register++) begin
+      require(ring_status_nonzero[register], $sformatf("read of register %0d other than zero", register));
+    end
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      require(error_bits_seen[bit_index], $sformatf("read of ERROR with bit %0d set", bit_index));
+    end
+    require(ring_other_node, "ring flit for another node");
+    require(ring_done_flits, "ring flit already done");
+    require(ring_dropped, "ring flit dropped in ring reset");
+    require(ring_core_reset_reads, "ring read with rst_n low");
+    require(ring_first_reads, "ring read at the first edge after a ring reset");
+    require(ctrl_disabled_reads, "read of CTRL with a core disabled");
+    require(revision_core_reset_reads, "read of REVISION with rst_n low");
+    require(single_ring_resets, "ring reset of one ring period");
+    require(node_changes, "node number change in a ring reset");
+    require(both_resets, "reset of both domains");
     if (compared_cycles == 0) begin
       fail("no cycle compared");
     end
@@ -733,8 +1237,17 @@ module tb_lockstep;
     end
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     void'(random32());
+    ring_random_state = 64'hd1b5_4a32_d192_ed03 ^ (64'(seed) * 64'h0000_0001_0000_0193);
+    void'(ring_random32());
+    ring_node_id = 4'(ring_random32());
+    if (!$value$plusargs("revision_reference=%h", revision_reference) ||
+        !$value$plusargs("revision_working=%h", revision_working)) begin
+      fail("no +revision_reference or +revision_working, so REVISION reads cannot be judged");
+    end
     $display("lockstep: seed %0d, %0d cycles of traffic, scan window %0s", seed, traffic_cycles,
              scan_window ? "on" : "off");
+    $display("lockstep: ring period %0.3f ns, node %0d, REVISION expected as %h in the reference and %h in the working design",
+             ring_period_ns, ring_node_id, revision_reference, revision_working);
     for (int c = 0; c < 4; c++) begin
       cmd_op[c] = '0;
       cmd_tile[c] = '0;
@@ -752,6 +1265,11 @@ module tb_lockstep;
         accepted[c][op] = 0;
       end
     end
+    for (int register = 0; register < REGISTERS; register++) begin
+      ring_reads[register] = 0;
+      ring_writes[register] = 0;
+      ring_status_nonzero[register] = 0;
+    end
 
     // Reset both domains, the ring first, comparing from the first falling edge
     running = 1;
@@ -759,27 +1277,46 @@ module tb_lockstep;
     repeat (4) @(negedge ring_clk);
     #(clk_period_ns * 0.3);
     ring_rst_n = 1;
+    ring_first_pending = 1;
     cycles(10);
     #(clk_period_ns * 0.2);
     rst_n = 1;
     $display("cycle %0d: resets released, CTRL enables every core through the idle ring", cycle);
 
-    // Traffic with five core resets, two of a single cycle, and a scan window
-    traffic(traffic_cycles * 15 / 100);
-    core_reset(random_range(3, 6), 0);
-    traffic(traffic_cycles * 15 / 100);
-    core_reset(1, 1);
-    traffic(traffic_cycles * 15 / 100);
+    // Traffic with ring accesses throughout, thirteen core resets (two of
+    // a single cycle in a STORE's rows, six of one or two cycles after a
+    // grant, one with ring reads inside), three ring resets (one of a
+    // single ring period, one with a new node number), one reset of both
+    // domains, a scan window and credits above the full count
+    traffic(traffic_cycles * 12 / 100);
+    core_reset(random_range(3, 6), AIM_NONE);
+    traffic(traffic_cycles * 10 / 100);
+    ring_reset(1, 0);
+    traffic(traffic_cycles * 8 / 100);
+    core_reset(1, AIM_ROWS);
+    traffic(traffic_cycles * 10 / 100);
+    core_reset(random_range(25, 40), AIM_NONE, 1);
+    short_resets(3, traffic_cycles / 100);
+    traffic(traffic_cycles * 5 / 100);
+    ring_reset(random_range(4, 6), 1);
+    traffic(traffic_cycles * 8 / 100);
     if (scan_window) begin
       scan_pulse();
     end
-    traffic(traffic_cycles * 15 / 100);
-    core_reset(random_range(2, 8), 0);
-    traffic(traffic_cycles * 15 / 100);
-    core_reset(1, 1);
-    traffic(traffic_cycles * 15 / 100);
-    core_reset(random_range(1, 6), 0);
-    traffic(traffic_cycles * 10 / 100);
+    traffic(traffic_cycles * 8 / 100);
+    extra_credit_pulses();
+    traffic(traffic_cycles * 8 / 100);
+    core_reset(random_range(2, 8), AIM_NONE);
+    traffic(traffic_cycles * 8 / 100);
+    reset_both();
+    traffic(traffic_cycles * 6 / 100);
+    core_reset(1, AIM_ROWS);
+    short_resets(3, traffic_cycles / 100);
+    traffic(traffic_cycles * 3 / 100);
+    ring_reset(2, 0);
+    traffic(traffic_cycles * 4 / 100);
+    core_reset(random_range(1, 6), AIM_NONE);
+    traffic(traffic_cycles * 4 / 100);
 
     // Drain and compare the idle tail
     wait_idle("end of run", 1, DRAIN_LIMIT);
