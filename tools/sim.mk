@@ -238,53 +238,93 @@ short-reset-bad:
 
 # Lockstep run of the reference RTL and the working RTL at the top's pins
 # The reference is read from its commit and renamed at run time, so that
-# both releases elaborate in one simulation with the same inputs.
+# both releases elaborate in one simulation with the same inputs. Its
+# concurrent assertions are taken out, and any assertion failure of the
+# working RTL fails the run.
 LOCKSTEP_DIR      = $(BUILD)/lockstep
 LOCKSTEP_COMMIT   := 4801c55a1d40e3b6950ad30164e34a1f24af5ef1
 LOCKSTEP_SEED     ?= 1
+LOCKSTEP_SEEDS    ?= 1 2 3 4
 LOCKSTEP_CYCLES   ?= 300000
 LOCKSTEP_BENCH    := tests/lockstep/tb_lockstep.sv
 LOCKSTEP_WORKING  := $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_64x64.sv
 LOCKSTEP_POPPY    := poppy sim --top tb_lockstep --timescale 1ns/1ps --threads 4 --build-threads 4
+LOCKSTEP_REVISION = $(LOCKSTEP_DIR)/reference/revision
+# REVISION of the working RTL in hex; by default read from rtl/mxu_ring_node.sv
+LOCKSTEP_WORKING_REVISION ?=
 # Mutants, each with the port that must differ where one is named
-LOCKSTEP_MUTANTS  := merge_enable:l2_st_data drain_enable buffer_enable
+LOCKSTEP_MUTANTS  := merge_enable:l2_st_data drain_enable buffer_enable unused_read:ring_out_data \
+  swaps_read:ring_out_data revision_metal:ring_out_data
+# A mutant whose pins agree with the reference but whose assertion fails
+LOCKSTEP_ASSERTION_MUTANT := credit_check
+LOCKSTEP_ASSERTION_TEXT   := !credit_overflow
 
-# Simulate both releases: $(1) name, $(2) working files, $(3) log
+# Simulate both releases: $(1) name, $(2) working files, $(3) log, $(4) seed
 # Progress lines of the bench are shown as they come, and the exit status
 # is kept for the verdict.
 define lockstep_simulate
-	echo "lockstep: $(1): seed $(LOCKSTEP_SEED), $(LOCKSTEP_CYCLES) cycles, against $(LOCKSTEP_COMMIT)"; \
+	echo "lockstep: $(1): seed $(4), $(LOCKSTEP_CYCLES) cycles, against $(LOCKSTEP_COMMIT)"; \
 	start=$$(date +%s); \
 	{ $(LOCKSTEP_POPPY) -f $(LOCKSTEP_DIR)/reference/files.f $(2) $(BENCH_CELL_MODELS) $(LOCKSTEP_BENCH) \
-	    +seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_CYCLES) +period_ns=$(BENCH_PERIOD_NS) \
+	    +seed=$(4) +cycles=$(LOCKSTEP_CYCLES) +period_ns=$(BENCH_PERIOD_NS) $$(cat $(LOCKSTEP_REVISION).args) \
 	    && echo 0 > $(3).status || echo $$? > $(3).status; } \
-	  2>&1 | tee $(3) | { grep --line-buffered -E '^(cycle [0-9]+: |first mismatch|MISMATCH)' || true; } \
+	  2>&1 | tee $(3) \
+	  | { grep --line-buffered -E '^(cycle [0-9]+: |first mismatch|MISMATCH|known difference|no known difference)' || true; } \
 	  | sed -u "s/^/lockstep: $(1): /"; \
 	echo "lockstep: $(1): simulated in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: lockstep lockstep-bad lockstep-reference
+.PHONY: lockstep lockstep-seeds lockstep-bad lockstep-reference
 
 lockstep-reference:
 	@mkdir -p $(LOCKSTEP_DIR)
 	@$(PYTHON) scripts/lockstep.py reference --commit $(LOCKSTEP_COMMIT) --bench $(LOCKSTEP_BENCH) \
-	  --out $(LOCKSTEP_DIR)/reference
+	  --out $(LOCKSTEP_DIR)/reference $(if $(LOCKSTEP_WORKING_REVISION),--revision-working $(LOCKSTEP_WORKING_REVISION))
 
-# Pass only on LOCKSTEP PASS with no mismatch, and show assertion failures as notes
+# Pass only on LOCKSTEP PASS with no mismatch, no assertion failure and the
+# known difference as the reference step read it
 lockstep: lockstep-reference
-	@$(call lockstep_simulate,rtl,$(LOCKSTEP_WORKING),$(LOCKSTEP_DIR)/lockstep.log)
-	@$(PYTHON) scripts/lockstep.py verdict --name "lockstep rtl" --expect pass \
+	@$(call lockstep_simulate,rtl,$(LOCKSTEP_WORKING),$(LOCKSTEP_DIR)/lockstep.log,$(LOCKSTEP_SEED))
+	@$(PYTHON) scripts/lockstep.py verdict --name "lockstep rtl" --expect pass --revision $(LOCKSTEP_REVISION).json \
 	  --log $(LOCKSTEP_DIR)/lockstep.log --status $$(cat $(LOCKSTEP_DIR)/lockstep.log.status)
 
-# The same run on each mutant of the working RTL, which must end in LOCKSTEP FAIL
+# The same run for each seed of the list, each with its own log and verdict
+lockstep-seeds: lockstep-reference
+	@status=0; passed=0; failed=""; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(LOCKSTEP_DIR)/seed_$$seed.log; \
+	  $(call lockstep_simulate,seed $$seed,$(LOCKSTEP_WORKING),$$log,$$seed); \
+	  if $(PYTHON) scripts/lockstep.py verdict --name "lockstep seed $$seed" --expect pass \
+	      --revision $(LOCKSTEP_REVISION).json --log $$log --status $$(cat $$log.status); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    status=1; failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	echo "lockstep: $$passed of $(words $(LOCKSTEP_SEEDS)) seeds passed$${failed:+, failed:$$failed}"; \
+	exit $$status
+
+# The same run on each mutant of the working RTL, which must end in
+# LOCKSTEP FAIL, and on the assertion mutant, which must fail on its
+# assertion alone
 lockstep-bad: lockstep-reference
 	@status=0; \
 	for entry in $(LOCKSTEP_MUTANTS); do \
 	  mutant=$${entry%%:*}; port=$${entry#$$mutant}; port=$${port#:}; \
 	  out=$(LOCKSTEP_DIR)/mutant_$$mutant; \
 	  $(PYTHON) scripts/lockstep.py mutant --name $$mutant --out $$out || { status=1; continue; }; \
-	  $(call lockstep_simulate,$$mutant,-f $$out/files.f,$$out/lockstep.log); \
+	  $(call lockstep_simulate,$$mutant,-f $$out/files.f,$$out/lockstep.log,$(LOCKSTEP_SEED)); \
 	  $(PYTHON) scripts/lockstep.py verdict --name "lockstep-bad $$mutant" --expect fail $${port:+--port $$port} \
-	    --log $$out/lockstep.log --status $$(cat $$out/lockstep.log.status) || status=1; \
+	    --revision $(LOCKSTEP_REVISION).json --log $$out/lockstep.log --status $$(cat $$out/lockstep.log.status) \
+	    || status=1; \
 	done; \
+	mutant=$(LOCKSTEP_ASSERTION_MUTANT); out=$(LOCKSTEP_DIR)/mutant_$$mutant; \
+	if $(PYTHON) scripts/lockstep.py mutant --name $$mutant --out $$out; then \
+	  $(call lockstep_simulate,$$mutant,-f $$out/files.f,$$out/lockstep.log,$(LOCKSTEP_SEED)); \
+	  $(PYTHON) scripts/lockstep.py verdict --name "lockstep-bad $$mutant" --expect assertion \
+	    --assertion '$(LOCKSTEP_ASSERTION_TEXT)' --revision $(LOCKSTEP_REVISION).json \
+	    --log $$out/lockstep.log --status $$(cat $$out/lockstep.log.status) || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	exit $$status
