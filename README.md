@@ -87,7 +87,8 @@ link) or to the folder that `BUILD=` names.
 | `make ci`, `.ci/run` | the test command (sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the lockstep run and its mutants, the slice flow through placement with equivalence, early sign-off, the floorplan checks with their bad cases, the outline among them, and the stall run on a 2.1-rule mutant), and CI, which installs what it needs and runs it (1,228 s on a clean clone beside the release run, run ci-4.2) |
 | `make mxu_slice-metal-fix`, `make mxu_top-metal-fix` | a metal-only trial through the map-driven ECO stage (`flow/eco.mk`, maps in tests/cases), judged by sign-off's frozen check |
 | `make flat-timing`, `make slice-budgets`, `make port-slack`, `make path-groups` | flat timing of both levels with the clock offset, the slice budgets on the routed top, the top's slack by interface, and the ends within 100 ps of failing |
-| `make bench`, `make ring-chain`, `make xcheck`, `make xcheck-netlist`, `make lockstep` | the testbench runs, two units chained on one ring, the four-state runs on the RTL and the routed top, and the lockstep run of the fold's RTL beside the gated RTL |
+| `make bench`, `make ring-chain`, `make xcheck`, `make xcheck-netlist`, `make lockstep` | the testbench runs, two units chained on one ring, the four-state runs on the RTL and the routed top, and the lockstep run of the fold's RTL beside the gated RTL (one seed, as in CI) |
+| `make lockstep-seeds`, `make lockstep-bad` | the lockstep run for each seed of `LOCKSTEP_SEEDS` (1 to 4, as in `make signoff`), and its mutants |
 | `make power-groups`, `make power-pins` | the workload power by group and level, and the register power by pin of the gated groups, from the sign-off runs |
 | `make picture`, `make model` | the layout pictures in doc/, and the protocol models (outside CI, needs Rumur) |
 | `make supply-bumps` | the top's supply bumps in its sign-off configuration, from its power grid, after a change of outline |
@@ -130,10 +131,9 @@ Release 4.2).
   slot, and the command buffer shifts all four entries on a pop; no further
   gate was tried (runs/release-4.2.rst).
 - The register gates' enables are checked against release 4.1 by the
-  lockstep run at the pins (one seed, ring idle, RTL only). A mutant that
-  sets an enable to 1 gives release 4.1's function and no test can see it;
-  none was in sign-off's sample, and its set-aside proof does not run at
-  the top.
+  lockstep run at the pins, on the RTL only. A mutant that sets an enable
+  to 1 gives release 4.1's function and no test can see it; none was in
+  sign-off's sample, and its set-aside proof does not run at the top.
 - Two RTL assertions of `mxu_top` fail in simulation after a core reset of
   one or two cycles, in every release, since their `disable iff` sees only
   the cycle of the check.
