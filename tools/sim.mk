@@ -256,17 +256,20 @@ LOCKSTEP_WORKING_REVISION ?=
 LOCKSTEP_MUTANTS  := merge_enable:l2_st_data drain_enable buffer_enable unused_read:ring_out_data \
   swaps_read:ring_out_data revision_metal:ring_out_data
 # A mutant whose pins agree with the reference but whose assertion fails
+# at the credits above the full count. It runs to the end, so it runs a
+# tenth of the cycles, which still hold every event that the bench requires.
 LOCKSTEP_ASSERTION_MUTANT := credit_check
 LOCKSTEP_ASSERTION_TEXT   := !credit_overflow
+LOCKSTEP_ASSERTION_CYCLES ?= 30000
 
-# Simulate both releases: $(1) name, $(2) working files, $(3) log, $(4) seed
-# Progress lines of the bench are shown as they come, and the exit status
-# is kept for the verdict.
+# Simulate both releases: $(1) name, $(2) working files, $(3) log, $(4) seed,
+# $(5) cycles. Progress lines of the bench are shown as they come, and the
+# exit status is kept for the verdict.
 define lockstep_simulate
-	echo "lockstep: $(1): seed $(4), $(LOCKSTEP_CYCLES) cycles, against $(LOCKSTEP_COMMIT)"; \
+	echo "lockstep: $(1): seed $(4), $(5) cycles, against $(LOCKSTEP_COMMIT)"; \
 	start=$$(date +%s); \
 	{ $(LOCKSTEP_POPPY) -f $(LOCKSTEP_DIR)/reference/files.f $(2) $(BENCH_CELL_MODELS) $(LOCKSTEP_BENCH) \
-	    +seed=$(4) +cycles=$(LOCKSTEP_CYCLES) +period_ns=$(BENCH_PERIOD_NS) $$(cat $(LOCKSTEP_REVISION).args) \
+	    +seed=$(4) +cycles=$(5) +period_ns=$(BENCH_PERIOD_NS) $$(cat $(LOCKSTEP_REVISION).args) \
 	    && echo 0 > $(3).status || echo $$? > $(3).status; } \
 	  2>&1 | tee $(3) \
 	  | { grep --line-buffered -E '^(cycle [0-9]+: |first mismatch|MISMATCH|known difference|no known difference)' || true; } \
@@ -284,7 +287,7 @@ lockstep-reference:
 # Pass only on LOCKSTEP PASS with no mismatch, no assertion failure and the
 # known difference as the reference step read it
 lockstep: lockstep-reference
-	@$(call lockstep_simulate,rtl,$(LOCKSTEP_WORKING),$(LOCKSTEP_DIR)/lockstep.log,$(LOCKSTEP_SEED))
+	@$(call lockstep_simulate,rtl,$(LOCKSTEP_WORKING),$(LOCKSTEP_DIR)/lockstep.log,$(LOCKSTEP_SEED),$(LOCKSTEP_CYCLES))
 	@$(PYTHON) scripts/lockstep.py verdict --name "lockstep rtl" --expect pass --revision $(LOCKSTEP_REVISION).json \
 	  --log $(LOCKSTEP_DIR)/lockstep.log --status $$(cat $(LOCKSTEP_DIR)/lockstep.log.status)
 
@@ -293,7 +296,7 @@ lockstep-seeds: lockstep-reference
 	@status=0; passed=0; failed=""; \
 	for seed in $(LOCKSTEP_SEEDS); do \
 	  log=$(LOCKSTEP_DIR)/seed_$$seed.log; \
-	  $(call lockstep_simulate,seed $$seed,$(LOCKSTEP_WORKING),$$log,$$seed); \
+	  $(call lockstep_simulate,seed $$seed,$(LOCKSTEP_WORKING),$$log,$$seed,$(LOCKSTEP_CYCLES)); \
 	  if $(PYTHON) scripts/lockstep.py verdict --name "lockstep seed $$seed" --expect pass \
 	      --revision $(LOCKSTEP_REVISION).json --log $$log --status $$(cat $$log.status); then \
 	    passed=$$((passed + 1)); \
@@ -313,14 +316,14 @@ lockstep-bad: lockstep-reference
 	  mutant=$${entry%%:*}; port=$${entry#$$mutant}; port=$${port#:}; \
 	  out=$(LOCKSTEP_DIR)/mutant_$$mutant; \
 	  $(PYTHON) scripts/lockstep.py mutant --name $$mutant --out $$out || { status=1; continue; }; \
-	  $(call lockstep_simulate,$$mutant,-f $$out/files.f,$$out/lockstep.log,$(LOCKSTEP_SEED)); \
+	  $(call lockstep_simulate,$$mutant,-f $$out/files.f,$$out/lockstep.log,$(LOCKSTEP_SEED),$(LOCKSTEP_CYCLES)); \
 	  $(PYTHON) scripts/lockstep.py verdict --name "lockstep-bad $$mutant" --expect fail $${port:+--port $$port} \
 	    --revision $(LOCKSTEP_REVISION).json --log $$out/lockstep.log --status $$(cat $$out/lockstep.log.status) \
 	    || status=1; \
 	done; \
 	mutant=$(LOCKSTEP_ASSERTION_MUTANT); out=$(LOCKSTEP_DIR)/mutant_$$mutant; \
 	if $(PYTHON) scripts/lockstep.py mutant --name $$mutant --out $$out; then \
-	  $(call lockstep_simulate,$$mutant,-f $$out/files.f,$$out/lockstep.log,$(LOCKSTEP_SEED)); \
+	  $(call lockstep_simulate,$$mutant,-f $$out/files.f,$$out/lockstep.log,$(LOCKSTEP_SEED),$(LOCKSTEP_ASSERTION_CYCLES)); \
 	  $(PYTHON) scripts/lockstep.py verdict --name "lockstep-bad $$mutant" --expect assertion \
 	    --assertion '$(LOCKSTEP_ASSERTION_TEXT)' --revision $(LOCKSTEP_REVISION).json \
 	    --log $$out/lockstep.log --status $$(cat $$out/lockstep.log.status) || status=1; \
