@@ -76,6 +76,24 @@ dict for {clock chains} $scan_chains {
     }
     set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
+    # Take the flops of one clock net at a time within each block
+    # A hop between flops under different clock gates meets the skew between
+    # their branches, and at FF most such hops needed hold buffers on SI.
+    # Within blocks of scan_gate_block height the chain visits each clock
+    # net's flops in strip order before it moves on to the next net.
+    if {[info exists scan_gate_block]} {
+      set block_height [expr {$scan_gate_block * $dbu}]
+      set keyed {}
+      set position 0
+      foreach inst $order {
+        lassign [$inst getLocation] x y
+        set net [[$inst findITerm CLK] getNet]
+        lappend keyed [list [expr {int(($y - $low) / $block_height)}] [$net getName] [incr position] $inst]
+      }
+      set keyed [lsort -index 1 $keyed]
+      set order [lmap item [lsort -integer -index 0 $keyed] {lindex $item 3}]
+    }
+
     # Join scan_in, the flops in order, and scan_out
     set net [port_net $block "scan_in\[$chain\]"]
     foreach inst $order {
