@@ -105,6 +105,12 @@ set scan_max_length 600
 set scan_exclude {*stage1*}
 set scan_strip_height 2.0
 set scan_flow north
+# The slots' and ports' registers sit under many clock gates, and about
+# 5,900 of 8,200 hops joined flops under different gates, 3,500 of them with
+# hold buffers on SI, which took the hold buffers to 8.25% after the repair
+# on global routes (cong-r8). Within 4 um blocks each gate's flops are taken
+# together: hold buffers 4.7%, at 6 mm more scan wire than the plain order.
+set scan_gate_block 4.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
