@@ -170,3 +170,37 @@ grant-slack: $(TOP_DIR)/6_final.odb
 	@$(call backend_env,mxu_top) RESULTS_DIR=$(TOP_DIR) SLACK_DB=6_final.odb SLACK_SPEF=$(TOP_DIR)/6_final.spef SLACK_CORNER=slow \
 	  $(call route_corners,scripts/grant_slack.tcl,$(TARGETS_DIR)/grant_slack.log,) || { tail -5 $(TARGETS_DIR)/grant_slack.log; exit 1; }
 	@grep "^grant:" $(TARGETS_DIR)/grant_slack.log
+
+# Congestion of the top's first global route at the spine's crossing
+# The route runs once on the clock tree stage's layout without the rounds
+# that remove overflow, and the report gives the usage around the crossing
+# north of the channel with the nets that cross it.
+CONGESTION_DIR := $(BUILD)/mxu_top/congestion
+CONGESTION_ARGS := --window 72 57 118.5 100 --cut 80 86 100
+
+.PHONY: congestion-map congestion-map-bad
+congestion-map: $(TOP_DIR)/4_cts.odb
+	@mkdir -p $(CONGESTION_DIR)
+	@$(call backend_env,mxu_top) MAP_DIR=$(realpath $(BUILD))/mxu_top/congestion \
+	  $(call route_corners,scripts/first_route_map.tcl,$(CONGESTION_DIR)/first_route.log,) \
+	  || { tail -5 $(CONGESTION_DIR)/first_route.log; exit 1; }
+	@grep -E "GRT-9038\] Overflow of the first|GRT-9011" $(CONGESTION_DIR)/first_route.log | sed 's/^\[INFO [A-Z0-9-]*\] /map: /' \
+	  | tee $(CONGESTION_DIR)/figures.txt; test $$(wc -l < $(CONGESTION_DIR)/figures.txt) -eq 2 \
+	  || { echo "FAIL  no overflow or tightest area in $(CONGESTION_DIR)/first_route.log"; exit 1; }
+	@$(PYTHON) scripts/congestion_map.py --map $(CONGESTION_DIR)/first_route.tsv --guides $(CONGESTION_DIR)/first_route.guide \
+	  --def $(TOP_DIR)/4_cts.def $(CONGESTION_ARGS) > $(CONGESTION_DIR)/report.txt
+	@cat $(CONGESTION_DIR)/report.txt
+
+# The report must stop on a map with one line cut short
+congestion-map-bad:
+	@echo "mxu_top: congestion report from a map with a short line"
+	@work=$$(mktemp -d); trap 'rm -rf "$$work"' EXIT; \
+	awk -F '\t' -v OFS='\t' 'NR == 1000 { NF = 4 } { print }' $(CONGESTION_DIR)/first_route.tsv > $$work/map.tsv; \
+	if $(PYTHON) scripts/congestion_map.py --map $$work/map.tsv --guides $(CONGESTION_DIR)/first_route.guide \
+	    --def $(TOP_DIR)/4_cts.def $(CONGESTION_ARGS) > $$work/report.txt 2> $$work/report.log; then \
+	  echo "FAIL  the report passed a short line"; exit 1; \
+	elif grep -q "line 1000: 4 fields" $$work/report.log; then \
+	  cat $$work/report.log; echo "PASS  the report stopped on line 1000"; \
+	else \
+	  cat $$work/report.log; echo "FAIL  the report stopped without naming line 1000"; exit 1; \
+	fi
