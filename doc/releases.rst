@@ -40,6 +40,39 @@ example ``git tag v4.0 ec27086``). *Vestibule-MXU integration notes*
 says, for each release from 1.2, what changed for the level above, and
 the run record of each release gives its full figures.
 
+Rebuilding a release
+--------------------
+
+Each release rebuilds from its own commit with ``make signoff`` in a clean
+checkout of its own. Two releases are metal-only changes and build their
+base release first: the checkout of release 4.1 (f1be9ab) builds release
+4.0 and applies the 4.1 ECO to its routed top, and the checkout of release
+2.2 (eb8be27) builds release 2.1 and applies the 2.2 change. From release
+4.2 on, the checkout of a later release no longer builds release 4.1.
+Releases 1.0 to 1.2 build with the targets of their own README, and each
+release's run record lists the partial builds that its checkout offers.
+
+Source history
+--------------
+
+The RTL was frozen at commit f19d179. The changes after the freeze, each
+for a reason named in its commit:
+
+=======  ==========================  ========================================================================================
+Release  Commits                     Change of the sources
+=======  ==========================  ========================================================================================
+1.1      fbd5834                     the ring node straps, folded in after the 1.1 ECO
+2.2      cc054da                     the stall rule and register 5, folded in for 2.3
+3.0      bd985cb                     the memory wrapper, which gates the memory clocks
+4.0      1b5ad6e                     the ``REVISION`` constant only
+4.1      none                        the change was a patch beside the sources
+4.2      4801c55, 95d733a, a361ad3   the 4.1 patch folded in, and the register clock gates of the drains and command ports
+4.3      f648bc1, 12edda5            the ``REVISION`` constant, and the assertions that look back past a reset
+=======  ==========================  ========================================================================================
+
+The reviews of releases 3.0 and 4.2 preceded their changes (*Vestibule-MXU
+design review*, sections Release 3.0 and Release 4.2).
+
 Release 4.2
 -----------
 

@@ -109,7 +109,8 @@ set scan_flow north
 # 5,900 of 8,200 hops joined flops under different gates, 3,500 of them with
 # hold buffers on SI, which took the hold buffers to 8.25% after the repair
 # on global routes (cong-r8). Within 4 um blocks each gate's flops are taken
-# together: hold buffers 4.7%, at 6 mm more scan wire than the plain order.
+# together: hold buffers 4.7%, for 24 mm of hops between flops against 12 mm
+# in the plain order (scan-r2).
 set scan_gate_block 4.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
