@@ -87,3 +87,14 @@ ci-4.2,bc8660d,both,3_place,placed,0,not timed,0,not routed,9852 / 16915 synthes
 release-4.2,bc8660d,both,6_final (GDS),58.2 slice / 99.4 top / 51.3 flat,0,13.8 slice / 7.2 top / 9.1 flat,0,0,1802 / 5256,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS mxu_slice (29) and mxu_top (30) with the lock and testbench compared and the record of record-4.2 checked, 40 of 40 steps in 4107 s; final DEFs equal to record-4.2's; power 10.08 mW a slice, 49.61 mW unit; every own check passed and failed on its bad input"
 ci-4.2b,eeb5346,both,3_place,placed,0,not timed,0,not routed,9852 / 16915 synthesized,".ci/run on a clean clone with an empty HOME on a second host, alone: 15 of 15 steps passed in 979 s"
 release-4.2b,bc8660d,both,6_final (GDS),58.2 slice / 99.4 top / 51.3 flat,0,13.8 slice / 7.2 top / 9.1 flat,0,0,1802 / 5256,"make signoff --release repeated from a fresh clone of bc8660d with an empty build on a second host, 8 threads: 40 of 40 steps in 2827 s, SIGNOFF PASS mxu_slice (29) and mxu_top (30), lock and testbench compared; final DEFs byte-equal to release-4.2's (7f1d5992, 3bca26f2); power 10.08 mW a slice, 49.61 mW unit"
+rebuild-4.2,6c03724,both,6_final (GDS),58.2 slice / 99.4 top / 51.3 flat,0,13.8 slice / 7.2 top / 9.1 flat,top 451 first,0,1802 / 5256,"make signoff from a fresh clone beside the lock on the 4.3 host, 8 threads: 40 of 40 steps in 3624 s, SIGNOFF PASS mxu_slice (29) and mxu_top (30); final DEFs byte-equal to release-4.2's (7f1d5992, 3bca26f2); the base of the 4.3 experiments"
+cong-r1,f648bc1,top,4_cts,67.1 top (tree stage),0,7.0 top (tree stage),top 342 first (106%),not routed,5137 top,"4.3 sources through the 4.2 flow to the clock tree; first route map: peak in the spine's middle north of the channel, 292 of 603 crossing nets are south drain rows; paired routes: spares out 349, clusters 09/10 out 343, hold buffers out 346, clock NDR off 281 (95%)"
+cong-r2,f648bc1 + work tree,top,4_cts,not recorded,0,not recorded,top 756 first (104%),not routed,not recorded,"one spare cluster for the ring node: overflow 756, peak in the spine's middle; not kept"
+cong-r3,f648bc1 + work tree,top,4_cts,not recorded,0,not recorded,top 864 first (105%),not routed,not recorded,"spares legalized with the other cells: overflow 864; not kept"
+cong-r4,f648bc1 + work tree,top,3_place,not timed,0,not timed,not routed,not routed,5157 top,"ring node clusters without their ring_clk flop and AO22: the tree stage stopped on 8.23% hold buffers; diagnostic only"
+cong-r5,f648bc1 + work tree,top,4_cts,not recorded,0,not recorded,top 1179 first (121%),not routed,not recorded,"partial placement blockage at the crossing: 40% over (84 75 102 90) gave 1179 with the peak moved west; 50% over the spine's width stopped in the legalizer; not kept"
+cong-r6,f648bc1 + work tree,top,3_place,not timed,0,not timed,top 628 first at placement (106%),not routed,5271 top,"drain merge registers held over the north slices: 628 at placement against 286, peak in the north band; tree stage stopped on 8.15% hold buffers; not kept"
+cong-r7,f648bc1 + work tree,top,4_cts,67.1 top (tree stage),0,7.0 top (tree stage),top 288 first (103%),not routed,5340 top,"non-default rule on half the top's tree: paired drop of 54 tracks; route stage stopped on 8.27% hold buffers; not kept"
+cong-r8,f648bc1,top,4_cts,67.1 top (tree stage),0,7.0 top (tree stage),top 342 first (106%),not routed,5365 top,"cong-r1 routed with the 4.2 flow: route stage stopped on 8.25% hold buffers; 3507 of 5874 scan hops across clock nets had hold buffers on SI"
+scan-r1,78e8aec + work tree,top,6_final (GDS),75.9 top / 40.1 flat,0,3.9 top / 3.4 flat,top 407 first (111%),0,5170 top,"scan chains by clock net in 8 um blocks: hold buffers 4.26%; top 9.306 mW; offset -2.7/+6.4 ps; earliest slice input 34.4 ps; not kept"
+scan-r2,78e8aec + work tree,top,6_final (GDS),118.4 top / 51.3 flat,0,7.3 top / 7.4 flat,top 952 first (109%),0,5116 top,"scan chains by clock net in 4 um blocks, kept in a2d374f: hold buffers 4.71%; top 9.153 mW (unit 49.47 mW); offset -1.2/+5.3 ps; earliest slice input 36.4 ps; drop 1.15%"
