@@ -576,6 +576,26 @@ taken out, so the same wires take about 50% (M5 54%). This crossing, 76 to
 The spine's area, with the bands, holds the top's cells at the density
 above.
 
+Release 4.3 asked for a first global route of the top that overflows no
+more than release 4.0's 122 tracks. It was not reached. The route's
+overflow is about 280 tracks of signal wiring, one track each on gcell
+edges spread over the spine, the channel and the north band, and the
+non-default rule of the top's clock tree adds about 60 more and lifts the
+peak above 100% in the spine's middle just north of the channel, where
+the tree fans out (run cong-r1). On one layout the spares, the ring node's
+abutting clusters and the 5,013 hold buffers of the 4.2 flow each changed
+the overflow by less than 8 tracks when taken out, so none of them is the
+cause. Between layouts that differ in one RTL constant or one spare
+setting the figure ran from 342 to 952 tracks (runs cong-r1 to cong-r3,
+scan-r1, scan-r2), which takes in release 4.0's 122 and release 4.2's
+451. A density cap at the crossing, the drain merge moved over the north
+slices and the rule kept to half the tree each made it worse or broke the
+hold buffer limit (cong-r5 to cong-r7). The repair's first round clears
+it, and detailed routing ends clean. Reaching the goal needs fewer wires
+through the crossing, such as merging the south slices' drain rows before
+they pass it, which is a change of the merge's logic and not of the
+floorplan.
+
 Memories in the slice
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1517,6 +1537,16 @@ written ``CTRL`` and sends it again whenever it differs from the value last
 sent, after a ring reset and after a core-domain reset, so a write that
 arrives while a transfer is in flight is not lost.
 
+The RTL's concurrent assertions that look back over more than one cycle
+(the grant latencies at the top, the slice's drain and swap checks) check
+a cycle only when the domain's reset has been high over the whole window
+they read, taken from ``core_rst_n`` at the top and the slice's own
+``rst_n``. Up to release 4.2 they checked any cycle out of reset, so a
+``rst_n`` pulse of one or two cycles made the top's grant checks fail in
+simulation. A directed run (``make short-reset``) pulses each reset for
+one, two and three cycles in mid-traffic with an access in the first
+cycle after, and must fail on release 4.2's RTL (``make short-reset-bad``).
+
 Protocol models
 ---------------
 
@@ -1578,11 +1608,17 @@ Chain ``4*i + j`` at the top is chain ``j`` of ``u_slice<i>``. The top's own
 chains hold the ``ring_clk`` flops on chains of their own, and every chain
 stays under 600 flops. No chain ends on a synchronizer's first stage.
 
-No chain mixes clocks or clock branches. A slice's chains lie inside the
-slice, the top's own chains hang on the top's tree, and the ``ring_clk`` flops
-have chains of their own, so no lockup latch is needed. If a chain ever has to
-cross from one branch to another, a DLLx1 lockup latch is placed at the
-crossing.
+No chain mixes clocks. A slice's chains lie inside the slice, the top's
+own chains hang on the top's tree, and the ``ring_clk`` flops have chains
+of their own, so no lockup latch is needed. A chain does pass from one
+clock gate's branch to another's, and at FF such a hop can need hold
+buffers on SI, since the branches differ in delay. Up to release 4.2 the
+top's chains were ordered by location alone, and about 5,900 of their
+8,200 hops crossed branches, 3,500 of them with hold buffers. From
+release 4.3 each chain takes one clock net's flops at a time within 4 um
+blocks of its band, which leaves about 3,300 crossings and brings the
+top's hold buffers from 8.25% to 4.7% of its cell area (runs cong-r8 and
+scan-r2). The slices' chains keep the plain order.
 
 Each PE bank's clock gate (ICGx1 behind ``clock_gate``) takes ``scan_en`` as
 its test enable, so the gated banks shift. ``scan_en`` is distributed by a
