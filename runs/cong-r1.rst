@@ -41,10 +41,14 @@ nothing                                           342 tracks       106%
 the ring node's clusters 09 and 10 (32 cells)     343              107%
 all 244 spare cells                               349              108%
 all 5,013 hold buffers                            346              106%
-the south slices' 512 drain pins                  350              108%
+the south slices' 512 drain pins (*)              350              108%
 the non-default rule of the 356 clock nets        281              95%
 the clock tree (placement stage, 3_place)         286              91%
 ================================================  ===============  ==========
+
+(*) The pins were cut from their nets, and the buffers that the
+placement's repair put on the long rows stayed, so this line takes out
+only the first leg of each row.
 
 Neither the spares nor the hold buffers drive the first route's overflow.
 The clock tree's non-default rule lifts the peak above 100%, in the spine
