@@ -247,9 +247,14 @@ if len(arguments) == 3 and arguments[0] == "--write":
     print(f"pins: wrote {len(pins)} pins of {arguments[2]} to {arguments[1]}")
     sys.exit(0)
 
+# With --same-shapes every pin must keep the reference's shapes and the
+# abstract the reference's outline, as when only the base layers change
+same_shapes = bool(arguments) and arguments[0] == "--same-shapes"
+if same_shapes:
+    arguments = arguments[1:]
 if len(arguments) != 3:
-    sys.exit("usage: lef_pins.py REFERENCE PLAN ABSTRACT.lef, or lef_pins.py --write TABLE ABSTRACT.lef "
-             "(a reference is an abstract or a table)")
+    sys.exit("usage: lef_pins.py [--same-shapes] REFERENCE PLAN ABSTRACT.lef, or lef_pins.py --write TABLE "
+             "ABSTRACT.lef (a reference is an abstract or a table)")
 reference_path, plan_path, abstract_path = arguments
 
 # Read the reference, the plan and the abstract
@@ -314,6 +319,17 @@ for edge in EDGES:
 show(misordered)
 results.append(verdict(not misordered,
                        f"{level}: order along the edges, {len(misordered)} of {len(reference_sequences)} edges differ"))
+
+# Compare every pin's shapes and the outline with the reference's
+if same_shapes:
+    def rounded(shapes):
+        return tuple((layer, tuple(round(value, 4) for value in rectangle)) for layer, rectangle in shapes)
+    reshaped = [name for name in common if rounded(reference[name][1]) != rounded(new[name][1])]
+    show([f"{name}: {reference[name][1]} became {new[name][1]}" for name in reshaped])
+    results.append(verdict(not reshaped, f"{level}: shapes, {len(reshaped)} of {len(common)} pins differ from the reference"))
+    same_size = all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(reference_size, new_size))
+    results.append(verdict(same_size, f"{level}: outline {new_size[0]:.3f} x {new_size[1]:.3f} um, "
+                                      f"reference {reference_size[0]:.3f} x {reference_size[1]:.3f}"))
 
 # Compare every pin with its planned edge, layer and position
 # The floorplan snaps each pin to a track of its layer, so a pin may lie up to
