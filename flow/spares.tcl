@@ -262,6 +262,31 @@ foreach inst [$block getInsts] {
   lappend limits [expr {round($limit * $dbu) - $allowance}]
   lappend names [plain_name [$inst getName]]
 }
+
+# Serve the free rows too
+# The clock tree and the repairs place cells after the spares, anywhere in
+# the rows. With spare_serve_free set, points every spare_serve_pitch over
+# the core outside the keep-outs are served as cells are, so that such a
+# cell also finds a cluster within the distance.
+if {[info exists spare_serve_free] && $spare_serve_free} {
+  set pitch [expr {round($spare_serve_pitch * $dbu)}]
+  set points 0
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+      if {[overlaps $x $y [expr {$x + 1}] [expr {$y + 1}] $keepouts]} continue
+      set limit $spare_distance
+      if {[overlaps $x $y [expr {$x + 1}] [expr {$y + 1}] $channels]} {
+        set limit $spare_channel_distance
+      }
+      lappend xs $x
+      lappend ys $y
+      lappend limits [expr {round($limit * $dbu) - $allowance}]
+      lappend names "free rows at $x $y"
+      incr points
+    }
+  }
+  puts "spares: $points points of the free rows served with the cells"
+}
 set cell_count [llength $xs]
 set distances [lrepeat $cell_count 1e30]
 

@@ -173,6 +173,11 @@ set spare_role_clocks {ring_flop ring_clk}
 # the other cells spread a cluster to 3.5 um. The spares are held where
 # they are placed, and the other cells move around them.
 set spare_hold_before_legalizing 1
+# The clock tree put a buffer of a slot gate's tree 42.5 um from the nearest
+# cluster, in the north band's east end, where no cell stood when the spares
+# were placed (record-4.3a). Points of the free rows are served as well.
+set spare_serve_free 1
+set spare_serve_pitch 2.0
 set spare_report_units {
   "command ports"       {^g_port\[[0-3]\]\.u_port\.[^g]}
   "command queues"      {^g_port\[[0-3]\]\.u_port\.g_storage}
