@@ -12,7 +12,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thread
 
 include tools/*.mk
 
-.PHONY: all model ci signoff picture pins pins-bad power-groups supply-bumps clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
+.PHONY: all model ci signoff picture pins pins-bad pins-4.2 power-groups supply-bumps clean FORCE mxu_slice-columns $(foreach level,$(LEVELS),$(level)-metal-fix $(level)-synth $(level)-floorplan \
   $(level)-scan $(level)-pdn $(level)-place $(level)-equivalence $(level)-early $(level)-design \
   $(level)-check-floorplan $(level)-check-floorplan-bad $(level)-check-floorplan-final $(level)-views)
 
@@ -268,7 +268,7 @@ ci:
 # sign-off runs, and the project's own checks with their bad-input cases.
 # Every step runs, whatever came before, and the summary counts them. Each
 # testbench runs before the target check that reads its figures.
-SIGNOFF_STEPS := bench bench-stalls-mutant assert-bad short-reset short-reset-bad xcheck lockstep-seeds lockstep-bad mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad power-groups \
+SIGNOFF_STEPS := bench bench-stalls-mutant assert-bad short-reset short-reset-bad xcheck lockstep-seeds lockstep-bad mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad pins-4.2 congestion-map congestion-map-bad power-groups \
   power-consumers power-consumers-bad power-pins power-pins-bad xcheck-netlist bench-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
@@ -374,6 +374,29 @@ pins-bad: $(BUILD)/mxu_top/handoff/mxu_top.lef
 	else \
 	  tail -3 $(BUILD)/mxu_top/checks/moved_pin.log; echo "FAIL  the edge check did not name scan_in[0]"; exit 1; \
 	fi
+
+# Pins of both abstracts against release 4.2's
+# Release 4.3 changes the top's base layers alone, so every pin keeps its
+# shapes and each abstract its outline. The tables were written from the
+# abstracts of release 4.2. The same check must fail on the top abstract
+# with scan_in[0] moved, which pins-bad writes.
+pins-4.2: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/$(level).lef)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "$$level: pins and outline against release 4.2"; \
+	  $(PYTHON) scripts/lef_pins.py --same-shapes tests/cases/pins_$${level}_4.2.tsv tests/cases/pin_plan_$$level.tsv \
+	    $(BUILD)/$$level/handoff/$$level.lef || status=1; \
+	done; \
+	echo "mxu_top: pins against release 4.2 on an abstract with scan_in[0] moved"; \
+	if $(PYTHON) scripts/lef_pins.py --same-shapes tests/cases/pins_mxu_top_4.2.tsv tests/cases/pin_plan_mxu_top.tsv \
+	    $(BUILD)/mxu_top/checks/moved_pin.lef > $(BUILD)/mxu_top/checks/moved_pin_4.2.log 2>&1; then \
+	  echo "FAIL  the check passed a moved pin"; status=1; \
+	elif grep -q "^FAIL  mxu_top: shapes, 1 of" $(BUILD)/mxu_top/checks/moved_pin_4.2.log; then \
+	  grep "^FAIL  mxu_top: shapes" $(BUILD)/mxu_top/checks/moved_pin_4.2.log; echo "PASS  the check caught the moved pin"; \
+	else \
+	  tail -3 $(BUILD)/mxu_top/checks/moved_pin_4.2.log; echo "FAIL  the shape check did not name one pin"; status=1; \
+	fi; \
+	exit $$status
 
 # Supply bumps of the top's sign-off, from its power grid
 supply-bumps: $(BUILD)/mxu_top/2_3_pdn.odb
