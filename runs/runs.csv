@@ -98,3 +98,4 @@ cong-r7,f648bc1 + work tree,top,4_cts,67.1 top (tree stage),0,7.0 top (tree stag
 cong-r8,f648bc1,top,4_cts,67.1 top (tree stage),0,7.0 top (tree stage),top 342 first (106%),not routed,5365 top,"cong-r1 routed with the 4.2 flow: route stage stopped on 8.25% hold buffers; 3507 of 5874 scan hops across clock nets had hold buffers on SI"
 scan-r1,78e8aec + work tree,top,6_final (GDS),75.9 top / 40.1 flat,0,3.9 top / 3.4 flat,top 407 first (111%),0,5170 top,"scan chains by clock net in 8 um blocks: hold buffers 4.26%; top 9.306 mW; offset -2.7/+6.4 ps; earliest slice input 34.4 ps; not kept"
 scan-r2,78e8aec + work tree,top,6_final (GDS),118.4 top / 51.3 flat,0,7.3 top / 7.4 flat,top 952 first (109%),0,5116 top,"scan chains by clock net in 4 um blocks, kept in a2d374f: hold buffers 4.71%; top 9.153 mW (unit 49.47 mW); offset -1.2/+5.3 ps; earliest slice input 36.4 ps; drop 1.15%"
+record-4.3a,2f714d3,both,6_final (GDS),58.2 slice / 118.4 top / 51.3 flat,0,13.8 slice / 7.3 top / 7.4 flat,top 952 first (109%),0,1802 / 5117,"make signoff --record: 42 of 43 steps in 4206 s, SIGNOFF PASS mxu_slice (28) and mxu_top (29); the top's final floorplan check failed: a clock tree buffer 42.5 um from the nearest spare cluster (limit 31); slice DEF equal to release 4.2's; unit 49.47 mW; rows in runs/signoff.csv dropped"
