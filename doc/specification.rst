@@ -1009,24 +1009,32 @@ holds extra cells. A map names the extra cells by their roles,
 ``ring_flop`` and ``ring_ao22``, so a ``flop`` in a map never takes a
 ``ring_clk`` flip-flop.
 
-The top's spare flip-flops by unit and clock, as placed in release 4.2 (16
-clusters, 244 spare cells, 1.44% of the synthesized cells; the slice's 22
-are all on ``clk``):
+The top's spare flip-flops by unit and clock, as placed in release 4.3 (18
+clusters, 274 spare cells, 1.63% of the synthesized cells; release 4.2 had
+16 clusters and 244 cells; the slice's 22 are all on ``clk``):
 
 ==============================================  =======  ============  =======
 Unit that seeded the cluster                    ``clk``  ``ring_clk``  Total
 ==============================================  =======  ============  =======
 Command ports 0 to 3, one cluster each          4        0             4
-Drain control and drain merge                   2        0             2
-Ring node, clusters 09 and 10                   1        3             4
+Drain merge (it also serves the drain control)  1        0             1
+Ring node, clusters 10 and 11                   1        3             4
 Scheduler                                       1        0             1
 Operand slots (one cluster serves all cores)    1        0             1
-No unit (lattice clusters)                      6        0             6
-Total                                           15       3             18
+No unit (lattice clusters)                      9        0             9
+Total                                           17       3             20
 ==============================================  =======  ============  =======
 
+From release 4.3 the spare step also serves points of the free rows every
+2 um, as it serves the placed cells, because the clock tree and the repairs
+place cells after the spares. The first record run of release 4.3 had a
+buffer of a slot gate's tree 42.5 um from the nearest cluster, in the north
+band's east end, where no cell stood when the spares were placed (run
+record-4.3a). The free rows bring clusters to the ends of the bands
+(clusters 03, 04, 07, 13 and 16), which serve few placed cells.
+
 Cluster 10, the node's seed, has its own flop and its extra flop on
-``ring_clk``. Cluster 09 has its extra flop on ``ring_clk`` and its own flop
+``ring_clk``. Cluster 11 has its extra flop on ``ring_clk`` and its own flop
 on ``clk`` by the vote of the registers in reach. The tree
 builder then counts the flop's load and balances it with the rest, and a
 metal-only fix needs no clock route: it frees the data input and joins the
