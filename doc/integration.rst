@@ -8,21 +8,102 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-Release 4.2 is the current release. It is the function of release 4.1 in
-new base layers of both levels on the landscape outline of release 4.0
-(189.97 x 139.86 um, for a parent region of 190 x 140 um), with clock
-gates on the drains and the command ports' registers, and the next
-sections say what each release changes for you. The figures of the section
-on release 4.2 come from run release-4.2. The figures further down this
-page come from run release-4.0, except where a table names another run,
-and they stand for release 4.2 where its section gives no new figure. A
-release run is one ``make signoff`` from a clean checkout with an empty
-build folder, which builds both levels with the timing ECO, judges them
-with the whole sign-off, times them flat, measures the slice port budgets,
-simulates the scan shift and writes the hand-off views. Every figure names
-its run, in its table or in the text before it, and "flat" marks a figure
-of flat timing of both levels. Limits and settings name no run. *Release
-history* compares the figures of each release with those of the release before.
+Release 4.3 is the current release (commit 778684d). It keeps the function,
+the pins and the landscape outline of release 4.2 (189.97 x 139.86 um, for a
+parent region of 190 x 140 um) and its slices, and gives the top new base
+layers with its scan chains in a new order. The next sections say what each
+release changes for you. The figures of the section on release 4.3 and of
+the sections from Outline and pins on come from run record-4.3, the ``make
+signoff`` run that recorded the release's layouts, except where a table or
+its text names an older run for a figure that was not measured again. The
+release run, release-4.3, builds them again from a clean checkout of that
+commit. A release run is one ``make signoff`` from a clean checkout with an
+empty build folder, which builds both levels with the timing ECO, judges
+them with the whole sign-off, times them flat, measures the slice port
+budgets, simulates the scan shift and writes the hand-off views. Every
+figure names its run, in its table or in the text before it, and "flat"
+marks a figure of flat timing of both levels. Limits and settings name no
+run. *Release history* compares the figures of each release with those of
+the release before.
+
+What changed for you in release 4.3
+-----------------------------------
+
+Release 4.3 is new base layers of the top alone. The function, every cycle
+count, the ports, the ring registers and the outlines are those of release
+4.2. ``REVISION`` reads 0x0000_4300, the base layers of release 4.3 with
+metal revision 0:
+
+=================  ===============  ==================================================
+Register 5 reads   Release          Base layers
+=================  ===============  ==================================================
+0x0000_4300        4.3              new at the top, the slices of release 4.2
+0x0000_4200        4.2              new at both levels
+=================  ===============  ==================================================
+
+The slices are those of release 4.2. The slice's final layout is byte for
+byte that of release 4.2 (final DEF 7f1d5992...), so its GDS, LEF abstract,
+Liberty views, SPEF, netlist, SDC and ``.clock`` files are release 4.2's,
+and the GDS differs only in its time stamps.
+
+Every mask of the top changed, because its cells, its fill and all its
+metal and via layers are new around the unchanged slices. Take the new GDS, LEF
+abstract, netlist, SPEF of each corner, Liberty views, SDC of both modes
+and ``.clock`` files of ``mxu_top`` together. All 778 pins of the top's
+abstract stand at the same place, on the same layer and with the same
+shape as in release 4.2, and the outline is the same (the pin comparison
+against release 4.2's abstracts, run record-4.3), so the unit drops into
+the same region of your floorplan. The abstract's obstructions follow the
+new cells and wires (16,858 rectangles in record-4.3 against 15,800 in
+release 4.2). The top's registers are clocked earlier than in release 4.2,
+so balance the ``clk`` pin in your tree to the new mean arrival (section
+Clocks).
+
+The top's scan chains keep their ports, clocks and lengths (section Scan),
+but their order changed. Each chain now takes the flops of one clock gate
+together within 4 um blocks of its band, where release 4.2 ordered them by
+place alone. Fewer hops between the branches of different clock gates need
+hold buffers, so the top's hold buffers fell (table below, and
+*Vestibule-MXU specification*, section Test). If your test flow holds a
+scan description of the unit, with the order of the flops in each chain,
+take it anew from release 4.3's netlist of the top. The hand-off holds no
+separate scan description. The slices' chains are unchanged.
+
+Five concurrent assertions of the RTL (the top's grant latency checks and
+the slice's drain and swap checks) look back over several cycles. From
+release 4.3 they check a cycle only when the domain's reset has been high
+over their whole window. Up to release 4.2 a ``rst_n`` pulse of one or two
+``clk`` cycles made the top's grant checks fail in simulation, so a chip
+simulation of this RTL with short core resets saw false failures, which
+stop a run or flood its log. The checks now hold across short resets, and
+every cycle whose window lies out of reset is still checked. A directed run
+(``make short-reset``) pulses ``rst_n`` and ``ring_rst_n`` alone for one,
+two and three cycles in mid-traffic. It passes on release 4.3's RTL and
+fails on release 4.2's (``make short-reset-bad``, run record-4.3). Take the
+new RTL if you simulate the unit at RTL. The assertions are not
+synthesized, so they change no netlist or layout. Every simulation run of
+the project now fails on any assertion failure.
+
+==================================================  ==============  ==============
+Figure                                              release 4.2     release 4.3
+==================================================  ==============  ==============
+Setup at SS, top and flat (ps)                      +99.4, +51.3    +109.8, +51.3
+Hold at FF, top and flat (ps)                       +7.2, +9.1      +8.4, +9.1
+``clk``, mean arrival at the top's registers, SS,   340.8, 242.1,   327.6, 235.1,
+TT and FF (ps)                                      188.2           184.0
+Static drop, top                                    1.25%           1.24%
+Workload power at TT, one slice                     10.08 mW        10.08 mW
+Workload power at TT, unit, four slices included    49.61 mW        49.57 mW
+Hold buffers, share of the top's cell area          7.32%           5.17%
+==================================================  ==============  ==============
+
+The release 4.2 column is from run release-4.2, except for the clock
+arrivals, which are from run rebuild-4.2, a rebuild of release 4.2 whose
+final layouts are byte for byte those of release-4.2. The release 4.3
+column is from run record-4.3. The hand-off's mean register latencies
+(``mxu_top_SS.clock``, ``_TT.clock``, ``_FF.clock``) moved from 294.58,
+214.67 and 170.13 ps (rebuild-4.2) to 287.08, 211.00 and 168.37 ps
+(record-4.3).
 
 What changed for you in release 4.2
 -----------------------------------
@@ -47,8 +128,8 @@ take their clock through clock gates, which cuts the workload power at TT:
 ==================================================  ==============  ==============
 Workload power at TT                                release 4.1     release 4.2
 ==================================================  ==============  ==============
-One slice                                           10.32 mW        {10.08} mW
-The unit, the four slices included                  52.42 mW        {49.61} mW
+One slice                                           10.32 mW        10.08 mW
+The unit, the four slices included                  52.42 mW        49.61 mW
 ==================================================  ==============  ==============
 
 The pins and outlines of both abstracts are those of release 4.0 and 4.1,
@@ -475,7 +556,8 @@ Outline and pins
 ----------------
 
 The outline follows from the parent's region and the floorplan settings. The
-values below are read from the routed top of release-4.0. Releases 1.0 to
+values below are read from the routed top and its abstract of run
+record-4.3. They are those of releases 4.0 to 4.2. Releases 1.0 to
 3.0 had a die of 143.964 x 174.420 um (*Release history*, section Floorplan
 of releases 1.0 to 3.0).
 
@@ -587,8 +669,8 @@ Clocks
 ==============  ======================  ======================  ==================================
 Clock           Mode ``func``           Mode ``shift``          Pin
 ==============  ======================  ======================  ==================================
-``clk``         1.000 ns (1 GHz)        10 ns (100 MHz)         south, x = 69.420 um, on M5
-``ring_clk``    5.0 ns (200 MHz)        10 ns (100 MHz)         south, x = 69.036 um, on M5
+``clk``         1.000 ns (1 GHz)        10 ns (100 MHz)         south, x = 92.460 um, on M5
+``ring_clk``    5.0 ns (200 MHz)        10 ns (100 MHz)         south, x = 92.076 um, on M5
 ==============  ======================  ======================  ==================================
 
 ``ring_clk`` is asynchronous to ``clk``. Both clocks are constrained with
@@ -611,14 +693,14 @@ Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ==============================================  ==============  =====  ==============  =================
 Figure (ps)                                     SS              TT     FF              Run
 ==============================================  ==============  =====  ==============  =================
-``clk``, mean arrival at the registers          316.1           226.6  177.0           record-4.0
-``clk``, port register farthest from that mean  10.2            6.6    9.1             record-4.0
-``clk``, the four slice clock pins              118.5 to 119.2         63.8 to 64.6    record-4.0, flat
-``clk``, earliest of the 16,174 registers       320.1                  173.5           record-4.0, flat
-``clk``, latest register (insertion delay)      356.6                  199.2           record-4.0, flat
-``clk``, skew over all registers                36.5                   25.7            record-4.0, flat
-``clk``, the eight memory clock pins            348.0 to 357.7         190.5 to 198.3  record-4.0, flat
-``ring_clk``, mean arrival at its registers     127.7           97.6   80.9            record-4.0
+``clk``, mean arrival at the registers          327.6           235.1  184.0           record-4.3
+``clk``, port register farthest from that mean  14.4            9.4    9.7             record-4.3
+``clk``, the four slice clock pins              114.3 to 115.3         61.3 to 62.2    record-4.3, flat
+``clk``, earliest of the 16,191 registers       327.5                  180.2           record-4.3, flat
+``clk``, latest register (insertion delay)      370.9                  212.0           record-4.3, flat
+``clk``, skew over all registers                43.4                   31.8            record-4.3, flat
+``clk``, the eight memory clock pins            366.7 to 375.1         196.3 to 203.1  record-4.3, flat
+``ring_clk``, mean arrival at its registers     118.1           90.5   75.4            record-4.3
 ==============================================  ==============  =====  ==============  =================
 
 Flat timing measures the tree at SS and FF (*Vestibule-MXU clocking*,
@@ -695,7 +777,12 @@ given below. It belongs to the block's layout and can be used outside only
 when you time the chip with the block's Liberty view rather than with the
 budgets. Sign-off reports no slack by port, so these figures were read with
 the router's timer on the final database of record-2.3 and the hand-off's
-parasitics, in one session for each corner (``make port-slack``).
+parasitics, in one session for each corner (``make port-slack``). They were
+not measured again for the later releases, so they describe the layout of
+record-2.3 and not that of release 4.3. Release 4.3's sign-off meets every
+budget at every corner, with at least 109.8 ps of setup slack at SS and
+8.4 ps of hold slack at FF over all paths of the top, the ports' paths
+included (run record-4.3).
 
 ==================  ===========  ==========  ===========  ==========  ==============
 Interface           Input        Input       Output       Output      Run
@@ -743,7 +830,9 @@ Bring the unit up in this order, which is the order that the testbench uses:
 #. Assert ``rst_n`` and ``ring_rst_n`` and start ``clk`` and ``ring_clk``.
 #. Hold both resets for several cycles of their clocks. The testbench never
    holds ``rst_n`` for fewer than 3 ``clk`` cycles or ``ring_rst_n`` for
-   fewer than 2 ``ring_clk`` cycles, so shorter pulses are untested.
+   fewer than 2 ``ring_clk`` cycles. Shorter pulses of one reset alone, in
+   mid-traffic, are simulated on the RTL only, by the directed run of
+   release 4.3 (section What changed for you in release 4.3).
 #. Release ``ring_rst_n``, then ``rst_n``. The testbench releases ``rst_n``
    four ``ring_clk`` cycles after ``ring_rst_n``.
 #. Wait for ``coreN_cmd_ready``. A command port opens once the ring's
@@ -795,7 +884,7 @@ Rule                   Value
 =====================  ========================================================
 Pins                   ``ring_node_id[0]`` to ``[3]``, south edge, M5, each on
                        the free track 0.048 um east of ``ring_in_data[36]`` to
-                       ``[39]`` (x = 65.340, 65.436, 65.532, 65.628 um)
+                       ``[39]`` (x = 88.380, 88.476, 88.572, 88.668 um)
 Input budget           0 to 2000 ps from the mean ``ring_clk`` arrival, modes
                        ``func`` and ``shift``
 Steady                 from one ``ring_clk`` cycle before ``ring_rst_n`` is
@@ -833,28 +922,29 @@ Scan
 The unit has 32 scan chains, and bit i of ``scan_in`` and ``scan_out`` is
 chain i. Chain ``4*i + j`` is chain ``j`` of ``u_slice<i>``, chains 16 to 30
 hold the top's ``clk`` registers, and chain 31 holds its ``ring_clk``
-registers. The lengths come from the placement logs of both levels of
-release-1.0, and the output after a flush with zeros from the scan shift
-simulation of the same run.
+registers. The lengths come from the placement logs of both levels of run
+record-4.3, and the output after a flush with zeros from the scan shift
+simulation of the same run. The lengths are those of release 4.2.
 
 ==================================  ==========================  ==========  ======  ===============
 Chains                              Registers                   Clock       Flops   ``scan_out``
                                                                                     after zeros
 ==================================  ==========================  ==========  ======  ===============
 0 to 2, 4 to 6, 8 to 10, 12 to 14   chains 0 to 2 of a slice    clk         501     1
-3, 7, 11, 15                        chain 3 of a slice          clk         498     0
-16 to 29                            top                         clk         538     0
-30                                  top                         clk         531     1
-31                                  top                         ring_clk    160     0
+3, 7, 11, 15                        chain 3 of a slice          clk         499     1
+16 to 29                            top                         clk         539     1
+30                                  top                         clk         528     0
+31                                  top                         ring_clk    161     1
 ==================================  ==========================  ==========  ======  ===============
 
-That is 16,227 scan flops in all. The longest chain has 538, so loading
-a full load takes 538 shift cycles. The ASAP7 scan flop has only an inverted
+That is 16,243 scan flops in all. The longest chain has 539, so a full
+load takes 539 shift cycles. The ASAP7 scan flop has only an inverted
 output, and each flop inverts the data that passes it, so a chain of odd
 length gives out the complement of what was shifted in. The first stages of
 the synchronizers and the flops of the reset synchronizers are not on any
-chain. No chain crosses from one clock or clock branch to another, so the
-chains need no lockup latches.
+chain. No chain crosses from one clock to another, so the chains need no
+lockup latches. A chain can pass from one clock gate's branch to
+another's, and sign-off times those hops with the rest.
 
 Shift in mode ``shift``, with ``scan_en`` high and both clocks at 10 ns.
 Pulse ``ring_clk`` as well as ``clk`` while shifting, because chain 31 is on
@@ -881,15 +971,18 @@ memories, which is an estimate.
 =======  =====  ======================================  ============================================
 Net      Layer  Straps                                  Extent and width
 =======  =====  ======================================  ============================================
-``VDD``  M9     14 pins, at x = 8.68 + 10k um           y = 1.071 to 173.349 um, 1.6 um wide
+``VDD``  M9     19 pins, at x = 8.68 + 10k um           y = 1.071 to 138.789 um, 1.6 um wide
+                (k = 0 to 18)
+``VSS``  M9     19 pins, at x = 6.08 + 10k um           y = 1.071 to 138.789 um, 1.6 um wide
+                (k = 0 to 18)
+``VDD``  M8     14 straps, at y = 8.68 + 10k um         across the core, 1.6 um wide, not pins
                 (k = 0 to 13)
-``VSS``  M9     14 pins, at x = 6.08 + 10k um           y = 1.071 to 173.349 um, 1.6 um wide
+``VSS``  M8     14 straps, at y = 6.08 + 10k um         across the core, 1.6 um wide, not pins
                 (k = 0 to 13)
-``VDD``  M8     17 straps, at y = 8.68 + 10k um         across the core, 1.6 um wide, not pins
-                (k = 0 to 16)
-``VSS``  M8     17 straps, at y = 6.08 + 10k um         across the core, 1.6 um wide, not pins
-                (k = 0 to 16)
 =======  =====  ======================================  ============================================
+
+The straps are read from the abstract and the final layout of run
+record-4.3, and they are those of releases 4.0 to 4.2.
 
 No package plan exists yet, so the static IR drop of the top was computed
 with the supplies fed from an assumed bump array, set in signoff/mxu_top.toml.
@@ -901,11 +994,13 @@ at least as densely as this, or the drop figures below do not hold.
 =======  =============================  =============================  ==============================  ======
 Net      Bump centres, x (um)           Straps fed, x (um)             Feed rows, y (um)               Points
 =======  =============================  =============================  ==============================  ======
-``VDD``  13.68, 53.68, 93.68, 133.68    8.68 and 18.68, 48.68 and      7, 13, 41, 47, 53, 81, 87, 93,  112
-                                        58.68, 88.68 and 98.68,        121, 127, 133, 161, 167, 173
-                                        128.68 and 138.68
-``VSS``  31.08, 71.08, 111.08           26.08 and 36.08, 66.08 and     the same                        84
-                                        76.08, 106.08 and 116.08
+``VDD``  13.68, 53.68, 93.68, 133.68,   8.68 and 18.68, 48.68 and      3.93, 9.93, 15.93, 43.93,       120
+         173.68                         58.68, 88.68 and 98.68,        49.93, 55.93, 83.93, 89.93,
+                                        128.68 and 138.68, 168.68      95.93, 123.93, 129.93, 135.93
+                                        and 178.68
+``VSS``  31.08, 71.08, 111.08, 151.08   26.08 and 36.08, 66.08 and     the same                        96
+                                        76.08, 106.08 and 116.08,
+                                        146.08 and 156.08
 =======  =============================  =============================  ==============================  ======
 
 The specification allows a static drop of 2% of the supply on each rail. It
@@ -917,21 +1012,23 @@ The two add along a path into a slice. The drop was analysed at TT in mode
 ============================================  ======  ======================================  ================
 Part of the path                              Limit   Measured                                Run
 ============================================  ======  ======================================  ================
-Top, feed points to slice pins and top cells  1.5%    1.15% of ``VDD`` (8.08 mV), 0.88% of    record-4.0
-                                                      ``VSS`` (6.19 mV)
-Slice, its pins to its cells                  0.5%    0.16%                                   record-4.0
-Both, along a path into a slice               2.0%    1.31% at most, the sum of the two       record-4.0
-Left to the parent, up to the feed points     0%      0.69%, with the assumed feed only       record-4.0
+Top, feed points to slice pins and top cells  1.5%    1.24% of ``VDD`` (8.66 mV), 0.96% of    record-4.3
+                                                      ``VSS`` (6.70 mV)
+Slice, its pins to its cells                  0.5%    0.13%                                   record-4.3
+Both, along a path into a slice               2.0%    1.37% at most, the sum of the two       record-4.3
+Left to the parent, up to the feed points     0%      0.63%, with the assumed feed only       record-4.3
 ============================================  ======  ======================================  ================
 
 Under the limits the block takes the whole 2% (2% less the 1.5% at the top
 and the 0.5% in a slice), so nothing of it is left to the parent. The drop of
 your grid and package up to the M9 straps must therefore be budgeted apart
-from the 2%. The measured drops leave 0.69%, but only while the straps are
+from the 2%. The measured drops leave 0.63%, but only while the straps are
 fed as assumed. They follow the workload's power, which fell by almost
 half with the gated memory clocks of release 3.0 (1.34% and 0.31% in
 release 2.3), and the assumed bump array, which release 4.0 laid out again
-for its outline (40 um for each rail, set at the die's centre).
+for its outline (40 um for each rail, set at the die's centre). The top's
+drop was 1.15% in releases 4.0 and 4.1 and 1.25% in release 4.2 (runs
+release-4.0, release-4.1 and release-4.2).
 
 Hand-off views
 --------------
@@ -984,8 +1081,10 @@ mode alone, on the extracted layout.
      - named by corner
      - one extraction with the kit's only set of extraction rules, written
        once in each corner's session. The three files hold the same values,
-       except on one net of the top and eleven nets of the slice, where
-       they differ by at most 0.11%.
+       except on four nets of the top and fourteen of the slice, whose
+       networks are written with slightly different values or nodes. Each
+       net's total capacitance is the same in all three, and its total
+       resistance differs by at most 0.02% (run record-4.3).
    * - SDC
      - build/<level>/handoff/<level>_func.sdc, _shift.sdc
      - ``func``, ``shift``
@@ -997,9 +1096,12 @@ mode alone, on the extracted layout.
 Both levels' views are built from their own flows. In release 2.0 the
 slice was synthesized again at 1.000 ns, so its views and GDS are new, and
 the top's views time it by them. In release 2.1 both levels' layouts hold
-spare cells, so every view is new again, while the pins stand as before. The hand-off also writes
-``<level>_SS.clock``, ``_TT.clock`` and ``_FF.clock``, each with the mean
-clock latency of the level's registers at that corner (section What
+spare cells, so every view is new again, while the pins stand as before.
+In release 4.3 the slice's flow builds release 4.2's layout again byte for
+byte, so the slice's views are those of release 4.2 (its GDS apart from
+the time stamps), and only the top's views are new. The hand-off also
+writes ``<level>_SS.clock``, ``_TT.clock`` and ``_FF.clock``, each with the
+mean clock latency of the level's registers at that corner (section What
 changed for you in release 2.0).
 
 The flow's mode has the functional periods and leaves ``scan_en`` free, with
@@ -1022,19 +1124,28 @@ items). The gaps in the hand-off views are listed in the section above.
 * The figures of the backing memory are estimates, because
   ``fakeregfile_64x64`` has a typical-only timing view and no layout. The
   same holds for its assumed 2 mW.
-* Four mutants survive, none of them observable at the pins. In the top, one
-  is a constant bit in the drain's completion pipeline, and the other is one
-  inverted clock pin of a clock gate in a PE, which a simulation without
-  delays cannot tell apart. In the slice, ``held_spill`` stuck at 1 and a
-  capture of ``held_out_ctx`` in every cycle change the backing store only
-  where its contents are not read again.
+* Five mutants survive sign-off's sample (run record-4.3), none of them
+  observable at the pins. In the top's run, one is a constant bit in the
+  drain's completion pipeline, another is one inverted clock pin of a clock
+  gate in a PE, which a simulation without delays cannot tell apart, and
+  the third, ``held_fill && later_quarter`` stuck at 1 in a slice, opens a
+  memory's read clock gate in every cycle without a swap, which changes
+  only the memories' power. In the slice's run, ``held_spill`` stuck at 1
+  and a capture of ``held_out_ctx`` in every cycle change the backing store
+  only where its contents are not read again.
 * The protocol models run at a reduced size of two cores and three
   contexts. Starvation with four cores and the service bound of 200 cycles
   are checked by the testbench only.
-* Hold buffers take 6.82% of the top's cell area in record-2.3 (6.59% in
-  release 2.1, 6.90% in release 2.0, 5.94% in release 1.2), against a limit of 8%. Most of them sit on the paths into
-  the landing register, the 32 operand slots and the command ports.
+* Hold buffers take 5.17% of the top's cell area and 4.33% of the slice's
+  in record-4.3, against a limit of 8%. The top had 7.32% in release 4.2.
+  Most of the top's sit on the paths into the landing register, the 32
+  operand slots and the command ports.
 * The top's flow does not see the slice port budgets, because the slices'
   timing views show only their short paths from the pins. ``make
   slice-budgets`` checks the budgets on the routed top instead
   (*Vestibule-MXU clocking*, section Slice port budgets).
+* The top's first global route overflows by 426 tracks, with a peak of 109%
+  in the spine north of the channel (run record-4.3). Release 4.3 aimed at
+  no more than release 4.0's 122 tracks and did not reach it
+  (*Vestibule-MXU specification*, section Outline). The router's repair
+  clears the overflow, and detailed routing ends without violations.
