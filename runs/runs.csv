@@ -99,3 +99,4 @@ cong-r8,f648bc1,top,4_cts,67.1 top (tree stage),0,7.0 top (tree stage),top 342 f
 scan-r1,78e8aec + work tree,top,6_final (GDS),75.9 top / 40.1 flat,0,3.9 top / 3.4 flat,top 407 first (111%),0,5170 top,"scan chains by clock net in 8 um blocks: hold buffers 4.26%; top 9.306 mW; offset -2.7/+6.4 ps; earliest slice input 34.4 ps; not kept"
 scan-r2,78e8aec + work tree,top,6_final (GDS),118.4 top / 51.3 flat,0,7.3 top / 7.4 flat,top 952 first (109%),0,5116 top,"scan chains by clock net in 4 um blocks, kept in a2d374f: hold buffers 4.71%; top 9.153 mW (unit 49.47 mW); offset -1.2/+5.3 ps; earliest slice input 36.4 ps; drop 1.15%"
 record-4.3a,2f714d3,both,6_final (GDS),58.2 slice / 118.4 top / 51.3 flat,0,13.8 slice / 7.3 top / 7.4 flat,top 952 first (109%),0,1802 / 5117,"make signoff --record: 42 of 43 steps in 4206 s, SIGNOFF PASS mxu_slice (28) and mxu_top (29); the top's final floorplan check failed: a clock tree buffer 42.5 um from the nearest spare cluster (limit 31); slice DEF equal to release 4.2's; unit 49.47 mW; rows in runs/signoff.csv dropped"
+record-4.3,5cb7ddd,both,6_final (GDS),58.2 slice / 109.8 top / 51.3 flat,0,13.8 slice / 8.4 top / 9.1 flat,top 426 first (109%),0,1802 / 5221,"make signoff --record: 46 of 46 steps in 3604 s, SIGNOFF PASS mxu_slice (28) and mxu_top (29); power 10.08 mW a slice, 49.57 mW unit; hold buffers 4.33% / 5.17%; offset +0.3/+6.8 ps; earliest slice input 37.1 ps; slice DEF equal to release 4.2's; pins and outlines equal to 4.2's"
