@@ -15,6 +15,8 @@ ring). Register 5 reads zero on releases up to 2.1.
 =======  ========  ===========  ========  ==========================================================
 Release  Commit    Run          Period    What it is
 =======  ========  ===========  ========  ==========================================================
+4.3      778684d   release-4.3  1.000 ns  release 4.2 in new base layers of the top, assertions that
+                                          hold across short resets, scan chains by clock net
 4.2      bc8660d   release-4.2  1.000 ns  release 4.1 in new base layers with the drains' and command
                                           ports' registers clock gated, ``ring_clk`` spares restored
 4.1      f1be9ab   release-4.1  1.000 ns  release 4.0 with ``ERROR`` bit 5 for unaligned STOREs, as a
@@ -72,6 +74,46 @@ Release  Commits                     Change of the sources
 
 The reviews of releases 3.0 and 4.2 preceded their changes (*Vestibule-MXU
 design review*, sections Release 3.0 and Release 4.2).
+
+Release 4.3
+-----------
+
+Release 4.3 is commit 778684d, signed off by run release-4.3: one ``make
+signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty build
+folder built both levels and passed all 46 steps in 3,572 s, with
+SIGNOFF PASS at ``mxu_slice`` and ``mxu_top``, the locked limits and
+testbench compared and the record of run record-4.3 checked. CI passed
+18 of 18 steps in 982 s (run ci-4.3).
+
+Release 4.3 is new base layers of the top. The slices keep release 4.2's
+layouts (their final DEF is byte-equal to release 4.2's), and the function,
+every cycle count, the pins and the outlines are release 4.2's, pin for pin
+and shape for shape. ``REVISION`` reads 0x0000_4300. The RTL's assertions
+that look back over several cycles now check only windows that lie wholly
+out of reset, so a short ``rst_n`` pulse no longer fails them, and every
+simulation run fails on an assertion failure. The top's scan chains take
+each clock gate's flops together within 4 um blocks, which brings the top's
+hold buffers from 7.32% to 5.17%, and its spares also serve the free rows
+(18 clusters). The first global route of the top was studied and its goal
+of 122 tracks was not met (*Vestibule-MXU specification*, section Outline).
+
+==================================================  =====================  =====================
+Figure                                              release-4.2            release-4.3
+==================================================  =====================  =====================
+Workload power at TT: slice, unit (mW)              10.08, 49.61           10.08, 49.57
+Setup at SS: slice, top, flat (ps)                  58.2, 99.4, 51.3       58.2, 109.8, 51.3
+Hold at FF: slice, top, flat (ps)                   13.8, 7.2, 9.1         13.8, 8.4, 9.1
+Offset of the top's registers, SS and FF (ps)       -2.0, +4.2             +0.3, +6.8
+Skew and insertion delay at SS (ps)                 36.7, 382.4            43.4, 370.9
+Earliest slice input at FF (ps, budget 30)          35.3                   37.1
+Hold buffers, slice and top                         4.33%, 7.32%           4.33%, 5.17%
+Static drop, slice and top                          0.13%, 1.25%           0.13%, 1.24%
+Top's first global route: overflow, peak            451 tracks, 110%       426 tracks, 109%
+Spare cells of the top, flip-flops on ``ring_clk``  244, 3                 274, 3
+==================================================  =====================  =====================
+
+Open in release 4.3, in signoff/pending: the mutant survivor of release
+3.0's gating logic, as in release 4.2.
 
 Release 4.2
 -----------

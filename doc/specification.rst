@@ -590,8 +590,8 @@ setting the figure ran from 342 to 952 tracks (runs cong-r1 to cong-r3,
 scan-r1, scan-r2), which takes in release 4.0's 122 and release 4.2's
 451. A density cap at the crossing, the drain merge moved over the north
 slices and the rule kept to half the tree each made it worse or broke the
-hold buffer limit (cong-r5 to cong-r7). The repair's first round clears
-it, and detailed routing ends clean. No single group of cells or wires
+hold buffer limit (cong-r5 to cong-r7). The global router's own rounds
+remove it before the route ends, and detailed routing ends clean. No single group of cells or wires
 was found whose removal brings the figure near the goal, so a lower one
 needs fewer or shorter wires through the spine as a whole rather than a
 setting of the floorplan or the spares.

@@ -100,3 +100,5 @@ scan-r1,78e8aec + work tree,top,6_final (GDS),75.9 top / 40.1 flat,0,3.9 top / 3
 scan-r2,78e8aec + work tree,top,6_final (GDS),118.4 top / 51.3 flat,0,7.3 top / 7.4 flat,top 952 first (109%),0,5116 top,"scan chains by clock net in 4 um blocks, kept in a2d374f: hold buffers 4.71%; top 9.153 mW (unit 49.47 mW); offset -1.2/+5.3 ps; earliest slice input 36.4 ps; drop 1.15%"
 record-4.3a,2f714d3,both,6_final (GDS),58.2 slice / 118.4 top / 51.3 flat,0,13.8 slice / 7.3 top / 7.4 flat,top 952 first (109%),0,1802 / 5117,"make signoff --record: 42 of 43 steps in 4206 s, SIGNOFF PASS mxu_slice (28) and mxu_top (29); the top's final floorplan check failed: a clock tree buffer 42.5 um from the nearest spare cluster (limit 31); slice DEF equal to release 4.2's; unit 49.47 mW; rows in runs/signoff.csv dropped"
 record-4.3,5cb7ddd,both,6_final (GDS),58.2 slice / 109.8 top / 51.3 flat,0,13.8 slice / 8.4 top / 9.1 flat,top 426 first (109%),0,1802 / 5221,"make signoff --record: 46 of 46 steps in 3604 s, SIGNOFF PASS mxu_slice (28) and mxu_top (29); power 10.08 mW a slice, 49.57 mW unit; hold buffers 4.33% / 5.17%; offset +0.3/+6.8 ps; earliest slice input 37.1 ps; slice DEF equal to release 4.2's; pins and outlines equal to 4.2's"
+ci-4.3,778684d,both,3_place,placed,0,not timed,0,not routed,9852 / 16844 synthesized,".ci/run on a clean clone with an empty HOME beside the release run: 18 of 18 steps passed in 982 s, the false-assertion and short-reset runs among them"
+release-4.3,778684d,both,6_final (GDS),58.2 slice / 109.8 top / 51.3 flat,0,13.8 slice / 8.4 top / 9.1 flat,top 426 first (109%),0,1802 / 5221,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS mxu_slice (29) and mxu_top (30) with the lock and testbench compared and the record of record-4.3 checked, 46 of 46 steps in 3572 s; final DEFs equal to record-4.3's (7f1d5992, e398a7c1), the slice's also to release 4.2's; power 10.08 mW a slice, 49.57 mW unit; every own check passed and failed on its bad input"
