@@ -16,8 +16,8 @@ release changes for you. The figures of the section on release 4.3 and of
 the sections from Outline and pins on come from run record-4.3, the ``make
 signoff`` run that recorded the release's layouts, except where a table or
 its text names an older run for a figure that was not measured again. The
-release run, release-4.3, builds them again from a clean checkout of that
-commit. A release run is one ``make signoff`` from a clean checkout with an
+release run, release-4.3, built them again from a clean checkout of that
+commit, byte for byte (final DEFs 7f1d5992 and e398a7c1). A release run is one ``make signoff`` from a clean checkout with an
 empty build folder, which builds both levels with the timing ECO, judges
 them with the whole sign-off, times them flat, measures the slice port
 budgets, simulates the scan shift and writes the hand-off views. Every
