@@ -846,10 +846,10 @@ Resets, states the behaviour in full, and the table summarizes it.
 Reset alone     What it resets                                    What the other domain sees
 ==============  ================================================  ==============================================
 ``rst_n``       the whole core domain: command buffers, queues,   The ring keeps running. Status reads return
-                reservations, slots, tiles, credits, the drain    the old values until the counters have been
-                and the status counters. Every ready falls at     read again, then the cleared ones. The
-                the first ``clk`` edge after ``rst_n`` falls.     command ports open again once ``CTRL`` has
-                                                                  crossed afresh.
+                reservations, slots, tiles, credits, the drain    the old values until the core side sends its
+                and the status counters. Every ready falls at     first values after the release, then the
+                the first ``clk`` edge after ``rst_n`` falls.     cleared ones. The command ports open again
+                                                                  once ``CTRL`` has crossed afresh.
 ``ring_rst_n``  the ring node. ``CTRL`` returns to 0xF, and       The command ports keep their current enables
                 flits are dropped, with ``ring_out_valid`` low,   until the new ``CTRL`` arrives. A core that
                 until the release.                                ``CTRL`` had disabled is then enabled again.
@@ -876,8 +876,9 @@ while the ring domain is in reset. The straps are timed as ring inputs, with
 the same 2.0 ns budget as ``ring_in_*``, so a driving register needs no
 timing exception. Every node of a ring, a unit or a node of another kind,
 needs a number of its own, because all nodes read the same 4-bit field, so a
-ring holds at most 16 nodes. Two nodes with one number both answer, and the
-later one never sees the flits that the first has carried out.
+ring holds at most 16 nodes. Of two nodes with one number only the first
+answers, because a flit that it has carried out leaves with its done bit set
+and passes the second unchanged.
 
 =====================  ========================================================
 Rule                   Value

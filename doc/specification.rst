@@ -137,11 +137,12 @@ Two spacings follow from these tables and are kept by the scheduler. A MAC or
 MUL granted in cycle g lands at the end of g + 5, and a STORE granted in cycle
 s reads row r in cycle s + 2 + r when rows leave back to back. A STORE of a
 tile can therefore be granted four cycles after the last update of that tile.
-An update of a tile whose STORE is draining may be granted from five cycles
-before the drain reads row 7, which is four cycles after the STORE's grant when
-no credit stalls the rows. A swap must likewise not read a bank's first
-quarter before the bank's last update has landed, and no operation is granted
-to a bank before its swap has written the last quarter.
+An update of a tile whose STORE is draining is granted only from the cycle
+after the drain's last row request, which is s + 8 when no credit stalls the
+rows (section Scheduler rules). The hazard alone would allow s + 4, five
+cycles before the drain reads row 7. A swap must likewise not read a bank's
+first quarter before the bank's last update has landed, and no operation is
+granted to a bank before its swap has written the last quarter.
 
 Residency and swaps
 -------------------
