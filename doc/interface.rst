@@ -11,6 +11,7 @@ Every port of the core domain is sampled or driven by a flip-flop at the
 pins, so nothing passes combinationally from an input to an output. Cycle
 numbers below count rising edges of ``clk``. A transfer on a valid/ready port
 happens in a cycle in which both are high at the rising edge that ends it.
+Before a transfer, valid may fall and the other inputs may change.
 
 Parameters
 ----------
@@ -129,15 +130,19 @@ queue when the queue has room. Commands behind a LOAD that waits also wait.
 
 A core has at most eight reservations without a beat, one for each slot.
 
+Clearing a core's ``CTRL`` bit only holds its ready low. Commands that the
+port has accepted are carried out.
+
 L2 load return
 ~~~~~~~~~~~~~~
 
 ``l2_ld_ready`` comes from a flip-flop. It is low while the core domain is in
-reset and high at all other times, so a beat is never held back. A beat for
-core ``c`` lands in the slot of core ``c``'s oldest reservation that has no
-beat yet. The L2 must therefore return each core's beats in the order of that
-core's ``coreN_rsp_load`` pulses. A beat for a core with no reservation
-waiting is dropped and sets bit ``c`` of ``ERROR``.
+reset and high at all other times, so a beat is never held back. It rises at
+the fourth ``clk`` edge after ``rst_n`` rises. A beat for core ``c`` lands in
+the slot of core ``c``'s oldest reservation that has no beat yet. The L2 must
+therefore return each core's beats in the order of that core's
+``coreN_rsp_load`` pulses. A beat for a core with no reservation waiting is
+dropped and sets bit ``c`` of ``ERROR``.
 
 A beat that arrives at the pins in cycle b can be read by a MAC or MUL that
 is granted from cycle b + 2 on.
@@ -165,14 +170,14 @@ Tile store
 ~~~~~~~~~~
 
 Row ``i`` of a STORE carries ``tile[i][0..7]`` with column ``j`` in bits
-``32j+31:32j``, ``l2_st_addr = addr + 32*i``, ``l2_st_core`` set to the core,
-and ``l2_st_last`` high on row 7 only. Rows leave one a cycle while credits
-last. The unit holds a credit count, 16 after reset. Each row spends one, and
-each cycle with ``l2_st_credit`` high returns one. No row is sent without a
-credit, so at most 16 rows are ever unacknowledged. A credit pulse that would
-take the count above 16 is ignored and sets bit 4 of ``ERROR``. A credit pulse while the
-core domain is in reset is ignored, because the L2 store buffer is reset with
-it.
+``32j+31:32j``, ``l2_st_addr = addr + 32*i`` modulo 2^32, ``l2_st_core`` set
+to the core, and ``l2_st_last`` high on row 7 only. Rows leave one a cycle
+while credits last. The unit holds a credit count, 16 after reset. Each row
+spends one, and each cycle with ``l2_st_credit`` high returns one. No row is
+sent without a credit, so at most 16 rows are ever unacknowledged. A credit
+pulse that would take the count above 16 is ignored and sets bit 4 of
+``ERROR``. A credit pulse while the core domain is in reset is ignored,
+because the L2 store buffer is reset with it.
 
 The L2 store buffer writes each row at a 32-byte boundary and ignores bits 4:0
 of ``l2_st_addr``. A STORE whose ``addr`` has any of bits 4:0 set is carried
@@ -215,19 +220,21 @@ The grid holds two of the sixteen tiles (two banks in every PE). Other tiles
 live in the backing memories of the slices and are swapped in on demand. The
 exchange itself takes four cycles in every slice at once, and about 12 cycles
 pass from the choice of a victim to the first grant to the new tile. Swaps are
-not visible at the ports, except in timing and in the ``SWAPS`` counter. Any MAC or MUL whose slot has landed is granted
-within 200 cycles, whatever the other cores do, as long as every store credit
-returns at most 6 cycles after its row is on the north pins. With slower
-credits, a MAC behind a STORE of its own tile waits for that STORE's last row
-as well.
+not visible at the ports, except in timing and in the ``SWAPS`` counter.
+Every MAC or MUL is granted within 200 cycles from the cycle in which it is
+at its queue head with its slot landed, whatever the other cores do, as long
+as every store credit returns at most 6 cycles after its row is on the north
+pins. With slower credits, a MAC behind a STORE of its own tile waits for
+that STORE's last row as well.
 
 Configuration ring
 ------------------
 
 The ring runs on ``ring_clk``. A flit present on ``ring_in_*`` in one ring
 cycle leaves on ``ring_out_*`` in the next, whatever it holds. The ring has no
-ready, so the unit never stalls it. While the ring domain is in reset,
-``ring_out_valid`` is low and arriving flits are dropped.
+ready, so the unit never stalls it. From the first ``ring_clk`` edge after
+``ring_rst_n`` falls until the release, ``ring_out_valid`` is low and
+arriving flits are dropped.
 
 =========  ====================================================================
 Bits       Field
@@ -300,6 +307,9 @@ cycles exactly:
   is ready, when no other core has a ready head and no swap or drain holds
   its bank;
 * a STORE granted in cycle g puts its first row on the north pins in g + 5;
+* a MAC or MUL on a tile whose STORE is draining is granted at the earliest
+  in the cycle after the drain's last row request, 4 cycles before that
+  STORE's last row is on the north pins;
 * while a core's port holds 12 commands that are not granted (8 in the
   queue and 4 in the command buffer) and ``coreN_cmd_valid`` stays high with
   the next one, ``coreN_cmd_ready`` rises for one cycle in g + 2 after each
@@ -344,39 +354,44 @@ beat. Software that reads ``REVISION`` as zero must take ``STALLS`` in that
 older sense.
 
 Values cross between ``ring_clk`` and ``clk`` by a request/acknowledge
-handshake with the data held stable. A write of ``CTRL`` reaches the command
-ports within 12 ring cycles of its flit. Writes in quick succession may skip
-intermediate values, but the last value written always takes effect and no
-older value follows a newer one. A read of a status register returns a value
-that the core domain held within the last 10 ring cycles before the read, while
-both domains are out of reset. The ring's copies of the status registers keep
-loading while the ring domain alone is in reset, so a read in the first ring
-cycle after ``ring_rst_n`` returns current values. They read as zero only
-after both domains have been reset.
+handshake with the data held stable. A write of ``CTRL`` reaches
+``coreN_cmd_ready`` within 12 ring cycles of the ``ring_clk`` edge that
+samples its flit. Writes in quick succession may skip intermediate values,
+but the last value written always takes effect and no older value follows a
+newer one. A read of a status register returns a value that the core domain
+held within the last 10 ring cycles before the read, while both domains are
+out of reset. The ring's copies of the status registers keep loading while
+the ring domain alone is in reset, so a read in the first ring cycle after
+``ring_rst_n`` returns current values. After both domains have been in reset
+at once, status reads return zero or the old values until the core domain's
+first values after its release have crossed.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flip-flop
 reset synchronizer in their own domain. The clock of a domain must run while
-its reset is asserted.
+its reset is asserted. A pulse of either reset that spans a rising edge of
+its clock resets the whole domain.
 
 ``rst_n`` alone resets the whole core domain: command buffers, queues,
 reservations, slots, tiles, credits, the drain and the status counters. The
 cores, the L2 load channel and the L2 store buffer share this reset, so they
 must drop their outstanding commands, reads and store rows with it. Every
-ready of the core domain falls at the first ``clk`` edge after ``rst_n``
-falls and rises again only after the release. The core domain then takes the
-ring's ``CTRL`` value afresh, so each core's command port opens once that
-value has arrived, within 48 cycles of the release. The ring keeps running,
-and status reads show the old values until the core side sends its first
-values after the release (it waits 16 ``clk`` cycles, then the transfer
-takes a few ring cycles), then the cleared ones.
+ready and every valid output of the core domain falls at the first ``clk``
+edge after ``rst_n`` falls, and the readies rise again only after the
+release. A command or beat transferred at that edge is dropped. The core
+domain then takes the ring's ``CTRL`` value afresh, so each core's command
+port opens once that value has arrived, within 48 ``clk`` cycles of the
+release of ``rst_n``, or of ``ring_rst_n`` where that is released later. The
+ring keeps running, and status reads return the old values for at least 16
+``clk`` cycles after the release, and the cleared ones from 20 ``clk``
+cycles and 4 ring cycles after it.
 
 ``ring_rst_n`` alone resets the ring node: ``CTRL`` returns to 0xF, which is
-then sent to the core domain, and flits are dropped until the release. The
-core ports keep running with their current enables until the new value
-arrives.
+then sent to the core domain, and flits are dropped as given in section
+Configuration ring. The core ports keep running with their current enables
+until the new value arrives.
 
 A transfer between the domains that is in flight at either reset either
 completes with the value that was held or is dropped. A side whose reset has
