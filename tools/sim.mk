@@ -236,6 +236,48 @@ short-reset-bad:
 	done; \
 	exit $$status
 
+# Mid-cycle reset run
+# rst_n and ring_rst_n each fall between two edges of their clock, in the
+# cycle in which the status or CTRL holding register loads, at three points
+# of the cycle. The run on the working RTL must pass. The same run on
+# release 4.3's RTL, whose load and start terms held the reset, must fail
+# with a line of each term.
+MID_RESET_BENCH      := tests/reset/tb_reset_mid_cycle.sv
+MID_RESET_POPPY      := poppy sim --top tb_reset_mid_cycle --threads 4 --build-threads 4
+MID_RESET_OLD_COMMIT := 778684d26c8c85eb06464daa63c3067b3e427f3b
+MID_RESET_OLD_DIR    = $(RESET_DIR)/release-4.3
+MID_RESET_OLD_FAILS  := "CTRL start term went to 0" "status load term went to 0"
+
+.PHONY: reset-mid-cycle reset-mid-cycle-bad
+
+reset-mid-cycle:
+	@mkdir -p $(RESET_DIR)
+	@echo "reset-mid-cycle: run $(MID_RESET_BENCH) on rtl/"
+	@$(MID_RESET_POPPY) $(RESET_FILES) $(BENCH_CELL_MODELS) $(MID_RESET_BENCH) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(RESET_DIR)/reset_mid_cycle.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(reset mid cycle|ERROR )' $(RESET_DIR)/reset_mid_cycle.log || true; \
+	$(call sim_verdict,reset-mid-cycle,$(RESET_DIR)/reset_mid_cycle.log,$$status,RESET MID CYCLE PASS)
+
+reset-mid-cycle-bad:
+	@rm -rf $(MID_RESET_OLD_DIR) && mkdir -p $(MID_RESET_OLD_DIR)
+	@git archive --format=tar $(MID_RESET_OLD_COMMIT) rtl model | tar -x -C $(MID_RESET_OLD_DIR) \
+	  || { echo "FAIL  rtl/ of $(MID_RESET_OLD_COMMIT) cannot be read"; exit 1; }
+	@echo "reset-mid-cycle-bad: run $(MID_RESET_BENCH) on release 4.3's RTL ($(MID_RESET_OLD_DIR)/rtl, commit $(MID_RESET_OLD_COMMIT))"
+	@log=$(MID_RESET_OLD_DIR)/reset_mid_cycle.log; \
+	files=$$(ls $(MID_RESET_OLD_DIR)/rtl/*.sv | sort); \
+	$(MID_RESET_POPPY) $(MID_RESET_OLD_DIR)/model/mxu_model.sv $$files $(MID_RESET_OLD_DIR)/rtl/macros/fakeregfile_64x64.sv \
+	  $(BENCH_CELL_MODELS) $(MID_RESET_BENCH) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && run_status=0 || run_status=$$?; \
+	grep -E '^reset mid cycle: [0-9]' $$log || true; \
+	if $(call sim_verdict,reset-mid-cycle-bad,$$log,$$run_status,RESET MID CYCLE PASS); then \
+	  echo "FAIL  release 4.3's RTL passed the mid-cycle reset run"; exit 1; \
+	fi; \
+	status=0; \
+	for text in $(MID_RESET_OLD_FAILS); do \
+	  found=$$(grep -m 1 "^ERROR .*$$text" $$log || true); \
+	  if [ -n "$$found" ]; then echo "PASS  $$found"; else echo "FAIL  no line with: $$text"; status=1; fi; \
+	done; \
+	exit $$status
+
 # Lockstep run of the reference RTL and the working RTL at the top's pins
 # The reference is read from its commit and renamed at run time, so that
 # both releases elaborate in one simulation with the same inputs. Its
