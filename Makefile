@@ -216,9 +216,13 @@ mxu_slice-early: mxu_slice-place
 	  > $(BUILD)/signoff/mxu_slice-early.log 2>&1 || { grep -E "^(FAIL|ERROR) |^ +(fail|error)" $(BUILD)/signoff/mxu_slice-early.log; exit 1; }
 	@tail -1 $(BUILD)/signoff/mxu_slice-early.log
 
-mxu_top-early: mxu_top-synth
-	@echo "mxu_top: early sign-off of the synthesized netlist"
-	@signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/1_synth.v -j $(THREADS) \
+# The top's early run reads its placed layout, with the placed slice's
+# views that the top's placement used, so that the paths into and out of
+# the slices and the exceptions on them are judged.
+mxu_top-early: mxu_top-place
+	@echo "mxu_top: early sign-off of the placed layout, with the placed slice's views"
+	@signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/3_place.def -j $(THREADS) \
+	  $(foreach corner,slow:SS typical:TT fast:FF,-D slice_$(firstword $(subst :, ,$(corner)))=$(BUILD)/mxu_slice/views/mxu_slice_$(lastword $(subst :, ,$(corner))).lib) \
 	  > $(BUILD)/signoff/mxu_top-early.log 2>&1 || { grep -E "^(FAIL|ERROR) |^ +(fail|error)" $(BUILD)/signoff/mxu_top-early.log; exit 1; }
 	@tail -1 $(BUILD)/signoff/mxu_top-early.log
 
@@ -245,7 +249,8 @@ mxu_slice-columns:
 # Every step runs, whatever came before, and the summary counts them.
 CI_STEPS := mxu_slice-design mxu_top-design ring-chain lockstep lockstep-bad mxu_slice-columns mxu_slice-place \
   mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad \
-  mxu_top-check-floorplan mxu_top-check-floorplan-bad bench-stalls-mutant assert-bad short-reset short-reset-bad
+  mxu_top-check-floorplan mxu_top-check-floorplan-bad bench-stalls-mutant assert-bad short-reset short-reset-bad \
+  reset-mid-cycle reset-mid-cycle-bad
 
 ci:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -268,7 +273,7 @@ ci:
 # sign-off runs, and the project's own checks with their bad-input cases.
 # Every step runs, whatever came before, and the summary counts them. Each
 # testbench runs before the target check that reads its figures.
-SIGNOFF_STEPS := bench bench-stalls-mutant assert-bad short-reset short-reset-bad xcheck lockstep-seeds lockstep-bad mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad pins-4.2 congestion-map congestion-map-bad power-groups \
+SIGNOFF_STEPS := bench bench-stalls-mutant assert-bad short-reset short-reset-bad reset-mid-cycle reset-mid-cycle-bad xcheck lockstep-seeds lockstep-bad mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad pins-4.2 congestion-map congestion-map-bad power-groups \
   power-consumers power-consumers-bad power-pins power-pins-bad xcheck-netlist bench-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \

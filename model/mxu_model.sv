@@ -17,8 +17,8 @@ package mxu_model_pkg;
     OP_STORE = 2'd3
   } op_t;
 
-  // Register 5 reads the base layers of release 4.3 with metal revision 0
-  localparam logic [31:0] REVISION = 32'h0000_4300;
+  // Register 5 reads the base layers of release 4.4 with metal revision 0
+  localparam logic [31:0] REVISION = 32'h0000_4400;
 
   // ERROR bit of a STORE address off a 32-byte boundary
   localparam int ERROR_STORE_ADDRESS = 5;

@@ -22,8 +22,10 @@ module mxu_ring_config_send (
   );
 
   // Start when idle and CTRL has changed or must be sent again
-  assign start = ring_reset_n
-              && ring_settled
+  // The reset stays out of this term: it is cleared asynchronously, and in
+  // the cycle of a start the request and the holding bits could see its fall
+  // at different times. The settle counter stops starts from the next edge.
+  assign start = ring_settled
               && core_settled_sync
               && !config_request
               && !config_acknowledge_sync

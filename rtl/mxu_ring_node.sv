@@ -22,8 +22,8 @@ module mxu_ring_node (
   localparam logic [3:0] REG_STALLS = 4'd4;
   localparam logic [3:0] REG_REVISION = 4'd5;
 
-  // Base layers of release 4.3, metal revision 0
-  localparam logic [7:0] BASE_RELEASE = 8'h43;
+  // Base layers of release 4.4, metal revision 0
+  localparam logic [7:0] BASE_RELEASE = 8'h44;
   localparam logic [7:0] METAL_REVISION = 8'd0;
 
   logic        in_done;

@@ -22,8 +22,10 @@ module mxu_ring_status_send #(
   );
 
   // Sample again as soon as the last transfer has closed
-  assign load = core_rst_n
-             && core_settled
+  // The reset stays out of this term: it is cleared asynchronously, and in
+  // the cycle of a load the request and the holding bits could see its fall
+  // at different times. The settle counter stops loads from the next edge.
+  assign load = core_settled
              && !status_request
              && !status_acknowledge_sync;
 

@@ -2,9 +2,12 @@
 include = "signoff/mxu_top.limits.toml"
 design = "designs/mxu_top.json"
 
-# The typical view of the routed slice, from its hand-off
+# Timing views of the routed slice, from its hand-off
+# CI's early run points them at the placed slice's views with -D.
 [vars]
+slice_slow = "build/mxu_slice/handoff/mxu_slice_SS.lib"
 slice_typical = "build/mxu_slice/handoff/mxu_slice_TT.lib"
+slice_fast = "build/mxu_slice/handoff/mxu_slice_FF.lib"
 
 [files]
 synth = "build/mxu_top/1_synth.v"
@@ -70,7 +73,7 @@ output_pct = [0.0, 50.0]
 name = "mxu_slice"
 lef = "build/mxu_slice/views/mxu_slice.lef"
 gds = "build/mxu_slice/6_final.gds"
-lib = { slow = "build/mxu_slice/handoff/mxu_slice_SS.lib", typical = "$slice_typical", fast = "build/mxu_slice/handoff/mxu_slice_FF.lib" }
+lib = { slow = "$slice_slow", typical = "$slice_typical", fast = "$slice_fast" }
 
 # Backing memories inside the slices
 [[macro]]
