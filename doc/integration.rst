@@ -828,16 +828,18 @@ to one core period and sets no hold check on it.
 Bring the unit up in this order, which is the order that the testbench uses:
 
 #. Assert ``rst_n`` and ``ring_rst_n`` and start ``clk`` and ``ring_clk``.
-#. Hold both resets for several cycles of their clocks. The testbench never
-   holds ``rst_n`` for fewer than 3 ``clk`` cycles or ``ring_rst_n`` for
-   fewer than 2 ``ring_clk`` cycles. Shorter pulses of one reset alone, in
-   mid-traffic, are simulated on the RTL only, by the directed run of
-   release 4.3 (section What changed for you in release 4.3).
+#. Hold each reset across at least one rising edge of its clock, which
+   resets the whole domain. The testbench holds ``rst_n`` for at least 3
+   ``clk`` cycles and ``ring_rst_n`` for at least 2 ``ring_clk`` cycles.
+   Shorter pulses of one reset alone, in mid-traffic, are simulated on the
+   RTL only, by the directed run of release 4.3 (section What changed for
+   you in release 4.3).
 #. Release ``ring_rst_n``, then ``rst_n``. The testbench releases ``rst_n``
    four ``ring_clk`` cycles after ``ring_rst_n``.
 #. Wait for ``coreN_cmd_ready``. A command port opens once the ring's
    ``CTRL`` has crossed into the core domain, within 48 ``clk`` cycles of the
-   release of ``rst_n``, and stays closed while ``ring_rst_n`` is asserted.
+   release of ``rst_n``, or of ``ring_rst_n`` where that is released later,
+   and stays closed while ``ring_rst_n`` is asserted.
 
 Either reset can also be used alone. *Vestibule-MXU interface*, section
 Resets, states the behaviour in full, and the table summarizes it.
@@ -847,9 +849,9 @@ Reset alone     What it resets                                    What the other
 ==============  ================================================  ==============================================
 ``rst_n``       the whole core domain: command buffers, queues,   The ring keeps running. Status reads return
                 reservations, slots, tiles, credits, the drain    the old values until the core side sends its
-                and the status counters. Every ready falls at     first values after the release, then the
-                the first ``clk`` edge after ``rst_n`` falls.     cleared ones. The command ports open again
-                                                                  once ``CTRL`` has crossed afresh.
+                and the status counters. Every ready and every    first values after the release, then the
+                valid output falls at the first ``clk`` edge      cleared ones. The command ports open again
+                after ``rst_n`` falls.                            once ``CTRL`` has crossed afresh.
 ``ring_rst_n``  the ring node. ``CTRL`` returns to 0xF, and       The command ports keep their current enables
                 flits are dropped, with ``ring_out_valid`` low,   until the new ``CTRL`` arrives. A core that
                 until the release.                                ``CTRL`` had disabled is then enabled again.

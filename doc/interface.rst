@@ -442,10 +442,16 @@ flip-flops take a request (the cycle after the top launches it):
   new tile is read from ``{swap_in_ctx, q}`` in that cycle and written into the
   bank at the end of p + 2 + q, so the bank holds the new tile from p + 6;
 * drain: the row is registered in ``drain_data`` at the end of p + 1, and is
-  zero in cycles without a request.
+  zero in cycles without a request. The top never drains a bank during its
+  swap, and such a drain's data are not specified;
+* spacing: a swap may start 3 cycles after the last operation on its bank
+  and 4 cycles after the previous swap, and an operation on the swapped bank
+  may start 3 cycles after the swap, each counted in p;
+* reset: a slice reset stops the operations, swaps and drains in flight,
+  leaves the contents of the banks and memories unspecified, and registers
+  zero in ``drain_data`` from the second cycle of the reset on.
 
 A quarter is 128 bits, rows ``2i`` and ``2i+1`` by columns ``4h`` to ``4h+3``
 for quarter ``2r+h`` of row r, stored as 64 bits in each memory. A swap reads
-the bank before the same cycle's updates land, so the top must let a bank's
-last update land before the swap's first quarter is read, and must grant no
-operation to the bank until the swap has written its last quarter.
+the bank before the same cycle's updates land, which sets the first of the
+spacings above.

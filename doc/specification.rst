@@ -1515,9 +1515,10 @@ domain must run while its reset is asserted. ASAP7's scan flops have no
 asynchronous reset, so behind the synchronizer every flop is reset
 synchronously. The synchronizer's output feeds a registered reset tree, with
 one flop for each spine region and one for each slice's ``rst_n`` port. The
-ready flops must take the reset straight from the synchronizer, so that every
-ready falls at the first ``clk`` edge after ``rst_n`` falls, while the rest of
-the domain follows a cycle or two later. They rise again only after the tree
+ready flops and the flops of the valid outputs must take the reset straight
+from the synchronizer, so that every ready and every valid output falls at
+the first ``clk`` edge after ``rst_n`` falls, while the rest of the domain
+follows a cycle or two later. The readies rise again only after the tree
 has released the logic behind them. Data registers (slots, queue payloads,
 accumulators, memories) are not reset, because their valid and written bits
 are.
