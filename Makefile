@@ -212,6 +212,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 mxu_slice-early: mxu_slice-place
 	@echo "mxu_slice: early sign-off of the placed layout"
+	@mkdir -p $(BUILD)/signoff
 	@signoff run signoff/mxu_slice.toml --early $(BUILD)/mxu_slice/3_place.def -j $(THREADS) \
 	  > $(BUILD)/signoff/mxu_slice-early.log 2>&1 || { grep -E "^(FAIL|ERROR) |^ +(fail|error)" $(BUILD)/signoff/mxu_slice-early.log; exit 1; }
 	@tail -1 $(BUILD)/signoff/mxu_slice-early.log
@@ -221,6 +222,7 @@ mxu_slice-early: mxu_slice-place
 # the slices and the exceptions on them are judged.
 mxu_top-early: mxu_top-place
 	@echo "mxu_top: early sign-off of the placed layout, with the placed slice's views"
+	@mkdir -p $(BUILD)/signoff
 	@signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/3_place.def -j $(THREADS) \
 	  $(foreach corner,slow:SS typical:TT fast:FF,-D slice_$(firstword $(subst :, ,$(corner)))=$(BUILD)/mxu_slice/views/mxu_slice_$(lastword $(subst :, ,$(corner))).lib) \
 	  > $(BUILD)/signoff/mxu_top-early.log 2>&1 || { grep -E "^(FAIL|ERROR) |^ +(fail|error)" $(BUILD)/signoff/mxu_top-early.log; exit 1; }

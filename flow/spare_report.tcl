@@ -53,9 +53,14 @@ foreach number [lsort -integer [dict keys $clusters]] {
 }
 
 # Find the cells each cluster serves
+# A cluster placed for free rows can be nearest to no cell.
 set served {}
 set farthest {}
 set unit_counts {}
+foreach number [dict keys $centres] {
+  dict set served $number 0
+  dict set farthest $number 0
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [string match spare_c* [$inst getName]]} continue
   set box [$inst getBBox]
@@ -72,7 +77,7 @@ foreach inst [$block getInsts] {
     }
   }
   dict incr served $best
-  if {![dict exists $farthest $best] || $best_distance > [dict get $farthest $best]} {
+  if {$best_distance > [dict get $farthest $best]} {
     dict set farthest $best $best_distance
   }
   set name [string map {\\ {}} [$inst getName]]
