@@ -111,8 +111,10 @@ written. A run named
      - medium
      - The holding registers have no reset. Only the request and acknowledge
        flops return to idle, and a transfer in flight completes with the held
-       value or is dropped.
-     - ``test=ring_reset``
+       value or is dropped. The reset stays out of the term that loads a
+       holding register and sets its request, so both see a reset that falls
+       in the cycle of a start at one edge.
+     - ``test=ring_reset``, ``make reset-mid-cycle``
      - S: Resets
    * - DR-10
      - The slots and queues alone fill 47% of the 30 x 84 um south spine

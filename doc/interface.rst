@@ -323,7 +323,7 @@ Bits   Field
 =====  =====================================================================
 31:16  zero
 15:12  major number of the release whose base layers the unit has (4)
-11:8   minor number of that release (3)
+11:8   minor number of that release (4)
 7:0    metal revision on those base layers, 0 for the base release itself
 =====  =====================================================================
 
@@ -340,6 +340,7 @@ Release                    ``REVISION``      Base layers and metal revision
 4.1                        0x0000_4001       release 4.0, metal revision 1
 4.2                        0x0000_4200       release 4.2, metal revision 0
 4.3                        0x0000_4300       release 4.3, metal revision 0
+4.4                        0x0000_4400       release 4.4, metal revision 0
 =========================  ================  ==========================================
 
 A later change in the metal layers alone steps bits 7:0 only. The value is

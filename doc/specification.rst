@@ -1540,9 +1540,19 @@ Values cross between the domains by a request and acknowledge handshake on
 two-flop synchronizers, with the data held stable in holding registers that
 have no reset. Only the request and acknowledge flops return to idle, so a
 transfer in flight at a reset either completes with the held value or is
-dropped. After its reset each side waits a fixed number of its own cycles
-before it writes a holding register or raises a request, so the other side
-never loads a value that changes under it. The ring side keeps the last
+dropped. The term that starts a transfer, which loads the holding register
+and sets the request, is formed from registers of the sender's own clock
+alone. The resets are kept out of it because their synchronizers clear them
+asynchronously: a reset that fell in the cycle of a start, close to the
+edge that ends it, could reach the request and each holding bit at a
+different time, so the request could be set over a mix of the old and new
+values. With the reset out of the term, the request and every holding bit
+load together at that edge, and the request's own reset then either drops
+the transfer or lets the other side take the new value. The settle counters
+stop further starts from the first edge in reset, and after its release
+each side waits a fixed number of its own cycles before it writes a holding
+register or raises a request, so the other side never loads a value that
+changes under it. The ring side keeps the last
 written ``CTRL`` and sends it again whenever it differs from the value last
 sent, after a ring reset and after a core-domain reset, so a write that
 arrives while a transfer is in flight is not lost.
@@ -1551,11 +1561,13 @@ The RTL's concurrent assertions that look back over more than one cycle
 (the grant latencies at the top, the slice's drain and swap checks) check
 a cycle only when the domain's reset has been high over the whole window
 they read, taken from ``core_rst_n`` at the top and the slice's own
-``rst_n``. Up to release 4.2 they checked any cycle out of reset, so a
-``rst_n`` pulse of one or two cycles made the top's grant checks fail in
-simulation. A directed run (``make short-reset``) pulses each reset for
+``rst_n``. A directed run (``make short-reset``) pulses each reset for
 one, two and three cycles in mid-traffic with an access in the first
 cycle after, and must fail on release 4.2's RTL (``make short-reset-bad``).
+A second one (``make reset-mid-cycle``) drops each reset at 0.1, 0.5 and
+0.9 of a cycle in which a transfer starts and fails if the start or load
+term changes between two edges of its clock. It must fail on release 4.3's
+RTL (``make reset-mid-cycle-bad``).
 
 Protocol models
 ---------------
