@@ -383,8 +383,8 @@ pins-bad: $(BUILD)/mxu_top/handoff/mxu_top.lef
 	fi
 
 # Pins of both abstracts against release 4.2's
-# Release 4.3 changes the top's base layers alone, so every pin keeps its
-# shapes and each abstract its outline. The tables were written from the
+# Releases 4.3 and 4.4 change the top's base layers alone, so every pin
+# keeps its shapes and each abstract its outline. The tables were written from the
 # abstracts of release 4.2. The same check must fail on the top abstract
 # with scan_in[0] moved, which pins-bad writes.
 pins-4.2: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/$(level).lef)

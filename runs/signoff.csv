@@ -25,19 +25,19 @@ mxu_top,bench_store_rows_per_cycle,1
 mxu_top,bench_store_to_first_row_cycles,8
 mxu_top,bench_store_to_pins_cycles,5
 mxu_top,bench_workload_stalls,10
-mxu_top,cell_area_um2,5221.26
+mxu_top,cell_area_um2,5267.72
 mxu_top,core_area_um2,25861.7
 mxu_top,die_area_um2,26569.5
 mxu_top,excepted_endpoints,460
 mxu_top,exceptions,8
-mxu_top,hold_slack_ns,0.008424
+mxu_top,hold_slack_ns,0.007375
 mxu_top,max_delays_ns,1
 mxu_top,period_ns,1
-mxu_top,power_mw,49.5719
-mxu_top,setup_slack_ns,0.109805
-mxu_top,synth_cells,16844
+mxu_top,power_mw,49.6537
+mxu_top,setup_slack_ns,0.119182
+mxu_top,synth_cells,16824
 mxu_top,timed_endpoints,34796
-mxu_top,wire_length_um,267224
+mxu_top,wire_length_um,268615
 mxu_top_eco,bench_grant_to_update_cycles,6
 mxu_top_eco,bench_load_to_reservation_cycles,3
 mxu_top_eco,bench_macs_per_cycle,64
