@@ -8,23 +8,111 @@ clocks and resets, the scan ports and the supply grid. The behaviour at the
 ports is specified in *Vestibule-MXU interface*, which is binding, and the
 design behind it in *Vestibule-MXU specification*.
 
-Release 4.3 is the current release (commit 778684d). It keeps the function,
+Release 4.4 is the current release (commit 08ba12d). It keeps the function,
 the pins and the landscape outline of release 4.2 (189.97 x 139.86 um, for a
-parent region of 190 x 140 um) and its slices, and gives the top new base
-layers with its scan chains in a new order. The next sections say what each
-release changes for you. The figures of the section on release 4.3 and of
-the sections from Outline and pins on come from run record-4.3, the ``make
-signoff`` run that recorded the release's layouts, except where a table or
-its text names an older run for a figure that was not measured again. The
-release run, release-4.3, built them again from a clean checkout of that
-commit, byte for byte (final DEFs 7f1d5992 and e398a7c1). A release run is one ``make signoff`` from a clean checkout with an
-empty build folder, which builds both levels with the timing ECO, judges
-them with the whole sign-off, times them flat, measures the slice port
-budgets, simulates the scan shift and writes the hand-off views. Every
-figure names its run, in its table or in the text before it, and "flat"
-marks a figure of flat timing of both levels. Limits and settings name no
-run. *Release history* compares the figures of each release with those of
-the release before.
+parent region of 190 x 140 um) and its slices. It gives the top new base
+layers, in which a reset that falls in the cycle of a clock domain crossing
+no longer corrupts the value that crosses, and the top's scan chains in a
+new order. The next sections say what each release changes for you. The
+figures of the section on release 4.4 and of the sections from Outline and
+pins on come from run record-4.4, the ``make signoff`` run that recorded the
+release's layouts, except where a table or its text names an older run for a
+figure that was not measured again. The release run, release-4.4, builds
+them again from a clean checkout of that commit. A release run is one
+``make signoff`` from a clean checkout with an empty build folder, which
+builds both levels with the timing ECO, judges them with the whole
+sign-off, times them flat, measures the slice port budgets, simulates the
+scan shift and writes the hand-off views. Every figure names its run, in
+its table or in the text before it, and "flat" marks a figure of flat
+timing of both levels. Limits and settings name no run. *Release history*
+compares the figures of each release with those of the release before.
+
+What changed for you in release 4.4
+-----------------------------------
+
+Release 4.4 is new base layers of the top alone. Its one change of the RTL
+is in the two senders that pass values between the clock domains, described
+below. The function otherwise, every cycle count, the ports, the ring
+registers, the pins and the outlines are those of releases 4.3 and 4.2.
+``REVISION`` reads 0x0000_4400, the base layers of release 4.4 with metal
+revision 0:
+
+=================  ===============  ==================================================
+Register 5 reads   Release          Base layers
+=================  ===============  ==================================================
+0x0000_4400        4.4              new at the top, the slices of release 4.2
+0x0000_4300        4.3              new at the top, the slices of release 4.2
+0x0000_4200        4.2              new at both levels
+=================  ===============  ==================================================
+
+The slices are still those of release 4.2. The slice's final layout is byte
+for byte that of releases 4.2 and 4.3 (final DEF 7f1d5992...), so its views
+are unchanged and its GDS differs only in its time stamps.
+
+Every mask of the top changed. Synthesis of the new RTL gave 16,824 cells
+against 16,844, and the top was placed and routed again around the
+unchanged slices, with 19 spare clusters of 289 cells in place of 18 of
+274. Take the new GDS, LEF abstract, netlist, SPEF of each corner, Liberty
+views, SDC of both modes and ``.clock`` files of ``mxu_top`` together. All
+778 pins of the top's abstract and all 367 of the slice's stand at the same
+place, on the same layer and with the same shape as in release 4.2, and
+both outlines are the same (the pin comparison against release 4.2's
+abstracts, run record-4.4), so the unit drops into the same region of your
+floorplan. The abstract's obstructions follow the new cells and wires
+(16,763 rectangles in record-4.4 against 16,858 in record-4.3). The top's
+registers are clocked 1.4 ps later at SS than in release 4.3, so balance
+the ``clk`` pin in your tree to the new mean arrival (section Clocks).
+
+The top's scan chains keep their ports, clocks and lengths (section Scan),
+but their order is new. If your test flow holds a scan description of the
+unit, take it anew from release 4.4's netlist of the top. The slices'
+chains are unchanged.
+
+``CTRL`` crosses from the ring node to the command ports, and the status
+counters cross the other way, each through holding registers and a request
+that is passed through synchronizers. In release 4.4 the term that starts a
+transfer, which loads the holding registers and sets the request, is formed
+without the reset of the sending domain (``ring_rst_n`` for ``CTRL``,
+``rst_n`` for the status). The request and every holding bit therefore load
+together at the edge that ends the cycle of the start, wherever the reset
+falls in that cycle. A ``ring_rst_n`` asserted at any moment leaves the
+command ports with the old ``CTRL`` or the new one, and an ``rst_n``
+leaves a status read with the old sample or the new one.
+
+Up to release 4.3 the reset was part of that term. Both resets are
+asserted asynchronously and their synchronizers clear them at once, so a
+reset that fell in the setup and hold window of that edge could set the
+request while only some of the holding bits loaded. The domain that was not
+in reset could then take a ``CTRL`` value that was never written and run
+the command ports on that mix (for example 0x0 or 0xF) for the whole ring
+reset and about five ring cycles after it, or a status read could return a
+mix of two samples. If your chip asserts ``ring_rst_n`` or ``rst_n`` alone
+while the other domain runs, as section Resets allows, take release 4.4.
+
+A simulation without delays cannot show the fault. A directed run (``make
+reset-mid-cycle``) drops each reset at 0.1, 0.5 and 0.9 of a cycle in which
+its transfer starts, and fails if the start or load term changes between
+two clock edges. It passes on release 4.4's RTL and fails on release 4.3's
+(``make reset-mid-cycle-bad``, run record-4.4).
+
+==================================================  ==============  ==============
+Figure                                              record-4.3      record-4.4
+==================================================  ==============  ==============
+Setup at SS, top and flat (ps)                      +109.8, +51.3   +119.2, +51.3
+Hold at FF, top and flat (ps)                       +8.4, +9.1      +7.4, +9.1
+``clk``, mean arrival at the top's registers, SS,   327.6, 235.1,   329.0, 236.0,
+TT and FF (ps)                                      184.0           184.6
+Static drop, top                                    1.24%           1.24%
+Workload power at TT, one slice                     10.08 mW        10.08 mW
+Workload power at TT, unit, four slices included    49.57 mW        49.65 mW
+Hold buffers, share of the top's cell area          5.17%           5.21%
+==================================================  ==============  ==============
+
+Run record-4.3 holds release 4.3's layouts, which its release run built
+again byte for byte. The hand-off's mean register latencies
+(``mxu_top_SS.clock``, ``_TT.clock``, ``_FF.clock``) moved from 287.08,
+211.00 and 168.37 ps (record-4.3) to 286.58, 210.85 and 168.39 ps
+(record-4.4).
 
 What changed for you in release 4.3
 -----------------------------------
@@ -557,7 +645,7 @@ Outline and pins
 
 The outline follows from the parent's region and the floorplan settings. The
 values below are read from the routed top and its abstract of run
-record-4.3. They are those of releases 4.0 to 4.2. Releases 1.0 to
+record-4.4. They are those of releases 4.0 to 4.3. Releases 1.0 to
 3.0 had a die of 143.964 x 174.420 um (*Release history*, section Floorplan
 of releases 1.0 to 3.0).
 
@@ -693,14 +781,14 @@ Liberty views carry these delays as clock tree path arcs on ``clk`` and
 ==============================================  ==============  =====  ==============  =================
 Figure (ps)                                     SS              TT     FF              Run
 ==============================================  ==============  =====  ==============  =================
-``clk``, mean arrival at the registers          327.6           235.1  184.0           record-4.3
-``clk``, port register farthest from that mean  14.4            9.4    9.7             record-4.3
-``clk``, the four slice clock pins              114.3 to 115.3         61.3 to 62.2    record-4.3, flat
-``clk``, earliest of the 16,191 registers       327.5                  180.2           record-4.3, flat
-``clk``, latest register (insertion delay)      370.9                  212.0           record-4.3, flat
-``clk``, skew over all registers                43.4                   31.8            record-4.3, flat
-``clk``, the eight memory clock pins            366.7 to 375.1         196.3 to 203.1  record-4.3, flat
-``ring_clk``, mean arrival at its registers     118.1           90.5   75.4            record-4.3
+``clk``, mean arrival at the registers          329.0           236.0  184.6           record-4.4
+``clk``, port register farthest from that mean  15.0            9.4    8.2             record-4.4
+``clk``, the four slice clock pins              114.1 to 114.9         61.1 to 61.9    record-4.4, flat
+``clk``, earliest of the 16,192 registers       332.0                  180.0           record-4.4, flat
+``clk``, latest register (insertion delay)      372.3                  212.1           record-4.4, flat
+``clk``, skew over all registers                40.3                   32.1            record-4.4, flat
+``clk``, the eight memory clock pins            366.5 to 374.6         196.2 to 202.8  record-4.4, flat
+``ring_clk``, mean arrival at its registers     124.4           94.6   77.9            record-4.4
 ==============================================  ==============  =====  ==============  =================
 
 Flat timing measures the tree at SS and FF (*Vestibule-MXU clocking*,
@@ -779,10 +867,10 @@ budgets. Sign-off reports no slack by port, so these figures were read with
 the router's timer on the final database of record-2.3 and the hand-off's
 parasitics, in one session for each corner (``make port-slack``). They were
 not measured again for the later releases, so they describe the layout of
-record-2.3 and not that of release 4.3. Release 4.3's sign-off meets every
-budget at every corner, with at least 109.8 ps of setup slack at SS and
-8.4 ps of hold slack at FF over all paths of the top, the ports' paths
-included (run record-4.3).
+record-2.3 and not that of release 4.4. Release 4.4's sign-off meets every
+budget at every corner, with at least 119.2 ps of setup slack at SS and
+7.4 ps of hold slack at FF over all paths of the top, the ports' paths
+included (run record-4.4).
 
 ==================  ===========  ==========  ===========  ==========  ==============
 Interface           Input        Input       Output       Output      Run
@@ -857,6 +945,11 @@ Reset alone     What it resets                                    What the other
                 until the release.                                ``CTRL`` had disabled is then enabled again.
 ==============  ================================================  ==============================================
 
+A reset may fall at any point of its clock's cycle, also in a cycle in
+which ``CTRL`` or the status starts to cross. From release 4.4 the other
+domain then takes the old value or the new one, never a mix of the two
+(section What changed for you in release 4.4).
+
 The cores, the L2 load channel and the L2 store buffer share ``rst_n`` with
 the unit, so they must drop their outstanding commands, reads and store rows
 with it. This keeps the landing order and the credit count in step with the
@@ -926,8 +1019,8 @@ The unit has 32 scan chains, and bit i of ``scan_in`` and ``scan_out`` is
 chain i. Chain ``4*i + j`` is chain ``j`` of ``u_slice<i>``, chains 16 to 30
 hold the top's ``clk`` registers, and chain 31 holds its ``ring_clk``
 registers. The lengths come from the placement logs of both levels of run
-record-4.3, and the output after a flush with zeros from the scan shift
-simulation of the same run. The lengths are those of release 4.2.
+record-4.4, and the output after a flush with zeros from the scan shift
+simulation of the same run. The lengths are those of releases 4.2 and 4.3.
 
 ==================================  ==========================  ==========  ======  ===============
 Chains                              Registers                   Clock       Flops   ``scan_out``
@@ -985,7 +1078,7 @@ Net      Layer  Straps                                  Extent and width
 =======  =====  ======================================  ============================================
 
 The straps are read from the abstract and the final layout of run
-record-4.3, and they are those of releases 4.0 to 4.2.
+record-4.4, and they are those of releases 4.0 to 4.3.
 
 No package plan exists yet, so the static IR drop of the top was computed
 with the supplies fed from an assumed bump array, set in signoff/mxu_top.toml.
@@ -1015,11 +1108,11 @@ The two add along a path into a slice. The drop was analysed at TT in mode
 ============================================  ======  ======================================  ================
 Part of the path                              Limit   Measured                                Run
 ============================================  ======  ======================================  ================
-Top, feed points to slice pins and top cells  1.5%    1.24% of ``VDD`` (8.66 mV), 0.96% of    record-4.3
-                                                      ``VSS`` (6.70 mV)
-Slice, its pins to its cells                  0.5%    0.13%                                   record-4.3
-Both, along a path into a slice               2.0%    1.37% at most, the sum of the two       record-4.3
-Left to the parent, up to the feed points     0%      0.63%, with the assumed feed only       record-4.3
+Top, feed points to slice pins and top cells  1.5%    1.24% of ``VDD`` (8.68 mV), 0.93% of    record-4.4
+                                                      ``VSS`` (6.48 mV)
+Slice, its pins to its cells                  0.5%    0.13%                                   record-4.4
+Both, along a path into a slice               2.0%    1.37% at most, the sum of the two       record-4.4
+Left to the parent, up to the feed points     0%      0.63%, with the assumed feed only       record-4.4
 ============================================  ======  ======================================  ================
 
 Under the limits the block takes the whole 2% (2% less the 1.5% at the top
@@ -1030,8 +1123,8 @@ fed as assumed. They follow the workload's power, which fell by almost
 half with the gated memory clocks of release 3.0 (1.34% and 0.31% in
 release 2.3), and the assumed bump array, which release 4.0 laid out again
 for its outline (40 um for each rail, set at the die's centre). The top's
-drop was 1.15% in releases 4.0 and 4.1 and 1.25% in release 4.2 (runs
-release-4.0, release-4.1 and release-4.2).
+drop was 1.15% in releases 4.0 and 4.1, 1.25% in release 4.2 and 1.24% in
+release 4.3 (runs release-4.0, release-4.1, release-4.2 and record-4.3).
 
 Hand-off views
 --------------
@@ -1084,10 +1177,10 @@ mode alone, on the extracted layout.
      - named by corner
      - one extraction with the kit's only set of extraction rules, written
        once in each corner's session. The three files hold the same values,
-       except on four nets of the top and fourteen of the slice, whose
+       except on one net of the top and fourteen of the slice, whose
        networks are written with slightly different values or nodes. Each
        net's total capacitance is the same in all three, and its total
-       resistance differs by at most 0.02% (run record-4.3).
+       resistance differs by at most 0.02% (run record-4.4).
    * - SDC
      - build/<level>/handoff/<level>_func.sdc, _shift.sdc
      - ``func``, ``shift``
@@ -1100,9 +1193,9 @@ Both levels' views are built from their own flows. In release 2.0 the
 slice was synthesized again at 1.000 ns, so its views and GDS are new, and
 the top's views time it by them. In release 2.1 both levels' layouts hold
 spare cells, so every view is new again, while the pins stand as before.
-In release 4.3 the slice's flow builds release 4.2's layout again byte for
-byte, so the slice's views are those of release 4.2 (its GDS apart from
-the time stamps), and only the top's views are new. The hand-off also
+In releases 4.3 and 4.4 the slice's flow builds release 4.2's layout again
+byte for byte, so the slice's views are those of release 4.2 (its GDS apart
+from the time stamps), and only the top's views are new. The hand-off also
 writes ``<level>_SS.clock``, ``_TT.clock`` and ``_FF.clock``, each with the
 mean clock latency of the level's registers at that corner (section What
 changed for you in release 2.0).
@@ -1127,7 +1220,7 @@ items). The gaps in the hand-off views are listed in the section above.
 * The figures of the backing memory are estimates, because
   ``fakeregfile_64x64`` has a typical-only timing view and no layout. The
   same holds for its assumed 2 mW.
-* Five mutants survive sign-off's sample (run record-4.3), none of them
+* Five mutants survive sign-off's sample (run record-4.4), none of them
   observable at the pins. In the top's run, one is a constant bit in the
   drain's completion pipeline, another is one inverted clock pin of a clock
   gate in a PE, which a simulation without delays cannot tell apart, and
@@ -1139,16 +1232,17 @@ items). The gaps in the hand-off views are listed in the section above.
 * The protocol models run at a reduced size of two cores and three
   contexts. Starvation with four cores and the service bound of 200 cycles
   are checked by the testbench only.
-* Hold buffers take 5.17% of the top's cell area and 4.33% of the slice's
-  in record-4.3, against a limit of 8%. The top had 7.32% in release 4.2.
-  Most of the top's sit on the paths into the landing register, the 32
-  operand slots and the command ports.
+* Hold buffers take 5.21% of the top's cell area and 4.33% of the slice's
+  in record-4.4, against a limit of 8%. The top had 7.32% in release 4.2
+  and 5.17% in release 4.3. Most of the top's sit on the paths into the
+  landing register, the 32 operand slots and the command ports.
 * The top's flow does not see the slice port budgets, because the slices'
   timing views show only their short paths from the pins. ``make
   slice-budgets`` checks the budgets on the routed top instead
   (*Vestibule-MXU clocking*, section Slice port budgets).
-* The top's first global route overflows by 426 tracks, with a peak of 109%
-  in the spine north of the channel (run record-4.3). Release 4.3 aimed at
-  no more than release 4.0's 122 tracks and did not reach it
-  (*Vestibule-MXU specification*, section Outline). The router's repair
-  clears the overflow, and detailed routing ends without violations.
+* The top's first global route overflows by 1,273 tracks, with a peak of
+  108% in the spine north of the channel (run record-4.4), against 426
+  tracks in release 4.3. Release 4.3 aimed at no more than release 4.0's
+  122 tracks, and neither release reached it (*Vestibule-MXU
+  specification*, section Outline). The router's repair clears the
+  overflow, and detailed routing ends without violations.
