@@ -22,7 +22,7 @@ final layouts.
 Figure                                            record-4.3      record-4.4
 ================================================  ==============  ==============
 Workload power: slice, unit, the top's own (mW)   10.08, 49.57,   10.08, 49.65,
-                                                  9.25            9.34
+                                                  9.25            9.33
 Setup at SS: slice, top, flat (ps)                58.2, 109.8,    58.2, 119.2,
                                                   51.3            51.3
 Hold at FF: slice, top, flat (ps)                 13.8, 8.4, 9.1  13.8, 7.4, 9.1
