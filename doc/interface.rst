@@ -395,7 +395,8 @@ Configuration ring. The core ports keep running with their current enables
 until the new value arrives.
 
 A transfer between the domains that is in flight at either reset either
-completes with the value that was held or is dropped. A side whose reset has
+completes with the value that was held or is dropped, wherever in a cycle
+the reset falls, the cycle in which the transfer starts included. A side whose reset has
 just ended waits before it writes a holding register (the core side 16
 ``clk`` cycles, the ring side 2 ``ring_clk`` cycles), so the other side never
 loads a value that was not written.
