@@ -17,8 +17,9 @@ new order. The next sections say what each release changes for you. The
 figures of the section on release 4.4 and of the sections from Outline and
 pins on come from run record-4.4, the ``make signoff`` run that recorded the
 release's layouts, except where a table or its text names an older run for a
-figure that was not measured again. The release run, release-4.4, builds
-them again from a clean checkout of that commit. A release run is one
+figure that was not measured again. The release run, release-4.4, built
+them again from a clean checkout of that commit, byte for byte (final DEFs
+7f1d5992 and f56313c0). A release run is one
 ``make signoff`` from a clean checkout with an empty build folder, which
 builds both levels with the timing ECO, judges them with the whole
 sign-off, times them flat, measures the slice port budgets, simulates the
@@ -46,7 +47,7 @@ Register 5 reads   Release          Base layers
 =================  ===============  ==================================================
 
 The slices are still those of release 4.2. The slice's final layout is byte
-for byte that of releases 4.2 and 4.3 (final DEF 7f1d5992...), so its views
+for byte that of releases 4.2 and 4.3 (final DEF 7f1d5992), so its views
 are unchanged and its GDS differs only in its time stamps.
 
 Every mask of the top changed. Synthesis of the new RTL gave 16,824 cells
@@ -130,7 +131,7 @@ Register 5 reads   Release          Base layers
 =================  ===============  ==================================================
 
 The slices are those of release 4.2. The slice's final layout is byte for
-byte that of release 4.2 (final DEF 7f1d5992...), so its GDS, LEF abstract,
+byte that of release 4.2 (final DEF 7f1d5992), so its GDS, LEF abstract,
 Liberty views, SPEF, netlist, SDC and ``.clock`` files are release 4.2's,
 and the GDS differs only in its time stamps.
 

@@ -15,6 +15,8 @@ ring). Register 5 reads zero on releases up to 2.1.
 =======  ========  ===========  ========  ==========================================================
 Release  Commit    Run          Period    What it is
 =======  ========  ===========  ========  ==========================================================
+4.4      08ba12d   release-4.4  1.000 ns  release 4.3 with the resets kept out of the ring crossings'
+                                          start and load terms, in new base layers of the top
 4.3      778684d   release-4.3  1.000 ns  release 4.2 in new base layers of the top, assertions that
                                           hold across short resets, scan chains by clock net
 4.2      bc8660d   release-4.2  1.000 ns  release 4.1 in new base layers with the drains' and command
@@ -70,10 +72,52 @@ Release  Commits                     Change of the sources
 4.1      none                        the change was a patch beside the sources
 4.2      4801c55, 95d733a, a361ad3   the 4.1 patch folded in, and the register clock gates of the drains and command ports
 4.3      f648bc1, 12edda5            the ``REVISION`` constant, and the assertions that look back past a reset
+4.4      2360040                     the CTRL start and status load terms without the resets, and the ``REVISION`` constant
 =======  ==========================  ========================================================================================
 
 The reviews of releases 3.0 and 4.2 preceded their changes (*Vestibule-MXU
 design review*, sections Release 3.0 and Release 4.2).
+
+Release 4.4
+-----------
+
+Release 4.4 is commit 08ba12d, signed off by run release-4.4: one ``make
+signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty build
+folder built both levels and passed all 48 steps in 2,087 s, with
+SIGNOFF PASS at ``mxu_slice`` and ``mxu_top``, the locked limits and
+testbench compared and the record of run record-4.4 checked. CI passed
+20 of 20 steps in 638 s (run ci-4.4).
+
+Release 4.4 is new base layers of the top. The slices keep release 4.2's
+layouts (their final DEF is byte-equal to release 4.2's), and every cycle
+count, the pins and the outlines are release 4.2's, pin for pin and shape
+for shape. ``REVISION`` reads 0x0000_4400. The ring side's ``CTRL`` sender
+and the core side's status sender start a transfer on a term of their own
+clock's registers alone, without the asynchronously asserted reset, so a
+reset that falls in the cycle of a start can no longer set the request over
+a holding register that loaded only in part. A directed run drops each
+reset between two edges in such a cycle and fails on release 4.3's RTL. CI's
+early sign-off of the top reads the top's placed layout with the placed
+slice's views. The first global route of the top overflowed by 1,273
+tracks, against the goal of 122.
+
+==================================================  =====================  =====================
+Figure                                              release-4.3            record-4.4
+==================================================  =====================  =====================
+Workload power at TT: slice, unit (mW)              10.08, 49.57           10.08, 49.65
+Setup at SS: slice, top, flat (ps)                  58.2, 109.8, 51.3      58.2, 119.2, 51.3
+Hold at FF: slice, top, flat (ps)                   13.8, 8.4, 9.1         13.8, 7.4, 9.1
+Offset of the top's registers, SS and FF (ps)       +0.3, +6.8             -0.2, +7.0
+Skew and insertion delay at SS (ps)                 43.4, 370.9            40.3, 372.3
+Earliest slice input at FF (ps, budget 30)          37.1                   33.1
+Hold buffers, slice and top                         4.33%, 5.17%           4.33%, 5.21%
+Static drop, slice and top                          0.13%, 1.24%           0.13%, 1.24%
+Top's first global route: overflow, peak            426 tracks, 109%       1,273 tracks, 108%
+Spare cells of the top, flip-flops on ``ring_clk``  274, 3                 289, 3
+==================================================  =====================  =====================
+
+Open in release 4.4, in signoff/pending: the mutant survivor of release
+3.0's gating logic, as in release 4.3.
 
 Release 4.3
 -----------
