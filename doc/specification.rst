@@ -591,8 +591,10 @@ setting the figure ran from 342 to 952 tracks (runs cong-r1 to cong-r3,
 scan-r1, scan-r2), which takes in release 4.0's 122 and release 4.2's
 451. A density cap at the crossing, the drain merge moved over the north
 slices and the rule kept to half the tree each made it worse or broke the
-hold buffer limit (cong-r5 to cong-r7). The global router's own rounds
-remove it before the route ends, and detailed routing ends clean. No single group of cells or wires
+hold buffer limit (cong-r5 to cong-r7). Release 4.4's layout overflowed
+by 1,273 tracks at its first route, with its peak at the same place (run
+record-4.4). The global router's own rounds remove it before the route
+ends, and detailed routing ends clean. No single group of cells or wires
 was found whose removal brings the figure near the goal, so a lower one
 needs fewer or shorter wires through the spine as a whole rather than a
 setting of the floorplan or the spares.
@@ -1010,32 +1012,33 @@ holds extra cells. A map names the extra cells by their roles,
 ``ring_flop`` and ``ring_ao22``, so a ``flop`` in a map never takes a
 ``ring_clk`` flip-flop.
 
-The top's spare flip-flops by unit and clock, as placed in release 4.3 (18
-clusters, 274 spare cells, 1.63% of the synthesized cells; release 4.2 had
-16 clusters and 244 cells; the slice's 22 are all on ``clk``):
+The top's spare flip-flops by unit and clock, as placed in release 4.4 (19
+clusters, 289 spare cells, 1.72% of the synthesized cells, run record-4.4;
+the slice's 22 are all on ``clk``):
 
 ==============================================  =======  ============  =======
 Unit that seeded the cluster                    ``clk``  ``ring_clk``  Total
 ==============================================  =======  ============  =======
 Command ports 0 to 3, one cluster each          4        0             4
-Drain merge (it also serves the drain control)  1        0             1
-Ring node, clusters 10 and 11                   1        3             4
+Drain merge                                     1        0             1
+Drain control                                   1        0             1
+Ring node, clusters 11 and 12                   1        3             4
 Scheduler                                       1        0             1
 Operand slots (one cluster serves all cores)    1        0             1
 No unit (lattice clusters)                      9        0             9
-Total                                           17       3             20
+Total                                           18       3             21
 ==============================================  =======  ============  =======
 
-From release 4.3 the spare step also serves points of the free rows every
-2 um, as it serves the placed cells, because the clock tree and the repairs
-place cells after the spares. The first record run of release 4.3 had a
-buffer of a slot gate's tree 42.5 um from the nearest cluster, in the north
-band's east end, where no cell stood when the spares were placed (run
-record-4.3a). The free rows bring clusters to the ends of the bands
-(clusters 03, 04, 07, 13 and 16), which serve few placed cells.
+The spare step also serves points of the free rows every 2 um, as it
+serves the placed cells, because the clock tree and the repairs place cells
+after the spares: without them a buffer of a slot gate's tree stood 42.5 um
+from the nearest cluster, in the north band's east end, where no cell stood
+when the spares were placed (run record-4.3a). The free rows bring clusters
+to the ends of the bands (clusters 03, 07, 14 and 17 in release 4.4), which
+serve few placed cells or none.
 
-Cluster 10, the node's seed, has its own flop and its extra flop on
-``ring_clk``. Cluster 11 has its extra flop on ``ring_clk`` and its own flop
+Cluster 11, the node's seed, has its own flop and its extra flop on
+``ring_clk``. Cluster 12 has its extra flop on ``ring_clk`` and its own flop
 on ``clk`` by the vote of the registers in reach. The tree
 builder then counts the flop's load and balances it with the rest, and a
 metal-only fix needs no clock route: it frees the data input and joins the
@@ -1640,7 +1643,7 @@ top's chains were ordered by location alone, and about 5,900 of their
 release 4.3 each chain takes one clock net's flops at a time within 4 um
 blocks of its band, which leaves about 3,300 crossings and brings the
 top's hold buffers from 8.25% to 4.7% of its cell area (runs cong-r8 and
-scan-r2). The slices' chains keep the plain order.
+scan-r2; 5.21% in release 4.4, run record-4.4). The slices' chains keep the plain order.
 
 Each PE bank's clock gate (ICGx1 behind ``clock_gate``) takes ``scan_en`` as
 its test enable, so the gated banks shift. ``scan_en`` is distributed by a
