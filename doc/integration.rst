@@ -921,8 +921,9 @@ Bring the unit up in this order, which is the order that the testbench uses:
    resets the whole domain. The testbench holds ``rst_n`` for at least 3
    ``clk`` cycles and ``ring_rst_n`` for at least 2 ``ring_clk`` cycles.
    Shorter pulses of one reset alone, in mid-traffic, are simulated on the
-   RTL only, by the directed run of release 4.3 (section What changed for
-   you in release 4.3).
+   RTL only (``make short-reset``), as are resets that fall between two
+   clock edges in a cycle in which a transfer starts (``make
+   reset-mid-cycle``).
 #. Release ``ring_rst_n``, then ``rst_n``. The testbench releases ``rst_n``
    four ``ring_clk`` cycles after ``ring_rst_n``.
 #. Wait for ``coreN_cmd_ready``. A command port opens once the ring's
