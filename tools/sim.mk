@@ -278,6 +278,75 @@ reset-mid-cycle-bad:
 	done; \
 	exit $$status
 
+# Slice reset run
+# One mxu_slice at its ports, at COLUMNS 6 and 8: a reset from power-up,
+# then operations and drains with resets of one to four cycles among them;
+# drain_data must be zero from the second cycle of every reset and in every
+# cycle without a drain request two edges before. Each seed draws the
+# slice's start state at random (the simulator's two-state trial on
+# mxu_slice) and the traffic; one more run per width starts from X in four
+# states. The run on the working RTL must pass for every seed. The same run
+# on a copy of rtl/ with the reset term of drain_loaded inverted
+# (tests/cases/drain_loaded_reset.patch) must fail at each width with a line
+# of the power-up reset.
+SLICE_RESET_DIR     = $(BUILD)/slice_reset
+SLICE_RESET_BENCH   := tests/reset/tb_slice_reset.sv
+SLICE_RESET_POPPY   := poppy sim --top tb_slice_reset --threads 1 --build-threads 1
+SLICE_RESET_FILES   = $(mxu_slice_RTL) rtl/macros/fakeregfile_64x64.sv
+SLICE_RESET_COLUMNS := 6 8
+SLICE_RESET_SEEDS   := $(shell seq 1 32)
+SLICE_RESET_PATCH   := tests/cases/drain_loaded_reset.patch
+SLICE_RESET_BAD_DIR = $(SLICE_RESET_DIR)/mutant
+
+# Run every width and seed on the files in $(1), logs into $(2); prints
+# one line a width, labelled $(3), and leaves the number of runs that did
+# not pass in failed
+slice_reset_runs = failed=0; \
+  for columns in $(SLICE_RESET_COLUMNS); do \
+    passed_runs=0; failed_runs=""; \
+    for seed in four-state $(SLICE_RESET_SEEDS); do \
+      log=$(2)/columns$${columns}_$$seed.log; \
+      if [ $$seed = four-state ]; then state=""; traffic=1; \
+      else state="--two-state=random:$$seed --two-state-module mxu_slice"; traffic=$$seed; fi; \
+      $(SLICE_RESET_POPPY) -G COLUMNS=$$columns $$state $(1) $(BENCH_CELL_MODELS) $(SLICE_RESET_BENCH) \
+        +seed=$$traffic +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && run_status=0 || run_status=$$?; \
+      if ( $(call sim_verdict,slice-reset COLUMNS=$$columns seed $$seed,$$log,$$run_status,SLICE RESET PASS) ) > /dev/null; then \
+        passed_runs=$$((passed_runs + 1)); \
+      else \
+        failed_runs="$$failed_runs $$seed"; failed=$$((failed + 1)); \
+      fi; \
+    done; \
+    echo "$(3): COLUMNS=$$columns: $$passed_runs runs passed, failed:$${failed_runs:- none}"; \
+  done
+
+.PHONY: slice-reset slice-reset-bad
+
+slice-reset:
+	@rm -rf $(SLICE_RESET_DIR)/rtl && mkdir -p $(SLICE_RESET_DIR)/rtl
+	@echo "slice-reset: run $(SLICE_RESET_BENCH) on rtl/ at COLUMNS $(SLICE_RESET_COLUMNS), four states and seeds $(firstword $(SLICE_RESET_SEEDS)) to $(lastword $(SLICE_RESET_SEEDS))"
+	@$(call slice_reset_runs,$(SLICE_RESET_FILES),$(SLICE_RESET_DIR)/rtl,slice-reset); \
+	for log in $(SLICE_RESET_DIR)/rtl/*.log; do \
+	  tail -n 1 $$log | grep -qx 'SLICE RESET PASS' || { echo "$$log:"; grep -m 5 -E '^ERROR|$(SIM_ASSERT_FAILED)' $$log; tail -n 1 $$log; }; \
+	done; \
+	grep -h '^slice reset: [0-9]' $(SLICE_RESET_DIR)/rtl/columns6_1.log $(SLICE_RESET_DIR)/rtl/columns8_1.log || true; \
+	test $$failed = 0 && echo "PASS  slice-reset: every run passed" || { echo "FAIL  slice-reset: $$failed runs failed"; exit 1; }
+
+slice-reset-bad:
+	@rm -rf $(SLICE_RESET_BAD_DIR) && mkdir -p $(SLICE_RESET_BAD_DIR)/logs
+	@cp -r rtl $(SLICE_RESET_BAD_DIR)/rtl
+	@patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(SLICE_RESET_BAD_DIR) \
+	  < $(SLICE_RESET_PATCH) > $(SLICE_RESET_BAD_DIR)/patch.log 2>&1 \
+	  || { cat $(SLICE_RESET_BAD_DIR)/patch.log; echo "FAIL  $(SLICE_RESET_PATCH) does not apply to rtl/"; exit 1; }
+	@echo "slice-reset-bad: run $(SLICE_RESET_BENCH) on $(SLICE_RESET_BAD_DIR)/rtl, patched with $(SLICE_RESET_PATCH)"
+	@$(call slice_reset_runs,$(patsubst rtl/%,$(SLICE_RESET_BAD_DIR)/rtl/%,$(SLICE_RESET_FILES)),$(SLICE_RESET_BAD_DIR)/logs,slice-reset-bad); \
+	status=0; \
+	for columns in $(SLICE_RESET_COLUMNS); do \
+	  found=$$(grep -h -m 1 '^ERROR slice reset: edge 2, rst_n 0: ' $(SLICE_RESET_BAD_DIR)/logs/columns$${columns}_*.log | head -n 1 | cut -c 1-120); \
+	  if [ -n "$$found" ]; then echo "PASS  COLUMNS=$$columns: $$found..."; \
+	  else echo "FAIL  COLUMNS=$$columns: no run of the mutant failed in the power-up reset"; status=1; fi; \
+	done; \
+	exit $$status
+
 # Lockstep run of the reference RTL and the working RTL at the top's pins
 # The reference is read from its commit and renamed at run time, so that
 # both releases elaborate in one simulation with the same inputs. Its
