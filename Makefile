@@ -252,7 +252,7 @@ mxu_slice-columns:
 CI_STEPS := mxu_slice-design mxu_top-design ring-chain lockstep lockstep-bad mxu_slice-columns mxu_slice-place \
   mxu_slice-equivalence mxu_slice-early mxu_top-early mxu_slice-check-floorplan mxu_slice-check-floorplan-bad \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad bench-stalls-mutant assert-bad short-reset short-reset-bad \
-  reset-mid-cycle reset-mid-cycle-bad
+  reset-mid-cycle reset-mid-cycle-bad slice-reset slice-reset-bad
 
 ci:
 	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
@@ -275,7 +275,7 @@ ci:
 # sign-off runs, and the project's own checks with their bad-input cases.
 # Every step runs, whatever came before, and the summary counts them. Each
 # testbench runs before the target check that reads its figures.
-SIGNOFF_STEPS := bench bench-stalls-mutant assert-bad short-reset short-reset-bad reset-mid-cycle reset-mid-cycle-bad xcheck lockstep-seeds lockstep-bad mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad pins-4.2 congestion-map congestion-map-bad power-groups \
+SIGNOFF_STEPS := bench bench-stalls-mutant assert-bad short-reset short-reset-bad reset-mid-cycle reset-mid-cycle-bad slice-reset slice-reset-bad xcheck lockstep-seeds lockstep-bad mxu_slice-signoff mxu_slice-handoff mxu_top-signoff mxu_top-handoff pins pins-bad pins-4.2 congestion-map congestion-map-bad power-groups \
   power-consumers power-consumers-bad power-pins power-pins-bad xcheck-netlist bench-netlist \
   mxu_slice-check-floorplan mxu_slice-check-floorplan-bad mxu_slice-check-floorplan-final \
   mxu_top-check-floorplan mxu_top-check-floorplan-bad mxu_top-check-floorplan-final mxu_slice-metal-fix mxu_top-metal-fix \
