@@ -1203,7 +1203,9 @@ registers keep a different value in cycles in which no reader looks at them.
   slices, so the data must clear in the cycle after a row: ``drain_loaded``
   is ``drain_valid_q`` one cycle later. In any other cycle the data already
   hold zero, which is what they would load. ``drain_loaded`` is set in
-  reset, so the data load zeros from the second reset cycle on. An idle
+  reset, so the data load zeros from the second reset cycle on, whatever
+  state they started in (section Resets names the run that checks it from
+  power-up). An idle
   slice's data after a STORE's row therefore read zero from the cycle after
   the row, as before.
 * The merge takes the OR of the slices' drain data. A slice's data change
@@ -1571,6 +1573,24 @@ A second one (``make reset-mid-cycle``) drops each reset at 0.1, 0.5 and
 0.9 of a cycle in which a transfer starts and fails if the start or load
 term changes between two edges of its clock. It must fail on release 4.3's
 RTL (``make reset-mid-cycle-bad``).
+
+A third one (``make slice-reset``) drives one slice at its ports at
+``COLUMNS`` 6 and 8, through a reset from power-up and then through
+operations and drains with resets of one to four cycles among them, and
+fails if ``drain_data`` is not zero from the second cycle of a reset or,
+out of reset, in a cycle that holds no requested row. It runs from X and
+from 32 start states of the slice's registers drawn at random at each
+width, because in four states an X clock gate enable still clocks the drain
+data and an X request selects zero, so X alone hides a wrong start of
+``drain_loaded``. It must fail when the reset term of ``drain_loaded`` is
+inverted (``make slice-reset-bad``). That fault leaves ``drain_loaded`` set
+in every cycle out of reset, so the drain data load the same values at
+every edge and only their clock power changes, and in reset it copies
+``drain_valid_q``, so the data keep their start value through a power-up
+reset and the first cycle after it when ``drain_loaded`` and
+``drain_valid_q`` both start low. A reset from a running state sets
+``drain_loaded`` first and does not show it. Seven of the 32 start states
+show it at each width.
 
 Protocol models
 ---------------
