@@ -106,3 +106,5 @@ ci-4.4a,186aa77,both,3_place,placed,0,not timed,0,not routed,9852 / 16824 synthe
 record-4.4,186aa77,both,6_final (GDS),58.2 slice / 119.2 top / 51.3 flat,0,13.8 slice / 7.4 top / 9.1 flat,top 1273 first (108%),0,1802 / 5268,"make signoff --record from an empty build: 48 of 48 steps in 2092 s, SIGNOFF PASS mxu_slice (28) and mxu_top (29); power 10.08 mW a slice, 49.65 mW unit; hold buffers 4.33% / 5.21%; offset -0.2/+7.0 ps; earliest slice input 33.1 ps; slice DEF equal to release 4.2's; pins and outlines equal to 4.2's"
 ci-4.4,08ba12d,both,3_place,placed,0,not timed,0,not routed,9852 / 16824 synthesized,".ci/run on a clean clone with an empty HOME beside the release run: 20 of 20 steps passed in 638 s, the top's early sign-off on its placed DEF with the placed slice's views and the mid-cycle reset run with its bad case among them"
 release-4.4,08ba12d,both,6_final (GDS),58.2 slice / 119.2 top / 51.3 flat,0,13.8 slice / 7.4 top / 9.1 flat,top 1273 first (108%),0,1802 / 5268,"make signoff --release from a fresh clone with an empty build: SIGNOFF PASS mxu_slice (29) and mxu_top (30) with the lock and testbench compared and the record of record-4.4 checked, 48 of 48 steps in 2087 s; final DEFs equal to record-4.4's (7f1d5992, f56313c0), the slice's also to release 4.2's; power 10.08 mW a slice, 49.65 mW unit; every own check passed and failed on its bad input"
+ci-4.4b,8cb7f96,both,3_place,placed,0,not timed,0,not routed,9852 / 16824 synthesized,".ci/run on a clean clone with an empty HOME beside run recheck-4.4: 22 of 22 steps passed in 1437 s; the slice reset run (66 runs) and its mutant with drain_loaded's reset term inverted (7 of 32 seeds fail at each width) added"
+recheck-4.4,8cb7f96,both,6_final (GDS),58.2 slice / 119.2 top / 51.3 flat,0,13.8 slice / 7.4 top / 9.1 flat,top 1273 first (108%),0,1802 / 5268,"make signoff --release from a fresh clone with an empty build on release 4.4's RTL and flow with the slice reset run added: SIGNOFF PASS mxu_slice (29) and mxu_top (30) with the lock and testbench compared and the record of record-4.4 checked, 50 of 50 steps in 4545 s beside CI; final DEFs equal to release-4.4's (7f1d5992, f56313c0)"

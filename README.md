@@ -21,6 +21,10 @@ Release 4.4 is commit 08ba12d and is signed off: run release-4.4, one
 build folder, gave SIGNOFF PASS at `mxu_slice` and `mxu_top` with the locked
 limits and testbench compared, the area and both power goals met and every
 own check passing (48 of 48 steps in 2,087 s, runs/release-4.4.rst).
+The commits after it add the slice reset run (`make slice-reset`) and
+change documents only; run recheck-4.4, the same command on 8cb7f96, passed
+50 of 50 steps with final layouts byte-equal to release-4.4's
+(runs/recheck-4.4.rst).
 
 Release 4.4 makes new base layers of the top. The slices keep release 4.2's
 layouts, and the cycle counts, the pins and the outlines are release 4.2's.
@@ -79,12 +83,12 @@ may be a link) or to the folder that `BUILD=` names.
 
 | Command | What it does |
 |---|---|
-| `.ci/run`, `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the lockstep run (one seed) and its mutants, the false-assertion, short-reset and mid-cycle reset runs with their bad cases, the slice through placement with equivalence, both levels' early sign-off on their placed layouts and the floorplan checks with their bad cases (20 of 20 steps in 638 s on a clean clone beside the release run, run ci-4.4) |
-| `make signoff` | both levels from their sources to GDS, both sign-off runs and hand-offs, and every own check with its bad input (48 steps in 2,087 s on eight threads, run release-4.4) |
+| `.ci/run`, `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the ring chain, the lockstep run (one seed) and its mutants, the false-assertion, short-reset, mid-cycle reset and slice reset runs with their bad cases, the slice through placement with equivalence, both levels' early sign-off on their placed layouts and the floorplan checks with their bad cases (22 of 22 steps in 1,437 s on a clean clone beside a full sign-off run, run ci-4.4b; 20 steps took 638 s in run ci-4.4) |
+| `make signoff` | both levels from their sources to GDS, both sign-off runs and hand-offs, and every own check with its bad input (50 steps in 4,545 s on eight threads beside CI, run recheck-4.4; 48 steps took 2,087 s alone in run release-4.4) |
 | `make signoff SIGNOFF_ARGS=--release` | the same under the release bars, with the locked limits compared and the run record checked |
 | `make mxu_slice-place`, `make mxu_top-finish` | one level to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, finish, handoff) |
 | `make handoff` | the hand-off views of both levels in build/LEVEL/handoff/ |
-| `make bench`, `make short-reset`, `make reset-mid-cycle`, `make lockstep-seeds`, `make xcheck` | the testbench runs, the short-reset and mid-cycle reset runs, the lockstep run of the fold's RTL beside the current RTL for four seeds, and the four-state runs |
+| `make bench`, `make short-reset`, `make reset-mid-cycle`, `make slice-reset`, `make lockstep-seeds`, `make xcheck` | the testbench runs, the short-reset and mid-cycle reset runs, the slice reset run (one slice at COLUMNS 6 and 8 from X and from 32 random start states), the lockstep run of the fold's RTL beside the current RTL for four seeds, and the four-state runs |
 | `make flat-timing`, `make slice-budgets`, `make congestion-map` | flat timing of both levels, the slice budgets on the routed top, and the map of the top's first global route |
 | `make picture` | the layout pictures in doc/ |
 
@@ -112,7 +116,7 @@ reports a fault of the `signoff` command. Other known gaps:
 - A mutant that sets a register gate's enable to 1 gives release 4.1's
   function and no test sees it. Four mutants survive that no test at the pins
   can tell apart, two at each level, as since release 1.0.
-- The lockstep, short-reset and mid-cycle reset runs are RTL only. No
+- The lockstep, short-reset, mid-cycle reset and slice reset runs are RTL only. No
   gate-level simulation with delays was run, so the mid-cycle run shows
   that the load and start terms hold between edges, not the flops' timing.
 - The slices' input budget at FF is held by a 53 ps hold uncertainty at the
